@@ -1,0 +1,567 @@
+.. ==========================================================================
+.. spec.rst -- Meersburg-RRU specification
+.. ==========================================================================
+
+=================================
+Meersburg-RRU specification
+=================================
+
+1 Design
+========
+
+Meersburg-RRU is the link retry and ordering recovery unit of a memory-cube
+host controller. It joins eight 16-lane, 12.5 Gb/s cube links to eight
+upstream port pairs of the processor fabric. The core clock is 1.0 GHz in
+ASAP7. The design has two levels. The link partition ``rru_link`` is
+hardened once and placed eight times as ``u_link0`` to ``u_link7``. The top
+level ``rru_top`` holds the shared request state, the ordering window and
+the eight partitions.
+
+Every data path carries two 128-bit flits a cycle. A link moves two flits a
+PHY cycle each way. Requests leave the fabric on ``up<N>_req_*``, pass the
+ingress of slice N, are written into the retry buffer of link N and are sent
+to the cube with a CRC. Responses arrive on ``phy<N>_rx_*``, are checked by
+link N and leave on ``up<N>_rsp_*``. Lost or corrupted packets are replayed
+from the retry buffer. When a link retrains, the top rebuilds the state of
+that link's 256 tags.
+
+1.1 Units
+---------
+
+The units are listed below. Each is one module in its own file.
+
+==========  ======================  ==================================================
+Level       Module                  Function
+==========  ======================  ==================================================
+rru_link    ``rru_link``            partition top, boundary registers
+rru_link    ``rru_rx_fifo``         rx crossing FIFO, rx_clk to core_clk
+rru_link    ``rru_rx_check``        framing, CRC check, sequence and duplicate check
+rru_link    ``rru_retry_ctrl``      pointers, tokens, replay and retrain control
+rru_link    ``rru_tx_pipe``         retry buffer write, replay read, tail and CRC insertion
+rru_link    ``rru_tx_fifo``         tx crossing FIFO, core_clk to tx_clk
+rru_link    ``rru_ring_node``       one ring stage and the register handshake
+rru_link    ``rru_link_regs``       link registers
+rru_top     ``rru_top``             top level, ring path, partitions
+rru_top     ``rru_ingress``         request stream, tag and ordering checks (x8)
+rru_top     ``rru_egress``          response stream, output buffer (x8)
+rru_top     ``rru_tag_pipe``        pending-retire bitmap, tag state, rebuild walk (x8)
+rru_top     ``rru_order_window``    32 posted writes of all links
+rru_top     ``rru_top_regs``        top registers
+both        ``rru_crc32``           CRC-32 terms and fold functions (package)
+both        ``rru_sync``            two-stage synchronizer wrapper
+both        ``rru_reset_sync``      reset synchronizer wrapper
+both        ``rru_sram_*``          SRAM wrappers
+==========  ======================  ==================================================
+
+1.2 Memories
+------------
+
+The 32 macros are the platform's single-port fakeram views. Each allows
+one access a cycle and has a read latency of one cycle. Read data is valid
+only in the cycle after the read, so the design registers it there. Rows
+keep their contents through every reset.
+
+================  ===================  =====  ==============================================
+Level             Macro                Count  Use
+================  ===================  =====  ==============================================
+rru_link          fakeram_256x128      2x8    retry buffer, bank 0 even slots, bank 1 odd slots
+rru_top           fakeram7_256x34      8      tag state, one bank per link, row = tag[7:0]
+rru_top           fakeram_256x64       8      request headers for reissue, row = tag[7:0]
+================  ===================  =====  ==============================================
+
+1.3 Sizing parameter
+--------------------
+
+``CROSSING_DEPTH`` sets the depth of both crossing FIFOs of ``rru_link``.
+Values 3 to 6 are accepted and 6 is used. A freed slot returns to the
+writer only after both synchronizers, 4.6 to 6.8 ns, against 1.28 ns a
+word, so the transmit FIFO needs six entries to carry line rate at every
+clock phase.
+
+2 Packet formats
+================
+
+2.1 Flits and words
+-------------------
+
+A flit has 128 bits. A word has 256 bits, flit 0 in bits 127:0 and flit 1
+in bits 255:128. A packet has 1 to 9 flits. Its first flit carries a 64-bit
+header in bits 63:0 and its last flit a 64-bit tail in bits 127:64. A
+single-flit packet carries both. All other bits are data. A packet may
+start in either flit of a word.
+
+A flit slot that holds no packet flit is a NULL flit, all zeros. A NULL
+flit is allowed only between packets. It carries no CRC and is skipped.
+
+2.2 Header
+----------
+
+The header fields are as follows.
+
+=======  =========  ==========================================================
+Bits     Field      Meaning
+=======  =========  ==========================================================
+5:0      ``cmd``    command, section 2.4
+9:6      ``lng``    packet length in flits, 1 to 9
+20:10    ``tag``    request tag; bits 10:8 name the upstream port and link
+54:21    ``addr``   byte address (34 bits); block address is ``addr[33:6]``
+63:55    --         zero
+=======  =========  ==========================================================
+
+Flow packets (section 2.4) use header bits 22:21 as flags and carry zero in
+``tag`` and ``addr``. An error response carries the request's command in
+bits 26:21 and an error code in bits 30:27.
+
+2.3 Tail
+--------
+
+The tail fields are as follows. Bits are numbered within the last flit.
+
+========  =========  ========================================================
+Bits      Field      Meaning
+========  =========  ========================================================
+73:64     ``rrp``    return retry pointer: FRP of the last packet accepted
+83:74     ``frp``    forward retry pointer: pointer after this packet's last flit
+86:84     ``seq``    sequence number of a retry-buffer packet
+94:87     ``rtc``    cumulative return token count, modulo 256
+95        --         zero
+127:96    ``crc``    CRC-32 of the packet
+========  =========  ========================================================
+
+Pointers have 10 bits. Bits 8:0 give the slot of the 512-flit retry buffer
+and bit 9 counts the wraps, so that a full buffer and an empty one differ.
+
+2.4 Commands
+------------
+
+The commands are as follows. ``k`` is 0 to 7 and gives ``(k+1)*16`` data
+bytes.
+
+===========  ==========  ===========  ======================================
+Code         Name        Length       Meaning
+===========  ==========  ===========  ======================================
+0x00         NULL        --           empty flit slot
+0x01         PRET        1            flow packet: pointer and tokens
+0x02         IRTRY       1            flow packet: retry request, replay start
+0x03         TRAIN       1            flow packet: retrain handshake
+0x08+k       RD          1            read of ``(k+1)*16`` bytes
+0x10+k       WR          k+2          non-posted write
+0x18+k       PWR         k+2          posted write, no response
+0x38         RD_RS       2 to 9       read response, data follows the header
+0x39         WR_RS       1            write response
+0x3E         ERROR       1            error response, section 4.7
+===========  ==========  ===========  ======================================
+
+Flags of flow packets are as follows.
+
+=========  ======  ========================================================
+Command    Bit     Meaning
+=========  ======  ========================================================
+IRTRY      21      retry request: the receiver of this packet must replay
+IRTRY      22      replay start: the words that follow are a replay
+TRAIN      21      sender is in retrain and has reset its link state
+TRAIN      22      sender has received a TRAIN since it entered retrain
+=========  ======  ========================================================
+
+Any other command code, a length that does not match the command, or a
+flow packet with a length other than 1 is a framing error.
+
+2.5 CRC
+-------
+
+The CRC is CRC-32 with polynomial 0x04C11DB7, initial value zero, no
+reflection and no final inversion. It covers every bit of the packet, flit 0
+first and bit 127 of each flit first, with the ``crc`` field taken as zero.
+The result is placed in tail bits 127:96, bit 127 holding the highest bit.
+Because the CRC is linear, the CRC of a packet is the fold of per-flit
+terms: ``c = c * x^128 mod P xor crc(flit)``.
+
+3 Link partition
+================
+
+3.1 Pointers, tokens and sequence numbers
+-----------------------------------------
+
+The transmit side keeps the write pointer ``wr`` (next free slot), the
+acknowledged pointer ``ack`` and the token count ``tokens``. Flits from the
+top are written at ``wr``, so the retry buffer holds ``wr - ack`` flits and
+has ``512 - (wr - ack)`` free slots. A pointer ``p`` lies in range when
+``(p - ack) mod 1024 <= (wr - ack) mod 1024``.
+
+Every good received packet carries ``rrp``. When it is in range it becomes
+``ack``. A returned pointer outside the range starts a retrain and never a
+replay.
+
+Tokens are counted in flits. Each flit sent for the first time from the
+retry buffer costs one token. Replayed flits and flow packets cost none.
+The far end's ``rtc`` is a running total modulo 256. The link keeps the last
+value received and adds the difference modulo 256 to ``tokens`` for every
+good packet. A lost packet therefore loses no tokens, because the next good
+one carries the newer total.
+
+The receive side counts the flits of accepted retry-buffer packets into its
+own running total ``rx_rtc``. At link-up ``rx_rtc`` starts at the grant
+``RX_GRANT`` of 128 flits, which is the far end's first token allowance. The
+receive path never stalls, so the grant is not a buffer size. It must only
+cover the round trip of about 30 ns at line rate, about 50 flits.
+
+Sequence numbers have 3 bits. The transmit side gives every retry-buffer
+packet the next number. Flow packets carry zero, which is not checked.
+
+3.2 Transmit
+------------
+
+The top offers a word on ``req_data`` with ``req_valid``. ``req_valid`` is
+``2'b01`` (flit 0 only) or ``2'b11``. The link accepts the word in a cycle
+in which ``req_ready`` is high. ``req_ready`` is a register. Its next value
+is computed from the state after the current cycle's word: let ``rem`` be
+the flits still owed of the packet in progress (zero between packets).
+``req_ready`` is high when no replay, retrain or reset is active, and
+``tokens`` and the free slots are each at least ``rem`` when ``rem`` is 2 or
+more, or at least ``rem + 9`` otherwise. A packet whose header is accepted
+thus always has tokens and buffer room for all its flits, and ``req_ready``
+stays high to its end, except that its last flit may wait for room for a
+whole next packet.
+
+Each accepted flit gets its ``frp`` and ``seq`` at the first pipeline stage
+and is written into the retry buffer at ``wr``. ``wr`` then advances. The
+return fields ``rrp`` and ``rtc`` are inserted in a later stage, then the
+CRC, and the word is written into the tx crossing FIFO. The tx_clk side
+sends one word a cycle while the FIFO holds one, with ``tx_valid`` high.
+
+Flow packets carry owed returns. When a pointer or tokens are owed (``rrp``
+or ``rx_rtc`` differ from the values last sent) or a retry request must go
+out, and no flit of the top leaves the first stage in that cycle, the link
+inserts a word with a PRET or IRTRY in flit 0 and NULL in flit 1. A waiting
+packet that lacks tokens or room does not hold a flow packet back. Flow
+packets need neither tokens nor retry buffer room and are not stored.
+
+3.3 Receive
+-----------
+
+The PHY writes one word a cycle into the rx crossing FIFO while
+``rx_valid`` is high. The core side reads faster than the writer, so the
+writer never waits. The checker frames packets across words, checks each
+packet in stream order and acts as follows.
+
+1. A NULL flit is skipped.
+2. A CRC error, a framing error or a sequence error puts the receiver in
+   the error state. It drops every flit, requests a retry (section 3.4) and
+   waits for a replay start.
+3. A good flow packet gives ``rrp`` and ``rtc``, and its flags act.
+4. A good retry-buffer packet whose ``frp`` is not after the last accepted
+   ``frp`` (``(last - frp) mod 1024 < 512``) is a duplicate of a packet
+   already accepted. It gives ``rrp`` and ``rtc`` and is dropped without a
+   sequence check.
+5. Any other good packet must carry the expected ``seq``. It is accepted:
+   its flits leave on ``rsp_*``, ``seq`` advances, its ``frp`` becomes the
+   last accepted one and its length is added to ``rx_rtc``.
+
+Flits leave on ``rsp_*`` only after their packet has passed every check,
+so the checker holds each word for a fixed number of cycles, long enough
+for a 9-flit packet that starts in flit 1. ``rsp_valid`` gives a valid bit
+for each flit of ``rsp_data``. Flow packets, duplicates, NULL flits and
+dropped flits leave a zero, so ``2'b10`` can occur.
+
+In the error state the receiver looks only at flit 0 of each word. It
+leaves the error state at a good IRTRY with the replay start flag in flit 0.
+Flit 1 of that word is NULL, and reception goes on with the next word.
+
+When ``rsp_stop`` is high, accepted flits are no longer added to ``rx_rtc``
+until the next retrain.
+
+3.4 Retry and replay
+--------------------
+
+A retry is requested in two cases: the receiver enters the error state, or
+a good IRTRY with the retry request flag arrives from the far end. Either
+makes the transmit side replay from ``ack`` to ``wr``. When the far end
+asked for it, its ``rrp`` is taken as ``ack`` first, if it is in range. The
+replay starts with a marker word, an IRTRY with the replay start flag in
+flit 0 and NULL in flit 1. The marker also carries the retry request flag
+while the local receiver is in the error state. While the receiver waits
+for the far end's replay, the link sends such a marker and starts a new
+replay every 64 cycles.
+
+The replay pipeline is timed from the edge that registers the retry
+request and the returned pointer (E0).
+
+=====  ===========================================================================
+Edge   Stage
+=====  ===========================================================================
+E0     retry request and returned pointer registered, new words from the top stop
+E1     read pointer loaded, bank rows picked, SRAM address pins sampled;
+       marker word loaded into the E2 stage register
+E2     SRAM data registered, flit order swapped for an odd start
+E3     ``rrp`` and ``rtc`` rewritten
+E4     CRC terms of each flit registered
+E5     CRC folded with the running packet value and inserted; marker into the FIFO
+E6     first replayed word written into the tx crossing FIFO
+=====  ===========================================================================
+
+At E0 new words from the top stop, and words of the normal stream in E1 to
+E5 that are not yet in the FIFO are dropped. They lie in the retry buffer
+inside the replay range, so nothing is lost. The FIFO has a free slot at E5
+and a second at E6 even when it was full at E0.
+
+The read pointer ``rd`` advances by two each cycle, wraps at 1024 and picks
+each bank's row in the same cycle, straight to the SRAM address pins. The
+bank that holds the flit at ``rd`` (bank ``rd[0]``) reads row ``rd[8:1]``,
+and the other bank reads row ``rd[8:1] + rd[0]``. The replay ends at ``wr``.
+A last word with one flit carries NULL in flit 1. A full buffer, 512 flits,
+replays in 256 words. Normal words resume after the last replayed word.
+
+``REPLAY_LATENCY`` (section 5.3) records the core cycles from E0 to the FIFO
+write of the first replayed word of the latest replay. The bound is seven.
+
+Every replay and every retry request sent counts toward the retry limit
+``LINK_CTRL.retry_limit``. The count clears when ``ack`` advances. At the
+limit the link starts a retrain.
+
+3.5 Retrain
+-----------
+
+A retrain starts when the retry limit is reached, when a returned pointer
+is out of range, when a core reset ends, when ``LINK_CTRL.retrain`` is
+written with 1, or when a good TRAIN arrives while the link is up.
+
+On entry the link drops ``link_up`` and ``req_ready``, raises
+``link_retrain``, clears the transmit and receive state (``wr``, ``ack``,
+``rd``, ``tokens``, sequence numbers, last accepted ``frp``, the error state
+and the replay) and sets ``rx_rtc`` to ``RX_GRANT``. The retry buffer rows
+are not cleared; no pointer can reach them until they are written again.
+It then sends a TRAIN word every 16 cycles with flag 21 set and flag 22 set
+once a TRAIN has been received. The receiver ignores everything but good
+TRAIN packets in flit 0. The retrain ends when a TRAIN with flag 22 arrives
+and at least one TRAIN with flag 22 has been sent. The received ``rtc``
+gives the first ``tokens``. The link then lowers ``link_retrain`` and raises
+``link_up``.
+
+The far end clears its pending requests and responses of the link when it
+enters retrain. A TRAIN with flag 22 thus confirms that nothing sent before
+the retrain will be answered. The top reissues or fails requests only after
+``link_up`` rises again.
+
+3.6 Crossing FIFOs
+------------------
+
+Each FIFO holds ``CROSSING_DEPTH`` words. Its pointers count over twice the
+depth in a cyclic Gray sequence that changes exactly one bit at every step,
+the wrap included, and pass two-stage synchronizers. Full and empty come
+straight from the second synchronizer stage. The tx FIFO's output is
+registered onto ``tx_valid`` and ``tx_data``.
+
+4 Top level
+===========
+
+4.1 Ingress
+-----------
+
+Each ingress registers the upstream beat at the north edge. A beat carries
+two flits in the format of section 2 without tail fields, which the link
+fills in. Flit 0 always holds a packet flit. Flit 1 may be NULL only after a
+packet's last flit. Per header the ingress checks, in order:
+
+1. ``tag[10:8]`` equals the port number. A request with another tag is
+   dropped whole and counted in ``TAG_ERRORS``.
+2. The tag's pending-retire bit is clear. Otherwise the request waits.
+3. The fold of the block address matches no ordering window entry and no
+   posted write in the window's compare stages. Otherwise it waits.
+4. A posted write needs a free window entry. Otherwise it waits.
+
+It then writes the tag state of a non-posted request, writes the header into
+the header bank, and forwards the flits to its link. A beat with two
+headers takes two cycles. ``up<N>_req_ready`` is low while the port's logic
+is in reset, during a retrain and its rebuild, while a request waits, and
+while the link does not accept.
+
+4.2 Tag state
+-------------
+
+A tag bank row holds the state of one tag.
+
+=======  ===============  ==================================================
+Bits     Field            Meaning
+=======  ===============  ==================================================
+0        ``outstanding``  a response is expected
+1        ``reissue``      a single-flit request, reissued after a retrain
+7:2      ``cmd``          the request's command
+11:8     ``lng``          the request's length
+33:12    --               zero
+=======  ===============  ==================================================
+
+4.3 Tag pipeline
+----------------
+
+The tag of each response header sets a bit in a 256-bit pending-retire
+bitmap when the header enters the egress. The pipeline takes the lowest set
+bit whenever the bank is free, reads the tag state and writes it back with
+``outstanding`` clear on the next cycle, and then clears the bit. A
+response for a tag that is not outstanding is counted in ``SPURIOUS_RSP``.
+The bank allows one access a cycle. The write-back has the first claim;
+request writes and retire reads alternate when both wait.
+
+4.4 Ordering window
+-------------------
+
+The window holds up to 32 posted writes of all links. An entry has a 16-bit
+fold of the block address (``addr[21:6] xor addr[33:22]`` zero-extended),
+the link, the slot of the write's last flit and its tag. An entry is created
+when the write's header passes the ingress checks, with its slot pending
+until the last flit is forwarded. An entry retires when its link's ``ack``
+passes the slot, in order per link. A later request of any port whose fold
+matches an entry, or a posted write in the window's two compare stages,
+waits. A false match only delays. Requests of different ports in the same
+cycle have no defined order between them.
+
+4.5 Responses
+-------------
+
+Received flits go to the egress register and out on ``up<N>_rsp_*`` with
+their tags unchanged. The egress packs the link's flits into beats of two.
+A NULL flit appears in flit 1 only after a packet's last flit. The egress
+has a two-beat output buffer. The fabric issues a request only when it can
+take the response, so it holds ``rsp_ready`` high while out of reset. When
+the buffer would overflow, the flits are dropped, the port's bit in
+``OVERFLOW`` is set and the link stops returning tokens.
+
+4.6 Retrain and rebuild
+-----------------------
+
+When ``link_retrain`` of link N rises, ingress N takes in and drops the rest
+of any packet in progress and then holds the port. The window removes the
+entries of link N that are not yet acknowledged and sends an ERROR response
+with code 2 for each one's tag through egress N. Tag pipeline N first
+retires the responses that arrived before the retrain. When ``link_up``
+rises, it walks the 256 tags. A tag that is outstanding with ``reissue``
+set is reissued with the header from the header bank and stays
+outstanding. Any other outstanding tag gets an ERROR response with code 1
+and is cleared. The port opens when the walk ends.
+
+After a core reset every tag pipeline writes zero into all 256 rows of its
+tag bank before the walk. No state from before the reset is used.
+
+4.7 Error responses
+-------------------
+
+An ERROR response is a single flit: ``cmd`` 0x3E, ``lng`` 1, the tag, the
+request's command in header bits 26:21 and the code in bits 30:27. Code 1
+means a request lost in a retrain. Code 2 means a posted write lost in a
+retrain. The tail is zero.
+
+5 Register ring
+===============
+
+5.1 Frames
+----------
+
+A 16-bit register ring on ``ring_clk`` enters the top at ``ring_in``,
+passes the top's node and links 0 to 7, and leaves at ``ring_out``. Every
+node is one register stage. The idle word is zero. A frame is a command word
+followed by a data word.
+
+=======  ==========  ========================================================
+Bits     Field       Meaning
+=======  ==========  ========================================================
+15       ``start``   1 in a command word
+14       ``write``   write access
+13       ``done``    set by the target node
+12       ``error``   set by the target node for an unknown address
+11:8     ``hop``     nodes still to pass: 0 is the next node
+7:0      ``addr``    register address
+=======  ==========  ========================================================
+
+A node forwards a command word with ``done`` set unchanged, and one with
+``hop`` not zero with ``hop`` less one. A command word with ``done`` clear
+and ``hop`` zero is taken: the node emits idle words in place of both words,
+performs the access and then emits the command word with ``done`` set,
+followed by the read data or the written data. The top's node has hop 0 and
+link N hop N+1. Only one frame may be on the ring at a time.
+
+5.2 Handshake
+-------------
+
+The access crosses to core_clk by a four-phase handshake with two-stage
+synchronizers. An access to a node whose core logic is in reset completes
+after that reset ends. A ring reset loses a frame in flight; the ring master
+sends it again.
+
+5.3 Registers
+-------------
+
+The link registers (hop N+1) are as follows. Counters are 16 bits, saturate
+and clear when written.
+
+======  ================  ======  =======  ===================================================
+Addr    Name              Access  Reset    Fields
+======  ================  ======  =======  ===================================================
+0x00    LINK_CTRL         RW      0x0008   [7:0] retry_limit; [8] retrain, write 1 to start, reads 0
+0x01    LINK_STATUS       RO      --       [0] up; [1] retrain; [2] replay; [3] rx error state
+0x02    CRC_ERRORS        RC      0        CRC, framing and sequence errors
+0x03    RETRY_COUNT       RC      0        replays started
+0x04    RETRAIN_COUNT     RC      0        retrains started
+0x05    TOKENS            RO      --       [7:0] tokens
+0x06    WR_PTR            RO      --       [9:0] ``wr``
+0x07    ACK_PTR           RO      --       [9:0] ``ack``
+0x08    REPLAY_LATENCY    RO      0        [7:0] E0 to first replayed word, latest replay
+======  ================  ======  =======  ===================================================
+
+The top registers (hop 0) are as follows.
+
+======  ================  ======  =======  ===================================================
+Addr    Name              Access  Reset    Fields
+======  ================  ======  =======  ===================================================
+0x00    TOP_ID            RO      0x5252   identifier
+0x01    OVERFLOW          W1C     0        [7:0] one bit per port
+0x02    TAG_ERRORS        RC      0        requests dropped for a tag outside the port's range
+0x03    SPURIOUS_RSP      RC      0        responses for a tag that is not outstanding
+0x04    WINDOW_COUNT      RO      --       [5:0] entries in use
+0x05    SCRATCH           RW      0        [15:0]
+======  ================  ======  =======  ===================================================
+
+6 Clocks, modes and resets
+==========================
+
+6.1 Clocks
+----------
+
+The clocks are listed below. All are asynchronous to each other.
+
+=========  ==================  ==================  ===========  ===========
+Clock      rru_top port        rru_link port       func period  shift period
+=========  ==================  ==================  ===========  ===========
+core_clk   ``core_clk``        ``core_clk``        1.00 ns      10 ns
+rx_clk     ``phy<N>_rx_clk``   ``rx_clk``          1.28 ns      10 ns
+tx_clk     ``phy<N>_tx_clk``   ``tx_clk``          1.28 ns      10 ns
+ring_clk   ``ring_clk``        ``ring_clk``        10 ns        10 ns
+=========  ==================  ==================  ===========  ===========
+
+6.2 Resets
+----------
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-stage synchronizer in each level. Every other register has a
+synchronous reset or none. Every clock runs while a reset is asserted.
+
+A reset of one domain alone empties the crossings that it touches on both
+sides: each side of a crossing FIFO is held in reset while the reset of
+either side, synchronized into its own domain, is asserted. The effect of
+each reset alone and its minimum length are as follows. The minimum covers
+the other side's synchronizer and four of its clock cycles.
+
+============  =========  =================================================================
+Reset         Minimum    Effect when asserted alone
+============  =========  =================================================================
+core_rst_n    8 ns       core logic of both levels; both crossing FIFOs emptied on both
+                         sides; pending ring access completes after release; at release a
+                         retrain starts and the tag banks are cleared before any port opens
+rx_rst_n      8 ns       rx crossing FIFO emptied on both sides; words in flight lost and
+                         recovered by retry
+tx_rst_n      8 ns       tx crossing FIFO emptied on both sides; words in flight lost and
+                         recovered by retry; ``tx_valid`` low
+ring_rst_n    60 ns      ring registers idle; a frame in flight is lost
+============  =========  =================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``up<N>_req_ready`` is low, the rx FIFO drops words, ``tx_valid`` is low and
+the ring outputs idle words.

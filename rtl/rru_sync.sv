@@ -1,0 +1,29 @@
+// ==========================================================================
+// rru_sync.sv -- two-stage synchronizer
+// ==========================================================================
+
+module rru_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             clear,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      stage1 <= '0;
+      stage2 <= '0;
+    end else begin
+      stage1 <= async_in;
+      stage2 <= stage1;
+    end
+  end
+
+  assign sync_out = stage2;
+
+endmodule
