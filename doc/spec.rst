@@ -565,3 +565,122 @@ ring_rst_n    60 ns      ring registers idle; a frame in flight is lost
 No port accepts a transfer while the logic behind it is in reset.
 ``up<N>_req_ready`` is low, the rx FIFO drops words, ``tx_valid`` is low and
 the ring outputs idle words.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition is a rectangle twice as tall as wide, sized for 54%
+utilization of standard cells and macros over the core after synthesis,
+about 76 x 152 um. Retry buffer bank 0 stands against the west edge,
+mirrored so that its pins face east. Bank 1 stands against the east edge
+with its pins facing west. Both sit at mid-height, so that both pin columns
+face the replay logic between them. The crossing FIFOs and PHY registers
+sit along the south edge, rx in the west half and tx in the east half. The
+request and response registers sit along the north edge.
+
+The partition routes on M1 to M6. A third of the M6 tracks, in horizontal
+bands named in the floorplan script, carry no partition wire or strap and
+stay open in the abstract for the top's buses.
+
+The partition's pins are placed as follows.
+
+=====================================================  ===================
+Pins                                                   Edge
+=====================================================  ===================
+``rx_*``                                               south, west half
+``tx_*``                                               south, east half
+``rsp_*``                                              north, west half
+``req_*``                                              north, east half
+``link_*``, ``core_*``, ``scan_*``, ``test_mode``      north
+``ring_clk``, ``ring_rst_n``                           north
+``ring_in``                                            west
+``ring_out``                                           east
+=====================================================  ===================
+
+7.2 Top
+-------
+
+The eight partitions stand in a row along the south edge of a die of about
+680 x 215 um, link 0 at the west, flush with the core edge, with channels of
+at most 10 um. Above each partition its slice of the top holds that link's
+ingress, egress, tag pipeline, tag bank and header bank. The upstream port
+pair's pins stand straight above on the north edge, and the PHY pins of
+link N below it on the south edge. The ordering window and the top's ring
+node sit between slices 3 and 4. The top routes up to M7.
+
+7.3 Power
+---------
+
+The partition grid has followpin rails, M5 and M6 straps and its supply
+pins on M6 straps. The top joins them from M7 straps. An M8 and M9 mesh
+over the whole die carries the current, fed at bump points on M9 at a 50 um
+pitch. M7 alone cannot carry it, because each strap over a partition is fed
+only from the north strip and runs 152 um. The static IR limit of 3% per
+rail is shared as 0.5% in the partition and 2.5% at the top. Macro power is
+taken as 4 mW for each 256x128 macro and 2.5 mW for each other macro.
+
+8 Clocks and budgets
+====================
+
+8.1 Clock trees
+---------------
+
+core_clk enters the top at the north centre. The top's tree reaches each
+partition's clock pin at 245 ps and its own sinks at 595 ps, and each
+partition's tree adds 350 ps. Skew is at most 80 ps in a partition and
+100 ps across levels, besides deliberate offsets of at most 60 ps. Every
+offset is listed with its endpoint, the path it serves and its setup and
+hold slack at both corners. In each slice the top's boundary registers and
+the partition's clock pin hang on one trunk branch, so that the boundary
+skew stays within 15 ps at FF. SRAM clocks are taken early by listed
+offsets, which pays the macros' 50 ps input hold and gives their read data
+more time. The rx_clk and tx_clk trees are kept short, because the PHY
+interface is timed at the pins.
+
+8.2 Port budgets
+----------------
+
+Port budgets are as follows. "Mean" means the mean clock arrival at the
+registers of the port's paths.
+
+==================================  ===================================  =====================
+Interface                           Budget                               Timed against
+==================================  ===================================  =====================
+PHY receive                         input 0.45 ns max, 0 min             rx_clk at the pin
+PHY transmit                        output 0.45 ns max, 0 min            tx_clk at the pin
+upstream streams                    0.5 ns in and out, 0 min             mean
+ring                                4.0 ns in and out, 0 min             mean
+rru_link core_clk ports             0.60 ns outside, 0 min               mean
+every data port in shift mode       3.0 ns outside, 0 min                mean
+==================================  ===================================  =====================
+
+The partition's core_clk budget of 0.60 ns covers the top's boundary
+register, its clock-to-output of about 60 ps at SS, the channel wire and
+the 15 ps boundary skew, with both sides registered. Setup is signed off at
+SS (0.63 V, 100 C) with 5% OCV and hold at SS and FF. Setup uncertainty is
+30 ps on core_clk, 40 ps on rx_clk and tx_clk and 300 ps on ring_clk; hold
+uncertainty is 10 ps. Every crossing path is bounded by a maximum delay of
+0.5 ns without clock latency, and has no hold check.
+
+8.3 Area budgets
+----------------
+
+Hold buffers stay under 8% of cell area in the partition and 10% at the
+top. SLVT cells are at most 32% of the cells. RVT is the base flavour, with
+LVT and SLVT for repair.
+
+9 Verification
+==============
+
+The link has a testbench of its own, and the top's testbench runs all eight
+links against a far-end model of the cube's link layer. Both check every
+response against a reference model. The workload run measures
+``link_flits_per_cycle``, the lowest over links and directions of flits
+moved per PHY cycle after the first 64 cycles, which must be at least 1.98.
+The replay runs measure ``replay_latency_cycles`` (at most 7) and
+``replay_span_cycles`` (a full buffer, at most 256). Two Murphi models check
+the link retry protocol with the ordering window and the top's tag pipeline
+before the RTL.
