@@ -1,0 +1,38 @@
+# ==========================================================================
+# Makefile -- Meersburg-RRU build, checks and sign-off
+# ==========================================================================
+
+SHELL   := /bin/bash
+LEVELS  := rru_link rru_top
+SIGNOFF ?= signoff
+JOBS    ?= 8
+
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: all ci bench early signoff clean
+
+all: ci
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+ci: bench flow-ci early
+
+bench:
+	$(SIGNOFF) run signoff/rru_link.toml -j $(JOBS) --only lock,design,bench --out build/signoff/ci_rru_link
+	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/ci_rru_top
+
+early: flow-ci synth-rru_top
+	$(SIGNOFF) run signoff/rru_link.toml -j $(JOBS) --early $(call flow_results,rru_link)/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) --early $(call flow_results,rru_top)/1_synth.v
+
+# --------------------------------------------------------------------------
+# Full sign-off of both levels
+# --------------------------------------------------------------------------
+signoff:
+	$(SIGNOFF) run signoff/rru_link.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS)
+
+clean:
+	rm -rf build/flow_* build/signoff

@@ -1,0 +1,7 @@
+# ==========================================================================
+# shift.sdc -- rru_link constraints, scan shift mode
+# ==========================================================================
+
+set sdc_mode   shift
+set sdc_driver 1
+source [file join [file dirname [info script]] rru_link.sdc]

@@ -1,0 +1,104 @@
+# ==========================================================================
+# scan_stitch.tcl -- stitch scan chains by location, one per clock
+# ==========================================================================
+# Chain k runs from scan_in[k] to scan_out[k] through every scan flop of the
+# k-th clock in RRU_SCAN_CHAINS. Flops are taken in a serpentine over their
+# global placement. SDFH has only QN, so every stage inverts.
+
+set block [ord::get_db_block]
+
+source [file join [file dirname [info script]] scan_lib.tcl]
+
+# --------------------------------------------------------------------------
+# Scan flops by clock
+# --------------------------------------------------------------------------
+set chain_clocks $::env(RRU_SCAN_CHAINS)
+foreach clock $chain_clocks {
+    set members($clock) {}
+}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [scan_clock_root [$inst findITerm CLK]]
+    if {$clock ni $chain_clocks} {
+        utl::error FLW 1 "scan_stitch: [$inst getName] is clocked by '$clock', which has no chain"
+    }
+    lappend members($clock) $inst
+}
+
+# --------------------------------------------------------------------------
+# Serpentine order and stitching
+# --------------------------------------------------------------------------
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+foreach clock $chain_clocks chain [lsearch -all $chain_clocks *] {
+    set flops $members($clock)
+    set count [llength $flops]
+    if {$count == 0} {
+        utl::warn FLW 2 "scan_stitch: no scan flops on $clock"
+        continue
+    }
+
+    set band [expr {max(1.08, sqrt(double([$core dx]) * [$core dy] / $dbu / $dbu / $count) * 1.5)}]
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set stripe [expr {int(double([$core yMax] - $y) / $dbu / $band)}]
+        set along [expr {$stripe % 2 ? -$x : $x}]
+        lappend keyed [list $stripe $along $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+
+    # The chain must not end on a crossing's receiving flop
+    set last [expr {[llength $ordered] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        if {![scan_crossing_receiver [lindex $ordered $index] $clock]} break
+    }
+    if {$index < 0} {
+        utl::error FLW 3 "scan_stitch: every flop of $clock receives a crossing"
+    }
+    if {$index != $last} {
+        set tail [lindex $ordered $index]
+        set ordered [lreplace $ordered $index $index]
+        lappend ordered $tail
+    }
+
+    # Scan input port to the first flop
+    set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$scan_in eq "NULL"} {
+        set scan_in [odb::dbNet_create $block "scan_in\[$chain\]"]
+        [$block findBTerm "scan_in\[$chain\]"] connect $scan_in
+    }
+    set previous $scan_in
+    foreach inst $ordered {
+        set serial [$inst findITerm SI]
+        $serial disconnect
+        $serial connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    # Last flop to the scan output port, in place of the constant
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        foreach iterm [$old getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+            }
+        }
+        if {[llength [$old getITerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+
+    utl::report "scan_stitch: chain $chain on $clock, $count flops"
+}

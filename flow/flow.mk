@@ -1,0 +1,109 @@
+# ==========================================================================
+# flow.mk -- place and route targets of both levels
+# ==========================================================================
+
+FLOW_MK      := $(abspath $(lastword $(MAKEFILE_LIST)))
+FLOW_ROOT    := $(abspath $(dir $(FLOW_MK))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can
+# extend it. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Sources come from the design description, read once here rather than in
+# every sub-make of the flow
+flow_list = $(addprefix $(FLOW_ROOT)/,$(shell python3 $(FLOW_ROOT)/flow/common/design_files.py \
+	$(FLOW_ROOT)/designs/$(1).json $(2)))
+
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	VERILOG_FILES="$(call flow_list,$(1),files)" \
+	VERILOG_INCLUDE_DIRS="$(call flow_list,$(1),inc)" \
+	WORK_HOME=$(FLOW_ROOT)/build/flow_$(1) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(FLOW_ARGS)
+
+flow_results = $(FLOW_ROOT)/build/flow_$(1)/results/asap7/$(1)/base
+
+# --------------------------------------------------------------------------
+# Stages of each level
+# --------------------------------------------------------------------------
+.PHONY: synth-rru_link floorplan-rru_link place-rru_link cts-rru_link
+synth-rru_link:
+	$(call flow_orfs,rru_link) synth
+floorplan-rru_link:
+	$(call flow_orfs,rru_link) floorplan
+place-rru_link:
+	$(call flow_orfs,rru_link) place
+cts-rru_link:
+	$(call flow_orfs,rru_link) cts
+
+# Partition views for the top, from the placed database until the routed
+# one exists, one corner per session
+LINK_ABSTRACT_SOURCE ?= 3_place
+
+.PHONY: abstract-rru_link
+abstract-rru_link:
+	for corner in slow fast; do \
+		$(call flow_orfs,rru_link) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
+			ABSTRACT_SOURCE=$(LINK_ABSTRACT_SOURCE) || exit 1; \
+	done
+
+.PHONY: synth-rru_top floorplan-rru_top place-rru_top
+synth-rru_top:
+	$(call flow_orfs,rru_top) synth
+floorplan-rru_top:
+	$(call flow_orfs,rru_top) floorplan
+place-rru_top:
+	$(call flow_orfs,rru_top) place
+
+# --------------------------------------------------------------------------
+# Floorplan and scan checks
+# --------------------------------------------------------------------------
+CHECK_STAGE ?= 3_place
+
+.PHONY: check-floorplan-rru_link check-floorplan-rru_top
+check-floorplan-rru_link check-floorplan-rru_top: check-floorplan-%:
+	cd $(FLOW_ROOT) && CHECK_LEVEL=$* CHECK_DB=$(call flow_results,$*)/$(CHECK_STAGE).odb \
+		openroad -no_init -exit -threads 1 -log build/flow_$*/check_floorplan.log \
+		scripts/check_floorplan.tcl
+
+# --------------------------------------------------------------------------
+# Continuous integration: rru_link through global placement
+# --------------------------------------------------------------------------
+.PHONY: flow-ci
+flow-ci:
+	rm -rf $(FLOW_ROOT)/build/flow_rru_link
+	$(call flow_orfs,rru_link) $(call flow_results,rru_link)/3_3_place_gp.odb
+	$(call flow_orfs,rru_link) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/ci_check.tcl \
+		RUN_LOG_NAME_STEM=ci_check RRU_CHECK_DB=3_3_place_gp.odb
+	$(MAKE) -f $(FLOW_MK) check-floorplan-rru_link CHECK_STAGE=3_3_place_gp
+
+# --------------------------------------------------------------------------
+# Timing at placement
+# --------------------------------------------------------------------------
+.PHONY: timing-rru_link timing-rru_top
+timing-rru_link timing-rru_top: timing-%:
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/timing_report.tcl \
+		RUN_LOG_NAME_STEM=rru_timing RRU_REPORT_DB=3_place.odb
+
+# A script of one's own in the flow's environment: make run-LEVEL SCRIPT=file
+.PHONY: run-rru_link run-rru_top
+run-rru_link run-rru_top: run-%:
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(SCRIPT)))
+
+# --------------------------------------------------------------------------
+# Layout pictures of the placed levels
+# --------------------------------------------------------------------------
+PICTURE_SIZE_rru_link = WIDTH=300 HEIGHT=600
+PICTURE_SIZE_rru_top  = WIDTH=900 HEIGHT=300
+
+.PHONY: picture-rru_link picture-rru_top
+picture-rru_link picture-rru_top: picture-%:
+	PICTURE_DB=$(call flow_results,$*)/3_place.odb PICTURE_BOXES=$(FLOW_ROOT)/build/flow_$*/picture.txt \
+		openroad -no_init -exit -threads 1 $(FLOW_ROOT)/flow/common/picture_boxes.tcl
+	BOXES=$(FLOW_ROOT)/build/flow_$*/picture.txt PNG=$(FLOW_ROOT)/runs/$*-place.png $(PICTURE_SIZE_$*) \
+		klayout -zz -r $(FLOW_ROOT)/flow/common/picture.py

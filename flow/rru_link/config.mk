@@ -1,0 +1,78 @@
+# ==========================================================================
+# config.mk -- rru_link flow settings for OpenROAD-flow-scripts
+# ==========================================================================
+
+RRU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_DIR := $(RRU_ROOT)/flow/rru_link
+
+export DESIGN_NAME     = rru_link
+export DESIGN_NICKNAME = rru_link
+export PLATFORM        = asap7
+
+# --------------------------------------------------------------------------
+# Sources and constraints
+# --------------------------------------------------------------------------
+DESIGN_JSON := $(RRU_ROOT)/designs/rru_link.json
+export VERILOG_FILES ?= $(addprefix $(RRU_ROOT)/,$(shell python3 $(RRU_ROOT)/flow/common/design_files.py $(DESIGN_JSON) files))
+export VERILOG_INCLUDE_DIRS ?= $(addprefix $(RRU_ROOT)/,$(shell python3 $(RRU_ROOT)/flow/common/design_files.py $(DESIGN_JSON) inc))
+export RRU_SDC_FILE    = $(RRU_ROOT)/constraints/rru_link/flow.sdc
+export RRU_VIEW_SDC_FILE = $(RRU_ROOT)/constraints/rru_link/view.sdc
+
+# The flow copies its SDC into the results, where a relative source would
+# fail, so it reads a one-line file that sources the constraints in place.
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+$(shell mkdir -p $(WORK_HOME); grep -qsx 'source $(RRU_SDC_FILE)' $(SDC_FILE) || echo 'source $(RRU_SDC_FILE)' > $(SDC_FILE))
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# --------------------------------------------------------------------------
+# Libraries and corners
+# --------------------------------------------------------------------------
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_SCRIPT            = $(RRU_ROOT)/flow/common/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+export CORE_UTILIZATION   = 54
+export CORE_ASPECT_RATIO  = 2
+export CORE_MARGIN        = 1
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+export POST_FLOORPLAN_TCL = $(RRU_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL            = $(BLOCK_DIR)/pdn.tcl
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+export PLACE_DENSITY      = 0.62
+export IO_PLACER_H        = M4
+export IO_PLACER_V        = M5
+export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/io.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RRU_ROOT)/flow/common/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(RRU_ROOT)/flow/common/place_repair.tcl
+export RRU_SCAN_CHAINS    = core_clk rx_clk tx_clk ring_clk
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL       = $(BLOCK_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN  = 15

@@ -1,0 +1,100 @@
+# ==========================================================================
+# config.mk -- rru_top flow settings for OpenROAD-flow-scripts
+# ==========================================================================
+
+RRU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_DIR := $(RRU_ROOT)/flow/rru_top
+LINK_RESULTS := $(RRU_ROOT)/build/flow_rru_link/results/asap7/rru_link/base
+
+export DESIGN_NAME     = rru_top
+export DESIGN_NICKNAME = rru_top
+export PLATFORM        = asap7
+
+# --------------------------------------------------------------------------
+# Sources and constraints
+# --------------------------------------------------------------------------
+DESIGN_JSON := $(RRU_ROOT)/designs/rru_top.json
+export VERILOG_FILES ?= $(addprefix $(RRU_ROOT)/,$(shell python3 $(RRU_ROOT)/flow/common/design_files.py $(DESIGN_JSON) files))
+export VERILOG_INCLUDE_DIRS ?= $(addprefix $(RRU_ROOT)/,$(shell python3 $(RRU_ROOT)/flow/common/design_files.py $(DESIGN_JSON) inc))
+export RRU_SDC_FILE    = $(RRU_ROOT)/constraints/rru_top/flow.sdc
+
+# The flow copies its SDC into the results, where a relative source would
+# fail, so it reads a one-line file that sources the constraints in place.
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+$(shell mkdir -p $(WORK_HOME); grep -qsx 'source $(RRU_SDC_FILE)' $(SDC_FILE) || echo 'source $(RRU_SDC_FILE)' > $(SDC_FILE))
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# --------------------------------------------------------------------------
+# Libraries, macros and the partition
+# --------------------------------------------------------------------------
+# The partition comes as the abstract that its own flow writes, from the
+# database named by its ABSTRACT_SOURCE.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(LINK_RESULTS)/rru_link.lef
+MACRO_LIBS             = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# Synthesis blackboxes the partition from its RTL, because the front end
+# passes its parameter to every instance, which the view's cell lacks. The
+# partition's own macro is named too, because its RTL stays in the file list
+# and the front end elaborates it all the same.
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SYNTH_BLACKBOXES = rru_link
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LINK_RESULTS)/rru_link_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LINK_RESULTS)/rru_link_fast.lib
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_SCRIPT            = $(RRU_ROOT)/flow/common/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+# Eight partitions in a row with 9 um channels, a slice of 60 um above them,
+# and 2 um between core and die.
+LINK_SIZE     := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(LINK_RESULTS)/rru_link.lef 2>/dev/null)
+LINK_WIDTH    := $(word 1,$(LINK_SIZE))
+LINK_HEIGHT   := $(word 2,$(LINK_SIZE))
+export RRU_CHANNEL     = 9.0
+export RRU_SLICE       = 60.0
+export RRU_MARGIN      = 2.0
+CORE_WIDTH    := $(shell echo "8 * $(LINK_WIDTH) + 7 * $(RRU_CHANNEL)" | bc -l)
+CORE_HEIGHT   := $(shell echo "$(LINK_HEIGHT) + $(RRU_SLICE)" | bc -l)
+export DIE_AREA  = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(RRU_MARGIN)" | bc -l) $(shell echo "$(CORE_HEIGHT) + 2 * $(RRU_MARGIN)" | bc -l)
+export CORE_AREA = $(RRU_MARGIN) $(RRU_MARGIN) $(shell echo "$(CORE_WIDTH) + $(RRU_MARGIN)" | bc -l) $(shell echo "$(CORE_HEIGHT) + $(RRU_MARGIN)" | bc -l)
+
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export POST_FLOORPLAN_TCL = $(RRU_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL            = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(BLOCK_DIR)/bumps.tcl
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+export PLACE_DENSITY      = 0.60
+export IO_PLACER_H        = M4
+export IO_PLACER_V        = M5
+export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/io.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RRU_ROOT)/flow/common/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(RRU_ROOT)/flow/common/place_repair.tcl
+export RRU_SCAN_CHAINS    = core_clk ring_clk
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL       = $(BLOCK_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN  = 15

@@ -1,0 +1,71 @@
+# ==========================================================================
+# floorplan.tcl -- rru_top partitions in a row, slice banks above
+# ==========================================================================
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set row_height 0.270
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Instances of a master, keyed by the slice number in their name
+proc by_slice {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name &&
+            [regexp {(\d+)} [$inst getName] -> slice]} {
+            dict set found $slice [$inst getName]
+        }
+    }
+    return $found
+}
+
+# --------------------------------------------------------------------------
+# Partitions
+# --------------------------------------------------------------------------
+# Link 0 stands at the west end and every partition on the south core edge,
+# so its PHY pins face the die edge. Channels are RRU_CHANNEL wide.
+set links [by_slice rru_link]
+if {[dict size $links] != 8} {
+    utl::error FLW 20 "floorplan: expected eight partitions, found [dict size $links]"
+}
+set link_master [[$block findInst [dict get $links 0]] getMaster]
+set link_width  [microns [$link_master getWidth]]
+set link_height [microns [$link_master getHeight]]
+set channel $::env(RRU_CHANNEL)
+set west  [microns [$core xMin]]
+set south [microns [$core yMin]]
+
+dict for {slice name} $links {
+    place_macro -macro_name $name -orientation R0 \
+        -location [list [expr {$west + $slice * ($link_width + $channel)}] $south]
+}
+
+# --------------------------------------------------------------------------
+# Tag and header banks
+# --------------------------------------------------------------------------
+# Each slice's banks stand at mid-height above its partition: the tag bank
+# at the west end mirrored, the header bank at the east end, both with their
+# pins toward the slice's logic between them.
+set tags    [by_slice fakeram7_256x34]
+set headers [by_slice fakeram_256x64]
+set slice_bottom [expr {$south + $link_height}]
+set slice_top    [microns [$core yMax]]
+
+dict for {slice name} $tags {
+    set master [[$block findInst $name] getMaster]
+    set height [microns [$master getHeight]]
+    set y [expr {round((($slice_bottom + $slice_top - $height) / 2.0) / $row_height) * $row_height}]
+    set x [expr {$west + $slice * ($link_width + $channel) + 2.0}]
+    place_macro -macro_name $name -orientation MY -location [list $x $y]
+}
+dict for {slice name} $headers {
+    set master [[$block findInst $name] getMaster]
+    set width  [microns [$master getWidth]]
+    set height [microns [$master getHeight]]
+    set y [expr {round((($slice_bottom + $slice_top - $height) / 2.0) / $row_height) * $row_height}]
+    set x [expr {$west + $slice * ($link_width + $channel) + $link_width - $width - 2.0}]
+    place_macro -macro_name $name -orientation R0 -location [list $x $y]
+}

@@ -1,0 +1,537 @@
+// ==========================================================================
+// rru_top.sv -- top level: slices, ordering window, ring, partitions
+// ==========================================================================
+
+module rru_top (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+
+  input  logic         up0_req_valid,
+  output logic         up0_req_ready,
+  input  logic [255:0] up0_req_data,
+  output logic         up0_rsp_valid,
+  input  logic         up0_rsp_ready,
+  output logic [255:0] up0_rsp_data,
+  input  logic         up1_req_valid,
+  output logic         up1_req_ready,
+  input  logic [255:0] up1_req_data,
+  output logic         up1_rsp_valid,
+  input  logic         up1_rsp_ready,
+  output logic [255:0] up1_rsp_data,
+  input  logic         up2_req_valid,
+  output logic         up2_req_ready,
+  input  logic [255:0] up2_req_data,
+  output logic         up2_rsp_valid,
+  input  logic         up2_rsp_ready,
+  output logic [255:0] up2_rsp_data,
+  input  logic         up3_req_valid,
+  output logic         up3_req_ready,
+  input  logic [255:0] up3_req_data,
+  output logic         up3_rsp_valid,
+  input  logic         up3_rsp_ready,
+  output logic [255:0] up3_rsp_data,
+  input  logic         up4_req_valid,
+  output logic         up4_req_ready,
+  input  logic [255:0] up4_req_data,
+  output logic         up4_rsp_valid,
+  input  logic         up4_rsp_ready,
+  output logic [255:0] up4_rsp_data,
+  input  logic         up5_req_valid,
+  output logic         up5_req_ready,
+  input  logic [255:0] up5_req_data,
+  output logic         up5_rsp_valid,
+  input  logic         up5_rsp_ready,
+  output logic [255:0] up5_rsp_data,
+  input  logic         up6_req_valid,
+  output logic         up6_req_ready,
+  input  logic [255:0] up6_req_data,
+  output logic         up6_rsp_valid,
+  input  logic         up6_rsp_ready,
+  output logic [255:0] up6_rsp_data,
+  input  logic         up7_req_valid,
+  output logic         up7_req_ready,
+  input  logic [255:0] up7_req_data,
+  output logic         up7_rsp_valid,
+  input  logic         up7_rsp_ready,
+  output logic [255:0] up7_rsp_data,
+
+  input  logic         phy0_rx_clk,
+  input  logic         phy0_rx_rst_n,
+  input  logic         phy0_rx_valid,
+  input  logic [255:0] phy0_rx_data,
+  input  logic         phy0_tx_clk,
+  input  logic         phy0_tx_rst_n,
+  output logic         phy0_tx_valid,
+  output logic [255:0] phy0_tx_data,
+  input  logic         phy1_rx_clk,
+  input  logic         phy1_rx_rst_n,
+  input  logic         phy1_rx_valid,
+  input  logic [255:0] phy1_rx_data,
+  input  logic         phy1_tx_clk,
+  input  logic         phy1_tx_rst_n,
+  output logic         phy1_tx_valid,
+  output logic [255:0] phy1_tx_data,
+  input  logic         phy2_rx_clk,
+  input  logic         phy2_rx_rst_n,
+  input  logic         phy2_rx_valid,
+  input  logic [255:0] phy2_rx_data,
+  input  logic         phy2_tx_clk,
+  input  logic         phy2_tx_rst_n,
+  output logic         phy2_tx_valid,
+  output logic [255:0] phy2_tx_data,
+  input  logic         phy3_rx_clk,
+  input  logic         phy3_rx_rst_n,
+  input  logic         phy3_rx_valid,
+  input  logic [255:0] phy3_rx_data,
+  input  logic         phy3_tx_clk,
+  input  logic         phy3_tx_rst_n,
+  output logic         phy3_tx_valid,
+  output logic [255:0] phy3_tx_data,
+  input  logic         phy4_rx_clk,
+  input  logic         phy4_rx_rst_n,
+  input  logic         phy4_rx_valid,
+  input  logic [255:0] phy4_rx_data,
+  input  logic         phy4_tx_clk,
+  input  logic         phy4_tx_rst_n,
+  output logic         phy4_tx_valid,
+  output logic [255:0] phy4_tx_data,
+  input  logic         phy5_rx_clk,
+  input  logic         phy5_rx_rst_n,
+  input  logic         phy5_rx_valid,
+  input  logic [255:0] phy5_rx_data,
+  input  logic         phy5_tx_clk,
+  input  logic         phy5_tx_rst_n,
+  output logic         phy5_tx_valid,
+  output logic [255:0] phy5_tx_data,
+  input  logic         phy6_rx_clk,
+  input  logic         phy6_rx_rst_n,
+  input  logic         phy6_rx_valid,
+  input  logic [255:0] phy6_rx_data,
+  input  logic         phy6_tx_clk,
+  input  logic         phy6_tx_rst_n,
+  output logic         phy6_tx_valid,
+  output logic [255:0] phy6_tx_data,
+  input  logic         phy7_rx_clk,
+  input  logic         phy7_rx_rst_n,
+  input  logic         phy7_rx_valid,
+  input  logic [255:0] phy7_rx_data,
+  input  logic         phy7_tx_clk,
+  input  logic         phy7_tx_rst_n,
+  output logic         phy7_tx_valid,
+  output logic [255:0] phy7_tx_data,
+
+  input  logic         ring_clk,
+  input  logic         ring_rst_n,
+  input  logic [15:0]  ring_in,
+  output logic [15:0]  ring_out,
+
+  input  logic         scan_en,
+  input  logic         test_mode,
+  // Chains 0 and 1 are stitched by the flow
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [33:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [33:0]  scan_out
+);
+
+  localparam int PORTS = 8;
+
+  // ------------------------------------------------------------------------
+  // Port groups as arrays
+  // ------------------------------------------------------------------------
+  logic [PORTS-1:0]        up_req_valid;
+  logic [PORTS-1:0]        up_req_ready;
+  logic [PORTS-1:0][255:0] up_req_data;
+  logic [PORTS-1:0]        up_rsp_valid;
+  logic [PORTS-1:0]        up_rsp_ready;
+  logic [PORTS-1:0][255:0] up_rsp_data;
+
+  logic [PORTS-1:0]        phy_rx_clk;
+  logic [PORTS-1:0]        phy_rx_rst_n;
+  logic [PORTS-1:0]        phy_rx_valid;
+  logic [PORTS-1:0][255:0] phy_rx_data;
+  logic [PORTS-1:0]        phy_tx_clk;
+  logic [PORTS-1:0]        phy_tx_rst_n;
+  logic [PORTS-1:0]        phy_tx_valid;
+  logic [PORTS-1:0][255:0] phy_tx_data;
+
+  assign up_req_valid = {up7_req_valid, up6_req_valid, up5_req_valid, up4_req_valid,
+                         up3_req_valid, up2_req_valid, up1_req_valid, up0_req_valid};
+  assign up_req_data  = {up7_req_data, up6_req_data, up5_req_data, up4_req_data,
+                         up3_req_data, up2_req_data, up1_req_data, up0_req_data};
+  assign up_rsp_ready = {up7_rsp_ready, up6_rsp_ready, up5_rsp_ready, up4_rsp_ready,
+                         up3_rsp_ready, up2_rsp_ready, up1_rsp_ready, up0_rsp_ready};
+
+  assign up0_req_ready = up_req_ready[0];
+  assign up1_req_ready = up_req_ready[1];
+  assign up2_req_ready = up_req_ready[2];
+  assign up3_req_ready = up_req_ready[3];
+  assign up4_req_ready = up_req_ready[4];
+  assign up5_req_ready = up_req_ready[5];
+  assign up6_req_ready = up_req_ready[6];
+  assign up7_req_ready = up_req_ready[7];
+
+  assign up0_rsp_valid = up_rsp_valid[0];
+  assign up1_rsp_valid = up_rsp_valid[1];
+  assign up2_rsp_valid = up_rsp_valid[2];
+  assign up3_rsp_valid = up_rsp_valid[3];
+  assign up4_rsp_valid = up_rsp_valid[4];
+  assign up5_rsp_valid = up_rsp_valid[5];
+  assign up6_rsp_valid = up_rsp_valid[6];
+  assign up7_rsp_valid = up_rsp_valid[7];
+
+  assign up0_rsp_data = up_rsp_data[0];
+  assign up1_rsp_data = up_rsp_data[1];
+  assign up2_rsp_data = up_rsp_data[2];
+  assign up3_rsp_data = up_rsp_data[3];
+  assign up4_rsp_data = up_rsp_data[4];
+  assign up5_rsp_data = up_rsp_data[5];
+  assign up6_rsp_data = up_rsp_data[6];
+  assign up7_rsp_data = up_rsp_data[7];
+
+  assign phy_rx_clk   = {phy7_rx_clk, phy6_rx_clk, phy5_rx_clk, phy4_rx_clk,
+                         phy3_rx_clk, phy2_rx_clk, phy1_rx_clk, phy0_rx_clk};
+  assign phy_rx_rst_n = {phy7_rx_rst_n, phy6_rx_rst_n, phy5_rx_rst_n, phy4_rx_rst_n,
+                         phy3_rx_rst_n, phy2_rx_rst_n, phy1_rx_rst_n, phy0_rx_rst_n};
+  assign phy_rx_valid = {phy7_rx_valid, phy6_rx_valid, phy5_rx_valid, phy4_rx_valid,
+                         phy3_rx_valid, phy2_rx_valid, phy1_rx_valid, phy0_rx_valid};
+  assign phy_rx_data  = {phy7_rx_data, phy6_rx_data, phy5_rx_data, phy4_rx_data,
+                         phy3_rx_data, phy2_rx_data, phy1_rx_data, phy0_rx_data};
+  assign phy_tx_clk   = {phy7_tx_clk, phy6_tx_clk, phy5_tx_clk, phy4_tx_clk,
+                         phy3_tx_clk, phy2_tx_clk, phy1_tx_clk, phy0_tx_clk};
+  assign phy_tx_rst_n = {phy7_tx_rst_n, phy6_tx_rst_n, phy5_tx_rst_n, phy4_tx_rst_n,
+                         phy3_tx_rst_n, phy2_tx_rst_n, phy1_tx_rst_n, phy0_tx_rst_n};
+
+  assign phy0_tx_valid = phy_tx_valid[0];
+  assign phy1_tx_valid = phy_tx_valid[1];
+  assign phy2_tx_valid = phy_tx_valid[2];
+  assign phy3_tx_valid = phy_tx_valid[3];
+  assign phy4_tx_valid = phy_tx_valid[4];
+  assign phy5_tx_valid = phy_tx_valid[5];
+  assign phy6_tx_valid = phy_tx_valid[6];
+  assign phy7_tx_valid = phy_tx_valid[7];
+
+  assign phy0_tx_data = phy_tx_data[0];
+  assign phy1_tx_data = phy_tx_data[1];
+  assign phy2_tx_data = phy_tx_data[2];
+  assign phy3_tx_data = phy_tx_data[3];
+  assign phy4_tx_data = phy_tx_data[4];
+  assign phy5_tx_data = phy_tx_data[5];
+  assign phy6_tx_data = phy_tx_data[6];
+  assign phy7_tx_data = phy_tx_data[7];
+
+  // ------------------------------------------------------------------------
+  // Reset synchronizers
+  // ------------------------------------------------------------------------
+  logic core_rst_sync_n;
+  logic ring_rst_sync_n;
+
+  rru_reset_sync u_core_reset_sync (
+    .clk         (core_clk),
+    .rst_n_async (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (core_rst_sync_n)
+  );
+
+  rru_reset_sync u_ring_reset_sync (
+    .clk         (ring_clk),
+    .rst_n_async (ring_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (ring_rst_sync_n)
+  );
+
+  // ------------------------------------------------------------------------
+  // Scan
+  // ------------------------------------------------------------------------
+  logic [PORTS-1:0][3:0] link_scan_out;
+
+  assign scan_out[1:0] = 2'b00;
+
+  for (genvar n = 0; n < PORTS; n++) begin : g_scan
+    assign scan_out[2 + 4*n +: 4] = link_scan_out[n];
+  end
+
+  // ------------------------------------------------------------------------
+  // Ring path and top registers
+  // ------------------------------------------------------------------------
+  logic [PORTS:0][15:0] ring_hop;
+
+  logic        access_valid;
+  logic        access_write;
+  logic [7:0]  access_addr;
+  logic [15:0] access_wdata;
+  logic        access_done;
+  logic [15:0] access_rdata;
+  logic        access_error;
+
+  rru_ring_node u_ring_node (
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_sync_n),
+    .ring_in      (ring_in),
+    .ring_out     (ring_hop[0]),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_sync_n),
+    .access_valid (access_valid),
+    .access_write (access_write),
+    .access_addr  (access_addr),
+    .access_wdata (access_wdata),
+    .access_done  (access_done),
+    .access_rdata (access_rdata),
+    .access_error (access_error)
+  );
+
+  assign ring_out = ring_hop[PORTS];
+
+  logic [PORTS-1:0] overflow_event;
+  logic [PORTS-1:0] tag_error_event;
+  logic [PORTS-1:0] spurious_event;
+  logic [5:0]       window_count;
+
+  rru_top_regs u_regs (
+    .clk             (core_clk),
+    .rst_n           (core_rst_sync_n),
+    .access_valid    (access_valid),
+    .access_write    (access_write),
+    .access_addr     (access_addr),
+    .access_wdata    (access_wdata),
+    .access_done     (access_done),
+    .access_rdata    (access_rdata),
+    .access_error    (access_error),
+    .overflow_event  (overflow_event),
+    .tag_error_event (tag_error_event),
+    .spurious_event  (spurious_event),
+    .window_count    (window_count)
+  );
+
+  // ------------------------------------------------------------------------
+  // Ordering window
+  // ------------------------------------------------------------------------
+  logic [PORTS-1:0]       query_valid;
+  logic [PORTS-1:0][15:0] query_fold;
+  logic [PORTS-1:0]       query_posted;
+  logic [PORTS-1:0]       subject_posted;
+  logic [PORTS-1:0][7:0]  query_tag;
+  logic [PORTS-1:0][5:0]  query_cmd;
+  logic [PORTS-1:0]       result_valid;
+  logic [PORTS-1:0]       result_pass;
+  logic [PORTS-1:0][4:0]  result_entry;
+  logic [PORTS-1:0]       commit_valid;
+  logic [PORTS-1:0]       commit_keep;
+  logic [PORTS-1:0][4:0]  commit_entry;
+  logic [PORTS-1:0]       slot_valid;
+  logic [PORTS-1:0][4:0]  slot_entry;
+  logic [PORTS-1:0][9:0]  slot_ptr;
+  logic [PORTS-1:0]       window_flush;
+  logic [PORTS-1:0]       window_error_valid;
+  logic [PORTS-1:0]       window_error_ready;
+  logic [7:0]             window_error_tag;
+  logic [5:0]             window_error_cmd;
+
+  logic [PORTS-1:0]       link_up_q;
+  logic [PORTS-1:0]       link_retrain_q;
+  logic [PORTS-1:0][9:0]  link_ack_ptr_q;
+
+  rru_order_window u_window (
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .query_valid   (query_valid),
+    .query_fold    (query_fold),
+    .query_posted  (query_posted),
+    .subject_posted(subject_posted),
+    .query_tag     (query_tag),
+    .query_cmd     (query_cmd),
+    .result_valid  (result_valid),
+    .result_pass   (result_pass),
+    .result_entry  (result_entry),
+    .commit_valid  (commit_valid),
+    .commit_keep   (commit_keep),
+    .commit_entry  (commit_entry),
+    .slot_valid    (slot_valid),
+    .slot_entry    (slot_entry),
+    .slot_ptr      (slot_ptr),
+    .flush         (window_flush),
+    .link_up       (link_up_q),
+    .link_retrain  (link_retrain_q),
+    .link_ack_ptr  (link_ack_ptr_q),
+    .error_valid   (window_error_valid),
+    .error_ready   (window_error_ready),
+    .error_tag     (window_error_tag),
+    .error_cmd     (window_error_cmd),
+    .count         (window_count)
+  );
+
+  // ------------------------------------------------------------------------
+  // Slices
+  // ------------------------------------------------------------------------
+  for (genvar n = 0; n < PORTS; n++) begin : g_slice
+
+    // Partition ports
+    logic [1:0]   link_req_valid;
+    logic [255:0] link_req_data;
+    logic         link_req_ready;
+    logic [1:0]   link_rsp_valid;
+    logic [255:0] link_rsp_data;
+    logic         link_rsp_stop;
+    logic         link_up;
+    logic         link_retrain;
+    logic [9:0]   link_ack_ptr;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0]   link_wr_ptr;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Boundary registers of the link status
+    always_ff @(posedge core_clk) begin
+      link_up_q[n]      <= link_up;
+      link_retrain_q[n] <= link_retrain;
+      link_ack_ptr_q[n] <= link_ack_ptr;
+    end
+
+    // Slice nets
+    logic         ingress_ready;
+    logic         rsp_valid;
+    logic         port_open;
+    logic [255:0] pending_map;
+    logic         tag_write_valid;
+    logic [7:0]   tag_write_tag;
+    logic [11:0]  tag_write_state;
+    logic         tag_write_ready;
+    logic         header_write_valid;
+    logic [7:0]   header_write_tag;
+    logic [63:0]  header_write_data;
+    logic         reissue_valid;
+    logic [63:0]  reissue_header;
+    logic         reissue_ready;
+    logic [1:0]   retire_set_valid;
+    logic [1:0][7:0] retire_set_tag;
+    logic         walk_error_valid;
+    logic         walk_error_ready;
+    logic [7:0]   walk_error_tag;
+    logic [5:0]   walk_error_cmd;
+
+    // No port takes or offers a transfer while its logic is in reset
+    assign up_req_ready[n] = ingress_ready & core_rst_sync_n;
+    assign up_rsp_valid[n] = rsp_valid & core_rst_sync_n;
+
+    rru_ingress #(.PORT(n)) u_ingress (
+      .clk                (core_clk),
+      .rst_n              (core_rst_sync_n),
+      .up_req_valid       (up_req_valid[n]),
+      .up_req_ready       (ingress_ready),
+      .up_req_data        (up_req_data[n]),
+      .link_req_valid     (link_req_valid),
+      .link_req_data      (link_req_data),
+      .link_req_ready     (link_req_ready),
+      .link_retrain       (link_retrain_q[n]),
+      .port_open          (port_open),
+      .pending_map        (pending_map),
+      .tag_write_valid    (tag_write_valid),
+      .tag_write_tag      (tag_write_tag),
+      .tag_write_state    (tag_write_state),
+      .tag_write_ready    (tag_write_ready),
+      .header_write_valid (header_write_valid),
+      .header_write_tag   (header_write_tag),
+      .header_write_data  (header_write_data),
+      .reissue_valid      (reissue_valid),
+      .reissue_header     (reissue_header),
+      .reissue_ready      (reissue_ready),
+      .query_valid        (query_valid[n]),
+      .query_fold         (query_fold[n]),
+      .query_posted       (query_posted[n]),
+      .subject_posted     (subject_posted[n]),
+      .query_tag          (query_tag[n]),
+      .query_cmd          (query_cmd[n]),
+      .result_valid       (result_valid[n]),
+      .result_pass        (result_pass[n]),
+      .result_entry       (result_entry[n]),
+      .commit_valid       (commit_valid[n]),
+      .commit_keep        (commit_keep[n]),
+      .commit_entry       (commit_entry[n]),
+      .slot_valid         (slot_valid[n]),
+      .slot_entry         (slot_entry[n]),
+      .slot_ptr           (slot_ptr[n]),
+      .window_flush       (window_flush[n]),
+      .tag_error          (tag_error_event[n])
+    );
+
+    rru_tag_pipe u_tag_pipe (
+      .clk                (core_clk),
+      .rst_n              (core_rst_sync_n),
+      .link_up            (link_up_q[n]),
+      .link_retrain       (link_retrain_q[n]),
+      .port_open          (port_open),
+      .retire_set_valid   (retire_set_valid),
+      .retire_set_tag     (retire_set_tag),
+      .pending_map        (pending_map),
+      .tag_write_valid    (tag_write_valid),
+      .tag_write_tag      (tag_write_tag),
+      .tag_write_state    (tag_write_state),
+      .tag_write_ready    (tag_write_ready),
+      .header_write_valid (header_write_valid),
+      .header_write_tag   (header_write_tag),
+      .header_write_data  (header_write_data),
+      .reissue_valid      (reissue_valid),
+      .reissue_header     (reissue_header),
+      .reissue_ready      (reissue_ready),
+      .error_valid        (walk_error_valid),
+      .error_ready        (walk_error_ready),
+      .error_tag          (walk_error_tag),
+      .error_cmd          (walk_error_cmd),
+      .spurious           (spurious_event[n])
+    );
+
+    rru_egress #(.PORT(n)) u_egress (
+      .clk                (core_clk),
+      .rst_n              (core_rst_sync_n),
+      .link_rsp_valid     (link_rsp_valid),
+      .link_rsp_data      (link_rsp_data),
+      .link_rsp_stop      (link_rsp_stop),
+      .link_retrain       (link_retrain_q[n]),
+      .up_rsp_valid       (rsp_valid),
+      .up_rsp_ready       (up_rsp_ready[n]),
+      .up_rsp_data        (up_rsp_data[n]),
+      .retire_set_valid   (retire_set_valid),
+      .retire_set_tag     (retire_set_tag),
+      .walk_error_valid   (walk_error_valid),
+      .walk_error_ready   (walk_error_ready),
+      .walk_error_tag     (walk_error_tag),
+      .walk_error_cmd     (walk_error_cmd),
+      .window_error_valid (window_error_valid[n]),
+      .window_error_ready (window_error_ready[n]),
+      .window_error_tag   (window_error_tag),
+      .window_error_cmd   (window_error_cmd),
+      .overflow           (overflow_event[n])
+    );
+
+    rru_link u_link (
+      .core_clk     (core_clk),
+      .core_rst_n   (core_rst_n),
+      .rx_clk       (phy_rx_clk[n]),
+      .rx_rst_n     (phy_rx_rst_n[n]),
+      .rx_valid     (phy_rx_valid[n]),
+      .rx_data      (phy_rx_data[n]),
+      .tx_clk       (phy_tx_clk[n]),
+      .tx_rst_n     (phy_tx_rst_n[n]),
+      .tx_valid     (phy_tx_valid[n]),
+      .tx_data      (phy_tx_data[n]),
+      .req_valid    (link_req_valid),
+      .req_data     (link_req_data),
+      .req_ready    (link_req_ready),
+      .rsp_valid    (link_rsp_valid),
+      .rsp_data     (link_rsp_data),
+      .rsp_stop     (link_rsp_stop),
+      .link_up      (link_up),
+      .link_retrain (link_retrain),
+      .link_wr_ptr  (link_wr_ptr),
+      .link_ack_ptr (link_ack_ptr),
+      .ring_clk     (ring_clk),
+      .ring_rst_n   (ring_rst_n),
+      .ring_in      (ring_hop[n]),
+      .ring_out     (ring_hop[n+1]),
+      .scan_en      (scan_en),
+      .test_mode    (test_mode),
+      .scan_in      (scan_in[2 + 4*n +: 4]),
+      .scan_out     (link_scan_out[n])
+    );
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+# ==========================================================================
+# rru_top.toml -- sign-off configuration of the top level
+# ==========================================================================
+
+include = "signoff/rru_top.limits.toml"
+design  = "designs/rru_top.json"
+patience = 8
+
+[files]
+synth = "build/flow/rru_top/results/1_synth.v"
+odb   = "build/flow/rru_top/results/6_final.odb"
+gds   = "build/flow/rru_top/results/6_final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rru_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rru_top/shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Macros and the hardened partition
+# --------------------------------------------------------------------------
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "rru_link"
+lef  = "build/flow/rru_link/views/rru_link.lef"
+gds  = "build/flow/rru_link/results/6_final.gds"
+lib  = { slow = "build/flow/rru_link/views/rru_link_slow.lib", fast = "build/flow/rru_link/views/rru_link_fast.lib", typical = "build/flow/rru_link/views/rru_link_typical.lib" }
+
+# --------------------------------------------------------------------------
+# Port budgets in shift mode
+# --------------------------------------------------------------------------
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]

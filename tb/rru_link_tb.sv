@@ -1,0 +1,1241 @@
+// ==========================================================================
+// rru_link_tb.sv -- link partition bench against the far-end model
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module rru_link_tb;
+
+  import rru_ref_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam int LINK_HOP = 0;
+
+  localparam int REG_LINK_CTRL      = 8'h00;
+  localparam int REG_LINK_STATUS    = 8'h01;
+  localparam int REG_CRC_ERRORS     = 8'h02;
+  localparam int REG_RETRY_COUNT    = 8'h03;
+  localparam int REG_RETRAIN_COUNT  = 8'h04;
+  localparam int REG_TOKENS         = 8'h05;
+  localparam int REG_WR_PTR         = 8'h06;
+  localparam int REG_ACK_PTR        = 8'h07;
+  localparam int REG_REPLAY_LATENCY = 8'h08;
+
+  localparam int REPLAY_BOUND = 7;
+  localparam int CROSSING_DEPTH = 6;
+
+  // Marker bound at the tx port, from the word that asks for the replay
+  // leaving the far end: one rx cycle onto the port, the rx pointer through
+  // two synchronizer stages and a phase (3 core cycles), the checker's hold
+  // of five words and its decision stages (12 core cycles allowed, as the
+  // depth is not specified), E0 to E5 (6 core cycles), and the tx FIFO
+  // emptying a full queue ahead of the marker, its pointer synchronizers and
+  // the output register (depth plus 4 tx cycles).
+  localparam int CHECK_CYCLES = 12;
+
+  string  test = "workload";
+  int     seed = 1;
+  real    core_period = 1.0;
+  real    rx_period = 1.28;
+  real    tx_period = 1.28;
+  real    ring_period = 10.0;
+  real    rx_phase;
+  real    tx_phase;
+  real    timeout_us = 200.0;
+  real    marker_bound_ns;
+
+  // ==========================================================================
+  // Clocks, resets and the design
+  // ==========================================================================
+
+  logic         core_clk = 0;
+  logic         rx_clk = 0;
+  logic         tx_clk = 0;
+  logic         ring_clk = 0;
+  logic         core_rst_n = 0;
+  logic         rx_rst_n = 0;
+  logic         tx_rst_n = 0;
+  logic         ring_rst_n = 0;
+  logic         far_rst_n = 0;
+
+  logic         rx_valid;
+  logic [255:0] rx_data;
+  logic         tx_valid;
+  logic [255:0] tx_data;
+  logic [1:0]   req_valid = '0;
+  logic [255:0] req_data = '0;
+  logic         req_ready;
+  logic [1:0]   rsp_valid;
+  logic [255:0] rsp_data;
+  logic         rsp_stop = 0;
+  logic         link_up;
+  logic         link_retrain;
+  logic [9:0]   link_wr_ptr;
+  logic [9:0]   link_ack_ptr;
+  logic [15:0]  ring_in;
+  logic [15:0]  ring_out;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [3:0]   scan_in = '0;
+  logic [3:0]   scan_out;
+
+  rru_link dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk       (rx_clk),
+    .rx_rst_n     (rx_rst_n),
+    .rx_valid     (rx_valid),
+    .rx_data      (rx_data),
+    .tx_clk       (tx_clk),
+    .tx_rst_n     (tx_rst_n),
+    .tx_valid     (tx_valid),
+    .tx_data      (tx_data),
+    .req_valid    (req_valid),
+    .req_data     (req_data),
+    .req_ready    (req_ready),
+    .rsp_valid    (rsp_valid),
+    .rsp_data     (rsp_data),
+    .rsp_stop     (rsp_stop),
+    .link_up      (link_up),
+    .link_retrain (link_retrain),
+    .link_wr_ptr  (link_wr_ptr),
+    .link_ack_ptr (link_ack_ptr),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_in      (ring_in),
+    .ring_out     (ring_out),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  rru_far_end #(.LINK(0)) u_far (
+    .tx_clk   (tx_clk),
+    .tx_valid (tx_valid),
+    .tx_data  (tx_data),
+    .rx_clk   (rx_clk),
+    .rx_valid (rx_valid),
+    .rx_data  (rx_data),
+    .rst_n    (far_rst_n)
+  );
+
+  rru_ring_master u_ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out)
+  );
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("rx_period_ns=%f", rx_period));
+    void'($value$plusargs("tx_period_ns=%f", tx_period));
+    void'($value$plusargs("rx_phase_ns=%f", rx_phase));
+    void'($value$plusargs("tx_phase_ns=%f", tx_phase));
+    void'($value$plusargs("timeout_us=%f", timeout_us));
+    void'($urandom(seed));
+    marker_bound_ns = rx_period + (3 + CHECK_CYCLES + 6) * core_period + (CROSSING_DEPTH + 4) * tx_period;
+  end
+
+  initial begin
+    #0.001;
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(0.001 + rx_phase);
+    forever #(rx_period / 2) rx_clk = ~rx_clk;
+  end
+
+  initial begin
+    #(0.001 + tx_phase);
+    forever #(tx_period / 2) tx_clk = ~tx_clk;
+  end
+
+  initial begin
+    #0.001;
+    forever #(ring_period / 2) ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Bookkeeping
+  // ==========================================================================
+
+  rru_ref_model model = new();
+  int           errors;
+  longint       core_cycle;
+  bit           in_reset = 1;
+  int           reset_cycles;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL at %0t: %s", $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("%0.1f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic core_wait(int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+  endtask
+
+  // Waits for a condition, polled each core cycle, failing after a limit
+  `define WAIT_FOR(cond, limit, text) \
+    begin \
+      longint wait_start = core_cycle; \
+      while (!(cond)) begin \
+        @(posedge core_clk); \
+        if (core_cycle - wait_start > (limit)) begin \
+          fail($sformatf("timeout waiting for %s", text)); \
+          break; \
+        end \
+      end \
+    end
+
+  // ==========================================================================
+  // Request stream (the bench stands in for the top)
+  // ==========================================================================
+
+  typedef enum int {MIX_ALTERNATE, MIX_RANDOM, MIX_POSTED, MIX_READS, MIX_WRITES} mix_t;
+
+  flit_q_t pending [$];
+  int      position;
+  bit      generate_on;
+  mix_t    mix = MIX_ALTERNATE;
+  bit      full_size = 1;
+  int      generate_left = -1;
+  int      block_count = 64;
+  bit      alternate_read;
+  bit      tag_busy [256];
+  int      tags_in_use;
+  longint  sent_flits;
+  longint  ack_total;
+  logic [9:0] ack_seen;
+  int      requests_issued;
+  int      responses_checked;
+  int      salt;
+
+  function automatic int free_tag();
+    int start = $urandom_range(255);
+    for (int i = 0; i < 256; i++)
+      if (!tag_busy[(start + i) & 255])
+        return (start + i) & 255;
+    return -1;
+  endfunction
+
+  function automatic logic [33:0] block_address();
+    return 34'h1_0000_0000 + 34'($urandom_range(block_count - 1)) * 34'd128 + 34'h0_0040_0000;
+  endfunction
+
+  function automatic flit_q_t new_request(logic [5:0] kind, int lines, int tag, logic [33:0] addr);
+    line_q_t data;
+    salt++;
+    if (kind == CMD_RD)
+      return make_read(11'(tag), addr, lines);
+    for (int i = 0; i < lines; i++)
+      data.push_back(pattern_line(addr[33:4] + 30'(i), salt));
+    return make_write(11'(tag), addr, data, kind == CMD_PWR);
+  endfunction
+
+  // Queues one request, or nothing when no tag is free
+  function automatic bit push_request(logic [5:0] kind, int lines, logic [33:0] addr);
+    int tag = free_tag();
+    if (tag < 0)
+      return 0;
+    if (kind != CMD_PWR) begin
+      tag_busy[tag] = 1;
+      tags_in_use++;
+    end
+    pending.push_back(new_request(kind, lines, tag, addr));
+    return 1;
+  endfunction
+
+  function automatic void generate_requests();
+    logic [5:0] kind;
+    int         lines;
+    while (generate_on && generate_left != 0 && pending.size() < 3) begin
+      int pick = $urandom_range(99);
+      case (mix)
+        MIX_ALTERNATE: begin
+          alternate_read = !alternate_read;
+          kind = alternate_read ? CMD_RD : CMD_WR;
+        end
+        MIX_POSTED:  kind = CMD_PWR;
+        MIX_READS:   kind = CMD_RD;
+        MIX_WRITES:  kind = CMD_WR;
+        default:     kind = pick < 45 ? CMD_RD : (pick < 75 ? CMD_WR : CMD_PWR);
+      endcase
+      lines = full_size ? 8 : $urandom_range(1, 8);
+      if (!push_request(kind, lines, block_address()))
+        break;
+      if (generate_left > 0)
+        generate_left--;
+    end
+  endfunction
+
+  // Word offered from the queue, packets back to back
+  function automatic void offer(output logic [1:0] valid, output logic [255:0] data);
+    valid = '0;
+    data  = '0;
+    if (pending.size() == 0)
+      return;
+    data[127:0] = pending[0][position];
+    valid       = 2'b01;
+    if (position + 1 < pending[0].size()) begin
+      data[255:128] = pending[0][position + 1];
+      valid         = 2'b11;
+    end else if (pending.size() > 1) begin
+      data[255:128] = pending[1][0];
+      valid         = 2'b11;
+    end
+  endfunction
+
+  function automatic void take_flit();
+    if (position == 0) begin
+      string text;
+      longint end_pointer = sent_flits + pending[0].size();
+      text = model.issue(pending[0], is_posted(hdr_cmd(pending[0][0])) ? end_pointer : -1);
+      if (text != "")
+        fail(text);
+      requests_issued++;
+    end
+    sent_flits++;
+    position++;
+    if (position == pending[0].size()) begin
+      void'(pending.pop_front());
+      position = 0;
+    end
+  endfunction
+
+  // Rest of a packet in progress is dropped when the link leaves service,
+  // and unsent packets give back their tags.
+  int      cut_packets;
+
+  function automatic void drop_pending();
+    if (position > 0) begin
+      cut_packets++;
+      void'(pending.pop_front());
+      position = 0;
+    end
+    foreach (pending[i]) begin
+      int tag = int'(hdr_tag(pending[i][0])) & 255;
+      if (!is_posted(hdr_cmd(pending[i][0])) && tag_busy[tag]) begin
+        tag_busy[tag] = 0;
+        tags_in_use--;
+      end
+    end
+    pending.delete();
+  endfunction
+
+  // ==========================================================================
+  // Core-side driver and monitors
+  // ==========================================================================
+
+  flit_q_t rsp_frame;
+  bit      was_up;
+  bit      was_retrain;
+  int      retrain_rises;
+  int      up_rises;
+  longint  up_cycle;
+
+  function automatic void check_response(flit_q_t p);
+    string text;
+    bit    matched = 0;
+    while (u_far.sent_log.size() > 0) begin
+      bit same = u_far.sent_log[0].flits.size() == p.size();
+      if (same)
+        foreach (p[i])
+          if (mask_tail(p[i], i == p.size() - 1) != u_far.sent_log[0].flits[i])
+            same = 0;
+      if (same) begin
+        void'(u_far.sent_log.pop_front());
+        matched = 1;
+        break;
+      end
+      if (u_far.sent_log[0].epoch < u_far.retrains) begin
+        void'(u_far.sent_log.pop_front());
+        continue;
+      end
+      break;
+    end
+    if (!matched)
+      fail($sformatf("response %s is not the next packet the far end sent", packet_text(p)));
+    text = model.check_response(p);
+    if (text != "") begin
+      fail(text);
+      return;
+    end
+    responses_checked++;
+    if (tag_busy[int'(hdr_tag(p[0])) & 255]) begin
+      tag_busy[int'(hdr_tag(p[0])) & 255] = 0;
+      tags_in_use--;
+    end
+  endfunction
+
+  function automatic void receive_flit(flit_t f);
+    if (rsp_frame.size() == 0 && !is_response(hdr_cmd(f))) begin
+      fail($sformatf("rsp flit %032h does not start a response", f));
+      return;
+    end
+    rsp_frame.push_back(f);
+    if (rsp_frame.size() == hdr_lng(rsp_frame[0])) begin
+      check_response(rsp_frame);
+      rsp_frame.delete();
+    end
+  endfunction
+
+  // Lost requests give their tags back once the link is up again. Tags of
+  // requests still waiting in the queue stay taken.
+  function automatic void release_lost();
+    bit queued [256];
+    void'(model.forget_lost(0));
+    foreach (pending[i])
+      queued[int'(hdr_tag(pending[i][0])) & 255] = 1;
+    for (int t = 0; t < 256; t++)
+      if (tag_busy[t] && !queued[t] && !model.outstanding(11'(t))) begin
+        tag_busy[t] = 0;
+        tags_in_use--;
+      end
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic [1:0]   valid;
+    logic [255:0] data;
+    core_cycle++;
+
+    if (!core_rst_n) begin
+      in_reset = 1;
+      reset_cycles++;
+      rsp_frame.delete();
+      if (req_ready === 1'b1 && reset_cycles > 2)
+        fail("req_ready high in core reset");
+      if (rsp_valid !== '0 && reset_cycles > 2)
+        fail("rsp_valid high in core reset");
+    end else begin
+      reset_cycles = 0;
+      // accepted word
+      if (req_valid != '0 && req_ready === 1'b1 && !in_reset) begin
+        take_flit();
+        if (req_valid == 2'b11)
+          take_flit();
+      end
+
+      // responses
+      if (!in_reset) begin
+        if (rsp_valid[0])
+          receive_flit(rsp_data[127:0]);
+        if (rsp_valid[1])
+          receive_flit(rsp_data[255:128]);
+      end
+
+      // link state
+      if (link_retrain && !was_retrain) begin
+        retrain_rises++;
+        model.retrain(0);
+        drop_pending();
+      end
+      if (link_up && !was_up) begin
+        up_rises++;
+        up_cycle   = core_cycle;
+        release_lost();
+        sent_flits = 0;
+        ack_total  = 0;
+        ack_seen   = link_ack_ptr;
+      end
+      if (link_up && link_retrain)
+        fail("link_up and link_retrain both high");
+      if (link_up) begin
+        ack_total += longint'((link_ack_ptr - ack_seen) & 10'h3FF);
+        ack_seen   = link_ack_ptr;
+        model.acknowledge(0, ack_total);
+        if (((link_wr_ptr - link_ack_ptr) & 10'h3FF) > 10'd512)
+          fail($sformatf("retry buffer holds %0d flits", (link_wr_ptr - link_ack_ptr) & 10'h3FF));
+      end
+      was_up      = link_up;
+      was_retrain = link_retrain;
+      in_reset    = 0;
+
+      // next word
+      generate_requests();
+      offer(valid, data);
+      req_valid <= valid;
+      req_data  <= valid == '0 ? '0 : data;
+    end
+  end
+
+  // tx port rules that need no far-end state
+  int tx_reset_cycles;
+
+  always @(posedge tx_clk) begin
+    tx_reset_cycles = tx_rst_n ? 0 : tx_reset_cycles + 1;
+    if (tx_reset_cycles > 2 && tx_valid === 1'b1)
+      fail("tx_valid high in tx reset");
+  end
+
+  // ==========================================================================
+  // Steps shared by the tests
+  // ==========================================================================
+
+  task automatic reset_all(real length_ns = 100.0);
+    core_rst_n = 0;
+    rx_rst_n   = 0;
+    tx_rst_n   = 0;
+    ring_rst_n = 0;
+    far_rst_n  = 0;
+    #(length_ns);
+    ring_rst_n = 1;
+    rx_rst_n   = 1;
+    tx_rst_n   = 1;
+    core_rst_n = 1;
+    #(3 * tx_period);
+    far_rst_n  = 1;
+  endtask
+
+  task automatic wait_up(int limit = 4000);
+    `WAIT_FOR(link_up && u_far.up, limit, "link up")
+    core_wait(4);
+  endtask
+
+  task automatic quiesce(int limit = 20000);
+    generate_on = 0;
+    `WAIT_FOR(pending.size() == 0 && tags_in_use == 0 && link_ack_ptr == link_wr_ptr && link_up &&
+              u_far.responses.size() == 0, limit, "quiet link")
+    core_wait(40);
+  endtask
+
+  task automatic traffic(int count, mix_t kind = MIX_RANDOM, bit big = 0);
+    mix           = kind;
+    full_size     = big;
+    generate_left = count;
+    generate_on   = 1;
+    `WAIT_FOR(generate_left == 0 && pending.size() == 0, 40 * count + 4000, "requests sent")
+  endtask
+
+  task automatic read_reg(int addr, output logic [15:0] data);
+    u_ring.read(LINK_HOP, addr, data);
+  endtask
+
+  // Starts a replay in one of three ways, then checks the marker bound at
+  // the tx port, the first replayed word after it and REPLAY_LATENCY.
+  task automatic replay_by(string how, string what, int skip = 0, bit words = 1);
+    logic [15:0] latency;
+    realtime     cause;
+    realtime     limit;
+    int          markers = u_far.markers;
+    case (how)
+      "rx_crc": begin
+        realtime earlier = u_far.last_error_time;
+        u_far.corrupt_rx(1, skip);
+        `WAIT_FOR(u_far.last_error_time != earlier, 20000, "corrupted response")
+        cause = u_far.last_error_time;
+      end
+      "tx_crc": begin
+        realtime earlier = u_far.retry_sent_time;
+        u_far.corrupt_tx(1);
+        `WAIT_FOR(u_far.retry_sent_time != earlier, 20000, "far end retry request")
+        cause = u_far.retry_sent_time;
+      end
+      default: begin
+        realtime earlier = u_far.retry_sent_time;
+        u_far.request_retry();
+        `WAIT_FOR(u_far.retry_sent_time != earlier, 20000, "retry request")
+        cause = u_far.retry_sent_time;
+      end
+    endcase
+    limit = cause + marker_bound_ns * 1ns;
+    `WAIT_FOR(u_far.markers > markers && u_far.marker_time >= cause || $realtime > limit + 20ns, 1000,
+              "replay marker")
+    if (!(u_far.markers > markers && u_far.marker_time >= cause))
+      fail($sformatf("%s: no replay marker at the tx port within %0.2f ns", what, marker_bound_ns));
+    else if (u_far.marker_time > limit)
+      fail($sformatf("%s: marker %0.2f ns after the cause, bound %0.2f ns", what,
+                     (u_far.marker_time - cause) / 1ns, marker_bound_ns));
+    marker_checks++;
+    if ((u_far.marker_time - cause) / 1ns > marker_delay_max)
+      marker_delay_max = (u_far.marker_time - cause) / 1ns;
+    core_wait(30);
+    if (words && u_far.replay_gap > 2)
+      fail($sformatf("%s: first replayed word %0d tx cycles after the marker", what, u_far.replay_gap));
+    read_reg(REG_REPLAY_LATENCY, latency);
+    if (int'(latency[7:0]) > replay_latency_max)
+      replay_latency_max = int'(latency[7:0]);
+    if (latency[7:0] == 0 || latency[7:0] > REPLAY_BOUND)
+      fail($sformatf("%s: REPLAY_LATENCY %0d, bound %0d", what, latency[7:0], REPLAY_BOUND));
+    replays_checked++;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  real flits_per_cycle = -1.0;
+  int  replay_latency_max = -1;
+  int  replays_checked;
+  int  marker_checks;
+  real marker_delay_max;
+
+  longint offered_cycles;
+  longint stalled_cycles;
+
+  always @(posedge core_clk)
+    if (core_rst_n && link_up && req_valid != '0) begin
+      offered_cycles++;
+      if (req_ready !== 1'b1)
+        stalled_cycles++;
+    end
+
+  task automatic measure_rate(int window);
+    longint tx_idle = u_far.tx_idle;
+    longint tx_null = u_far.tx_null;
+    longint tx_flow = u_far.tx_flow;
+    longint offered = offered_cycles;
+    longint stalled = stalled_cycles;
+    longint tx_start;
+    longint rx_start;
+    longint tx_count;
+    longint rx_count;
+    real    tx_rate;
+    real    rx_rate;
+    while (u_far.tx_first < 0 || u_far.tx_cycles < u_far.tx_first + 64)
+      @(posedge tx_clk);
+    tx_start = u_far.tx_cycles;
+    tx_count = u_far.tx_flits;
+    while (u_far.rx_first < 0 || u_far.rx_cycles < u_far.rx_first + 64)
+      @(posedge rx_clk);
+    rx_start = u_far.rx_cycles;
+    rx_count = u_far.rx_flits;
+    while (u_far.tx_cycles < tx_start + window || u_far.rx_cycles < rx_start + window)
+      @(posedge core_clk);
+    tx_rate = real'(u_far.tx_flits - tx_count) / real'(u_far.tx_cycles - tx_start);
+    rx_rate = real'(u_far.rx_flits - rx_count) / real'(u_far.rx_cycles - rx_start);
+    $display("rate: tx %0.4f (%0d flits in %0d cycles) rx %0.4f (%0d flits in %0d cycles)", tx_rate,
+             u_far.tx_flits - tx_count, u_far.tx_cycles - tx_start, rx_rate, u_far.rx_flits - rx_count,
+             u_far.rx_cycles - rx_start);
+    $display("rate: tx idle cycles %0d, NULL slots %0d, flow flits %0d; req offered %0d cycles, %0d not ready",
+             u_far.tx_idle - tx_idle, u_far.tx_null - tx_null, u_far.tx_flow - tx_flow,
+             offered_cycles - offered, stalled_cycles - stalled);
+    flits_per_cycle = tx_rate < rx_rate ? tx_rate : rx_rate;
+  endtask
+
+  task automatic test_workload(int window = 1536);
+    generate_left = -1;
+    mix           = MIX_ALTERNATE;
+    full_size     = 1;
+    generate_on   = 1;
+    measure_rate(window);
+    quiesce();
+    $display("FIGURE link_flits_per_cycle %0.4f", flits_per_cycle);
+  endtask
+
+  task automatic test_replay();
+    logic [15:0] value;
+    int          crc_errors = 0;
+
+    // CRC error on a response, design replays
+    note("CRC error on a response, design replays");
+    generate_left = -1;
+    mix           = MIX_RANDOM;
+    full_size     = 0;
+    generate_on   = 1;
+    core_wait(300);
+    replay_by("rx_crc", "rx CRC error");
+    crc_errors++;
+    core_wait(200);
+
+    // CRC error seen by the far end, retry request in its marker
+    note("CRC error seen by the far end, retry request in its marker");
+    replay_by("tx_crc", "tx CRC error");
+    core_wait(200);
+
+    // retry request alone
+    note("retry request alone");
+    replay_by("retry", "retry request");
+    quiesce();
+
+    // odd start pointer: returns held at an odd ack while the buffer fills
+    note("odd start pointer: returns held at an odd ack while the buffer fills");
+    if (!link_ack_ptr[0]) begin
+      void'(push_request(CMD_RD, 1, block_address()));
+      generate_on   = 1;
+      generate_left = 0;
+      quiesce();
+    end
+    if (!link_ack_ptr[0])
+      fail($sformatf("ack %0d is even before the odd-start replay", link_ack_ptr));
+    u_far.withhold_rrp = 1;
+    traffic(12, MIX_POSTED, 0);
+    core_wait(100);
+    replay_by("retry", "odd start");
+    core_wait(100);
+    if (u_far.replay_start % 2 != 1)
+      fail($sformatf("odd-start replay began at pointer %0d", u_far.replay_start));
+    u_far.withhold_rrp = 0;
+    quiesce();
+
+    // CRC error on the last response of a burst, transmit idle
+    note("CRC error on the last response of a burst, transmit idle");
+    for (int i = 0; i < 4; i++)
+      void'(push_request(CMD_RD, 1, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    replay_by("rx_crc", "error with transmit idle", 3, 0);
+    crc_errors++;
+    quiesce();
+
+    // read burst beyond the far end's tokens, then idle
+    note("read burst beyond the far end's tokens, then idle");
+    for (int i = 0; i < 40; i++)
+      void'(push_request(CMD_RD, 8, block_address()));
+    quiesce(40000);
+
+    // lost response and a lost flow packet: no token may be lost
+    note("lost response and a lost flow packet: no token may be lost");
+    generate_left = 60;
+    mix           = MIX_READS;
+    full_size     = 1;
+    generate_on   = 1;
+    core_wait(200);
+    begin
+      int markers = u_far.markers;
+      u_far.drop_rx(1);
+      crc_errors++;
+      `WAIT_FOR(u_far.markers > markers, 4000, "replay after a lost response")
+    end
+    quiesce(40000);
+    begin
+      int markers = u_far.markers;
+      generate_left = -1;
+      mix           = MIX_POSTED;
+      generate_on   = 1;
+      core_wait(100);
+      u_far.corrupt_rx_flow(1);
+      crc_errors++;
+      `WAIT_FOR(u_far.markers > markers, 4000, "replay after a lost flow packet")
+    end
+    quiesce(40000);
+    core_wait(100);
+    read_reg(REG_TOKENS, value);
+    if (value[7:0] != 8'(u_far.grant))
+      fail($sformatf("TOKENS %0d when idle, far end granted %0d", value[7:0], u_far.grant));
+    if (u_far.tokens != RX_GRANT)
+      fail($sformatf("far end holds %0d tokens when idle, grant is %0d", u_far.tokens, RX_GRANT));
+
+    // counters against the far end's view
+    note("counters against the far end's view");
+    read_reg(REG_CRC_ERRORS, value);
+    if (value != 16'(crc_errors))
+      fail($sformatf("CRC_ERRORS %0d after %0d injected errors", value, crc_errors));
+    read_reg(REG_RETRY_COUNT, value);
+    if (value != 16'(u_far.markers))
+      fail($sformatf("RETRY_COUNT %0d, replay markers seen %0d", value, u_far.markers));
+  endtask
+
+  // Exactly 512 flits: 55 nine-flit writes, one eight-flit write, then a
+  // nine-flit write whose header shares a word with the last flit before it
+  task automatic fill_buffer();
+    for (int i = 0; i < 55; i++)
+      void'(push_request(CMD_PWR, 8, block_address()));
+    void'(push_request(CMD_PWR, 7, block_address()));
+    void'(push_request(CMD_PWR, 8, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    `WAIT_FOR(pending.size() == 0, 4000, "full retry buffer")
+    core_wait(20);
+  endtask
+
+  task automatic test_full();
+    int          span;
+    logic [15:0] value;
+
+    // full-buffer replay
+    note("full-buffer replay");
+    quiesce();
+    u_far.withhold_rrp = 1;
+    fill_buffer();
+    if (((link_wr_ptr - link_ack_ptr) & 10'h3FF) != 10'd512)
+      fail($sformatf("buffer holds %0d flits, expected 512", (link_wr_ptr - link_ack_ptr) & 10'h3FF));
+    if (req_ready)
+      fail("req_ready high with a full retry buffer");
+    core_wait(100);
+    replay_by("retry", "full buffer");
+    core_wait(400);
+    span = int'(u_far.replay_span);
+    $display("FIGURE replay_span_cycles %0d", span);
+    if (span > 256 || span < 250)
+      fail($sformatf("full-buffer replay took %0d tx cycles", span));
+    u_far.withhold_rrp = 0;
+    quiesce();
+
+    // replay with the tx FIFO full and a nine-flit packet in flight
+    note("replay with the tx FIFO full and a nine-flit packet in flight");
+    generate_left = -1;
+    mix           = MIX_POSTED;
+    full_size     = 1;
+    generate_on   = 1;
+    core_wait(150);
+    replay_by("retry", "full FIFO");
+    core_wait(300);
+    replay_by("tx_crc", "full FIFO, far end error");
+    quiesce();
+  endtask
+
+  task automatic ring_retrain();
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0108);
+  endtask
+
+  task automatic test_retrain();
+    logic [15:0] value;
+    int          rises;
+    int          markers;
+
+    // ring-started retrain with requests and responses in flight
+    note("ring-started retrain with requests and responses in flight");
+    generate_left = -1;
+    mix           = MIX_RANDOM;
+    full_size     = 0;
+    generate_on   = 1;
+    core_wait(300);
+    rises = retrain_rises;
+    ring_retrain();
+    `WAIT_FOR(retrain_rises > rises, 2000, "retrain from LINK_CTRL")
+    wait_up();
+    core_wait(400);
+
+    // far end retrains in the middle of nine-flit writes, until one cuts a
+    // packet short at the link's request port
+    note("far end retrains in the middle of nine-flit writes");
+    mix       = MIX_WRITES;
+    full_size = 1;
+    begin
+      int cut = cut_packets;
+      for (int i = 0; i < 6 && cut_packets == cut; i++) begin
+        core_wait(200 + $urandom_range(20));
+        rises = retrain_rises;
+        u_far.start_retrain();
+        `WAIT_FOR(retrain_rises > rises, 2000, "retrain from the far end")
+        wait_up();
+      end
+      if (cut_packets == cut)
+        fail("no retrain arrived in the middle of a request packet");
+    end
+    core_wait(300);
+
+    // response delayed past a retrain, its tag reused afterwards
+    note("response delayed past a retrain, its tag reused afterwards");
+    quiesce();
+    begin
+      int tag = free_tag();
+      u_far.delay_tag(tag, 3000);
+      tag_busy[tag] = 1;
+      tags_in_use++;
+      pending.push_back(new_request(CMD_RD, 8, tag, block_address()));
+      for (int i = 0; i < 6; i++)
+        void'(push_request(CMD_PWR, 8, block_address()));
+      generate_on   = 1;
+      generate_left = 0;
+      core_wait(200);
+      rises = retrain_rises;
+      ring_retrain();
+      `WAIT_FOR(retrain_rises > rises, 2000, "retrain with a delayed response")
+      wait_up();
+      if (tag_busy[tag])
+        fail("lost tag not released after the retrain");
+      tag_busy[tag] = 1;
+      tags_in_use++;
+      pending.push_back(new_request(CMD_RD, 1, tag, block_address()));
+      generate_left = 0;
+      quiesce();
+      core_wait(3000);
+    end
+
+    // returned pointer out of range: retrain, never a replay
+    note("returned pointer out of range: retrain, never a replay");
+    generate_left = -1;
+    mix           = MIX_RANDOM;
+    generate_on   = 1;
+    core_wait(200);
+    rises   = retrain_rises;
+    markers = u_far.markers;
+    u_far.bad_rrp();
+    `WAIT_FOR(retrain_rises > rises, 2000, "retrain from an out-of-range pointer")
+    if (u_far.markers != markers)
+      fail("replay marker after an out-of-range returned pointer");
+    wait_up();
+    core_wait(200);
+    quiesce();
+
+    // retry limit
+    note("retry limit");
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0003);
+    rises = retrain_rises;
+    for (int i = 0; i < 6 && retrain_rises == rises; i++) begin
+      u_far.request_retry();
+      core_wait(150);
+    end
+    if (retrain_rises == rises)
+      fail("no retrain at the retry limit");
+    wait_up();
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+    quiesce();
+
+    // rsp_stop: returns stop until the next retrain
+    note("rsp_stop: returns stop until the next retrain");
+    generate_left = -1;
+    mix           = MIX_READS;
+    full_size     = 1;
+    generate_on   = 1;
+    core_wait(100);
+    rsp_stop = 1;
+    core_wait(400);
+    begin
+      int last_rtc = u_far.last_rtc;
+      core_wait(400);
+      if (u_far.last_rtc != last_rtc)
+        fail("tokens returned while rsp_stop is high");
+      rsp_stop = 0;
+      core_wait(400);
+      if (u_far.last_rtc != last_rtc)
+        fail("tokens returned after rsp_stop fell, before a retrain");
+    end
+    rises = retrain_rises;
+    ring_retrain();
+    `WAIT_FOR(retrain_rises > rises, 4000, "retrain after rsp_stop")
+    wait_up();
+    quiesce(40000);
+
+    read_reg(REG_RETRAIN_COUNT, value);
+    if (value < 16'(retrain_rises - 1) || value > 16'(retrain_rises))
+      fail($sformatf("RETRAIN_COUNT %0d, retrains seen %0d", value, retrain_rises));
+  endtask
+
+  task automatic test_tokens();
+    int rises;
+
+    // small grant: a write waits for tokens while returns are owed
+    note("small grant: a write waits for tokens while returns are owed");
+    u_far.grant = 32;
+    rises = retrain_rises;
+    ring_retrain();
+    `WAIT_FOR(retrain_rises > rises, 2000, "retrain for a small grant")
+    wait_up();
+    u_far.withhold_rtc = 1;
+    // Reads go while 9 tokens remain, 24 of them, and their 216 response
+    // flits need the design's returns beyond the grant of 128.
+    for (int i = 0; i < 26; i++)
+      void'(push_request(CMD_RD, 8, block_address()));
+    void'(push_request(CMD_WR, 8, block_address()));
+    for (int i = 0; i < 4; i++)
+      void'(push_request(CMD_RD, 8, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    `WAIT_FOR(u_far.responses_sent >= 24 && u_far.responses.size() == 0 && tags_in_use == 7, 8000,
+              "responses while a write waits for tokens")
+    if (pending.size() == 0)
+      fail("write went out without tokens");
+    u_far.withhold_rtc = 0;
+    quiesce(40000);
+
+    // idle link owing returns after a burst
+    note("idle link owing returns after a burst");
+    u_far.grant = RX_GRANT;
+    rises = retrain_rises;
+    ring_retrain();
+    `WAIT_FOR(retrain_rises > rises, 2000, "retrain for the full grant")
+    wait_up();
+    for (int i = 0; i < 4; i++)
+      void'(push_request(CMD_RD, 1, block_address()));
+    generate_on = 1;
+    quiesce();
+    core_wait(200);
+    if (u_far.tokens != RX_GRANT)
+      fail($sformatf("far end holds %0d tokens on an idle link", u_far.tokens));
+  endtask
+
+  task automatic test_ring();
+    logic [15:0] value;
+    bit          error;
+
+    // reset values
+    note("reset values");
+    u_ring.expect_read(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+    u_ring.expect_read(LINK_HOP, REG_LINK_STATUS, 16'h0001, 16'h000F);
+    u_ring.expect_read(LINK_HOP, REG_CRC_ERRORS, 16'h0000);
+    u_ring.expect_read(LINK_HOP, REG_RETRY_COUNT, 16'h0000);
+    u_ring.expect_read(LINK_HOP, REG_REPLAY_LATENCY, 16'h0000);
+    u_ring.expect_read(LINK_HOP, REG_TOKENS, 16'(RX_GRANT), 16'h00FF);
+    u_ring.expect_read(LINK_HOP, REG_WR_PTR, 16'(link_wr_ptr), 16'h03FF);
+    u_ring.expect_read(LINK_HOP, REG_ACK_PTR, 16'(link_ack_ptr), 16'h03FF);
+    read_reg(REG_RETRAIN_COUNT, value);
+    if (value > 1)
+      fail($sformatf("RETRAIN_COUNT %0d after reset", value));
+
+    // read and write every register
+    note("read and write every register");
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h00A5);
+    u_ring.expect_read(LINK_HOP, REG_LINK_CTRL, 16'h00A5);
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+    u_ring.expect_read(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+    for (int addr = REG_LINK_STATUS; addr <= REG_REPLAY_LATENCY; addr++) begin
+      logic [15:0] earlier;
+      logic [15:0] after;
+      read_reg(addr, earlier);
+      u_ring.write(LINK_HOP, addr, 16'hFFFF);
+      read_reg(addr, after);
+      if (addr == REG_CRC_ERRORS || addr == REG_RETRY_COUNT || addr == REG_RETRAIN_COUNT) begin
+        if (after != 0)
+          fail($sformatf("counter %02h reads %04h after a write", addr, after));
+      end else if (after != earlier && addr != REG_LINK_STATUS) begin
+        fail($sformatf("read-only register %02h changed from %04h to %04h", addr, earlier, after));
+      end
+    end
+
+    // counters count and clear
+    note("counters count and clear");
+    generate_left = -1;
+    mix           = MIX_RANDOM;
+    full_size     = 0;
+    generate_on   = 1;
+    core_wait(100);
+    replay_by("rx_crc", "counter replay");
+    quiesce();
+    u_ring.expect_read(LINK_HOP, REG_CRC_ERRORS, 16'h0001);
+    u_ring.expect_read(LINK_HOP, REG_RETRY_COUNT, 16'(u_far.markers));
+    u_ring.write(LINK_HOP, REG_CRC_ERRORS, 16'h0000);
+    u_ring.expect_read(LINK_HOP, REG_CRC_ERRORS, 16'h0000);
+    ring_retrain();
+    wait_up();
+    u_ring.expect_read(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+    u_ring.expect_read(LINK_HOP, REG_RETRAIN_COUNT, 16'h0001);
+
+    // unknown addresses and a hop past the last node
+    note("unknown addresses and a hop past the last node");
+    for (int addr = 16'h09; addr <= 16'hFF; addr += 16'h3B) begin
+      u_ring.access(LINK_HOP, addr, addr & 1, 16'h1234, value, error);
+      if (!error || u_ring.untaken)
+        fail($sformatf("address %02h answered without the error bit", addr));
+    end
+    u_ring.access(LINK_HOP + 1, REG_LINK_CTRL, 0, '0, value, error);
+    if (!u_ring.untaken)
+      fail("frame for a missing node was taken");
+
+    // ring reset in mid-frame: the master sends it again
+    note("ring reset in mid-frame: the master sends it again");
+    fork
+      u_ring.expect_read(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+      begin
+        #(2.5 * ring_period);
+        ring_rst_n = 0;
+        #60;
+        ring_rst_n = 1;
+      end
+    join
+    if (u_ring.resends == 0)
+      fail("ring reset did not lose the frame in flight");
+
+    // access while the core logic is in reset completes after it
+    note("access while the core logic is in reset completes after it");
+    fork
+      u_ring.expect_read(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+      begin
+        #(1.5 * ring_period);
+        core_rst_n = 0;
+        #200;
+        core_rst_n = 1;
+      end
+    join
+    wait_up();
+    traffic(20, MIX_RANDOM, 0);
+    quiesce();
+  endtask
+
+  // One domain's reset alone, at its minimum length, in mid-traffic. All
+  // of them together are released each at its own minimum.
+  task automatic pulse_reset(string which, real length_ns, real offset_ns);
+    #(offset_ns);
+    case (which)
+      "core": core_rst_n = 0;
+      "rx":   rx_rst_n   = 0;
+      "tx":   tx_rst_n   = 0;
+      "ring": ring_rst_n = 0;
+      default: begin
+        core_rst_n = 0;
+        rx_rst_n   = 0;
+        tx_rst_n   = 0;
+        ring_rst_n = 0;
+      end
+    endcase
+    if (which == "all") begin
+      #8.0;
+      core_rst_n = 1;
+      rx_rst_n   = 1;
+      tx_rst_n   = 1;
+      #(length_ns - 8.0);
+    end else begin
+      #(length_ns);
+    end
+    core_rst_n = 1;
+    rx_rst_n   = 1;
+    tx_rst_n   = 1;
+    ring_rst_n = 1;
+  endtask
+
+  task automatic test_resets();
+    string domains [4] = '{"core", "rx", "tx", "all"};
+    real   minimum [4] = '{8.0, 8.0, 8.0, 60.0};
+    logic [15:0] value;
+
+    // each reset alone at its minimum, swept over a transfer's cycle
+    note("each reset alone at its minimum, swept over a transfer's cycle");
+    for (int round = 0; round < 8; round++)
+      foreach (domains[d]) begin
+        generate_left = -1;
+        mix           = MIX_RANDOM;
+        full_size     = 0;
+        generate_on   = 1;
+        core_wait(80 + $urandom_range(60));
+        if (domains[d] != "core" && domains[d] != "all")
+          u_far.excuse_errors();
+        if (domains[d] == "all")
+          far_rst_n = 0;
+        pulse_reset(domains[d], minimum[d], 0.16 * round);
+        if (domains[d] == "all")
+          far_rst_n = 1;
+
+        core_wait(300);
+        if (domains[d] == "core" || domains[d] == "all")
+          wait_up();
+        core_wait(200);
+      end
+    quiesce(40000);
+
+    // ring reset alone during an access, then an access right after it
+    note("ring reset alone during an access, then an access right after it");
+    fork
+      u_ring.expect_read(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+      pulse_reset("ring", 60.0, 1.2 * ring_period);
+    join
+    @(posedge ring_clk);
+    pulse_reset("ring", 60.0, 0.0);
+    u_ring.expect_read(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+
+    // every reset together at the longest minimum
+    note("every reset together at the longest minimum");
+    generate_left = -1;
+    generate_on   = 1;
+    core_wait(150);
+    far_rst_n = 0;
+    pulse_reset("all", 60.0, 0.0);
+    far_rst_n = 1;
+    wait_up();
+    read_reg(REG_CRC_ERRORS, value);
+    if (value != 0)
+      fail($sformatf("CRC_ERRORS %0d right after a core reset", value));
+    traffic(40, MIX_RANDOM, 0);
+    quiesce(40000);
+  endtask
+
+  task automatic test_random();
+    generate_left = -1;
+    mix           = MIX_RANDOM;
+    full_size     = 0;
+    block_count   = 8;
+    generate_on   = 1;
+    u_far.null_percent = 20;
+    u_far.gap_percent  = 20;
+    u_far.truncate_replay = 1;
+    for (int i = 0; i < 24; i++) begin
+      int pick = $urandom_range(9);
+      core_wait(150 + $urandom_range(250));
+      case (pick)
+        0: u_far.corrupt_rx(1);
+        1: u_far.corrupt_tx(1);
+        2: u_far.request_retry();
+        3: u_far.drop_rx(1);
+        4: u_far.corrupt_rx_flow(1);
+        5: begin
+          int rises = retrain_rises;
+          u_far.start_retrain();
+          `WAIT_FOR(retrain_rises > rises, 2000, "retrain")
+          wait_up();
+        end
+        6: u_far.response_delay = 2 + $urandom_range(40);
+        default: ;
+      endcase
+    end
+    block_count = 64;
+    quiesce(60000);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    realtime limit;
+    #0.01;
+    limit = timeout_us * 1us;
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog at %0.1f us", timeout_us));
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    begin
+      automatic string text = crc_selftest();
+      if (text != "")
+        fail(text);
+    end
+    u_far.log_sent = 1;
+    reset_all();
+    wait_up();
+
+    case (test)
+      "workload": test_workload();
+      "phases":   test_workload(1024);
+      "replay":   test_replay();
+      "full":     test_full();
+      "retrain":  test_retrain();
+      "tokens":   test_tokens();
+      "ring":     test_ring();
+      "resets":   test_resets();
+      "random":   test_random();
+      default:    fail($sformatf("unknown test %s", test));
+    endcase
+
+    if (replay_latency_max >= 0)
+      $display("FIGURE replay_latency_cycles %0d", replay_latency_max);
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (model.pending.size() != 0)
+      fail($sformatf("%0d requests never answered", model.pending.size()));
+    if (u_far.violations != 0)
+      fail($sformatf("%0d link protocol faults at the far end", u_far.violations));
+    if (u_ring.failures != 0)
+      fail($sformatf("%0d ring failures", u_ring.failures));
+    $display("run %s: %0d requests, %0d responses checked, %0d replays checked, %0d retrains, %0d markers",
+             test, requests_issued, responses_checked, replays_checked, retrain_rises, u_far.markers);
+    if (marker_checks > 0)
+      $display("run %s: slowest marker %0.2f ns after its cause, bound %0.2f ns", test, marker_delay_max,
+               marker_bound_ns);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+endmodule

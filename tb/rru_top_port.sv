@@ -1,0 +1,312 @@
+// ==========================================================================
+// rru_top_port.sv -- upstream fabric port driver and response checker
+// ==========================================================================
+
+package rru_top_port_pkg;
+
+  import rru_top_score::*;
+
+  localparam int POSTED_TAGS = 32;
+
+  // The port's work lives in a class so that its temporaries are built only
+  // when a method runs, not on every clock edge.
+  class PortEngine;
+
+    int port;
+
+    // --------------------------------------------------------------------------
+    // Controls, set by the bench
+    // --------------------------------------------------------------------------
+
+    bit          traffic;
+    int          read_pct = 50;
+    int          posted_pct = 0;
+    bit          alternate = 1;
+    bit          short_sizes;
+    int          gap_pct;
+    int          max_open = 200;
+    bit          tag_lifo;
+    bit          hold;
+    bit          trace;
+    logic [33:0] region_base;
+    int          region_lines = 1024;
+
+    // --------------------------------------------------------------------------
+    // Counters, read by the bench
+    // --------------------------------------------------------------------------
+
+    int     accepted_count;
+    int     response_count;
+    longint last_accept_cycle;
+    longint last_response_cycle;
+
+    // --------------------------------------------------------------------------
+    // Tags and the request stream
+    // --------------------------------------------------------------------------
+
+    flit_t  rsp_flits [9];
+    int     rsp_have;
+    int     rsp_lng;
+    int     free_tags [$];
+    int     posted_next;
+    flit_t  stream [$];
+    Request stream_head [$];
+    Request directed [$];
+    bit     last_was_read;
+
+    function void reset_tags();
+      free_tags.delete();
+      for (int t = 0; t < 256 - POSTED_TAGS; t++) free_tags.push_back(t);
+      posted_next = 0;
+    endfunction
+
+    function logic [10:0] full_tag(int t);
+      return {3'(port), 8'(t)};
+    endfunction
+
+    function payload_t random_payload();
+      payload_t p;
+      for (int i = 0; i < 32; i++) p[32 * i +: 32] = $urandom;
+      return p;
+    endfunction
+
+    function Request make_request(logic [5:0] cmd, logic [33:0] addr, int tag);
+      Request r;
+      r = new;
+      r.port = port;
+      r.cmd = cmd;
+      r.lng = cmd_length(cmd, 0);
+      r.addr = addr;
+      r.units = cmd_units(cmd);
+      r.data = '0;
+      if (is_write(cmd)) begin
+        payload_t p;
+        p = random_payload();
+        for (int j = 0; j < r.units; j++) r.data[128 * j +: 128] = p[128 * j +: 128];
+      end
+      if (tag >= 0) r.tag = full_tag(tag);
+      else if (is_posted(cmd)) begin
+        r.tag = full_tag(256 - POSTED_TAGS + posted_next);
+        posted_next = (posted_next + 1) % POSTED_TAGS;
+      end else begin
+        r.tag = full_tag(free_tags.pop_front());
+      end
+      return r;
+    endfunction
+
+    Request last_request;
+
+    function void get_last(output Request r);
+      r = last_request;
+    endfunction
+
+    // Queue a request of the bench's choice ahead of random traffic; tag -1 takes a free one
+    function void send(logic [5:0] cmd, logic [33:0] addr, int tag = -1);
+      Request r;
+      if (tag >= 0 && !is_posted(cmd))
+        foreach (free_tags[i])
+          if (free_tags[i] == tag) begin
+            free_tags.delete(i);
+            break;
+          end
+      r = make_request(cmd, addr, tag);
+      directed.push_back(r);
+      last_request = r;
+    endfunction
+
+    // A request with the tag given in full, even one of another port
+    function void send_raw(logic [5:0] cmd, logic [33:0] addr, logic [10:0] tag);
+      Request r;
+      r = make_request(cmd, addr, 256 - POSTED_TAGS);
+      r.tag = tag;
+      directed.push_back(r);
+      last_request = r;
+    endfunction
+
+    function void push_packet(Request r);
+      flit_t f [9];
+      for (int i = 0; i < 9; i++) f[i] = '0;
+      f[0][63:0] = make_header(r.cmd, r.lng, r.tag, r.addr);
+      if (r.lng > 1) begin
+        f[0][127:64] = r.data[63:0];
+        for (int i = 1; i < r.lng - 1; i++) f[i] = r.data[64 + 128 * (i - 1) +: 128];
+        f[r.lng - 1][63:0] = r.data[64 + 128 * (r.lng - 2) +: 64];
+      end
+      for (int i = 0; i < r.lng; i++) begin
+        stream.push_back(f[i]);
+        stream_head.push_back(i == 0 ? r : null);
+      end
+    endfunction
+
+    function int open_count();
+      return 256 - POSTED_TAGS - free_tags.size();
+    endfunction
+
+    function Request random_request();
+      logic [5:0] cmd;
+      logic [33:0] addr;
+      int k;
+      int pick;
+      k = short_sizes ? int'($urandom_range(0, 7)) : 7;
+      pick = int'($urandom_range(0, 99));
+      if (alternate) begin
+        cmd = last_was_read ? 6'(CMD_WR + k) : 6'(CMD_RD + k);
+        if (last_was_read && pick < posted_pct) cmd = 6'(CMD_PWR + k);
+      end else if (pick < read_pct) cmd = 6'(CMD_RD + k);
+      else if (pick < read_pct + posted_pct) cmd = 6'(CMD_PWR + k);
+      else cmd = 6'(CMD_WR + k);
+      last_was_read = !is_write(cmd);
+      addr = region_base + 34'($urandom_range(0, region_lines - 1)) * 128;
+      return make_request(cmd, addr, -1);
+    endfunction
+
+    // Keep at least two flits queued while traffic runs
+    function void fill_stream();
+      while (stream.size() < 2) begin
+        Request r;
+        if (directed.size() > 0) begin
+          r = directed.pop_front();
+        end else if (traffic && free_tags.size() > 0 && open_count() < max_open) begin
+          r = random_request();
+        end else begin
+          break;
+        end
+        push_packet(r);
+      end
+    endfunction
+
+    function bit idle();
+      return stream.size() == 0 && directed.size() == 0 && open_requests(port) == 0;
+    endfunction
+
+    // A core reset loses every request; the driver starts again on a packet boundary
+    function void port_reset();
+      stream.delete();
+      stream_head.delete();
+      directed.delete();
+      reset_tags();
+      rsp_have = 0;
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Request beats
+    // --------------------------------------------------------------------------
+
+    function void beat_taken();
+      int n;
+      n = (stream.size() >= 2) ? 2 : 1;
+      for (int i = 0; i < n; i++) begin
+        if (stream_head[0] != null) begin
+          accepted(stream_head[0]);
+          accepted_count++;
+          last_accept_cycle = cycle;
+        end
+        void'(stream.pop_front());
+        void'(stream_head.pop_front());
+      end
+    endfunction
+
+    function void take_response(logic [255:0] data);
+      for (int k = 0; k < 2; k++) begin
+        flit_t f;
+        f = data[128 * k +: 128];
+        if (rsp_have == 0) begin
+          if (f == '0) begin
+            if (k == 0) fail($sformatf("port %0d: response beat with NULL in flit 0", port));
+            continue;
+          end
+          rsp_lng = cmd_length(head_cmd(f), head_lng(f));
+          if ((head_cmd(f) != CMD_RD_RS && head_cmd(f) != CMD_WR_RS && head_cmd(f) != CMD_ERROR) || rsp_lng != head_lng(f)) begin
+            fail($sformatf("port %0d: response header %016h has a bad command or length", port, f[63:0]));
+            break;
+          end
+        end
+        rsp_flits[rsp_have] = f;
+        rsp_have++;
+        if (rsp_have == rsp_lng) begin
+          logic [10:0] tag;
+          tag = head_tag(rsp_flits[0]);
+          response(port, rsp_flits, rsp_lng);
+          response_count++;
+          last_response_cycle = cycle;
+          if (tag[10:8] == 3'(port) && int'(tag[7:0]) < 256 - POSTED_TAGS && outstanding[port][tag[7:0]] == null) begin
+            bit listed;
+            listed = 0;
+            foreach (free_tags[i])
+              if (free_tags[i] == int'(tag[7:0])) listed = 1;
+            if (!listed) begin
+              if (tag_lifo) free_tags.push_front(int'(tag[7:0]));
+              else free_tags.push_back(int'(tag[7:0]));
+            end
+          end
+          rsp_have = 0;
+        end
+      end
+    endfunction
+
+    // One core cycle of the request side: the beat to drive next
+    function void request_cycle(bit valid_now, bit ready_now, output bit valid_next, output logic [255:0] data_next);
+      if (trace && valid_now)
+        $display("%t port %0d req %s", $realtime, port, ready_now ? "take" : "wait");
+      if (valid_now && ready_now) beat_taken();
+      fill_stream();
+      valid_next = 0;
+      data_next = '0;
+      if (stream.size() > 0 && ((valid_now && !ready_now) || (!hold && int'($urandom_range(0, 99)) >= gap_pct))) begin
+        valid_next = 1;
+        data_next = {(stream.size() >= 2) ? stream[1] : flit_t'(0), stream[0]};
+      end
+    endfunction
+
+    function new(int number);
+      port = number;
+      region_base = 34'(number) << 26;
+      reset_tags();
+    endfunction
+
+  endclass
+
+endpackage
+
+module rru_top_port #(
+  parameter int PORT = 0
+) (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic [255:0] req_data,
+  input  logic         rsp_valid,
+  output logic         rsp_ready,
+  input  logic [255:0] rsp_data
+);
+
+  import rru_top_score::*;
+  import rru_top_port_pkg::*;
+
+  PortEngine engine = new(PORT);
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      req_valid <= 1'b0;
+      req_data <= '0;
+    end else begin
+      bit valid_next;
+      logic [255:0] data_next;
+      engine.request_cycle(req_valid, req_ready, valid_next, data_next);
+      req_valid <= valid_next;
+      req_data <= data_next;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    rsp_ready <= core_rst_n;
+    if (!core_rst_n) begin
+      engine.rsp_have = 0;
+    end else if (rsp_valid && rsp_ready) begin
+      if (engine.trace) $display("%t port %0d rsp %064h", $realtime, PORT, rsp_data);
+      engine.take_response(rsp_data);
+    end
+  end
+
+endmodule

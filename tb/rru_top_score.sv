@@ -1,0 +1,594 @@
+// ==========================================================================
+// rru_top_score.sv -- top bench scoreboard and packet helpers
+// ==========================================================================
+
+package rru_top_score;
+
+  // --------------------------------------------------------------------------
+  // Packet fields
+  // --------------------------------------------------------------------------
+
+  localparam logic [5:0] CMD_NULL  = 6'h00;
+  localparam logic [5:0] CMD_PRET  = 6'h01;
+  localparam logic [5:0] CMD_IRTRY = 6'h02;
+  localparam logic [5:0] CMD_TRAIN = 6'h03;
+  localparam logic [5:0] CMD_RD    = 6'h08;
+  localparam logic [5:0] CMD_WR    = 6'h10;
+  localparam logic [5:0] CMD_PWR   = 6'h18;
+  localparam logic [5:0] CMD_RD_RS = 6'h38;
+  localparam logic [5:0] CMD_WR_RS = 6'h39;
+  localparam logic [5:0] CMD_ERROR = 6'h3E;
+
+  localparam int PORTS = 8;
+
+  typedef logic [127:0]  flit_t;
+  typedef logic [1023:0] payload_t;
+
+  function automatic logic [5:0] head_cmd(flit_t f);
+    return f[5:0];
+  endfunction
+
+  function automatic int head_lng(flit_t f);
+    return int'(f[9:6]);
+  endfunction
+
+  function automatic logic [10:0] head_tag(flit_t f);
+    return f[20:10];
+  endfunction
+
+  function automatic logic [33:0] head_addr(flit_t f);
+    return f[54:21];
+  endfunction
+
+  function automatic logic [63:0] make_header(logic [5:0] cmd, int lng, logic [10:0] tag, logic [33:0] addr);
+    logic [63:0] h;
+    h = '0;
+    h[5:0] = cmd;
+    h[9:6] = 4'(lng);
+    h[20:10] = tag;
+    h[54:21] = addr;
+    return h;
+  endfunction
+
+  // Length a command must carry, 0 for an unknown code
+  function automatic int cmd_length(logic [5:0] cmd, int lng);
+    if (cmd == CMD_PRET || cmd == CMD_IRTRY || cmd == CMD_TRAIN) return 1;
+    if (cmd >= CMD_RD && cmd <= CMD_RD + 7) return 1;
+    if (cmd >= CMD_WR && cmd <= CMD_WR + 7) return int'(cmd - CMD_WR) + 2;
+    if (cmd >= CMD_PWR && cmd <= CMD_PWR + 7) return int'(cmd - CMD_PWR) + 2;
+    if (cmd == CMD_RD_RS) return (lng >= 2 && lng <= 9) ? lng : 0;
+    if (cmd == CMD_WR_RS || cmd == CMD_ERROR) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit is_request(logic [5:0] cmd);
+    return cmd >= CMD_RD && cmd <= CMD_PWR + 7;
+  endfunction
+
+  function automatic bit is_posted(logic [5:0] cmd);
+    return cmd >= CMD_PWR && cmd <= CMD_PWR + 7;
+  endfunction
+
+  function automatic bit is_write(logic [5:0] cmd);
+    return cmd >= CMD_WR && cmd <= CMD_PWR + 7;
+  endfunction
+
+  // Data units (16 bytes) a request covers
+  function automatic int cmd_units(logic [5:0] cmd);
+    return int'(cmd[2:0]) + 1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // CRC-32 and memory contents of the reference model
+  // --------------------------------------------------------------------------
+
+  // CRC of a packet held in flits[0..lng-1], crc field taken as zero
+  function automatic logic [31:0] crc_packet(flit_t flits[9], int lng);
+    logic [31:0] c;
+    c = '0;
+    for (int i = 0; i < lng; i++) begin
+      flit_t f;
+      f = flits[i];
+      if (i == lng - 1) f[127:96] = '0;
+      c = rru_ref_pkg::crc32_fold(c, f);
+    end
+    return c;
+  endfunction
+
+  // Data bits of a packet, flit 0 bits 127:64 first
+  function automatic payload_t packet_payload(flit_t flits[9], int lng);
+    payload_t p;
+    p = '0;
+    if (lng < 2) return p;
+    p[63:0] = flits[0][127:64];
+    for (int i = 1; i < lng - 1; i++)
+      p[64 + 128 * (i - 1) +: 128] = flits[i];
+    p[64 + 128 * (lng - 2) +: 64] = flits[lng - 1][63:0];
+    return p;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Run state and reporting
+  // --------------------------------------------------------------------------
+
+  longint cycle;
+  int     errors;
+  int     error_limit = 40;
+  int     epoch [PORTS];
+  longint retrain_seen [PORTS];
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= error_limit)
+      $display("BENCH FAIL %t: %s", $realtime, msg);
+  endfunction
+
+  function automatic void note(string msg);
+    $display("%t: %s", $realtime, msg);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Requests
+  // --------------------------------------------------------------------------
+
+  class Request;
+    int          port;
+    logic [10:0] tag;
+    logic [5:0]  cmd;
+    int          lng;
+    logic [33:0] addr;
+    payload_t    data;
+    longint      accept_cycle;
+    int          accept_epoch;
+    bit          sent;
+    int          sent_epoch;
+    logic [9:0]  frp;
+    bit          acked;
+    bit          done;
+    bit          lost;
+    bit          reissued;
+    int          units;
+    // Values each unit may hold, per unit, taken when the request is accepted
+    flit_t       prior [8][$];
+    flit_t       allowed [8][$];
+  endclass
+
+  class UnitSet;
+    flit_t  values [$];
+    Request writers [$];
+    Request readers [$];
+  endclass
+
+  Request outstanding [PORTS][256];
+  Request posted [PORTS][256];
+  Request unsent [PORTS][$];
+  Request live_posted [logic [27:0]][$];
+  Request cycle_reads [$];
+  Request cycle_writes [$];
+  longint cycle_mark;
+  UnitSet memory [logic [29:0]];
+
+  int open_total [PORTS];
+  int issued_count [PORTS];
+  int answered_count [PORTS];
+  int error_count [PORTS];
+  int posted_count [PORTS];
+
+  // A unit never written holds the far end's fill pattern
+  function automatic UnitSet unit(logic [29:0] key);
+    if (!memory.exists(key)) begin
+      memory[key] = new;
+      memory[key].values.push_back(rru_ref_pkg::pattern_line(key, 0));
+    end
+    return memory[key];
+  endfunction
+
+  function automatic void add_value(UnitSet u, flit_t v);
+    foreach (u.values[i])
+      if (u.values[i] === v) return;
+    u.values.push_back(v);
+  endfunction
+
+  function automatic void add_allowed(Request r, int j, flit_t v);
+    foreach (r.allowed[j][i])
+      if (r.allowed[j][i] === v) return;
+    r.allowed[j].push_back(v);
+  endfunction
+
+  function automatic void new_cycle();
+    if (cycle_mark != cycle) begin
+      cycle_reads.delete();
+      cycle_writes.delete();
+      cycle_mark = cycle;
+    end
+  endfunction
+
+  function automatic logic [29:0] unit_key(logic [33:0] addr, int j);
+    return addr[33:4] + 30'(j);
+  endfunction
+
+  // A read may see what the unit holds now, the value before a write of another
+  // port in the same cycle, the value before a non-posted write of another port
+  // that has no response yet, and any write of another port accepted before the
+  // read is answered, since links to the cube are not ordered with each other.
+  function automatic void read_accepted(Request r);
+    new_cycle();
+    for (int j = 0; j < r.units; j++) begin
+      UnitSet u;
+      u = unit(unit_key(r.addr, j));
+      foreach (u.values[i]) add_allowed(r, j, u.values[i]);
+      foreach (u.writers[w]) begin
+        Request x;
+        x = u.writers[w];
+        if (x.port != r.port && (x.accept_cycle == cycle || (!is_posted(x.cmd) && !x.done)))
+          foreach (x.prior[j][i]) add_allowed(r, j, x.prior[j][i]);
+      end
+      for (int w = u.readers.size() - 1; w >= 0; w--)
+        if (u.readers[w].done) u.readers.delete(w);
+      u.readers.push_back(r);
+    end
+    cycle_reads.push_back(r);
+  endfunction
+
+  function automatic void write_accepted(Request r);
+    new_cycle();
+    for (int j = 0; j < r.units; j++) begin
+      UnitSet u;
+      flit_t v;
+      u = unit(unit_key(r.addr, j));
+      v = r.data[128 * j +: 128];
+      r.prior[j] = u.values;
+      u.values.delete();
+      u.values.push_back(v);
+      foreach (cycle_writes[i])
+        if (cycle_writes[i].port != r.port)
+          for (int k = 0; k < cycle_writes[i].units; k++)
+            if (unit_key(cycle_writes[i].addr, k) == unit_key(r.addr, j))
+              add_value(u, cycle_writes[i].data[128 * k +: 128]);
+      foreach (u.readers[i])
+        if (!u.readers[i].done && u.readers[i].port != r.port)
+          for (int k = 0; k < u.readers[i].units; k++)
+            if (unit_key(u.readers[i].addr, k) == unit_key(r.addr, j))
+              add_allowed(u.readers[i], k, v);
+      for (int w = u.writers.size() - 1; w >= 0; w--)
+        if (u.writers[w].done && u.writers[w].accept_cycle != cycle)
+          u.writers.delete(w);
+      u.writers.push_back(r);
+      foreach (cycle_reads[i]) begin
+        Request x;
+        x = cycle_reads[i];
+        if (x.port != r.port)
+          for (int k = 0; k < x.units; k++)
+            if (unit_key(x.addr, k) == unit_key(r.addr, j))
+              add_allowed(x, k, v);
+      end
+    end
+    cycle_writes.push_back(r);
+  endfunction
+
+  // A write that may or may not have reached memory
+  function automatic void write_uncertain(Request r);
+    for (int j = 0; j < r.units; j++) begin
+      UnitSet u;
+      u = unit(unit_key(r.addr, j));
+      foreach (r.prior[j][i]) add_value(u, r.prior[j][i]);
+      add_value(u, r.data[128 * j +: 128]);
+    end
+  endfunction
+
+  // Upstream port accepted the beat holding this request's header
+  int tag_drops [PORTS];
+
+  function automatic void accepted(Request r);
+    r.accept_cycle = cycle;
+    r.accept_epoch = epoch[r.port];
+    r.units = cmd_units(r.cmd);
+    if (r.tag[10:8] != 3'(r.port)) begin
+      tag_drops[r.port]++;
+      return;
+    end
+    issued_count[r.port]++;
+    if (is_posted(r.cmd)) begin
+      posted[r.port][r.tag[7:0]] = r;
+      posted_count[r.port]++;
+      live_posted[r.addr[33:6]].push_back(r);
+    end else begin
+      if (outstanding[r.port][r.tag[7:0]] != null)
+        fail($sformatf("port %0d: bench reused tag 0x%03h while outstanding", r.port, r.tag));
+      outstanding[r.port][r.tag[7:0]] = r;
+      open_total[r.port]++;
+    end
+    unsent[r.port].push_back(r);
+    if (is_write(r.cmd)) write_accepted(r);
+    else read_accepted(r);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Responses upstream
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    int          port;
+    flit_t       head;
+    longint      deadline;
+    Request      r;
+  } deferred_t;
+
+  deferred_t deferred [$];
+
+  // Retrain of a link seen at its PHY: epochs order error responses
+  function automatic void retrain(int link);
+    epoch[link]++;
+    retrain_seen[link] = cycle;
+    for (int t = 0; t < 256; t++)
+      if (posted[link][t] != null && !posted[link][t].done && !posted[link][t].acked)
+        write_uncertain(posted[link][t]);
+
+    // A reissued read runs after every write accepted before the retrain
+    for (int t = 0; t < 256; t++)
+      if (outstanding[link][t] != null && !is_write(outstanding[link][t].cmd))
+        for (int j = 0; j < outstanding[link][t].units; j++) begin
+          UnitSet u;
+          u = unit(unit_key(outstanding[link][t].addr, j));
+          foreach (u.values[i]) add_allowed(outstanding[link][t], j, u.values[i]);
+        end
+  endfunction
+
+  function automatic void finish_request(Request r);
+    for (int i = 0; i < unsent[r.port].size(); i++)
+      if (unsent[r.port][i] == r) begin
+        unsent[r.port].delete(i);
+        break;
+      end
+    r.done = 1;
+    if (!is_posted(r.cmd)) begin
+      outstanding[r.port][r.tag[7:0]] = null;
+      open_total[r.port]--;
+    end
+    answered_count[r.port]++;
+  endfunction
+
+  function automatic void check_error(int port, flit_t head, Request r, bit late);
+    logic [3:0] code;
+    logic [5:0] cmd;
+    code = head[30:27];
+    cmd = head[26:21];
+    if (head[127:64] != 0)
+      fail($sformatf("port %0d: ERROR for tag 0x%03h has a nonzero tail", port, head_tag(head)));
+    if (cmd != r.cmd)
+      fail($sformatf("port %0d: ERROR for tag 0x%03h names cmd 0x%02h, request was 0x%02h", port, head_tag(head), cmd, r.cmd));
+    if (is_posted(r.cmd) && code != 2)
+      fail($sformatf("port %0d: ERROR code %0d for posted write tag 0x%03h, expected 2", port, code, head_tag(head)));
+    if (!is_posted(r.cmd) && code != 1)
+      fail($sformatf("port %0d: ERROR code %0d for tag 0x%03h, expected 1", port, code, head_tag(head)));
+    if (!is_posted(r.cmd) && r.lng == 1)
+      fail($sformatf("port %0d: single-flit request tag 0x%03h failed instead of reissued", port, head_tag(head)));
+    if (epoch[port] <= r.accept_epoch) begin
+      if (late)
+        fail($sformatf("port %0d: ERROR for tag 0x%03h without a retrain of its link", port, head_tag(head)));
+      else begin
+        deferred_t d;
+        d.port = port;
+        d.head = head;
+        d.deadline = cycle + 200;
+        d.r = r;
+        deferred.push_back(d);
+        return;
+      end
+    end
+  endfunction
+
+  // Called every core cycle by the bench
+  function automatic void tick();
+    for (int i = deferred.size() - 1; i >= 0; i--) begin
+      if (epoch[deferred[i].port] > deferred[i].r.accept_epoch) begin
+        check_error(deferred[i].port, deferred[i].head, deferred[i].r, 1);
+        deferred.delete(i);
+      end else if (cycle > deferred[i].deadline) begin
+        check_error(deferred[i].port, deferred[i].head, deferred[i].r, 1);
+        deferred.delete(i);
+      end
+    end
+  endfunction
+
+  function automatic void response(int port, flit_t flits[9], int lng);
+    flit_t head;
+    logic [5:0] cmd;
+    logic [10:0] tag;
+    Request r;
+    head = flits[0];
+    cmd = head_cmd(head);
+    tag = head_tag(head);
+    if (tag[10:8] != 3'(port)) begin
+      fail($sformatf("port %0d: response cmd 0x%02h for tag 0x%03h of another port", port, cmd, tag));
+      return;
+    end
+    if (cmd == CMD_ERROR && is_posted(head[26:21])) begin
+      r = posted[port][tag[7:0]];
+      if (r == null || r.done) begin
+        fail($sformatf("port %0d: ERROR for posted tag 0x%03h with no live posted write", port, tag));
+        return;
+      end
+      check_error(port, head, r, 0);
+      write_uncertain(r);
+      r.lost = 1;
+      finish_request(r);
+      error_count[port]++;
+      return;
+    end
+    r = outstanding[port][tag[7:0]];
+    if (r == null) begin
+      fail($sformatf("port %0d: response cmd 0x%02h for tag 0x%03h that is not outstanding", port, cmd, tag));
+      return;
+    end
+    case (cmd)
+      CMD_RD_RS: begin
+        if (is_write(r.cmd))
+          fail($sformatf("port %0d: RD_RS for write tag 0x%03h", port, tag));
+        else if (lng != r.units + 1)
+          fail($sformatf("port %0d: RD_RS length %0d for tag 0x%03h, expected %0d", port, lng, tag, r.units + 1));
+        else begin
+          payload_t p;
+          p = packet_payload(flits, lng);
+          for (int j = 0; j < r.units; j++) begin
+            flit_t v;
+            bit ok;
+            v = p[128 * j +: 128];
+            ok = 0;
+            if (r.allowed[j].size() == 0) begin
+              UnitSet u;
+              u = unit(unit_key(r.addr, j));
+              if (u.values.size() == 0) u.values.push_back(v);
+              ok = 1;
+            end
+            foreach (r.allowed[j][i])
+              if (r.allowed[j][i] === v) ok = 1;
+            if (!ok)
+              fail($sformatf("port %0d: read tag 0x%03h addr 0x%09h unit %0d data %032h not a value the block could hold (%0d candidates, first %032h)",
+                             port, tag, r.addr, j, v, r.allowed[j].size(), r.allowed[j][0]));
+          end
+        end
+      end
+      CMD_WR_RS: begin
+        if (r.cmd < CMD_WR || r.cmd > CMD_WR + 7)
+          fail($sformatf("port %0d: WR_RS for tag 0x%03h of cmd 0x%02h", port, tag, r.cmd));
+      end
+      CMD_ERROR: begin
+        check_error(port, head, r, 0);
+        if (is_write(r.cmd)) write_uncertain(r);
+        r.lost = 1;
+        error_count[port]++;
+      end
+      default:
+        fail($sformatf("port %0d: response with cmd 0x%02h for tag 0x%03h", port, cmd, tag));
+    endcase
+    finish_request(r);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Requests seen at the PHY
+  // --------------------------------------------------------------------------
+
+  // A posted write entry retires once the far end acknowledges its last flit
+  function automatic void link_acked(int link, logic [9:0] rrp, logic [9:0] max_frp);
+    for (int t = 0; t < 256; t++) begin
+      Request r;
+      r = posted[link][t];
+      if (r != null && r.sent && !r.acked && r.sent_epoch == epoch[link])
+        if (10'(max_frp - rrp) <= 10'(max_frp - r.frp))
+          r.acked = 1;
+    end
+  endfunction
+
+  // A request packet left link N for the first time
+  function automatic void request_sent(int link, flit_t flits[9], int lng, logic [9:0] frp, bit rebase);
+    flit_t head;
+    logic [10:0] tag;
+    Request r;
+    int index;
+    head = flits[0];
+    tag = head_tag(head);
+    if (tag[10:8] != 3'(link)) begin
+      fail($sformatf("link %0d: request for tag 0x%03h of another port sent", link, tag));
+      return;
+    end
+    index = -1;
+    foreach (unsent[link][i])
+      if (unsent[link][i].tag == tag && index < 0) index = i;
+    // Requests sent while the checker was resynchronising went by unseen
+    if (index > 0 && rebase) begin
+      for (int i = 0; i < index; i++) begin
+        unsent[link][0].sent = 1;
+        unsent[link][0].acked = 1;
+        unsent[link][0].sent_epoch = epoch[link];
+        void'(unsent[link].pop_front());
+      end
+      index = 0;
+    end
+    // Requests taken before a retrain may still be failed instead of sent
+    if (index > 0) begin
+      bit older;
+      older = 1;
+      for (int i = 0; i < index; i++)
+        if (unsent[link][i].accept_epoch >= epoch[link]) older = 0;
+      if (!older)
+        fail($sformatf("link %0d: request tag 0x%03h sent ahead of tag 0x%03h accepted before it", link, tag, unsent[link][0].tag));
+    end
+    if (index >= 0) begin
+      r = unsent[link][index];
+      unsent[link].delete(index);
+    end else begin
+      r = outstanding[link][tag[7:0]];
+      if (r == null || r.lng != 1 || r.accept_epoch >= epoch[link] || (r.sent && r.sent_epoch == epoch[link])) begin
+        fail($sformatf("link %0d: request cmd 0x%02h tag 0x%03h sent that the port did not issue", link, head_cmd(head), tag));
+        return;
+      end
+      r.reissued = 1;
+    end
+    if (head_cmd(head) != r.cmd || lng != r.lng || head_addr(head) != r.addr || head[63:55] != 0)
+      fail($sformatf("link %0d: header of tag 0x%03h changed: %016h", link, tag, head[63:0]));
+    if (lng > 1 && packet_payload(flits, lng) != r.data)
+      fail($sformatf("link %0d: data of tag 0x%03h changed on the way to the PHY", link, tag));
+    r.sent = 1;
+    r.sent_epoch = epoch[link];
+    r.frp = frp;
+
+    // Posted writes to the block on other ports accepted earlier must have retired
+    if (live_posted.exists(r.addr[33:6])) begin
+      Request q [$];
+      q = live_posted[r.addr[33:6]];
+      for (int i = q.size() - 1; i >= 0; i--) begin
+        Request w;
+        w = q[i];
+        if (w.done || w.acked || w.lost || w.accept_epoch < epoch[w.port]) begin
+          if (w.accept_cycle + 100000 < cycle) live_posted[r.addr[33:6]].delete(i);
+          continue;
+        end
+        if (w.port != link && w.accept_cycle < r.accept_cycle)
+          fail($sformatf("link %0d: tag 0x%03h to block 0x%07h sent before posted write tag 0x%03h of port %0d retired",
+                         link, tag, r.addr[33:6], w.tag, w.port));
+      end
+    end
+  endfunction
+
+  // A core reset forgets every request; writes in flight may or may not land
+  function automatic void core_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int t = 0; t < 256; t++) begin
+        if (outstanding[p][t] != null) begin
+          if (is_write(outstanding[p][t].cmd)) write_uncertain(outstanding[p][t]);
+          outstanding[p][t].lost = 1;
+          outstanding[p][t].done = 1;
+          outstanding[p][t] = null;
+        end
+        if (posted[p][t] != null && !posted[p][t].done) begin
+          write_uncertain(posted[p][t]);
+          posted[p][t].lost = 1;
+          posted[p][t].done = 1;
+        end
+      end
+      unsent[p].delete();
+      open_total[p] = 0;
+    end
+    deferred.delete();
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // End of run
+  // --------------------------------------------------------------------------
+
+  function automatic int open_requests(int port);
+    return open_total[port];
+  endfunction
+
+  function automatic void final_check();
+    for (int p = 0; p < PORTS; p++)
+      for (int t = 0; t < 256; t++)
+        if (outstanding[p][t] != null)
+          fail($sformatf("port %0d: tag 0x%03h cmd 0x%02h accepted at cycle %0d has no response",
+                         p, outstanding[p][t].tag, outstanding[p][t].cmd, outstanding[p][t].accept_cycle));
+    foreach (deferred[i])
+      check_error(deferred[i].port, deferred[i].head, deferred[i].r, 1);
+  endfunction
+
+endpackage

@@ -1,0 +1,1082 @@
+// ==========================================================================
+// rru_top_tb.sv -- top-level testbench of rru_top
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module rru_top_tb;
+
+  import rru_top_score::*;
+
+  localparam int LINKS = 8;
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+
+  string test = "workload";
+  int    seed = 1;
+  real   period_ns = 1.0;
+  real   drift = 0.0008;
+  int    window_ns = 1500;
+  int    watchdog_ns = 40000;
+
+  initial begin
+    $timeformat(-9, 2, " ns", 10);
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("drift=%f", drift));
+    void'($value$plusargs("window_ns=%d", window_ns));
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    void'($urandom(seed));
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic             core_clk = 0;
+  logic             ring_clk = 0;
+  logic [LINKS-1:0] rx_clk = '0;
+  logic [LINKS-1:0] tx_clk = '0;
+
+  initial begin
+    #0.1;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // PHY clocks start at spread phases and drift apart by a few parts in a
+  // thousand, so every link sweeps its phase against core_clk during a run.
+  for (genvar n = 0; n < LINKS; n++) begin : phy_clocks
+    initial begin
+      real half;
+      #0.2;
+      half = 0.64 * (1.0 + drift * (real'(n) - 3.5));
+      #(0.16 * real'(n));
+      forever #(half) rx_clk[n] = ~rx_clk[n];
+    end
+
+    initial begin
+      real half;
+      #0.2;
+      half = 0.64 * (1.0 - drift * (real'(n) - 3.5));
+      #(0.08 + 0.11 * real'(n));
+      forever #(half) tx_clk[n] = ~tx_clk[n];
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  logic             core_rst_n = 0;
+  logic             ring_rst_n = 0;
+  logic [LINKS-1:0] rx_rst_n = '0;
+  logic [LINKS-1:0] tx_rst_n = '0;
+  logic             far_rst_n = 0;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         up_req_valid [LINKS];
+  logic         up_req_ready [LINKS];
+  logic [255:0] up_req_data [LINKS];
+  logic         up_rsp_valid [LINKS];
+  logic         up_rsp_ready [LINKS];
+  logic [255:0] up_rsp_data [LINKS];
+  logic         phy_rx_valid [LINKS];
+  logic [255:0] phy_rx_data [LINKS];
+  logic         phy_tx_valid [LINKS];
+  logic [255:0] phy_tx_data [LINKS];
+  logic [15:0]  ring_in;
+  logic [15:0]  ring_out;
+  logic [33:0]  scan_out;
+
+`define RRU_TOP_SLICE(N) \
+    .up``N``_req_valid  (up_req_valid[N]), \
+    .up``N``_req_ready  (up_req_ready[N]), \
+    .up``N``_req_data   (up_req_data[N]), \
+    .up``N``_rsp_valid  (up_rsp_valid[N]), \
+    .up``N``_rsp_ready  (up_rsp_ready[N]), \
+    .up``N``_rsp_data   (up_rsp_data[N]), \
+    .phy``N``_rx_clk    (rx_clk[N]), \
+    .phy``N``_rx_rst_n  (rx_rst_n[N]), \
+    .phy``N``_rx_valid  (phy_rx_valid[N]), \
+    .phy``N``_rx_data   (phy_rx_data[N]), \
+    .phy``N``_tx_clk    (tx_clk[N]), \
+    .phy``N``_tx_rst_n  (tx_rst_n[N]), \
+    .phy``N``_tx_valid  (phy_tx_valid[N]), \
+    .phy``N``_tx_data   (phy_tx_data[N]),
+
+  rru_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    `RRU_TOP_SLICE(0)
+    `RRU_TOP_SLICE(1)
+    `RRU_TOP_SLICE(2)
+    `RRU_TOP_SLICE(3)
+    `RRU_TOP_SLICE(4)
+    `RRU_TOP_SLICE(5)
+    `RRU_TOP_SLICE(6)
+    `RRU_TOP_SLICE(7)
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (34'h0),
+    .scan_out   (scan_out)
+  );
+
+`undef RRU_TOP_SLICE
+
+  // ==========================================================================
+  // Fabric ports, far ends and link checkers
+  // ==========================================================================
+
+  bit          port_idle [LINKS];
+  int          port_accepted [LINKS];
+  int          port_responses [LINKS];
+  bit          link_up_seen [LINKS];
+  int          far_violations [LINKS];
+  int          far_responses [LINKS];
+  int          far_requests [LINKS];
+  longint      far_retry_time [LINKS];
+  longint      far_error_time [LINKS];
+  longint      marker_time [LINKS];
+  int          replays_seen [LINKS];
+  longint      fresh_seen [LINKS];
+  logic [9:0]  tx_wr [LINKS];
+  int          replay_start [LINKS];
+  int          full_replays [LINKS];
+  int          span_max [LINKS];
+  int          gap_max [LINKS];
+  int          trains [LINKS];
+  int          truncations [LINKS];
+  longint      meter [LINKS][4];
+
+  int trace_link = -1;
+  initial void'($value$plusargs("trace=%d", trace_link));
+
+  for (genvar n = 0; n < LINKS; n++) begin : slice
+    initial begin
+      port.engine.trace = (trace_link == n);
+      monitor.engine.trace = (trace_link == n);
+    end
+
+    rru_top_port #(.PORT(n)) port (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .req_valid  (up_req_valid[n]),
+      .req_ready  (up_req_ready[n]),
+      .req_data   (up_req_data[n]),
+      .rsp_valid  (up_rsp_valid[n]),
+      .rsp_ready  (up_rsp_ready[n]),
+      .rsp_data   (up_rsp_data[n])
+    );
+
+    rru_far_end #(.LINK(n)) far (
+      .tx_clk   (tx_clk[n]),
+      .tx_valid (phy_tx_valid[n]),
+      .tx_data  (phy_tx_data[n]),
+      .rx_clk   (rx_clk[n]),
+      .rx_valid (phy_rx_valid[n]),
+      .rx_data  (phy_rx_data[n]),
+      .rst_n    (far_rst_n)
+    );
+
+    rru_top_monitor #(.LINK(n)) monitor (
+      .tx_clk   (tx_clk[n]),
+      .tx_rst_n (tx_rst_n[n] && core_rst_n),
+      .tx_valid (phy_tx_valid[n]),
+      .tx_data  (phy_tx_data[n]),
+      .rx_clk   (rx_clk[n]),
+      .rx_rst_n (rx_rst_n[n] && core_rst_n),
+      .rx_valid (phy_rx_valid[n]),
+      .rx_data  (phy_rx_data[n])
+    );
+
+    // Status copied for the test sequences, which index links at run time
+    always @(negedge core_clk) begin
+      port_idle[n] = port.engine.idle();
+      port_accepted[n] = port.engine.accepted_count;
+      port_responses[n] = port.engine.response_count;
+      link_up_seen[n] = far.up;
+      far_violations[n] = far.violations;
+      far_responses[n] = far.responses_sent;
+      far_requests[n] = far.requests_done;
+      far_retry_time[n] = longint'(far.retry_sent_time * 1000.0);
+      far_error_time[n] = longint'(far.last_error_time * 1000.0);
+      marker_time[n] = longint'(monitor.engine.last_marker_time * 1000.0);
+      replays_seen[n] = monitor.engine.replays;
+      fresh_seen[n] = monitor.engine.fresh_flits;
+      tx_wr[n] = monitor.engine.max_frp;
+      replay_start[n] = monitor.engine.last_replay_start;
+      full_replays[n] = monitor.engine.full_replays;
+      span_max[n] = monitor.engine.span_max;
+      gap_max[n] = monitor.engine.marker_gap_max;
+      trains[n] = monitor.engine.trains_seen;
+      truncations[n] = monitor.engine.truncations;
+      meter[n][0] = monitor.engine.tx_flits;
+      meter[n][1] = monitor.engine.tx_cycles;
+      meter[n][2] = monitor.engine.rx_flits;
+      meter[n][3] = monitor.engine.rx_cycles;
+    end
+
+    // No port accepts a transfer while the logic behind it is in reset
+    int reset_cycles;
+    always @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        reset_cycles++;
+        if (reset_cycles > 2 && up_req_ready[n] === 1'b1)
+          fail($sformatf("port %0d: req_ready high during core reset", n));
+      end else begin
+        reset_cycles = 0;
+      end
+    end
+  end
+
+  // Run-time link index to a slice
+`define ON_LINK(N, ACTION) \
+  case (N) \
+    0: slice[0].ACTION; \
+    1: slice[1].ACTION; \
+    2: slice[2].ACTION; \
+    3: slice[3].ACTION; \
+    4: slice[4].ACTION; \
+    5: slice[5].ACTION; \
+    6: slice[6].ACTION; \
+    default: slice[7].ACTION; \
+  endcase
+
+  rru_ring_master ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out)
+  );
+
+  // Core cycles counted from time so that every process sees one value per cycle
+  always @(negedge core_clk) begin
+    cycle = longint'($realtime / period_ns);
+    tick();
+  end
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam int TOP_ID         = 'h00;
+  localparam int OVERFLOW       = 'h01;
+  localparam int TAG_ERRORS     = 'h02;
+  localparam int SPURIOUS_RSP   = 'h03;
+  localparam int WINDOW_COUNT   = 'h04;
+  localparam int SCRATCH        = 'h05;
+
+  localparam int LINK_CTRL      = 'h00;
+  localparam int LINK_STATUS    = 'h01;
+  localparam int CRC_ERRORS     = 'h02;
+  localparam int RETRY_COUNT    = 'h03;
+  localparam int RETRAIN_COUNT  = 'h04;
+  localparam int TOKENS         = 'h05;
+  localparam int WR_PTR         = 'h06;
+  localparam int ACK_PTR        = 'h07;
+  localparam int REPLAY_LATENCY = 'h08;
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic core_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_open(int limit_ns = 20000);
+    realtime start;
+    bit open;
+    start = $realtime;
+    open = 0;
+    while (!open && $realtime - start < limit_ns) begin
+      @(posedge core_clk);
+      open = 1;
+      for (int n = 0; n < LINKS; n++)
+        if (up_req_ready[n] !== 1'b1) open = 0;
+    end
+    if (!open) begin
+      string closed;
+      closed = "";
+      for (int n = 0; n < LINKS; n++)
+        if (up_req_ready[n] !== 1'b1) closed = {closed, $sformatf(" %0d", n)};
+      fail($sformatf("ports%s not open %0d ns after reset or retrain", closed, limit_ns));
+    end
+  endtask
+
+  task automatic traffic(int n, bit on);
+    `ON_LINK(n, port.engine.traffic = on)
+  endtask
+
+  task automatic traffic_all(bit on);
+    for (int n = 0; n < LINKS; n++) traffic(n, on);
+  endtask
+
+  task automatic send(int n, logic [5:0] cmd, logic [33:0] addr, int tag = -1);
+    `ON_LINK(n, port.engine.send(cmd, addr, tag))
+  endtask
+
+  // Every accepted request answered and every port quiet
+  task automatic drain(int limit_ns = 20000);
+    realtime start;
+    bit quiet;
+    traffic_all(0);
+    start = $realtime;
+    quiet = 0;
+    while (!quiet && $realtime - start < limit_ns) begin
+      core_cycles(16);
+      quiet = 1;
+      for (int n = 0; n < LINKS; n++)
+        if (!port_idle[n]) quiet = 0;
+    end
+    if (!quiet)
+      for (int n = 0; n < LINKS; n++)
+        if (!port_idle[n])
+          fail($sformatf("port %0d: %0d requests still open %0d ns into the drain", n, open_requests(n), limit_ns));
+    core_cycles(200);
+  endtask
+
+  task automatic reg_read(int hop, int addr, output logic [15:0] data);
+    ring.read(hop, addr, data);
+  endtask
+
+  task automatic reg_expect(int hop, int addr, logic [15:0] expected, logic [15:0] mask = 16'hFFFF);
+    ring.expect_read(hop, addr, expected, mask);
+  endtask
+
+  // Unknown address: the frame returns with done and error set
+  task automatic reg_unknown(int hop, int addr, bit write);
+    logic [15:0] data;
+    bit error;
+    ring.access(hop, addr, write, 16'h1234, data, error);
+    if (!error)
+      fail($sformatf("ring: hop %0d address 0x%02h is unknown but returned no error", hop, addr));
+  endtask
+
+  // Counters of the top after a clean run
+  task automatic check_top_counters();
+    reg_expect(0, TAG_ERRORS, 16'h0000);
+    reg_expect(0, SPURIOUS_RSP, 16'h0000);
+    reg_expect(0, OVERFLOW, 16'h0000);
+    reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
+  endtask
+
+  // Returned tokens add up once a link is quiet
+  task automatic check_tokens(int n, int grant);
+    reg_expect(n + 1, TOKENS, 16'(grant % 256), 16'h00FF);
+  endtask
+
+  // Pointers at the registers against those seen at the PHY
+  task automatic check_pointers(int n);
+    reg_expect(n + 1, WR_PTR, 16'(tx_wr[n]), 16'h03FF);
+    reg_expect(n + 1, ACK_PTR, 16'(tx_wr[n]), 16'h03FF);
+  endtask
+
+  int latency_max = -1;
+
+  task automatic read_replay_latency(int n);
+    logic [15:0] value;
+    reg_read(n + 1, REPLAY_LATENCY, value);
+    note($sformatf("link %0d: REPLAY_LATENCY %0d", n, value[7:0]));
+    if (int'(value[7:0]) > latency_max) latency_max = int'(value[7:0]);
+  endtask
+
+  // The marker must reach tx_data within a bound set by the crossings: the
+  // request crosses rx (3 core cycles and an rx word), the checker holds a
+  // word for up to 6 cycles, E0 to E5 takes 5, and the marker can wait behind
+  // six FIFO words and three tx cycles of synchronizer and output register.
+  localparam real MARKER_BOUND_NS = 48.0;
+
+  task automatic expect_replay(int n, int seen, longint since_ps, string what, int limit_ns = 2000);
+    realtime start;
+    start = $realtime;
+    while (replays_seen[n] == seen && $realtime - start < limit_ns) core_cycles(1);
+    if (replays_seen[n] == seen) begin
+      fail($sformatf("link %0d: no replay marker after %s", n, what));
+      return;
+    end
+    core_cycles(4);
+    if (since_ps > 0) begin
+      real delay;
+      delay = real'(marker_time[n] - since_ps) / 1000.0;
+      note($sformatf("link %0d: marker %0.1f ns after %s", n, delay, what));
+      if (delay > MARKER_BOUND_NS)
+        fail($sformatf("link %0d: replay marker %0.1f ns after %s, bound %0.0f ns", n, delay, what, MARKER_BOUND_NS));
+    end
+  endtask
+
+  task automatic wait_idle_link(int n, int limit_ns = 5000);
+    realtime start;
+    start = $realtime;
+    traffic(n, 0);
+    while (!port_idle[n] && $realtime - start < limit_ns) core_cycles(8);
+    if (!port_idle[n]) fail($sformatf("port %0d: not idle after %0d ns", n, limit_ns));
+    core_cycles(300);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Core reset at its minimum length; the fabric forgets its requests with it
+  task automatic pulse_core_reset(real length_ns = 8.0);
+    core_rst_n = 0;
+    core_reset();
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, port.engine.port_reset())
+    end
+    #(length_ns);
+    core_rst_n = 1;
+  endtask
+
+  task automatic pulse_rx_reset(int n, real length_ns = 8.0);
+    rx_rst_n[n] = 0;
+    #(length_ns);
+    rx_rst_n[n] = 1;
+  endtask
+
+  task automatic pulse_tx_reset(int n, real length_ns = 8.0);
+    tx_rst_n[n] = 0;
+    #(length_ns);
+    tx_rst_n[n] = 1;
+  endtask
+
+  task automatic pulse_ring_reset(real length_ns = 60.0);
+    ring_rst_n = 0;
+    #(length_ns);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic power_on();
+    #1.0;
+    for (int n = 1; n < LINKS; n++) begin
+      `ON_LINK(n, far.mem = slice[0].far.mem)
+    end
+    #20.0;
+    far_rst_n = 1;
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+    core_rst_n = 1;
+    #60.0;
+    ring_rst_n = 1;
+    wait_open();
+  endtask
+
+  // ==========================================================================
+  // Workload: 128-byte reads and writes on every port, line rate measured
+  // ==========================================================================
+
+  task automatic run_workload();
+    real lowest;
+    string lowest_at;
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, port.engine.alternate = 1)
+      `ON_LINK(n, port.engine.max_open = 200)
+    end
+    traffic_all(1);
+    core_cycles(100);
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, monitor.engine.measure = 1)
+    end
+    #(window_ns);
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, monitor.engine.measure = 0)
+    end
+    core_cycles(2);
+    lowest = 10.0;
+    lowest_at = "";
+    for (int n = 0; n < LINKS; n++) begin
+      real tx_rate;
+      real rx_rate;
+      tx_rate = real'(meter[n][0]) / real'(meter[n][1]);
+      rx_rate = real'(meter[n][2]) / real'(meter[n][3]);
+      note($sformatf("link %0d: %0.3f tx and %0.3f rx flits per PHY cycle", n, tx_rate, rx_rate));
+      if (tx_rate < lowest) begin
+        lowest = tx_rate;
+        lowest_at = $sformatf("link %0d tx", n);
+      end
+      if (rx_rate < lowest) begin
+        lowest = rx_rate;
+        lowest_at = $sformatf("link %0d rx", n);
+      end
+    end
+    $display("FIGURE link_flits_per_cycle %0.3f", lowest);
+    note($sformatf("lowest rate on %s", lowest_at));
+
+    // Posted writes and short requests mixed in
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, port.engine.posted_pct = 30)
+      `ON_LINK(n, port.engine.short_sizes = 1)
+    end
+    #600;
+    drain();
+    check_top_counters();
+    for (int n = 0; n < LINKS; n += 7) begin
+      check_tokens(n, 128);
+      check_pointers(n);
+    end
+  endtask
+
+  // ==========================================================================
+  // Replay: CRC errors both ways, retry requests, odd start, full buffer
+  // ==========================================================================
+
+  task automatic run_replay();
+    int seen;
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, port.engine.max_open = 64)
+    end
+
+    // Link 7 carries 9-flit writes only, so its tx FIFO is full and a packet
+    // is in flight whenever its replay starts.
+    slice[7].port.engine.alternate = 0;
+    slice[7].port.engine.read_pct = 0;
+    slice[5].port.engine.traffic = 0;
+    for (int n = 0; n < LINKS; n++)
+      if (n != 3 && n != 4 && n != 5) traffic(n, 1);
+    core_cycles(300);
+
+    // CRC error toward the design, then from it, then a retry request alone
+    for (int round = 0; round < 1; round++) begin
+      seen = replays_seen[0];
+      slice[0].far.corrupt_rx(1);
+      core_cycles(40);
+      expect_replay(0, seen, far_error_time[0], "a bad CRC received");
+      read_replay_latency(0);
+
+      seen = replays_seen[1];
+      slice[1].far.corrupt_tx(1);
+      expect_replay(1, seen, 0, "a packet refused by the far end");
+      read_replay_latency(1);
+
+      seen = replays_seen[2];
+      slice[2].far.request_retry();
+      core_cycles(20);
+      expect_replay(2, seen, far_retry_time[2], "a retry request");
+      read_replay_latency(2);
+
+      seen = replays_seen[7];
+      slice[7].far.corrupt_tx(1);
+      expect_replay(7, seen, 0, "a refused packet behind a full tx FIFO");
+      read_replay_latency(7);
+    end
+
+    // A response lost on the wire: its tokens come back with the next one
+    slice[0].far.drop_rx(1);
+    core_cycles(200);
+
+    // Errors both ways at once, and a retry request during a replay
+    slice[6].far.corrupt_rx(1);
+    slice[6].far.corrupt_tx(1);
+    core_cycles(200);
+    seen = replays_seen[6];
+    slice[6].far.request_retry();
+    core_cycles(30);
+    slice[6].far.request_retry();
+    expect_replay(6, seen, 0, "two retry requests");
+    read_replay_latency(6);
+
+    // Full buffer: 512 flits unacknowledged, then a retry request
+    wait_idle_link(3);
+    slice[3].far.withhold_rrp = 1;
+    send(3, 6'(CMD_WR + 6), 34'h0_0300_0000);
+    for (int i = 1; i <= 56; i++) send(3, 6'(CMD_WR + 7), 34'h0_0300_0000 + 34'(i) * 128);
+    begin
+      realtime start;
+      longint base;
+      base = fresh_seen[3];
+      start = $realtime;
+      while (slice[3].monitor.engine.fresh_flits < 512 && $realtime - start < 3000) core_cycles(8);
+      core_cycles(100);
+      note($sformatf("link 3: %0d flits held for the full-buffer replay", slice[3].monitor.engine.fresh_flits));
+    end
+    seen = replays_seen[3];
+    slice[3].far.request_retry();
+    core_cycles(20);
+    expect_replay(3, seen, far_retry_time[3], "a retry request with a full buffer");
+    core_cycles(600);
+    read_replay_latency(3);
+    slice[3].far.withhold_rrp = 0;
+    if (full_replays[3] == 0)
+      fail("link 3: no replay of a full 512-flit buffer seen at tx_data");
+
+    // Odd start pointer: one read acknowledged, a write held, then a retry
+    wait_idle_link(4);
+    send(4, 6'(CMD_RD + 7), 34'h0_0400_0000);
+    wait_idle_link(4);
+    slice[4].far.withhold_rrp = 1;
+    send(4, 6'(CMD_WR + 7), 34'h0_0400_0080);
+    core_cycles(100);
+    seen = replays_seen[4];
+    slice[4].far.request_retry();
+    core_cycles(20);
+    expect_replay(4, seen, far_retry_time[4], "a retry request at an odd pointer");
+    core_cycles(100);
+    slice[4].far.withhold_rrp = 0;
+    read_replay_latency(4);
+    if (replay_start[4] % 2 == 0)
+      fail($sformatf("link 4: replay started at even slot %0d", replay_start[4]));
+
+    // Idle link owing returns: a read burst past the grant, the last
+    // response corrupted while the design has nothing to send
+    begin
+      int base;
+      slice[5].far.hold_responses = 1;
+      for (int i = 0; i < 20; i++) send(5, 6'(CMD_RD + 7), 34'h0_0500_0000 + 34'(i) * 128);
+      while (far_requests[5] < 20) core_cycles(8);
+      base = far_responses[5];
+      slice[5].far.hold_responses = 0;
+      while (far_responses[5] < base + 19) @(posedge rx_clk[5]);
+      slice[5].far.corrupt_rx(1);
+    end
+    wait_idle_link(5);
+    read_replay_latency(5);
+
+    drain();
+    check_tokens(0, 128);
+    check_tokens(1, 12);
+    check_tokens(5, 128);
+    for (int n = 0; n < LINKS; n++)
+      if (gap_max[n] > 2)
+        fail($sformatf("link %0d: first replayed word %0d tx cycles after the marker", n, gap_max[n]));
+    if (latency_max >= 0) $display("FIGURE replay_latency_cycles %0d", latency_max);
+    if (span_max[3] > 0) $display("FIGURE replay_span_cycles %0d", span_max[3]);
+  endtask
+
+  // ==========================================================================
+  // Retrain with requests and responses in flight
+  // ==========================================================================
+
+  task automatic run_retrain();
+    int errors_before [LINKS];
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, port.engine.posted_pct = 20)
+      `ON_LINK(n, port.engine.max_open = 48)
+    end
+    slice[2].port.engine.alternate = 0;
+    slice[2].port.engine.read_pct = 0;
+    slice[3].port.engine.alternate = 0;
+    slice[3].port.engine.read_pct = 20;
+    slice[3].port.engine.posted_pct = 80;
+    slice[5].port.engine.tag_lifo = 1;
+    slice[5].port.engine.max_open = 4;
+    slice[5].port.engine.short_sizes = 1;
+    ring.write(7, LINK_CTRL, 16'h0002);
+    traffic_all(1);
+    core_cycles(400);
+
+    // Posted writes left unacknowledged on link 3 are failed with code 2
+    slice[3].far.withhold_rrp = 1;
+    core_cycles(200);
+
+    // Responses delayed past the retrain on link 4 are discarded by the far end
+    for (int t = 0; t < 256; t++) slice[4].far.delay_tag(4 * 256 + t, 3000);
+    core_cycles(100);
+
+    for (int n = 0; n < LINKS; n++) errors_before[n] = error_count[n];
+    fork
+      ring.write(1, LINK_CTRL, 16'h0108);
+      slice[1].far.start_retrain();
+      ring.write(3, LINK_CTRL, 16'h0108);
+      slice[3].far.start_retrain();
+      slice[4].far.start_retrain();
+      slice[5].far.start_retrain();
+      begin
+        slice[6].far.withhold_rrp = 1;
+        repeat (3) begin
+          slice[6].far.request_retry();
+          core_cycles(150);
+        end
+      end
+      slice[7].far.bad_rrp();
+    join
+    core_cycles(100);
+    slice[3].far.withhold_rrp = 0;
+    slice[6].far.withhold_rrp = 0;
+    for (int t = 0; t < 256; t++) slice[4].far.tag_delay.delete(4 * 256 + t);
+    core_cycles(1000);
+    wait_open();
+    core_cycles(600);
+    drain();
+
+    for (int n = 0; n < LINKS; n++) begin
+      if (trains[n] < 1)
+        fail($sformatf("link %0d: no retrain seen at tx_data", n));
+      note($sformatf("port %0d: %0d error responses", n, error_count[n] - errors_before[n]));
+    end
+    if (error_count[3] == errors_before[3])
+      fail("port 3: no ERROR code 2 for posted writes lost in the retrain");
+    reg_expect(7, LINK_STATUS, 16'h0001, 16'h000F);
+    ring.write(7, LINK_CTRL, 16'h0008);
+    reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
+  endtask
+
+  // ==========================================================================
+  // Ordering window
+  // ==========================================================================
+
+  // Posted write on one port, a read of its block on another port a fixed
+  // number of cycles later
+  task automatic posted_then_read(int writer, int reader, int apart, logic [33:0] addr);
+    Request write_request;
+    Request read_request;
+    `ON_LINK(writer, port.engine.hold = 1)
+    `ON_LINK(reader, port.engine.hold = 1)
+    send(writer, 6'(CMD_PWR + 7), addr);
+    `ON_LINK(writer, port.engine.get_last(write_request))
+    send(reader, 6'(CMD_RD + 7), addr);
+    `ON_LINK(reader, port.engine.get_last(read_request))
+    core_cycles(4);
+    @(posedge core_clk);
+    `ON_LINK(writer, port.engine.hold = 0)
+    core_cycles(apart);
+    `ON_LINK(reader, port.engine.hold = 0)
+    core_cycles(250);
+    note($sformatf("posted write on port %0d at cycle %0d, read on port %0d at cycle %0d (asked %0d apart)",
+                   writer, write_request.accept_cycle, reader, read_request.accept_cycle, apart));
+  endtask
+
+  task automatic run_order();
+    logic [15:0] count;
+    Request extra_write;
+    Request held_read;
+    Request held [$];
+
+    // One and two cycles apart, both directions between port pairs
+    posted_then_read(0, 1, 1, 34'h0_1000_0000);
+    posted_then_read(1, 0, 2, 34'h0_1000_0400);
+    posted_then_read(2, 5, 1, 34'h0_1000_0800);
+    posted_then_read(6, 3, 2, 34'h0_1000_0C00);
+
+    // Same block, same cycle: either order is allowed
+    posted_then_read(4, 7, 0, 34'h0_1000_1000);
+
+    // Writes on two ports to one block in turn, then reads from a third
+    for (int i = 0; i < 8; i++) begin
+      send(i % 2, 6'(CMD_PWR + 7), 34'h0_1000_2000);
+      core_cycles(int'($urandom_range(1, 3)));
+    end
+    core_cycles(10);
+    send(2, 6'(CMD_RD + 7), 34'h0_1000_2000);
+    core_cycles(400);
+
+    // Full window: acknowledgements held on links 4 to 7
+    for (int n = 4; n < 8; n++) begin
+      `ON_LINK(n, far.withhold_rrp = 1)
+    end
+    core_cycles(20);
+    for (int n = 4; n < 8; n++)
+      for (int i = 0; i < 8; i++) begin
+        Request r;
+        send(n, 6'(CMD_PWR + 7), 34'h0_2000_0000 + 34'(n) * 34'h10000 + 34'(i) * 128);
+        `ON_LINK(n, port.engine.get_last(r))
+        held.push_back(r);
+      end
+    begin
+      int waited;
+      bit all_sent;
+      waited = 0;
+      all_sent = 0;
+      while (!all_sent && waited < 3000) begin
+        core_cycles(20);
+        waited += 20;
+        all_sent = 1;
+        foreach (held[i]) if (!held[i].sent) all_sent = 0;
+      end
+      core_cycles(100);
+    end
+    reg_read(0, WINDOW_COUNT, count);
+    note($sformatf("window holds %0d entries", count[5:0]));
+    if (count[5:0] != 32) fail($sformatf("WINDOW_COUNT %0d with 32 posted writes held", count[5:0]));
+
+    // A 33rd posted write waits, and so does a read of a held block
+    send(0, 6'(CMD_PWR + 7), 34'h0_2100_0000);
+    slice[0].port.engine.get_last(extra_write);
+    send(1, 6'(CMD_RD + 7), 34'h0_2000_0000 + 34'(5) * 34'h10000);
+    slice[1].port.engine.get_last(held_read);
+    core_cycles(300);
+    if (extra_write.sent) fail("port 0: a posted write left while the window was full");
+    if (held_read.sent) fail("port 1: a read left ahead of a held posted write to its block");
+    for (int n = 4; n < 8; n++) begin
+      `ON_LINK(n, far.withhold_rrp = 0)
+    end
+
+    // Random traffic across shared blocks
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, port.engine.region_base = 34'h0_3000_0000)
+      `ON_LINK(n, port.engine.region_lines = 16)
+      `ON_LINK(n, port.engine.alternate = 0)
+      `ON_LINK(n, port.engine.read_pct = 50)
+      `ON_LINK(n, port.engine.posted_pct = 50)
+      `ON_LINK(n, port.engine.max_open = 16)
+    end
+    traffic_all(1);
+    #1500;
+    drain();
+    reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
+  endtask
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+
+  task automatic run_ring();
+    logic [15:0] value;
+
+    // Top registers
+    reg_expect(0, TOP_ID, 16'h5252);
+    ring.write(0, TOP_ID, 16'h0000);
+    reg_expect(0, TOP_ID, 16'h5252);
+    reg_expect(0, SCRATCH, 16'h0000);
+    ring.write(0, SCRATCH, 16'hA5A5);
+    reg_expect(0, SCRATCH, 16'hA5A5);
+    reg_expect(0, OVERFLOW, 16'h0000);
+    ring.write(0, OVERFLOW, 16'h00FF);
+    reg_expect(0, OVERFLOW, 16'h0000);
+    reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
+    ring.write(0, SPURIOUS_RSP, 16'h0000);
+    reg_expect(0, SPURIOUS_RSP, 16'h0000);
+    reg_unknown(0, 'h06, 0);
+
+    // A request with another port's tag is dropped and counted
+    slice[0].port.engine.send_raw(6'(CMD_RD + 7), 34'h0_0000_0000, 11'h105);
+    slice[0].port.engine.send_raw(6'(CMD_WR + 7), 34'h0_0000_0080, 11'h7FF);
+    core_cycles(100);
+    reg_expect(0, TAG_ERRORS, 16'h0002);
+    ring.write(0, TAG_ERRORS, 16'h0000);
+    reg_expect(0, TAG_ERRORS, 16'h0000);
+
+    // Link registers of the last node on the ring
+    reg_expect(8, LINK_CTRL, 16'h0008);
+    ring.write(8, LINK_CTRL, 16'h0013);
+    reg_expect(8, LINK_CTRL, 16'h0013);
+    reg_expect(8, LINK_STATUS, 16'h0001, 16'h000F);
+    reg_expect(8, CRC_ERRORS, 16'h0000);
+    reg_expect(8, RETRY_COUNT, 16'h0000);
+    ring.write(8, RETRAIN_COUNT, 16'h0000);
+    reg_expect(8, RETRAIN_COUNT, 16'h0000);
+    reg_expect(8, TOKENS, 16'h0080, 16'h00FF);
+    reg_expect(8, REPLAY_LATENCY, 16'h0000, 16'h00FF);
+    ring.write(8, WR_PTR, 16'h0155);
+    check_pointers(7);
+    reg_unknown(8, 'h09, 1);
+
+    // Counters move with traffic and errors, then clear when written
+    traffic(2, 1);
+    core_cycles(100);
+    slice[2].far.corrupt_rx(1);
+    core_cycles(200);
+    reg_read(3, CRC_ERRORS, value);
+    if (value == 0) fail("link 2: CRC_ERRORS did not count an injected error");
+    reg_read(3, RETRY_COUNT, value);
+    if (value == 0) fail("link 2: RETRY_COUNT did not count a replay");
+    ring.write(3, CRC_ERRORS, 16'h0000);
+    reg_expect(3, CRC_ERRORS, 16'h0000);
+
+    // A retrain by register: the bit reads back zero and the counter moves
+    ring.write(3, LINK_CTRL, 16'h0108);
+    reg_expect(3, LINK_CTRL, 16'h0008);
+    wait_open();
+    reg_read(3, RETRAIN_COUNT, value);
+    if (value == 0) fail("link 2: RETRAIN_COUNT did not count a retrain");
+    traffic(2, 0);
+
+    // Ring reset at its minimum length with a frame in flight, then an
+    // access in the first ring cycle after the reset ends
+    fork
+      reg_expect(0, SCRATCH, 16'hA5A5);
+      begin
+        repeat (3) @(posedge ring_clk);
+        pulse_ring_reset();
+      end
+    join
+    reg_expect(0, TOP_ID, 16'h5252);
+    ring.write(8, LINK_CTRL, 16'h0008);
+    drain();
+    check_tokens(2, 128);
+  endtask
+
+  // ==========================================================================
+  // Core reset alone, in mid-traffic; returned pointer out of range
+  // ==========================================================================
+
+  task automatic run_core_reset();
+    logic [15:0] value;
+    traffic_all(1);
+    core_cycles(500);
+
+    // SCRATCH holds its write until the core reset clears it
+    ring.write(0, SCRATCH, 16'hC3C3);
+    for (int round = 0; round < 3; round++) begin
+      traffic_all(1);
+      core_cycles(300 + round * 37);
+      #(0.25 * real'(round));
+      fork
+        pulse_core_reset(8.0 + 0.33 * real'(round));
+        if (round == 0) reg_expect(0, SCRATCH, 16'h0000);
+      join
+      wait_open();
+      core_cycles(300);
+    end
+
+    // Far end returns a pointer outside the range: a retrain, never a replay
+    slice[7].far.strict = 0;
+    slice[7].far.bad_rrp();
+    core_cycles(1500);
+    wait_open();
+    core_cycles(300);
+    drain();
+    check_tokens(0, 128);
+    check_tokens(7, 128);
+  endtask
+
+  // ==========================================================================
+  // PHY resets alone, in mid-traffic
+  // ==========================================================================
+
+  task automatic run_phy_reset();
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, far.strict = 0)
+    end
+    traffic_all(1);
+    core_cycles(400);
+    for (int round = 0; round < 4; round++) begin
+      for (int n = 0; n < LINKS; n++) begin
+        fork
+          automatic int link = n;
+          automatic int step = round;
+          begin
+            #(0.13 * real'(link) + 0.41 * real'(step));
+            if (link < 4) pulse_rx_reset(link);
+            else pulse_tx_reset(link);
+          end
+        join_none
+      end
+      core_cycles(600);
+    end
+
+    // Both PHY resets of one link together, at the minimum length
+    fork
+      pulse_rx_reset(0);
+      pulse_tx_reset(0);
+      pulse_rx_reset(5);
+    join
+    core_cycles(600);
+    drain();
+    reg_expect(1, LINK_STATUS, 16'h0001, 16'h000F);
+  endtask
+
+  // ==========================================================================
+  // Resets at their minimum lengths, alone and together, from random states
+  // ==========================================================================
+
+  task automatic run_resets();
+    traffic_all(1);
+    core_cycles(300);
+    for (int round = 0; round < 4; round++) begin
+      real offset;
+      offset = real'($urandom_range(0, 1279)) / 1000.0;
+      #(offset);
+      case (round)
+        0: fork
+             pulse_core_reset(8.0);
+             pulse_ring_reset(60.0);
+           join
+        1: fork
+             pulse_core_reset(8.0);
+             for (int n = 0; n < LINKS; n++) begin
+               automatic int link = n;
+               fork
+                 pulse_rx_reset(link);
+                 pulse_tx_reset(link);
+               join_none
+             end
+           join
+        2: begin
+             for (int n = 0; n < LINKS; n++) begin
+               `ON_LINK(n, far.strict = 0)
+             end
+             for (int n = 0; n < LINKS; n++) begin
+               automatic int link = n;
+               fork
+                 begin
+                   #(0.16 * real'(link));
+                   pulse_tx_reset(link);
+                 end
+               join_none
+             end
+             core_cycles(30);
+           end
+        default: begin
+             pulse_ring_reset(60.0);
+             reg_expect(0, TOP_ID, 16'h5252);
+           end
+      endcase
+      wait_open();
+      core_cycles(400);
+    end
+    drain();
+    reg_expect(8, LINK_STATUS, 16'h0001, 16'h000F);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    #0.01;
+    note($sformatf("test %s seed %0d core_clk %0.3f ns", test, seed, period_ns));
+
+    // Far end of link 1 grants few tokens, so requests wait on tokens while
+    // returns are owed both ways
+    if (test == "replay") slice[1].far.grant = 12;
+    power_on();
+    case (test)
+      "workload":   run_workload();
+      "replay":     run_replay();
+      "retrain":    run_retrain();
+      "order":      run_order();
+      "ring":       run_ring();
+      "core_reset": run_core_reset();
+      "phy_reset":  run_phy_reset();
+      "resets":     run_resets();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    final_check();
+    total = errors + ring.failures;
+    for (int n = 0; n < LINKS; n++) total += far_violations[n];
+    for (int n = 0; n < LINKS; n++)
+      note($sformatf("port %0d: %0d requests, %0d responses, %0d errors; link %0d: %0d replays, %0d retrains, %0d packets cut by a marker",
+                     n, issued_count[n], answered_count[n], error_count[n], n, replays_seen[n], trains[n], truncations[n]));
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", total);
+    $finish;
+  endtask
+
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running at %0d ns", test, watchdog_ns));
+    finish_run();
+  end
+
+endmodule
