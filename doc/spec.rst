@@ -34,11 +34,10 @@ The units are listed below. Each is one module in its own file.
 Level       Module                  Function
 ==========  ======================  ==================================================
 rru_link    ``rru_link``            partition top, boundary registers
-rru_link    ``rru_rx_fifo``         rx crossing FIFO, rx_clk to core_clk
+rru_link    ``rru_cdc_fifo``        crossing FIFO, used for rx and for tx
 rru_link    ``rru_rx_check``        framing, CRC check, sequence and duplicate check
 rru_link    ``rru_retry_ctrl``      pointers, tokens, replay and retrain control
 rru_link    ``rru_tx_pipe``         retry buffer write, replay read, tail and CRC insertion
-rru_link    ``rru_tx_fifo``         tx crossing FIFO, core_clk to tx_clk
 rru_link    ``rru_ring_node``       one ring stage and the register handshake
 rru_link    ``rru_link_regs``       link registers
 rru_top     ``rru_top``             top level, ring path, partitions
@@ -160,7 +159,9 @@ Command    Bit     Meaning
 IRTRY      21      retry request: the receiver of this packet must replay
 IRTRY      22      replay start: the words that follow are a replay
 TRAIN      21      sender is in retrain and has reset its link state
-TRAIN      22      sender has received a TRAIN since it entered retrain
+TRAIN      22      sender has received a matching TRAIN in this retrain
+TRAIN      24:23   sender's retrain number
+TRAIN      26:25   echo: the last retrain number received from the far end
 =========  ======  ========================================================
 
 Any other command code, a length that does not match the command, or a
@@ -213,15 +214,18 @@ packet the next number. Flow packets carry zero, which is not checked.
 
 The top offers a word on ``req_data`` with ``req_valid``. ``req_valid`` is
 ``2'b01`` (flit 0 only) or ``2'b11``. The link accepts the word in a cycle
-in which ``req_ready`` is high. ``req_ready`` is a register. Its next value
-is computed from the state after the current cycle's word: let ``rem`` be
-the flits still owed of the packet in progress (zero between packets).
-``req_ready`` is high when no replay, retrain or reset is active, and
-``tokens`` and the free slots are each at least ``rem`` when ``rem`` is 2 or
-more, or at least ``rem + 9`` otherwise. A packet whose header is accepted
-thus always has tokens and buffer room for all its flits, and ``req_ready``
-stays high to its end, except that its last flit may wait for room for a
-whole next packet.
+in which ``req_ready`` is high. ``req_ready`` is a register, high when no
+replay, retrain or reset is active and the link's input register will be
+free in the next cycle.
+
+A packet leaves the input register only when ``tokens`` and the free retry
+buffer slots each cover all its flits, checked at its header. Flits after
+the header go on without a further check, because they were covered at the
+header. A word may hold the last flit of one packet and the header of the
+next. The link then sends the last flit and keeps the header in the input
+register until it is covered, with ``req_ready`` low. A packet is therefore
+never stopped between its flits by a lack of tokens or room, and flow
+packets can go out while a header waits.
 
 Each accepted flit gets its ``frp`` and ``seq`` at the first pipeline stage
 and is written into the retry buffer at ``wr``. ``wr`` then advances. The
@@ -230,11 +234,13 @@ CRC, and the word is written into the tx crossing FIFO. The tx_clk side
 sends one word a cycle while the FIFO holds one, with ``tx_valid`` high.
 
 Flow packets carry owed returns. When a pointer or tokens are owed (``rrp``
-or ``rx_rtc`` differ from the values last sent) or a retry request must go
-out, and no flit of the top leaves the first stage in that cycle, the link
-inserts a word with a PRET or IRTRY in flit 0 and NULL in flit 1. A waiting
-packet that lacks tokens or room does not hold a flow packet back. Flow
-packets need neither tokens nor retry buffer room and are not stored.
+or ``rx_rtc`` differ from the values last sent), and no flit of a packet
+from the top leaves the first stage in that cycle and none is open, the link
+inserts a word with a PRET in flit 0 and NULL in flit 1. A header that waits
+for tokens or room does not hold a flow packet back. Flow packets need
+neither tokens nor retry buffer room, are not stored and carry ``frp`` and
+``seq`` of zero. A retry request is sent as the replay marker with flag 21
+(section 3.4).
 
 3.3 Receive
 -----------
@@ -257,9 +263,11 @@ packet in stream order and acts as follows.
    its flits leave on ``rsp_*``, ``seq`` advances, its ``frp`` becomes the
    last accepted one and its length is added to ``rx_rtc``.
 
-Flits leave on ``rsp_*`` only after their packet has passed every check,
-so the checker holds each word for a fixed number of cycles, long enough
-for a 9-flit packet that starts in flit 1. ``rsp_valid`` gives a valid bit
+Flits leave on ``rsp_*`` only after their packet has passed every check.
+The checker holds each word until every packet with a flit in it has been
+decided, at most five words, so a gap in mid-packet on the receive side
+loses nothing. Two packets in one word are checked in flit order. A packet
+that fails its sequence check returns no ``rrp`` or ``rtc``. ``rsp_valid`` gives a valid bit
 for each flit of ``rsp_data``. Flow packets, duplicates, NULL flits and
 dropped flits leave a zero, so ``2'b10`` can occur.
 
@@ -307,47 +315,84 @@ and a second at E6 even when it was full at E0.
 The read pointer ``rd`` advances by two each cycle, wraps at 1024 and picks
 each bank's row in the same cycle, straight to the SRAM address pins. The
 bank that holds the flit at ``rd`` (bank ``rd[0]``) reads row ``rd[8:1]``,
-and the other bank reads row ``rd[8:1] + rd[0]``. The replay ends at ``wr``.
-A last word with one flit carries NULL in flit 1. A full buffer, 512 flits,
-replays in 256 words. Normal words resume after the last replayed word.
+and the other bank reads row ``rd[8:1] + rd[0]``. Replay words are paired
+so that the last one ends exactly at ``wr``, because ``wr`` can lie inside a
+packet whose later flits follow as normal words and a NULL flit may not
+stand inside a packet. A replay of an odd number of flits therefore starts
+with NULL in flit 0. A full buffer, 512 flits, replays in 256 words. Normal
+words resume after the last replayed word.
 
 ``REPLAY_LATENCY`` (section 5.3) records the core cycles from E0 to the FIFO
 write of the first replayed word of the latest replay. The bound is seven.
 
-Every replay and every retry request sent counts toward the retry limit
-``LINK_CTRL.retry_limit``. The count clears when ``ack`` advances. At the
-limit the link starts a retrain.
+No PRET is sent while a replay runs, because the replayed words carry the
+returns. Every replay counts toward the retry limit
+``LINK_CTRL.retry_limit`` when it starts, and so does every marker sent
+while the receiver waits in the error state. The count clears when ``ack`` advances. A retry request that
+arrives while the count is at or above the limit starts a retrain instead
+of a replay, so a limit of zero retrains at the first request. A replay of
+an empty range leaves ``REPLAY_LATENCY`` unchanged.
 
 3.5 Retrain
 -----------
 
 A retrain starts when the retry limit is reached, when a returned pointer
 is out of range, when a core reset ends, when ``LINK_CTRL.retrain`` is
-written with 1, or when a good TRAIN arrives while the link is up.
+written with 1, or when a good TRAIN arrives while the link is up whose
+retrain number differs from the one recorded at link-up. A good TRAIN acts
+in the receiver's error state too.
+
+Each end keeps a 2-bit retrain number, which advances at every entry into
+retrain. A TRAIN carries the sender's number and an echo of the last number
+that the sender received from the far end. Flag 22 counts only when the
+echo equals the receiver's own number, so a late copy of a TRAIN from an
+earlier retrain can never complete this one.
 
 On entry the link drops ``link_up`` and ``req_ready``, raises
-``link_retrain``, clears the transmit and receive state (``wr``, ``ack``,
-``rd``, ``tokens``, sequence numbers, last accepted ``frp``, the error state
-and the replay) and sets ``rx_rtc`` to ``RX_GRANT``. The retry buffer rows
-are not cleared; no pointer can reach them until they are written again.
-It then sends a TRAIN word every 16 cycles with flag 21 set and flag 22 set
-once a TRAIN has been received. The receiver ignores everything but good
-TRAIN packets in flit 0. The retrain ends when a TRAIN with flag 22 arrives
-and at least one TRAIN with flag 22 has been sent. The received ``rtc``
-gives the first ``tokens``. The link then lowers ``link_retrain`` and raises
-``link_up``.
+``link_retrain``, advances its retrain number, clears the transmit and
+receive state (``wr``, ``ack``, ``rd``, ``tokens``, sequence numbers, last
+accepted ``frp``, the error state and the replay) and sets ``rx_rtc`` to
+``RX_GRANT``. The retry buffer rows are not cleared. No pointer can reach
+them until they are written again. The link then sends a TRAIN word every
+16 cycles with flag 21 set, and flag 22 set once a matching TRAIN has been
+received. A TRAIN that starts a retrain counts as received in it. The
+receiver ignores everything but good TRAIN packets in flit 0.
+
+The retrain ends once a matching TRAIN with flag 22 has been received and
+one with flag 22 has been sent, in either order. The received ``rtc`` gives
+the first ``tokens``, and the received retrain number is recorded. The link
+then lowers ``link_retrain`` and raises ``link_up``. The receiver takes
+normal packets again from the word after the received TRAIN that ends the
+retrain, or from the cycle in which the link sends its first TRAIN with
+flag 22, whichever is later. The far end sends nothing else before it has
+received that TRAIN, so no word is lost at link-up.
+
+While up, a TRAIN with the recorded number and flag 21 set means that the
+far end did not receive the link's flag-22 TRAIN. The link answers it with
+one TRAIN (flag 21 clear, flag 22 set, echo) and then replays from ``ack``.
 
 The far end clears its pending requests and responses of the link when it
 enters retrain. A TRAIN with flag 22 thus confirms that nothing sent before
 the retrain will be answered. The top reissues or fails requests only after
 ``link_up`` rises again.
 
-3.6 Crossing FIFOs
+3.6 Crossing resets
+-------------------
+
+A word in a crossing FIFO is lost when either side's reset empties it. At
+the end of an rx reset alone the receiver enters the error state, so that
+the far end replays. At the end of a tx reset alone the transmit side
+replays from ``ack`` and so sends its pointer and tokens again. Without
+this a word lost on an idle link would never be noticed by either end.
+
+3.7 Crossing FIFOs
 ------------------
 
-Each FIFO holds ``CROSSING_DEPTH`` words. Its pointers count over twice the
-depth in a cyclic Gray sequence that changes exactly one bit at every step,
-the wrap included, and pass two-stage synchronizers. Full and empty come
+Each FIFO holds ``CROSSING_DEPTH`` words. Its pointers are Johnson
+counters of ``CROSSING_DEPTH`` bits, which count over twice the depth and
+change exactly one bit at every step, the wrap included. They pass
+two-stage synchronizers. The FIFO is full when the write pointer equals the
+inverted synchronized read pointer. Full and empty come
 straight from the second synchronizer stage. The tx FIFO's output is
 registered onto ``tx_valid`` and ``tx_data``.
 
@@ -418,9 +463,11 @@ cycle have no defined order between them.
 -------------
 
 Received flits go to the egress register and out on ``up<N>_rsp_*`` with
-their tags unchanged. The egress packs the link's flits into beats of two.
-A NULL flit appears in flit 1 only after a packet's last flit. The egress
-has a two-beat output buffer. The fabric issues a request only when it can
+their tags unchanged. The egress does not repack them. A flit slot that
+the link left empty carries a NULL flit, which can stand in either slot but
+only between packets, because a good packet's flits are contiguous in the
+received stream. A beat with no flit is not sent. The egress has a
+two-beat output buffer. The fabric issues a request only when it can
 take the response, so it holds ``rsp_ready`` high while out of reset. When
 the buffer would overflow, the flits are dropped, the port's bit in
 ``OVERFLOW`` is set and the link stops returning tokens.
@@ -428,18 +475,35 @@ the buffer would overflow, the flits are dropped, the port's bit in
 4.6 Retrain and rebuild
 -----------------------
 
-When ``link_retrain`` of link N rises, ingress N takes in and drops the rest
-of any packet in progress and then holds the port. The window removes the
-entries of link N that are not yet acknowledged and sends an ERROR response
-with code 2 for each one's tag through egress N. Tag pipeline N first
-retires the responses that arrived before the retrain. When ``link_up``
-rises, it walks the 256 tags. A tag that is outstanding with ``reissue``
-set is reissued with the header from the header bank and stays
-outstanding. Any other outstanding tag gets an ERROR response with code 1
-and is cleared. The port opens when the walk ends.
+When ``link_retrain`` of link N rises, ingress N takes in and drops the
+rest of any packet already forwarded in part, and then holds the port. A
+request still waiting at the ingress stays there and goes on after the port
+opens. Tag pipeline N first retires the responses that arrived before the
+retrain. Until ``link_up`` rises again the window keeps the entries of link N,
+which go on holding matching requests of every port, because the far end
+may still perform those writes before it enters its own retrain.
+
+When ``link_up`` rises, the window removes the entries of link N that are
+not acknowledged and sends an ERROR response with code 2 for each one's tag
+through egress N. Code 2 means that the posted write may or may not have
+been performed. The rebuild walk of tag pipeline N starts once ``link_up``
+has risen, the pending-retire bitmap is empty and no write-back is due. It
+reads the 256 tags in turn. A tag that is outstanding with ``reissue`` set
+is reissued with the header from the header bank and stays outstanding.
+Reissued requests are not compared against the window. Any other
+outstanding tag gets an ERROR response with code 1 and is cleared. The port
+opens when the walk ends.
 
 After a core reset every tag pipeline writes zero into all 256 rows of its
-tag bank before the walk. No state from before the reset is used.
+tag bank before any walk, and a rebuild walk due during the clear follows
+it. No state from before the reset is used. A core reset ends every request
+in flight without a response, because the fabric is reset with it.
+
+The tag bank serves, in order of priority: the write-back of the tag read
+in the previous cycle, a walk access, and then request writes and retire
+reads, which alternate when both wait. The pending-retire bit clears in the
+write-back cycle. ERROR responses and responses from the link that become
+ready in the same cycle leave the egress in either order.
 
 4.7 Error responses
 -------------------

@@ -6,13 +6,16 @@
 --   Words and flits. Every packet travels alone, so framing, NULL flits and
 --   the flit 1 rules of the error state are not modelled. Reads take one
 --   flit and posted writes and read responses two.
---   Timers. The 16-cycle TRAIN period and the 64-cycle marker period are
---   free choices of the checker, so they may fire at any time.
+--   Timers. A TRAIN may be sent at any time, and the 64-cycle marker
+--   restart at any time after the previous replay has ended.
 --   Non-posted writes, error code 1, rsp_stop and egress overflow.
 --   The second link. A read of port 1 is delivered to the cube as soon as
 --   its ingress lets it go, which is the earliest that any link could.
 --   One posted write is live at a time. A new one is issued after the old
 --   one is delivered or can no longer be delivered.
+--   Run length. One fault (a corrupted or lost word, or a retrain request)
+--   per run, and one word in flight each way. Two words in flight are
+--   checked without faults. Either limit lifted runs past five minutes.
 
 const
   SLOTS    : 4;     -- retry buffer flits
@@ -743,7 +746,7 @@ ruleset e : Side do
     p.epoch := link[e].epoch;
     if p.flag22 then
       link[e].train22 := true;
-      p.echo := link[e].peerEpoch;
+      if MUTATION != 8 then p.echo := link[e].peerEpoch; end;
     end;
     push(e, p);
     if link[e].got22 & MUTATION != 8 then
@@ -833,6 +836,21 @@ invariant "tokens conserved"
     link[e].tokens
     + (link[other(e)].rxRtc + RTCS - link[e].rtcSeen) % RTCS
     + distance(link[other(e)].lastFrp, link[e].wr) = GRANT
+  end;
+
+-- An idle link holds every token of both directions, whatever the rtc
+-- field carries.
+invariant "idle link holds every token"
+  forall e : Side do
+    link[e].up & link[other(e)].up
+    & link[e].peerEpoch = link[other(e)].epoch
+    & link[other(e)].peerEpoch = link[e].epoch
+    & chan[e].fill = 0 & chan[other(e)].fill = 0
+    & !link[e].replay & !link[other(e)].replay
+    & !link[e].rxError & !link[other(e)].rxError
+    & !owed(other(e))
+    ->
+    link[e].tokens + distance(link[other(e)].lastFrp, link[e].wr) = GRANT
   end;
 
 invariant "window entry waits for its acknowledgement"
