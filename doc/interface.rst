@@ -93,21 +93,39 @@ link's token return after an overflow, as the plan's response rule states.
 Where two requests can meet on one address or resource, the outcome is
 given below.
 
-=================================================  ==========================================================
-Case                                               Outcome
-=================================================  ==========================================================
-Two ports, same block, same cycle                  Order free. Neither waits for the other, unless one is a
-                                                   posted write already in a compare stage (next row).
-Posted write, then any request to its block on     The later request waits until the write's entry retires,
-another port one or more cycles later              also while the write is still in a compare stage.
-Response and a new request on one tag              The request waits until the response's retire has written
-                                                   the tag state back and cleared the pending-retire bit.
-Response and a reissue on one tag                  Cannot meet: the far end confirmed at the retrain that it
-                                                   discarded every request sent before it.
-Two headers in one beat                            Taken in flit order over two cycles.
-Request write and retire read on one tag bank      Alternate; a write-back always goes first.
-Ring access while core logic is in reset           Completes after the core reset ends, on reset values.
-Ring access while the ring is in reset             Lost; the master sends the frame again.
-Retry request during a replay                      The replay restarts from the new returned pointer.
-Retrain during a replay                            The replay stops; the retrain clears all link state.
-=================================================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two ports, same block, entering the window's first compare stage in the same cycle
+     - Order free. Neither waits for the other, unless one is a posted write already in a compare stage (next row).
+   * - Posted write, then any request to its block on another port entering the window later
+     - The later request waits until the write's entry retires, also while the write is still in a compare stage. From open, idle ports this holds for a request accepted one or more cycles after the write.
+   * - Posted write still waiting at its own ingress, then a request to its block on another port
+     - Order free: the waiting write holds no request of another port.
+   * - Any two requests on one port
+     - Kept in the order accepted.
+   * - Non-posted requests to one block on two ports
+     - Order free.
+   * - Response and a new request on one tag
+     - The request waits until the response's retire has written the tag state back and cleared the pending-retire bit.
+   * - Response and a reissue on one tag
+     - Cannot meet: the far end confirmed at the retrain that it discarded every response that it had not sent.
+   * - Two headers in one beat
+     - Taken in flit order over two cycles.
+   * - Request write and retire read on one tag bank
+     - Alternate; a write-back always goes first.
+   * - Ring access while core logic is in reset
+     - Completes after the core reset ends, on reset values.
+   * - Ring access while the ring is in reset
+     - Lost; the master sends the frame again.
+   * - Retry request during a replay
+     - The replay restarts from the new returned pointer.
+   * - Retrain during a replay
+     - The replay stops; the retrain clears all link state.
+   * - Posted write and a retrain of its link
+     - If not acknowledged when ``link_up`` rises again, ERROR code 2 with its tag. The write may or may not have been performed.
+   * - Request waiting at the ingress when its link starts a retrain
+     - Goes on after the port opens, and is answered once.

@@ -207,7 +207,9 @@ receive path never stalls, so the grant is not a buffer size. It must only
 cover the round trip of about 30 ns at line rate, about 50 flits.
 
 Sequence numbers have 3 bits. The transmit side gives every retry-buffer
-packet the next number. Flow packets carry zero, which is not checked.
+packet the next number, and the first packet after a retrain carries 0.
+The far end's first token grant must be at least 9 flits, one whole
+packet, and at least 50 flits for line rate. Flow packets carry zero, which is not checked.
 
 3.2 Transmit
 ------------
@@ -371,8 +373,8 @@ While up, a TRAIN with the recorded number and flag 21 set means that the
 far end did not receive the link's flag-22 TRAIN. The link answers it with
 one TRAIN (flag 21 clear, flag 22 set, echo) and then replays from ``ack``.
 
-The far end clears its pending requests and responses of the link when it
-enters retrain. A TRAIN with flag 22 thus confirms that nothing sent before
+The far end performs a request when it accepts it. It discards the
+responses that it has not yet sent when it enters retrain. A TRAIN with flag 22 thus confirms that nothing sent before
 the retrain will be answered. The top reissues or fails requests only after
 ``link_up`` rises again.
 
@@ -454,10 +456,23 @@ fold of the block address (``addr[21:6] xor addr[33:22]`` zero-extended),
 the link, the slot of the write's last flit and its tag. An entry is created
 when the write's header passes the ingress checks, with its slot pending
 until the last flit is forwarded. An entry retires when its link's ``ack``
-passes the slot, in order per link. A later request of any port whose fold
-matches an entry, or a posted write in the window's two compare stages,
-waits. A false match only delays. Requests of different ports in the same
-cycle have no defined order between them.
+passes the slot, in order per link. A false match only delays.
+
+Order between ports is taken where a header enters the window's first
+compare stage. A request that enters it after a posted write to the same
+block waits until that write's entry retires, also while the write is
+still in a compare stage. A header from a port that is open and idle enters
+the first compare stage a fixed two cycles after its beat is registered, so
+between open ports a request accepted one or more cycles after a posted
+write keeps its place behind it. A posted write that still waits at its own
+ingress holds no request of another port. Requests of different ports that
+enter in the same cycle have no defined order. At most one entry is
+allocated a cycle.
+
+The window orders by the 64-byte block of the header's address. A request
+of more than 64 bytes must be aligned to its size and is ordered by its
+first block only, so the fabric gives accesses that overlap the same first
+block address.
 
 4.5 Responses
 -------------
@@ -511,7 +526,19 @@ ready in the same cycle leave the egress in either order.
 An ERROR response is a single flit: ``cmd`` 0x3E, ``lng`` 1, the tag, the
 request's command in header bits 26:21 and the code in bits 30:27. Code 1
 means a request lost in a retrain. Code 2 means a posted write lost in a
-retrain. The tail is zero.
+retrain. The tail is zero. The top's own ERROR responses set no pending-retire bit
+and are not counted in ``SPURIOUS_RSP``.
+
+4.8 Fabric rules
+----------------
+
+The fabric gives each non-posted request a tag that is free, that is, whose
+response or ERROR response it has received. A posted write's tag names the
+write only in an ERROR response with code 2, which can come until the link
+has acknowledged the write. The fabric therefore does not reuse the tag of a
+posted write for another posted write until 32 later posted writes of all
+ports have been accepted. Response headers pass the egress unchanged,
+including their ``addr`` field, whose value is the far end's.
 
 5 Register ring
 ===============

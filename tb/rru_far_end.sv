@@ -38,12 +38,13 @@
 //   tx_idle, tx_null, tx_flow   tx_clk cycles without a word, NULL flit
 //                      slots and flow packets on tx_data while up
 //   markers, marker_time, marker_cycle   replay markers seen on tx_data
-//   first_replay_time  time of the first word after the last marker
-//   replay_gap         tx_clk cycles from the last marker to that word
+//   marker_retry       retry request flag of the last marker seen
+//   replay_gap         tx_clk cycles from the last marker to the next word
 //   replay_span        tx_clk cycles, first to last replayed word, last replay
 //   replay_start       pointer of the first packet after the last marker
 //   requests_done      requests executed, responses_sent responses sent
 //   retrains, replays_sent, retries_received, duplicates
+//   cut_packets        packets cut short by a replay or retrain start
 //   retry_sent_time    time the last IRTRY with a retry request left
 //   last_error_time    time the last corrupted packet's last word left
 //
@@ -125,7 +126,7 @@ module rru_far_end #(
   int      markers;
   realtime marker_time;
   longint  marker_cycle;
-  realtime first_replay_time;
+  bit      marker_retry;
   longint  replay_gap;
   longint  replay_span;
   int      replay_start = -1;
@@ -136,6 +137,7 @@ module rru_far_end #(
   int      replays_sent;
   int      retries_received;
   int      duplicates;
+  int      cut_packets;
   realtime retry_sent_time;
   realtime last_error_time;
 
@@ -389,7 +391,9 @@ module rru_far_end #(
       return;
     end
     if (bad_crc) begin
-      link_error("CRC", cut_short(p));
+      bit cut = cut_short(p);
+      cut_packets += cut;
+      link_error("CRC", cut);
       return;
     end
 
@@ -505,6 +509,7 @@ module rru_far_end #(
     // markers at the port, whatever the framing state
     if (good_single(f0, CMD_IRTRY) && f0[FLAG_START] && f1 == '0) begin
       markers++;
+      marker_retry      = f0[FLAG_RETRY];
       replay_start_wait = 1;
       if (excuse == 1)
         excuse = 2;
@@ -515,7 +520,6 @@ module rru_far_end #(
       replay_wait_first  = 0;
       replay_first_cycle = tx_cycles;
       replay_gap         = tx_cycles - marker_cycle;
-      first_replay_time  = $realtime;
     end
 
     if (!up) begin

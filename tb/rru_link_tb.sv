@@ -344,7 +344,6 @@ module rru_link_tb;
   bit      was_retrain;
   int      retrain_rises;
   int      up_rises;
-  longint  up_cycle;
 
   function automatic void check_response(flit_q_t p);
     string text;
@@ -444,7 +443,6 @@ module rru_link_tb;
       end
       if (link_up && !was_up) begin
         up_rises++;
-        up_cycle   = core_cycle;
         release_lost();
         sent_flits = 0;
         ack_total  = 0;
@@ -555,6 +553,9 @@ module rru_link_tb;
               "replay marker")
     if (!(u_far.markers > markers && u_far.marker_time >= cause))
       fail($sformatf("%s: no replay marker at the tx port within %0.2f ns", what, marker_bound_ns));
+    else if (u_far.marker_retry != (how == "rx_crc"))
+      fail($sformatf("%s: marker retry flag %0d with the receiver %s", what, u_far.marker_retry,
+                     how == "rx_crc" ? "in the error state" : "good"));
     else if (u_far.marker_time > limit)
       fail($sformatf("%s: marker %0.2f ns after the cause, bound %0.2f ns", what,
                      (u_far.marker_time - cause) / 1ns, marker_bound_ns));
@@ -581,6 +582,7 @@ module rru_link_tb;
   int  replays_checked;
   int  marker_checks;
   real marker_delay_max;
+  int  retrains_expected = -1;
 
   longint offered_cycles;
   longint stalled_cycles;
@@ -751,11 +753,8 @@ module rru_link_tb;
     core_wait(20);
   endtask
 
-  task automatic test_full();
-    int          span;
-    logic [15:0] value;
-
-    // full-buffer replay
+  task automatic full_buffer_replay();
+    int span;
     note("full-buffer replay");
     quiesce();
     u_far.withhold_rrp = 1;
@@ -773,6 +772,10 @@ module rru_link_tb;
       fail($sformatf("full-buffer replay took %0d tx cycles", span));
     u_far.withhold_rrp = 0;
     quiesce();
+  endtask
+
+  task automatic test_full();
+    full_buffer_replay();
 
     // replay with the tx FIFO full and a nine-flit packet in flight
     note("replay with the tx FIFO full and a nine-flit packet in flight");
@@ -780,8 +783,15 @@ module rru_link_tb;
     mix           = MIX_POSTED;
     full_size     = 1;
     generate_on   = 1;
-    core_wait(150);
-    replay_by("retry", "full FIFO");
+    begin
+      int cut = u_far.cut_packets;
+      for (int i = 0; i < 4 && u_far.cut_packets == cut; i++) begin
+        core_wait(150 + $urandom_range(9));
+        replay_by("retry", "full FIFO");
+      end
+      if (u_far.cut_packets == cut)
+        fail("no replay cut a packet short with the tx FIFO full");
+    end
     core_wait(300);
     replay_by("tx_crc", "full FIFO, far end error");
     quiesce();
@@ -872,16 +882,20 @@ module rru_link_tb;
     core_wait(200);
     quiesce();
 
-    // retry limit
+    // retry limit: three replays, then the next request retrains, as ack
+    // does not move on an idle link
     note("retry limit");
     u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0003);
-    rises = retrain_rises;
+    rises   = retrain_rises;
+    markers = u_far.markers;
     for (int i = 0; i < 6 && retrain_rises == rises; i++) begin
       u_far.request_retry();
       core_wait(150);
     end
     if (retrain_rises == rises)
       fail("no retrain at the retry limit");
+    else if (u_far.markers - markers != 3)
+      fail($sformatf("%0d replays before the retrain at a retry limit of 3", u_far.markers - markers));
     wait_up();
     u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0008);
     quiesce();
@@ -893,18 +907,28 @@ module rru_link_tb;
     full_size     = 1;
     generate_on   = 1;
     core_wait(100);
+
+    // A short pulse while the far end still holds tokens, so that flits keep
+    // arriving after it falls
     rsp_stop = 1;
-    core_wait(400);
+    core_wait(24);
+    rsp_stop = 0;
     begin
-      int last_rtc = u_far.last_rtc;
+      longint sent = u_far.rx_flits;
+      int     last_rtc;
+      core_wait(30);
+      last_rtc = u_far.last_rtc;
+      core_wait(600);
+      if (u_far.last_rtc != last_rtc)
+        fail("tokens returned after an rsp_stop pulse, before a retrain");
+      if (u_far.rx_flits - sent < 16)
+        fail("far end sent no responses after the rsp_stop pulse");
+      rsp_stop = 1;
       core_wait(400);
       if (u_far.last_rtc != last_rtc)
         fail("tokens returned while rsp_stop is high");
-      rsp_stop = 0;
-      core_wait(400);
-      if (u_far.last_rtc != last_rtc)
-        fail("tokens returned after rsp_stop fell, before a retrain");
     end
+    rsp_stop = 0;
     rises = retrain_rises;
     ring_retrain();
     `WAIT_FOR(retrain_rises > rises, 4000, "retrain after rsp_stop")
@@ -1201,9 +1225,16 @@ module rru_link_tb;
     reset_all();
     wait_up();
 
+    // Only the retrain of link-up is expected where no test starts one
+    if (test == "workload" || test == "phases" || test == "replay" || test == "full")
+      retrains_expected = 1;
+
     case (test)
       "workload": test_workload();
-      "phases":   test_workload(1024);
+      "phases": begin
+        test_workload(1024);
+        full_buffer_replay();
+      end
       "replay":   test_replay();
       "full":     test_full();
       "retrain":  test_retrain();
@@ -1220,6 +1251,8 @@ module rru_link_tb;
   end
 
   task automatic finish_run();
+    if (retrains_expected >= 0 && retrain_rises != retrains_expected)
+      fail($sformatf("%0d retrains, expected %0d", retrain_rises, retrains_expected));
     if (model.pending.size() != 0)
       fail($sformatf("%0d requests never answered", model.pending.size()));
     if (u_far.violations != 0)

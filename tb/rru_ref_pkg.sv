@@ -32,7 +32,6 @@ package rru_ref_pkg;
 
   localparam int FLAG_RETRY = 21;
   localparam int FLAG_START = 22;
-  localparam int FLAG_TRAIN = 21;
   localparam int FLAG_HEARD = 22;
 
   localparam int ERROR_LOST        = 1;
@@ -386,7 +385,6 @@ package rru_ref_pkg;
     logic [5:0]    cmd;
     logic [33:0]   addr;
     int            lines;
-    longint        order;
     bit            lost;          // may have been discarded in a retrain
     longint        end_pointer;   // posted writes: flits sent before and with it
     rru_line_set   expect_data [$];
@@ -399,7 +397,6 @@ package rru_ref_pkg;
     rru_request    pending [int];      // non-posted, by tag
     rru_request    posted [$];         // posted writes not yet acknowledged
     rru_request    issued [int][$];    // issue order per link, for execution order
-    longint        issue_count;
     int            responses;
     int            errors_seen;
     bit            allow_errors;       // ERROR responses expected (retrain)
@@ -425,7 +422,6 @@ package rru_ref_pkg;
       r.cmd   = hdr_cmd(p[0]);
       r.addr  = hdr_addr(p[0]);
       r.lines = request_lines(r.cmd);
-      r.order = issue_count++;
       r.end_pointer = end_pointer;
       base = r.addr[33:4];
       if (!is_request(r.cmd))

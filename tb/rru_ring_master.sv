@@ -26,7 +26,6 @@ module rru_ring_master (
   int      accesses;
   int      resends;
   int      failures;
-  longint  last_latency;
   longint  cycle;
   bit      busy;
   bit      reset_seen;
@@ -95,7 +94,6 @@ module rru_ring_master (
           error = ring_out[12];
           @(posedge ring_clk);
           rdata = ring_out;
-          last_latency = cycle - start;
           done = 1;
           break;
         end

@@ -2,6 +2,8 @@
 // rru_top_monitor.sv -- link protocol checker at one PHY port pair
 // ==========================================================================
 
+`timescale 1ns/1ps
+
 package rru_top_monitor_pkg;
 
   import rru_top_score::*;
@@ -29,13 +31,11 @@ package rru_top_monitor_pkg;
     int     full_replays;
     int     span_max;
     int     marker_gap_max;
-    int     last_replay_flits;
     int     last_replay_start;
     longint tx_count;
     longint last_marker_cycle;
     realtime last_marker_time;
     int     trains_seen;
-    int     retry_requests;
     int     truncations;
 
     // --------------------------------------------------------------------------
@@ -103,7 +103,6 @@ package rru_top_monitor_pkg;
       if (in_replay && replay_any) begin
         int span;
         span = int'(replay_last_word - replay_first_word) + 1;
-        last_replay_flits = replay_flits;
         if (replay_flits >= 512) begin
           full_replays++;
           if (span > span_max) span_max = span;
@@ -178,7 +177,6 @@ package rru_top_monitor_pkg;
       if (cmd == CMD_PRET || cmd == CMD_IRTRY) begin
         if (head[63:23] != 0 || head[20:10] != 0 || seq != 0)
           fail($sformatf("link %0d: flow packet %016h with tag, address or seq set", link, head[63:0]));
-        if (cmd == CMD_IRTRY && head[21]) retry_requests++;
         if (cmd == CMD_IRTRY && head[22]) begin
           end_replay();
           in_replay = 1;

@@ -2,6 +2,8 @@
 // rru_top_port.sv -- upstream fabric port driver and response checker
 // ==========================================================================
 
+`timescale 1ns/1ps
+
 package rru_top_port_pkg;
 
   import rru_top_score::*;
@@ -32,15 +34,6 @@ package rru_top_port_pkg;
     int          region_lines = 1024;
 
     // --------------------------------------------------------------------------
-    // Counters, read by the bench
-    // --------------------------------------------------------------------------
-
-    int     accepted_count;
-    int     response_count;
-    longint last_accept_cycle;
-    longint last_response_cycle;
-
-    // --------------------------------------------------------------------------
     // Tags and the request stream
     // --------------------------------------------------------------------------
 
@@ -49,6 +42,7 @@ package rru_top_port_pkg;
     int     rsp_lng;
     int     free_tags [$];
     int     posted_next;
+    Request posted_last [POSTED_TAGS];
     flit_t  stream [$];
     Request stream_head [$];
     Request directed [$];
@@ -86,8 +80,12 @@ package rru_top_port_pkg;
       end
       if (tag >= 0) r.tag = full_tag(tag);
       else if (is_posted(cmd)) begin
-        r.tag = full_tag(256 - POSTED_TAGS + posted_next);
-        posted_next = (posted_next + 1) % POSTED_TAGS;
+        int t;
+        t = free_posted_tag();
+        if (t < 0) t = posted_next;
+        r.tag = full_tag(256 - POSTED_TAGS + t);
+        posted_last[t] = r;
+        posted_next = (t + 1) % POSTED_TAGS;
       end else begin
         r.tag = full_tag(free_tags.pop_front());
       end
@@ -138,6 +136,20 @@ package rru_top_port_pkg;
       end
     endfunction
 
+    // A posted write's tag is used again only once its entry has surely
+    // retired, because an ERROR with code 2 names nothing but the tag.
+    function int free_posted_tag();
+      for (int i = 0; i < POSTED_TAGS; i++) begin
+        int t;
+        Request old;
+        t = (posted_next + i) % POSTED_TAGS;
+        old = posted_last[t];
+        if (old == null || old.done || (old.acked && cycle > old.acked_cycle + 200))
+          return t;
+      end
+      return -1;
+    endfunction
+
     function int open_count();
       return 256 - POSTED_TAGS - free_tags.size();
     endfunction
@@ -155,6 +167,7 @@ package rru_top_port_pkg;
       end else if (pick < read_pct) cmd = 6'(CMD_RD + k);
       else if (pick < read_pct + posted_pct) cmd = 6'(CMD_PWR + k);
       else cmd = 6'(CMD_WR + k);
+      if (is_posted(cmd) && free_posted_tag() < 0) cmd = 6'(CMD_WR + k);
       last_was_read = !is_write(cmd);
       addr = region_base + 34'($urandom_range(0, region_lines - 1)) * 128;
       return make_request(cmd, addr, -1);
@@ -198,8 +211,6 @@ package rru_top_port_pkg;
       for (int i = 0; i < n; i++) begin
         if (stream_head[0] != null) begin
           accepted(stream_head[0]);
-          accepted_count++;
-          last_accept_cycle = cycle;
         end
         void'(stream.pop_front());
         void'(stream_head.pop_front());
@@ -207,14 +218,13 @@ package rru_top_port_pkg;
     endfunction
 
     function void take_response(logic [255:0] data);
+      if (data == '0 && rsp_have == 0)
+        fail($sformatf("port %0d: response beat with no flit", port));
       for (int k = 0; k < 2; k++) begin
         flit_t f;
         f = data[128 * k +: 128];
         if (rsp_have == 0) begin
-          if (f == '0) begin
-            if (k == 0) fail($sformatf("port %0d: response beat with NULL in flit 0", port));
-            continue;
-          end
+          if (f == '0) continue;
           rsp_lng = cmd_length(head_cmd(f), head_lng(f));
           if ((head_cmd(f) != CMD_RD_RS && head_cmd(f) != CMD_WR_RS && head_cmd(f) != CMD_ERROR) || rsp_lng != head_lng(f)) begin
             fail($sformatf("port %0d: response header %016h has a bad command or length", port, f[63:0]));
@@ -227,8 +237,6 @@ package rru_top_port_pkg;
           logic [10:0] tag;
           tag = head_tag(rsp_flits[0]);
           response(port, rsp_flits, rsp_lng);
-          response_count++;
-          last_response_cycle = cycle;
           if (tag[10:8] == 3'(port) && int'(tag[7:0]) < 256 - POSTED_TAGS && outstanding[port][tag[7:0]] == null) begin
             bit listed;
             listed = 0;

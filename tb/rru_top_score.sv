@@ -2,6 +2,8 @@
 // rru_top_score.sv -- top bench scoreboard and packet helpers
 // ==========================================================================
 
+`timescale 1ns/1ps
+
 package rru_top_score;
 
   // --------------------------------------------------------------------------
@@ -115,7 +117,6 @@ package rru_top_score;
   int     errors;
   int     error_limit = 40;
   int     epoch [PORTS];
-  longint retrain_seen [PORTS];
 
   function automatic void fail(string msg);
     errors++;
@@ -144,6 +145,7 @@ package rru_top_score;
     int          sent_epoch;
     logic [9:0]  frp;
     bit          acked;
+    longint      acked_cycle;
     bit          done;
     bit          lost;
     bit          reissued;
@@ -172,7 +174,6 @@ package rru_top_score;
   int issued_count [PORTS];
   int answered_count [PORTS];
   int error_count [PORTS];
-  int posted_count [PORTS];
 
   // A unit never written holds the far end's fill pattern
   function automatic UnitSet unit(logic [29:0] key);
@@ -277,20 +278,15 @@ package rru_top_score;
   endfunction
 
   // Upstream port accepted the beat holding this request's header
-  int tag_drops [PORTS];
-
   function automatic void accepted(Request r);
     r.accept_cycle = cycle;
     r.accept_epoch = epoch[r.port];
     r.units = cmd_units(r.cmd);
-    if (r.tag[10:8] != 3'(r.port)) begin
-      tag_drops[r.port]++;
-      return;
-    end
+    // A request with another port's tag is dropped by the design
+    if (r.tag[10:8] != 3'(r.port)) return;
     issued_count[r.port]++;
     if (is_posted(r.cmd)) begin
       posted[r.port][r.tag[7:0]] = r;
-      posted_count[r.port]++;
       live_posted[r.addr[33:6]].push_back(r);
     end else begin
       if (outstanding[r.port][r.tag[7:0]] != null)
@@ -319,7 +315,6 @@ package rru_top_score;
   // Retrain of a link seen at its PHY: epochs order error responses
   function automatic void retrain(int link);
     epoch[link]++;
-    retrain_seen[link] = cycle;
     for (int t = 0; t < 256; t++)
       if (posted[link][t] != null && !posted[link][t].done && !posted[link][t].acked)
         write_uncertain(posted[link][t]);
@@ -476,7 +471,10 @@ package rru_top_score;
       r = posted[link][t];
       if (r != null && r.sent && !r.acked && r.sent_epoch == epoch[link])
         if (10'(max_frp - rrp) <= 10'(max_frp - r.frp))
-          r.acked = 1;
+          begin
+            r.acked = 1;
+            r.acked_cycle = cycle;
+          end
     end
   endfunction
 
@@ -500,6 +498,7 @@ package rru_top_score;
       for (int i = 0; i < index; i++) begin
         unsent[link][0].sent = 1;
         unsent[link][0].acked = 1;
+        unsent[link][0].acked_cycle = cycle;
         unsent[link][0].sent_epoch = epoch[link];
         void'(unsent[link].pop_front());
       end
@@ -545,8 +544,9 @@ package rru_top_score;
           continue;
         end
         if (w.port != link && w.accept_cycle < r.accept_cycle)
-          fail($sformatf("link %0d: tag 0x%03h to block 0x%07h sent before posted write tag 0x%03h of port %0d retired",
-                         link, tag, r.addr[33:6], w.tag, w.port));
+          fail($sformatf("link %0d: tag 0x%03h to block 0x%07h (taken at cycle %0d) sent before posted write tag 0x%03h of port %0d (taken at cycle %0d, %s) retired",
+                         link, tag, r.addr[33:6], r.accept_cycle, w.tag, w.port, w.accept_cycle,
+                         w.sent ? $sformatf("sent with frp %0d", w.frp) : "not yet sent"));
       end
     end
   endfunction

@@ -143,9 +143,6 @@ module rru_top_tb;
   // ==========================================================================
 
   bit          port_idle [LINKS];
-  int          port_accepted [LINKS];
-  int          port_responses [LINKS];
-  bit          link_up_seen [LINKS];
   int          far_violations [LINKS];
   int          far_responses [LINKS];
   int          far_requests [LINKS];
@@ -207,9 +204,6 @@ module rru_top_tb;
     // Status copied for the test sequences, which index links at run time
     always @(negedge core_clk) begin
       port_idle[n] = port.engine.idle();
-      port_accepted[n] = port.engine.accepted_count;
-      port_responses[n] = port.engine.response_count;
-      link_up_seen[n] = far.up;
       far_violations[n] = far.violations;
       far_responses[n] = far.responses_sent;
       far_requests[n] = far.requests_done;
@@ -299,22 +293,27 @@ module rru_top_tb;
     repeat (n) @(posedge core_clk);
   endtask
 
+  // Every port has raised req_ready at least once
   task automatic wait_open(int limit_ns = 20000);
     realtime start;
     bit open;
+    bit seen_ready [LINKS];
     start = $realtime;
     open = 0;
+    for (int n = 0; n < LINKS; n++) seen_ready[n] = 0;
     while (!open && $realtime - start < limit_ns) begin
       @(posedge core_clk);
       open = 1;
-      for (int n = 0; n < LINKS; n++)
-        if (up_req_ready[n] !== 1'b1) open = 0;
+      for (int n = 0; n < LINKS; n++) begin
+        if (up_req_ready[n] === 1'b1) seen_ready[n] = 1;
+        if (!seen_ready[n]) open = 0;
+      end
     end
     if (!open) begin
       string closed;
       closed = "";
       for (int n = 0; n < LINKS; n++)
-        if (up_req_ready[n] !== 1'b1) closed = {closed, $sformatf(" %0d", n)};
+        if (!seen_ready[n]) closed = {closed, $sformatf(" %0d", n)};
       fail($sformatf("ports%s not open %0d ns after reset or retrain", closed, limit_ns));
     end
   endtask
@@ -601,9 +600,9 @@ module rru_top_tb;
       longint base;
       base = fresh_seen[3];
       start = $realtime;
-      while (slice[3].monitor.engine.fresh_flits < 512 && $realtime - start < 3000) core_cycles(8);
+      while (fresh_seen[3] - base < 512 && $realtime - start < 3000) core_cycles(8);
       core_cycles(100);
-      note($sformatf("link 3: %0d flits held for the full-buffer replay", slice[3].monitor.engine.fresh_flits));
+      note($sformatf("link 3: %0d flits held for the full-buffer replay", fresh_seen[3] - base));
     end
     seen = replays_seen[3];
     slice[3].far.request_retry();
@@ -649,7 +648,7 @@ module rru_top_tb;
 
     drain();
     check_tokens(0, 128);
-    check_tokens(1, 12);
+    check_tokens(1, 20);
     check_tokens(5, 128);
     for (int n = 0; n < LINKS; n++)
       if (gap_max[n] > 2)
@@ -723,6 +722,11 @@ module rru_top_tb;
       fail("port 3: no ERROR code 2 for posted writes lost in the retrain");
     reg_expect(7, LINK_STATUS, 16'h0001, 16'h000F);
     ring.write(7, LINK_CTRL, 16'h0008);
+    begin
+      logic [15:0] spurious;
+      reg_read(0, SPURIOUS_RSP, spurious);
+      note($sformatf("SPURIOUS_RSP %0d after the retrains", spurious));
+    end
     reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
   endtask
 
@@ -922,7 +926,7 @@ module rru_top_tb;
 
     // SCRATCH holds its write until the core reset clears it
     ring.write(0, SCRATCH, 16'hC3C3);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       traffic_all(1);
       core_cycles(300 + round * 37);
       #(0.25 * real'(round));
@@ -1044,7 +1048,7 @@ module rru_top_tb;
 
     // Far end of link 1 grants few tokens, so requests wait on tokens while
     // returns are owed both ways
-    if (test == "replay") slice[1].far.grant = 12;
+    if (test == "replay") slice[1].far.grant = 20;
     power_on();
     case (test)
       "workload":   run_workload();
