@@ -68,9 +68,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phases +tx_phase_ns=0.05 +rx_phase_ns=0.95 +tx_period_ns=1.2672 +rx_period_ns=1.2672",
+      "+test=phases +tx_phase_ns=0.95 +rx_phase_ns=0.05 +tx_period_ns=1.2928 +rx_period_ns=1.2928",
+      "+test=replay",
+      "+test=full",
+      "+test=retrain",
+      "+test=tokens",
+      "+test=ring",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

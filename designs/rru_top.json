@@ -210,15 +210,25 @@
     "top": "rru_top_tb",
     "files": [
       "tb/rru_ref_pkg.sv",
+      "tb/rru_top_score.sv",
       "tb/rru_far_end.sv",
       "tb/rru_ring_master.sv",
+      "tb/rru_top_monitor.sv",
+      "tb/rru_top_port.sv",
       "tb/rru_top_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=replay",
+      "+test=retrain",
+      "+test=order",
+      "+test=ring",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=phy_reset",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/spec.rst",
