@@ -236,7 +236,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x34",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "rru_link"
   ],
   "platform": "asap7",
   "flow": {

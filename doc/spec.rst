@@ -89,7 +89,10 @@ header in bits 63:0 and its last flit a 64-bit tail in bits 127:64. A
 single-flit packet carries both. All other bits are data. A packet may
 start in either flit of a word.
 
-A flit slot that holds no packet flit is a NULL flit, all zeros. A NULL
+The data bytes of a packet follow its header: bits 127:64 of the first
+flit, then the middle flits, then bits 63:0 of the last flit, byte 0 in the
+lowest bits. A flit slot that holds no packet flit is a NULL flit, all
+zeros. A NULL
 flit is allowed only between packets. It carries no CRC and is skipped.
 
 2.2 Header
@@ -218,7 +221,8 @@ The top offers a word on ``req_data`` with ``req_valid``. ``req_valid`` is
 ``2'b01`` (flit 0 only) or ``2'b11``. The link accepts the word in a cycle
 in which ``req_ready`` is high. ``req_ready`` is a register, high when no
 replay, retrain or reset is active and the link's input register will be
-free in the next cycle.
+free in the next cycle. It is also low while the transmit pipeline is held
+by a full tx FIFO.
 
 A packet leaves the input register only when ``tokens`` and the free retry
 buffer slots each cover all its flits, checked at its header. Flits after
@@ -240,8 +244,9 @@ or ``rx_rtc`` differ from the values last sent), and no flit of a packet
 from the top leaves the first stage in that cycle and none is open, the link
 inserts a word with a PRET in flit 0 and NULL in flit 1. A header that waits
 for tokens or room does not hold a flow packet back. Flow packets need
-neither tokens nor retry buffer room, are not stored and carry ``frp`` and
-``seq`` of zero. A retry request is sent as the replay marker with flag 21
+neither tokens nor retry buffer room and are not stored. A PRET carries
+``frp`` equal to ``wr``, the pointer after the last packet sent before it,
+and ``seq`` of zero. IRTRY and TRAIN carry ``frp`` and ``seq`` of zero. A retry request is sent as the replay marker with flag 21
 (section 3.4).
 
 3.3 Receive
@@ -256,12 +261,16 @@ packet in stream order and acts as follows.
 2. A CRC error, a framing error or a sequence error puts the receiver in
    the error state. It drops every flit, requests a retry (section 3.4) and
    waits for a replay start.
-3. A good flow packet gives ``rrp`` and ``rtc``, and its flags act.
+3. A good flow packet gives ``rrp`` and ``rtc``, and its flags act. A good
+   PRET whose ``frp`` is after the last accepted one shows that packets
+   were lost, and is a sequence error.
 4. A good retry-buffer packet whose ``frp`` is not after the last accepted
    ``frp`` (``(last - frp) mod 1024 < 512``) is a duplicate of a packet
    already accepted. It gives ``rrp`` and ``rtc`` and is dropped without a
    sequence check.
-5. Any other good packet must carry the expected ``seq``. It is accepted:
+5. Any other good packet must carry the expected ``seq`` and start at the
+   last accepted ``frp`` (``frp - lng`` equals it modulo 1024); otherwise it
+   is a sequence error. It is accepted:
    its flits leave on ``rsp_*``, ``seq`` advances, its ``frp`` becomes the
    last accepted one and its length is added to ``rx_rtc``.
 
@@ -590,7 +599,7 @@ Addr    Name              Access  Reset    Fields
 0x01    LINK_STATUS       RO      --       [0] up; [1] retrain; [2] replay; [3] rx error state
 0x02    CRC_ERRORS        RC      0        CRC, framing and sequence errors
 0x03    RETRY_COUNT       RC      0        replays started
-0x04    RETRAIN_COUNT     RC      0        retrains started
+0x04    RETRAIN_COUNT     RC      0        retrains started, not the one after a core reset
 0x05    TOKENS            RO      --       [7:0] tokens
 0x06    WR_PTR            RO      --       [9:0] ``wr``
 0x07    ACK_PTR           RO      --       [9:0] ``ack``
