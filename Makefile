@@ -24,8 +24,8 @@ bench:
 	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/ci_rru_top
 
 early: flow-ci synth-rru_top
-	$(SIGNOFF) run signoff/rru_link.toml -j $(JOBS) --early $(call flow_results,rru_link)/3_3_place_gp.odb
-	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) --early $(call flow_results,rru_top)/1_synth.v
+	$(SIGNOFF) run signoff/rru_link.toml -j $(JOBS) --early $(FLOW_ROOT)/build/flow_rru_link/results/asap7/rru_link/ci/3_3_place_gp.odb --out build/signoff/early_rru_link
+	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) --early $(call flow_results,rru_top)/1_2_yosys.v --out build/signoff/early_rru_top
 
 # --------------------------------------------------------------------------
 # Full sign-off of both levels

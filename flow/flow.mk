@@ -22,10 +22,12 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_INCLUDE_DIRS="$(call flow_list,$(1),inc)" \
 	WORK_HOME=$(FLOW_ROOT)/build/flow_$(1) \
 	NUM_CORES=$(FLOW_THREADS) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_ARGS)
 
-flow_results = $(FLOW_ROOT)/build/flow_$(1)/results/asap7/$(1)/base
+FLOW_VARIANT ?= base
+flow_results = $(FLOW_ROOT)/build/flow_$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
 
 # --------------------------------------------------------------------------
 # Stages of each level
@@ -46,7 +48,7 @@ LINK_ABSTRACT_SOURCE ?= 3_place
 
 .PHONY: abstract-rru_link
 abstract-rru_link:
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 		$(call flow_orfs,rru_link) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
 			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
 			ABSTRACT_SOURCE=$(LINK_ABSTRACT_SOURCE) || exit 1; \
@@ -68,15 +70,23 @@ CHECK_STAGE ?= 3_place
 .PHONY: check-floorplan-rru_link check-floorplan-rru_top
 check-floorplan-rru_link check-floorplan-rru_top: check-floorplan-%:
 	cd $(FLOW_ROOT) && CHECK_LEVEL=$* CHECK_DB=$(call flow_results,$*)/$(CHECK_STAGE).odb \
-		openroad -no_init -exit -threads 1 -log build/flow_$*/check_floorplan.log \
+		openroad -no_init -exit -threads 1 -log build/flow_$*/check_floorplan_$(FLOW_VARIANT).log \
 		scripts/check_floorplan.tcl
 
 # --------------------------------------------------------------------------
 # Continuous integration: rru_link through global placement
 # --------------------------------------------------------------------------
+# A flow variant of its own, built from scratch, so that a developer's
+# databases stay. Metrics reports are left out to save time.
+CI_VARIANT = ci
+
 .PHONY: flow-ci
 flow-ci:
-	rm -rf $(FLOW_ROOT)/build/flow_rru_link
+	rm -rf $(foreach kind,results logs reports objects,$(FLOW_ROOT)/build/flow_rru_link/$(kind)/asap7/rru_link/$(CI_VARIANT))
+	$(MAKE) -f $(FLOW_MK) FLOW_VARIANT=$(CI_VARIANT) FLOW_ARGS="SKIP_REPORT_METRICS=1 $(FLOW_ARGS)" flow-ci-steps
+
+.PHONY: flow-ci-steps
+flow-ci-steps:
 	$(call flow_orfs,rru_link) $(call flow_results,rru_link)/3_3_place_gp.odb
 	$(call flow_orfs,rru_link) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/ci_check.tcl \
 		RUN_LOG_NAME_STEM=ci_check RRU_CHECK_DB=3_3_place_gp.odb

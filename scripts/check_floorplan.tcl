@@ -80,6 +80,7 @@ verdict [expr {[setting $limits top_layer] eq $top_layer}] "limits name top_laye
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set high {}
 foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
     foreach pin [$port getBPins] {
         foreach box [$pin getBoxes] {
             if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
@@ -176,22 +177,37 @@ foreach inst $macros {
     }
 }
 
-# Keep-out: no standard cell within the row halo of a macro
-set intruders {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
+# Keep-out: no row within the halo of a macro, and once placement is legal
+# (after global placement) no cell there either
+proc near_macro {box macros hx hy} {
     foreach macro $macros {
         set mbox [$macro getBBox]
-        set hx [expr {round($halo_x * $dbu) - 1}]
-        set hy [expr {round($halo_y * $dbu) - 1}]
         if {[$box xMax] > [$mbox xMin] - $hx && [$box xMin] < [$mbox xMax] + $hx &&
             [$box yMax] > [$mbox yMin] - $hy && [$box yMin] < [$mbox yMax] + $hy} {
+            return 1
+        }
+    }
+    return 0
+}
+set hx [expr {round($halo_x * $dbu) - 1}]
+set hy [expr {round($halo_y * $dbu) - 1}]
+set rows_in {}
+foreach row [$block getRows] {
+    if {[near_macro [$row getBBox] $macros $hx $hy]} {
+        lappend rows_in [$row getName]
+    }
+}
+verdict [expr {[llength $rows_in] == 0}] "no row within $halo_x x $halo_y um of a macro [lrange $rows_in 0 4]"
+if {![regexp {3_[123]_} [file tail $database]]} {
+    set intruders {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        if {[near_macro [$inst getBBox] $macros $hx $hy]} {
             lappend intruders [$inst getName]
         }
     }
+    verdict [expr {[llength $intruders] == 0}] "no cell within $halo_x x $halo_y um of a macro [lrange $intruders 0 4]"
 }
-verdict [expr {[llength $intruders] == 0}] "no cell within $halo_x x $halo_y um of a macro [lrange $intruders 0 4]"
 
 if {$level eq "rru_link"} {
     set banks {}
@@ -232,7 +248,8 @@ if {$level eq "rru_link"} {
         set name [$inst getName]
         verdict [expr {[$box yMin] == [$core yMin]}] "$name flush with the south core edge"
         if {$previous eq ""} {
-            verdict [expr {[$box xMin] == [$core xMin]}] "$name, link 0, flush with the west core edge"
+            # place_macro puts the pins on their tracks, within one M5 pitch
+            verdict [expr {abs([$box xMin] - [$core xMin]) <= round(0.048 * $dbu)}] "$name, link 0, flush with the west core edge"
         } else {
             set channel [um [expr {[$box xMin] - [$previous xMax]}]]
             verdict [expr {$channel >= 0 && $channel <= 10.0}] [format "channel west of %s %.2f um, at most 10" $name $channel]

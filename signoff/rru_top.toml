@@ -7,9 +7,9 @@ design  = "designs/rru_top.json"
 patience = 8
 
 [files]
-synth = "build/flow/rru_top/results/1_synth.v"
-odb   = "build/flow/rru_top/results/6_final.odb"
-gds   = "build/flow/rru_top/results/6_final.gds"
+synth = "build/flow_rru_top/results/asap7/rru_top/base/1_2_yosys.v"
+odb   = "build/flow_rru_top/results/asap7/rru_top/base/6_final.odb"
+gds   = "build/flow_rru_top/results/asap7/rru_top/base/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -36,9 +36,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "rru_link"
-lef  = "build/flow/rru_link/views/rru_link.lef"
-gds  = "build/flow/rru_link/results/6_final.gds"
-lib  = { slow = "build/flow/rru_link/views/rru_link_slow.lib", fast = "build/flow/rru_link/views/rru_link_fast.lib", typical = "build/flow/rru_link/views/rru_link_typical.lib" }
+lef  = "build/flow_rru_link/results/asap7/rru_link/base/rru_link.lef"
+gds  = "build/flow_rru_link/results/asap7/rru_link/base/6_final.gds"
+lib  = { slow = "build/flow_rru_link/results/asap7/rru_link/base/rru_link_slow.lib", fast = "build/flow_rru_link/results/asap7/rru_link/base/rru_link_fast.lib", typical = "build/flow_rru_link/results/asap7/rru_link/base/rru_link_typ.lib" }
 
 # --------------------------------------------------------------------------
 # Port budgets in shift mode

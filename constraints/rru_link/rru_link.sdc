@@ -136,6 +136,12 @@ if {$sdc_mode eq "flow"} {
             set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
         }
     }
+
+    # scan_en changes only between shift and capture, which the 100 MHz
+    # test clock keeps ten functional core cycles apart, so its setup is
+    # checked over ten cycles. Hold stays at the launch edge.
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # --------------------------------------------------------------------------

@@ -82,8 +82,10 @@ foreach inst [$block getInsts] {
 if {$loose} {
     lappend failures "$loose supply pins without a net"
 }
+# Cells are not yet legal after global placement, so the grid is held to
+# the fixed instances: macros, taps and the grid's own shapes.
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
         lappend failures "power grid of $net: $message"
     }
 }

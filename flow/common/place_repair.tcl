@@ -8,3 +8,6 @@
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
+
+# Supplies of the new cells
+global_connect

@@ -59,6 +59,14 @@ hilomap -singleton \
     -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 
+# Blackboxed blocks keep the parameters that the front end passed, which the
+# netlist reader of the later steps does not take
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+    foreach parameter [env_var_or_empty SYNTH_BLACKBOX_PARAMETERS] {
+        setparam -unset $parameter t:$module
+    }
+}
+
 # --------------------------------------------------------------------------
 # Reports and netlist
 # --------------------------------------------------------------------------

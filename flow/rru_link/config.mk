@@ -34,6 +34,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -67,6 +68,7 @@ export IO_PLACER_H        = M4
 export IO_PLACER_V        = M5
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/io.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RRU_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RRU_ROOT)/flow/common/supply_connect.tcl
 export PRE_DETAIL_PLACE_TCL = $(RRU_ROOT)/flow/common/place_repair.tcl
 export RRU_SCAN_CHAINS    = core_clk rx_clk tx_clk ring_clk
 

@@ -23,9 +23,8 @@ add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -fol
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
 
 # M6 straps stand only between the bands that the floorplan keeps for the
-# top, about 5.4 um apart, one strap pair for each add_pdn_stripe.
-set strap_pitch 5.4
-set pair_height [expr {0.288 * 2 + 0.096}]
+# top.
+source [file join [file dirname [info script]] .. common pdn_lib.tcl]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
 set gaps {}
@@ -36,19 +35,7 @@ foreach band [[odb::dbStringProperty_find $block m6_bands] getValue] {
     set gap_bottom $band_top
 }
 lappend gaps [list $gap_bottom $core_top]
-
-foreach gap $gaps {
-    lassign $gap bottom top
-    set usable [expr {$top - $bottom - 2 * 0.4 - $pair_height}]
-    if {$usable < 0} continue
-    set count [expr {int($usable / $strap_pitch) + 1}]
-    set step [expr {$count > 1 ? $usable / ($count - 1) : 0}]
-    for {set index 0} {$index < $count} {incr index} {
-        set offset [expr {$bottom + 0.4 + $index * $step - $core_bottom}]
-        add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 \
-            -offset [format %.3f $offset] -pitch 1000 -number_of_straps 1
-    }
-}
+add_m6_straps core_grid $gaps
 
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}

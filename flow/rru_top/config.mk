@@ -42,6 +42,7 @@ MACRO_LIBS             = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib \
 # and the front end elaborates it all the same.
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export SYNTH_BLACKBOXES = rru_link
+export SYNTH_BLACKBOX_PARAMETERS = CROSSING_DEPTH
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LINK_RESULTS)/rru_link_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LINK_RESULTS)/rru_link_fast.lib
@@ -89,6 +90,7 @@ export IO_PLACER_H        = M4
 export IO_PLACER_V        = M5
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/io.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RRU_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RRU_ROOT)/flow/common/supply_connect.tcl
 export PRE_DETAIL_PLACE_TCL = $(RRU_ROOT)/flow/common/place_repair.tcl
 export RRU_SCAN_CHAINS    = core_clk ring_clk
 

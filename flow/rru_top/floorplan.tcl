@@ -26,7 +26,9 @@ proc by_slice {master_name} {
 # Partitions
 # --------------------------------------------------------------------------
 # Link 0 stands at the west end and every partition on the south core edge,
-# so its PHY pins face the die edge. Channels are RRU_CHANNEL wide.
+# so its PHY pins face the die edge. The die is sized for channels of
+# RRU_CHANNEL. The core edges snap to the site grid, so the channels take
+# what is left, a little less, and a placement grid's step of margin.
 set links [by_slice rru_link]
 if {[dict size $links] != 8} {
     utl::error FLW 20 "floorplan: expected eight partitions, found [dict size $links]"
@@ -34,9 +36,13 @@ if {[dict size $links] != 8} {
 set link_master [[$block findInst [dict get $links 0]] getMaster]
 set link_width  [microns [$link_master getWidth]]
 set link_height [microns [$link_master getHeight]]
-set channel $::env(RRU_CHANNEL)
 set west  [microns [$core xMin]]
 set south [microns [$core yMin]]
+set channel [expr {floor((([microns [$core xMax]] - $west - 8 * $link_width) / 7.0 - 0.05) / 0.054) * 0.054}]
+if {$channel < 0 || $channel > $::env(RRU_CHANNEL)} {
+    utl::error FLW 21 "floorplan: channel of $channel um outside 0 to $::env(RRU_CHANNEL) um"
+}
+utl::report [format "floorplan: partitions %.3f um wide, channels %.3f um" $link_width $channel]
 
 dict for {slice name} $links {
     place_macro -macro_name $name -orientation R0 \

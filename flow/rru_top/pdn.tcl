@@ -25,7 +25,27 @@ define_pdn_grid -name die_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid die_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid die_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid die_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
-add_pdn_stripe -grid die_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M6 straps keep out of the partitions' open bands, which carry the top's
+# buses: they stand only at the heights that the partition's abstract
+# obstructs on M6, and above the partitions.
+source [file join [file dirname [info script]] .. common pdn_lib.tcl]
+set m6_ranges {}
+set link_top 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rru_link"} continue
+    set origin_y [expr {double([[$inst getBBox] yMin]) / $dbu}]
+    set link_top [expr {double([[$inst getBBox] yMax]) / $dbu}]
+    foreach obstruction [[$inst getMaster] getObstructions] {
+        if {[[$obstruction getTechLayer] getName] eq "M6"} {
+            lappend m6_ranges [list [expr {$origin_y + double([$obstruction yMin]) / $dbu}] \
+                [expr {$origin_y + double([$obstruction yMax]) / $dbu}]]
+        }
+    }
+    break
+}
+lappend m6_ranges [list $link_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]]
+add_m6_straps die_grid [lsort -unique $m6_ranges]
 add_pdn_stripe -grid die_grid -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid die_grid -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid die_grid -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
