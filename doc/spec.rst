@@ -193,7 +193,8 @@ has ``512 - (wr - ack)`` free slots. A pointer ``p`` lies in range when
 ``(p - ack) mod 1024 <= (wr - ack) mod 1024``.
 
 Every good received packet carries ``rrp``. When it is in range it becomes
-``ack``. A returned pointer outside the range starts a retrain and never a
+``ack``. With two packets in one word both pointers must be in range and in
+order. A returned pointer outside the range starts a retrain and never a
 replay.
 
 Tokens are counted in flits. Each flit sent for the first time from the
@@ -229,7 +230,8 @@ buffer slots each cover all its flits, checked at its header. Flits after
 the header go on without a further check, because they were covered at the
 header. A word may hold the last flit of one packet and the header of the
 next. The link then sends the last flit and keeps the header in the input
-register until it is covered, with ``req_ready`` low. A packet is therefore
+register until it is covered, with ``req_ready`` low. The header then goes
+out in flit 1 with NULL in flit 0, and the NULL takes a retry buffer slot. A packet is therefore
 never stopped between its flits by a lack of tokens or room, and flow
 packets can go out while a header waits.
 
@@ -354,7 +356,8 @@ retrain number differs from the one recorded at link-up. A good TRAIN acts
 in the receiver's error state too.
 
 Each end keeps a 2-bit retrain number, which advances at every entry into
-retrain. A TRAIN carries the sender's number and an echo of the last number
+retrain. The number is kept through a core reset and advances when the
+reset ends. A TRAIN carries the sender's number and an echo of the last number
 that the sender received from the far end. Flag 22 counts only when the
 echo equals the receiver's own number, so a late copy of a TRAIN from an
 earlier retrain can never complete this one.
@@ -381,6 +384,9 @@ received that TRAIN, so no word is lost at link-up.
 While up, a TRAIN with the recorded number and flag 21 set means that the
 far end did not receive the link's flag-22 TRAIN. The link answers it with
 one TRAIN (flag 21 clear, flag 22 set, echo) and then replays from ``ack``.
+Answers go out one at a time, and each counts once it is in the tx FIFO. A
+late TRAIN that crossed the link's own flag-22 TRAIN is answered too, and
+its replay counts toward the retry limit.
 
 The far end performs a request when it accepts it. It discards the
 responses that it has not yet sent when it enters retrain. A TRAIN with flag 22 thus confirms that nothing sent before

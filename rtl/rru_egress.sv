@@ -1,5 +1,5 @@
 // ==========================================================================
-// rru_egress.sv -- response stream, packing and output buffer
+// rru_egress.sv -- response stream and output buffer
 // ==========================================================================
 
 module rru_egress
@@ -19,73 +19,74 @@ module rru_egress
   input  logic            up_rsp_ready,
   output logic [255:0]    up_rsp_data,
 
-  output logic [1:0]      retire_set_valid,
-  output logic [1:0][7:0] retire_set_tag,
+  output logic [1:0]      set_valid,
+  output logic [1:0][7:0] set_tag,
 
   input  logic            walk_error_valid,
   output logic            walk_error_ready,
   input  logic [7:0]      walk_error_tag,
   input  logic [5:0]      walk_error_cmd,
+  input  logic            walk_error_posted,
   input  logic            window_error_valid,
   output logic            window_error_ready,
   input  logic [7:0]      window_error_tag,
-  input  logic [5:0]      window_error_cmd,
+  input  logic [2:0]      window_error_kind,
 
   output logic            overflow
 );
 
   localparam logic [2:0] PORT_BITS = 3'(PORT);
 
-  function automatic logic [127:0] error_flit(input logic [7:0] tag, input logic [5:0] cmd,
-                                              input logic [3:0] code);
-    logic [127:0] flit;
-    flit        = '0;
-    flit[5:0]   = CMD_ERROR;
-    flit[9:6]   = 4'd1;
-    flit[20:10] = {PORT_BITS, tag};
-    flit[26:21] = cmd;
-    flit[30:27] = code;
-    return flit;
+  // Only the low 31 bits of an error response are not zero
+  function automatic logic [30:0] error_fields(input logic [7:0] tag, input logic [5:0] cmd,
+                                               input logic [3:0] code);
+    return {code, cmd, PORT_BITS, tag, 4'd1, CMD_ERROR};
   endfunction
 
   // ------------------------------------------------------------------------
-  // Boundary registers
+  // Boundary register
   // ------------------------------------------------------------------------
+  // An error response is written into flit 0 in a cycle when the link
+  // delivers nothing. Its bits above 30 are not loaded but masked at the
+  // output, which saves the multiplexer on them.
   logic [1:0]   in_valid;
+  logic         in_error;
   logic [255:0] in_data;
+  logic         insert;
+  logic [30:0]  insert_fields;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= '0;
+      in_error <= 1'b0;
     end else begin
-      in_valid <= link_rsp_valid;
+      in_valid <= insert ? 2'b01 : link_rsp_valid;
+      in_error <= insert;
     end
   end
 
   always_ff @(posedge clk) begin
-    in_data <= link_rsp_data;
+    in_data[255:31] <= link_rsp_data[255:31];
+    in_data[30:0]   <= insert ? insert_fields : link_rsp_data[30:0];
   end
 
   // ------------------------------------------------------------------------
   // Packet framing of the link's flits
   // ------------------------------------------------------------------------
-  logic [3:0]       remaining;
-  logic [3:0]       remaining_next;
-  logic [1:0]       in_header;
-  logic [1:0]       in_last;
-  logic [1:0][3:0]  flit_length;
+  logic [3:0] remaining;
+  logic [3:0] remaining_next;
+  logic [1:0] in_header;
 
   always_comb begin
     logic [3:0] owed;
+    logic [3:0] length;
     owed      = remaining;
     in_header = '0;
-    in_last   = '0;
     for (int k = 0; k < 2; k++) begin
-      flit_length[k] = (in_data[128*k+6 +: 4] == 4'd0) ? 4'd1 : in_data[128*k+6 +: 4];
-      if (in_valid[k]) begin
+      length = (in_data[128*k+6 +: 4] == 4'd0) ? 4'd1 : in_data[128*k+6 +: 4];
+      if (in_valid[k] && !in_error) begin
         in_header[k] = (owed == 4'd0);
-        owed         = in_header[k] ? flit_length[k] - 4'd1 : owed - 4'd1;
-        in_last[k]   = (owed == 4'd0);
+        owed         = in_header[k] ? length - 4'd1 : owed - 4'd1;
       end
     end
     remaining_next = owed;
@@ -114,35 +115,36 @@ module rru_egress
     end
   end
 
-  // ------------------------------------------------------------------------
-  // Pending-retire bits, set as a response header enters
-  // ------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      retire_set_valid <= '0;
-    end else begin
-      for (int k = 0; k < 2; k++)
-        retire_set_valid[k] <= in_valid[k] & in_header[k] & is_response(in_data[128*k +: 6]);
+  // Pending-retire bits are set as a response header enters
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      set_valid[k] = in_header[k] && is_response(in_data[128*k +: 6]);
+      set_tag[k]   = in_data[128*k+10 +: 8];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++)
-      retire_set_tag[k] <= in_data[128*k+10 +: 8];
-  end
-
   // ------------------------------------------------------------------------
-  // Error responses merged between the link's packets
+  // Error responses between the link's packets
   // ------------------------------------------------------------------------
   logic idle_slot;
   logic take_walk;
   logic take_window;
   logic prefer_window;
 
-  assign idle_slot   = (in_valid == 2'b00) && (remaining == 4'd0);
+  assign idle_slot   = link_rsp_valid == 2'b00 && remaining_next == 4'd0;
   assign take_window = idle_slot && window_error_valid && !window_error_ready
                        && (prefer_window || !walk_error_valid || walk_error_ready);
   assign take_walk   = idle_slot && walk_error_valid && !walk_error_ready && !take_window;
+  assign insert      = take_window | take_walk;
+
+  always_comb begin
+    if (take_window)
+      insert_fields = error_fields(window_error_tag, {CMD_PWR[5:3], window_error_kind},
+                                   ERR_POSTED_LOST);
+    else
+      insert_fields = error_fields(walk_error_tag, walk_error_cmd,
+                                   walk_error_posted ? ERR_POSTED_LOST : ERR_RETRAIN_LOST);
+  end
 
   // The ready outputs are registered, so each source sees its flit taken a
   // cycle later and is skipped in that cycle.
@@ -162,138 +164,84 @@ module rru_egress
   end
 
   // ------------------------------------------------------------------------
-  // Packing into beats of two flits
+  // Output buffer
   // ------------------------------------------------------------------------
-  logic         held_valid;
-  logic         held_last;
-  logic [127:0] held_flit;
+  // The boundary register drives the port while the buffer is empty. A beat
+  // that the port does not take at once goes into the buffer, which holds
+  // two and is read in order. The buffer stores the beat inverted, because
+  // the library flop has only an inverted output and a straight copy would
+  // cost an inverter a bit.
+  logic [1:0][255:0] buffer_data_n;
+  logic [1:0][1:0]   buffer_valid;
+  logic [1:0]        buffer_error;
+  logic [1:0]        buffer_count;
+  logic              buffer_head;
+  logic              buffer_tail;
+  logic              in_beat;
+  logic              direct;
+  logic              pop;
+  logic              push;
+  logic              drop;
 
-  logic [1:0]   count_in;
-  logic [127:0] first_flit;
-  logic         first_last;
-  logic [127:0] second_flit;
-  logic         second_last;
+  assign in_beat     = in_valid != 2'b00;
+  assign direct      = buffer_count == 2'd0;
+  assign buffer_tail = buffer_head ^ buffer_count[0];
 
-  // Incoming flits in order, flit 1 alone counting as the first; an error
-  // response takes a cycle in which the link delivers nothing
-  always_comb begin
-    count_in    = {1'b0, in_valid[0]} + {1'b0, in_valid[1]};
-    first_flit  = in_valid[0] ? in_data[127:0] : in_data[255:128];
-    first_last  = in_valid[0] ? in_last[0] : in_last[1];
-    second_flit = in_data[255:128];
-    second_last = in_last[1];
-    if (take_window) begin
-      count_in   = 2'd1;
-      first_flit = error_flit(window_error_tag, window_error_cmd, ERR_POSTED_LOST);
-      first_last = 1'b1;
-    end else if (take_walk) begin
-      count_in   = 2'd1;
-      first_flit = error_flit(walk_error_tag, walk_error_cmd, ERR_RETRAIN_LOST);
-      first_last = 1'b1;
-    end
-  end
-
-  logic         push;
-  logic [255:0] push_data;
-  logic         keep_valid;
-  logic         keep_last;
-  logic [127:0] keep_flit;
-
-  always_comb begin
-    push       = 1'b0;
-    push_data  = {first_flit, held_flit};
-    keep_valid = 1'b0;
-    keep_last  = second_last;
-    keep_flit  = second_flit;
-    if (held_valid) begin
-      case (count_in)
-        2'd0: begin
-          push       = held_last;
-          push_data  = {128'b0, held_flit};
-          keep_valid = ~held_last;
-          keep_last  = held_last;
-          keep_flit  = held_flit;
-        end
-        2'd1: begin
-          push      = 1'b1;
-          push_data = {first_flit, held_flit};
-        end
-        default: begin
-          push       = 1'b1;
-          push_data  = {first_flit, held_flit};
-          keep_valid = 1'b1;
-        end
-      endcase
-    end else begin
-      case (count_in)
-        2'd0: begin
-          push = 1'b0;
-        end
-        2'd1: begin
-          push       = first_last;
-          push_data  = {128'b0, first_flit};
-          keep_valid = ~first_last;
-          keep_last  = first_last;
-          keep_flit  = first_flit;
-        end
-        default: begin
-          push      = 1'b1;
-          push_data = {second_flit, first_flit};
-        end
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || abandon) begin
-      held_valid <= 1'b0;
-    end else begin
-      held_valid <= keep_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    held_last <= keep_last;
-    held_flit <= keep_flit;
-  end
-
-  // ------------------------------------------------------------------------
-  // Output buffer, two beats, head on the port
-  // ------------------------------------------------------------------------
-  logic         buffer_valid;
-  logic [255:0] buffer_data;
-  logic         pop;
-  logic         full;
-
-  assign pop  = up_rsp_valid & up_rsp_ready;
-  assign full = up_rsp_valid & buffer_valid & ~pop;
+  assign up_rsp_valid = in_beat | ~direct;
+  assign pop          = ~direct & up_rsp_ready;
+  assign push         = in_beat & (~direct | ~up_rsp_ready);
+  assign drop         = push & (buffer_count == 2'd2) & ~pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      up_rsp_valid <= 1'b0;
-      buffer_valid <= 1'b0;
+      buffer_count <= '0;
+      buffer_head  <= 1'b0;
     end else begin
-      if (!up_rsp_valid || pop) begin
-        up_rsp_valid <= buffer_valid | push;
-        buffer_valid <= buffer_valid & push;
-      end else begin
-        buffer_valid <= buffer_valid | push;
+      buffer_count <= buffer_count + {1'b0, push & ~drop} - {1'b0, pop};
+      if (pop)
+        buffer_head <= ~buffer_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (push && !drop && buffer_tail == 1'(e)) begin
+        buffer_data_n[e] <= ~in_data;
+        buffer_valid[e]  <= in_valid;
+        buffer_error[e]  <= in_error;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!up_rsp_valid || pop) begin
-      if (buffer_valid)
-        up_rsp_data <= buffer_data;
-      else if (push)
-        up_rsp_data <= push_data;
-    end
-  end
+  // Port data: one AND-OR per bit, the selects carrying the flit valids
+  logic [2:0] select_low;
+  logic [2:0] select_high;
+  logic [2:0] select_upper;
+  logic [2:0] source_valid0;
+  logic [2:0] source_valid1;
+  logic [2:0] source_error;
+  logic [2:0] source_on;
 
-  always_ff @(posedge clk) begin
-    if (push && (buffer_valid ? pop : (up_rsp_valid && !pop)))
-      buffer_data <= push_data;
+  assign source_on     = {~direct & buffer_head, ~direct & ~buffer_head, direct};
+  assign source_valid0 = {buffer_valid[1][0], buffer_valid[0][0], in_valid[0]};
+  assign source_valid1 = {buffer_valid[1][1], buffer_valid[0][1], in_valid[1]};
+  assign source_error  = {buffer_error[1], buffer_error[0], in_error};
+  assign select_low    = source_on & source_valid0;
+  assign select_upper  = source_on & source_valid0 & ~source_error;
+  assign select_high   = source_on & source_valid1;
+
+  always_comb begin
+    for (int b = 0; b < 256; b++) begin
+      logic [2:0] select;
+      if (b < 31)
+        select = select_low;
+      else if (b < 128)
+        select = select_upper;
+      else
+        select = select_high;
+      up_rsp_data[b] = (select[0] & in_data[b]) | (select[1] & ~buffer_data_n[0][b])
+                       | (select[2] & ~buffer_data_n[1][b]);
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -304,10 +252,10 @@ module rru_egress
       overflow      <= 1'b0;
       link_rsp_stop <= 1'b0;
     end else begin
-      overflow <= push & full;
+      overflow <= drop;
       if (link_retrain)
         link_rsp_stop <= 1'b0;
-      else if (push && full)
+      else if (drop)
         link_rsp_stop <= 1'b1;
     end
   end

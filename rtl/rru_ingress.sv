@@ -5,8 +5,7 @@
 module rru_ingress
   import rru_pkg::*;
 #(
-  parameter int PORT  = 0,
-  parameter int DEPTH = 4
+  parameter int PORT = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,742 +19,491 @@ module rru_ingress
   input  logic         link_req_ready,
   input  logic         link_retrain,
   input  logic         port_open,
+  output logic         idle,
 
-  input  logic [255:0] pending_map,
-  output logic         tag_write_valid,
-  output logic [7:0]   tag_write_tag,
-  output logic [11:0]  tag_write_state,
-  input  logic         tag_write_ready,
+  output logic [7:0]   lookup_tag,
+  input  logic         lookup_pending,
+  output logic         push_valid,
+  output logic [7:0]   push_tag,
+  output logic [11:0]  push_state,
+  input  logic [1:0]   push_space,
   output logic         header_write_valid,
   output logic [7:0]   header_write_tag,
   output logic [63:0]  header_write_data,
-  input  logic         reissue_valid,
+  input  logic         reissue_load,
   input  logic [63:0]  reissue_header,
   output logic         reissue_ready,
 
   output logic         query_valid,
-  output logic [15:0]  query_fold,
+  output logic         query_follows,
   output logic         query_posted,
-  output logic         subject_posted,
+  output logic [15:0]  query_fold,
   output logic [7:0]   query_tag,
-  output logic [5:0]   query_cmd,
-  input  logic         result_valid,
+  output logic [2:0]   query_kind,
+  output logic [9:0]   query_slot,
   input  logic         result_pass,
-  input  logic [4:0]   result_entry,
-  output logic         commit_valid,
-  output logic         commit_keep,
-  output logic [4:0]   commit_entry,
-  output logic         slot_valid,
-  output logic [4:0]   slot_entry,
-  output logic [9:0]   slot_ptr,
-  output logic         window_flush,
 
-  output logic         tag_error
+  output logic [1:0]   tag_error
 );
 
-  localparam int BEAT_W = $clog2(DEPTH);
-  localparam int MARK_DEPTH = 2 * DEPTH;
-  localparam int MARK_W = $clog2(MARK_DEPTH);
   localparam logic [2:0] PORT_BITS = 3'(PORT);
 
-  function automatic logic [BEAT_W-1:0] next_beat(input logic [BEAT_W-1:0] index);
-    return (index == BEAT_W'(DEPTH - 1)) ? '0 : index + BEAT_W'(1);
-  endfunction
-
-  function automatic logic [MARK_W-1:0] mark_step(input logic [MARK_W-1:0] index, input logic [1:0] step);
-    logic [MARK_W:0] sum;
-    sum = {1'b0, index} + (MARK_W+1)'(step);
-    return (sum >= (MARK_W+1)'(MARK_DEPTH)) ? MARK_W'(sum - (MARK_W+1)'(MARK_DEPTH)) : sum[MARK_W-1:0];
-  endfunction
+  localparam logic [1:0] AT_C0 = 2'd0;
+  localparam logic [1:0] AT_C1 = 2'd1;
+  localparam logic [1:0] AT_C2 = 2'd2;
 
   function automatic logic [3:0] packet_length(input logic [3:0] lng);
     return (lng == 4'd0) ? 4'd1 : lng;
   endfunction
 
+  function automatic logic [1:0] flit_count(input logic [1:0] keep);
+    return {1'b0, keep[0]} + {1'b0, keep[1]};
+  endfunction
+
+  // The port is held while the link retrains and until the rebuild walk
+  // has ended. Flits taken in before or during a retrain are purged until
+  // the pipeline is empty again.
   logic hold;
+  logic purge;
+  logic purge_seen;
 
-  // Requests are neither checked nor forwarded while the port is held
-  assign hold = ~port_open | link_retrain;
-
-  // ------------------------------------------------------------------------
-  // North-edge register
-  // ------------------------------------------------------------------------
-  logic         in_valid;
-  logic [255:0] in_data;
+  assign hold  = link_retrain | ~port_open;
+  assign purge = link_retrain | purge_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= up_req_valid & up_req_ready;
+      purge_seen <= 1'b0;
+    end else if (link_retrain) begin
+      purge_seen <= 1'b1;
+    end else if (idle) begin
+      purge_seen <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (up_req_valid && up_req_ready)
-      in_data <= up_req_data;
-  end
-
   // ------------------------------------------------------------------------
+  // C0: north-edge register
+  // ------------------------------------------------------------------------
+  logic         c0_valid;
+  logic [255:0] c0_data;
+  logic         c0_reissue;
+  logic         c0_second;
+  logic [1:0]   c0_ok;
+  logic         accept;
+
   // Framing of the beat against the packet open at the port
-  // ------------------------------------------------------------------------
-  logic [3:0] port_owed;
-  logic [1:0] in_present;
-  logic [1:0] in_header;
-  logic [1:0] in_last;
-  logic [3:0] owed_after;
+  logic [3:0] owed;
+  logic       dropping;
+  logic [1:0] c0_keep;
+  logic [1:0] c0_head;
+  logic [1:0] c0_bad;
+  logic [3:0] owed_next;
+  logic       dropping_next;
 
   always_comb begin
-    logic [3:0] owed;
-    in_present[0] = 1'b1;
-    in_header[0]  = (port_owed == 4'd0);
-    owed          = in_header[0] ? packet_length(in_data[9:6]) - 4'd1 : port_owed - 4'd1;
-    in_last[0]    = (owed == 4'd0);
-    if (owed != 4'd0) begin
-      in_present[1] = 1'b1;
-      in_header[1]  = 1'b0;
-      owed          = owed - 4'd1;
-    end else if (in_data[133:128] == CMD_NULL) begin
-      in_present[1] = 1'b0;
-      in_header[1]  = 1'b0;
+    logic       header0;
+    logic       header1;
+    logic       present1;
+    logic       drop0;
+    logic       drop1;
+    logic [3:0] rest;
+    header0  = owed == 4'd0;
+    c0_bad   = '0;
+    c0_bad[0] = header0 && c0_data[20:18] != PORT_BITS;
+    drop0    = header0 ? c0_bad[0] : dropping;
+    rest     = header0 ? packet_length(c0_data[9:6]) - 4'd1 : owed - 4'd1;
+    header1  = 1'b0;
+    present1 = 1'b1;
+    drop1    = drop0;
+    if (rest != 4'd0) begin
+      rest = rest - 4'd1;
+    end else if (c0_data[133:128] == CMD_NULL) begin
+      present1 = 1'b0;
     end else begin
-      in_present[1] = 1'b1;
-      in_header[1]  = 1'b1;
-      owed          = packet_length(in_data[137:134]) - 4'd1;
+      header1   = 1'b1;
+      c0_bad[1] = c0_data[148:146] != PORT_BITS;
+      drop1     = c0_bad[1];
+      rest      = packet_length(c0_data[137:134]) - 4'd1;
     end
-    in_last[1] = in_present[1] && (owed == 4'd0);
-    owed_after = owed;
+    owed_next     = rest;
+    dropping_next = link_retrain | drop1;
+    if (c0_reissue) begin
+      c0_keep = 2'b01;
+      c0_head = 2'b00;
+      c0_bad  = 2'b00;
+    end else begin
+      c0_keep = {present1 & ~drop1, ~drop0};
+      c0_head = {header1 & ~c0_bad[1], header0 & ~c0_bad[0]};
+    end
+  end
+
+  // Pipeline flow; the link's req_ready enters only here
+  logic c0_hold;
+  logic c0_consume;
+  logic c0_advance;
+  logic c1_valid;
+  logic c1_free;
+  logic c1_advance;
+  logic c2_wait;
+  logic c2_tail;
+  logic c2_free;
+
+  assign c2_free    = ~c2_wait & ~c2_tail & (link_req_valid == 2'b00 | link_req_ready);
+  assign c1_free    = ~c1_valid | c2_free;
+  assign c1_advance = c1_valid & c2_free;
+
+  // A beat with two headers stays a second cycle, one query each
+  assign c0_hold    = c0_valid & (c0_head == 2'b11) & ~c0_second & ~hold;
+  assign c0_consume = c0_valid & ~c0_hold & (c0_keep == 2'b00 | c1_free);
+  assign c0_advance = c0_consume & (c0_keep != 2'b00);
+
+  // While held, the port takes in the rest of an open packet during a
+  // retrain, one beat at a time, and nothing else.
+  always_comb begin
+    if (!hold)
+      up_req_ready = ~c0_valid | c0_consume;
+    else
+      up_req_ready = link_retrain & ~c0_valid & (owed != 4'd0);
+  end
+
+  assign accept        = up_req_valid & up_req_ready;
+  assign reissue_ready = ~c0_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c0_valid <= 1'b0;
+    end else begin
+      c0_valid <= (c0_valid & ~c0_consume) | accept | reissue_load;
+    end
+  end
+
+  // A reissued header enters flit 0 from the header bank during the walk,
+  // when no upstream beat is taken in.
+  always_ff @(posedge clk) begin
+    if (accept || reissue_load) begin
+      c0_data[255:64] <= up_req_data[255:64];
+      c0_data[63:0]   <= reissue_load ? reissue_header : up_req_data[63:0];
+      c0_reissue      <= reissue_load;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_owed <= '0;
-    end else if (in_valid) begin
-      port_owed <= owed_after;
-    end
-  end
-
-  // ------------------------------------------------------------------------
-  // Beat queue and the queue of header positions in it
-  // ------------------------------------------------------------------------
-  logic [DEPTH-1:0][255:0] beat_data;
-  logic [DEPTH-1:0][1:0]   beat_present;
-  logic [DEPTH-1:0][1:0]   beat_header;
-  logic [DEPTH-1:0][1:0]   beat_last;
-  logic [BEAT_W-1:0]       beat_write;
-  logic [BEAT_W-1:0]       beat_read;
-  logic [BEAT_W:0]         beat_count;
-  logic                    beat_pop;
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      beat_data[beat_write]    <= in_data;
-      beat_present[beat_write] <= in_present;
-      beat_header[beat_write]  <= in_header;
-      beat_last[beat_write]    <= in_last;
+      owed     <= '0;
+      dropping <= 1'b0;
+    end else if (c0_consume && !c0_reissue) begin
+      owed     <= owed_next;
+      dropping <= dropping_next;
+    end else if (link_retrain) begin
+      dropping <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_write <= '0;
-      beat_read  <= '0;
-      beat_count <= '0;
+      tag_error <= '0;
     end else begin
-      if (in_valid)
-        beat_write <= next_beat(beat_write);
-      if (beat_pop)
-        beat_read <= next_beat(beat_read);
-      beat_count <= beat_count + (BEAT_W+1)'(in_valid) - (BEAT_W+1)'(beat_pop);
+      tag_error <= c0_consume ? c0_bad : 2'b00;
     end
   end
 
-  // Each mark names the beat and flit of a header still to be checked
-  logic [MARK_DEPTH-1:0][BEAT_W:0] mark;
-  logic [MARK_W-1:0]               mark_write;
-  logic [MARK_W-1:0]               mark_read;
-  logic [MARK_W:0]                 mark_count;
-  logic                            mark_pop;
-  logic [1:0]                      mark_push;
+  // Every header is written into the header bank from here; a later
+  // rewrite of the same row carries the same header.
+  logic header_second;
 
-  assign mark_push = in_valid ? in_header : 2'b00;
-
-  always_ff @(posedge clk) begin
-    if (mark_push == 2'b11) begin
-      mark[mark_write]                  <= {beat_write, 1'b0};
-      mark[mark_step(mark_write, 2'd1)] <= {beat_write, 1'b1};
-    end else if (mark_push != 2'b00) begin
-      mark[mark_write]                  <= {beat_write, mark_push[1]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mark_write <= '0;
-      mark_read  <= '0;
-      mark_count <= '0;
-    end else begin
-      mark_write <= mark_step(mark_write, {1'b0, mark_push[0]} + {1'b0, mark_push[1]});
-      mark_read  <= mark_step(mark_read, {1'b0, mark_pop});
-      mark_count <= mark_count + (MARK_W+1)'(mark_push[0]) + (MARK_W+1)'(mark_push[1])
-                    - (MARK_W+1)'(mark_pop);
-    end
-  end
+  assign header_second      = c0_second | ~c0_head[0];
+  assign header_write_valid = c0_valid & (header_second ? c0_head[1] : c0_head[0]);
+  assign header_write_data  = header_second ? c0_data[191:128] : c0_data[63:0];
+  assign header_write_tag   = header_write_data[17:10];
 
   // ------------------------------------------------------------------------
-  // Port ready
+  // Query in flight and its result
   // ------------------------------------------------------------------------
-  // Room is kept for the beat in the north-edge register and for one more.
-  // While the port is held it takes in only the rest of a packet that is
-  // open at the port, one beat at a time so that its end is always seen.
-  logic [3:0]      port_owed_next;
-  logic            ready_next;
+  logic       fly_valid;
+  logic [1:0] fly_stage;
+  logic       fly_flit;
+  logic       fly_push;
+  logic       fly_flush;
+  logic       passed;
+  logic [1:0] pass_line;
+  logic [1:0] fly_line;
+  logic [1:0] fly_c0;
+  logic [1:0] fly_c1;
+  logic [1:0] fly_c2;
 
-  assign port_owed_next  = in_valid ? owed_after : port_owed;
+  assign passed    = fly_valid & (fly_flush | result_pass);
+  assign fly_line  = fly_flit ? 2'b10 : 2'b01;
+  assign pass_line = passed ? fly_line : 2'b00;
+  assign fly_c0    = (fly_valid && fly_stage == AT_C0) ? fly_line : 2'b00;
+  assign fly_c1    = (fly_valid && fly_stage == AT_C1) ? fly_line : 2'b00;
+  assign fly_c2    = (fly_valid && fly_stage == AT_C2) ? fly_line : 2'b00;
 
-  // The link's ready reaches this only through beat_pop, as the last select
-  logic [BEAT_W+1:0] beats_held;
-  logic              room_if_pop;
-  logic              room_if_stay;
+  logic [1:0] c1_keep;
+  logic [1:0] c1_head;
+  logic [1:0] c1_ok;
+  logic [1:0] c2_keep;
+  logic [1:0] c2_head;
+  logic [1:0] c2_ok;
+  logic [1:0] c0_ok_now;
+  logic [1:0] c1_ok_now;
+  logic [1:0] c2_ok_now;
 
-  assign beats_held   = (BEAT_W+2)'(beat_count) + (BEAT_W+2)'(in_valid)
-                        + (BEAT_W+2)'(up_req_valid & up_req_ready);
-  assign room_if_pop  = beats_held <= (BEAT_W+2)'(DEPTH);
-  assign room_if_stay = beats_held < (BEAT_W+2)'(DEPTH);
+  assign c0_ok_now = c0_ok | (fly_stage == AT_C0 ? pass_line : 2'b00);
+  assign c1_ok_now = c1_ok | (fly_stage == AT_C1 ? pass_line : 2'b00);
+  assign c2_ok_now = c2_ok | (fly_stage == AT_C2 ? pass_line : 2'b00);
+
+  // ------------------------------------------------------------------------
+  // Choice of the header to query
+  // ------------------------------------------------------------------------
+  // Only the oldest header that is neither decided nor in flight is
+  // queried. A header in C1 that is still open waits until it reaches C2.
+  logic [1:0] open_c0;
+  logic [1:0] open_c1;
+  logic [1:0] open_c2;
+  logic       choose_c2;
+  logic       choose_c0;
+  logic       choose_flit;
+
+  assign open_c0 = c0_valid ? c0_head & ~c0_ok & ~fly_c0 : 2'b00;
+  assign open_c1 = c1_valid ? c1_head & ~c1_ok & ~fly_c1 : 2'b00;
+  assign open_c2 = c2_wait ? c2_head & ~c2_ok & ~fly_c2 : 2'b00;
 
   always_comb begin
-    ready_next = beat_pop ? room_if_pop : room_if_stay;
-    if (hold)
-      ready_next = ready_next && port_owed_next != 4'd0 && !(up_req_valid && up_req_ready);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      up_req_ready <= 1'b0;
-    end else begin
-      up_req_ready <= ready_next;
+    choose_c2   = 1'b0;
+    choose_c0   = 1'b0;
+    choose_flit = 1'b0;
+    if (c2_wait) begin
+      // A query follows only the one in flight for the header before it
+      choose_c2   = open_c2[0] ? ~fly_valid : open_c2[1] & (~fly_valid | fly_c2[0]);
+      choose_flit = ~open_c2[0];
+    end else if (!c2_tail && open_c1 == 2'b00 && !hold && (c0_hold || c0_advance)) begin
+      choose_c0   = open_c0[0] | (open_c0[1] & ~c0_hold);
+      choose_flit = ~open_c0[0];
     end
   end
 
-  // ------------------------------------------------------------------------
-  // Header under check
-  // ------------------------------------------------------------------------
-  logic        subject_valid;
+  // Header fields of the chosen position
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] subject;
-  logic        subject_pending;
-  logic        subject_done;
-  logic        load_subject;
-  logic [BEAT_W:0] load_mark;
-  logic [63:0] load_header;
-
-  // The next header comes from the queue of marks, or straight from the
-  // north-edge register when no other header waits, which saves a cycle.
-  logic [MARK_W:0] marks_left;
-
-  assign marks_left = mark_count - (MARK_W+1)'(subject_done);
-
-  logic        load_direct;
-  logic [63:0] direct_header;
-
-  assign direct_header = in_header[0] ? in_data[63:0] : in_data[191:128];
-
-  always_comb begin
-    load_subject = 1'b0;
-    load_direct  = 1'b0;
-    load_mark    = mark[mark_step(mark_read, {1'b0, subject_done})];
-    load_header  = beat_data[load_mark[BEAT_W:1]][128*load_mark[0] +: 64];
-    if (!subject_valid || subject_done) begin
-      if (marks_left != '0) begin
-        load_subject = 1'b1;
-      end else if (in_valid && in_header != 2'b00) begin
-        load_subject = 1'b1;
-        load_direct  = 1'b1;
-        load_header  = direct_header;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      subject_valid <= 1'b0;
-    end else if (load_subject) begin
-      subject_valid <= 1'b1;
-    end else if (subject_done) begin
-      subject_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_subject)
-      subject <= load_header;
-  end
-
-  // The pending-retire bit of a header taken straight from the north-edge
-  // register is looked up as it loads, so that posted and other requests
-  // of an idle port reach the window equally soon. A header from the queue
-  // of marks has its bit a cycle after it loads, which keeps the lookup
-  // off the path from the window's result.
-  logic pending_known;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_known <= 1'b0;
-    end else begin
-      pending_known <= load_direct | (subject_valid & ~subject_done);
-    end
-  end
-
-  logic [7:0] lookup_tag;
-
-  assign lookup_tag = load_direct ? direct_header[17:10] : subject[17:10];
-
-  always_ff @(posedge clk) begin
-    subject_pending <= pending_map[lookup_tag];
-  end
-
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]  subject_cmd;
   logic [3:0]  subject_length;
-  logic [10:0] subject_tag;
-  logic        subject_tag_ok;
-  logic        posted_command;
+  logic        subject_posted;
+  logic        subject_push;
+  logic        go;
+
+  always_comb begin
+    case ({choose_c2, choose_flit})
+      2'b00:   subject = c0_data[63:0];
+      2'b01:   subject = c0_data[191:128];
+      2'b10:   subject = link_req_data[63:0];
+      default: subject = link_req_data[191:128];
+    endcase
+  end
 
   assign subject_cmd    = subject[5:0];
   assign subject_length = packet_length(subject[9:6]);
-  assign subject_tag    = subject[20:10];
-  assign subject_tag_ok = (subject_tag[10:8] == PORT_BITS);
-  assign posted_command = is_posted(subject_cmd);
+  assign subject_posted = is_posted(subject_cmd);
+  assign lookup_tag     = subject[17:10];
 
-  // Asks the window for an entry before the first query
-  assign subject_posted = subject_valid & posted_command;
+  // While held, an open header in C2 is handed to the tag pipeline as lost
+  // in the retrain, without a query, so that the walk answers it.
+  assign subject_push = hold | ~subject_posted;
+  assign go           = (choose_c2 | choose_c0) & ~lookup_pending
+                        & (~subject_push | push_space > {1'b0, fly_push});
 
-  // ------------------------------------------------------------------------
-  // Checks: one query to the window at a time
-  // ------------------------------------------------------------------------
-  logic query_wait;
-  logic tag_write_ok;
-  logic commit;
-  logic cancel;
-  logic drop_tag;
-
-  assign tag_write_ok = tag_write_ready & ~tag_write_valid;
-
-  // A posted write's query takes an entry, so it waits until the pending
-  // bit is known; other requests check the bit when the result returns.
-  assign query_valid  = subject_valid && subject_tag_ok && !hold && !query_wait
-                        && (subject_posted ? pending_known && !subject_pending : tag_write_ok);
-  assign query_fold   = block_fold(subject[54:21]);
-  assign query_posted = subject_posted;
-  assign query_tag    = subject_tag[7:0];
-  assign query_cmd    = subject_cmd;
-
-  assign drop_tag = subject_valid && !subject_tag_ok && !hold;
-  assign commit   = query_wait && result_valid && result_pass && !hold
-                    && pending_known && !subject_pending;
-  assign cancel   = query_wait && result_valid && result_pass && subject_posted && !commit;
-
-  assign subject_done = commit | drop_tag;
-  assign mark_pop     = subject_done;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      query_wait <= 1'b0;
-    end else if (query_valid) begin
-      query_wait <= 1'b1;
-    end else if (result_valid) begin
-      query_wait <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_valid       <= 1'b0;
-      tag_write_valid    <= 1'b0;
-      header_write_valid <= 1'b0;
-      tag_error          <= 1'b0;
-    end else begin
-      commit_valid       <= (commit || cancel) && subject_posted;
-      tag_write_valid    <= commit && !subject_posted;
-      header_write_valid <= commit;
-      tag_error          <= drop_tag;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (commit || cancel) begin
-      commit_keep       <= commit;
-      commit_entry      <= result_entry;
-      tag_write_tag     <= subject_tag[7:0];
-      tag_write_state   <= {subject_length, subject_cmd, subject_length == 4'd1, 1'b1};
-      header_write_tag  <= subject_tag[7:0];
-      header_write_data <= subject;
-    end
-  end
-
-  // ------------------------------------------------------------------------
-  // Decisions, in header order
-  // ------------------------------------------------------------------------
-  logic [MARK_DEPTH-1:0]      decision_forward;
-  logic [MARK_DEPTH-1:0]      decision_posted;
-  logic [MARK_DEPTH-1:0][4:0] decision_entry;
-  logic [MARK_W-1:0]          decision_write;
-  logic [MARK_W-1:0]          decision_read;
-  logic [MARK_W:0]            decision_count;
-  logic [1:0]                 decision_pop;
-  logic [1:0]                 decision_taken;
-
-  // A retrain turns every decided packet not yet forwarded into a drop
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < MARK_DEPTH; k++) begin
-      if (subject_done && decision_write == MARK_W'(k)) begin
-        decision_forward[k] <= commit;
-        decision_posted[k]  <= subject_posted;
-        decision_entry[k]   <= result_entry;
-      end else if (link_retrain) begin
-        decision_forward[k] <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decision_write <= '0;
-      decision_read  <= '0;
-      decision_count <= '0;
-    end else begin
-      decision_write <= mark_step(decision_write, {1'b0, subject_done});
-      decision_read  <= mark_step(decision_read, decision_taken);
-      decision_count <= decision_count + (MARK_W+1)'(subject_done) - (MARK_W+1)'(decision_taken);
-    end
-  end
-
-  // ------------------------------------------------------------------------
-  // Forwarding of the head beat
-  // ------------------------------------------------------------------------
-  // Every next state below assumes that the output word is free. The link's
-  // req_ready only enables the update, as advance, so it reaches nothing but
-  // enables and the last select of the port ready.
-  logic         advance;
-  logic         first_done;
-  logic         dropping;
-  logic         posted_open;
-  logic [4:0]   posted_entry;
-
-  logic [255:0] head_data;
-  logic [1:0]   head_present;
-  logic [1:0]   head_header;
-  logic [1:0]   head_last;
-
-  assign head_data    = beat_data[beat_read];
-  assign head_present = beat_present[beat_read];
-  assign head_header  = beat_header[beat_read];
-  assign head_last    = beat_last[beat_read];
-
-  logic [1:0]       take;
-  logic [1:0]       send;
-  logic [1:0]       send_posted_last;
-  logic [1:0][4:0]  send_entry;
-  logic             dropping_next;
-  logic             posted_open_next;
-  logic [4:0]       posted_entry_next;
+  // Flits ahead of the header that are not yet counted
+  logic [9:0] sent;
+  logic [9:0] ahead;
 
   always_comb begin
-    logic [MARK_W-1:0] next_decision;
-    logic              used;
-    logic              blocked;
-    take              = '0;
-    send              = '0;
-    send_posted_last  = '0;
-    send_entry        = '0;
-    decision_pop      = '0;
-    dropping_next     = dropping;
-    posted_open_next  = posted_open;
-    posted_entry_next = posted_entry;
-    used              = 1'b0;
-    next_decision     = decision_read;
-    blocked           = beat_count == '0;
-    for (int k = 0; k < 2; k++) begin
-      if (!blocked && head_present[k] && !(k == 0 && first_done)) begin
-        next_decision = mark_step(decision_read, {1'b0, used});
-        if (head_header[k]) begin
-          if (decision_count > (MARK_W+1)'(used)) begin
-            take[k]           = 1'b1;
-            dropping_next     = !decision_forward[next_decision];
-            posted_open_next  = decision_posted[next_decision];
-            posted_entry_next = decision_entry[next_decision];
-            used              = 1'b1;
-            decision_pop      = decision_pop + 2'd1;
-          end else begin
-            blocked = 1'b1;
-          end
-        end else begin
-          take[k] = 1'b1;
-        end
-        if (take[k]) begin
-          send[k]             = !dropping_next;
-          send_posted_last[k] = posted_open_next && head_last[k];
-          send_entry[k]       = posted_entry_next;
-        end
-      end
-    end
+    ahead = sent;
+    if (choose_c0 && c1_valid)
+      ahead = ahead + 10'(flit_count(c1_keep));
+    if (choose_flit)
+      ahead = ahead + 10'(choose_c2 ? c2_keep[0] : c0_keep[0]);
   end
 
-  logic beat_done;
-
-  assign beat_done      = (first_done || take[0]) && (!head_present[1] || take[1]);
-  assign beat_pop       = beat_done & advance;
-  assign decision_taken = advance ? decision_pop : 2'd0;
+  assign query_valid   = go & ~hold;
+  assign query_follows = fly_valid;
+  assign query_posted  = subject_posted;
+  assign query_fold    = block_fold(subject[54:21]);
+  assign query_tag     = subject[17:10];
+  assign query_kind    = subject_cmd[2:0];
+  assign query_slot    = ahead + 10'(subject_length);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_done   <= 1'b0;
-      dropping     <= 1'b0;
-      posted_open  <= 1'b0;
+      fly_valid <= 1'b0;
+      fly_push  <= 1'b0;
+      fly_flush <= 1'b0;
     end else begin
-      if (link_retrain)
-        dropping <= 1'b1;
-      else if (advance)
-        dropping <= dropping_next;
-      if (advance) begin
-        if (beat_done)
-          first_done <= 1'b0;
-        else if (take[0])
-          first_done <= 1'b1;
-        posted_open <= posted_open_next;
-      end
+      fly_valid <= go;
+      fly_push  <= go & subject_push;
+      fly_flush <= go & hold;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance)
-      posted_entry <= posted_entry_next;
+    if (go) begin
+      fly_stage  <= choose_c2 ? AT_C2 : (c0_hold ? AT_C0 : AT_C1);
+      fly_flit   <= choose_flit;
+      push_tag   <= subject[17:10];
+      push_state <= {subject_length, subject_cmd, subject_length == 4'd1, 1'b1};
+    end
+  end
+
+  // Tag state is written for a request that passed, or that was lost
+  assign push_valid = passed & fly_push;
+
+  // ------------------------------------------------------------------------
+  // C0 decisions and the double-header cycle
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c0_second <= 1'b0;
+      c0_ok     <= '0;
+    end else if (accept || reissue_load) begin
+      c0_second <= 1'b0;
+      c0_ok     <= '0;
+    end else begin
+      c0_second <= c0_second | c0_hold;
+      c0_ok     <= c0_ok_now;
+    end
   end
 
   // ------------------------------------------------------------------------
-  // Reissue during the rebuild walk
+  // C1: middle register
   // ------------------------------------------------------------------------
-  logic held_valid;
-  logic take_reissue;
+  logic [255:0] c1_data_n;
+  logic [255:0] c1_data;
 
-  assign take_reissue = reissue_valid && !reissue_ready && hold && !link_retrain
-                        && !held_valid && send == 2'b00;
+  // C1 holds the beat inverted, which saves an inverter a bit on each copy
+  // between the inverted-output library flops.
+  assign c1_data = ~c1_data_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reissue_ready <= 1'b0;
+      c1_valid <= 1'b0;
     end else begin
-      reissue_ready <= take_reissue & advance;
+      c1_valid <= (c1_valid & ~c1_advance) | c0_advance;
     end
   end
 
-  // ------------------------------------------------------------------------
-  // Packing into words of two flits
-  // ------------------------------------------------------------------------
-  logic         held_last;
-  logic         held_posted;
-  logic [4:0]   held_entry;
-  logic [127:0] held_flit;
+  always_ff @(posedge clk) begin
+    if (c0_advance) begin
+      c1_data_n <= ~c0_data;
+      c1_keep <= c0_keep;
+      c1_head <= c0_head;
+    end
+  end
 
-  logic [1:0]   count_in;
-  logic [127:0] first_flit;
-  logic         first_last;
-  logic         first_posted;
-  logic [4:0]   first_entry;
-  logic [127:0] second_flit;
-  logic         second_last;
-  logic         second_posted;
-  logic [4:0]   second_entry;
+  always_ff @(posedge clk) begin
+    if (c0_advance)
+      c1_ok <= c0_ok_now;
+    else
+      c1_ok <= c1_ok_now;
+  end
+
+  // ------------------------------------------------------------------------
+  // C2: output register toward the link
+  // ------------------------------------------------------------------------
+  // A beat whose flit 0 was dropped moves flit 1 down. A beat with an open
+  // header in flit 0 waits here with its valids low until the header
+  // passes. An open header in flit 1 must not hold back flit 0, whose write
+  // it may be waiting for, so flit 0 is offered alone and flit 1 then moves
+  // down and waits.
+  logic         shift;
+  logic [1:0]   load_keep;
+  logic [1:0]   load_head;
+  logic [1:0]   load_ok;
+  logic [1:0]   load_open;
+  logic [1:0]   wait_open;
+  logic         tail_move;
+  logic         send;
+  logic [1:0]   send_keep;
+  logic         next_wait;
+  logic         next_tail;
+
+  assign shift     = c1_keep == 2'b10;
+  assign load_keep = shift ? 2'b01 : c1_keep;
+  assign load_head = shift ? {1'b0, c1_head[1]} : c1_head;
+  assign load_ok   = shift ? {1'b0, c1_ok_now[1]} : c1_ok_now;
+  assign load_open = load_head & ~load_ok;
+  assign wait_open = c2_head & ~c2_ok_now;
+  assign tail_move = c2_tail & (link_req_valid == 2'b00 | link_req_ready);
 
   always_comb begin
-    count_in      = {1'b0, send[0]} + {1'b0, send[1]};
-    first_flit    = send[0] ? head_data[127:0] : head_data[255:128];
-    first_last    = send[0] ? head_last[0] : head_last[1];
-    first_posted  = send[0] ? send_posted_last[0] : send_posted_last[1];
-    first_entry   = send[0] ? send_entry[0] : send_entry[1];
-    second_flit   = head_data[255:128];
-    second_last   = head_last[1];
-    second_posted = send_posted_last[1];
-    second_entry  = send_entry[1];
-    if (take_reissue) begin
-      count_in     = 2'd1;
-      first_flit   = {64'b0, reissue_header};
-      first_last   = 1'b1;
-      first_posted = 1'b0;
+    send      = 1'b0;
+    send_keep = load_keep;
+    next_wait = c2_wait;
+    next_tail = c2_tail;
+    if (c1_advance) begin
+      next_wait = load_open[0];
+      next_tail = ~load_open[0] & load_open[1];
+      send      = ~load_open[0];
+      send_keep = load_open[1] ? 2'b01 : load_keep;
+    end else if (c2_wait && !wait_open[0]) begin
+      next_wait = 1'b0;
+      next_tail = wait_open[1];
+      send      = 1'b1;
+      send_keep = wait_open[1] ? 2'b01 : c2_keep;
+    end else if (tail_move) begin
+      next_wait = 1'b1;
+      next_tail = 1'b0;
     end
-  end
-
-  // A packet's last flit goes out alone only when the link has no word in
-  // hand; otherwise it waits for the next packet's first flit, because a
-  // single-flit word costs a whole word slot on the link.
-  logic         output_idle;
-  logic         push;
-  logic [1:0]   push_valid;
-  logic [255:0] push_data;
-  logic         push_posted;
-  logic         push_position;
-  logic [4:0]   push_entry;
-  logic         keep_valid;
-  logic         keep_last;
-  logic         keep_posted;
-  logic [4:0]   keep_entry;
-  logic [127:0] keep_flit;
-
-  assign output_idle = (link_req_valid == 2'b00);
-
-  always_comb begin
-    push          = 1'b0;
-    push_valid    = 2'b11;
-    push_data     = {first_flit, held_flit};
-    push_posted   = held_posted | first_posted;
-    push_position = ~held_posted;
-    push_entry    = held_posted ? held_entry : first_entry;
-    keep_valid    = 1'b0;
-    keep_last     = second_last;
-    keep_posted   = second_posted;
-    keep_entry    = second_entry;
-    keep_flit     = second_flit;
-    if (held_valid) begin
-      case (count_in)
-        2'd0: begin
-          push          = held_last && output_idle;
-          push_valid    = 2'b01;
-          push_data     = {128'b0, held_flit};
-          push_posted   = held_posted;
-          push_position = 1'b0;
-          keep_valid    = ~push;
-          keep_last     = held_last;
-          keep_posted   = held_posted;
-          keep_entry    = held_entry;
-          keep_flit     = held_flit;
-        end
-        2'd1: begin
-          push = 1'b1;
-        end
-        default: begin
-          push       = 1'b1;
-          keep_valid = 1'b1;
-        end
-      endcase
-    end else begin
-      case (count_in)
-        2'd0: begin
-          push = 1'b0;
-        end
-        2'd1: begin
-          push          = first_last && output_idle;
-          push_valid    = 2'b01;
-          push_data     = {128'b0, first_flit};
-          push_posted   = first_posted;
-          push_position = 1'b0;
-          push_entry    = first_entry;
-          keep_valid    = ~push;
-          keep_last     = first_last;
-          keep_posted   = first_posted;
-          keep_entry    = first_entry;
-          keep_flit     = first_flit;
-        end
-        default: begin
-          push          = 1'b1;
-          push_data     = {second_flit, first_flit};
-          push_posted   = first_posted | second_posted;
-          push_position = ~first_posted;
-          push_entry    = first_posted ? first_entry : second_entry;
-        end
-      endcase
-    end
+    if (purge)
+      send = 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || link_retrain) begin
-      held_valid <= 1'b0;
-    end else if (advance) begin
-      held_valid <= keep_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      held_last   <= keep_last;
-      held_posted <= keep_posted;
-      held_entry  <= keep_entry;
-      held_flit   <= keep_flit;
-    end
-  end
-
-  // ------------------------------------------------------------------------
-  // Output word toward the link
-  // ------------------------------------------------------------------------
-  // A word is taken when valid and req_ready are both high, so the word
-  // stays in place until then and req_ready is used in the cycle it is seen.
-  logic       accept;
-  logic       head_posted;
-  logic       head_position;
-  logic [4:0] head_entry;
-
-  assign accept  = (link_req_valid != 2'b00) && link_req_ready;
-  assign advance = (link_req_valid == 2'b00) || link_req_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || link_retrain) begin
+    if (!rst_n) begin
       link_req_valid <= 2'b00;
-    end else if (advance) begin
-      link_req_valid <= push ? push_valid : 2'b00;
+      c2_wait        <= 1'b0;
+      c2_tail        <= 1'b0;
+    end else begin
+      c2_wait <= next_wait;
+      c2_tail <= next_tail;
+      if (link_retrain)
+        link_req_valid <= 2'b00;
+      else if (send)
+        link_req_valid <= send_keep;
+      else if (link_req_ready)
+        link_req_valid <= 2'b00;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      link_req_data <= push_data;
-      head_posted   <= push && push_posted;
-      head_position <= push_position;
-      head_entry    <= push_entry;
+    if (c1_advance) begin
+      link_req_data[127:0]   <= shift ? c1_data[255:128] : c1_data[127:0];
+      link_req_data[255:128] <= load_keep[1] ? c1_data[255:128] : 128'b0;
+      c2_keep                <= load_keep;
+      c2_head                <= load_head;
+    end else if (tail_move) begin
+      link_req_data[127:0]   <= link_req_data[255:128];
+      c2_keep                <= 2'b01;
+      c2_head                <= {1'b0, c2_head[1]};
     end
   end
 
-  // ------------------------------------------------------------------------
-  // Write pointer of the link and the slots of posted writes
-  // ------------------------------------------------------------------------
-  logic [9:0] link_write;
-  logic [9:0] link_write_next;
+  always_ff @(posedge clk) begin
+    if (c1_advance)
+      c2_ok <= load_ok;
+    else if (tail_move)
+      c2_ok <= {1'b0, c2_ok_now[1]};
+    else
+      c2_ok <= c2_ok_now;
+  end
 
-  assign link_write_next = link_write + (link_req_valid == 2'b11 ? 10'd2 : 10'd1);
-
+  // Flits sent since the last retrain; the link's write pointer counts the
+  // same flits.
   always_ff @(posedge clk) begin
     if (!rst_n || link_retrain) begin
-      link_write <= '0;
-    end else if (accept) begin
-      link_write <= link_write_next;
+      sent <= '0;
+    end else if (send) begin
+      sent <= sent + 10'(flit_count(send_keep));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= 1'b0;
-    end else begin
-      slot_valid <= accept && head_posted;
-    end
-  end
-
-  // The slot is the pointer after the write's last flit
-  always_ff @(posedge clk) begin
-    if (accept && head_posted) begin
-      slot_entry <= head_entry;
-      slot_ptr   <= link_write + (head_position ? 10'd2 : 10'd1);
-    end
-  end
-
-  // ------------------------------------------------------------------------
-  // Window flush at the start of a retrain, after the last commit
-  // ------------------------------------------------------------------------
-  logic retrain_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      retrain_seen <= 1'b0;
-      window_flush <= 1'b0;
-    end else begin
-      retrain_seen <= link_retrain;
-      window_flush <= link_retrain & ~retrain_seen;
-    end
-  end
+  assign idle = ~c0_valid & ~c1_valid & ~c2_wait & ~c2_tail & (link_req_valid == 2'b00) & ~fly_valid;
 
 endmodule

@@ -114,6 +114,21 @@ module rru_link #(
     .rst_n_sync  (ring_rst_sync)
   );
 
+  // The end of an rx or tx reset alone lost the words in its FIFO. The
+  // receiver then enters the error state, and the transmit side replays.
+  logic core_rx_rst_before;
+  logic core_tx_rst_before;
+  logic rx_lost;
+  logic tx_lost;
+
+  always_ff @(posedge core_clk) begin
+    core_rx_rst_before <= core_rx_rst_sync;
+    core_tx_rst_before <= core_tx_rst_sync;
+  end
+
+  assign rx_lost = core_rst_sync & core_rx_rst_sync & ~core_rx_rst_before;
+  assign tx_lost = core_rst_sync & core_tx_rst_sync & ~core_tx_rst_before;
+
   logic rx_write_rst_n;
   logic rx_read_rst_n;
   logic tx_write_rst_n;
@@ -145,17 +160,27 @@ module rru_link #(
   logic [255:0] check_rsp_data;
   logic         ret_valid;
   logic [9:0]   ret_rrp;
+  logic         ret_pair;
+  logic [9:0]   ret_rrp_first;
   logic [7:0]   ret_rtc;
   logic         retry_req_valid;
   logic [9:0]   retry_req_rrp;
   logic         train_valid;
   logic         train_ack;
+  logic         train_flag21;
+  logic [1:0]   train_number;
+  logic [1:0]   train_echo;
+  logic         train_answer;
+  logic         answer_done;
+  logic [1:0]   own_number;
+  logic [1:0]   peer_number;
   logic         rx_error;
   logic         error_event;
   logic [9:0]   own_rrp;
   logic [7:0]   own_rtc;
 
   logic         state_clear;
+  logic         train_flag_sent;
   logic         stop_returns;
   logic         link_state_up;
   logic         link_clear;
@@ -240,7 +265,9 @@ module rru_link #(
   end
 
   always_ff @(posedge core_clk) begin
-    rsp_data <= check_rsp_data;
+    if (check_rsp_valid != 2'b00) begin
+      rsp_data <= check_rsp_data;
+    end
   end
 
   // ==========================================================================
@@ -271,19 +298,25 @@ module rru_link #(
     .word_valid        (rx_word_valid),
     .word_data         (rx_word_data),
     .word_take         (rx_word_take),
-    .retrain_active    (~link_state_up),
     .state_clear       (state_clear),
+    .train_flag_sent   (train_flag_sent),
+    .rx_lost           (rx_lost),
     .rsp_stop          (stop_returns),
     .rsp_valid         (check_rsp_valid),
     .rsp_data          (check_rsp_data),
     .ret_valid         (ret_valid),
     .ret_rrp           (ret_rrp),
+    .ret_pair          (ret_pair),
+    .ret_rrp_first     (ret_rrp_first),
     .ret_rtc           (ret_rtc),
     .retry_req_valid   (retry_req_valid),
     .retry_req_rrp     (retry_req_rrp),
     .replay_start_seen (replay_start_seen),
     .train_valid       (train_valid),
     .train_ack         (train_ack),
+    .train_flag21      (train_flag21),
+    .train_number      (train_number),
+    .train_echo        (train_echo),
     .rx_error          (rx_error),
     .error_event       (error_event),
     .own_rrp           (own_rrp),
@@ -299,15 +332,21 @@ module rru_link #(
     .rst_n             (core_rst_sync),
     .ret_valid         (ret_valid),
     .ret_rrp           (ret_rrp),
+    .ret_pair          (ret_pair),
+    .ret_rrp_first     (ret_rrp_first),
     .ret_rtc           (ret_rtc),
     .retry_req_valid   (retry_req_valid),
     .retry_req_rrp     (retry_req_rrp),
     .train_valid       (train_valid),
     .train_ack         (train_ack),
+    .train_flag21      (train_flag21),
+    .train_number_in   (train_number),
+    .train_echo_in     (train_echo),
     .rx_error          (rx_error),
     .rsp_stop          (stop_in),
     .state_clear       (state_clear),
     .stop_returns      (stop_returns),
+    .train_flag_sent   (train_flag_sent),
     .retry_limit       (retry_limit),
     .retrain_cmd       (retrain_cmd),
     .replay_event      (replay_event),
@@ -315,6 +354,8 @@ module rru_link #(
     .wr                (wr),
     .tokens_spent      (tokens_spent),
     .train_sent        (train_sent),
+    .answer_done       (answer_done),
+    .tx_lost           (tx_lost),
     .link_up           (link_state_up),
     .link_clear        (link_clear),
     .replay_start      (replay_start),
@@ -323,7 +364,10 @@ module rru_link #(
     .ack               (ack),
     .tokens            (tokens),
     .train_request     (train_request),
-    .train_heard       (train_heard)
+    .train_heard       (train_heard),
+    .train_answer      (train_answer),
+    .own_number        (own_number),
+    .peer_number       (peer_number)
   );
 
   // ==========================================================================
@@ -347,7 +391,11 @@ module rru_link #(
     .wr                (wr),
     .train_request     (train_request),
     .train_heard       (train_heard),
+    .train_answer      (train_answer),
+    .train_number      (own_number),
+    .train_echo        (peer_number),
     .train_sent        (train_sent),
+    .answer_done       (answer_done),
     .own_rrp           (own_rrp),
     .own_rtc           (own_rtc),
     .replay_active     (replay_active),

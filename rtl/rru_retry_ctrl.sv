@@ -8,26 +8,37 @@ module rru_retry_ctrl
   input  logic       clk,
   input  logic       rst_n,
 
+  // Receive checker
   input  logic       ret_valid,
   input  logic [9:0] ret_rrp,
+  input  logic       ret_pair,
+  input  logic [9:0] ret_rrp_first,
   input  logic [7:0] ret_rtc,
   input  logic       retry_req_valid,
   input  logic [9:0] retry_req_rrp,
   input  logic       train_valid,
   input  logic       train_ack,
+  input  logic       train_flag21,
+  input  logic [1:0] train_number_in,
+  input  logic [1:0] train_echo_in,
   input  logic       rx_error,
   input  logic       rsp_stop,
   output logic       state_clear,
   output logic       stop_returns,
+  output logic       train_flag_sent,
 
+  // Link registers
   input  logic [7:0] retry_limit,
   input  logic       retrain_cmd,
   output logic       replay_event,
   output logic       retrain_event,
 
+  // Transmit pipeline
   input  logic [9:0] wr,
   input  logic [1:0] tokens_spent,
   input  logic       train_sent,
+  input  logic       answer_done,
+  input  logic       tx_lost,
   output logic       link_up,
   output logic       link_clear,
   output logic       replay_start,
@@ -36,18 +47,27 @@ module rru_retry_ctrl
   output logic [9:0] ack,
   output logic [7:0] tokens,
   output logic       train_request,
-  output logic       train_heard
+  output logic       train_heard,
+  output logic       train_answer,
+  output logic [1:0] own_number,
+  output logic [1:0] peer_number
 );
 
   localparam logic [5:0] MARKER_PERIOD_LAST = 6'd63;
   localparam logic [3:0] TRAIN_PERIOD_LAST  = 4'd15;
-  localparam logic [6:0] TRAIN_GUARD_CYCLES = 7'd127;
 
   logic       ret_valid_q;
   logic [7:0] ret_rtc_q;
   logic       retry_req_q;
   logic       train_valid_q;
   logic       train_ack_q;
+  logic       train_flag21_q;
+  logic [1:0] train_number_q;
+  logic [1:0] train_echo_q;
+  logic       train_matches;
+  logic       answer_due;
+  logic [1:0] answers_owed;
+  logic       reset_before;
   logic       rx_error_q;
   logic       rx_error_before;
 
@@ -56,6 +76,10 @@ module rru_retry_ctrl
   logic       above_ack;
   logic       below_wr;
   logic       range_test;
+  logic       first_wraps;
+  logic       first_above_ack;
+  logic       first_below;
+  logic       first_test;
   logic [9:0] pointer;
   logic       pointer_new;
   logic       pointer_valid;
@@ -76,9 +100,11 @@ module rru_retry_ctrl
   logic       limit_hit;
   logic       retrain_start;
   logic [3:0] train_timer;
-  logic       train_flag_sent;
+  logic       final_now;
+  logic       final_heard;
+  logic [7:0] final_rtc;
+  logic [7:0] first_tokens;
   logic       train_done;
-  logic [6:0] train_guard;
   logic       train_restart;
 
   // ==========================================================================
@@ -104,6 +130,9 @@ module rru_retry_ctrl
   always_ff @(posedge clk) begin
     ret_rtc_q <= ret_rtc;
     train_ack_q <= train_ack;
+    train_flag21_q <= train_flag21;
+    train_number_q <= train_number_in;
+    train_echo_q <= train_echo_in;
   end
 
   // The rrp of the latest good packet of the cycle is the newest, so it is
@@ -117,9 +146,16 @@ module rru_retry_ctrl
   assign below_wr = pointer_in <= wr;
   assign range_test = range_wraps ? (above_ack | below_wr) : (above_ack & below_wr);
 
+  // With two packets in a word, the first one's pointer must lie between
+  // ack and the second one's.
+  assign first_wraps = ack_next > ret_rrp;
+  assign first_above_ack = ret_rrp_first >= ack_next;
+  assign first_below = ret_rrp_first <= ret_rrp;
+  assign first_test = first_wraps ? (first_above_ack | first_below) : (first_above_ack & first_below);
+
   always_ff @(posedge clk) begin
     pointer <= pointer_in;
-    in_range <= range_test;
+    in_range <= range_test & (~(ret_valid & ret_pair) | first_test);
     pointer_new <= pointer_in != ack_next;
   end
 
@@ -134,15 +170,25 @@ module rru_retry_ctrl
 
   assign error_start = rx_error_q & ~rx_error_before;
   assign marker_due = rx_error_q & (marker_timer == MARKER_PERIOD_LAST);
-  assign replay_wanted = link_up & (error_start | marker_due | (retry_req_q & in_range));
+  assign replay_wanted = link_up & (error_start | marker_due | (retry_req_q & in_range) | answer_done | tx_lost);
   assign retries_base = ack_moves ? 8'd0 : retries;
   assign limit_hit = replay_wanted & (retries_base >= retry_limit);
 
-  assign train_restart = link_up & train_valid_q & ~(train_ack_q & (train_guard != 7'd0));
+  // While up, a TRAIN with a new retrain number starts a retrain. One with
+  // the recorded number and flag 21 set shows that the far end missed the
+  // link's flag 22, and is answered with a TRAIN and a replay. Its flag 22
+  // counts only when it echoes the link's own number.
+  assign train_matches = train_echo_q == own_number;
+  assign train_restart = link_up & train_valid_q & (train_number_q != peer_number);
+  assign answer_due = link_up & train_valid_q & (train_number_q == peer_number) & train_flag21_q;
   assign retrain_start = retrain_cmd | train_restart | range_fault | limit_hit;
   assign replay_start_next = replay_wanted & ~retrain_start;
 
-  assign train_done = ~link_up & train_valid_q & train_ack_q & train_flag_sent;
+  // The retrain ends once a TRAIN with flag 22 has been received and one
+  // has been sent, in either order.
+  assign final_now = ~link_up & train_valid_q & train_ack_q & train_matches;
+  assign train_done = ~link_up & (final_now | final_heard) & train_flag_sent;
+  assign first_tokens = final_now ? ret_rtc_q : final_rtc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,8 +258,8 @@ module rru_retry_ctrl
       tokens <= '0;
       rtc_seen <= '0;
     end else if (train_done) begin
-      tokens <= ret_rtc_q;
-      rtc_seen <= ret_rtc_q;
+      tokens <= first_tokens;
+      rtc_seen <= first_tokens;
     end else if (link_up) begin
       tokens <= token_sum[8] ? 8'hFF : token_sum[7:0];
       if (ret_valid_q) begin
@@ -230,18 +276,65 @@ module rru_retry_ctrl
     if (!rst_n) begin
       train_heard <= 1'b0;
       train_flag_sent <= 1'b0;
+      final_heard <= 1'b0;
     end else if (retrain_start) begin
       train_heard <= train_restart;
       train_flag_sent <= 1'b0;
+      final_heard <= 1'b0;
     end else if (!link_up) begin
-      if (train_valid_q) begin
+      if (train_valid_q && train_matches) begin
         train_heard <= 1'b1;
       end
       if (train_sent && train_heard) begin
         train_flag_sent <= 1'b1;
       end
+      if (final_now) begin
+        final_heard <= 1'b1;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (final_now) begin
+      final_rtc <= ret_rtc_q;
+    end
+  end
+
+  // Retrain numbers: the own one advances at every entry into retrain, and
+  // the far end's is that of the last good TRAIN received. The own number
+  // has no reset and also advances when a core reset ends, because the far
+  // end takes a TRAIN of its recorded number as a late copy.
+  always_ff @(posedge clk) begin
+    reset_before <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (retrain_start || (rst_n && !reset_before)) begin
+      own_number <= own_number + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peer_number <= 2'd0;
+    end else if (train_valid_q) begin
+      peer_number <= train_number_q;
+    end
+  end
+
+  // Every late copy gets its own answer. An answer counts once it is in
+  // the FIFO, so that one dropped by another replay is sent again.
+  always_ff @(posedge clk) begin
+    if (!rst_n || retrain_start) begin
+      answers_owed <= 2'd0;
+    end else if (answer_due && !answer_done && answers_owed != 2'd3) begin
+      answers_owed <= answers_owed + 2'd1;
+    end else if (!answer_due && answer_done) begin
+      answers_owed <= answers_owed - 2'd1;
+    end
+  end
+
+  assign train_answer = answers_owed != 2'd0;
 
   // A TRAIN word goes out at once on entry and then every 16 cycles.
   always_ff @(posedge clk) begin
@@ -255,20 +348,6 @@ module rru_retry_ctrl
   end
 
   assign train_request = ~link_up & (train_timer == TRAIN_PERIOD_LAST);
-
-  // TRAIN words that the far end sent before it heard our flag 22 arrive
-  // after link-up. They all carry flag 22, so such words are ignored for a
-  // while after link-up; otherwise a round trip longer than the TRAIN period
-  // would retrain the link again and again.
-  always_ff @(posedge clk) begin
-    if (!rst_n || retrain_start) begin
-      train_guard <= '0;
-    end else if (train_done) begin
-      train_guard <= TRAIN_GUARD_CYCLES;
-    end else if (train_guard != 7'd0) begin
-      train_guard <= train_guard - 7'd1;
-    end
-  end
 
   // ==========================================================================
   // Token return stop

@@ -12,8 +12,9 @@ module rru_rx_check
   input  logic [255:0] word_data,
   output logic         word_take,
 
-  input  logic         retrain_active,
   input  logic         state_clear,
+  input  logic         train_flag_sent,
+  input  logic         rx_lost,
   input  logic         rsp_stop,
 
   output logic [1:0]   rsp_valid,
@@ -21,12 +22,17 @@ module rru_rx_check
 
   output logic         ret_valid,
   output logic [9:0]   ret_rrp,
+  output logic         ret_pair,
+  output logic [9:0]   ret_rrp_first,
   output logic [7:0]   ret_rtc,
   output logic         retry_req_valid,
   output logic [9:0]   retry_req_rrp,
   output logic         replay_start_seen,
   output logic         train_valid,
   output logic         train_ack,
+  output logic         train_flag21,
+  output logic [1:0]   train_number,
+  output logic [1:0]   train_echo,
   output logic         rx_error,
   output logic         error_event,
   output logic [9:0]   own_rrp,
@@ -41,11 +47,14 @@ module rru_rx_check
   // output bit then becomes one balanced XOR over a constant mask, because
   // the bit-serial form synthesizes to a chain about 80 gates deep.
 
-  function automatic logic [32*128-1:0] flit_masks();
+  function automatic logic [32*128-1:0] flit_masks(input int times);
     logic [31:0] column;
     flit_masks = '0;
     for (int i = 0; i < 128; i++) begin
       column = crc_flit(128'(1) << i);
+      for (int n = 0; n < times; n++) begin
+        column = crc_shift128(column);
+      end
       for (int j = 0; j < 32; j++) begin
         flit_masks[j*128 + i] = column[j];
       end
@@ -67,9 +76,10 @@ module rru_rx_check
   endfunction
 
   // Bit j of a term is the XOR of the input bits under row j of its mask
-  localparam logic [32*128-1:0] FLIT_MASK   = flit_masks();
-  localparam logic [32*32-1:0]  SHIFT1_MASK = shift_masks(1);
-  localparam logic [32*32-1:0]  SHIFT2_MASK = shift_masks(2);
+  localparam logic [32*128-1:0] FLIT_MASK         = flit_masks(0);
+  localparam logic [32*128-1:0] FLIT_SHIFT1_MASK  = flit_masks(1);
+  localparam logic [32*32-1:0]  SHIFT1_MASK       = shift_masks(1);
+  localparam logic [32*32-1:0]  SHIFT2_MASK       = shift_masks(2);
 
   // Word slots of the response buffer; a 9-flit packet that starts in
   // flit 1 holds five words
@@ -155,29 +165,13 @@ module rru_rx_check
   endfunction
 
   // ==========================================================================
-  // Stage 0: input register and CRC terms
+  // Stage 0: input register
   // ==========================================================================
 
-  // Per flit: low is the CRC of bits 95:0, high that of the crc field.
-  // term_full is the flit's term when it is not a packet's last flit, and
-  // term_last is the last flit's term with the received CRC folded in, so
-  // that a good packet checks to zero.
-
-  logic [1:0][31:0] low_crc;
-  logic [1:0][31:0] high_crc;
-  logic             in_valid;
-  logic [255:0]     in_data;
-  logic [1:0][31:0] in_term_full;
-  logic [1:0][31:0] in_term_last;
+  logic         in_valid;
+  logic [255:0] in_data;
 
   assign word_take = word_valid & rst_n;
-
-  for (genvar k = 0; k < 2; k++) begin : g_term
-    for (genvar j = 0; j < 32; j++) begin : g_bit
-      assign low_crc[k][j] = ^(word_data[k*128 +: 96] & FLIT_MASK[j*128 +: 96]);
-      assign high_crc[k][j] = ^(word_data[k*128 + 96 +: 32] & FLIT_MASK[j*128 + 96 +: 32]);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,16 +184,23 @@ module rru_rx_check
   always_ff @(posedge clk) begin
     if (word_take) begin
       in_data <= word_data;
-      in_term_full[0] <= low_crc[0] ^ high_crc[0];
-      in_term_full[1] <= low_crc[1] ^ high_crc[1];
-      in_term_last[0] <= low_crc[0] ^ word_data[96 +: 32];
-      in_term_last[1] <= low_crc[1] ^ word_data[128 + 96 +: 32];
     end
   end
 
   // ==========================================================================
-  // Stage 1: framing
+  // Stage 1: CRC terms and framing
   // ==========================================================================
+
+  // Per flit: low is the CRC of bits 95:0, and term_last the term of a
+  // packet's last flit with the received CRC folded in, so that a good
+  // packet checks to zero. A flit that is not last has its full term:
+  // flit 1 as it is, flit 0 already times x^128, both taken straight from
+  // the flit bits.
+
+  logic [1:0][31:0] low_crc;
+  logic [31:0]      high_crc1;
+  logic [1:0][31:0] in_term_last;
+  logic [31:0]      in_term1_full;
 
   logic [1:0][5:0]  in_cmd;
   logic [1:0][3:0]  in_lng;
@@ -210,7 +211,9 @@ module rru_rx_check
   logic             in_train;
   logic [31:0]      in_term0_shifted;
 
-  logic             retrain_q;
+  logic             rx_retrain;
+  logic             final_seen;
+  logic             retrain_exit;
   logic             clear_q;
   logic [3:0]       owed_a;
   logic [3:0]       length_a;
@@ -226,6 +229,8 @@ module rru_rx_check
   logic             exit_last;
   logic             exit_prev;
   logic             exit_now;
+  logic             marker_exit;
+  logic             train_exit;
 
   logic             f_valid;
   logic [255:0]     f_data;
@@ -244,6 +249,20 @@ module rru_rx_check
   logic             c_valid;
   logic             c_marker;
 
+  for (genvar k = 0; k < 2; k++) begin : g_term
+    for (genvar j = 0; j < 32; j++) begin : g_bit
+      assign low_crc[k][j] = ^(in_data[k*128 +: 96] & FLIT_MASK[j*128 +: 96]);
+    end
+    assign in_term_last[k] = low_crc[k] ^ in_data[k*128 + 96 +: 32];
+  end
+
+  for (genvar j = 0; j < 32; j++) begin : g_term_full
+    assign high_crc1[j] = ^(in_data[128 + 96 +: 32] & FLIT_MASK[j*128 + 96 +: 32]);
+    assign in_term0_shifted[j] = ^(in_data[127:0] & FLIT_SHIFT1_MASK[j*128 +: 128]);
+  end
+
+  assign in_term1_full = low_crc[1] ^ high_crc1;
+
   for (genvar k = 0; k < 2; k++) begin : g_header
     assign in_cmd[k] = in_data[k*128 + HDR_CMD_LO +: 6];
     assign in_lng[k] = in_data[k*128 + HDR_LNG_LO +: 4];
@@ -256,19 +275,15 @@ module rru_rx_check
   assign in_marker = in_standalone_good & (in_cmd[0] == CMD_IRTRY) & in_data[HDR_FLAG_B];
   assign in_train = in_standalone_good & (in_cmd[0] == CMD_TRAIN);
 
-  for (genvar j = 0; j < 32; j++) begin : g_term_shift
-    assign in_term0_shifted[j] = ^(in_term_full[0] & SHIFT1_MASK[j*32 +: 32]);
-  end
-
   // Every word is framed twice: (a) continuing the stream, and (b) from a
-  // packet boundary, which is right when the word follows the one that
-  // ended the error state. The checker decides two words later, so take_b
-  // tells whether the previous word was decided under (b) and the stream
-  // goes on from that framing. It mirrors the exit rule of stage 3 for
-  // each number of words still in flight.
+  // packet boundary, which is right for the word after the one that ends
+  // the error state. Stage 3 decides two words later, so take_b tells
+  // whether the previous word is decided under (b), in which case the
+  // stream goes on from that framing. It is the exit of the word before
+  // the previous one, wherever that word is now.
   always_comb begin
     if (c_valid && f_valid) begin
-      take_b = err_state & ~retrain_q & c_marker;
+      take_b = exit_now;
     end else if (c_valid || f_valid) begin
       take_b = exit_last;
     end else begin
@@ -277,7 +292,7 @@ module rru_rx_check
   end
 
   always_comb begin
-    if (retrain_q) begin
+    if (rx_retrain && !retrain_exit) begin
       start_owed = 4'd0;
       start_length = 4'd0;
     end else if (take_b) begin
@@ -294,10 +309,8 @@ module rru_rx_check
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retrain_q <= 1'b0;
       clear_q <= 1'b0;
     end else begin
-      retrain_q <= retrain_active;
       clear_q <= state_clear;
     end
   end
@@ -331,7 +344,7 @@ module rru_rx_check
       f_frame_b <= frame_b.roles;
       f_term0_last <= in_term_last[0];
       f_term1_last <= in_term_last[1];
-      f_term1_full <= in_term_full[1];
+      f_term1_full <= in_term1_full;
       f_term0_shifted <= in_term0_shifted;
       f_marker <= in_marker;
       f_train <= in_train;
@@ -498,9 +511,9 @@ module rru_rx_check
   assign c_seq0 = c_data[TAIL_SEQ_LO +: 3];
   assign c_seq1 = c_data[128 + TAIL_SEQ_LO +: 3];
 
-  assign retrain_mode = c_valid & retrain_q;
-  assign error_mode = c_valid & ~retrain_q & err_state;
-  assign normal = c_valid & ~retrain_q & ~err_state;
+  assign retrain_mode = c_valid & rx_retrain;
+  assign error_mode = c_valid & ~rx_retrain & err_state;
+  assign normal = c_valid & ~rx_retrain & ~err_state;
 
   assign dup_base_clear = clear_q;
   assign dup_base_frp1 = ~clear_q & accept1_q;
@@ -526,7 +539,12 @@ module rru_rx_check
   assign return1 = ~error0 & good1 & (flow1 | dup1 | seq_ok1);
 
   assign error_now = normal & (error0 | error1);
-  assign exit_now = error_mode & c_marker;
+  // The error state ends at a replay marker in flit 0, the retrain at a
+  // TRAIN with flag 22 once the link has sent its own. Either way the next
+  // word starts at a packet boundary.
+  assign marker_exit = error_mode & c_marker;
+  assign train_exit = retrain_mode & c_train & c_data[HDR_FLAG_B] & train_flag_sent;
+  assign exit_now = marker_exit | train_exit;
 
   // Flow packet flags
   assign retry0 = normal & return0 & flow0 & c_irtry[0] & c_data[HDR_FLAG_A];
@@ -543,10 +561,30 @@ module rru_rx_check
   always_ff @(posedge clk) begin
     if (!rst_n || state_clear) begin
       err_state <= 1'b0;
-    end else if (error_now) begin
+    end else if (error_now || (rx_lost && !rx_retrain)) begin
       err_state <= 1'b1;
-    end else if (exit_now) begin
+    end else if (marker_exit) begin
       err_state <= 1'b0;
+    end
+  end
+
+  // Normal packets are taken again from the word after the TRAIN with
+  // flag 22, or from the cycle in which the link has sent its own flag 22
+  // when that comes later. The far end sends none before it has received
+  // that TRAIN, so no word behind it is dropped.
+  assign retrain_exit = train_exit | (rx_retrain & final_seen & train_flag_sent);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state_clear) begin
+      rx_retrain <= 1'b1;
+      final_seen <= 1'b0;
+    end else begin
+      if (retrain_exit) begin
+        rx_retrain <= 1'b0;
+      end
+      if (retrain_mode && c_train && c_data[HDR_FLAG_B]) begin
+        final_seen <= 1'b1;
+      end
     end
   end
 
@@ -624,15 +662,17 @@ module rru_rx_check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_valid <= 1'b0;
+      ret_pair <= 1'b0;
       retry_req_valid <= 1'b0;
       replay_start_seen <= 1'b0;
       train_valid <= 1'b0;
       error_event <= 1'b0;
     end else begin
-      ret_valid <= (normal & (return0 | return1)) | exit_now | (retrain_mode & c_train);
-      retry_req_valid <= retry0 | retry1 | (exit_now & c_data[HDR_FLAG_A]);
-      replay_start_seen <= replay0 | replay1 | exit_now;
-      train_valid <= train0 | train1 | (retrain_mode & c_train);
+      ret_valid <= (normal & (return0 | return1)) | marker_exit | (retrain_mode & c_train);
+      ret_pair <= normal & return0 & return1;
+      retry_req_valid <= retry0 | retry1 | (marker_exit & c_data[HDR_FLAG_A]);
+      replay_start_seen <= replay0 | replay1 | marker_exit;
+      train_valid <= train0 | train1 | ((retrain_mode | error_mode) & c_train);
       error_event <= error_now;
     end
   end
@@ -647,6 +687,11 @@ module rru_rx_check
     end
   end
 
+  // Both packets of a word return a pointer, and each must be in range
+  always_ff @(posedge clk) begin
+    ret_rrp_first <= c_data[TAIL_RRP_LO +: 10];
+  end
+
   always_ff @(posedge clk) begin
     if (retry1) begin
       retry_req_rrp <= c_data[128 + TAIL_RRP_LO +: 10];
@@ -658,8 +703,14 @@ module rru_rx_check
   always_ff @(posedge clk) begin
     if (train1) begin
       train_ack <= c_data[128 + HDR_FLAG_B];
+      train_flag21 <= c_data[128 + HDR_FLAG_A];
+      train_number <= c_data[128 + 23 +: 2];
+      train_echo <= c_data[128 + 25 +: 2];
     end else begin
       train_ack <= c_data[HDR_FLAG_B];
+      train_flag21 <= c_data[HDR_FLAG_A];
+      train_number <= c_data[23 +: 2];
+      train_echo <= c_data[25 +: 2];
     end
   end
 

@@ -2,35 +2,41 @@
 // rru_tag_pipe.sv -- pending-retire bitmap, tag state and rebuild walk
 // ==========================================================================
 
-module rru_tag_pipe (
+module rru_tag_pipe
+  import rru_pkg::*;
+(
   input  logic            clk,
   input  logic            rst_n,
 
   input  logic            link_up,
   input  logic            link_retrain,
+  input  logic            ingress_idle,
   output logic            port_open,
 
-  input  logic [1:0]      retire_set_valid,
-  input  logic [1:0][7:0] retire_set_tag,
-  output logic [255:0]    pending_map,
+  input  logic [1:0]      set_valid,
+  input  logic [1:0][7:0] set_tag,
 
-  input  logic            tag_write_valid,
-  input  logic [7:0]      tag_write_tag,
-  input  logic [11:0]     tag_write_state,
-  output logic            tag_write_ready,
+  input  logic [7:0]      lookup_tag,
+  output logic            lookup_pending,
+
+  input  logic            push_valid,
+  input  logic [7:0]      push_tag,
+  input  logic [11:0]     push_state,
+  output logic [1:0]      push_space,
 
   input  logic            header_write_valid,
   input  logic [7:0]      header_write_tag,
   input  logic [63:0]     header_write_data,
 
-  output logic            reissue_valid,
-  output logic [63:0]     reissue_header,
   input  logic            reissue_ready,
+  output logic            reissue_load,
+  output logic [63:0]     reissue_header,
 
   output logic            error_valid,
   input  logic            error_ready,
   output logic [7:0]      error_tag,
   output logic [5:0]      error_cmd,
+  output logic            error_posted,
 
   output logic            spurious
 );
@@ -44,11 +50,11 @@ module rru_tag_pipe (
 
   typedef enum logic [2:0] {
     STEP_READ,
-    STEP_DATA,
     STEP_EVAL,
+    STEP_HEADER,
+    STEP_LOAD,
     STEP_ZERO,
-    STEP_ERROR,
-    STEP_REISSUE
+    STEP_ERROR
   } step_t;
 
   phase_t     phase;
@@ -59,111 +65,130 @@ module rru_tag_pipe (
   assign link_down = link_retrain | ~link_up;
 
   // ------------------------------------------------------------------------
-  // Pending-retire bitmap and the lowest set bit
+  // Pending-retire bitmap
   // ------------------------------------------------------------------------
-  logic [255:0] bitmap;
-  logic         candidate_valid;
-  logic [7:0]   candidate;
-  logic         writeback_valid;
-  logic [7:0]   writeback_tag;
+  logic [15:0][15:0] bitmap;
+  logic              writeback_valid;
+  logic [7:0]        writeback_tag;
 
-  function automatic logic [255:0] decode(input logic valid, input logic [7:0] tag);
-    logic [15:0]  high;
-    logic [15:0]  low;
-    logic [255:0] lines;
+  logic [15:0] set0_row;
+  logic [15:0] set0_column;
+  logic [15:0] set1_row;
+  logic [15:0] set1_column;
+  logic [15:0] clear_row;
+  logic [15:0] clear_column;
+
+  always_comb begin
     for (int i = 0; i < 16; i++) begin
-      high[i] = valid && tag[7:4] == 4'(i);
-      low[i]  = tag[3:0] == 4'(i);
+      set0_row[i]     = set_valid[0] && set_tag[0][7:4] == 4'(i);
+      set0_column[i]  = set_tag[0][3:0] == 4'(i);
+      set1_row[i]     = set_valid[1] && set_tag[1][7:4] == 4'(i);
+      set1_column[i]  = set_tag[1][3:0] == 4'(i);
+      clear_row[i]    = writeback_valid && writeback_tag[7:4] == 4'(i);
+      clear_column[i] = writeback_tag[3:0] == 4'(i);
     end
-    for (int t = 0; t < 256; t++)
-      lines[t] = high[t / 16] & low[t % 16];
-    return lines;
-  endfunction
+  end
 
-  logic [255:0] set_lines;
-  logic [255:0] clear_lines;
-
-  assign set_lines   = decode(retire_set_valid[0], retire_set_tag[0])
-                       | decode(retire_set_valid[1], retire_set_tag[1]);
-  assign clear_lines = decode(writeback_valid, writeback_tag);
-
+  // A set wins over a clear of the same bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bitmap <= '0;
     end else begin
-      bitmap <= set_lines | (bitmap & ~clear_lines);
+      for (int r = 0; r < 16; r++)
+        for (int c = 0; c < 16; c++)
+          bitmap[r][c] <= (set0_row[r] & set0_column[c]) | (set1_row[r] & set1_column[c])
+                          | (bitmap[r][c] & ~(clear_row[r] & clear_column[c]));
     end
   end
 
-  assign pending_map = bitmap;
+  assign lookup_pending = bitmap[lookup_tag[7:4]][lookup_tag[3:0]];
 
-  // Lowest set bit, found per group of sixteen and then across groups
-  logic [15:0]      group_any;
-  logic [15:0][3:0] group_low;
+  // ------------------------------------------------------------------------
+  // Lowest set bit, over two cycles
+  // ------------------------------------------------------------------------
+  // The group flags are a cycle old, so a candidate may name a bit that has
+  // just been cleared; the retire grant waits two cycles after each read.
+  logic [15:0] group_any;
+  logic [3:0]  low_group;
+  logic [15:0] group_bits;
+  logic [3:0]  low_bit;
+  logic        candidate_valid;
+  logic [7:0]  candidate;
 
-  always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |bitmap[16*g +: 16];
-      group_low[g] = '0;
-      for (int b = 15; b >= 0; b--)
-        if (bitmap[16*g + b])
-          group_low[g] = 4'(b);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_any <= '0;
+    end else begin
+      for (int r = 0; r < 16; r++)
+        group_any[r] <= |bitmap[r];
     end
   end
-
-  logic [3:0] low_group;
 
   always_comb begin
     low_group = '0;
-    for (int g = 15; g >= 0; g--)
-      if (group_any[g])
-        low_group = 4'(g);
+    for (int r = 15; r >= 0; r--)
+      if (group_any[r])
+        low_group = 4'(r);
+    group_bits = bitmap[low_group];
+    low_bit = '0;
+    for (int c = 15; c >= 0; c--)
+      if (group_bits[c])
+        low_bit = 4'(c);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= |group_any;
+      candidate_valid <= |group_bits;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate <= {low_group, group_low[low_group]};
+    candidate <= {low_group, low_bit};
   end
 
   // ------------------------------------------------------------------------
-  // Request write buffer
+  // Request writes, two entries
   // ------------------------------------------------------------------------
-  logic        request_pending;
-  logic [7:0]  request_tag;
-  logic [11:0] request_state;
-  logic        grant_request;
+  logic [1:0][7:0]  queue_tag;
+  logic [1:0][11:0] queue_state;
+  logic [1:0]       queue_count;
+  logic             queue_head;
+  logic             grant_request;
+  logic             queue_tail;
 
-  assign tag_write_ready = ~request_pending;
+  assign queue_tail = queue_head ^ queue_count[0];
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      queue_tag[queue_tail]   <= push_tag;
+      queue_state[queue_tail] <= push_state;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_pending <= 1'b0;
-    end else if (tag_write_valid) begin
-      request_pending <= 1'b1;
-    end else if (grant_request) begin
-      request_pending <= 1'b0;
+      queue_count <= '0;
+      queue_head  <= 1'b0;
+    end else begin
+      queue_count <= queue_count + {1'b0, push_valid} - {1'b0, grant_request};
+      if (grant_request)
+        queue_head <= ~queue_head;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_write_valid) begin
-      request_tag   <= tag_write_tag;
-      request_state <= tag_write_state;
-    end
-  end
+  // Free entries after this cycle's grant
+  assign push_space = 2'd2 - queue_count + {1'b0, grant_request};
 
   // ------------------------------------------------------------------------
-  // Bank arbitration: clear, then write-back, then requests or walk
-  // alternating with retire reads
+  // Bank arbitration
   // ------------------------------------------------------------------------
+  // The clear runs first after a reset. Otherwise a write-back takes the
+  // cycle after its read, and retire reads alternate with request writes
+  // and walk accesses when both wait.
   logic [1:0] retire_wait;
+  logic       retire_turn;
   logic       retire_wanted;
   logic       other_wanted;
   logic       walk_read_wanted;
@@ -171,52 +196,44 @@ module rru_tag_pipe (
   logic       grant_retire;
   logic       grant_walk_read;
   logic       grant_walk_zero;
-  logic       retire_turn;
+  logic       bank_free;
 
-  assign retire_wanted    = candidate_valid && retire_wait == 2'd0 && phase != PHASE_CLEAR
-                            && !writeback_valid;
-  assign walk_read_wanted = phase == PHASE_WALK && step == STEP_READ && !link_down
-                            && !header_write_valid;
+  assign bank_free        = phase != PHASE_CLEAR && !writeback_valid;
+  assign retire_wanted    = candidate_valid && retire_wait == 2'd0;
+  assign walk_read_wanted = phase == PHASE_WALK && step == STEP_READ && !link_down;
   assign walk_zero_wanted = phase == PHASE_WALK && step == STEP_ZERO;
-  assign other_wanted     = request_pending || walk_read_wanted || walk_zero_wanted;
+  assign other_wanted     = queue_count != 2'd0 || walk_read_wanted || walk_zero_wanted;
 
   always_comb begin
     grant_retire    = 1'b0;
     grant_request   = 1'b0;
     grant_walk_read = 1'b0;
     grant_walk_zero = 1'b0;
-    if (phase != PHASE_CLEAR && !writeback_valid) begin
-      if (retire_wanted && (retire_turn || !other_wanted)) begin
+    if (bank_free) begin
+      if (retire_wanted && (retire_turn || !other_wanted))
         grant_retire = 1'b1;
-      end else if (request_pending) begin
+      else if (queue_count != 2'd0)
         grant_request = 1'b1;
-      end else if (walk_read_wanted) begin
+      else if (walk_read_wanted)
         grant_walk_read = 1'b1;
-      end else if (walk_zero_wanted) begin
+      else if (walk_zero_wanted)
         grant_walk_zero = 1'b1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_turn <= 1'b0;
-    end else if (grant_retire) begin
-      retire_turn <= 1'b0;
-    end else if (other_wanted && !writeback_valid) begin
-      retire_turn <= 1'b1;
-    end
-  end
-
-  // A candidate is stale for two cycles after its read, until the cleared
-  // bit has passed through the bitmap and the search register.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       retire_wait <= '0;
-    end else if (grant_retire) begin
-      retire_wait <= 2'd3;
-    end else if (retire_wait != 2'd0) begin
-      retire_wait <= retire_wait - 2'd1;
+    end else begin
+      if (grant_retire)
+        retire_turn <= 1'b0;
+      else if (bank_free && other_wanted)
+        retire_turn <= 1'b1;
+      if (grant_retire)
+        retire_wait <= 2'd2;
+      else if (retire_wait != 2'd0)
+        retire_wait <= retire_wait - 2'd1;
     end
   end
 
@@ -227,11 +244,10 @@ module rru_tag_pipe (
   logic        tag_enable;
   logic        tag_write;
   logic [7:0]  tag_addr;
-  logic [33:0] tag_wdata;
+  logic [11:0] tag_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0] tag_rdata;
-  logic        walk_read_pending;
-  logic        spurious_check;
-  logic        tag_outstanding_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     tag_enable = 1'b1;
@@ -242,17 +258,15 @@ module rru_tag_pipe (
       tag_addr = clear_index;
     end else if (writeback_valid) begin
       tag_addr  = writeback_tag;
-      tag_wdata = {tag_rdata[33:1], 1'b0};
+      tag_wdata = {tag_rdata[11:1], 1'b0};
     end else if (grant_retire) begin
       tag_write = 1'b0;
       tag_addr  = candidate;
     end else if (grant_request) begin
-      tag_addr  = request_tag;
-      tag_wdata = {22'b0, request_state};
-    end else if (grant_walk_read) begin
-      tag_write = 1'b0;
-      tag_addr  = index;
-    end else if (grant_walk_zero) begin
+      tag_addr  = queue_tag[queue_head];
+      tag_wdata = queue_state[queue_head];
+    end else if (grant_walk_read || grant_walk_zero) begin
+      tag_write = grant_walk_zero;
       tag_addr  = index;
     end else begin
       tag_enable = 1'b0;
@@ -265,32 +279,23 @@ module rru_tag_pipe (
     .enable (tag_enable),
     .write  (tag_write),
     .addr   (tag_addr),
-    .wdata  (tag_wdata),
+    .wdata  ({22'b0, tag_wdata}),
     .rdata  (tag_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      writeback_valid   <= 1'b0;
-      walk_read_pending <= 1'b0;
-      spurious_check    <= 1'b0;
-      spurious          <= 1'b0;
+      writeback_valid <= 1'b0;
+      spurious        <= 1'b0;
     end else begin
-      writeback_valid   <= grant_retire;
-      walk_read_pending <= grant_walk_read;
-      spurious_check    <= writeback_valid;
-      spurious          <= spurious_check & ~tag_outstanding_q;
+      writeback_valid <= grant_retire;
+      spurious        <= writeback_valid & ~tag_rdata[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant_retire)
       writeback_tag <= candidate;
-  end
-
-  always_ff @(posedge clk) begin
-    if (writeback_valid)
-      tag_outstanding_q <= tag_rdata[0];
   end
 
   always_ff @(posedge clk) begin
@@ -304,37 +309,41 @@ module rru_tag_pipe (
   // ------------------------------------------------------------------------
   // Header bank
   // ------------------------------------------------------------------------
-  logic        header_enable;
-  logic [7:0]  header_addr;
-  logic [63:0] header_rdata;
+  // Read data goes straight to the ingress, which registers it in the
+  // cycle it is valid.
+  logic grant_header;
 
-  assign header_enable = header_write_valid | grant_walk_read;
-  assign header_addr   = header_write_valid ? header_write_tag : index;
+  assign grant_header = phase == PHASE_WALK && step == STEP_HEADER && reissue_ready
+                        && !header_write_valid;
 
   rru_sram_hdr u_header_bank (
     .clk    (clk),
-    .enable (header_enable),
+    .enable (header_write_valid | grant_header),
     .write  (header_write_valid),
-    .addr   (header_addr),
+    .addr   (header_write_valid ? header_write_tag : index),
     .wdata  (header_write_data),
-    .rdata  (header_rdata)
+    .rdata  (reissue_header)
   );
+
+  assign reissue_load = phase == PHASE_WALK && step == STEP_LOAD;
 
   // ------------------------------------------------------------------------
   // Rebuild walk
   // ------------------------------------------------------------------------
-  logic [7:0]  walk_state;
-  logic        retire_idle;
+  logic [5:0] walk_cmd;
+  logic       retire_idle;
+  logic       walk_next;
 
-  assign retire_idle = !candidate_valid && retire_wait == 2'd0 && !writeback_valid
-                       && bitmap == '0;
+  assign retire_idle = !candidate_valid && !writeback_valid && group_any == '0;
 
   always_ff @(posedge clk) begin
-    if (walk_read_pending) begin
-      walk_state     <= tag_rdata[7:0];
-      reissue_header <= header_rdata;
-    end
+    if (step == STEP_EVAL)
+      walk_cmd <= tag_rdata[7:2];
   end
+
+  assign walk_next = step == STEP_EVAL && !tag_rdata[0]
+                     || step == STEP_LOAD
+                     || step == STEP_ERROR && error_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,14 +356,17 @@ module rru_tag_pipe (
           if (clear_index == 8'hFF)
             phase <= PHASE_WAIT;
         end
+
+        // Responses that arrived before the retrain retire first, and the
+        // ingress must have handed over every request it took in.
         PHASE_WAIT: begin
           step  <= STEP_READ;
           index <= '0;
-          if (!link_down && retire_idle)
+          if (!link_down && retire_idle && queue_count == 2'd0 && ingress_idle)
             phase <= PHASE_WALK;
         end
-        // A retrain stops the walk only between tags, so that every tag's
-        // error response or reissue is either sent or left for the next walk.
+
+        // A retrain stops the walk only between tags
         PHASE_WALK: begin
           if (link_down && step == STEP_READ) begin
             phase <= PHASE_WAIT;
@@ -362,18 +374,22 @@ module rru_tag_pipe (
             case (step)
               STEP_READ: begin
                 if (grant_walk_read)
-                  step <= STEP_DATA;
-              end
-              STEP_DATA: begin
-                step <= STEP_EVAL;
+                  step <= STEP_EVAL;
               end
               STEP_EVAL: begin
-                if (!walk_state[0])
+                if (!tag_rdata[0])
                   step <= STEP_READ;
-                else if (walk_state[1])
-                  step <= STEP_REISSUE;
+                else if (tag_rdata[1])
+                  step <= STEP_HEADER;
                 else
                   step <= STEP_ZERO;
+              end
+              STEP_HEADER: begin
+                if (grant_header)
+                  step <= STEP_LOAD;
+              end
+              STEP_LOAD: begin
+                step <= STEP_READ;
               end
               STEP_ZERO: begin
                 if (grant_walk_zero)
@@ -383,38 +399,30 @@ module rru_tag_pipe (
                 if (error_ready)
                   step <= STEP_READ;
               end
-              STEP_REISSUE: begin
-                if (reissue_ready)
-                  step <= STEP_READ;
-              end
               default: begin
                 step <= STEP_READ;
               end
             endcase
-            if (step == STEP_EVAL && !walk_state[0]
-                || step == STEP_ERROR && error_ready
-                || step == STEP_REISSUE && reissue_ready) begin
+            if (walk_next) begin
               index <= index + 8'd1;
               if (index == 8'hFF)
                 phase <= PHASE_OPEN;
             end
           end
         end
-        PHASE_OPEN: begin
+
+        default: begin
           if (link_down)
             phase <= PHASE_WAIT;
-        end
-        default: begin
-          phase <= PHASE_WAIT;
         end
       endcase
     end
   end
 
-  assign port_open     = (phase == PHASE_OPEN);
-  assign error_valid   = (phase == PHASE_WALK) && (step == STEP_ERROR) && !error_ready;
-  assign reissue_valid = (phase == PHASE_WALK) && (step == STEP_REISSUE) && !reissue_ready;
-  assign error_tag     = index;
-  assign error_cmd     = walk_state[7:2];
+  assign port_open    = phase == PHASE_OPEN;
+  assign error_valid  = phase == PHASE_WALK && step == STEP_ERROR && !error_ready;
+  assign error_tag    = index;
+  assign error_cmd    = walk_cmd;
+  assign error_posted = is_posted(walk_cmd);
 
 endmodule

@@ -282,10 +282,10 @@ module rru_top (
 
   assign ring_out = ring_hop[PORTS];
 
-  logic [PORTS-1:0] overflow_event;
-  logic [PORTS-1:0] tag_error_event;
-  logic [PORTS-1:0] spurious_event;
-  logic [5:0]       window_count;
+  logic [PORTS-1:0]      overflow_event;
+  logic [PORTS-1:0][1:0] tag_error_event;
+  logic [PORTS-1:0]      spurious_event;
+  logic [5:0]            window_count;
 
   rru_top_regs u_regs (
     .clk             (core_clk),
@@ -307,25 +307,17 @@ module rru_top (
   // Ordering window
   // ------------------------------------------------------------------------
   logic [PORTS-1:0]       query_valid;
-  logic [PORTS-1:0][15:0] query_fold;
+  logic [PORTS-1:0]       query_follows;
   logic [PORTS-1:0]       query_posted;
-  logic [PORTS-1:0]       subject_posted;
+  logic [PORTS-1:0][15:0] query_fold;
   logic [PORTS-1:0][7:0]  query_tag;
-  logic [PORTS-1:0][5:0]  query_cmd;
-  logic [PORTS-1:0]       result_valid;
+  logic [PORTS-1:0][2:0]  query_kind;
+  logic [PORTS-1:0][9:0]  query_slot;
   logic [PORTS-1:0]       result_pass;
-  logic [PORTS-1:0][4:0]  result_entry;
-  logic [PORTS-1:0]       commit_valid;
-  logic [PORTS-1:0]       commit_keep;
-  logic [PORTS-1:0][4:0]  commit_entry;
-  logic [PORTS-1:0]       slot_valid;
-  logic [PORTS-1:0][4:0]  slot_entry;
-  logic [PORTS-1:0][9:0]  slot_ptr;
-  logic [PORTS-1:0]       window_flush;
   logic [PORTS-1:0]       window_error_valid;
   logic [PORTS-1:0]       window_error_ready;
   logic [7:0]             window_error_tag;
-  logic [5:0]             window_error_cmd;
+  logic [2:0]             window_error_kind;
 
   logic [PORTS-1:0]       link_up_q;
   logic [PORTS-1:0]       link_retrain_q;
@@ -335,28 +327,20 @@ module rru_top (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .query_valid   (query_valid),
-    .query_fold    (query_fold),
+    .query_follows (query_follows),
     .query_posted  (query_posted),
-    .subject_posted(subject_posted),
+    .query_fold    (query_fold),
     .query_tag     (query_tag),
-    .query_cmd     (query_cmd),
-    .result_valid  (result_valid),
+    .query_kind    (query_kind),
+    .query_slot    (query_slot),
     .result_pass   (result_pass),
-    .result_entry  (result_entry),
-    .commit_valid  (commit_valid),
-    .commit_keep   (commit_keep),
-    .commit_entry  (commit_entry),
-    .slot_valid    (slot_valid),
-    .slot_entry    (slot_entry),
-    .slot_ptr      (slot_ptr),
-    .flush         (window_flush),
     .link_up       (link_up_q),
     .link_retrain  (link_retrain_q),
     .link_ack_ptr  (link_ack_ptr_q),
     .error_valid   (window_error_valid),
     .error_ready   (window_error_ready),
     .error_tag     (window_error_tag),
-    .error_cmd     (window_error_cmd),
+    .error_kind    (window_error_kind),
     .count         (window_count)
   );
 
@@ -387,26 +371,29 @@ module rru_top (
     end
 
     // Slice nets
-    logic         ingress_ready;
-    logic         rsp_valid;
-    logic         port_open;
-    logic [255:0] pending_map;
-    logic         tag_write_valid;
-    logic [7:0]   tag_write_tag;
-    logic [11:0]  tag_write_state;
-    logic         tag_write_ready;
-    logic         header_write_valid;
-    logic [7:0]   header_write_tag;
-    logic [63:0]  header_write_data;
-    logic         reissue_valid;
-    logic [63:0]  reissue_header;
-    logic         reissue_ready;
-    logic [1:0]   retire_set_valid;
-    logic [1:0][7:0] retire_set_tag;
-    logic         walk_error_valid;
-    logic         walk_error_ready;
-    logic [7:0]   walk_error_tag;
-    logic [5:0]   walk_error_cmd;
+    logic            ingress_ready;
+    logic            ingress_idle;
+    logic            rsp_valid;
+    logic            port_open;
+    logic [7:0]      lookup_tag;
+    logic            lookup_pending;
+    logic            push_valid;
+    logic [7:0]      push_tag;
+    logic [11:0]     push_state;
+    logic [1:0]      push_space;
+    logic            header_write_valid;
+    logic [7:0]      header_write_tag;
+    logic [63:0]     header_write_data;
+    logic            reissue_ready;
+    logic            reissue_load;
+    logic [63:0]     reissue_header;
+    logic [1:0]      set_valid;
+    logic [1:0][7:0] set_tag;
+    logic            walk_error_valid;
+    logic            walk_error_ready;
+    logic [7:0]      walk_error_tag;
+    logic [5:0]      walk_error_cmd;
+    logic            walk_error_posted;
 
     // No port takes or offers a transfer while its logic is in reset
     assign up_req_ready[n] = ingress_ready & core_rst_sync_n;
@@ -423,33 +410,27 @@ module rru_top (
       .link_req_ready     (link_req_ready),
       .link_retrain       (link_retrain_q[n]),
       .port_open          (port_open),
-      .pending_map        (pending_map),
-      .tag_write_valid    (tag_write_valid),
-      .tag_write_tag      (tag_write_tag),
-      .tag_write_state    (tag_write_state),
-      .tag_write_ready    (tag_write_ready),
+      .idle               (ingress_idle),
+      .lookup_tag         (lookup_tag),
+      .lookup_pending     (lookup_pending),
+      .push_valid         (push_valid),
+      .push_tag           (push_tag),
+      .push_state         (push_state),
+      .push_space         (push_space),
       .header_write_valid (header_write_valid),
       .header_write_tag   (header_write_tag),
       .header_write_data  (header_write_data),
-      .reissue_valid      (reissue_valid),
+      .reissue_load       (reissue_load),
       .reissue_header     (reissue_header),
       .reissue_ready      (reissue_ready),
       .query_valid        (query_valid[n]),
-      .query_fold         (query_fold[n]),
+      .query_follows      (query_follows[n]),
       .query_posted       (query_posted[n]),
-      .subject_posted     (subject_posted[n]),
+      .query_fold         (query_fold[n]),
       .query_tag          (query_tag[n]),
-      .query_cmd          (query_cmd[n]),
-      .result_valid       (result_valid[n]),
+      .query_kind         (query_kind[n]),
+      .query_slot         (query_slot[n]),
       .result_pass        (result_pass[n]),
-      .result_entry       (result_entry[n]),
-      .commit_valid       (commit_valid[n]),
-      .commit_keep        (commit_keep[n]),
-      .commit_entry       (commit_entry[n]),
-      .slot_valid         (slot_valid[n]),
-      .slot_entry         (slot_entry[n]),
-      .slot_ptr           (slot_ptr[n]),
-      .window_flush       (window_flush[n]),
       .tag_error          (tag_error_event[n])
     );
 
@@ -458,24 +439,27 @@ module rru_top (
       .rst_n              (core_rst_sync_n),
       .link_up            (link_up_q[n]),
       .link_retrain       (link_retrain_q[n]),
+      .ingress_idle       (ingress_idle),
       .port_open          (port_open),
-      .retire_set_valid   (retire_set_valid),
-      .retire_set_tag     (retire_set_tag),
-      .pending_map        (pending_map),
-      .tag_write_valid    (tag_write_valid),
-      .tag_write_tag      (tag_write_tag),
-      .tag_write_state    (tag_write_state),
-      .tag_write_ready    (tag_write_ready),
+      .set_valid          (set_valid),
+      .set_tag            (set_tag),
+      .lookup_tag         (lookup_tag),
+      .lookup_pending     (lookup_pending),
+      .push_valid         (push_valid),
+      .push_tag           (push_tag),
+      .push_state         (push_state),
+      .push_space         (push_space),
       .header_write_valid (header_write_valid),
       .header_write_tag   (header_write_tag),
       .header_write_data  (header_write_data),
-      .reissue_valid      (reissue_valid),
-      .reissue_header     (reissue_header),
       .reissue_ready      (reissue_ready),
+      .reissue_load       (reissue_load),
+      .reissue_header     (reissue_header),
       .error_valid        (walk_error_valid),
       .error_ready        (walk_error_ready),
       .error_tag          (walk_error_tag),
       .error_cmd          (walk_error_cmd),
+      .error_posted       (walk_error_posted),
       .spurious           (spurious_event[n])
     );
 
@@ -489,16 +473,17 @@ module rru_top (
       .up_rsp_valid       (rsp_valid),
       .up_rsp_ready       (up_rsp_ready[n]),
       .up_rsp_data        (up_rsp_data[n]),
-      .retire_set_valid   (retire_set_valid),
-      .retire_set_tag     (retire_set_tag),
+      .set_valid          (set_valid),
+      .set_tag            (set_tag),
       .walk_error_valid   (walk_error_valid),
       .walk_error_ready   (walk_error_ready),
       .walk_error_tag     (walk_error_tag),
       .walk_error_cmd     (walk_error_cmd),
+      .walk_error_posted  (walk_error_posted),
       .window_error_valid (window_error_valid[n]),
       .window_error_ready (window_error_ready[n]),
       .window_error_tag   (window_error_tag),
-      .window_error_cmd   (window_error_cmd),
+      .window_error_kind  (window_error_kind),
       .overflow           (overflow_event[n])
     );
 

@@ -15,7 +15,7 @@ module rru_top_regs (
   output logic        access_error,
 
   input  logic [7:0]  overflow_event,
-  input  logic [7:0]  tag_error_event,
+  input  logic [15:0] tag_error_event,
   input  logic [7:0]  spurious_event,
   input  logic [5:0]  window_count
 );
@@ -33,7 +33,7 @@ module rru_top_regs (
   // Event inputs, registered where they arrive from the slices
   // ------------------------------------------------------------------------
   logic [7:0] overflow_q;
-  logic [7:0] tag_error_q;
+  logic [15:0] tag_error_q;
   logic [7:0] spurious_q;
   logic [5:0] window_count_q;
 
@@ -53,17 +53,17 @@ module rru_top_regs (
     window_count_q <= window_count;
   end
 
-  function automatic logic [3:0] count_ones(input logic [7:0] bits);
-    logic [3:0] sum;
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [4:0] sum;
     sum = '0;
-    for (int i = 0; i < 8; i++)
-      sum = sum + {3'b0, bits[i]};
+    for (int i = 0; i < 16; i++)
+      sum = sum + {4'b0, bits[i]};
     return sum;
   endfunction
 
-  function automatic logic [15:0] saturating_add(input logic [15:0] value, input logic [3:0] step);
+  function automatic logic [15:0] saturating_add(input logic [15:0] value, input logic [4:0] step);
     logic [16:0] sum;
-    sum = {1'b0, value} + {13'b0, step};
+    sum = {1'b0, value} + {12'b0, step};
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
@@ -101,7 +101,7 @@ module rru_top_regs (
       tag_errors <= '0;
     end else if (write_strobe && access_addr == ADDR_TAG_ERRORS) begin
       tag_errors <= '0;
-    end else if (tag_error_q != 8'h00) begin
+    end else if (tag_error_q != 16'h0000) begin
       tag_errors <= saturating_add(tag_errors, count_ones(tag_error_q));
     end
   end
@@ -112,7 +112,7 @@ module rru_top_regs (
     end else if (write_strobe && access_addr == ADDR_SPURIOUS_RSP) begin
       spurious_rsp <= '0;
     end else if (spurious_q != 8'h00) begin
-      spurious_rsp <= saturating_add(spurious_rsp, count_ones(spurious_q));
+      spurious_rsp <= saturating_add(spurious_rsp, count_ones({8'h00, spurious_q}));
     end
   end
 

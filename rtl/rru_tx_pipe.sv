@@ -8,10 +8,12 @@ module rru_tx_pipe
   input  logic         clk,
   input  logic         rst_n,
 
+  // Request word
   input  logic [1:0]   in_valid,
   input  logic [255:0] in_data,
   output logic         req_ready,
 
+  // Link control
   input  logic         link_up,
   input  logic         link_clear,
   input  logic         replay_start,
@@ -23,16 +25,22 @@ module rru_tx_pipe
   output logic [9:0]   wr,
   input  logic         train_request,
   input  logic         train_heard,
+  input  logic         train_answer,
+  input  logic [1:0]   train_number,
+  input  logic [1:0]   train_echo,
   output logic         train_sent,
+  output logic         answer_done,
   input  logic [9:0]   own_rrp,
   input  logic [7:0]   own_rtc,
   output logic         replay_active,
   output logic [7:0]   replay_latency,
 
+  // Transmit crossing FIFO
   input  logic         fifo_full,
   output logic         fifo_write,
   output logic [255:0] fifo_data,
 
+  // Retry buffer banks
   output logic         bank0_enable,
   output logic         bank0_write,
   output logic [7:0]   bank0_addr,
@@ -49,57 +57,39 @@ module rru_tx_pipe
   // CRC-32 as matrices over the flit bits
   // ==========================================================================
 
-  // Row j of each matrix selects the input bits whose XOR gives CRC bit j.
+  // Row j of each matrix, bits j*N+N-1 to j*N, selects the input bits whose
+  // XOR gives CRC bit j.
   // The rows are balanced XOR trees after synthesis, which the unrolled
   // bit-serial form does not guarantee.
 
-  function automatic logic [31:0][127:0] flit_matrix();
-    logic [31:0][127:0] matrix;
-    logic [31:0]        column;
+  function automatic logic [32*128-1:0] flit_matrix();
+    logic [31:0] column;
+    flit_matrix = '0;
     for (int i = 0; i < 128; i++) begin
       column = crc_flit(128'd1 << i);
       for (int j = 0; j < 32; j++) begin
-        matrix[j][i] = column[j];
+        flit_matrix[j*128 + i] = column[j];
       end
     end
-    return matrix;
   endfunction
 
-  function automatic logic [31:0][255:0] word_matrix();
-    logic [31:0][255:0] matrix;
-    logic [31:0]        column;
-    for (int i = 0; i < 128; i++) begin
-      column = crc_shift128(crc_flit(128'd1 << i));
-      for (int j = 0; j < 32; j++) begin
-        matrix[j][i] = column[j];
-      end
-      column = crc_flit(128'd1 << i);
-      for (int j = 0; j < 32; j++) begin
-        matrix[j][i + 128] = column[j];
-      end
-    end
-    return matrix;
-  endfunction
-
-  function automatic logic [31:0][31:0] shift_matrix(input int flits);
-    logic [31:0][31:0] matrix;
-    logic [31:0]       column;
+  function automatic logic [32*32-1:0] shift_matrix(input int flits);
+    logic [31:0] column;
+    shift_matrix = '0;
     for (int i = 0; i < 32; i++) begin
       column = 32'd1 << i;
       for (int k = 0; k < flits; k++) begin
         column = crc_shift128(column);
       end
       for (int j = 0; j < 32; j++) begin
-        matrix[j][i] = column[j];
+        shift_matrix[j*32 + i] = column[j];
       end
     end
-    return matrix;
   endfunction
 
-  localparam logic [31:0][127:0] FLIT_MATRIX     = flit_matrix();
-  localparam logic [31:0][255:0] WORD_MATRIX     = word_matrix();
-  localparam logic [31:0][31:0]  SHIFT128_MATRIX = shift_matrix(1);
-  localparam logic [31:0][31:0]  SHIFT256_MATRIX = shift_matrix(2);
+  localparam logic [32*128-1:0] FLIT_MATRIX     = flit_matrix();
+  localparam logic [32*32-1:0]  SHIFT128_MATRIX = shift_matrix(1);
+  localparam logic [32*32-1:0]  SHIFT256_MATRIX = shift_matrix(2);
 
   // ==========================================================================
   // Packet framing
@@ -118,21 +108,22 @@ module rru_tx_pipe
   // Flits still owed of the packet in progress, taken flit by flit
   function automatic frame_t frame_word(input logic [3:0] rem, input logic [1:0] valid,
                                         input logic [255:0] data);
-    frame_t     frame;
+    logic [1:0] start;
+    logic [1:0] last;
     logic [3:0] left;
     logic [3:0] length;
-    frame = '0;
+    start = 2'b00;
+    last = 2'b00;
     left = rem;
     for (int i = 0; i < 2; i++) begin
       if (valid[i]) begin
-        frame.start[i] = (left == 4'd0);
-        length = frame.start[i] ? header_length(data[128*i + HDR_LNG_LO +: 4]) : left;
-        frame.last[i] = (length == 4'd1);
+        start[i] = (left == 4'd0);
+        length = start[i] ? header_length(data[128*i + HDR_LNG_LO +: 4]) : left;
+        last[i] = (length == 4'd1);
         left = length - 4'd1;
       end
     end
-    frame.rem = left;
-    return frame;
+    return {start, last, left};
   endfunction
 
   function automatic logic [127:0] flow_flit(input logic [5:0] cmd, input logic flag_a,
@@ -161,26 +152,36 @@ module rru_tx_pipe
   // Declarations
   // ==========================================================================
 
-  logic         word_taken;
+  logic         word_fresh;
+  logic [1:0]   wait_valid;
+  logic [255:0] wait_data;
+  logic [1:0]   wait_valid_next;
+  logic         head_waiting;
+  logic [1:0]   head_valid;
+  logic [255:0] head_data;
+  frame_t       head_frame;
+  logic [3:0]   length0;
+  logic [3:0]   length1;
+  logic         cover0;
+  logic         cover1;
+  logic         go;
   logic [1:0]   word_valid;
   logic [1:0]   word_count;
-  frame_t       word_frame;
-  logic [3:0]   rem;
+  logic         word_all;
   logic [2:0]   seq;
   logic [2:0]   seq_flit1;
+  logic [9:0]   frp_flit1;
+  logic [3:0]   rem;
   logic [127:0] stamped0;
   logic [127:0] stamped1;
+  logic [127:0] lane_first;
   logic         stamp;
   logic         hold;
   logic         flush;
 
-  logic [3:0]   rem_after;
-  logic [4:0]   need;
-  logic [8:0]   tokens_after;
-  logic [9:0]   used;
-  logic [10:0]  used_after;
-  logic         tokens_ok;
-  logic         room_ok;
+  logic [9:0]   free;
+  logic [16:0]  covered;
+  logic         header_hold;
   logic         ready_next;
 
   logic         reading;
@@ -209,6 +210,15 @@ module rru_tx_pipe
   logic [7:0]   sent_rtc;
   logic         owed;
   logic         train_insert;
+  logic         answer_insert;
+  logic         answer_in_flight;
+  logic         e2_next_answer;
+  logic         e2_answer;
+  logic         e3_answer;
+  logic         e4_answer;
+  logic         e5_answer;
+  logic         skid_answer;
+  logic         output_answer;
   logic         pret_insert;
 
   logic         e2_load;
@@ -269,44 +279,105 @@ module rru_tx_pipe
   logic [7:0]   latency_count;
 
   // ==========================================================================
-  // Boundary word and stamping
+  // Input word and waiting word
   // ==========================================================================
 
-  // A word that arrives while req_ready is high was checked against the
-  // token and room rule a cycle earlier, so it is stamped unconditionally
-  // once the pipeline moves.
-  assign word_valid[0] = in_valid[0] & ~word_taken;
-  assign word_valid[1] = in_valid[0] & in_valid[1] & ~word_taken;
-  assign word_count = {1'b0, word_valid[0]} + {1'b0, word_valid[1]};
+  // The boundary register takes a word whenever req_ready is high, which is
+  // decided a cycle before the word is seen. A word that cannot leave whole
+  // is therefore moved into the waiting register, and req_ready stays low
+  // while that register is in use.
 
   assign hold = skid_valid;
   assign flush = replay_start | link_clear;
   assign replay_busy = replay_start | reading | read_done;
-  assign stamp = link_up & ~link_clear & ~replay_busy & ~hold & word_valid[0];
+  assign go = link_up & ~link_clear & ~replay_busy & ~hold;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_taken <= 1'b1;
-    end else if (link_clear) begin
-      word_taken <= 1'b1;
+    if (!rst_n || link_clear) begin
+      word_fresh <= 1'b0;
     end else if (req_ready) begin
-      word_taken <= 1'b0;
-    end else if (stamp) begin
-      word_taken <= 1'b1;
+      word_fresh <= 1'b1;
+    end else if (!head_waiting) begin
+      word_fresh <= 1'b0;
     end
   end
 
-  assign word_frame = frame_word(rem, word_valid, in_data);
-  assign seq_flit1 = seq + {2'd0, word_frame.last[0]};
+  assign head_waiting = wait_valid != 2'b00;
 
   always_comb begin
-    stamped0 = in_data[127:0];
-    stamped1 = in_data[255:128];
-    if (word_frame.last[0]) begin
-      stamped0 = stamp_tail(in_data[127:0], wr + 10'd1, seq);
+    if (head_waiting) begin
+      head_valid = wait_valid;
+      head_data = wait_data;
+    end else begin
+      head_valid[0] = word_fresh & in_valid[0];
+      head_valid[1] = word_fresh & in_valid[0] & in_valid[1];
+      head_data = in_data;
     end
-    if (word_frame.last[1]) begin
-      stamped1 = stamp_tail(in_data[255:128], wr + 10'd2, seq_flit1);
+  end
+
+  // ==========================================================================
+  // Token and room check at each header
+  // ==========================================================================
+
+  // A header leaves only when tokens and free slots cover its whole packet,
+  // and a header in flit 1 also the flit ahead of it. Every count is
+  // compared from the registers alone, so the header only selects a result.
+  assign free = 10'd512 - (wr - ack);
+
+  always_comb begin
+    for (int k = 0; k < 17; k++) begin
+      covered[k] = (tokens >= 8'(k)) & (free >= 10'(k));
+    end
+  end
+
+  assign head_frame = frame_word(rem, head_valid, head_data);
+  assign length0 = header_length(head_data[HDR_LNG_LO +: 4]);
+  assign length1 = header_length(head_data[128 + HDR_LNG_LO +: 4]);
+
+  // Headers also wait while a TRAIN answer is due, so that it finds a gap
+  // between packets.
+  assign header_hold = train_answer;
+  assign cover0 = ~head_frame.start[0] | (covered[{1'b0, length0}] & ~header_hold);
+  assign cover1 = ~head_frame.start[1] | (covered[{1'b0, length1} + {4'd0, head_valid[0]}] & ~header_hold);
+
+  assign word_valid[0] = go & head_valid[0] & cover0;
+  assign word_valid[1] = go & head_valid[1] & cover1 & (word_valid[0] | ~head_valid[0]);
+  assign word_count = {1'b0, word_valid[0]} + {1'b0, word_valid[1]};
+  assign word_all = word_valid == head_valid;
+  assign stamp = word_valid != 2'b00;
+
+  // Flits that stay go to, or remain in, the waiting register
+  assign wait_valid_next = head_valid & ~word_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_clear) begin
+      wait_valid <= 2'b00;
+    end else begin
+      wait_valid <= wait_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!head_waiting) begin
+      wait_data <= in_data;
+    end
+  end
+
+  // ==========================================================================
+  // Stamping
+  // ==========================================================================
+
+  assign seq_flit1 = seq + {2'd0, word_valid[0] & head_frame.last[0]};
+  assign frp_flit1 = wr + (word_valid[0] ? 10'd2 : 10'd1);
+
+  always_comb begin
+    stamped0 = head_data[127:0];
+    stamped1 = head_data[255:128];
+    if (head_frame.last[0]) begin
+      stamped0 = stamp_tail(head_data[127:0], wr + 10'd1, seq);
+    end
+    if (head_frame.last[1]) begin
+      stamped1 = stamp_tail(head_data[255:128], frp_flit1, seq_flit1);
     end
   end
 
@@ -317,39 +388,19 @@ module rru_tx_pipe
       seq <= '0;
     end else if (stamp) begin
       wr <= wr + {8'd0, word_count};
-      rem <= word_frame.rem;
-      seq <= seq_flit1 + {2'd0, word_frame.last[1]};
+      rem <= word_all ? head_frame.rem : 4'd0;
+      seq <= seq_flit1 + {2'd0, word_valid[1] & head_frame.last[1]};
     end
   end
 
-  assign tokens_spent = stamp ? word_count : 2'd0;
+  assign tokens_spent = word_count;
 
   // ==========================================================================
   // Request ready
   // ==========================================================================
 
-  // The rule is applied to the state after the boundary word. While
-  // req_ready is high, a further word may arrive unseen at this edge, so the
-  // margin then covers that word as well: two flits, and a following packet
-  // that may start in flit 1 of it.
-  assign rem_after = word_frame.rem;
-
-  always_comb begin
-    if (req_ready) begin
-      need = (rem_after >= 4'd4) ? {1'b0, rem_after} : 5'd12;
-    end else begin
-      need = (rem_after >= 4'd2) ? {1'b0, rem_after} : 5'd10;
-    end
-  end
-
-  assign tokens_after = {1'b0, tokens} - {7'd0, word_count};
-  assign used = wr - ack;
-  assign used_after = {1'b0, used} + {9'd0, word_count};
-  assign tokens_ok = ~tokens_after[8] & (tokens_after >= {4'd0, need});
-  assign room_ok = (used_after + {6'd0, need}) <= 11'd512;
-
   assign ready_next = link_up & ~link_clear & ~replay_start_next & ~reading_next & ~read_issue
-                    & ~skid_next & tokens_ok & room_ok;
+                    & ~skid_next & (wait_valid_next == 2'b00);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -443,12 +494,14 @@ module rru_tx_pipe
   end
 
   // Retry buffer pins
-  assign bank0_write = stamp & (wr[0] ? word_valid[1] : word_valid[0]);
-  assign bank1_write = stamp & (wr[0] ? word_valid[0] : word_valid[1]);
+  // The first flit that leaves goes to slot wr, a second one to wr + 1
+  assign lane_first = word_valid[0] ? stamped0 : stamped1;
+  assign bank0_write = wr[0] ? (word_valid[0] & word_valid[1]) : stamp;
+  assign bank1_write = wr[0] ? stamp : (word_valid[0] & word_valid[1]);
   assign bank0_enable = bank0_write | read_issue;
   assign bank1_enable = bank1_write | read_issue;
-  assign bank0_wdata = wr[0] ? stamped1 : stamped0;
-  assign bank1_wdata = wr[0] ? stamped0 : stamped1;
+  assign bank0_wdata = wr[0] ? stamped1 : lane_first;
+  assign bank1_wdata = wr[0] ? lane_first : stamped1;
 
   assign read_word = read_swap ? {bank0_rdata, bank1_rdata} : {bank1_rdata, bank0_rdata};
 
@@ -462,7 +515,20 @@ module rru_tx_pipe
   end
 
   assign owed = (returned_rrp != sent_rrp) | (returned_rtc != sent_rtc);
-  assign train_insert = ~link_up & ~link_clear & train_request & ~hold;
+  // A TRAIN goes every 16 cycles in retrain, and once as the answer to a
+  // TRAIN of the recorded number while up, between packets
+  assign answer_insert = link_up & ~link_clear & train_answer & ~answer_in_flight & ~replay_busy & ~hold
+                       & ~stamp & (rem == 4'd0) & (e2_valid == 2'b00);
+
+  // One answer at a time: the replay after it drops the stages behind E1
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_clear || replay_start) begin
+      answer_in_flight <= 1'b0;
+    end else if (answer_insert) begin
+      answer_in_flight <= 1'b1;
+    end
+  end
+  assign train_insert = (~link_up & ~link_clear & train_request & ~hold) | answer_insert;
   assign train_sent = train_insert;
 
   // A PRET goes only between packets of the top. A word in E2 carries the
@@ -481,6 +547,7 @@ module rru_tx_pipe
     e2_next_last = 2'b00;
     e2_next_frame = 1'b0;
     e2_next_first = 1'b0;
+    e2_next_answer = 1'b0;
     if (replay_start) begin
       e2_next_data[127:0] = flow_flit(CMD_IRTRY, marker_retry, 1'b1);
       e2_next_valid = 2'b01;
@@ -494,15 +561,19 @@ module rru_tx_pipe
     end else if (stamp) begin
       e2_next_data = {stamped1, stamped0};
       e2_next_valid = word_valid;
-      e2_next_start = word_frame.start;
-      e2_next_last = word_frame.last;
+      e2_next_start = head_frame.start & word_valid;
+      e2_next_last = head_frame.last & word_valid;
     end else if (train_insert) begin
-      e2_next_data[127:0] = flow_flit(CMD_TRAIN, 1'b1, train_heard);
+      e2_next_data[127:0] = flow_flit(CMD_TRAIN, ~link_up, train_heard | link_up);
+      e2_next_data[24:23] = train_number;
+      e2_next_data[26:25] = train_echo;
+      e2_next_answer = link_up;
       e2_next_valid = 2'b01;
       e2_next_start = 2'b01;
       e2_next_last = 2'b01;
     end else if (pret_insert) begin
       e2_next_data[127:0] = flow_flit(CMD_PRET, 1'b0, 1'b0);
+      e2_next_data[TAIL_FRP_LO +: 10] = wr;
       e2_next_valid = 2'b01;
       e2_next_start = 2'b01;
       e2_next_last = 2'b01;
@@ -526,6 +597,7 @@ module rru_tx_pipe
       e2_last <= e2_next_last;
       e2_frame <= e2_next_frame;
       e2_first <= e2_next_first;
+      e2_answer <= e2_next_answer;
     end
   end
 
@@ -582,6 +654,7 @@ module rru_tx_pipe
       e3_start <= e3_next_start;
       e3_last <= e3_next_last;
       e3_first <= e2_first;
+      e3_answer <= e2_answer;
     end
   end
 
@@ -591,9 +664,16 @@ module rru_tx_pipe
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      term0[j] = ^(e3_data[127:0] & FLIT_MATRIX[j]);
-      term1[j] = ^(e3_data[255:128] & FLIT_MATRIX[j]);
-      term_word[j] = ^(e3_data & WORD_MATRIX[j]);
+      term0[j] = ^(e3_data[127:0] & FLIT_MATRIX[j*128 +: 128]);
+      term1[j] = ^(e3_data[255:128] & FLIT_MATRIX[j*128 +: 128]);
+    end
+  end
+
+  // The word term reuses the flit 0 term, which costs depth but saves a
+  // second 256-bit XOR matrix.
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      term_word[j] = ^(term0 & SHIFT128_MATRIX[j*32 +: 32]) ^ term1[j];
     end
   end
 
@@ -611,6 +691,7 @@ module rru_tx_pipe
       e4_start <= e3_start;
       e4_last <= e3_last;
       e4_first <= e3_first;
+      e4_answer <= e3_answer;
       e4_term0 <= term0;
       e4_term1 <= term1;
       e4_term_word <= term_word;
@@ -623,8 +704,8 @@ module rru_tx_pipe
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      crc_times128[j] = ^(crc_value & SHIFT128_MATRIX[j]);
-      crc_times256[j] = ^(crc_value & SHIFT256_MATRIX[j]);
+      crc_times128[j] = ^(crc_value & SHIFT128_MATRIX[j*32 +: 32]);
+      crc_times256[j] = ^(crc_value & SHIFT256_MATRIX[j*32 +: 32]);
     end
   end
 
@@ -680,6 +761,7 @@ module rru_tx_pipe
     if (!hold) begin
       e5_data <= e5_next_data;
       e5_first <= e4_first;
+      e5_answer <= e4_answer;
     end
   end
 
@@ -711,12 +793,18 @@ module rru_tx_pipe
     if (!skid_valid) begin
       skid_data <= e5_data;
       skid_first <= e5_first;
+      skid_answer <= e5_answer;
     end
   end
 
   assign fifo_write = ~flush & ~fifo_full & (skid_valid | (e5_valid != 2'b00));
   assign fifo_data = skid_valid ? skid_data : e5_data;
   assign output_first = skid_valid ? skid_first : e5_first;
+  assign output_answer = skid_valid ? skid_answer : e5_answer;
+
+  // The replay that follows a TRAIN answer starts once the answer is in
+  // the FIFO, because the replay start drops the words behind E1.
+  assign answer_done = fifo_write & output_answer;
 
   // ==========================================================================
   // Replay latency
