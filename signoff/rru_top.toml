@@ -48,3 +48,10 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Scan ports in functional mode, at 30% of their chain clock's period
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
