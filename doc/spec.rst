@@ -477,7 +477,7 @@ Order between ports is taken where a header enters the window's first
 compare stage. A request that enters it after a posted write to the same
 block waits until that write's entry retires, also while the write is
 still in a compare stage. A header from a port that is open and idle enters
-the first compare stage a fixed two cycles after its beat is registered, so
+the first compare stage one cycle after its beat is registered, so
 between open ports a request accepted one or more cycles after a posted
 write keeps its place behind it. A posted write that still waits at its own
 ingress holds no request of another port. Requests of different ports that

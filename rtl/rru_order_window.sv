@@ -49,7 +49,7 @@ module rru_order_window #(
   logic         [ENTRIES-1:0][9:0]  slot;
 
   // ------------------------------------------------------------------------
-  // First compare stage: every live entry against every query
+  // First compare stage: every entry in use against every query
   // ------------------------------------------------------------------------
   logic [PORTS-1:0]       stage_valid;
   logic [PORTS-1:0]       stage_follows;
@@ -65,7 +65,7 @@ module rru_order_window #(
     for (int p = 0; p < PORTS; p++) begin
       entry_hit[p] = 1'b0;
       for (int i = 0; i < ENTRIES; i++)
-        if (state[i] == ENTRY_LIVE && fold[i] == query_fold[p])
+        if (state[i] != ENTRY_FREE && fold[i] == query_fold[p])
           entry_hit[p] = 1'b1;
     end
   end
@@ -201,7 +201,8 @@ module rru_order_window #(
   assign scan_distance = link_ack_ptr[scan_link] - slot[scan];
   assign scan_retire   = scan_state == ENTRY_LIVE && link_up[scan_link]
                          && !link_retrain[scan_link] && scan_distance[9:8] == 2'b00;
-  assign scan_report   = scan_state == ENTRY_ERROR && !error_busy;
+  assign scan_report   = scan_state == ENTRY_ERROR && !error_busy && link_up[scan_link]
+                         && !link_retrain[scan_link];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,7 +244,8 @@ module rru_order_window #(
   // Entry states
   // ------------------------------------------------------------------------
   // Entries of a link in retrain are lost: every live one turns into an
-  // error report at once, before the link's ack restarts from zero.
+  // error report at once, before the link's ack restarts from zero. The
+  // reports go out once the link is up again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < ENTRIES; i++)

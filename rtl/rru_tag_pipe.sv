@@ -185,12 +185,11 @@ module rru_tag_pipe
   // Bank arbitration
   // ------------------------------------------------------------------------
   // The clear runs first after a reset. Otherwise a write-back takes the
-  // cycle after its read, and retire reads alternate with request writes
-  // and walk accesses when both wait.
+  // cycle after its read, then a walk access, and retire reads alternate
+  // with request writes when both wait.
   logic [1:0] retire_wait;
   logic       retire_turn;
   logic       retire_wanted;
-  logic       other_wanted;
   logic       walk_read_wanted;
   logic       walk_zero_wanted;
   logic       grant_retire;
@@ -202,7 +201,6 @@ module rru_tag_pipe
   assign retire_wanted    = candidate_valid && retire_wait == 2'd0;
   assign walk_read_wanted = phase == PHASE_WALK && step == STEP_READ && !link_down;
   assign walk_zero_wanted = phase == PHASE_WALK && step == STEP_ZERO;
-  assign other_wanted     = queue_count != 2'd0 || walk_read_wanted || walk_zero_wanted;
 
   always_comb begin
     grant_retire    = 1'b0;
@@ -210,14 +208,14 @@ module rru_tag_pipe
     grant_walk_read = 1'b0;
     grant_walk_zero = 1'b0;
     if (bank_free) begin
-      if (retire_wanted && (retire_turn || !other_wanted))
-        grant_retire = 1'b1;
-      else if (queue_count != 2'd0)
-        grant_request = 1'b1;
-      else if (walk_read_wanted)
+      if (walk_read_wanted)
         grant_walk_read = 1'b1;
       else if (walk_zero_wanted)
         grant_walk_zero = 1'b1;
+      else if (retire_wanted && (retire_turn || queue_count == 2'd0))
+        grant_retire = 1'b1;
+      else if (queue_count != 2'd0)
+        grant_request = 1'b1;
     end
   end
 
@@ -228,7 +226,7 @@ module rru_tag_pipe
     end else begin
       if (grant_retire)
         retire_turn <= 1'b0;
-      else if (bank_free && other_wanted)
+      else if (grant_request)
         retire_turn <= 1'b1;
       if (grant_retire)
         retire_wait <= 2'd2;
