@@ -20,7 +20,7 @@ all: ci
 ci: bench flow-ci early
 
 bench:
-	$(SIGNOFF) run signoff/rru_link.toml -j $(JOBS) --only lock,design,bench --out build/signoff/ci_rru_link
+	$(SIGNOFF) run signoff/rru_link.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_rru_link
 	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/ci_rru_top
 
 early: flow-ci synth-rru_top

@@ -77,6 +77,32 @@ writer only after both synchronizers, 4.6 to 6.8 ns, against 1.28 ns a
 word, so the transmit FIFO needs six entries to carry line rate at every
 clock phase.
 
+1.4 Size
+--------
+
+The first synthesis counts are given below, with ``CROSSING_DEPTH`` of 6.
+Counts are those of the flow's synthesis, buffers and inverters included.
+
+==========  ========  =======  ========================================
+Level       Cells     Flops    Run
+==========  ========  =======  ========================================
+rru_link    29,476    8,611    first synthesis, runs/2026-12-24-rru_link-place
+rru_top     72,978    17,800   fixed check pipeline, top alone
+==========  ========  =======  ========================================
+
+The partition is planned at about 30,000 cells instead of 24,000. The
+retry-buffer checker holds up to five words for the CRC decision and both
+FIFOs hold six 256-bit words, which the first estimate left out. Eight
+partitions and the top come to about 309,000 cells against the first
+estimate of 209,000. Depth 5 would save about 950 cells a partition, about
+2% of the total, and would carry line rate only at a favourable phase, so
+depth 6 is kept. The top's count is above its sign-off bound and is still
+being reduced without cutting function: its storage alone is about 17,800
+flops, against 9,000 in the plan, because the check pipeline needs three
+256-bit stages in each ingress and three in each egress, and the
+only scan flop of the kit has an inverted output, which costs an inverter
+on every plain copy.
+
 2 Packet formats
 ================
 
