@@ -245,7 +245,9 @@ packet, and at least 50 flits for line rate. Flow packets carry zero, which is n
 ------------
 
 The top offers a word on ``req_data`` with ``req_valid``. ``req_valid`` is
-``2'b01`` (flit 0 only) or ``2'b11``. The link accepts the word in a cycle
+``2'b11``, ``2'b01`` when flit 0 is the last flit of a packet, or ``2'b10``
+when flit 1 is the first flit of a packet. The empty slot is sent as a NULL
+flit, so no NULL flit stands inside a packet. The link accepts the word in a cycle
 in which ``req_ready`` is high. ``req_ready`` is a register, high when no
 replay, retrain or reset is active and the link's input register will be
 free in the next cycle. It is also low while the transmit pipeline is held
@@ -407,7 +409,9 @@ retrain, or from the cycle in which the link sends its first TRAIN with
 flag 22, whichever is later. The far end sends nothing else before it has
 received that TRAIN, so no word is lost at link-up.
 
-While up, a TRAIN with the recorded number and flag 21 set means that the
+While up, a TRAIN with the recorded number and flag 22 clear also starts
+a retrain, because in an ordered stream it cannot be a late copy. A TRAIN
+with the recorded number, flag 21 and flag 22 set means that the
 far end did not receive the link's flag-22 TRAIN. The link answers it with
 one TRAIN (flag 21 clear, flag 22 set, echo) and then replays from ``ack``.
 Answers go out one at a time, and each counts once it is in the tx FIFO. A

@@ -15,7 +15,7 @@
 //                      replay has been followed by a good packet
 //   withhold_rrp       keep sending the rrp of the moment it was set (0)
 //   withhold_rtc       keep sending the rtc of the moment it was set (0)
-//   mem                rru_memory handle, may be shared by several far ends
+//   mem                rru_memory handle, one may serve several far ends
 //   reference          rru_ref_model handle, checks execution order (null)
 //
 //   corrupt_rx(n, k)   bad CRC on n response packets, after k good ones
@@ -27,8 +27,16 @@
 //   start_retrain()    enter retrain, discarding pending work
 //   delay_tag(tag, n)  hold the response of this tag n extra cycles
 //   hold_responses     send no responses while set (0)
+//   train_interval     rx_clk cycles between TRAIN words in retrain (16)
+//   first_train_delay  rx_clk cycles from retrain entry to the first TRAIN (0)
+//   prompt_train       answer the first TRAIN of a retrain at once (0)
+//   late_trains        copies of the last TRAIN sent right after link-up (0)
+//   drop_train22(n)    next n flag-22 TRAINs received taken as bad
+//   send_late_train()  send one copy of the last retrain TRAIN while up
 //
 //   up                 link trained on this side
+//   sent_final         a TRAIN with flag 22 sent in the latest retrain
+//   number, peer_number   own retrain number and the design's
 //   violations         protocol faults found in the design's stream
 //   link_errors        CRC, framing and sequence errors received
 //   tx_cycles          tx_clk cycles, tx_flits flits of request packets
@@ -42,8 +50,13 @@
 //   replay_gap         tx_clk cycles from the last marker to the next word
 //   replay_span        tx_clk cycles, first to last replayed word, last replay
 //   replay_start       pointer of the first packet after the last marker
+//   first_replay_word  flits of the first word after the last marker
 //   requests_done      requests executed, responses_sent responses sent
-//   retrains, replays_sent, retries_received, duplicates
+//   retrains, replays_sent, retries_received, duplicates, train_answers
+//   design_trains      TRAIN words received, design_answers those with
+//                      flag 21 clear received while up
+//   train_number_reused   retrains started by a TRAIN with the recorded
+//                      number and flag 22 clear
 //   cut_packets        packets cut short by a replay or retrain start
 //   retry_sent_time    time the last IRTRY with a retry request left
 //   last_error_time    time the last corrupted packet's last word left
@@ -79,6 +92,10 @@ module rru_far_end #(
   int  gap_percent    = 0;
   int  null_percent   = 0;
   int  retry_limit    = 16;
+  int  train_interval = 16;
+  int  first_train_delay = 0;
+  int  late_trains    = 0;
+  bit  prompt_train;
   bit  truncate_replay;
   bit  strict         = 1;
   bit  withhold_rrp;
@@ -102,9 +119,11 @@ module rru_far_end #(
   int  corrupt_rx_flow_count;
   int  drop_rx_count;
   int  corrupt_tx_count;
+  int  drop_train22_count;
   bit  retry_request_pending;
   bit  bad_rrp_pending;
   bit  retrain_pending;
+  bit  late_train_pending;
   int  tag_delay [int];
 
   // ==========================================================================
@@ -112,6 +131,7 @@ module rru_far_end #(
   // ==========================================================================
 
   bit      up;
+  bit      sent_final;
   int      violations;
   int      link_errors;
   longint  tx_cycles;
@@ -131,6 +151,7 @@ module rru_far_end #(
   longint  replay_span;
   int      replay_start = -1;
   bit      replay_start_wait;
+  logic [255:0] first_replay_word;
   int      requests_done;
   int      responses_sent;
   int      retrains;
@@ -138,6 +159,10 @@ module rru_far_end #(
   int      retries_received;
   int      duplicates;
   int      cut_packets;
+  int      train_answers;
+  int      design_trains;
+  int      design_answers;
+  int      train_number_reused;
   realtime retry_sent_time;
   realtime last_error_time;
 
@@ -151,48 +176,56 @@ module rru_far_end #(
   } response_t;
 
   // transmit side, toward the design
-  flit_t     tx_buffer [512];
-  int        tx_buffer_first [512];
-  bit        tx_buffer_last [512];
-  int        wr;
-  int        ack;
-  int        send_pointer;
-  int        tokens;
-  int        last_rtc;
-  int        tx_seq;
-  bit        replaying;
-  int        replay_pointer;
-  int        replay_end;
-  bit        marker_pending;
-  int        retry_count;
-  longint    last_marker_sent;
-  response_t responses [$];
-  bit        packet_drop;
-  bit        packet_corrupt;
-  int        sent_rrp = 0;
-  int        sent_rtc = 0;
-  longint    sent_rtc_total;
+  flit_t       tx_buffer [512];
+  logic [31:0] tx_buffer_crc [512];
+  bit          tx_buffer_last [512];
+  int          wr;
+  int          ack;
+  int          send_pointer;
+  int          tokens;
+  int          last_rtc;
+  int          tx_seq;
+  bit          replaying;
+  int          replay_pointer;
+  int          replay_end;
+  bit          marker_pending;
+  int          retry_count;
+  longint      last_marker_sent;
+  response_t   responses [$];
+  bit          packet_drop;
+  bit          packet_corrupt;
+  int          sent_rrp = 0;
+  int          sent_rtc = 0;
+  longint      sent_rtc_total;
 
   // receive side, from the design
-  bit        rx_error;
-  int        last_frp;
-  int        rx_seq;
-  longint    rx_rtc_total;
-  longint    accepted_total;
-  flit_q_t   framing;
-  bit        design_replay;
-  flit_t     seen [1024];
-  bit        boundary [1024];
-  longint    replay_first_cycle = -1;
-  bit        replay_wait_first;
-  longint    replay_last_cycle;
+  bit          rx_error;
+  int          last_frp;
+  int          rx_seq;
+  longint      rx_rtc_total;
+  longint      accepted_total;
+  flit_t       frame [9];
+  int          frame_count;
+  int          frame_lng;
+  logic [31:0] frame_crc;
+  bit          design_replay;
+  bit          pret_in_replay;
+  flit_t       seen [1024];
+  bit          boundary [1024];
+  longint      replay_first_cycle = -1;
+  bit          replay_wait_first;
+  longint      replay_last_cycle;
 
-  // retrain handshake
-  bit        heard;
-  bit        heard_final;
-  bit        sent_final;
-  int        train_timer;
-  int        train_rtc;
+  // retrain handshake, section 3.5
+  logic [1:0]  number;
+  logic [1:0]  peer_number;
+  bit          train_seen;
+  bit          got_final;
+  bit          sent_flag22;
+  bit          reply_owed;
+  int          late_left;
+  int          train_timer;
+  int          train_rtc;
 
   initial begin
     if (mem == null)
@@ -237,6 +270,14 @@ module rru_far_end #(
     excuse            = 1;
   endtask
 
+  task automatic drop_train22(int n = 1);
+    drop_train22_count += n;
+  endtask
+
+  task automatic send_late_train();
+    late_train_pending = 1;
+  endtask
+
   task automatic request_retry();
     retry_request_pending = 1;
     excuse                = 1;
@@ -258,13 +299,17 @@ module rru_far_end #(
   // Retrain
   // ==========================================================================
 
-  function automatic void enter_retrain(bit heard_one);
+  function automatic void clear_link(bit by_train);
+    if (grant < 9)
+      violation($sformatf("grant of %0d flits covers no whole packet", grant));
     up             = 0;
-    retrains++;
-    heard          = heard_one;
-    heard_final    = 0;
     sent_final     = 0;
-    train_timer    = 0;
+    train_seen     = by_train;
+    got_final      = 0;
+    sent_flag22    = 0;
+    reply_owed     = 0;
+    late_left      = 0;
+    train_timer    = first_train_delay;
     wr             = 0;
     ack            = 0;
     send_pointer   = 0;
@@ -282,23 +327,87 @@ module rru_far_end #(
     rx_rtc_total   = longint'(grant);
     accepted_total = 0;
     design_replay  = 0;
+    pret_in_replay = 0;
     sent_rrp       = 0;
     sent_rtc       = grant % 256;
     sent_rtc_total = longint'(grant);
+    frame_count    = 0;
     retry_request_pending = 0;
-    bad_rrp_pending = 0;
-    framing.delete();
+    bad_rrp_pending       = 0;
+    late_train_pending    = 0;
     responses.delete();
     foreach (boundary[i])
       boundary[i] = 0;
     boundary[0] = 1;
   endfunction
 
-  function automatic void check_up();
-    if (!up && heard_final && sent_final) begin
-      up       = 1;
-      tokens   = train_rtc;
-      last_rtc = train_rtc;
+  // The number advances at every entry. A TRAIN that starts the retrain
+  // counts as received in it.
+  function automatic void enter_retrain(bit by_train);
+    retrains++;
+    number = number + 2'd1;
+    clear_link(by_train);
+  endfunction
+
+  function automatic void link_up();
+    up          = 1;
+    tokens      = train_rtc;
+    last_rtc    = train_rtc;
+    train_seen  = 0;
+    got_final   = 0;
+    sent_flag22 = 0;
+    reply_owed  = 0;
+    late_left   = late_trains;
+  endfunction
+
+  // A good TRAIN from the design, in flit 0 or framed while up
+  function automatic void train_received(flit_t f);
+    logic [1:0] peer = train_number(f);
+    design_trains++;
+    if (f[63:27] != '0 || f[20:10] != '0 || tail_frp(f) != '0 || tail_seq(f) != '0 || f[95])
+      violation($sformatf("TRAIN fields not zero: %032h", f));
+    if (f[21] && int'(tail_rtc(f)) != RX_GRANT % 256)
+      violation($sformatf("TRAIN in retrain carries rtc %0d, grant is %0d", tail_rtc(f), RX_GRANT));
+
+    if (!up) begin
+      if (f[22] && drop_train22_count > 0) begin
+        drop_train22_count--;
+        return;
+      end
+      if (!train_seen || peer != peer_number) begin
+        train_seen  = 1;
+        peer_number = peer;
+        got_final   = 0;
+        sent_flag22 = 0;
+        if (prompt_train)
+          train_timer = 0;
+      end
+      if (f[22] && train_echo(f) == number) begin
+        got_final = 1;
+        train_rtc = int'(tail_rtc(f));
+        if (sent_flag22)
+          link_up();
+      end
+      return;
+    end
+
+    // Every TRAIN of a retrain after the flag-22 one that brought this side
+    // up carries flag 22, so one with the recorded number and flag 22 clear
+    // is a new retrain whose number came back to the recorded value (a core
+    // reset of the design).
+    if (peer != peer_number || (f[21] && !f[22])) begin
+      if (!f[21])
+        violation($sformatf("TRAIN with a new retrain number %0d and flag 21 clear", peer));
+      if (peer == peer_number)
+        train_number_reused++;
+      enter_retrain(1);
+      peer_number = peer;
+    end else if (f[21]) begin
+      reply_owed = 1;
+    end else begin
+      design_answers++;
+      if (!f[22] || train_echo(f) != number)
+        violation($sformatf("TRAIN answer without flag 22 or with echo %0d, own number %0d", train_echo(f), number));
     end
   endfunction
 
@@ -323,15 +432,19 @@ module rru_far_end #(
     last_rtc = rtc;
   endfunction
 
-  function automatic void link_error(string kind, bit cut = 0);
-    link_errors++;
-    if (strict && excuse == 0 && !cut)
-      violation($sformatf("%s error in the design's stream", kind));
-    framing.delete();
+  function automatic void enter_error();
+    frame_count = 0;
     if (!rx_error) begin
       rx_error       = 1;
       marker_pending = 1;
     end
+  endfunction
+
+  function automatic void link_error(string kind, bit cut = 0);
+    link_errors++;
+    if (strict && excuse == 0 && !cut)
+      violation($sformatf("%s error in the design's stream", kind));
+    enter_error();
   endfunction
 
   // ==========================================================================
@@ -366,65 +479,81 @@ module rru_far_end #(
 
   // A replay or a retrain that starts inside a packet leaves it short, and
   // its marker or TRAIN is then framed as data of that packet.
-  function automatic bit cut_short(flit_q_t p);
-    for (int i = 1; i < p.size(); i++)
-      if ((good_single(p[i], CMD_IRTRY) && p[i][FLAG_START]) || good_single(p[i], CMD_TRAIN))
+  function automatic bit cut_short();
+    for (int i = 1; i < frame_lng; i++)
+      if ((good_flow(frame[i], CMD_IRTRY) && frame[i][FLAG_START]) || good_flow(frame[i], CMD_TRAIN))
         return 1;
     return 0;
   endfunction
 
-  function automatic void receive_packet(flit_q_t p);
-    logic [5:0] cmd = hdr_cmd(p[0]);
-    flit_t      last = p[p.size() - 1];
+  function automatic void flow_received(flit_t f);
+    logic [5:0] cmd = hdr_cmd(f);
+    int         frp = int'(tail_frp(f));
+    tx_flow++;
+    if (f[63:23] != '0 || f[20:10] != '0 || f[95] || (cmd == CMD_PRET && f[22:21] != '0))
+      violation($sformatf("flow packet fields not zero: %032h", f));
+    if (tail_seq(f) != '0 || (cmd == CMD_IRTRY && frp != 0))
+      violation($sformatf("flow packet with seq or frp set: %032h", f));
+
+    // PRET frp is the design's wr, so a PRET ahead of the last accepted
+    // packet shows a loss
+    if (cmd == CMD_PRET) begin
+      if (wrap(frp - last_frp) != 0 && wrap(frp - last_frp) < 512) begin
+        link_error($sformatf("sequence (PRET frp %0d after %0d)", frp, last_frp));
+        return;
+      end
+      if (frp != last_frp)
+        violation($sformatf("PRET frp %0d behind the last packet %0d", frp, last_frp));
+      if (design_replay)
+        pret_in_replay = 1;
+    end
+    take_returns(f);
+    if (!up)
+      return;
+    if (cmd == CMD_IRTRY && f[FLAG_START]) begin
+      design_replay  = 1;
+      pret_in_replay = 0;
+    end
+    if (cmd == CMD_IRTRY && f[FLAG_RETRY]) begin
+      retries_received++;
+      marker_pending = 1;
+    end
+  endfunction
+
+  function automatic void receive_packet(bit good);
+    logic [5:0] cmd = hdr_cmd(frame[0]);
+    flit_t      last = frame[frame_lng - 1];
     int         frp;
     int         start;
-    bit         bad_crc = !crc_ok(p);
+    flit_q_t    p;
 
     if (!is_flow(cmd) && corrupt_tx_count > 0) begin
       corrupt_tx_count--;
       link_errors++;
-      framing.delete();
-      if (!rx_error) begin
-        rx_error       = 1;
-        marker_pending = 1;
-      end
+      enter_error();
       return;
     end
-    if (bad_crc) begin
-      bit cut = cut_short(p);
+    if (!good) begin
+      bit cut = cut_short();
       cut_packets += cut;
       link_error("CRC", cut);
       return;
     end
-
-    // flow packets
+    if (cmd == CMD_TRAIN) begin
+      train_received(frame[0]);
+      return;
+    end
     if (is_flow(cmd)) begin
-      tx_flow++;
-      if (p[0][63:23] != '0 || p[0][20:10] != '0 || (cmd == CMD_PRET && p[0][22:21] != '0))
-        violation($sformatf("flow packet fields not zero: %032h", p[0]));
-      if (cmd == CMD_TRAIN) begin
-        if (!p[0][FLAG_HEARD])
-          enter_retrain(1);
-        return;
-      end
-      take_returns(last);
-      if (!up)
-        return;
-      if (cmd == CMD_IRTRY && p[0][FLAG_START])
-        design_replay = 1;
-      if (cmd == CMD_IRTRY && p[0][FLAG_RETRY]) begin
-        retries_received++;
-        marker_pending = 1;
-      end
+      flow_received(frame[0]);
       return;
     end
 
     // retry-buffer packets
-    tx_flits += p.size();
+    tx_flits += frame_lng;
     if (tx_first < 0)
       tx_first = tx_cycles;
     frp   = int'(tail_frp(last));
-    start = wrap(frp - p.size());
+    start = wrap(frp - frame_lng);
     if (replay_start_wait) begin
       replay_start_wait = 0;
       replay_start      = start;
@@ -440,14 +569,17 @@ module rru_far_end #(
       else if (!boundary[start])
         violation($sformatf("replayed packet starts at %0d, no packet boundary", start));
       else
-        foreach (p[i])
-          if (mask_tail(p[i], i == p.size() - 1) != mask_tail(seen[wrap(start + i)], i == p.size() - 1))
+        for (int i = 0; i < frame_lng; i++)
+          if (mask_tail(frame[i], i == frame_lng - 1) != mask_tail(seen[wrap(start + i)], i == frame_lng - 1))
             violation($sformatf("replayed flit at %0d differs", wrap(start + i)));
+      if (pret_in_replay)
+        violation("PRET inside a replay");
+      pret_in_replay = 0;
       take_returns(last);
       return;
     end
     if (int'(tail_seq(last)) != rx_seq) begin
-      link_error("sequence");
+      link_error($sformatf("sequence (seq %0d, expected %0d)", tail_seq(last), rx_seq));
       return;
     end
 
@@ -457,28 +589,31 @@ module rru_far_end #(
       link_error($sformatf("pointer (packet from %0d to %0d after %0d)", start, frp, last_frp));
       return;
     end
-    if (last[95] != 1'b0 || p[0][63:55] != '0)
-      violation($sformatf("reserved bits set in %s", packet_text(p)));
-    foreach (p[i])
-      seen[wrap(start + i)] = p[i];
-    boundary[frp] = 1;
+    if (last[95] != 1'b0 || frame[0][63:55] != '0)
+      violation($sformatf("reserved bits set in a packet with header %016h", frame[0][63:0]));
+    for (int i = 0; i < frame_lng; i++) begin
+      seen[wrap(start + i)] = frame[i];
+      p.push_back(frame[i]);
+    end
+    boundary[frp]  = 1;
     design_replay  = 0;
+    pret_in_replay = 0;
     if (excuse == 2)
       excuse = 0;
     rx_seq         = (rx_seq + 1) & 7;
     last_frp       = frp;
-    accepted_total += p.size();
+    accepted_total += frame_lng;
     if (accepted_total > sent_rtc_total)
       violation($sformatf("%0d flits sent against %0d tokens given", accepted_total, sent_rtc_total));
-    rx_rtc_total += p.size();
+    rx_rtc_total += frame_lng;
     take_returns(last);
     if (up)
       execute(p);
   endfunction
 
-  // Framing across words, in stream order
+  // Framing across words, in stream order, with the CRC folded per flit
   function automatic void receive_flit(flit_t f);
-    if (framing.size() == 0) begin
+    if (frame_count == 0) begin
       if (f == '0) begin
         tx_null++;
         return;
@@ -487,27 +622,28 @@ module rru_far_end #(
         link_error("framing");
         return;
       end
+      frame_lng = hdr_lng(f);
+      frame_crc = '0;
     end
-    framing.push_back(f);
-    if (framing.size() == hdr_lng(framing[0])) begin
-      flit_q_t p = framing;
-      framing.delete();
-      receive_packet(p);
+    frame[frame_count] = f;
+    frame_count++;
+    if (frame_count < frame_lng) begin
+      frame_crc = crc32_fold(frame_crc, f);
+    end else begin
+      flit_t body = f;
+      body[127:96] = '0;
+      frame_count = 0;
+      receive_packet(crc32_fold(frame_crc, body) == f[127:96]);
     end
-  endfunction
-
-  function automatic bit good_single(flit_t f, logic [5:0] cmd);
-    flit_q_t p;
-    p.push_back(f);
-    return hdr_cmd(f) == cmd && hdr_lng(f) == 1 && crc_ok(p);
   endfunction
 
   function automatic void receive_word(logic [255:0] word);
     flit_t f0 = word[127:0];
     flit_t f1 = word[255:128];
+    bit    marker = f1 == '0 && f0[FLAG_START] && good_flow(f0, CMD_IRTRY);
 
     // markers at the port, whatever the framing state
-    if (good_single(f0, CMD_IRTRY) && f0[FLAG_START] && f1 == '0) begin
+    if (marker) begin
       markers++;
       marker_retry      = f0[FLAG_RETRY];
       replay_start_wait = 1;
@@ -520,30 +656,28 @@ module rru_far_end #(
       replay_wait_first  = 0;
       replay_first_cycle = tx_cycles;
       replay_gap         = tx_cycles - marker_cycle;
+      first_replay_word  = word;
     end
 
-    if (!up) begin
-      if (good_single(f0, CMD_TRAIN)) begin
-        heard = 1;
-        if (f0[FLAG_HEARD]) begin
-          heard_final = 1;
-          train_rtc   = int'(tail_rtc(f0));
-        end
-        check_up();
+    // TRAIN in flit 0 acts in every state
+    if (good_flow(f0, CMD_TRAIN)) begin
+      if (frame_count > 0) begin
+        cut_packets++;
+        frame_count = 0;
       end
+      train_received(f0);
       return;
     end
+    if (!up)
+      return;
 
     if (rx_error) begin
-      if (good_single(f0, CMD_TRAIN) && !f0[FLAG_HEARD]) begin
-        enter_retrain(1);
-        return;
-      end
-      if (good_single(f0, CMD_IRTRY) && f0[FLAG_START]) begin
+      if (marker) begin
         rx_error = 0;
-        framing.delete();
+        frame_count = 0;
         take_returns(f0);
-        design_replay = 1;
+        design_replay  = 1;
+        pret_in_replay = 0;
         if (f0[FLAG_RETRY]) begin
           retries_received++;
           marker_pending = 1;
@@ -559,8 +693,10 @@ module rru_far_end #(
 
   always @(posedge tx_clk) begin
     if (!rst_n) begin
-      up = 0;
-      enter_retrain(0);
+      number      = '0;
+      peer_number = '0;
+      clear_link(0);
+      sent_log.delete();
     end else begin
       tx_cycles++;
       if (retrain_pending) begin
@@ -596,19 +732,17 @@ module rru_far_end #(
     return (!withhold_rrp && sent_rrp != last_frp) || (!withhold_rtc && sent_rtc_total != rx_rtc_total);
   endfunction
 
-  // Tail of a packet's last flit, with the returns and CRC of this send
-  function automatic flit_t finish(flit_q_t p, bit corrupt);
+  // Last flit of a packet with the returns of this send and the CRC, from
+  // the CRC of the flits before it
+  function automatic flit_t finish(flit_t last, logic [31:0] crc, bit corrupt);
     int rrp = return_rrp();
     int rtc = return_rtc();
-    flit_t last = p[p.size() - 1];
     if (bad_rrp_pending) begin
       bad_rrp_pending = 0;
       rrp = wrap(rrp - 100);
     end
     last = set_tail(last, 10'(rrp), tail_frp(last), tail_seq(last), 8'(rtc));
-    p[p.size() - 1] = last;
-    seal(p);
-    last = p[p.size() - 1];
+    last[127:96] = crc32_fold(crc, last);
     if (corrupt) begin
       last[96] = ~last[96];
       last_error_time = $realtime;
@@ -616,31 +750,27 @@ module rru_far_end #(
     return last;
   endfunction
 
-  function automatic flit_t single(flit_t f, bit corrupt);
-    flit_q_t p;
-    p.push_back(f);
-    return finish(p, corrupt);
+  function automatic logic [255:0] train_word(bit flag21, bit flag22, int rtc);
+    flit_t f = make_train(flag21, flag22, number, peer_number);
+    f = set_tail(f, '0, '0, '0, 8'(rtc));
+    f[127:96] = single_crc(f);
+    return {128'h0, f};
   endfunction
 
   // Flit at a pointer of the retry buffer, tail filled when it ends a packet
   function automatic flit_t buffered(int pointer, output bit last);
-    int    slot  = pointer & 511;
-    int    first = tx_buffer_first[slot];
-    flit_t f     = tx_buffer[slot];
+    int slot = pointer & 511;
     last = tx_buffer_last[slot];
-    if (last) begin
-      flit_q_t p;
-      for (int q = first; q != wrap(pointer + 1); q = wrap(q + 1))
-        p.push_back(tx_buffer[q & 511]);
-      return finish(p, 0);
-    end
-    return f;
+    if (last)
+      return finish(tx_buffer[slot], tx_buffer_crc[slot], 0);
+    return tx_buffer[slot];
   endfunction
 
   // A response becomes a retry-buffer packet
   function automatic bit start_packet();
-    int pick = -1;
-    int lng;
+    int          pick = -1;
+    int          lng;
+    logic [31:0] crc = '0;
     if (hold_responses)
       return 0;
     foreach (responses[i])
@@ -655,11 +785,13 @@ module rru_far_end #(
       return 0;
     for (int i = 0; i < lng; i++) begin
       flit_t f = responses[pick].flits[i];
+      int    slot = wrap(wr + i) & 511;
       if (i == lng - 1)
         f = set_tail(f, '0, 10'(wrap(wr + lng)), 3'(tx_seq), '0);
-      tx_buffer[wrap(wr + i) & 511]       = f;
-      tx_buffer_first[wrap(wr + i) & 511] = wr;
-      tx_buffer_last[wrap(wr + i) & 511]  = i == lng - 1;
+      tx_buffer[slot]      = f;
+      tx_buffer_crc[slot]  = crc;
+      tx_buffer_last[slot] = i == lng - 1;
+      crc = crc32_fold(crc, f);
     end
     if (log_sent) begin
       logged_t entry;
@@ -687,7 +819,7 @@ module rru_far_end #(
     return 1;
   endfunction
 
-  // Next flit slot of the normal stream
+  // Next flit slot of the normal stream. A PRET carries wr as its frp.
   function automatic flit_t normal_flit(ref int sent, input bit allow_new);
     bit    last;
     flit_t f;
@@ -697,7 +829,9 @@ module rru_far_end #(
           bit bad = corrupt_rx_flow_count > 0;
           if (bad)
             corrupt_rx_flow_count--;
-          return single(make_flow(CMD_PRET, 0, 0), bad);
+          f = make_flow(CMD_PRET, 0, 0);
+          f[83:74] = 10'(wr);
+          return finish(f, '0, bad);
         end
         return '0;
       end
@@ -714,17 +848,13 @@ module rru_far_end #(
     return f;
   endfunction
 
-  function automatic logic [255:0] train_word();
-    flit_t f = make_flow(CMD_TRAIN, 1, heard);
-    f = set_tail(f, '0, '0, '0, 8'(grant % 256));
-    f[127:96] = '0;
-    begin
-      flit_q_t p;
-      p.push_back(f);
-      seal(p);
-      f = p[0];
-    end
-    return {128'h0, f};
+  function automatic void start_replay();
+    replaying      = 1;
+    replay_pointer = ack;
+    replay_end     = wr;
+    send_pointer   = wr;
+    packet_drop    = 0;
+    packet_corrupt = 0;
   endfunction
 
   function automatic logic [255:0] next_word(output bit valid);
@@ -732,19 +862,40 @@ module rru_far_end #(
     int           sent = 0;
     valid = 0;
 
-    // retrain: a TRAIN word every 16 cycles
+    // retrain: a TRAIN word every train_interval cycles
     if (!up) begin
-      if (train_timer == 0) begin
+      if (train_timer <= 0) begin
         valid       = 1;
-        word        = train_word();
-        train_timer = 16;
-        if (heard) begin
-          sent_final = 1;
-          check_up();
+        word        = train_word(1, train_seen, grant);
+        train_timer = train_interval;
+        if (train_seen) begin
+          sent_flag22 = 1;
+          sent_final  = 1;
+          if (got_final)
+            link_up();
         end
       end
       train_timer--;
       return word;
+    end
+
+    // copies of the last retrain TRAIN, as if still on the wire
+    if (late_left > 0 || late_train_pending) begin
+      if (late_left > 0)
+        late_left--;
+      else
+        late_train_pending = 0;
+      valid = 1;
+      return train_word(1, 1, grant);
+    end
+
+    // answer to a TRAIN of this number: one TRAIN, then a replay from ack
+    if (reply_owed && (send_pointer == wr || truncate_replay || replaying)) begin
+      reply_owed = 0;
+      train_answers++;
+      marker_pending = 1;
+      valid = 1;
+      return train_word(0, 1, int'(rx_rtc_total % 256));
     end
 
     // repeated marker while waiting for the design's replay
@@ -766,14 +917,9 @@ module rru_far_end #(
         enter_retrain(0);
         return word;
       end
-      replaying      = 1;
-      replay_pointer = ack;
-      replay_end     = wr;
-      send_pointer   = wr;
-      packet_drop    = 0;
-      packet_corrupt = 0;
+      start_replay();
       valid = 1;
-      return {128'h0, single(make_flow(CMD_IRTRY, rx_error, 1), 0)};
+      return {128'h0, finish(make_flow(CMD_IRTRY, rx_error, 1), '0, 0)};
     end
 
     // retry request alone
@@ -782,7 +928,7 @@ module rru_far_end #(
       retry_count++;
       retry_sent_time = $realtime;
       valid = 1;
-      return {128'h0, single(make_flow(CMD_IRTRY, 1, 0), 0)};
+      return {128'h0, finish(make_flow(CMD_IRTRY, 1, 0), '0, 0)};
     end
 
     // replayed words, NULL after the last flit

@@ -44,7 +44,7 @@ module rru_link_tb;
   real    ring_period = 10.0;
   real    rx_phase;
   real    tx_phase;
-  real    timeout_us = 200.0;
+  real    timeout_us = 60.0;
   real    marker_bound_ns;
 
   // ==========================================================================
@@ -340,6 +340,7 @@ module rru_link_tb;
   // ==========================================================================
 
   flit_q_t rsp_frame;
+  int      markers_at_retrain;
   bit      was_up;
   bit      was_retrain;
   int      retrain_rises;
@@ -438,6 +439,7 @@ module rru_link_tb;
       // link state
       if (link_retrain && !was_retrain) begin
         retrain_rises++;
+        markers_at_retrain = u_far.markers;
         model.retrain(0);
         drop_pending();
       end
@@ -479,7 +481,7 @@ module rru_link_tb;
   end
 
   // ==========================================================================
-  // Steps shared by the tests
+  // Steps common to the tests
   // ==========================================================================
 
   task automatic reset_all(real length_ns = 100.0);
@@ -675,10 +677,16 @@ module rru_link_tb;
     u_far.withhold_rrp = 1;
     traffic(12, MIX_POSTED, 0);
     core_wait(100);
+    if (!((link_wr_ptr - link_ack_ptr) & 10'h001)) begin
+      void'(push_request(CMD_RD, 1, block_address()));
+      generate_left = 0;
+      core_wait(100);
+    end
     replay_by("retry", "odd start");
     core_wait(100);
     if (u_far.replay_start % 2 != 1)
       fail($sformatf("odd-start replay began at pointer %0d", u_far.replay_start));
+    check_first_replay_word("odd start", (link_wr_ptr - link_ack_ptr) & 10'h3FF);
     u_far.withhold_rrp = 0;
     quiesce();
 
@@ -753,6 +761,31 @@ module rru_link_tb;
     core_wait(20);
   endtask
 
+  // A header that waits in the input register for tokens or room keeps
+  // req_ready low and sends nothing
+  task automatic header_waits(string why, int issued, int cycles);
+    longint flits;
+    `WAIT_FOR(requests_issued >= issued, 2000, $sformatf("header waiting for %s taken", why))
+    core_wait(4);
+    flits = u_far.tx_flits;
+    for (int i = 0; i < cycles; i++) begin
+      if (req_ready !== 1'b0) begin
+        fail($sformatf("req_ready high while a header waits for %s", why));
+        break;
+      end
+      core_wait(1);
+    end
+    if (u_far.tx_flits != flits)
+      fail($sformatf("%0d flits sent while a header waits for %s", u_far.tx_flits - flits, why));
+  endtask
+
+  // Replay words end exactly at wr, so an odd count starts with NULL
+  task automatic check_first_replay_word(string what, int count);
+    flit_t first = u_far.first_replay_word[127:0];
+    if ((count % 2 == 1) != (first == '0) || u_far.first_replay_word[255:128] == '0)
+      fail($sformatf("%s: replay of %0d flits begins with %032h in flit 0", what, count, first));
+  endtask
+
   task automatic full_buffer_replay();
     int span;
     note("full-buffer replay");
@@ -761,11 +794,11 @@ module rru_link_tb;
     fill_buffer();
     if (((link_wr_ptr - link_ack_ptr) & 10'h3FF) != 10'd512)
       fail($sformatf("buffer holds %0d flits, expected 512", (link_wr_ptr - link_ack_ptr) & 10'h3FF));
-    if (req_ready)
-      fail("req_ready high with a full retry buffer");
-    core_wait(100);
+    void'(push_request(CMD_PWR, 1, block_address()));
+    header_waits("a full retry buffer", requests_issued + 1, 100);
     replay_by("retry", "full buffer");
     core_wait(400);
+    check_first_replay_word("full buffer", 512);
     span = int'(u_far.replay_span);
     $display("FIGURE replay_span_cycles %0d", span);
     if (span > 256 || span < 250)
@@ -818,6 +851,50 @@ module rru_link_tb;
     `WAIT_FOR(retrain_rises > rises, 2000, "retrain from LINK_CTRL")
     wait_up();
     core_wait(400);
+
+    // far end answers the first TRAIN at once, so the link gets flag 22
+    // before it has sent one, and a read follows as soon as the port opens
+    note("flag 22 received before it is sent");
+    generate_on = 0;
+    quiesce();
+    u_far.prompt_train = 1;
+    rises = retrain_rises;
+    ring_retrain();
+    `WAIT_FOR(retrain_rises > rises, 2000, "retrain with a prompt far end")
+    `WAIT_FOR(link_up, 2000, "link up after a prompt TRAIN")
+    void'(push_request(CMD_RD, 8, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    wait_up();
+    u_far.prompt_train = 0;
+    quiesce();
+
+    // the first flag-22 TRAIN of the link is lost and the far end's copies
+    // arrive after link-up: answered with a TRAIN and a replay, no retrain
+    note("late TRAIN copies after link-up");
+    begin
+      int answers = u_far.design_answers;
+      int far_retrains = u_far.retrains;
+      u_far.late_trains = 2;
+      u_far.drop_train22(1);
+      rises = retrain_rises;
+      ring_retrain();
+      `WAIT_FOR(retrain_rises > rises, 2000, "retrain with late TRAIN copies")
+      `WAIT_FOR(link_up, 2000, "link up with its flag-22 TRAIN lost")
+      for (int i = 0; i < 4; i++)
+        void'(push_request(CMD_RD, 8, block_address()));
+      generate_left = 0;
+      wait_up();
+      quiesce();
+      u_far.late_trains = 0;
+      if (retrain_rises != rises + 1 || u_far.retrains != far_retrains + 1)
+        fail($sformatf("late TRAIN copies started %0d retrains of the link, %0d of the far end",
+                       retrain_rises - rises, u_far.retrains - far_retrains));
+      if (u_far.design_answers < answers + 2)
+        fail($sformatf("%0d TRAIN answers to 2 late copies", u_far.design_answers - answers));
+    end
+    generate_left = -1;
+    generate_on   = 1;
 
     // far end retrains in the middle of nine-flit writes, until one cuts a
     // packet short at the link's request port
@@ -894,8 +971,8 @@ module rru_link_tb;
     end
     if (retrain_rises == rises)
       fail("no retrain at the retry limit");
-    else if (u_far.markers - markers != 3)
-      fail($sformatf("%0d replays before the retrain at a retry limit of 3", u_far.markers - markers));
+    else if (markers_at_retrain - markers != 3)
+      fail($sformatf("%0d replays before the retrain at a retry limit of 3", markers_at_retrain - markers));
     wait_up();
     u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0008);
     quiesce();
@@ -936,12 +1013,14 @@ module rru_link_tb;
     quiesce(40000);
 
     read_reg(REG_RETRAIN_COUNT, value);
-    if (value < 16'(retrain_rises - 1) || value > 16'(retrain_rises))
-      fail($sformatf("RETRAIN_COUNT %0d, retrains seen %0d", value, retrain_rises));
+    if (value != 16'(retrain_rises - 1))
+      fail($sformatf("RETRAIN_COUNT %0d, %0d retrains seen after the one of the core reset", value,
+                     retrain_rises - 1));
   endtask
 
   task automatic test_tokens();
     int rises;
+    int issued;
 
     // small grant: a write waits for tokens while returns are owed
     note("small grant: a write waits for tokens while returns are owed");
@@ -951,6 +1030,7 @@ module rru_link_tb;
     `WAIT_FOR(retrain_rises > rises, 2000, "retrain for a small grant")
     wait_up();
     u_far.withhold_rtc = 1;
+    issued = requests_issued;
     // Reads go while 9 tokens remain, 24 of them, and their 216 response
     // flits need the design's returns beyond the grant of 128.
     for (int i = 0; i < 26; i++)
@@ -960,10 +1040,12 @@ module rru_link_tb;
       void'(push_request(CMD_RD, 8, block_address()));
     generate_on   = 1;
     generate_left = 0;
+    `WAIT_FOR(u_far.requests_done >= 26, 4000, "reads ahead of the write")
+    header_waits("tokens", issued + 27, 50);
     `WAIT_FOR(u_far.responses_sent >= 24 && u_far.responses.size() == 0 && tags_in_use == 7, 8000,
               "responses while a write waits for tokens")
-    if (pending.size() == 0)
-      fail("write went out without tokens");
+    if (u_far.requests_done != 26)
+      fail($sformatf("far end executed %0d requests with the write waiting for tokens", u_far.requests_done));
     u_far.withhold_rtc = 0;
     quiesce(40000);
 
@@ -997,9 +1079,7 @@ module rru_link_tb;
     u_ring.expect_read(LINK_HOP, REG_TOKENS, 16'(RX_GRANT), 16'h00FF);
     u_ring.expect_read(LINK_HOP, REG_WR_PTR, 16'(link_wr_ptr), 16'h03FF);
     u_ring.expect_read(LINK_HOP, REG_ACK_PTR, 16'(link_ack_ptr), 16'h03FF);
-    read_reg(REG_RETRAIN_COUNT, value);
-    if (value > 1)
-      fail($sformatf("RETRAIN_COUNT %0d after reset", value));
+    u_ring.expect_read(LINK_HOP, REG_RETRAIN_COUNT, 16'h0000);
 
     // read and write every register
     note("read and write every register");
@@ -1094,6 +1174,7 @@ module rru_link_tb;
         rx_rst_n   = 0;
         tx_rst_n   = 0;
         ring_rst_n = 0;
+        far_rst_n  = 0;
       end
     endcase
     if (which == "all") begin
@@ -1101,6 +1182,7 @@ module rru_link_tb;
       core_rst_n = 1;
       rx_rst_n   = 1;
       tx_rst_n   = 1;
+      far_rst_n  = 1;
       #(length_ns - 8.0);
     end else begin
       #(length_ns);
@@ -1111,10 +1193,54 @@ module rru_link_tb;
     ring_rst_n = 1;
   endtask
 
+  // One read on a quiet link, its word lost in a crossing by a reset of
+  // that crossing alone. The link must recover by itself: a replay from ack
+  // after a tx reset, the error state and a retry request after an rx reset.
+  task automatic idle_crossing_reset(string which);
+    logic [15:0] retries;
+    logic [15:0] after;
+    logic [15:0] tokens;
+    int          markers = u_far.markers;
+    int          retries_received = u_far.retries_received;
+    int          answered = responses_checked;
+    quiesce();
+    read_reg(REG_RETRY_COUNT, retries);
+    void'(push_request(CMD_RD, 1, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    if (which == "tx") begin
+      `WAIT_FOR(requests_issued > 0 && pending.size() == 0, 1000, "read accepted")
+      core_wait(5 + $urandom_range(3));
+      pulse_reset("tx", 8.0, 0.0);
+    end else begin
+      int sent = u_far.responses_sent;
+      `WAIT_FOR(u_far.responses_sent > sent, 1000, "response sent")
+      @(posedge rx_clk);
+      #(0.1);
+      pulse_reset("rx", 8.0, 0.0);
+    end
+    `WAIT_FOR(responses_checked > answered, 1000, $sformatf("response after an idle %s reset", which))
+    core_wait(100);
+    if (which == "tx" && u_far.markers != markers + 1)
+      fail($sformatf("%0d replay markers after an idle tx reset, expected 1", u_far.markers - markers));
+    if (which == "rx" && u_far.retries_received == retries_received)
+      fail("no retry request from the link after an idle rx reset");
+    read_reg(REG_RETRY_COUNT, after);
+    if (which == "tx" && after != retries + 16'd1)
+      fail($sformatf("RETRY_COUNT moved from %0d to %0d over an idle tx reset", retries, after));
+    read_reg(REG_TOKENS, tokens);
+    if (tokens[7:0] != 8'(u_far.grant))
+      fail($sformatf("TOKENS %0d after an idle %s reset, far end granted %0d", tokens[7:0], which, u_far.grant));
+  endtask
+
   task automatic test_resets();
     string domains [4] = '{"core", "rx", "tx", "all"};
     real   minimum [4] = '{8.0, 8.0, 8.0, 60.0};
     logic [15:0] value;
+
+    note("crossing resets on an idle link");
+    idle_crossing_reset("tx");
+    idle_crossing_reset("rx");
 
     // each reset alone at its minimum, swept over a transfer's cycle
     note("each reset alone at its minimum, swept over a transfer's cycle");
@@ -1127,11 +1253,7 @@ module rru_link_tb;
         core_wait(80 + $urandom_range(60));
         if (domains[d] != "core" && domains[d] != "all")
           u_far.excuse_errors();
-        if (domains[d] == "all")
-          far_rst_n = 0;
         pulse_reset(domains[d], minimum[d], 0.16 * round);
-        if (domains[d] == "all")
-          far_rst_n = 1;
 
         core_wait(300);
         if (domains[d] == "core" || domains[d] == "all")
@@ -1156,9 +1278,7 @@ module rru_link_tb;
     generate_left = -1;
     generate_on   = 1;
     core_wait(150);
-    far_rst_n = 0;
     pulse_reset("all", 60.0, 0.0);
-    far_rst_n = 1;
     wait_up();
     read_reg(REG_CRC_ERRORS, value);
     if (value != 0)

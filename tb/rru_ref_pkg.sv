@@ -73,6 +73,21 @@ package rru_ref_pkg;
     return f;
   endfunction
 
+  function automatic flit_t make_train(bit flag21, bit flag22, logic [1:0] number, logic [1:0] echo);
+    flit_t f = make_flow(CMD_TRAIN, flag21, flag22);
+    f[24:23] = number;
+    f[26:25] = echo;
+    return f;
+  endfunction
+
+  function automatic logic [1:0] train_number(flit_t f);
+    return f[24:23];
+  endfunction
+
+  function automatic logic [1:0] train_echo(flit_t f);
+    return f[26:25];
+  endfunction
+
   function automatic logic [9:0] tail_rrp(flit_t f);
     return f[73:64];
   endfunction
@@ -205,6 +220,18 @@ package rru_ref_pkg;
 
   function automatic bit crc_ok(flit_q_t p);
     return packet_crc(p) == p[p.size() - 1][127:96];
+  endfunction
+
+  // One flit that is a whole packet, with its CRC
+  function automatic logic [31:0] single_crc(flit_t f);
+    f[127:96] = '0;
+    return crc32_fold('0, f);
+  endfunction
+
+  function automatic bit good_flow(flit_t f, logic [5:0] cmd);
+    if (f[9:0] != {4'd1, cmd})
+      return 0;
+    return single_crc(f) == f[127:96];
   endfunction
 
   // Engine against the published check value of the MPEG-2 variant (same

@@ -77,11 +77,17 @@ package rru_top_monitor_pkg;
     logic [9:0]  rx_max_frp;
     logic [7:0]  rtc_last;
     longint      tokens_total;
+    logic [1:0]  far_number;
+    bit          far_number_known;
+    bit          pret_in_replay;
+    bit          unsure;
+    int          answers;
 
     // Words lost in a reset: checking restarts at the next marker or TRAIN, and
     // the first packet after it sets the pointers seen so far.
     function void resync_tx();
       tx_have = 0;
+      unsure = 1;
       if (tx_mode == UP) tx_mode = RESYNC;
       rebase = 1;
       seq_known = 0;
@@ -121,8 +127,10 @@ package rru_top_monitor_pkg;
         note($sformatf("link %0d: retrain seen at tx (%0d)", link, trains_seen));
       end
       max_frp = '0;
-      seq_known = 0;
+      seq_next = '0;
+      seq_known = 1;
       rebase = 0;
+      unsure = 0;
       rrp_last = '0;
       fresh_flits = 0;
       for (int i = 0; i < 1024; i++) record_valid[i] = 0;
@@ -155,8 +163,19 @@ package rru_top_monitor_pkg;
       if (tail[95] != 1'b0)
         fail($sformatf("link %0d: tx tail bit 95 set", link));
 
+      // A TRAIN with flag 21 clear answers a late far-end TRAIN and is
+      // followed by a replay, so it leaves the link up
       if (cmd == CMD_TRAIN) begin
-        enter_train();
+        if (head[63:27] != 0 || head[20:10] != 0 || frp != 0 || seq != 0)
+          fail($sformatf("link %0d: TRAIN %016h with tag, frp or seq set", link, head[63:0]));
+        if (head[21]) begin
+          enter_train();
+        end else begin
+          if (!head[22])
+            fail($sformatf("link %0d: TRAIN %016h with flags 21 and 22 clear", link, head[63:0]));
+          answers++;
+          if (tx_mode == TRAIN) tx_mode = UP;
+        end
         return;
       end
 
@@ -177,11 +196,22 @@ package rru_top_monitor_pkg;
       if (cmd == CMD_PRET || cmd == CMD_IRTRY) begin
         if (head[63:23] != 0 || head[20:10] != 0 || seq != 0)
           fail($sformatf("link %0d: flow packet %016h with tag, address or seq set", link, head[63:0]));
+        if (cmd == CMD_IRTRY && frp != 0)
+          fail($sformatf("link %0d: IRTRY with frp %0d", link, frp));
+
+        // PRET carries wr, the pointer after the last packet sent before it
+        if (cmd == CMD_PRET) begin
+          if (!rebase && frp != max_frp)
+            fail($sformatf("link %0d: PRET frp %0d after a packet ending at %0d", link, frp, max_frp));
+          if (in_replay)
+            pret_in_replay = 1;
+        end
         if (cmd == CMD_IRTRY && head[22]) begin
           end_replay();
           in_replay = 1;
           replay_any = 0;
           replay_flits = 0;
+          pret_in_replay = 0;
           replays++;
           last_marker_cycle = tx_count;
           last_marker_time = $realtime;
@@ -215,7 +245,7 @@ package rru_top_monitor_pkg;
         if (in_replay) begin
           end_replay();
         end
-        request_sent(link, tx_packet, tx_lng, frp, rebase);
+        if (request_sent(link, tx_packet, tx_lng, frp, rebase, unsure)) unsure = 0;
         rebase = 0;
       end else begin
         // Replayed
@@ -223,6 +253,9 @@ package rru_top_monitor_pkg;
           fail($sformatf("link %0d: replayed packet frp %0d without a replay marker", link, frp));
         else if (replay_any && start != replay_next)
           fail($sformatf("link %0d: replay jumps to slot %0d, expected %0d", link, start, replay_next));
+        if (pret_in_replay)
+          fail($sformatf("link %0d: PRET inside a replay, before frp %0d", link, frp));
+        pret_in_replay = 0;
         if (record_valid[frp]) begin
           if (record_lng[frp] != tx_lng || record_head[frp][63:0] != head[63:0] || record_seq[frp] != seq ||
               record_data[frp] != packet_payload(tx_packet, tx_lng))
@@ -294,12 +327,16 @@ package rru_top_monitor_pkg;
         return;
       end
       if (cmd == CMD_TRAIN) begin
-        if (tx_mode == TRAIN) begin
+        if (tx_mode == TRAIN && head[22]) begin
           tokens_total = longint'(tail[94:87]);
           rtc_last = tail[94:87];
         end
-        rx_max_frp = '0;
-        rx_mode = TRAIN;
+        if (!far_number_known || head[24:23] != far_number) begin
+          far_number = head[24:23];
+          far_number_known = 1;
+          rx_max_frp = '0;
+          rx_mode = TRAIN;
+        end
         return;
       end
       if (rx_mode == TRAIN) rx_mode = UP;

@@ -30,6 +30,7 @@ package rru_top_port_pkg;
     bit          tag_lifo;
     bit          hold;
     bit          trace;
+    bit          link_trained;   // far end has sent flag 22 since the last retrain
     logic [33:0] region_base;
     int          region_lines = 1024;
 
@@ -47,6 +48,8 @@ package rru_top_port_pkg;
     Request stream_head [$];
     Request directed [$];
     bit     last_was_read;
+    Request watched [$];
+    int     watch_left [$];
 
     function void reset_tags();
       free_tags.delete();
@@ -82,7 +85,10 @@ package rru_top_port_pkg;
       else if (is_posted(cmd)) begin
         int t;
         t = free_posted_tag();
-        if (t < 0) t = posted_next;
+        if (t < 0) begin
+          fail($sformatf("port %0d: bench has no posted-write tag free", port));
+          t = posted_next;
+        end
         r.tag = full_tag(256 - POSTED_TAGS + t);
         posted_last[t] = r;
         posted_next = (t + 1) % POSTED_TAGS;
@@ -136,15 +142,16 @@ package rru_top_port_pkg;
       end
     endfunction
 
-    // A posted write's tag is used again only once its entry has surely
-    // retired, because an ERROR with code 2 names nothing but the tag.
+    // A posted write's tag is used again for another posted write once its
+    // ERROR has come or 32 later posted writes of all ports have been taken,
+    // the earliest that the fabric rules allow.
     function int free_posted_tag();
       for (int i = 0; i < POSTED_TAGS; i++) begin
         int t;
         Request old;
         t = (posted_next + i) % POSTED_TAGS;
         old = posted_last[t];
-        if (old == null || old.done || (old.acked && cycle > old.acked_cycle + 200))
+        if (old == null || old.done || (old.taken && posted_accepted - old.posted_index >= 32))
           return t;
       end
       return -1;
@@ -197,6 +204,9 @@ package rru_top_port_pkg;
       stream.delete();
       stream_head.delete();
       directed.delete();
+      watched.delete();
+      watch_left.delete();
+      for (int t = 0; t < POSTED_TAGS; t++) posted_last[t] = null;
       reset_tags();
       rsp_have = 0;
     endfunction
@@ -207,18 +217,38 @@ package rru_top_port_pkg;
 
     function void beat_taken();
       int n;
+      bit first_header;
       n = (stream.size() >= 2) ? 2 : 1;
+      first_header = 0;
       for (int i = 0; i < n; i++) begin
         if (stream_head[0] != null) begin
+          stream_head[0].entry_delay = (i == 1 && first_header) ? 1 : 0;
           accepted(stream_head[0]);
+          if (is_posted(stream_head[0].cmd)) begin
+            watched.push_back(stream_head[0]);
+            watch_left.push_back(4);
+          end
+          first_header = (i == 0);
         end
         void'(stream.pop_front());
         void'(stream_head.pop_front());
       end
     endfunction
 
+    // Ready low in the four cycles after a posted write: it may be waiting
+    function void watch_ready(bit ready_now);
+      for (int i = watched.size() - 1; i >= 0; i--) begin
+        if (!ready_now) watched[i].may_wait = 1;
+        watch_left[i]--;
+        if (watch_left[i] == 0) begin
+          watched.delete(i);
+          watch_left.delete(i);
+        end
+      end
+    endfunction
+
     function void take_response(logic [255:0] data);
-      if (data == '0 && rsp_have == 0)
+      if (data == '0)
         fail($sformatf("port %0d: response beat with no flit", port));
       for (int k = 0; k < 2; k++) begin
         flit_t f;
@@ -233,6 +263,8 @@ package rru_top_port_pkg;
         end
         rsp_flits[rsp_have] = f;
         rsp_have++;
+        if (rsp_have == 1 && head_cmd(f) == CMD_ERROR && f[30:27] == 4'd2 && !link_trained)
+          fail($sformatf("port %0d: ERROR code 2 for tag 0x%03h before link_up rose again", port, head_tag(f)));
         if (rsp_have == rsp_lng) begin
           logic [10:0] tag;
           tag = head_tag(rsp_flits[0]);
@@ -256,6 +288,7 @@ package rru_top_port_pkg;
     function void request_cycle(bit valid_now, bit ready_now, output bit valid_next, output logic [255:0] data_next);
       if (trace && valid_now)
         $display("%t port %0d req %s", $realtime, port, ready_now ? "take" : "wait");
+      watch_ready(ready_now === 1'b1);
       if (valid_now && ready_now) beat_taken();
       fill_stream();
       valid_next = 0;

@@ -150,6 +150,10 @@ package rru_top_score;
     bit          lost;
     bit          reissued;
     int          units;
+    bit          taken;
+    int          entry_delay;   // second header of a beat enters a cycle later
+    bit          may_wait;      // its port's ready fell right after it
+    longint      posted_index;
     // Values each unit may hold, per unit, taken when the request is accepted
     flit_t       prior [8][$];
     flit_t       allowed [8][$];
@@ -169,6 +173,9 @@ package rru_top_score;
   Request cycle_writes [$];
   longint cycle_mark;
   UnitSet memory [logic [29:0]];
+
+  int     trained_epoch [PORTS];   // epoch in which the far end last sent flag 22
+  longint posted_accepted;
 
   int open_total [PORTS];
   int issued_count [PORTS];
@@ -282,10 +289,13 @@ package rru_top_score;
     r.accept_cycle = cycle;
     r.accept_epoch = epoch[r.port];
     r.units = cmd_units(r.cmd);
+    r.taken = 1;
     // A request with another port's tag is dropped by the design
     if (r.tag[10:8] != 3'(r.port)) return;
     issued_count[r.port]++;
     if (is_posted(r.cmd)) begin
+      posted_accepted++;
+      r.posted_index = posted_accepted;
       posted[r.port][r.tag[7:0]] = r;
       live_posted[r.addr[33:6]].push_back(r);
     end else begin
@@ -479,7 +489,9 @@ package rru_top_score;
   endfunction
 
   // A request packet left link N for the first time
-  function automatic void request_sent(int link, flit_t flits[9], int lng, logic [9:0] frp, bit rebase);
+  // unsure: words were lost to a tx reset since the checker last matched a
+  // request, so the far end may have taken one that the checker never saw.
+  function automatic bit request_sent(int link, flit_t flits[9], int lng, logic [9:0] frp, bit rebase, bit unsure);
     flit_t head;
     logic [10:0] tag;
     Request r;
@@ -488,7 +500,7 @@ package rru_top_score;
     tag = head_tag(head);
     if (tag[10:8] != 3'(link)) begin
       fail($sformatf("link %0d: request for tag 0x%03h of another port sent", link, tag));
-      return;
+      return 0;
     end
     index = -1;
     foreach (unsent[link][i])
@@ -519,8 +531,9 @@ package rru_top_score;
     end else begin
       r = outstanding[link][tag[7:0]];
       if (r == null || r.lng != 1 || r.accept_epoch >= epoch[link] || (r.sent && r.sent_epoch == epoch[link])) begin
+        if (unsure) return 0;
         fail($sformatf("link %0d: request cmd 0x%02h tag 0x%03h sent that the port did not issue", link, head_cmd(head), tag));
-        return;
+        return 0;
       end
       r.reissued = 1;
     end
@@ -532,23 +545,31 @@ package rru_top_score;
     r.sent_epoch = epoch[link];
     r.frp = frp;
 
-    // Posted writes to the block on other ports accepted earlier must have retired
+    // A posted write of another port that entered the window's first
+    // compare stage earlier holds the request until it retires. From an open
+    // port a header enters two cycles after its beat, a second header of a
+    // beat one more; a write whose port's ready fell right after it may have
+    // waited at its ingress and is left out. A write of a retrained link
+    // holds until the far end has sent flag 22, which link_up needs.
     if (live_posted.exists(r.addr[33:6])) begin
       Request q [$];
       q = live_posted[r.addr[33:6]];
       for (int i = q.size() - 1; i >= 0; i--) begin
         Request w;
         w = q[i];
-        if (w.done || w.acked || w.lost || w.accept_epoch < epoch[w.port]) begin
+        if (w.done || w.acked || w.lost ||
+            (w.accept_epoch < epoch[w.port] && trained_epoch[w.port] >= epoch[w.port])) begin
           if (w.accept_cycle + 100000 < cycle) live_posted[r.addr[33:6]].delete(i);
           continue;
         end
-        if (w.port != link && w.accept_cycle < r.accept_cycle)
+        if (w.port != link && !w.may_wait &&
+            w.accept_cycle + longint'(w.entry_delay) < r.accept_cycle + longint'(r.entry_delay))
           fail($sformatf("link %0d: tag 0x%03h to block 0x%07h (taken at cycle %0d) sent before posted write tag 0x%03h of port %0d (taken at cycle %0d, %s) retired",
                          link, tag, r.addr[33:6], r.accept_cycle, w.tag, w.port, w.accept_cycle,
                          w.sent ? $sformatf("sent with frp %0d", w.frp) : "not yet sent"));
       end
     end
+    return 1;
   endfunction
 
   // A core reset forgets every request; writes in flight may or may not land
