@@ -259,7 +259,8 @@ the header go on without a further check, because they were covered at the
 header. A word may hold the last flit of one packet and the header of the
 next. The link then sends the last flit and keeps the header in the input
 register until it is covered, with ``req_ready`` low. The header then goes
-out in flit 1 with NULL in flit 0, and the NULL takes a retry buffer slot. A packet is therefore
+out in flit 1 with NULL in flit 0. The NULL is not stored, and the header
+takes slot ``wr``. A packet is therefore
 never stopped between its flits by a lack of tokens or room, and flow
 packets can go out while a header waits.
 
@@ -292,8 +293,9 @@ packet in stream order and acts as follows.
    the error state. It drops every flit, requests a retry (section 3.4) and
    waits for a replay start.
 3. A good flow packet gives ``rrp`` and ``rtc``, and its flags act. A good
-   PRET whose ``frp`` is after the last accepted one shows that packets
-   were lost, and is a sequence error.
+   PRET whose ``frp`` is after the last accepted one (``(frp - last) mod
+   1024`` from 1 to 512) shows that packets were lost, and is a sequence
+   error.
 4. A good retry-buffer packet whose ``frp`` is not after the last accepted
    ``frp`` (``(last - frp) mod 1024 < 512``) is a duplicate of a packet
    already accepted. It gives ``rrp`` and ``rtc`` and is dropped without a

@@ -110,7 +110,9 @@ module rru_link_regs (
   assign count_clear = {clear_retrain_count, clear_retry_count, clear_crc_errors};
 
   // A write clears a counter to the event of that same cycle, so that no
-  // event is lost.
+  // event is lost. The counters share the core reset with the retry
+  // control, whose retrain after that reset raises no retrain_event, so
+  // RETRAIN_COUNT leaves it out.
   for (genvar i = 0; i < 3; i++) begin : g_counter
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -103,16 +103,22 @@ module rru_rx_check
     logic [3:0] length1;
   } roles_t;
 
-  // Roles, and the flits still owed after the word with their packet length
+  // Roles, and the flits still owed after the word with their packet length.
+  // A gap bit is set when a NULL flit stood directly before the header of
+  // the packet in that flit, or of the open packet, or before the next flit
+  // when no packet is open.
   typedef struct packed {
     roles_t     roles;
+    logic [1:0] flit_gap;
     logic [3:0] owed;
     logic [3:0] length;
+    logic       gap;
   } frame_t;
 
   function automatic frame_t frame_word(
     input logic [3:0] owed_in,
     input logic [3:0] length_in,
+    input logic       gap_in,
     input logic [1:0] nonzero,
     input logic [1:0] length_good,
     input logic [3:0] lng0,
@@ -121,6 +127,7 @@ module rru_rx_check
     frame_t     f;
     logic [3:0] owed_mid;
     logic [3:0] length_mid;
+    logic       gap_mid;
     f = '0;
 
     // flit 0
@@ -137,6 +144,8 @@ module rru_rx_check
       length_mid = length_in;
     end
     f.roles.length0 = length_mid;
+    f.flit_gap[0] = gap_in;
+    gap_mid = ((owed_in == 4'd0) & ~nonzero[0]) | (gap_in & (owed_mid != 4'd0));
 
     // flit 1
     if (owed_mid == 4'd0) begin
@@ -152,6 +161,8 @@ module rru_rx_check
       f.length = length_mid;
     end
     f.roles.length1 = f.length;
+    f.flit_gap[1] = gap_mid;
+    f.gap = ((owed_mid == 4'd0) & ~nonzero[1]) | (gap_mid & (f.owed != 4'd0));
     return f;
   endfunction
 
@@ -162,6 +173,12 @@ module rru_rx_check
     /* verilator lint_on UNUSEDSIGNAL */
     distance = last - frp;
     return ~distance[9];
+  endfunction
+
+  // Continuity test: the packet starts at base, or one slot later behind a
+  // NULL flit, which the sender may have stored in its retry buffer
+  function automatic logic starts_at(input logic [9:0] base, input logic [9:0] start, input logic gap);
+    return (start == base) | (gap & (start == base + 10'd1));
   endfunction
 
   // ==========================================================================
@@ -217,11 +234,14 @@ module rru_rx_check
   logic             clear_q;
   logic [3:0]       owed_a;
   logic [3:0]       length_a;
+  logic             gap_a;
   logic [3:0]       owed_b;
   logic [3:0]       length_b;
+  logic             gap_b;
   logic             take_b;
   logic [3:0]       start_owed;
   logic [3:0]       start_length;
+  logic             start_gap;
   frame_t           frame_a;
   frame_t           frame_b;
 
@@ -236,6 +256,8 @@ module rru_rx_check
   logic [255:0]     f_data;
   roles_t           f_frame_a;
   roles_t           f_frame_b;
+  logic [1:0]       f_gap_a;
+  logic [1:0]       f_gap_b;
   logic [31:0]      f_term0_last;
   logic [31:0]      f_term1_last;
   logic [31:0]      f_term1_full;
@@ -244,6 +266,7 @@ module rru_rx_check
   logic             f_train;
   logic [1:0]       f_flow;
   logic [1:0]       f_irtry;
+  logic [1:0]       f_pret;
   logic [1:0]       f_train_cmd;
 
   logic             c_valid;
@@ -295,17 +318,22 @@ module rru_rx_check
     if (rx_retrain && !retrain_exit) begin
       start_owed = 4'd0;
       start_length = 4'd0;
+      start_gap = 1'b0;
     end else if (take_b) begin
       start_owed = owed_b;
       start_length = length_b;
+      start_gap = gap_b;
     end else begin
       start_owed = owed_a;
       start_length = length_a;
+      start_gap = gap_a;
     end
   end
 
-  assign frame_a = frame_word(start_owed, start_length, in_nonzero, in_length_good, in_lng[0], in_lng[1]);
-  assign frame_b = frame_word(4'd0, 4'd0, in_nonzero, in_length_good, in_lng[0], in_lng[1]);
+  // The word that ends the error state or the retrain carries NULL in
+  // flit 1, so framing (b) starts behind a NULL flit.
+  assign frame_a = frame_word(start_owed, start_length, start_gap, in_nonzero, in_length_good, in_lng[0], in_lng[1]);
+  assign frame_b = frame_word(4'd0, 4'd0, 1'b1, in_nonzero, in_length_good, in_lng[0], in_lng[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -319,13 +347,17 @@ module rru_rx_check
     if (!rst_n || state_clear) begin
       owed_a <= 4'd0;
       length_a <= 4'd0;
+      gap_a <= 1'b0;
       owed_b <= 4'd0;
       length_b <= 4'd0;
+      gap_b <= 1'b0;
     end else if (in_valid) begin
       owed_a <= frame_a.owed;
       length_a <= frame_a.length;
+      gap_a <= frame_a.gap;
       owed_b <= frame_b.owed;
       length_b <= frame_b.length;
+      gap_b <= frame_b.gap;
     end
   end
 
@@ -342,6 +374,8 @@ module rru_rx_check
       f_data <= in_data;
       f_frame_a <= frame_a.roles;
       f_frame_b <= frame_b.roles;
+      f_gap_a <= frame_a.flit_gap;
+      f_gap_b <= frame_b.flit_gap;
       f_term0_last <= in_term_last[0];
       f_term1_last <= in_term_last[1];
       f_term1_full <= in_term1_full;
@@ -350,6 +384,7 @@ module rru_rx_check
       f_train <= in_train;
       f_flow <= {is_flow(in_cmd[1]), is_flow(in_cmd[0])};
       f_irtry <= {in_cmd[1] == CMD_IRTRY, in_cmd[0] == CMD_IRTRY};
+      f_pret <= {in_cmd[1] == CMD_PRET, in_cmd[0] == CMD_PRET};
       f_train_cmd <= {in_cmd[1] == CMD_TRAIN, in_cmd[0] == CMD_TRAIN};
     end
   end
@@ -372,6 +407,14 @@ module rru_rx_check
   logic [9:0]   f_frp0;
   logic [9:0]   f_frp1;
   logic [9:0]   last_frp;
+  logic [9:0]   start0_a;
+  logic [9:0]   start1_a;
+  logic [9:0]   start0_b;
+  logic [9:0]   start1_b;
+  logic [3:0]   start0_hit_a;
+  logic [3:0]   start1_hit_a;
+  logic [3:0]   start0_hit_b;
+  logic [3:0]   start1_hit_b;
 
   logic [255:0] c_data;
   logic         use_b;
@@ -380,10 +423,14 @@ module rru_rx_check
   logic         c_train;
   logic [1:0]   c_flow;
   logic [1:0]   c_irtry;
+  logic [1:0]   c_pret;
   logic [1:0]   c_train_cmd;
   logic [3:0]   c_dup0;
   logic [3:0]   c_dup1;
   logic         c_dup1_own;
+  logic [3:0]   c_start0;
+  logic [3:0]   c_start1;
+  logic         c_start1_own;
   logic [9:0]   c_frp0;
   logic [9:0]   c_frp1;
 
@@ -429,6 +476,22 @@ module rru_rx_check
   assign f_frp0 = f_data[TAIL_FRP_LO +: 10];
   assign f_frp1 = f_data[128 + TAIL_FRP_LO +: 10];
 
+  // Start of the packet that ends in each flit, under both framings, tested
+  // against the same four bases. Flit 1 also against flit 0's frp.
+  assign start0_a = f_frp0 - {6'd0, f_frame_a.length0};
+  assign start1_a = f_frp1 - {6'd0, f_frame_a.length1};
+  assign start0_b = f_frp0 - {6'd0, f_frame_b.length0};
+  assign start1_b = f_frp1 - {6'd0, f_frame_b.length1};
+
+  assign start0_hit_a = {starts_at(10'd0, start0_a, f_gap_a[0]), starts_at(c_frp1, start0_a, f_gap_a[0]),
+                         starts_at(c_frp0, start0_a, f_gap_a[0]), starts_at(last_frp, start0_a, f_gap_a[0])};
+  assign start1_hit_a = {starts_at(10'd0, start1_a, f_gap_a[1]), starts_at(c_frp1, start1_a, f_gap_a[1]),
+                         starts_at(c_frp0, start1_a, f_gap_a[1]), starts_at(last_frp, start1_a, f_gap_a[1])};
+  assign start0_hit_b = {starts_at(10'd0, start0_b, f_gap_b[0]), starts_at(c_frp1, start0_b, f_gap_b[0]),
+                         starts_at(c_frp0, start0_b, f_gap_b[0]), starts_at(last_frp, start0_b, f_gap_b[0])};
+  assign start1_hit_b = {starts_at(10'd0, start1_b, f_gap_b[1]), starts_at(c_frp1, start1_b, f_gap_b[1]),
+                         starts_at(c_frp0, start1_b, f_gap_b[1]), starts_at(last_frp, start1_b, f_gap_b[1])};
+
   // Framing (b) is used for the word after the one that ends the error
   // state, decided in stage 3 now or before
   assign use_b = c_valid ? exit_now : exit_last;
@@ -447,14 +510,21 @@ module rru_rx_check
       if (use_b) begin
         c_frame <= f_frame_b;
         c_crc_good <= {check1_b == 32'd0, f_term0_last == 32'd0};
+        c_start0 <= start0_hit_b;
+        c_start1 <= start1_hit_b;
+        c_start1_own <= starts_at(f_frp0, start1_b, f_gap_b[1]);
       end else begin
         c_frame <= f_frame_a;
         c_crc_good <= {check1_a == 32'd0, check0_a == 32'd0};
+        c_start0 <= start0_hit_a;
+        c_start1 <= start1_hit_a;
+        c_start1_own <= starts_at(f_frp0, start1_a, f_gap_a[1]);
       end
       c_marker <= f_marker;
       c_train <= f_train;
       c_flow <= f_flow;
       c_irtry <= f_irtry;
+      c_pret <= f_pret;
       c_train_cmd <= f_train_cmd;
       c_dup0 <= {not_after(10'd0, f_frp0), not_after(c_frp1, f_frp0), not_after(c_frp0, f_frp0), not_after(last_frp, f_frp0)};
       c_dup1 <= {not_after(10'd0, f_frp1), not_after(c_frp1, f_frp1), not_after(c_frp0, f_frp1), not_after(last_frp, f_frp1)};
@@ -488,10 +558,16 @@ module rru_rx_check
   logic        flow1;
   logic        good0;
   logic        good1;
-  logic        dup0;
-  logic        dup1;
+  logic        behind0;
+  logic        behind1;
+  logic        lost0;
+  logic        lost1;
   logic        seq_ok0;
   logic        seq_ok1;
+  logic        start_ok0;
+  logic        start_ok1;
+  logic        order_error0;
+  logic        order_error1;
   logic        error0;
   logic        error1;
   logic        accept0;
@@ -520,23 +596,33 @@ module rru_rx_check
   assign dup_base_frp0 = ~clear_q & ~accept1_q & accept0_q;
   assign expected_seq_next = expected_seq + 3'd1;
 
+  // A packet that starts at the last accepted frp lies after it, so it is
+  // never a duplicate. The accept terms therefore leave the duplicate test
+  // out, which keeps it off the longest path of this stage.
+
   // Packet ending in flit 0
   assign flow0 = c_frame.head0 & c_flow[0];
   assign good0 = c_frame.last0 & c_crc_good[0];
-  assign dup0 = ~flow0 & (dup_base_clear ? c_dup0[3] : dup_base_frp1 ? c_dup0[2] : dup_base_frp0 ? c_dup0[1] : c_dup0[0]);
+  assign behind0 = dup_base_clear ? c_dup0[3] : dup_base_frp1 ? c_dup0[2] : dup_base_frp0 ? c_dup0[1] : c_dup0[0];
+  assign start_ok0 = dup_base_clear ? c_start0[3] : dup_base_frp1 ? c_start0[2] : dup_base_frp0 ? c_start0[1] : c_start0[0];
+  assign lost0 = flow0 & c_pret[0] & ~behind0;
   assign seq_ok0 = (c_seq0 == expected_seq);
-  assign error0 = c_frame.bad0 | (c_frame.last0 & ~c_crc_good[0]) | (good0 & ~flow0 & ~dup0 & ~seq_ok0);
-  assign accept0 = good0 & ~flow0 & ~dup0 & seq_ok0;
-  assign return0 = good0 & (flow0 | dup0 | seq_ok0);
+  assign order_error0 = (~flow0 & ~behind0 & ~(seq_ok0 & start_ok0)) | lost0;
+  assign error0 = c_frame.bad0 | (c_frame.last0 & ~c_crc_good[0]) | (good0 & order_error0);
+  assign accept0 = good0 & ~flow0 & seq_ok0 & start_ok0;
+  assign return0 = good0 & ~order_error0;
 
   // Packet ending in flit 1, after the effect of the one in flit 0
   assign flow1 = c_frame.head1 & c_flow[1];
   assign good1 = c_frame.last1 & c_crc_good[1];
-  assign dup1 = ~flow1 & (accept0 ? c_dup1_own : dup_base_clear ? c_dup1[3] : dup_base_frp1 ? c_dup1[2] : dup_base_frp0 ? c_dup1[1] : c_dup1[0]);
+  assign behind1 = accept0 ? c_dup1_own : dup_base_clear ? c_dup1[3] : dup_base_frp1 ? c_dup1[2] : dup_base_frp0 ? c_dup1[1] : c_dup1[0];
+  assign start_ok1 = accept0 ? c_start1_own : dup_base_clear ? c_start1[3] : dup_base_frp1 ? c_start1[2] : dup_base_frp0 ? c_start1[1] : c_start1[0];
+  assign lost1 = flow1 & c_pret[1] & ~behind1;
   assign seq_ok1 = accept0 ? (c_seq1 == expected_seq_next) : (c_seq1 == expected_seq);
-  assign error1 = ~error0 & (c_frame.bad1 | (c_frame.last1 & ~c_crc_good[1]) | (good1 & ~flow1 & ~dup1 & ~seq_ok1));
-  assign accept1 = ~error0 & good1 & ~flow1 & ~dup1 & seq_ok1;
-  assign return1 = ~error0 & good1 & (flow1 | dup1 | seq_ok1);
+  assign order_error1 = (~flow1 & ~behind1 & ~(seq_ok1 & start_ok1)) | lost1;
+  assign error1 = ~error0 & (c_frame.bad1 | (c_frame.last1 & ~c_crc_good[1]) | (good1 & order_error1));
+  assign accept1 = ~error0 & good1 & ~flow1 & seq_ok1 & start_ok1;
+  assign return1 = ~error0 & good1 & ~order_error1;
 
   assign error_now = normal & (error0 | error1);
   // The error state ends at a replay marker in flit 0, the retrain at a
