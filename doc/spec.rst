@@ -245,9 +245,10 @@ packet, and at least 50 flits for line rate. Flow packets carry zero, which is n
 ------------
 
 The top offers a word on ``req_data`` with ``req_valid``. ``req_valid`` is
-``2'b11``, ``2'b01`` when flit 0 is the last flit of a packet, or ``2'b10``
-when flit 1 is the first flit of a packet. The empty slot is sent as a NULL
-flit, so no NULL flit stands inside a packet. The link accepts the word in a cycle
+``2'b11``, ``2'b01`` when flit 0 is the last flit of a packet or a
+header, or ``2'b10`` when flit 1 is a header. A lone header in flit 0 whose
+packet goes on in the next word is sent in flit 1 behind a NULL, so that
+the packet's flits stay contiguous. No NULL flit stands inside a packet. The link accepts the word in a cycle
 in which ``req_ready`` is high. ``req_ready`` is a register, high when no
 replay, retrain or reset is active and the link's input register will be
 free in the next cycle. It is also low while the transmit pipeline is held

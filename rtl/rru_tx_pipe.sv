@@ -176,6 +176,7 @@ module rru_tx_pipe
   logic [127:0] stamped1;
   logic [127:0] lane_first;
   logic         stamp;
+  logic         lone_header;
   logic         hold;
   logic         flush;
 
@@ -228,12 +229,16 @@ module rru_tx_pipe
   logic [1:0]   e2_next_last;
   logic         e2_next_frame;
   logic         e2_next_first;
+  logic         e2_next_shift;
   logic [255:0] e2_data;
   logic [1:0]   e2_valid;
   logic [1:0]   e2_start;
   logic [1:0]   e2_last;
   logic         e2_frame;
   logic         e2_first;
+  logic         e2_shift;
+  logic [1:0]   e2_lane_valid;
+  logic [255:0] e2_lane_data;
 
   frame_t       replay_frame;
   logic [3:0]   replay_rem;
@@ -309,8 +314,7 @@ module rru_tx_pipe
       head_valid = wait_valid;
       head_data = wait_data;
     end else begin
-      head_valid[0] = word_fresh & in_valid[0];
-      head_valid[1] = word_fresh & in_valid[0] & in_valid[1];
+      head_valid = word_fresh ? in_valid : 2'b00;
       head_data = in_data;
     end
   end
@@ -345,6 +349,10 @@ module rru_tx_pipe
   assign word_count = {1'b0, word_valid[0]} + {1'b0, word_valid[1]};
   assign word_all = word_valid == head_valid;
   assign stamp = word_valid != 2'b00;
+
+  // A header alone in flit 0 whose packet goes on in the next word leaves
+  // in flit 1 behind a NULL, because a NULL may not stand inside a packet.
+  assign lone_header = (head_valid == 2'b01) & head_frame.start[0] & ~head_frame.last[0];
 
   // Flits that stay go to, or remain in, the waiting register
   assign wait_valid_next = head_valid & ~word_valid;
@@ -548,6 +556,7 @@ module rru_tx_pipe
     e2_next_frame = 1'b0;
     e2_next_first = 1'b0;
     e2_next_answer = 1'b0;
+    e2_next_shift = 1'b0;
     if (replay_start) begin
       e2_next_data[127:0] = flow_flit(CMD_IRTRY, marker_retry, 1'b1);
       e2_next_valid = 2'b01;
@@ -563,6 +572,7 @@ module rru_tx_pipe
       e2_next_valid = word_valid;
       e2_next_start = head_frame.start & word_valid;
       e2_next_last = head_frame.last & word_valid;
+      e2_next_shift = lone_header;
     end else if (train_insert) begin
       e2_next_data[127:0] = flow_flit(CMD_TRAIN, ~link_up, train_heard | link_up);
       e2_next_data[24:23] = train_number;
@@ -585,8 +595,10 @@ module rru_tx_pipe
   always_ff @(posedge clk) begin
     if (!rst_n || link_clear) begin
       e2_valid <= 2'b00;
+      e2_shift <= 1'b0;
     end else if (e2_load) begin
       e2_valid <= e2_next_valid;
+      e2_shift <= e2_next_shift;
     end
   end
 
@@ -607,6 +619,10 @@ module rru_tx_pipe
 
   assign replay_frame = frame_word(replay_rem, e2_valid, e2_data);
 
+  // Lone header moved into flit 1
+  assign e2_lane_valid = e2_shift ? 2'b10 : e2_valid;
+  assign e2_lane_data = e2_shift ? {e2_data[127:0], 128'd0} : e2_data;
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       replay_rem <= '0;
@@ -615,13 +631,13 @@ module rru_tx_pipe
     end
   end
 
-  assign e3_next_start = e2_frame ? replay_frame.start : e2_start;
+  assign e3_next_start = e2_frame ? replay_frame.start : (e2_shift ? 2'b10 : e2_start);
   assign e3_next_last = e2_frame ? replay_frame.last : e2_last;
 
   always_comb begin
-    e3_next_data = e2_data;
+    e3_next_data = e2_lane_data;
     for (int i = 0; i < 2; i++) begin
-      if (!e2_valid[i]) begin
+      if (!e2_lane_valid[i]) begin
         e3_next_data[128*i +: 128] = '0;
       end else if (e3_next_last[i]) begin
         e3_next_data[128*i + TAIL_RRP_LO +: 10] = returned_rrp;
@@ -634,7 +650,7 @@ module rru_tx_pipe
     if (!rst_n || link_clear) begin
       sent_rrp <= '0;
       sent_rtc <= '0;
-    end else if (!hold && (e2_valid & e3_next_last) != 2'b00) begin
+    end else if (!hold && (e2_lane_valid & e3_next_last) != 2'b00) begin
       sent_rrp <= returned_rrp;
       sent_rtc <= returned_rtc;
     end
@@ -644,7 +660,7 @@ module rru_tx_pipe
     if (!rst_n || flush) begin
       e3_valid <= 2'b00;
     end else if (!hold) begin
-      e3_valid <= e2_valid;
+      e3_valid <= e2_lane_valid;
     end
   end
 
