@@ -482,7 +482,8 @@ Bits     Field            Meaning
 1        ``reissue``      a single-flit request, reissued after a retrain
 7:2      ``cmd``          the request's command
 11:8     ``lng``          the request's length
-33:12    --               zero
+12       ``marked``       reissue due after the rebuild walk
+33:13    --               zero
 =======  ===============  ==================================================
 
 4.3 Tag pipeline
@@ -540,8 +541,11 @@ the buffer would overflow, the flits are dropped, the port's bit in
 
 When ``link_retrain`` of link N rises, ingress N takes in and drops the
 rest of any packet already forwarded in part, and then holds the port. A
-request still waiting at the ingress stays there and goes on after the port
-opens. Tag pipeline N first retires the responses that arrived before the
+request whose header had not passed the window check when the retrain
+started is still waiting. It stays at the ingress and goes on after the
+rebuild walk, ahead of the reissues. A header that had passed counts as
+forwarded even if its flits were not yet sent. Until the port opens, the
+ingress takes in only the rest of the packet open at the port. Tag pipeline N first retires the responses that arrived before the
 retrain. Until ``link_up`` rises again the window keeps the entries of link N,
 which go on holding matching requests of every port, because the far end
 may still perform those writes before it enters its own retrain.
@@ -552,7 +556,9 @@ through egress N. Code 2 means that the posted write may or may not have
 been performed. The rebuild walk of tag pipeline N starts once ``link_up``
 has risen, the pending-retire bitmap is empty and no write-back is due. It
 reads the 256 tags in turn. A tag that is outstanding with ``reissue`` set
-is reissued with the header from the header bank and stays outstanding.
+is marked for reissue and stays outstanding. When the walk ends, the waiting
+requests go out, and a second walk reissues the marked tags with the header
+from the header bank.
 Reissued requests are not compared against the window. Any other
 outstanding tag gets an ERROR response with code 1 and is cleared. The port
 opens when the walk ends.

@@ -187,19 +187,26 @@ module rru_egress
   assign direct      = buffer_count == 2'd0;
   assign buffer_tail = buffer_head ^ buffer_count[0];
 
-  assign up_rsp_valid = in_beat | ~direct;
   assign pop          = ~direct & up_rsp_ready;
   assign push         = in_beat & (~direct | ~up_rsp_ready);
   assign drop         = push & (buffer_count == 2'd2) & ~pop;
+
+  // The port valid is a register of its own, loaded with the next state
+  // of the boundary register and the buffer, so no logic follows it.
+  logic [1:0] buffer_count_next;
+
+  assign buffer_count_next = buffer_count + {1'b0, push & ~drop} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_count <= '0;
       buffer_head  <= 1'b0;
+      up_rsp_valid <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + {1'b0, push & ~drop} - {1'b0, pop};
+      buffer_count <= buffer_count_next;
       if (pop)
         buffer_head <= ~buffer_head;
+      up_rsp_valid <= insert | (link_rsp_valid != 2'b00) | (buffer_count_next != 2'd0);
     end
   end
 

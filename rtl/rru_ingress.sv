@@ -18,7 +18,9 @@ module rru_ingress
   output logic [255:0] link_req_data,
   input  logic         link_req_ready,
   input  logic         link_retrain,
+  input  logic         port_release,
   input  logic         port_open,
+  output logic         settled,
   output logic         idle,
 
   output logic [7:0]   lookup_tag,
@@ -60,25 +62,16 @@ module rru_ingress
     return {1'b0, keep[0]} + {1'b0, keep[1]};
   endfunction
 
-  // The port is held while the link retrains and until the rebuild walk
-  // has ended. Flits taken in before or during a retrain are purged until
-  // the pipeline is empty again.
+  // No query is made from a retrain until the rebuild walk has released
+  // the port. Headers that passed before the retrain count as forwarded,
+  // so their flits are dropped at C2 up to the first header still open,
+  // which waits with everything behind it and goes on after the walk.
+  // Queries stay off while flits are dropped, so that no header passing
+  // later is taken for a lost one.
   logic hold;
-  logic purge;
-  logic purge_seen;
+  logic lost;
 
-  assign hold  = link_retrain | ~port_open;
-  assign purge = link_retrain | purge_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      purge_seen <= 1'b0;
-    end else if (link_retrain) begin
-      purge_seen <= 1'b1;
-    end else if (idle) begin
-      purge_seen <= 1'b0;
-    end
-  end
+  assign hold = link_retrain | ~port_release;
 
   // ------------------------------------------------------------------------
   // C0: north-edge register
@@ -125,7 +118,7 @@ module rru_ingress
       rest      = packet_length(c0_data[137:134]) - 4'd1;
     end
     owed_next     = rest;
-    dropping_next = link_retrain | drop1;
+    dropping_next = drop1;
     if (c0_reissue) begin
       c0_keep = 2'b01;
       c0_head = 2'b00;
@@ -156,13 +149,13 @@ module rru_ingress
   assign c0_consume = c0_valid & ~c0_hold & (c0_keep == 2'b00 | c1_free);
   assign c0_advance = c0_consume & (c0_keep != 2'b00);
 
-  // While held, the port takes in the rest of an open packet during a
-  // retrain, one beat at a time, and nothing else.
+  // Until the port opens, it takes in only the rest of the packet open at
+  // the port, one beat at a time.
   always_comb begin
-    if (!hold)
+    if (port_open && !link_retrain)
       up_req_ready = ~c0_valid | c0_consume;
     else
-      up_req_ready = link_retrain & ~c0_valid & (owed != 4'd0);
+      up_req_ready = ~c0_valid & (owed != 4'd0);
   end
 
   assign accept        = up_req_valid & up_req_ready;
@@ -193,8 +186,6 @@ module rru_ingress
     end else if (c0_consume && !c0_reissue) begin
       owed     <= owed_next;
       dropping <= dropping_next;
-    end else if (link_retrain) begin
-      dropping <= 1'b1;
     end
   end
 
@@ -222,7 +213,6 @@ module rru_ingress
   logic [1:0] fly_stage;
   logic       fly_flit;
   logic       fly_push;
-  logic       fly_flush;
   logic       passed;
   logic [1:0] pass_line;
   logic [1:0] fly_line;
@@ -230,7 +220,7 @@ module rru_ingress
   logic [1:0] fly_c1;
   logic [1:0] fly_c2;
 
-  assign passed    = fly_valid & (fly_flush | result_pass);
+  assign passed    = fly_valid & result_pass;
   assign fly_line  = fly_flit ? 2'b10 : 2'b01;
   assign pass_line = passed ? fly_line : 2'b00;
   assign fly_c0    = (fly_valid && fly_stage == AT_C0) ? fly_line : 2'b00;
@@ -305,10 +295,8 @@ module rru_ingress
   assign subject_posted = is_posted(subject_cmd);
   assign lookup_tag     = subject[17:10];
 
-  // While held, an open header in C2 is handed to the tag pipeline as lost
-  // in the retrain, without a query, so that the walk answers it.
-  assign subject_push = hold | ~subject_posted;
-  assign go           = (choose_c2 | choose_c0) & ~lookup_pending
+  assign subject_push = ~subject_posted;
+  assign go           = (choose_c2 | choose_c0) & ~hold & ~lost & ~lookup_pending
                         & (~subject_push | push_space > {1'b0, fly_push});
 
   // Flits ahead of the header that are not yet counted
@@ -323,7 +311,7 @@ module rru_ingress
       ahead = ahead + 10'(choose_c2 ? c2_keep[0] : c0_keep[0]);
   end
 
-  assign query_valid   = go & ~hold;
+  assign query_valid   = go;
   assign query_follows = fly_valid;
   assign query_posted  = subject_posted;
   assign query_fold    = block_fold(subject[54:21]);
@@ -335,11 +323,9 @@ module rru_ingress
     if (!rst_n) begin
       fly_valid <= 1'b0;
       fly_push  <= 1'b0;
-      fly_flush <= 1'b0;
     end else begin
       fly_valid <= go;
       fly_push  <= go & subject_push;
-      fly_flush <= go & hold;
     end
   end
 
@@ -352,7 +338,7 @@ module rru_ingress
     end
   end
 
-  // Tag state is written for a request that passed, or that was lost
+  // Tag state is written for a request that passed
   assign push_valid = passed & fly_push;
 
   // ------------------------------------------------------------------------
@@ -423,6 +409,7 @@ module rru_ingress
   logic [1:0]   send_keep;
   logic         next_wait;
   logic         next_tail;
+  logic         next_lost;
 
   assign shift     = c1_keep == 2'b10;
   assign load_keep = shift ? 2'b01 : c1_keep;
@@ -451,8 +438,9 @@ module rru_ingress
       next_wait = 1'b1;
       next_tail = 1'b0;
     end
-    if (purge)
+    if (lost || link_retrain)
       send = 1'b0;
+    next_lost = (lost | link_retrain) & ~next_wait & ~next_tail & ~idle;
   end
 
   always_ff @(posedge clk) begin
@@ -460,9 +448,11 @@ module rru_ingress
       link_req_valid <= 2'b00;
       c2_wait        <= 1'b0;
       c2_tail        <= 1'b0;
+      lost           <= 1'b0;
     end else begin
       c2_wait <= next_wait;
       c2_tail <= next_tail;
+      lost    <= next_lost;
       if (link_retrain)
         link_req_valid <= 2'b00;
       else if (send)
@@ -504,6 +494,8 @@ module rru_ingress
     end
   end
 
-  assign idle = ~c0_valid & ~c1_valid & ~c2_wait & ~c2_tail & (link_req_valid == 2'b00) & ~fly_valid;
+  assign settled = ~fly_valid;
+  assign idle    = ~c0_valid & ~c1_valid & ~c2_wait & ~c2_tail & (link_req_valid == 2'b00) & ~fly_valid
+                   & (owed == 4'd0);
 
 endmodule

@@ -10,7 +10,9 @@ module rru_tag_pipe
 
   input  logic            link_up,
   input  logic            link_retrain,
+  input  logic            ingress_settled,
   input  logic            ingress_idle,
+  output logic            port_release,
   output logic            port_open,
 
   input  logic [1:0]      set_valid,
@@ -41,10 +43,12 @@ module rru_tag_pipe
   output logic            spurious
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PHASE_CLEAR,
     PHASE_WAIT,
     PHASE_WALK,
+    PHASE_RELEASE,
+    PHASE_REISSUE,
     PHASE_OPEN
   } phase_t;
 
@@ -54,15 +58,18 @@ module rru_tag_pipe
     STEP_HEADER,
     STEP_LOAD,
     STEP_ZERO,
-    STEP_ERROR
+    STEP_ERROR,
+    STEP_MARK
   } step_t;
 
   phase_t     phase;
   step_t      step;
   logic [7:0] index;
+  logic       walking;
   logic       link_down;
 
   assign link_down = link_retrain | ~link_up;
+  assign walking   = phase == PHASE_WALK || phase == PHASE_REISSUE;
 
   // ------------------------------------------------------------------------
   // Pending-retire bitmap
@@ -199,8 +206,8 @@ module rru_tag_pipe
 
   assign bank_free        = phase != PHASE_CLEAR && !writeback_valid;
   assign retire_wanted    = candidate_valid && retire_wait == 2'd0;
-  assign walk_read_wanted = phase == PHASE_WALK && step == STEP_READ && !link_down;
-  assign walk_zero_wanted = phase == PHASE_WALK && step == STEP_ZERO;
+  assign walk_read_wanted = walking && step == STEP_READ && !link_down;
+  assign walk_zero_wanted = phase == PHASE_WALK && (step == STEP_ZERO || step == STEP_MARK);
 
   always_comb begin
     grant_retire    = 1'b0;
@@ -242,7 +249,8 @@ module rru_tag_pipe
   logic        tag_enable;
   logic        tag_write;
   logic [7:0]  tag_addr;
-  logic [11:0] tag_wdata;
+  logic [12:0] tag_wdata;
+  logic [11:0] walk_state;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0] tag_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -256,16 +264,17 @@ module rru_tag_pipe
       tag_addr = clear_index;
     end else if (writeback_valid) begin
       tag_addr  = writeback_tag;
-      tag_wdata = {tag_rdata[11:1], 1'b0};
+      tag_wdata = {1'b0, tag_rdata[11:1], 1'b0};
     end else if (grant_retire) begin
       tag_write = 1'b0;
       tag_addr  = candidate;
     end else if (grant_request) begin
       tag_addr  = queue_tag[queue_head];
-      tag_wdata = queue_state[queue_head];
+      tag_wdata = {1'b0, queue_state[queue_head]};
     end else if (grant_walk_read || grant_walk_zero) begin
       tag_write = grant_walk_zero;
       tag_addr  = index;
+      tag_wdata = (step == STEP_MARK) ? {1'b1, walk_state} : 13'b0;
     end else begin
       tag_enable = 1'b0;
       tag_write  = 1'b0;
@@ -277,7 +286,7 @@ module rru_tag_pipe
     .enable (tag_enable),
     .write  (tag_write),
     .addr   (tag_addr),
-    .wdata  ({22'b0, tag_wdata}),
+    .wdata  ({21'b0, tag_wdata}),
     .rdata  (tag_rdata)
   );
 
@@ -311,7 +320,7 @@ module rru_tag_pipe
   // cycle it is valid.
   logic grant_header;
 
-  assign grant_header = phase == PHASE_WALK && step == STEP_HEADER && reissue_ready
+  assign grant_header = phase == PHASE_REISSUE && step == STEP_HEADER && reissue_ready
                         && !header_write_valid;
 
   rru_sram_hdr u_header_bank (
@@ -323,25 +332,39 @@ module rru_tag_pipe
     .rdata  (reissue_header)
   );
 
-  assign reissue_load = phase == PHASE_WALK && step == STEP_LOAD;
+  assign reissue_load = phase == PHASE_REISSUE && step == STEP_LOAD;
 
   // ------------------------------------------------------------------------
   // Rebuild walk
   // ------------------------------------------------------------------------
-  logic [5:0] walk_cmd;
+  // The first walk answers the lost requests and only marks the ones to
+  // reissue (bit 12). Requests that waited at the ingress then go out, and
+  // a second walk reissues the marked tags behind them, because a reissue
+  // cannot pass a waiting request in the ingress pipeline.
   logic       retire_idle;
+  logic       walk_skip;
   logic       walk_next;
+  logic       reissue_due;
 
   assign retire_idle = !candidate_valid && !writeback_valid && group_any == '0;
 
   always_ff @(posedge clk) begin
     if (step == STEP_EVAL)
-      walk_cmd <= tag_rdata[7:2];
+      walk_state <= tag_rdata[11:0];
   end
 
-  assign walk_next = step == STEP_EVAL && !tag_rdata[0]
+  assign walk_skip = phase == PHASE_WALK ? !tag_rdata[0] : !(tag_rdata[0] && tag_rdata[12]);
+  assign walk_next = step == STEP_EVAL && walk_skip
                      || step == STEP_LOAD
+                     || step == STEP_MARK && grant_walk_zero
                      || step == STEP_ERROR && error_ready;
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_WAIT)
+      reissue_due <= 1'b0;
+    else if (step == STEP_MARK && grant_walk_zero)
+      reissue_due <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -360,12 +383,21 @@ module rru_tag_pipe
         PHASE_WAIT: begin
           step  <= STEP_READ;
           index <= '0;
-          if (!link_down && retire_idle && queue_count == 2'd0 && ingress_idle)
+          if (!link_down && retire_idle && queue_count == 2'd0 && ingress_settled)
             phase <= PHASE_WALK;
         end
 
-        // A retrain stops the walk only between tags
-        PHASE_WALK: begin
+        PHASE_RELEASE: begin
+          step  <= STEP_READ;
+          index <= '0;
+          if (link_down)
+            phase <= PHASE_WAIT;
+          else if (ingress_idle)
+            phase <= PHASE_REISSUE;
+        end
+
+        // A retrain stops a walk only between tags
+        PHASE_WALK, PHASE_REISSUE: begin
           if (link_down && step == STEP_READ) begin
             phase <= PHASE_WAIT;
           end else begin
@@ -375,10 +407,12 @@ module rru_tag_pipe
                   step <= STEP_EVAL;
               end
               STEP_EVAL: begin
-                if (!tag_rdata[0])
+                if (walk_skip)
                   step <= STEP_READ;
-                else if (tag_rdata[1])
+                else if (phase == PHASE_REISSUE)
                   step <= STEP_HEADER;
+                else if (tag_rdata[1])
+                  step <= STEP_MARK;
                 else
                   step <= STEP_ZERO;
               end
@@ -393,6 +427,10 @@ module rru_tag_pipe
                 if (grant_walk_zero)
                   step <= STEP_ERROR;
               end
+              STEP_MARK: begin
+                if (grant_walk_zero)
+                  step <= STEP_READ;
+              end
               STEP_ERROR: begin
                 if (error_ready)
                   step <= STEP_READ;
@@ -404,7 +442,7 @@ module rru_tag_pipe
             if (walk_next) begin
               index <= index + 8'd1;
               if (index == 8'hFF)
-                phase <= PHASE_OPEN;
+                phase <= (phase == PHASE_WALK && reissue_due) ? PHASE_RELEASE : PHASE_OPEN;
             end
           end
         end
@@ -417,10 +455,11 @@ module rru_tag_pipe
     end
   end
 
+  assign port_release = phase == PHASE_RELEASE || phase == PHASE_REISSUE || phase == PHASE_OPEN;
   assign port_open    = phase == PHASE_OPEN;
   assign error_valid  = phase == PHASE_WALK && step == STEP_ERROR && !error_ready;
   assign error_tag    = index;
-  assign error_cmd    = walk_cmd;
-  assign error_posted = is_posted(walk_cmd);
+  assign error_cmd    = walk_state[7:2];
+  assign error_posted = is_posted(walk_state[7:2]);
 
 endmodule

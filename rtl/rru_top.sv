@@ -146,15 +146,6 @@ module rru_top (
   logic [PORTS-1:0]        up_rsp_ready;
   logic [PORTS-1:0][255:0] up_rsp_data;
 
-  logic [PORTS-1:0]        phy_rx_clk;
-  logic [PORTS-1:0]        phy_rx_rst_n;
-  logic [PORTS-1:0]        phy_rx_valid;
-  logic [PORTS-1:0][255:0] phy_rx_data;
-  logic [PORTS-1:0]        phy_tx_clk;
-  logic [PORTS-1:0]        phy_tx_rst_n;
-  logic [PORTS-1:0]        phy_tx_valid;
-  logic [PORTS-1:0][255:0] phy_tx_data;
-
   assign up_req_valid = {up7_req_valid, up6_req_valid, up5_req_valid, up4_req_valid,
                          up3_req_valid, up2_req_valid, up1_req_valid, up0_req_valid};
   assign up_req_data  = {up7_req_data, up6_req_data, up5_req_data, up4_req_data,
@@ -189,37 +180,6 @@ module rru_top (
   assign up6_rsp_data = up_rsp_data[6];
   assign up7_rsp_data = up_rsp_data[7];
 
-  assign phy_rx_clk   = {phy7_rx_clk, phy6_rx_clk, phy5_rx_clk, phy4_rx_clk,
-                         phy3_rx_clk, phy2_rx_clk, phy1_rx_clk, phy0_rx_clk};
-  assign phy_rx_rst_n = {phy7_rx_rst_n, phy6_rx_rst_n, phy5_rx_rst_n, phy4_rx_rst_n,
-                         phy3_rx_rst_n, phy2_rx_rst_n, phy1_rx_rst_n, phy0_rx_rst_n};
-  assign phy_rx_valid = {phy7_rx_valid, phy6_rx_valid, phy5_rx_valid, phy4_rx_valid,
-                         phy3_rx_valid, phy2_rx_valid, phy1_rx_valid, phy0_rx_valid};
-  assign phy_rx_data  = {phy7_rx_data, phy6_rx_data, phy5_rx_data, phy4_rx_data,
-                         phy3_rx_data, phy2_rx_data, phy1_rx_data, phy0_rx_data};
-  assign phy_tx_clk   = {phy7_tx_clk, phy6_tx_clk, phy5_tx_clk, phy4_tx_clk,
-                         phy3_tx_clk, phy2_tx_clk, phy1_tx_clk, phy0_tx_clk};
-  assign phy_tx_rst_n = {phy7_tx_rst_n, phy6_tx_rst_n, phy5_tx_rst_n, phy4_tx_rst_n,
-                         phy3_tx_rst_n, phy2_tx_rst_n, phy1_tx_rst_n, phy0_tx_rst_n};
-
-  assign phy0_tx_valid = phy_tx_valid[0];
-  assign phy1_tx_valid = phy_tx_valid[1];
-  assign phy2_tx_valid = phy_tx_valid[2];
-  assign phy3_tx_valid = phy_tx_valid[3];
-  assign phy4_tx_valid = phy_tx_valid[4];
-  assign phy5_tx_valid = phy_tx_valid[5];
-  assign phy6_tx_valid = phy_tx_valid[6];
-  assign phy7_tx_valid = phy_tx_valid[7];
-
-  assign phy0_tx_data = phy_tx_data[0];
-  assign phy1_tx_data = phy_tx_data[1];
-  assign phy2_tx_data = phy_tx_data[2];
-  assign phy3_tx_data = phy_tx_data[3];
-  assign phy4_tx_data = phy_tx_data[4];
-  assign phy5_tx_data = phy_tx_data[5];
-  assign phy6_tx_data = phy_tx_data[6];
-  assign phy7_tx_data = phy_tx_data[7];
-
   // ------------------------------------------------------------------------
   // Reset synchronizers
   // ------------------------------------------------------------------------
@@ -243,13 +203,7 @@ module rru_top (
   // ------------------------------------------------------------------------
   // Scan
   // ------------------------------------------------------------------------
-  logic [PORTS-1:0][3:0] link_scan_out;
-
   assign scan_out[1:0] = 2'b00;
-
-  for (genvar n = 0; n < PORTS; n++) begin : g_scan
-    assign scan_out[2 + 4*n +: 4] = link_scan_out[n];
-  end
 
   // ------------------------------------------------------------------------
   // Ring path and top registers
@@ -347,32 +301,33 @@ module rru_top (
   // ------------------------------------------------------------------------
   // Slices
   // ------------------------------------------------------------------------
-  for (genvar n = 0; n < PORTS; n++) begin : g_slice
+  logic [PORTS-1:0][1:0]   link_req_valid;
+  logic [PORTS-1:0][255:0] link_req_data;
+  logic [PORTS-1:0]        link_req_ready;
+  logic [PORTS-1:0][1:0]   link_rsp_valid;
+  logic [PORTS-1:0][255:0] link_rsp_data;
+  logic [PORTS-1:0]        link_rsp_stop;
+  logic [PORTS-1:0]        link_up;
+  logic [PORTS-1:0]        link_retrain;
+  logic [PORTS-1:0][9:0]   link_ack_ptr;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PORTS-1:0][9:0]   link_wr_ptr;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-    // Partition ports
-    logic [1:0]   link_req_valid;
-    logic [255:0] link_req_data;
-    logic         link_req_ready;
-    logic [1:0]   link_rsp_valid;
-    logic [255:0] link_rsp_data;
-    logic         link_rsp_stop;
-    logic         link_up;
-    logic         link_retrain;
-    logic [9:0]   link_ack_ptr;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [9:0]   link_wr_ptr;
-    /* verilator lint_on UNUSEDSIGNAL */
+  for (genvar n = 0; n < PORTS; n++) begin : g_slice
 
     // Boundary registers of the link status
     always_ff @(posedge core_clk) begin
-      link_up_q[n]      <= link_up;
-      link_retrain_q[n] <= link_retrain;
-      link_ack_ptr_q[n] <= link_ack_ptr;
+      link_up_q[n]      <= link_up[n];
+      link_retrain_q[n] <= link_retrain[n];
+      link_ack_ptr_q[n] <= link_ack_ptr[n];
     end
 
     // Slice nets
     logic            ingress_ready;
     logic            ingress_idle;
+    logic            ingress_settled;
+    logic            port_release;
     logic            rsp_valid;
     logic            port_open;
     logic [7:0]      lookup_tag;
@@ -395,21 +350,34 @@ module rru_top (
     logic [5:0]      walk_error_cmd;
     logic            walk_error_posted;
 
+    // Each slice has its own copy of the core reset synchronizer, placed
+    // with the slice, so that the reset gating of the port stays local.
+    logic slice_rst_n;
+
+    rru_reset_sync u_reset_sync (
+      .clk         (core_clk),
+      .rst_n_async (core_rst_n),
+      .test_mode   (test_mode),
+      .rst_n_sync  (slice_rst_n)
+    );
+
     // No port takes or offers a transfer while its logic is in reset
-    assign up_req_ready[n] = ingress_ready & core_rst_sync_n;
-    assign up_rsp_valid[n] = rsp_valid & core_rst_sync_n;
+    assign up_req_ready[n] = ingress_ready & slice_rst_n;
+    assign up_rsp_valid[n] = rsp_valid & slice_rst_n;
 
     rru_ingress #(.PORT(n)) u_ingress (
       .clk                (core_clk),
-      .rst_n              (core_rst_sync_n),
+      .rst_n              (slice_rst_n),
       .up_req_valid       (up_req_valid[n]),
       .up_req_ready       (ingress_ready),
       .up_req_data        (up_req_data[n]),
-      .link_req_valid     (link_req_valid),
-      .link_req_data      (link_req_data),
-      .link_req_ready     (link_req_ready),
+      .link_req_valid     (link_req_valid[n]),
+      .link_req_data      (link_req_data[n]),
+      .link_req_ready     (link_req_ready[n]),
       .link_retrain       (link_retrain_q[n]),
+      .port_release       (port_release),
       .port_open          (port_open),
+      .settled            (ingress_settled),
       .idle               (ingress_idle),
       .lookup_tag         (lookup_tag),
       .lookup_pending     (lookup_pending),
@@ -436,10 +404,12 @@ module rru_top (
 
     rru_tag_pipe u_tag_pipe (
       .clk                (core_clk),
-      .rst_n              (core_rst_sync_n),
+      .rst_n              (slice_rst_n),
       .link_up            (link_up_q[n]),
       .link_retrain       (link_retrain_q[n]),
+      .ingress_settled    (ingress_settled),
       .ingress_idle       (ingress_idle),
+      .port_release       (port_release),
       .port_open          (port_open),
       .set_valid          (set_valid),
       .set_tag            (set_tag),
@@ -465,10 +435,10 @@ module rru_top (
 
     rru_egress #(.PORT(n)) u_egress (
       .clk                (core_clk),
-      .rst_n              (core_rst_sync_n),
-      .link_rsp_valid     (link_rsp_valid),
-      .link_rsp_data      (link_rsp_data),
-      .link_rsp_stop      (link_rsp_stop),
+      .rst_n              (slice_rst_n),
+      .link_rsp_valid     (link_rsp_valid[n]),
+      .link_rsp_data      (link_rsp_data[n]),
+      .link_rsp_stop      (link_rsp_stop[n]),
       .link_retrain       (link_retrain_q[n]),
       .up_rsp_valid       (rsp_valid),
       .up_rsp_ready       (up_rsp_ready[n]),
@@ -486,37 +456,257 @@ module rru_top (
       .window_error_kind  (window_error_kind),
       .overflow           (overflow_event[n])
     );
-
-    rru_link u_link (
-      .core_clk     (core_clk),
-      .core_rst_n   (core_rst_n),
-      .rx_clk       (phy_rx_clk[n]),
-      .rx_rst_n     (phy_rx_rst_n[n]),
-      .rx_valid     (phy_rx_valid[n]),
-      .rx_data      (phy_rx_data[n]),
-      .tx_clk       (phy_tx_clk[n]),
-      .tx_rst_n     (phy_tx_rst_n[n]),
-      .tx_valid     (phy_tx_valid[n]),
-      .tx_data      (phy_tx_data[n]),
-      .req_valid    (link_req_valid),
-      .req_data     (link_req_data),
-      .req_ready    (link_req_ready),
-      .rsp_valid    (link_rsp_valid),
-      .rsp_data     (link_rsp_data),
-      .rsp_stop     (link_rsp_stop),
-      .link_up      (link_up),
-      .link_retrain (link_retrain),
-      .link_wr_ptr  (link_wr_ptr),
-      .link_ack_ptr (link_ack_ptr),
-      .ring_clk     (ring_clk),
-      .ring_rst_n   (ring_rst_n),
-      .ring_in      (ring_hop[n]),
-      .ring_out     (ring_hop[n+1]),
-      .scan_en      (scan_en),
-      .test_mode    (test_mode),
-      .scan_in      (scan_in[2 + 4*n +: 4]),
-      .scan_out     (link_scan_out[n])
-    );
   end
+
+  // ------------------------------------------------------------------------
+  // Partitions
+  // ------------------------------------------------------------------------
+  rru_link u_link0 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk       (phy0_rx_clk),
+    .rx_rst_n     (phy0_rx_rst_n),
+    .rx_valid     (phy0_rx_valid),
+    .rx_data      (phy0_rx_data),
+    .tx_clk       (phy0_tx_clk),
+    .tx_rst_n     (phy0_tx_rst_n),
+    .tx_valid     (phy0_tx_valid),
+    .tx_data      (phy0_tx_data),
+    .req_valid    (link_req_valid[0]),
+    .req_data     (link_req_data[0]),
+    .req_ready    (link_req_ready[0]),
+    .rsp_valid    (link_rsp_valid[0]),
+    .rsp_data     (link_rsp_data[0]),
+    .rsp_stop     (link_rsp_stop[0]),
+    .link_up      (link_up[0]),
+    .link_retrain (link_retrain[0]),
+    .link_wr_ptr  (link_wr_ptr[0]),
+    .link_ack_ptr (link_ack_ptr[0]),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_in      (ring_hop[0]),
+    .ring_out     (ring_hop[1]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[5:2]),
+    .scan_out     (scan_out[5:2])
+  );
+
+  rru_link u_link1 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk       (phy1_rx_clk),
+    .rx_rst_n     (phy1_rx_rst_n),
+    .rx_valid     (phy1_rx_valid),
+    .rx_data      (phy1_rx_data),
+    .tx_clk       (phy1_tx_clk),
+    .tx_rst_n     (phy1_tx_rst_n),
+    .tx_valid     (phy1_tx_valid),
+    .tx_data      (phy1_tx_data),
+    .req_valid    (link_req_valid[1]),
+    .req_data     (link_req_data[1]),
+    .req_ready    (link_req_ready[1]),
+    .rsp_valid    (link_rsp_valid[1]),
+    .rsp_data     (link_rsp_data[1]),
+    .rsp_stop     (link_rsp_stop[1]),
+    .link_up      (link_up[1]),
+    .link_retrain (link_retrain[1]),
+    .link_wr_ptr  (link_wr_ptr[1]),
+    .link_ack_ptr (link_ack_ptr[1]),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_in      (ring_hop[1]),
+    .ring_out     (ring_hop[2]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[9:6]),
+    .scan_out     (scan_out[9:6])
+  );
+
+  rru_link u_link2 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk       (phy2_rx_clk),
+    .rx_rst_n     (phy2_rx_rst_n),
+    .rx_valid     (phy2_rx_valid),
+    .rx_data      (phy2_rx_data),
+    .tx_clk       (phy2_tx_clk),
+    .tx_rst_n     (phy2_tx_rst_n),
+    .tx_valid     (phy2_tx_valid),
+    .tx_data      (phy2_tx_data),
+    .req_valid    (link_req_valid[2]),
+    .req_data     (link_req_data[2]),
+    .req_ready    (link_req_ready[2]),
+    .rsp_valid    (link_rsp_valid[2]),
+    .rsp_data     (link_rsp_data[2]),
+    .rsp_stop     (link_rsp_stop[2]),
+    .link_up      (link_up[2]),
+    .link_retrain (link_retrain[2]),
+    .link_wr_ptr  (link_wr_ptr[2]),
+    .link_ack_ptr (link_ack_ptr[2]),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_in      (ring_hop[2]),
+    .ring_out     (ring_hop[3]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[13:10]),
+    .scan_out     (scan_out[13:10])
+  );
+
+  rru_link u_link3 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk       (phy3_rx_clk),
+    .rx_rst_n     (phy3_rx_rst_n),
+    .rx_valid     (phy3_rx_valid),
+    .rx_data      (phy3_rx_data),
+    .tx_clk       (phy3_tx_clk),
+    .tx_rst_n     (phy3_tx_rst_n),
+    .tx_valid     (phy3_tx_valid),
+    .tx_data      (phy3_tx_data),
+    .req_valid    (link_req_valid[3]),
+    .req_data     (link_req_data[3]),
+    .req_ready    (link_req_ready[3]),
+    .rsp_valid    (link_rsp_valid[3]),
+    .rsp_data     (link_rsp_data[3]),
+    .rsp_stop     (link_rsp_stop[3]),
+    .link_up      (link_up[3]),
+    .link_retrain (link_retrain[3]),
+    .link_wr_ptr  (link_wr_ptr[3]),
+    .link_ack_ptr (link_ack_ptr[3]),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_in      (ring_hop[3]),
+    .ring_out     (ring_hop[4]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[17:14]),
+    .scan_out     (scan_out[17:14])
+  );
+
+  rru_link u_link4 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk       (phy4_rx_clk),
+    .rx_rst_n     (phy4_rx_rst_n),
+    .rx_valid     (phy4_rx_valid),
+    .rx_data      (phy4_rx_data),
+    .tx_clk       (phy4_tx_clk),
+    .tx_rst_n     (phy4_tx_rst_n),
+    .tx_valid     (phy4_tx_valid),
+    .tx_data      (phy4_tx_data),
+    .req_valid    (link_req_valid[4]),
+    .req_data     (link_req_data[4]),
+    .req_ready    (link_req_ready[4]),
+    .rsp_valid    (link_rsp_valid[4]),
+    .rsp_data     (link_rsp_data[4]),
+    .rsp_stop     (link_rsp_stop[4]),
+    .link_up      (link_up[4]),
+    .link_retrain (link_retrain[4]),
+    .link_wr_ptr  (link_wr_ptr[4]),
+    .link_ack_ptr (link_ack_ptr[4]),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_in      (ring_hop[4]),
+    .ring_out     (ring_hop[5]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[21:18]),
+    .scan_out     (scan_out[21:18])
+  );
+
+  rru_link u_link5 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk       (phy5_rx_clk),
+    .rx_rst_n     (phy5_rx_rst_n),
+    .rx_valid     (phy5_rx_valid),
+    .rx_data      (phy5_rx_data),
+    .tx_clk       (phy5_tx_clk),
+    .tx_rst_n     (phy5_tx_rst_n),
+    .tx_valid     (phy5_tx_valid),
+    .tx_data      (phy5_tx_data),
+    .req_valid    (link_req_valid[5]),
+    .req_data     (link_req_data[5]),
+    .req_ready    (link_req_ready[5]),
+    .rsp_valid    (link_rsp_valid[5]),
+    .rsp_data     (link_rsp_data[5]),
+    .rsp_stop     (link_rsp_stop[5]),
+    .link_up      (link_up[5]),
+    .link_retrain (link_retrain[5]),
+    .link_wr_ptr  (link_wr_ptr[5]),
+    .link_ack_ptr (link_ack_ptr[5]),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_in      (ring_hop[5]),
+    .ring_out     (ring_hop[6]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[25:22]),
+    .scan_out     (scan_out[25:22])
+  );
+
+  rru_link u_link6 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk       (phy6_rx_clk),
+    .rx_rst_n     (phy6_rx_rst_n),
+    .rx_valid     (phy6_rx_valid),
+    .rx_data      (phy6_rx_data),
+    .tx_clk       (phy6_tx_clk),
+    .tx_rst_n     (phy6_tx_rst_n),
+    .tx_valid     (phy6_tx_valid),
+    .tx_data      (phy6_tx_data),
+    .req_valid    (link_req_valid[6]),
+    .req_data     (link_req_data[6]),
+    .req_ready    (link_req_ready[6]),
+    .rsp_valid    (link_rsp_valid[6]),
+    .rsp_data     (link_rsp_data[6]),
+    .rsp_stop     (link_rsp_stop[6]),
+    .link_up      (link_up[6]),
+    .link_retrain (link_retrain[6]),
+    .link_wr_ptr  (link_wr_ptr[6]),
+    .link_ack_ptr (link_ack_ptr[6]),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_in      (ring_hop[6]),
+    .ring_out     (ring_hop[7]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[29:26]),
+    .scan_out     (scan_out[29:26])
+  );
+
+  rru_link u_link7 (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk       (phy7_rx_clk),
+    .rx_rst_n     (phy7_rx_rst_n),
+    .rx_valid     (phy7_rx_valid),
+    .rx_data      (phy7_rx_data),
+    .tx_clk       (phy7_tx_clk),
+    .tx_rst_n     (phy7_tx_rst_n),
+    .tx_valid     (phy7_tx_valid),
+    .tx_data      (phy7_tx_data),
+    .req_valid    (link_req_valid[7]),
+    .req_data     (link_req_data[7]),
+    .req_ready    (link_req_ready[7]),
+    .rsp_valid    (link_rsp_valid[7]),
+    .rsp_data     (link_rsp_data[7]),
+    .rsp_stop     (link_rsp_stop[7]),
+    .link_up      (link_up[7]),
+    .link_retrain (link_retrain[7]),
+    .link_wr_ptr  (link_wr_ptr[7]),
+    .link_ack_ptr (link_ack_ptr[7]),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_in      (ring_hop[7]),
+    .ring_out     (ring_hop[8]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[33:30]),
+    .scan_out     (scan_out[33:30])
+  );
 
 endmodule
