@@ -8,13 +8,20 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can
-# extend it. DFFHQx4 has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# extend it. DFFHQx4 has no scan twin. The platform's *xp* bar is spelled
+# out cell by cell without the HB delay cells, which hold repair needs on
+# the PHY receive inputs.
+FLOW_XP_CELLS := $(shell awk '/^MACRO .*xp/ && $$2 !~ /^HB/ {sub(/_ASAP7_75t_R$$/, "", $$2); print $$2 "_ASAP7*"}' \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef)
+FLOW_DONT_USE = *x1p*_ASAP7* $(FLOW_XP_CELLS) SDF* ICG* DFFHQx4*
 
 # Sources come from the design description, read once here rather than in
-# every sub-make of the flow
-flow_list = $(addprefix $(FLOW_ROOT)/,$(shell python3 $(FLOW_ROOT)/flow/common/design_files.py \
-	$(FLOW_ROOT)/designs/$(1).json $(2)))
+# every sub-make of the flow. FLOW_SOURCE_ROOT can name a snapshot of rtl/
+# and designs/ (git archive) so that a run stays repeatable while the RTL
+# moves on.
+FLOW_SOURCE_ROOT ?= $(FLOW_ROOT)
+flow_list = $(addprefix $(FLOW_SOURCE_ROOT)/,$(shell python3 $(FLOW_ROOT)/flow/common/design_files.py \
+	$(FLOW_SOURCE_ROOT)/designs/$(1).json $(2)))
 
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
@@ -42,9 +49,18 @@ place-rru_link:
 cts-rru_link:
 	$(call flow_orfs,rru_link) cts
 
-# Partition views for the top, from the placed database until the routed
-# one exists, one corner per session
-LINK_ABSTRACT_SOURCE ?= 3_place
+# Global route is judged on its own before detailed routing starts
+.PHONY: grt-rru_link route-rru_link final-rru_link
+grt-rru_link:
+	$(call flow_orfs,rru_link) grt
+route-rru_link:
+	$(call flow_orfs,rru_link) route
+final-rru_link:
+	$(call flow_orfs,rru_link) finish
+
+# Partition views for the top, one corner per session. The routed database
+# is the source once it exists.
+LINK_ABSTRACT_SOURCE ?= 6_final
 
 .PHONY: abstract-rru_link
 abstract-rru_link:
@@ -93,12 +109,14 @@ flow-ci-steps:
 	$(MAKE) -f $(FLOW_MK) check-floorplan-rru_link CHECK_STAGE=3_3_place_gp
 
 # --------------------------------------------------------------------------
-# Timing at placement
+# Timing and area of a stage
 # --------------------------------------------------------------------------
 .PHONY: timing-rru_link timing-rru_top
+REPORT_STAGE ?= 3_place
+
 timing-rru_link timing-rru_top: timing-%:
 	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/timing_report.tcl \
-		RUN_LOG_NAME_STEM=rru_timing RRU_REPORT_DB=3_place.odb
+		RUN_LOG_NAME_STEM=rru_timing_$(REPORT_STAGE) RRU_REPORT_DB=$(REPORT_STAGE).odb
 
 # A script of one's own in the flow's environment: make run-LEVEL SCRIPT=file
 .PHONY: run-rru_link run-rru_top
@@ -117,3 +135,10 @@ picture-rru_link picture-rru_top: picture-%:
 		openroad -no_init -exit -threads 1 $(FLOW_ROOT)/flow/common/picture_boxes.tcl
 	BOXES=$(FLOW_ROOT)/build/flow_$*/picture.txt PNG=$(FLOW_ROOT)/runs/$*-place.png $(PICTURE_SIZE_$*) \
 		klayout -zz -r $(FLOW_ROOT)/flow/common/picture.py
+
+# Routed partition from its GDS
+.PHONY: route-picture-rru_link
+route-picture-rru_link:
+	GDS=$(call flow_results,rru_link)/6_final.gds LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		PNG=$(FLOW_ROOT)/runs/rru_link-route.png $(PICTURE_SIZE_rru_link) \
+		klayout -zz -r $(FLOW_ROOT)/flow/common/route_picture.py

@@ -3,3 +3,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-24-rru_link-place,rru_link,place,-0.015,-0.166,-0.002,0.194,,5725,b0d09d5,run 2 with setup repair before detailed placement; core_clk +0.064; 31 crossing endpoints remain
 2026-12-24-rru_top-place,rru_top,place,-0.307,-1111.671,0.001,0.195,,12706,b0d09d5,run 1; scan_en at 30% of the core period starts 10342 failing paths; earlier RTL
 2026-12-24-rru_top-place,rru_top,place,-0.291,-109.729,0.000,0.195,,12830,b0d09d5,run 2; scan_en setup over ten cycles; top M6 straps out of the bands; core reset synchronizer to up ports fails
+2026-12-24-rru_link-cts,rru_link,place,0.015,0.000,0.006,,,5488,12ce59c,placement again on the registered rx head word; no crossing miss; ideal clocks
+2026-12-24-rru_link-cts,rru_link,cts,0.000,0.000,0.010,,,6316,12ce59c,run 3; 5113 HB4 hold buffers 8.16% of area over 8%; core_clk spread 132 ps at SS over 80; banks 20 and 39 ps early
+2026-12-24-rru_link-route,rru_link,grt,0.001,0.000,0.010,0,,6398,12ce59c,no overflow on M2 to M6; M6 use 1.3% outside the bands; 255 more hold buffers
+2026-12-24-rru_link-route,rru_link,route,0.015,0.000,-0.003,0,0,6398,12ce59c,detailed route clean after 8 iterations in 49 min; hold from the stock report with one SPEF read; views written from 6_final

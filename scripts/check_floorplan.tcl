@@ -401,14 +401,22 @@ if {$level eq "rru_link"} {
                     }
                 }
                 if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-                set decoder [odb::dbWireDecoder]
-                $decoder begin [$net getWire]
-                while {[set opcode [$decoder next]] != 9} {
-                    if {[$decoder getLayer] eq $m6} {
-                        incr straps
-                        break
+                set paths [odb::dbWirePathItr]
+                set path [odb::dbWirePath]
+                set path_shape [odb::dbWirePathShape]
+                $paths begin [$net getWire]
+                set found 0
+                while {!$found && [$paths getNextPath $path]} {
+                    while {[$paths getNextShape $path_shape]} {
+                        set shape [$path_shape cget -shape]
+                        if {[$shape isVia] || [$shape getTechLayer] ne $m6} continue
+                        if {[$shape yMax] > $bottom && [$shape yMin] < $top} {
+                            set found 1
+                            break
+                        }
                     }
                 }
+                incr straps $found
             }
             verdict [expr {$straps == 0}] "$name free of straps and wires ($straps)"
         }

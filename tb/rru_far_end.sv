@@ -26,6 +26,10 @@
 //   bad_rrp()          next packet returns a pointer outside the range
 //   start_retrain()    enter retrain, discarding pending work
 //   delay_tag(tag, n)  hold the response of this tag n extra cycles
+//   bad_seq_rx(n)      next n response packets sent with a wrong seq and
+//                      the current rrp, withheld or not
+//   long_pret()        next PRET sent as a two-flit packet with a good CRC
+//   pause_percent      chance of an idle rx word inside a packet (0)
 //   hold_responses     send no responses while set (0)
 //   train_interval     rx_clk cycles between TRAIN words in retrain (16)
 //   first_train_delay  rx_clk cycles from retrain entry to the first TRAIN (0)
@@ -91,6 +95,7 @@ module rru_far_end #(
   int  response_delay = 8;
   int  gap_percent    = 0;
   int  null_percent   = 0;
+  int  pause_percent  = 0;
   int  retry_limit    = 16;
   int  train_interval = 16;
   int  first_train_delay = 0;
@@ -120,6 +125,8 @@ module rru_far_end #(
   int  drop_rx_count;
   int  corrupt_tx_count;
   int  drop_train22_count;
+  int  bad_seq_count;
+  bit  long_pret_pending;
   bit  retry_request_pending;
   bit  bad_rrp_pending;
   bit  retrain_pending;
@@ -194,6 +201,7 @@ module rru_far_end #(
   response_t   responses [$];
   bit          packet_drop;
   bit          packet_corrupt;
+  bit          packet_bad_seq;
   int          sent_rrp = 0;
   int          sent_rtc = 0;
   longint      sent_rtc_total;
@@ -289,6 +297,14 @@ module rru_far_end #(
 
   task automatic start_retrain();
     retrain_pending = 1;
+  endtask
+
+  task automatic bad_seq_rx(int n = 1);
+    bad_seq_count += n;
+  endtask
+
+  task automatic long_pret();
+    long_pret_pending = 1;
   endtask
 
   task automatic delay_tag(int tag, int cycles);
@@ -807,6 +823,7 @@ module rru_far_end #(
     responses_sent++;
     packet_drop    = 0;
     packet_corrupt = 0;
+    packet_bad_seq = 0;
     if (drop_rx_count > 0) begin
       drop_rx_count--;
       packet_drop = 1;
@@ -815,6 +832,9 @@ module rru_far_end #(
     end else if (corrupt_rx_count > 0) begin
       corrupt_rx_count--;
       packet_corrupt = 1;
+    end else if (bad_seq_count > 0) begin
+      bad_seq_count--;
+      packet_bad_seq = 1;
     end
     return 1;
   endfunction
@@ -841,6 +861,14 @@ module rru_far_end #(
       f[96] = ~f[96];
       last_error_time = $realtime;
     end
+
+    // Only this send is wrong. The buffered copy keeps its seq for the replay.
+    if (last && packet_bad_seq) begin
+      f = set_tail(f, 10'(last_frp), tail_frp(f), tail_seq(f) + 3'd1, tail_rtc(f));
+      f[127:96] = '0;
+      f[127:96] = crc32_fold(tx_buffer_crc[send_pointer & 511], f);
+      last_error_time = $realtime;
+    end
     if (packet_drop)
       f = '0;
     send_pointer = wrap(send_pointer + 1);
@@ -855,6 +883,7 @@ module rru_far_end #(
     send_pointer   = wr;
     packet_drop    = 0;
     packet_corrupt = 0;
+    packet_bad_seq = 0;
   endfunction
 
   function automatic logic [255:0] next_word(output bit valid);
@@ -948,6 +977,19 @@ module rru_far_end #(
     // normal stream
     if (send_pointer == wr && $urandom_range(99) < gap_percent)
       return word;
+    if (pause_percent > 0 && send_pointer != wr && $urandom_range(99) < pause_percent)
+      return word;
+
+    // PRET framed as two flits, its returns and CRC in the second
+    if (long_pret_pending && send_pointer == wr && returns_owed()) begin
+      flit_t head = make_flow(CMD_PRET, 0, 0);
+      flit_t tail = '0;
+      long_pret_pending = 0;
+      head[9:6]    = 4'd2;
+      tail[83:74]  = 10'(wr);
+      valid = 1;
+      return {finish(tail, crc32_fold('0, head), 0), head};
+    end
     for (int i = 0; i < 2; i++)
       word[128 * i +: 128] = normal_flit(sent, send_pointer != wr || $urandom_range(99) >= null_percent);
     valid = word != '0;

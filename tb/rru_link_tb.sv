@@ -222,6 +222,9 @@ module rru_link_tb;
   int      requests_issued;
   int      responses_checked;
   int      salt;
+  bit      word_forms;
+  int      pause_percent;
+  int      form;
 
   function automatic int free_tag();
     int start = $urandom_range(255);
@@ -281,12 +284,30 @@ module rru_link_tb;
     end
   endfunction
 
-  // Word offered from the queue, packets back to back
+  // Word offered from the queue, packets back to back. With word_forms set
+  // a word may instead hold a header alone in either flit or a packet's last
+  // flit alone, and a packet may pause between its flits.
   function automatic void offer(output logic [1:0] valid, output logic [255:0] data);
+    bit last;
     valid = '0;
     data  = '0;
     if (pending.size() == 0)
       return;
+    last = position + 1 == pending[0].size();
+    if (word_forms) begin
+      if (position > 0 && form < pause_percent)
+        return;
+      if (position == 0 && form >= 60 && form < 75) begin
+        data[255:128] = pending[0][0];
+        valid         = 2'b10;
+        return;
+      end
+      if ((position == 0 || last) && form >= 75 && form < 90) begin
+        data[127:0] = pending[0][position];
+        valid       = 2'b01;
+        return;
+      end
+    end
     data[127:0] = pending[0][position];
     valid       = 2'b01;
     if (position + 1 < pending[0].size()) begin
@@ -406,13 +427,23 @@ module rru_link_tb;
       end
   endfunction
 
+  int release_cycles;
+
   always @(posedge core_clk) begin
     logic [1:0]   valid;
     logic [255:0] data;
     core_cycle++;
 
+    // The release passes a two-stage synchronizer before req_ready can rise
+    if (core_rst_n && release_cycles < 3) begin
+      release_cycles++;
+      if (req_ready === 1'b1)
+        fail($sformatf("req_ready high %0d core cycles after the core reset ends", release_cycles));
+    end
+
     if (!core_rst_n) begin
       in_reset = 1;
+      release_cycles = 0;
       reset_cycles++;
       rsp_frame.delete();
       if (req_ready === 1'b1 && reset_cycles > 2)
@@ -463,7 +494,9 @@ module rru_link_tb;
       was_retrain = link_retrain;
       in_reset    = 0;
 
-      // next word
+      // next word, its form kept until it is taken
+      if (word_forms && (req_valid == '0 || req_ready === 1'b1))
+        form = $urandom_range(99);
       generate_requests();
       offer(valid, data);
       req_valid <= valid;
@@ -1021,6 +1054,9 @@ module rru_link_tb;
   task automatic test_tokens();
     int rises;
     int issued;
+    int retries;
+
+    u_far.reference = model;
 
     // small grant: a write waits for tokens while returns are owed
     note("small grant: a write waits for tokens while returns are owed");
@@ -1051,6 +1087,7 @@ module rru_link_tb;
 
     // idle link owing returns after a burst
     note("idle link owing returns after a burst");
+    retries = u_far.retries_received;
     u_far.grant = RX_GRANT;
     rises = retrain_rises;
     ring_retrain();
@@ -1063,6 +1100,110 @@ module rru_link_tb;
     core_wait(200);
     if (u_far.tokens != RX_GRANT)
       fail($sformatf("far end holds %0d tokens on an idle link", u_far.tokens));
+    if (u_far.retries_received != retries)
+      fail("retry request from the link while the far end sent only good PRETs");
+
+    exact_tokens(10, 1);
+    exact_tokens(9, 0);
+    long_pret();
+    bad_sequence_returns();
+    word_form_mix();
+  endtask
+
+  // A read takes one token, then a nine-flit write meets the rest of the
+  // grant: it goes with nine left and waits with eight.
+  task automatic exact_tokens(int grant, bit goes);
+    int rises = retrain_rises;
+    int done;
+    note($sformatf("grant of %0d, a read, then a nine-flit write", grant));
+    u_far.grant = grant;
+    ring_retrain();
+    `WAIT_FOR(retrain_rises > rises, 2000, "retrain for an exact grant")
+    wait_up();
+    u_far.withhold_rtc = 1;
+    done = u_far.requests_done;
+    void'(push_request(CMD_RD, 1, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    `WAIT_FOR(u_far.requests_done > done, 1000, "read ahead of the write")
+    void'(push_request(CMD_WR, 8, block_address()));
+    if (goes) begin
+      `WAIT_FOR(u_far.requests_done > done + 1, 1000, "write covered by exactly its tokens")
+      void'(push_request(CMD_RD, 1, block_address()));
+      header_waits("tokens (none left)", requests_issued + 1, 50);
+    end else begin
+      header_waits("tokens (one short)", requests_issued + 1, 50);
+    end
+    u_far.withhold_rtc = 0;
+    quiesce(40000);
+    u_far.grant = RX_GRANT;
+    rises = retrain_rises;
+    ring_retrain();
+    `WAIT_FOR(retrain_rises > rises, 2000, "retrain for the full grant")
+    wait_up();
+  endtask
+
+  // A PRET with a length of two is a framing error even with a good CRC
+  // over two flits, so the link asks for a retry.
+  task automatic long_pret();
+    int retries = u_far.retries_received;
+    note("PRET of two flits from the far end");
+    quiesce();
+    u_far.long_pret();
+    for (int i = 0; i < 2; i++)
+      void'(push_request(CMD_PWR, 1, block_address()));
+    generate_on = 1;
+    `WAIT_FOR(!u_far.long_pret_pending, 2000, "PRET of two flits sent")
+    `WAIT_FOR(u_far.retries_received > retries, 1000, "retry request after a PRET of two flits")
+    quiesce();
+  endtask
+
+  // A response with a wrong seq carries an rrp past the one the far end
+  // has been returning, and the link must not take it.
+  task automatic bad_sequence_returns();
+    for (int round = 0; round < 6; round++) begin
+      logic [9:0] held;
+      int         retries = u_far.retries_received;
+      int         sent;
+      note($sformatf("sequence error with a new rrp, round %0d", round));
+      quiesce();
+      held = link_ack_ptr;
+      u_far.withhold_rrp = 1;
+      void'(push_request(CMD_PWR, 1 + round, block_address()));
+      generate_on = 1;
+      `WAIT_FOR(u_far.last_frp != u_far.sent_rrp && pending.size() == 0, 1000, "write accepted")
+      sent = u_far.responses_sent;
+      u_far.bad_seq_rx(1);
+      for (int i = 0; i <= round % 3; i++)
+        void'(push_request(CMD_RD, 1, block_address()));
+      void'(push_request(CMD_RD, 1 + round, block_address()));
+      `WAIT_FOR(u_far.retries_received > retries || link_ack_ptr != held, 2000,
+                "retry request after a sequence error")
+      core_wait(100);
+      if (link_ack_ptr != held)
+        fail($sformatf("ack moved from %0d to %0d on a packet with a sequence error", held, link_ack_ptr));
+      if (u_far.bad_seq_count != 0)
+        fail("no response sent with a wrong seq");
+      u_far.withhold_rrp = 0;
+    end
+    quiesce();
+  endtask
+
+  // Every request word form at full rate, then with pauses inside packets
+  // on both sides while returns are owed
+  task automatic word_form_mix();
+    note("request word forms at full rate");
+    word_forms = 1;
+    traffic(300, MIX_RANDOM, 0);
+    quiesce();
+    note("request word forms with pauses inside packets");
+    pause_percent = 25;
+    u_far.pause_percent = 25;
+    traffic(200, MIX_RANDOM, 0);
+    quiesce();
+    pause_percent = 0;
+    u_far.pause_percent = 0;
+    word_forms = 0;
   endtask
 
   task automatic test_ring();
@@ -1155,6 +1296,36 @@ module rru_link_tb;
         core_rst_n = 1;
       end
     join
+
+    // write sent into a core reset takes effect after the release
+    note("write sent into a core reset takes effect after it");
+    core_rst_n = 0;
+    fork
+      u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h00A5);
+      begin
+        #300;
+        core_rst_n = 1;
+      end
+    join
+    u_ring.expect_read(LINK_HOP, REG_LINK_CTRL, 16'h00A5);
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+
+    // Core reset pulses at the minimum swept over a read, each followed at
+    // once by a read of a register holding another value, so that an access
+    // meets the first cycles after the release.
+    note("core reset swept over an access, an access right after each");
+    for (int step = 0; step < 48; step++) begin
+      fork
+        u_ring.expect_read(LINK_HOP, step % 2 ? REG_CRC_ERRORS : REG_LINK_CTRL, step % 2 ? 16'h0000 : 16'h0008);
+        begin
+          #(2.5 * step + 0.1 * (step % 5));
+          core_rst_n = 0;
+          #8.0;
+          core_rst_n = 1;
+        end
+      join
+      u_ring.expect_read(LINK_HOP, step % 2 ? REG_LINK_CTRL : REG_CRC_ERRORS, step % 2 ? 16'h0008 : 16'h0000);
+    end
     wait_up();
     traffic(20, MIX_RANDOM, 0);
     quiesce();
@@ -1295,7 +1466,11 @@ module rru_link_tb;
     generate_on   = 1;
     u_far.null_percent = 20;
     u_far.gap_percent  = 20;
+    u_far.pause_percent = 10;
     u_far.truncate_replay = 1;
+    u_far.reference = model;
+    word_forms    = 1;
+    pause_percent = 10;
     for (int i = 0; i < 24; i++) begin
       int pick = $urandom_range(9);
       core_wait(150 + $urandom_range(250));
@@ -1377,6 +1552,8 @@ module rru_link_tb;
       fail($sformatf("%0d requests never answered", model.pending.size()));
     if (u_far.violations != 0)
       fail($sformatf("%0d link protocol faults at the far end", u_far.violations));
+    if ((test == "workload" || test == "phases") && u_far.retries_received != 0)
+      fail($sformatf("%0d retry requests from the link with no error sent to it", u_far.retries_received));
     if (u_ring.failures != 0)
       fail($sformatf("%0d ring failures", u_ring.failures));
     $display("run %s: %0d requests, %0d responses checked, %0d replays checked, %0d retrains, %0d markers",

@@ -10,6 +10,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+set stage [string index $::env(ABSTRACT_SOURCE) 0]
+if {$stage >= 4} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(RRU_VIEW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -18,8 +22,14 @@ set corner [lindex $::env(CORNERS) 0]
 # --------------------------------------------------------------------------
 # Timing view
 # --------------------------------------------------------------------------
-estimate_parasitics -placement
-if {[string index $::env(ABSTRACT_SOURCE) 0] >= 4} {
+# A routed source reads the final report's extracted parasitics.
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage >= 6 && [file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+if {$stage >= 4} {
     set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]

@@ -75,6 +75,21 @@ export RRU_SCAN_CHAINS    = core_clk rx_clk tx_clk ring_clk
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
+export PRE_CTS_TCL        = $(BLOCK_DIR)/cts_prepare.tcl
+# Level balancing keeps the 35 clock-gated branches level with the free
+# ones. CTS_ARGS replaces the flow's own arguments.
+export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                            -buf_list BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(BLOCK_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 10
+# Bank clocks 40 ps ahead of the registers pay the banks' input hold; see
+# the clock tree run record for the slack of each side.
+export RRU_BANK_CLOCK_EARLY ?= 40
+
+# --------------------------------------------------------------------------
+# Routing and layout
+# --------------------------------------------------------------------------
+# The retry bank view has no layout, so the bank stays a black box in the
+# GDS.
+export GDS_ALLOW_EMPTY    = fakeram_256x128

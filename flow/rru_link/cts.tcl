@@ -1,14 +1,163 @@
 # ==========================================================================
-# cts.tcl -- rru_link constraints and repair after the clock tree
+# cts.tcl -- rru_link retry bank clocks and repair after the tree
 # ==========================================================================
+
+# Constraints on the built tree
 # Port budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the constraints are read again before timing repair.
-
 set ::clock_tree_built 1
 read_sdc $::env(RRU_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Arrival of a clock pin at the slow corner in ps, midway between early and
+# late
+proc slow_arrival {pin} {
+    sta::worst_slack_cmd max
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrival core_clk slow]} {
+        return ""
+    }
+    return [expr {[dict get $arrival core_clk slow] * 1e12}]
+}
+
+# Worst slack of the paths into and out of one bank at each corner
+proc report_bank_paths {bank} {
+    set inputs [get_pins -of_objects [get_cells $bank] -filter "direction == input"]
+    set outputs [get_pins -of_objects [get_cells $bank] -filter "direction == output"]
+    foreach corner {slow fast} {
+        foreach {label delay through} [list "into" max $inputs "from" max $outputs \
+                "into" min $inputs "from" min $outputs] {
+            if {$label eq "into"} {
+                set paths [find_timing_paths -to $through -path_delay $delay -corner $corner]
+            } else {
+                set paths [find_timing_paths -through $through -path_delay $delay -corner $corner]
+            }
+            set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "-"}]
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            utl::report [format "cts: %-24s %-5s %-4s %-5s slack %8s ps" $bank $check $label $corner $slack]
+        }
+    }
+}
+
+# --------------------------------------------------------------------------
+# Retry bank clocks on the register tree
+# --------------------------------------------------------------------------
+# Each bank clock pin joins the output net of a nearby tree buffer whose
+# arrival is nearest the registers' mean less RRU_BANK_CLOCK_EARLY (ps).
+# The offset is set in config.mk from the bank paths' slack.
+set register_mean [mean_clock_arrival core_clk slow]
+set early [expr {[info exists ::env(RRU_BANK_CLOCK_EARLY)] ? $::env(RRU_BANK_CLOCK_EARLY) : 0}]
+set reach 40.0
+
+set tree_buffers {}
+set front [list [[$block findBTerm core_clk] getNet]]
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend tree_buffers [list $inst [$out getNet] [$out getMTerm]]
+                    lappend next [$out getNet]
+                }
+            }
+        }
+    }
+    set front $next
+}
+utl::report "cts: core_clk tree has [llength $tree_buffers] buffers, register mean [format %.1f $register_mean] ps"
+
+# Nearest tree buffer output to a target driver arrival, as a list of cost,
+# net and arrival
+proc pick_tree_net {iterm target buffers reach} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach buffer $buffers {
+        lassign $buffer inst net mterm
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance > $reach} continue
+        set arrival [slow_arrival [get_pins [$inst getName]/[$mterm getName]]]
+        if {$arrival eq ""} continue
+        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $arrival]
+        }
+    }
+    return $best
+}
+
+# The pin lags its driver by the wire and its own load. The first choice
+# measures that lag and the second allows for it.
+foreach entry $::rru_bank_clock_pins {
+    set bank_name [lindex $entry 0]
+    set iterm [[$block findInst $bank_name] findITerm clk]
+    set lag 0.0
+    foreach round {1 2} {
+        set best [pick_tree_net $iterm [expr {$register_mean - $early - $lag}] $tree_buffers $reach]
+        if {$best eq ""} {
+            utl::error FLW 22 "cts: no core_clk tree buffer within $reach um of $bank_name/clk"
+        }
+        lassign $best cost net arrival
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+        estimate_parasitics -placement
+        set lag [expr {[slow_arrival [get_pins $bank_name/clk]] - $arrival}]
+        utl::report [format "cts: %s/clk on %s, driver arrival %.1f ps, lag %.1f ps" \
+            $bank_name [$net getName] $arrival $lag]
+    }
+}
+estimate_parasitics -placement
+
+foreach entry $::rru_bank_clock_pins {
+    set bank_name [lindex $entry 0]
+    set arrival [slow_arrival [get_pins $bank_name/clk]]
+    utl::report [format "cts: %s/clk arrives %.1f ps, %.1f ps before the register mean" \
+        $bank_name $arrival [expr {$register_mean - $arrival}]]
+    report_bank_paths $bank_name
+}
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+# Hold misses before repair, by capture clock and pin
+foreach corner {slow fast} {
+    set counts {}
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property [get_property $end endpoint] lib_pin_name]
+        set clock [get_name [get_property $end endpoint_clock]]
+        dict incr counts "$clock $pin"
+    }
+    dict for {key count} $counts {
+        utl::report "cts: hold misses at $corner, $key: $count"
+    }
+}
+orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
+if {[info exists ::env(RRU_CTS_STOP)] && $::env(RRU_CTS_STOP)} {
+    utl::error FLW 23 "cts: stopped before repair as RRU_CTS_STOP asks"
+}
+
+# The PHY receive inputs are timed at the pin, so each needs the whole
+# rx_clk insertion as hold delay, which takes more buffers than the
+# resizer's default share of the instances.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+
+foreach entry $::rru_bank_clock_pins {
+    report_bank_paths [lindex $entry 0]
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

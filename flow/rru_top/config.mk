@@ -100,3 +100,8 @@ export RRU_SCAN_CHAINS    = core_clk ring_clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(BLOCK_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN  = 15
+
+# --------------------------------------------------------------------------
+# Final report
+# --------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl

@@ -1,0 +1,30 @@
+# ==========================================================================
+# cts_prepare.tcl -- rru_link clock wires and retry bank clocks
+# ==========================================================================
+
+# Clock wire estimate
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on
+# M5 (19 ohm/um). The tree builder sizes the tree to this estimate.
+set_wire_rc -clock -layer M5
+
+# Retry bank clock pins off the tree
+# The tree builder would give the two banks a macro tree of their own,
+# clocked well apart from the registers. Their clock pins are taken off here
+# and hung on the register tree after it is built (cts.tcl).
+set ::rru_bank_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 20 "cts: [$inst getName]/clk has no clock net"
+    }
+    lappend ::rru_bank_clock_pins [list [$inst getName] [$net getName]]
+    $iterm disconnect
+}
+if {[llength $::rru_bank_clock_pins] != 2} {
+    utl::error FLW 21 "cts: expected two retry bank clock pins, found [llength $::rru_bank_clock_pins]"
+}
+foreach entry $::rru_bank_clock_pins {
+    utl::report "cts: [lindex $entry 0]/clk taken off [lindex $entry 1]"
+}
