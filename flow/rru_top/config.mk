@@ -86,6 +86,12 @@ export POST_PDN_TCL       = $(BLOCK_DIR)/bumps.tcl
 # Placement
 # --------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.60
+# The partitions stand on the south core edge, so each PHY pin of the die
+# lies 2 um below its partition pin. The stock port buffers cannot be
+# placed there and went into the slice band, which sent all 4,100 PHY bits
+# twice across the partitions and overflowed global routing (run s5).
+# Upstream ports drive the top's port registers directly.
+export DONT_BUFFER_PORTS  = 1
 export IO_PLACER_H        = M4
 export IO_PLACER_V        = M5
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/io.tcl
