@@ -40,14 +40,16 @@ early: flow-ci netlist-rru_top
 # --------------------------------------------------------------------------
 # Both levels from the sources to GDS, then the command and the project's
 # own checks. The partition's routed database takes one ECO round (variant
-# eco), whose views the top reads.
+# eco) on the sign-off command's extraction of it, and the top reads the
+# views of that round.
 LINK_DONE = build/flow_rru_link/results/asap7/rru_link/eco
 TOP_DONE  = build/flow_rru_top/results/asap7/rru_top/base
 
 .PHONY: layout-rru_link layout-rru_top own-checks
 layout-rru_link:
 	$(MAKE) -f flow/flow.mk final-rru_link
-	$(MAKE) -f flow/flow.mk eco-rru_link ECO_FROM=base FLOW_VARIANT=eco
+	$(SIGNOFF) run signoff/rru_link.toml -j $(JOBS) -D variant=base --only parasitics --out build/signoff/eco_parasitics
+	$(MAKE) -f flow/flow.mk eco-rru_link ECO_FROM=base FLOW_VARIANT=eco ECO_SPEF_DIR=$(CURDIR)/build/signoff/eco_parasitics/parasitics
 	$(MAKE) -f flow/flow.mk abstract-rru_link FLOW_VARIANT=eco
 
 layout-rru_top: layout-rru_link
@@ -64,6 +66,7 @@ own-checks:
 
 signoff: layout-rru_top
 	$(SIGNOFF) run signoff/rru_link.toml -j $(JOBS) -D variant=eco
+	$(MAKE) check-power-sources CHECK_VARIANT=base
 	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) -D link_variant=eco
 	$(MAKE) own-checks
 

@@ -62,6 +62,9 @@ final-rru_link:
 # starts as a copy of ECO_FROM. The script writes 6_1_fill, and the flow's
 # own steps rebuild 6_final, its reports and the GDS from it.
 ECO_FROM ?= base
+# ECO_SPEF_DIR names the parasitics of a sign-off run on ECO_FROM
+# (SS.spef and FF.spef); empty, the round reads the flow's extraction.
+ECO_SPEF_DIR ?=
 .PHONY: eco-rru_link
 eco-rru_link:
 	test -f $(FLOW_ROOT)/build/flow_rru_link/results/asap7/rru_link/$(ECO_FROM)/6_final.odb
@@ -70,7 +73,7 @@ eco-rru_link:
 		cp -pr $(FLOW_ROOT)/build/flow_rru_link/$$kind/asap7/rru_link/$(ECO_FROM) \
 			$(FLOW_ROOT)/build/flow_rru_link/$$kind/asap7/rru_link/$(FLOW_VARIANT); \
 	done
-	$(call flow_orfs,rru_link) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rru_link/eco.tcl RUN_LOG_NAME_STEM=eco
+	RRU_ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call flow_orfs,rru_link) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rru_link/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(call flow_orfs,rru_link) do-6_final.sdc do-6_report do-gds
 
 # Partition views for the top, one corner per session. The routed database

@@ -210,8 +210,8 @@ selftest_mutate = $(file >$(SELFTEST_DIR)/$(1).tcl,$(value SELFTEST_$(2)_TCL)) \
 $(SELFTEST_DIR):
 	mkdir -p $@
 
-.PHONY: selftest selftest-cells selftest-clock selftest-floorplan selftest-flat
-selftest: selftest-cells selftest-floorplan selftest-clock selftest-flat
+.PHONY: selftest selftest-cells selftest-clock selftest-floorplan selftest-flat selftest-power
+selftest: selftest-cells selftest-floorplan selftest-clock selftest-flat selftest-power
 	@echo "selftest: every check failed on its spoiled input and passed its target on the good one"
 
 selftest-cells: | $(SELFTEST_DIR)
@@ -258,3 +258,28 @@ selftest-flat: $(FLAT_PLACED_DIR)/rru_top.spef | $(SELFTEST_DIR)
 		> $(SELFTEST_DIR)/flat_placed.log 2>&1; test $$? -eq 1
 	grep -q '^  MISS  parasitics on every loaded net' $(SELFTEST_DIR)/flat_placed.log
 	@echo "selftest: flat_timing fails the routed partition read with the placed one's parasitics"
+
+# --------------------------------------------------------------------------
+# Power sources of the top's sign-off settings
+# --------------------------------------------------------------------------
+# The bump points that flow/rru_top/bumps.tcl writes beside the top's
+# database, copied into signoff/rru_top.toml (power-sources) or compared
+# with it (check-power-sources).
+POWER_SOURCES ?= $(CHECKS_ROOT)/build/flow_rru_top/results/asap7/rru_top/$(CHECK_VARIANT)/power_sources.toml
+
+.PHONY: power-sources check-power-sources
+power-sources:
+	python3 $(CHECKS_ROOT)/scripts/power_sources.py $(POWER_SOURCES) $(CHECKS_ROOT)/signoff/rru_top.toml
+check-power-sources:
+	python3 $(CHECKS_ROOT)/scripts/power_sources.py --check $(POWER_SOURCES) $(CHECKS_ROOT)/signoff/rru_top.toml
+
+# One bump point moved, and a file without points
+selftest-power: | $(SELFTEST_DIR)
+	grep -v '^#' $(CHECKS_ROOT)/signoff/rru_top.toml | awk '/^\[power\]$$/ {on = 1} on && /^sources/ {print} on && /^sources.VSS/ {exit}' \
+		| sed '1i [power]' > $(SELFTEST_DIR)/power_good.toml
+	python3 $(CHECKS_ROOT)/scripts/power_sources.py --check $(SELFTEST_DIR)/power_good.toml $(CHECKS_ROOT)/signoff/rru_top.toml
+	sed '0,/"M9", \([0-9.]*\), 25.000/s//"M9", \1, 26.000/' $(SELFTEST_DIR)/power_good.toml > $(SELFTEST_DIR)/power_moved.toml
+	! python3 $(CHECKS_ROOT)/scripts/power_sources.py --check $(SELFTEST_DIR)/power_moved.toml $(CHECKS_ROOT)/signoff/rru_top.toml
+	echo '[power]' > $(SELFTEST_DIR)/power_empty.toml
+	! python3 $(CHECKS_ROOT)/scripts/power_sources.py --check $(SELFTEST_DIR)/power_empty.toml $(CHECKS_ROOT)/signoff/rru_top.toml
+	@echo "selftest: power_sources fails a moved bump point and a list without points"
