@@ -26,9 +26,12 @@ proc by_slice {master_name} {
 # Partitions
 # --------------------------------------------------------------------------
 # Link 0 stands at the west end and every partition on the south core edge,
-# so its PHY pins face the die edge. The die is sized for channels of
-# RRU_CHANNEL. The core edges snap to the site grid, so the channels take
-# what is left, a little less, and a placement grid's step of margin.
+# so its PHY pins face the die edge. Each partition's origin lies on a grid
+# of 0.432 um, a common multiple of the site width (0.054 um) and the M5
+# track pitch (0.048 um): the partition's M5 pin tracks then line up with
+# the top's, and each PHY pin of the die stands straight below its
+# partition pin (io.tcl). The die is sized for channels of RRU_CHANNEL; the
+# channels take what the grid leaves, a little less.
 set links [by_slice rru_link]
 if {[dict size $links] != 8} {
     utl::error FLW 20 "floorplan: expected eight partitions, found [dict size $links]"
@@ -36,17 +39,20 @@ if {[dict size $links] != 8} {
 set link_master [[$block findInst [dict get $links 0]] getMaster]
 set link_width  [microns [$link_master getWidth]]
 set link_height [microns [$link_master getHeight]]
-set west  [microns [$core xMin]]
+set grid  0.432
+set west  [expr {ceil([microns [$core xMin]] / $grid - 1e-6) * $grid}]
 set south [microns [$core yMin]]
-set channel [expr {floor((([microns [$core xMax]] - $west - 8 * $link_width) / 7.0 - 0.05) / 0.054) * 0.054}]
+set pitch [expr {floor(([microns [$core xMax]] - $west - $link_width) / 7.0 / $grid + 1e-6) * $grid}]
+set channel [expr {$pitch - $link_width}]
 if {$channel < 0 || $channel > $::env(RRU_CHANNEL)} {
     utl::error FLW 21 "floorplan: channel of $channel um outside 0 to $::env(RRU_CHANNEL) um"
 }
-utl::report [format "floorplan: partitions %.3f um wide, channels %.3f um" $link_width $channel]
+utl::report [format "floorplan: partitions %.3f um wide, %.3f um apart from %.3f um, channels %.3f um" \
+    $link_width $pitch $west $channel]
 
 dict for {slice name} $links {
     place_macro -macro_name $name -orientation R0 \
-        -location [list [expr {$west + $slice * ($link_width + $channel)}] $south]
+        -location [list [expr {$west + $slice * $pitch}] $south]
 }
 
 # --------------------------------------------------------------------------
@@ -64,7 +70,7 @@ dict for {slice name} $tags {
     set master [[$block findInst $name] getMaster]
     set height [microns [$master getHeight]]
     set y [expr {round((($slice_bottom + $slice_top - $height) / 2.0) / $row_height) * $row_height}]
-    set x [expr {$west + $slice * ($link_width + $channel) + 2.0}]
+    set x [expr {$west + $slice * $pitch + 2.0}]
     place_macro -macro_name $name -orientation MY -location [list $x $y]
 }
 dict for {slice name} $headers {
@@ -72,6 +78,6 @@ dict for {slice name} $headers {
     set width  [microns [$master getWidth]]
     set height [microns [$master getHeight]]
     set y [expr {round((($slice_bottom + $slice_top - $height) / 2.0) / $row_height) * $row_height}]
-    set x [expr {$west + $slice * ($link_width + $channel) + $link_width - $width - 2.0}]
+    set x [expr {$west + $slice * $pitch + $link_width - $width - 2.0}]
     place_macro -macro_name $name -orientation R0 -location [list $x $y]
 }

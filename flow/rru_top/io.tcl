@@ -21,14 +21,6 @@ foreach inst [$block getInsts] {
     set high [expr {double([$box xMax]) / $dbu}]
     set middle [expr {($low + $high) / 2.0}]
 
-    set_io_pin_constraint -region "bottom:$low-$middle" \
-        -pin_names [get_ports "phy${slice}_rx_clk phy${slice}_rx_rst_n phy${slice}_rx_valid"]
-    set_io_pin_constraint -region "bottom:$low-$middle" -group -order \
-        -pin_names [get_ports "phy${slice}_rx_data[*]"]
-    set_io_pin_constraint -region "bottom:$middle-$high" \
-        -pin_names [get_ports "phy${slice}_tx_clk phy${slice}_tx_rst_n phy${slice}_tx_valid"]
-    set_io_pin_constraint -region "bottom:$middle-$high" -group -order \
-        -pin_names [get_ports "phy${slice}_tx_data[*]"]
 
     set_io_pin_constraint -region "top:$low-$middle" \
         -pin_names [get_ports "up${slice}_rsp_valid up${slice}_rsp_ready"]
@@ -39,6 +31,36 @@ foreach inst [$block getInsts] {
     set_io_pin_constraint -region "top:$middle-$high" -group -order \
         -pin_names [get_ports "up${slice}_req_data[*]"]
 }
+
+# --------------------------------------------------------------------------
+# PHY pins straight below their partition pins
+# --------------------------------------------------------------------------
+# Each PHY port's net runs to one pin on the south edge of its partition,
+# 2 um above the die edge. The die pin takes that pin's x, on the same M5
+# track (floorplan.tcl puts the partitions on the track grid), so that the
+# net is one straight M5 wire. Placed pins are left alone by the pin placer.
+set phy_pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match phy* $name]} continue
+    set target ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "rru_link"} {
+            set target $iterm
+        }
+    }
+    if {$target eq ""} {
+        utl::error FLW 30 "io: $name reaches no partition pin"
+    }
+    set box [$target getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.084} -force_to_die_boundary
+    incr phy_pins
+}
+if {$phy_pins != 8 * 518} {
+    utl::error FLW 31 "io: placed $phy_pins PHY pins, expected [expr {8 * 518}]"
+}
+utl::report "io: $phy_pins PHY pins below their partition pins"
 
 # --------------------------------------------------------------------------
 # Core clock and reset at the north centre, scan along the north edge
