@@ -121,6 +121,11 @@ export RRU_CTS_REPAIR_ARGS = -hold
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers.tcl
+
+# --------------------------------------------------------------------------
 # Final report
 # --------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
