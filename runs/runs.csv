@@ -14,3 +14,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-25-rru_link-pass2,rru_link,eco,-0.004,-0.018,,0,0,6239,49b8264,run s5e ECO round 1: 67 hold buffers off input paths; signoff setup -0.030 ns on 162 endpoints; hold buffers 4.46%; skew 75.1 ps
 2026-12-25-rru_top-pass1,rru_top,place,-0.075,-2.427,,,,,32a087b,run s5 setup repair before detailed placement; 99 endpoints in the window compare; 69161 cells
 2026-12-25-rru_link-pass2,rru_link,eco,-0.025,-2.179,0.005,0,0,6239,49b8264,run s5f ECO round 2 (weaker HB cells and five drivers sized up): flow WNS 0.000; signoff setup -0.025 ns on 150 endpoints; slew at SS fixed; 12 FF slew pins open; recorded in runs/signoff.csv
+2026-12-25-rru_link-pass3,rru_link,eco,0.002,0,0.005,0,0,6233,49b8264,run s5g ECO round 3 on the sign-off extraction: 17 hold buffers off and 139 delay cells weaker on input paths; one transmit net split; SIGNOFF PASS recorded in runs/signoff.csv
+2026-12-25-rru_top-pass2,rru_top,place,-0.039,-0.246,,,,,32a087b,run s6 without port buffers; 13 endpoints in the window compare
+2026-12-25-rru_top-pass2,rru_top,cts,-0.309,,-0.043,,,,32a087b,run s6 after hold repair (1746 buffers); global routing did not converge (PHY pin jogs) and was stopped
+2026-12-25-rru_top-pass2,rru_top,place,-0.061,-1.658,,,,,32a087b,run s7 with PHY pins straight below the partition pins; 73 endpoints in the window compare
+2026-12-25-rru_top-pass2,rru_top,cts,-0.318,,-0.086,,,,32a087b,run s7 after hold repair (2696 buffers); tree spread 146 ps after the trim
+2026-12-25-rru_top-pass2,rru_top,grt,,,,0,,,32a087b,run s7 global routing with 10% of each layer held back: no overflow in 7 minutes
+2026-12-25-rru_top-pass2,rru_top,route,,,,0,0,,32a087b,run s7 detailed routing: 54556 violations after the first iteration, 0 after the last, 94 minutes at 10 threads

@@ -41,17 +41,17 @@ runs/2026-12-25-rru_top-pass1.rst. Partition figures come from RTL commit
 | Benches | all runs pass | partition 12 of 12, top 10 of 10 | commit 1d13a84 |
 | Coverage, partition | 90% of lines and branches | 98.9% lines, 98.7% branches | `signoff`, run s5 |
 | Mutants, partition | 85% (control 70%) | 90% (95%) | `signoff`, run s5 |
-| core_clk setup at SS, `rru_link`, signed off | met | WNS -0.025 ns at SS on 150 upstream input endpoints, open | `signoff run`, run s5f |
-| Hold, `rru_link`, signed off | met | met at SS, TT and FF in both modes | `signoff run`, run s5f |
-| Other sign-off checks, `rru_link` | pass | all other checks pass except electrical (slew 0.3365 ns against 0.32 ns on 12 transmit pipe pins at FF) | `signoff run`, run s5f |
-| IR drop, `rru_link` | 0.5% | 0.42% (own M6 supply pins as sources) | `signoff run`, run s5 |
-| Hold buffers, `rru_link` | under 8% of cell area | 4.45% | `make check-cells-rru_link`, run s5f |
-| SLVT share, `rru_link` | at most 32% of cells | 17.7% | `make check-cells-rru_link`, run s5f |
-| core_clk skew, `rru_link` | at most 80 ps | 75.4 ps SS, 49.2 ps FF | `make check-clock-rru_link`, run s5f |
-| core_clk insertion, `rru_link` | 350 ps | 391.5 ps at SS, open | `make check-clock-rru_link`, run s5f |
-| Retry bank clock offsets | at most 60 ps, listed | 20.2 and 17.8 ps early at SS | `make check-clock-rru_link`, run s5e |
-| Partition utilization and outline | 54% at the floorplan | 54% sizing, 62.8% placed, 87.277 x 172.554 um | `signoff`, run s5 |
-| Scan chains, partition | every chain shifts | 4 chains pass at gate level | `make scan-shift-rru_link`, run s5f |
+| core_clk setup at SS, `rru_link`, signed off | met | +0.002 ns at SS | `signoff run`, run s5g |
+| Hold, `rru_link`, signed off | met | +0.005 ns at FF, met at SS, TT and FF in both modes | `signoff run`, run s5g |
+| Other sign-off checks, `rru_link` | pass | all 28 checks pass, `SIGNOFF PASS` | `signoff run --record`, run s5g |
+| IR drop, `rru_link` | 0.5% | 0.42% (own M6 supply pins as sources) | `signoff run`, run s5g |
+| Hold buffers, `rru_link` | under 8% of cell area | 4.36% | `make check-cells-rru_link`, run s5g |
+| SLVT share, `rru_link` | at most 32% of cells | 17.7% | `make check-cells-rru_link`, run s5g |
+| core_clk skew, `rru_link` | at most 80 ps | 75.4 ps SS, 49.2 ps FF | `make check-clock-rru_link`, run s5g |
+| core_clk insertion, `rru_link` | 350 ps | 391.7 ps at SS, open | `make check-clock-rru_link`, run s5g |
+| Retry bank clock offsets | at most 60 ps, listed | 20.2 and 17.8 ps early at SS | `make check-clock-rru_link`, run s5g |
+| Partition utilization and outline | 54% at the floorplan | 54% sizing, 62.7% routed, 87.277 x 172.554 um | `signoff`, run s5g |
+| Scan chains, partition | every chain shifts | 4 chains pass at gate level | `make scan-shift-rru_link`, run s5g |
 | Reset, four-state | no control output X | pass, partition; pass, top (placed netlist) | `make reset-sim-*` |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | -0.075 ns, open | runs/2026-12-25-rru_top-pass1.rst, run s5 |
 | core_clk insertion and skew, `rru_top` | 595 ps, 100 ps | 892 ps mean, 122 ps spread at the tree, open | run s5 |
