@@ -230,7 +230,8 @@
       "+test=phy_reset",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=retrain +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=phy_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=phy_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=links"
     ]
   },
   "spec": "doc/spec.rst",

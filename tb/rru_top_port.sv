@@ -29,6 +29,9 @@ package rru_top_port_pkg;
     int          max_open = 200;
     bit          tag_lifo;
     bit          hold;
+    int          stall_pct;
+    int          stall_gap;
+    int          stalls;
     bit          trace;
     bit          link_trained;   // far end has sent flag 22 since the last retrain
     logic [33:0] region_base;
@@ -268,8 +271,8 @@ package rru_top_port_pkg;
         end
         rsp_flits[rsp_have] = f;
         rsp_have++;
-        if (rsp_have == 1 && head_cmd(f) == CMD_ERROR && f[30:27] == 4'd2 && !link_trained)
-          fail($sformatf("port %0d: ERROR code 2 for tag 0x%03h before link_up rose again", port, head_tag(f)));
+        if (rsp_have == 1 && head_cmd(f) == CMD_ERROR && !link_trained)
+          fail($sformatf("port %0d: ERROR code %0d for tag 0x%03h before link_up rose again", port, f[30:27], head_tag(f)));
         if (rsp_have == rsp_lng) begin
           logic [10:0] tag;
           tag = head_tag(rsp_flits[0]);
@@ -302,6 +305,16 @@ package rru_top_port_pkg;
         valid_next = 1;
         data_next = {(stream.size() >= 2) ? stream[1] : flit_t'(0), stream[0]};
       end
+    endfunction
+
+    // One-cycle response stalls, at least 16 cycles apart, which the
+    // two-beat output buffer must absorb without an overflow
+    function bit stall_cycle();
+      if (stall_gap > 0) stall_gap--;
+      if (stall_pct == 0 || stall_gap > 0 || int'($urandom_range(0, 99)) >= stall_pct) return 0;
+      stall_gap = 16;
+      stalls++;
+      return 1;
     endfunction
 
     function new(int number);
@@ -346,7 +359,7 @@ module rru_top_port #(
   end
 
   always @(posedge core_clk) begin
-    rsp_ready <= core_rst_n;
+    rsp_ready <= core_rst_n && !engine.stall_cycle();
     if (!core_rst_n) begin
       engine.rsp_have = 0;
     end else if (rsp_valid && rsp_ready) begin

@@ -578,7 +578,10 @@ package rru_top_score;
       r = outstanding[link][tag[7:0]];
       if (r == null || r.lng != 1 || r.accept_epoch >= epoch[link] || (r.sent && r.sent_epoch == epoch[link])) begin
         if (unsure) return 0;
-        fail($sformatf("link %0d: request cmd 0x%02h tag 0x%03h sent that the port did not issue", link, head_cmd(head), tag));
+        fail($sformatf("link %0d: request cmd 0x%02h tag 0x%03h sent that the port did not issue (%s)", link, head_cmd(head), tag,
+                       r == null ? "tag not outstanding" :
+                       r.lng != 1 ? "not a single-flit request" :
+                       r.accept_epoch >= epoch[link] ? "accepted after the retrain" : "already sent since the retrain"));
         return 0;
       end
       r.reissued = 1;

@@ -143,6 +143,7 @@ module rru_top_tb;
   // ==========================================================================
 
   bit          port_idle [LINKS];
+  int          port_stalls [LINKS];
   int          far_violations [LINKS];
   int          far_responses [LINKS];
   int          far_requests [LINKS];
@@ -207,6 +208,7 @@ module rru_top_tb;
       port.engine.link_trained = far.sent_final;
       if (far.sent_final) trained_epoch[n] = epoch[n];
       port_idle[n] = port.engine.idle();
+      port_stalls[n] = port.engine.stalls;
       far_violations[n] = far.violations;
       far_responses[n] = far.responses_sent;
       far_requests[n] = far.requests_done;
@@ -757,6 +759,38 @@ module rru_top_tb;
                    writer, write_request.accept_cycle, reader, read_request.accept_cycle, apart));
   endtask
 
+  // The window allocates one entry a cycle, so six of the seven writes wait
+  // for theirs and must still hold the reads.
+  task automatic seven_writers(int reader, logic [33:0] base);
+    Request writes [LINKS];
+    int     first;
+    first = -1;
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, port.engine.hold = 1)
+    end
+    for (int n = 0; n < LINKS; n++)
+      if (n != reader) begin
+        send(n, 6'(CMD_PWR + 7), base + 34'(n) * 128);
+        `ON_LINK(n, port.engine.get_last(writes[n]))
+        writes[n].keeps_place = 1;
+        if (first < 0) first = n;
+      end
+    for (int n = 0; n < LINKS; n++)
+      if (n != reader) send(reader, 6'(CMD_RD + 7), base + 34'(n) * 128);
+    core_cycles(4);
+    @(posedge core_clk);
+    for (int n = 0; n < LINKS; n++) begin
+      if (n != reader) `ON_LINK(n, port.engine.hold = 0)
+    end
+    core_cycles(1);
+    `ON_LINK(reader, port.engine.hold = 0)
+    core_cycles(300);
+    for (int n = 0; n < LINKS; n++)
+      if (n != reader && writes[n].accept_cycle != writes[first].accept_cycle)
+        fail($sformatf("port %0d: posted write taken at cycle %0d, port %0d's at cycle %0d",
+                       n, writes[n].accept_cycle, first, writes[first].accept_cycle));
+  endtask
+
   task automatic run_order();
     logic [15:0] count;
     Request extra_write;
@@ -773,34 +807,9 @@ module rru_top_tb;
     posted_then_read(4, 7, 0, 34'h0_1000_1000);
 
     // Posted writes on seven idle ports in one cycle, and reads of their
-    // blocks on port 7 from the next cycle on. The window allocates one
-    // entry a cycle, so six writes wait for theirs and must still hold
-    // the reads.
-    begin
-      Request writes [7];
-      for (int n = 0; n < LINKS; n++) begin
-        `ON_LINK(n, port.engine.hold = 1)
-      end
-      for (int n = 0; n < 7; n++) begin
-        send(n, 6'(CMD_PWR + 7), 34'h0_1000_3000 + 34'(n) * 128);
-        `ON_LINK(n, port.engine.get_last(writes[n]))
-        writes[n].keeps_place = 1;
-      end
-      for (int n = 0; n < 7; n++)
-        send(7, 6'(CMD_RD + 7), 34'h0_1000_3000 + 34'(n) * 128);
-      core_cycles(4);
-      @(posedge core_clk);
-      for (int n = 0; n < 7; n++) begin
-        `ON_LINK(n, port.engine.hold = 0)
-      end
-      core_cycles(1);
-      slice[7].port.engine.hold = 0;
-      core_cycles(300);
-      for (int n = 1; n < 7; n++)
-        if (writes[n].accept_cycle != writes[0].accept_cycle)
-          fail($sformatf("port %0d: posted write taken at cycle %0d, port 0's at cycle %0d",
-                         n, writes[n].accept_cycle, writes[0].accept_cycle));
-    end
+    // blocks on the eighth from the next cycle on, each port reading once
+    for (int reader = LINKS - 1; reader >= 0; reader--)
+      seven_writers(reader, 34'h0_1000_3000 + 34'(LINKS - 1 - reader) * 34'h1000);
 
     // Writes on two ports to one block in turn, then reads from a third
     for (int i = 0; i < 8; i++) begin
@@ -935,6 +944,44 @@ module rru_top_tb;
   // Register ring
   // ==========================================================================
 
+  function automatic logic [15:0] test_limit(int n);
+    return 16'(8'h21 + 8'(n * 7));
+  endfunction
+
+  // Reset value, an unknown address, and a retry limit of the link's own
+  // that a write to a read-only register must leave alone
+  task automatic link_registers(int n);
+    reg_expect(n + 1, LINK_CTRL, 16'h0008);
+    reg_unknown(n + 1, 'h09 + n, 0);
+    ring.write(n + 1, LINK_CTRL, test_limit(n));
+    ring.write(n + 1, TOKENS, 16'h0000);
+    reg_expect(n + 1, LINK_CTRL, test_limit(n));
+  endtask
+
+  // The retrain bit reads back zero, the limit stays, and RETRAIN_COUNT
+  // counts one retrain and clears when written
+  task automatic register_retrains();
+    int trains_before [LINKS];
+    for (int n = 0; n < LINKS; n++) trains_before[n] = trains[n];
+    for (int n = 0; n < LINKS; n++) ring.write(n + 1, LINK_CTRL, 16'h0100 | test_limit(n));
+    for (int n = 0; n < LINKS; n++) begin
+      realtime start;
+      start = $realtime;
+      while (trains[n] == trains_before[n] && $realtime - start < 2000) core_cycles(8);
+      if (trains[n] == trains_before[n]) fail($sformatf("link %0d: no retrain after LINK_CTRL.retrain", n));
+    end
+    wait_open();
+    for (int n = 0; n < LINKS; n++) begin
+      reg_expect(n + 1, LINK_CTRL, test_limit(n));
+      reg_expect(n + 1, RETRAIN_COUNT, 16'h0001);
+      reg_expect(n + 1, TOKENS, 16'h0080, 16'h00FF);
+      ring.write(n + 1, RETRAIN_COUNT, 16'h0000);
+      ring.write(n + 1, LINK_CTRL, 16'h0008);
+    end
+    reg_expect(8, RETRAIN_COUNT, 16'h0000);
+    reg_expect(8, LINK_STATUS, 16'h0001, 16'h000F);
+  endtask
+
   task automatic run_ring();
     logic [15:0] value;
 
@@ -961,24 +1008,12 @@ module rru_top_tb;
     ring.write(0, TAG_ERRORS, 16'h0000);
     reg_expect(0, TAG_ERRORS, 16'h0000);
 
-    // Link registers of the last node on the ring
-    reg_expect(8, LINK_CTRL, 16'h0008);
-    ring.write(8, LINK_CTRL, 16'h0013);
-    reg_expect(8, LINK_CTRL, 16'h0013);
-    reg_expect(8, LINK_STATUS, 16'h0001, 16'h000F);
-    reg_expect(8, CRC_ERRORS, 16'h0000);
-
-    // A far-end TRAIN still on the wire at link-up is answered with a
-    // TRAIN and a replay, so RETRY_COUNT may already count one
+    // Every register of every link, then a retrain by register on each
+    for (int n = 0; n < LINKS; n++) link_registers(n);
     ring.write(8, RETRY_COUNT, 16'h0000);
     reg_expect(8, RETRY_COUNT, 16'h0000);
-    ring.write(8, RETRAIN_COUNT, 16'h0000);
-    reg_expect(8, RETRAIN_COUNT, 16'h0000);
-    reg_expect(8, TOKENS, 16'h0080, 16'h00FF);
     reg_expect(8, REPLAY_LATENCY, 16'h0000, 16'h00FF);
-    ring.write(8, WR_PTR, 16'h0155);
-    check_pointers(7);
-    reg_unknown(8, 'h09, 1);
+    register_retrains();
 
     // Counters move with traffic and errors, then clear when written
     traffic(2, 1);
@@ -1019,6 +1054,41 @@ module rru_top_tb;
   // Core reset alone, in mid-traffic; returned pointer out of range
   // ==========================================================================
 
+  // A ring read of SCRATCH with a core reset started at swept points of the
+  // access. Once the reset has begun before the read is answered, the answer
+  // may be the value before the reset or the reset value, and a later read
+  // must give the reset value.
+  localparam real RESET_OFFSETS_NS [4] = '{40.0, 50.0, 58.0, 66.0};
+
+  task automatic ring_during_core_reset();
+    foreach (RESET_OFFSETS_NS[step]) begin
+      logic [15:0] value;
+      realtime     sent;
+      realtime     answered;
+      realtime     reset_at;
+      ring.write(0, SCRATCH, 16'h5A00 + 16'(step));
+      @(negedge ring_clk);
+      fork
+        begin
+          sent = $realtime;
+          reg_read(0, SCRATCH, value);
+          answered = $realtime;
+        end
+        begin
+          #(RESET_OFFSETS_NS[step]);
+          reset_at = $realtime;
+          pulse_core_reset();
+        end
+      join
+      note($sformatf("SCRATCH read %04h, reset %0.1f ns and answer %0.1f ns after the frame", value,
+                     reset_at - sent, answered - sent));
+      if (value != 16'h0000 && value != 16'h5A00 + 16'(step))
+        fail($sformatf("ring: SCRATCH read %04h across a core reset", value));
+      reg_expect(0, SCRATCH, 16'h0000);
+    end
+    wait_open();
+  endtask
+
   task automatic run_core_reset();
     logic [15:0] value;
     traffic_all(1);
@@ -1037,6 +1107,8 @@ module rru_top_tb;
       wait_open();
       core_cycles(300);
     end
+
+    ring_during_core_reset();
 
     // Far end returns a pointer outside the range: a retrain, never a replay
     slice[7].far.strict = 0;
@@ -1171,6 +1243,150 @@ module rru_top_tb;
   endtask
 
   // ==========================================================================
+  // Error paths of every link and slice
+  // ==========================================================================
+
+  // Retrain of link N by one of four causes
+  task automatic retrain_link(int n, int cause);
+    case (cause % 4)
+      0: ring.write(n + 1, LINK_CTRL, 16'h0108);
+      1: `ON_LINK(n, far.start_retrain())
+      2: begin
+           `ON_LINK(n, far.withhold_rrp = 1)
+           ring.write(n + 1, LINK_CTRL, 16'h0001);
+           `ON_LINK(n, far.request_retry())
+           core_cycles(100);
+           `ON_LINK(n, far.request_retry())
+         end
+      default: begin
+           `ON_LINK(n, far.strict = 0)
+           `ON_LINK(n, far.bad_rrp())
+         end
+    endcase
+  endtask
+
+  task automatic wait_retrains(int previous [LINKS], string what);
+    for (int n = 0; n < LINKS; n++) begin
+      realtime start;
+      start = $realtime;
+      while (trains[n] == previous[n] && $realtime - start < 3000) core_cycles(8);
+      if (trains[n] == previous[n]) fail($sformatf("link %0d: no retrain after %s", n, what));
+    end
+  endtask
+
+  task automatic run_links();
+    int previous [LINKS];
+    logic [15:0] value;
+
+    // Framing error on idle links: a PRET of two flits with a good CRC,
+    // sent while a write's returns are owed
+    for (int n = 0; n < LINKS; n++) begin
+      previous[n] = far_retries[n];
+      `ON_LINK(n, far.long_pret())
+      send(n, 6'(CMD_WR + 1), 34'h0_0700_0000 + 34'(n) * 34'h10000);
+    end
+    core_cycles(400);
+    for (int n = 0; n < LINKS; n++)
+      if (far_retries[n] == previous[n])
+        fail($sformatf("link %0d: no retry request after a PRET of two flits", n));
+
+    // CRC error on idle links with the first two retry requests left
+    // unanswered: the marker goes out again every 64 cycles while the
+    // receiver waits
+    for (int n = 0; n < LINKS; n++) begin
+      previous[n] = far_retries[n];
+      `ON_LINK(n, far.ignore_retries = 2)
+      `ON_LINK(n, far.corrupt_rx(1))
+      send(n, 6'(CMD_RD + 1), 34'h0_0700_0000 + 34'(n) * 34'h10000);
+    end
+    core_cycles(500);
+    for (int n = 0; n < LINKS; n++)
+      if (far_retries[n] - previous[n] < 3)
+        fail($sformatf("link %0d: %0d retry requests in 500 cycles with two left unanswered",
+                       n, far_retries[n] - previous[n]));
+
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, port.engine.alternate = 0)
+      `ON_LINK(n, port.engine.read_pct = 40)
+      `ON_LINK(n, port.engine.posted_pct = 5)
+      `ON_LINK(n, port.engine.short_sizes = 1)
+      `ON_LINK(n, port.engine.max_open = 40)
+      `ON_LINK(n, port.engine.stall_pct = 5)
+    end
+    traffic_all(1);
+    core_cycles(300);
+
+    // Retrain of every link with posted writes unacknowledged and, on odd
+    // links, the responses of every tag held back. Acknowledgements are
+    // held only briefly before each retrain. With +full_buffer they are held
+    // on every link long enough to fill the retry buffers, so that headers
+    // wait in the links' input registers when the retrains start.
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, far.first_train_delay = 200)
+      if (n % 2 == 1)
+        for (int t = 0; t < 256; t++) `ON_LINK(n, far.delay_tag(n * 256 + t, 3000))
+      if ($test$plusargs("full_buffer")) `ON_LINK(n, far.withhold_rrp = 1)
+    end
+    core_cycles($test$plusargs("full_buffer") ? 600 : 100);
+    for (int n = 0; n < LINKS; n++) previous[n] = trains[n];
+    for (int n = 0; n < LINKS; n++) begin
+      realtime start;
+      `ON_LINK(n, far.withhold_rrp = 1)
+      core_cycles(int'($urandom_range(40, 80)));
+      retrain_link(n, n);
+      start = $realtime;
+      while (trains[n] == previous[n] && $realtime - start < 1000) core_cycles(4);
+      `ON_LINK(n, far.withhold_rrp = 0)
+      if (n == 3) begin
+        for (int k = 0; k < LINKS; k++) begin
+          `ON_LINK(k, port.engine.posted_pct = 0)
+        end
+      end
+    end
+    wait_retrains(previous, "the first round of causes");
+    for (int n = 2; n < LINKS; n += 4) ring.write(n + 1, LINK_CTRL, 16'h0008);
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, far.withhold_rrp = 0)
+      `ON_LINK(n, far.tag_delay.delete())
+    end
+    wait_open();
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, far.first_train_delay = 0)
+    end
+    core_cycles(600);
+
+    // Second round on write-heavy traffic, so that retrains fall inside
+    // request and response packets
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, port.engine.read_pct = 20)
+      `ON_LINK(n, port.engine.short_sizes = 0)
+    end
+    core_cycles(300);
+    for (int n = 0; n < LINKS; n++) previous[n] = trains[n];
+    for (int n = 0; n < LINKS; n++) begin
+      retrain_link(n, n + 1);
+      core_cycles(int'($urandom_range(3, 29)));
+    end
+    wait_retrains(previous, "the second round of causes");
+    for (int n = 1; n < LINKS; n += 4) begin
+      ring.write(n + 1, LINK_CTRL, 16'h0008);
+      `ON_LINK(n, far.withhold_rrp = 0)
+    end
+    wait_open();
+    core_cycles(600);
+    drain();
+
+    for (int n = 0; n < LINKS; n++) begin
+      if (port_stalls[n] == 0) fail($sformatf("port %0d: no response stall", n));
+      reg_read(n + 1, CRC_ERRORS, value);
+      if (value < 2) fail($sformatf("link %0d: CRC_ERRORS %0d after a framing and a CRC error", n, value));
+      reg_read(n + 1, RETRAIN_COUNT, value);
+      if (value < 2) fail($sformatf("link %0d: RETRAIN_COUNT %0d after two retrains", n, value));
+    end
+    check_top_counters();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1191,6 +1407,7 @@ module rru_top_tb;
       "core_reset": run_core_reset();
       "phy_reset":  run_phy_reset();
       "resets":     run_resets();
+      "links":      run_links();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -41,6 +41,8 @@ MACRO_LIBS             = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib \
 # partition's own macro is named too, because its RTL stays in the file list
 # and the front end elaborates it all the same.
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The partition's own layout goes into the top's GDS
+export ADDITIONAL_GDS  = $(LINK_RESULTS)/6_final.gds
 export SYNTH_BLACKBOXES = rru_link
 export SYNTH_BLACKBOX_PARAMETERS = CROSSING_DEPTH
 export CORNERS         = slow fast
