@@ -169,8 +169,8 @@ picture-rru_link picture-rru_top: picture-%:
 		klayout -zz -r $(FLOW_ROOT)/flow/common/picture.py
 
 # Routed partition from its GDS
-.PHONY: route-picture-rru_link
-route-picture-rru_link:
-	GDS=$(call flow_results,rru_link)/6_final.gds LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		PNG=$(FLOW_ROOT)/runs/rru_link-route.png $(PICTURE_SIZE_rru_link) \
+.PHONY: route-picture-rru_link route-picture-rru_top
+route-picture-rru_link route-picture-rru_top: route-picture-%:
+	GDS=$(call flow_results,$*)/6_final.gds LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		PNG=$(FLOW_ROOT)/runs/$*-route.png $(PICTURE_SIZE_$*) \
 		klayout -zz -r $(FLOW_ROOT)/flow/common/route_picture.py
