@@ -111,3 +111,74 @@ header bank clocks taken at or after the register mean rather than 40 ps
 before it, since their read paths keep at least 351 ps (run s6) while their
 input paths fail; their inputs then need more hold delay (hold into the
 header banks read down to -75.5 ps at FF before repair).
+
+5 Detailed routing and the sign-off run
+=======================================
+
+Detailed routing of run s7 (ten threads) took 94 minutes::
+
+    [INFO DRT-0199]   Number of violations = 54556.     (first iteration)
+    [INFO DRT-0199]   Number of violations = 11905.
+    [INFO DRT-0199]   Number of violations = 9417.
+    [INFO DRT-0199]   Number of violations = 480.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final stage then started over from synthesis: the top's
+``flow.sdc`` in the shared work folder names the constraints of the checkout
+that last ran, and a trial from a second checkout had rewritten it, so every
+stage looked stale. It was stopped after placement had begun again (the
+routed database and the tree were untouched; the new synthesis netlist is
+byte-equal to run s6's), and the final steps ran on their own (fill, final
+report, GDS). The GDS step first failed because the top did not name the
+partition's layout (``ADDITIONAL_GDS`` now does). The picture
+``runs/rru_top-route.png`` is drawn from that GDS.
+
+``signoff run signoff/rru_top.toml -D variant=s7 -D link_variant=s5g
+--record`` gave, check by check:
+
+==============  =======  ==================================================
+Check           Result   Figure or item
+==============  =======  ==================================================
+bench           pass     31 of 31 (strengthened bench)
+coverage        pass
+equiv, gatesim  pass
+crossings       fail     raw resets into the partitions were not listed;
+                         with the entries now in the settings, a run of the
+                         check alone passed 7 of 7
+size            open     62,394 cells against 51,000
+slack           open     setup -0.376 ns at SS (window write enable into
+                         its clock gates), output setup -0.117 ns, hold
+                         -0.132 ns at SS and -0.067 ns at FF on partition
+                         outputs into the egress registers
+electrical      fail     6,265 unbuffered ports; slew up to 0.536 ns on
+                         81 to 102 pins
+ir              fail     9.63% VDD, 5.32% VSS against 2.5%
+grid, power,    pass
+macros, lvs,
+routing,
+corners,
+parasitics
+==============  =======  ==================================================
+
+The own checks on the routed top (``make check-cells-rru_top
+check-clock-rru_top``, ``make check-floorplan-rru_top``):
+
+======================================  ==============  ==============
+Figure                                  Target          Run s7
+======================================  ==============  ==============
+Hold buffers                            10% of area     7.18%
+SLVT cells                              at most 32%     12.56%
+Register mean at SS                     595 ps          975 ps
+Partition clock pins at SS              245 ps          430 to 536 ps
+Skew across levels, SS / FF             100 ps          251 / 136 ps
+Boundary skew at FF                     15 ps           47 to 112 ps
+Channels                                at most 10 um   8.63 um
+Utilization (partitions as macros)      --              81.0%
+Link 0 flush with the west core edge    yes             0.108 um off
+======================================  ==============  ==============
+
+Flat timing on the final data was started in func mode and stopped after
+its parasitics check (every loaded net annotated), to keep memory for the
+sign-off run; it has no result. Scan shift and the reset simulation were
+not run on the routed top.

@@ -9,17 +9,20 @@ behind a 32-entry posted-write ordering window. It is built in ASAP7 at a
 1.0 GHz core clock as a link partition `rru_link`, hardened once and placed
 eight times, and a top level `rru_top`.
 
-![rru_top placement](runs/rru_top-place.png)
+![rru_top routed](runs/rru_top-route.png)
 
-The picture shows the placed top: eight partitions along the south edge and
-their slices of top logic above them.
+The picture shows the routed top from its GDS (run s7): eight partitions
+along the south edge and their slices of top logic above them, with the
+ordering window in the middle.
 
-The design is **not signed off**. The partition `rru_link` is routed to GDS
-with its views and has had a full `signoff run` in both modes, in which
-every check passes except slack (setup at SS on the upstream input ports)
-and electrical (slew at FF on one transmit net), see below. The top `rru_top` is placed and has a clock tree, but its global
-routing did not converge (the slice band above the partitions is too small
-for the top's logic), so it has no GDS and no full sign-off run yet.
+The partition `rru_link` is **signed off**: `signoff run` on run s5g ended
+`SIGNOFF PASS` in both modes (28 checks, recorded in `runs/signoff.csv`).
+The design as a whole is **not signed off**. The top `rru_top` is routed
+to GDS without router violations (run s7), and its sign-off run fails
+setup and hold at 1.0 GHz (the top's clock tree is not yet built to the
+plan), port buffering, slew on the ordering window and IR drop; these and
+the top's cell count and mutant score are listed in `signoff/pending` with
+their causes.
 
 The RTL is frozen at commit 32a087b for this pass (doc/spec.rst, section
 1.4). Later RTL changes need a reason from a report, a review or a failing
@@ -28,9 +31,10 @@ test, named in the commit.
 ## Targets and results
 
 The table gives each target of the requirements against the latest
-measured figure, with the run or check that gave it. Runs s5 to s5f (s5f is the partition's reference) are
-described in runs/2026-12-25-rru_link-pass2.rst and
-runs/2026-12-25-rru_top-pass1.rst. Partition figures come from RTL commit
+measured figure, with the run or check that gave it. Runs s5 to s5g (s5g is the partition's reference, s7 the top's) are
+described in runs/2026-12-25-rru_link-pass2.rst,
+runs/2026-12-25-rru_link-pass3.rst (s5g), runs/2026-12-25-rru_top-pass1.rst
+and runs/2026-12-25-rru_top-pass2.rst (s6, s7). Partition figures come from RTL commit
 49b8264, which equals the frozen RTL for the partition.
 
 | Target | Requirement | Measured | Run or check |
@@ -52,19 +56,29 @@ runs/2026-12-25-rru_top-pass1.rst. Partition figures come from RTL commit
 | Retry bank clock offsets | at most 60 ps, listed | 20.2 and 17.8 ps early at SS | `make check-clock-rru_link`, run s5g |
 | Partition utilization and outline | 54% at the floorplan | 54% sizing, 62.7% routed, 87.277 x 172.554 um | `signoff`, run s5g |
 | Scan chains, partition | every chain shifts | 4 chains pass at gate level | `make scan-shift-rru_link`, run s5g |
-| Reset, four-state | no control output X | pass, partition; pass, top (placed netlist) | `make reset-sim-*` |
-| core_clk setup at SS, placed, `rru_top` | within 50 ps | -0.075 ns, open | runs/2026-12-25-rru_top-pass1.rst, run s5 |
-| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps | 892 ps mean, 122 ps spread at the tree, open | run s5 |
-| Cells, `rru_top` | sign-off bound 51,000 | 69,161, open | flow synthesis, run s5 |
-| Channels at the top | at most 10 um | 8.9 um | `make check-floorplan-rru_top` |
-| Top routing, GDS, IR, flat timing, full sign-off | requirements | not reached in this pass | -- |
+| Reset, four-state | no control output X | pass, partition; pass, top (placed netlist of run s5) | `make reset-sim-*` |
+| Benches, top, against mutants | 85% (control 70%) | 80% (75%), open | `signoff --only mutants`, strengthened top bench |
+| core_clk setup at SS, placed, `rru_top` | within 50 ps | -0.061 ns (run s7), -0.039 ns (run s6), open | flow, runs s6 and s7 |
+| core_clk setup and hold, `rru_top`, signed off | met | setup -0.376 ns at SS, hold -0.132 ns at SS and -0.067 ns at FF, open | `signoff run`, run s7 |
+| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | 975 ps, 251 ps, 47 to 112 ps, open | `make check-clock-rru_top`, run s7 |
+| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | 7.18%, 12.56% | `make check-cells-rru_top`, run s7 |
+| Cells, `rru_top` | sign-off bound 51,000 | 62,394 by the sign-off count (69,161 synthesized), open | `signoff run`, run s7 |
+| Channels at the top | at most 10 um | 8.63 um; link 0 0.108 um off the west core edge, open | `make check-floorplan-rru_top`, run s7 |
+| Top routing and GDS | no violations | 0 router violations, `routing` and `lvs` pass | `signoff run`, run s7 |
+| IR drop, `rru_top` | 2.5% | 9.63% VDD, 5.32% VSS, open | `signoff run`, run s7 |
+| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | 6,265 ports unbuffered; up to 0.536 ns on 81 to 102 pins, open | `signoff run`, run s7 |
+| Flat timing across levels | met | not run on final data | -- |
 
-The recorded partition run (run s5f, `runs/signoff.csv`) ended `SIGNOFF
-FAIL`, with slack open and electrical failed: besides the FF slew item, two
-pending rows for SS slew no longer failed after the second ECO round and
-were removed after that run. A second run on the same database with the
-present pending list ended `SIGNOFF OPEN`: 27 checks pass (record
-included), and slack and electrical are open.
+The recorded partition run (run s5g) ended `SIGNOFF PASS`. The reference
+was reached by three ECO rounds (s5e and s5f with the earlier script on the
+flow's extraction, s5g with the present one on the sign-off extraction);
+`make layout-rru_link` runs one round of the present script on a fresh
+routed database, and that path has not been run end to end.
+
+The top's recorded run (run s7) ended `SIGNOFF FAIL`: besides the open
+items, crossings failed because the raw resets into the partitions were not
+listed, which the settings now do (a run of that check alone passes), and
+electrical and IR fail as listed above.
 
 Open items are listed in `signoff/pending`. The model checks (`make model`)
 pass: four runs of the two Murphi models, each under five minutes.
@@ -90,6 +104,7 @@ it a spoiled input (`make selftest sim-selftest`).
 | `make place-rru_link`, `make place-rru_top` | synthesis, scan, floorplan, power grid and placement of one level |
 | `make layout-rru_link`, `make layout-rru_top` | each level to GDS; the partition through its ECO round and views |
 | `make signoff` | both levels to GDS, the `signoff` runs and the project's own checks |
+| `make power-sources` | copies the bump points that the top's grid script writes into `signoff/rru_top.toml` (generated block); `make signoff` compares them first |
 | `make own-checks` | the project's own checks on the built levels (clock tree, cells, floorplan, flat timing, scan shift, reset simulation) and their self-tests |
 
 CI runs `.ci/run`, which installs what is missing and runs `make ci`.
