@@ -135,7 +135,12 @@ partition's layout (``ADDITIONAL_GDS`` now does). The picture
 ``runs/rru_top-route.png`` is drawn from that GDS.
 
 ``signoff run signoff/rru_top.toml -D variant=s7 -D link_variant=s5g
---record`` gave, check by check:
+--record`` gave, check by check, the results below. Its clocks, sdc,
+constrained and exceptions checks were still running after 75 minutes when
+the pass closed, so the run wrote no verdict and no figures to
+``runs/signoff.csv``; those four checks have no result on the routed top
+(the early run on the placed top had passed sdc, constrained and
+exceptions).
 
 ==============  =======  ==================================================
 Check           Result   Figure or item
@@ -154,11 +159,16 @@ slack           open     setup -0.376 ns at SS (window write enable into
 electrical      fail     6,265 unbuffered ports; slew up to 0.536 ns on
                          81 to 102 pins
 ir              fail     9.63% VDD, 5.32% VSS against 2.5%
-grid, power,    pass
+mutants         open     80% of all (24 of 30), 75% of control (15 of 20)
+grid, power,    pass     drc passed on the windows that the deck drew
 macros, lvs,
-routing,
+routing, drc,
+rtl, structure,
 corners,
 parasitics
+clocks, sdc,    none     still running when the pass closed
+constrained,
+exceptions
 ==============  =======  ==================================================
 
 The own checks on the routed top (``make check-cells-rru_top

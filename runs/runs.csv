@@ -21,4 +21,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-25-rru_top-pass2,rru_top,cts,-0.318,,-0.086,,,,32a087b,run s7 after hold repair (2696 buffers); tree spread 146 ps after the trim
 2026-12-25-rru_top-pass2,rru_top,grt,,,,0,,,32a087b,run s7 global routing with 10% of each layer held back: no overflow in 7 minutes
 2026-12-25-rru_top-pass2,rru_top,route,,,,0,0,,32a087b,run s7 detailed routing: 54556 violations after the first iteration, 0 after the last, 94 minutes at 10 threads
-2026-12-25-rru_top-pass2,rru_top,final,-0.376,-270.9,-0.132,0,0,14037,32a087b,run s7 sign-off: routing and LVS pass; setup and hold open (tree); 6265 unbuffered ports; slew up to 0.536 ns; IR 9.63% VDD
+2026-12-25-rru_top-pass2,rru_top,final,-0.376,-270.9,-0.132,0,0,14037,32a087b,run s7 sign-off (clocks, sdc, constrained and exceptions unfinished): routing, LVS and DRC pass; setup and hold open (tree); 6265 unbuffered ports; slew up to 0.536 ns; IR 9.63% VDD

@@ -64,7 +64,7 @@ and runs/2026-12-25-rru_top-pass2.rst (s6, s7). Partition figures come from RTL 
 | Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | 7.18%, 12.56% | `make check-cells-rru_top`, run s7 |
 | Cells, `rru_top` | sign-off bound 51,000 | 62,394 by the sign-off count (69,161 synthesized), open | `signoff run`, run s7 |
 | Channels at the top | at most 10 um | 8.63 um; link 0 0.108 um off the west core edge, open | `make check-floorplan-rru_top`, run s7 |
-| Top routing and GDS | no violations | 0 router violations, `routing` and `lvs` pass | `signoff run`, run s7 |
+| Top routing and GDS | no violations | 0 router violations; `routing`, `lvs` and `drc` pass | `signoff run`, run s7 |
 | IR drop, `rru_top` | 2.5% | 9.63% VDD, 5.32% VSS, open | `signoff run`, run s7 |
 | Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | 6,265 ports unbuffered; up to 0.536 ns on 81 to 102 pins, open | `signoff run`, run s7 |
 | Flat timing across levels | met | not run on final data | -- |
@@ -75,10 +75,14 @@ flow's extraction, s5g with the present one on the sign-off extraction);
 `make layout-rru_link` runs one round of the present script on a fresh
 routed database, and that path has not been run end to end.
 
-The top's recorded run (run s7) ended `SIGNOFF FAIL`: besides the open
-items, crossings failed because the raw resets into the partitions were not
-listed, which the settings now do (a run of that check alone passes), and
-electrical and IR fail as listed above.
+The top's full run on run s7 (started with `--record`) had not ended when
+this pass closed: its clocks, sdc, constrained and exceptions checks were
+still running after 75 minutes, so it wrote no verdict and no row of
+`runs/signoff.csv`. Its other checks are given above and in
+runs/2026-12-25-rru_top-pass2.rst. Its verdict cannot be better than
+`SIGNOFF FAIL`: crossings failed because the raw resets into the partitions
+were not listed, which the settings now do (a run of that check alone
+passes), and electrical and IR fail as listed above.
 
 Open items are listed in `signoff/pending`. The model checks (`make model`)
 pass: four runs of the two Murphi models, each under five minutes.
