@@ -49,6 +49,17 @@ module rru_order_window #(
   logic         [ENTRIES-1:0][9:0]  slot;
 
   // ------------------------------------------------------------------------
+  // Entry write, one cycle after allocation
+  // ------------------------------------------------------------------------
+  logic               write_valid;
+  logic [INDEX_W-1:0] write_index;
+  logic [15:0]        write_fold;
+  logic [2:0]         write_link;
+  logic [7:0]         write_tag;
+  logic [2:0]         write_kind;
+  logic [9:0]         write_slot;
+
+  // ------------------------------------------------------------------------
   // First compare stage: every entry in use against every query
   // ------------------------------------------------------------------------
   logic [PORTS-1:0]       stage_valid;
@@ -63,7 +74,7 @@ module rru_order_window #(
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      entry_hit[p] = 1'b0;
+      entry_hit[p] = write_valid && write_fold == query_fold[p];
       for (int i = 0; i < ENTRIES; i++)
         if (state[i] != ENTRY_FREE && fold[i] == query_fold[p])
           entry_hit[p] = 1'b1;
@@ -95,8 +106,6 @@ module rru_order_window #(
   // when this stage's queries were compared, so it is compared here. A
   // query that follows its port's query of the previous cycle passes only
   // if that one passed, which keeps a port's requests in order.
-  logic             last_valid;
-  logic [15:0]      last_fold;
   logic [PORTS-1:0] last_pass;
   logic [PORTS-1:0] clear_of_match;
   logic [PORTS-1:0] candidate;
@@ -110,7 +119,7 @@ module rru_order_window #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      available[i] = state[i] == ENTRY_FREE;
+      available[i] = state[i] == ENTRY_FREE && !(write_valid && write_index == INDEX_W'(i));
     first_available = '0;
     for (int i = ENTRIES - 1; i >= 0; i--)
       if (available[i])
@@ -139,7 +148,7 @@ module rru_order_window #(
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       clear_of_match[p] = !stage_hit[p] && !held_hit[p]
-                          && !(last_valid && last_fold == stage_fold[p])
+                          && !(write_valid && write_fold == stage_fold[p])
                           && (!stage_follows[p] || last_pass[p]);
       candidate[p]      = stage_valid[p] && stage_posted[p] && clear_of_match[p];
     end
@@ -167,20 +176,26 @@ module rru_order_window #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_valid <= 1'b0;
-      last_pass  <= '0;
-      turn       <= '0;
+      write_valid <= 1'b0;
+      last_pass   <= '0;
+      turn        <= '0;
     end else begin
-      last_valid <= allocate;
-      last_pass  <= result_pass;
+      write_valid <= allocate;
+      last_pass   <= result_pass;
       if (allocate)
         turn <= winner + 3'd1;
     end
   end
 
+  // The write stage loads every cycle and counts only with write_valid, so
+  // that its registers need no clock gate behind the allocation decision.
   always_ff @(posedge clk) begin
-    if (allocate)
-      last_fold <= stage_fold[winner];
+    write_index <= first_available;
+    write_fold  <= stage_fold[winner];
+    write_link  <= winner;
+    write_tag   <= stage_tag[winner];
+    write_kind  <= stage_kind[winner];
+    write_slot  <= stage_slot[winner];
   end
 
   always_ff @(posedge clk) begin
@@ -200,12 +215,12 @@ module rru_order_window #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (allocate && first_available == INDEX_W'(i)) begin
-        fold[i] <= stage_fold[winner];
-        link[i] <= winner;
-        tag[i]  <= stage_tag[winner];
-        kind[i] <= stage_kind[winner];
-        slot[i] <= stage_slot[winner];
+      if (write_valid && write_index == INDEX_W'(i)) begin
+        fold[i] <= write_fold;
+        link[i] <= write_link;
+        tag[i]  <= write_tag;
+        kind[i] <= write_kind;
+        slot[i] <= write_slot;
       end
     end
   end
@@ -218,8 +233,10 @@ module rru_order_window #(
   // An entry therefore retires when ack is at most 255 past its slot, which
   // the scan sees within 32 cycles.
   logic [INDEX_W-1:0] scan;
+  logic               scan_written;
   entry_state_t       scan_state;
   logic [2:0]         scan_link;
+  logic [9:0]         scan_slot;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]         scan_distance;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -230,9 +247,12 @@ module rru_order_window #(
   logic [2:0]         error_link;
   logic               error_taken;
 
-  assign scan_state    = state[scan];
-  assign scan_link     = link[scan];
-  assign scan_distance = link_ack_ptr[scan_link] - slot[scan];
+  // The entry being written stands as it will once written
+  assign scan_written  = write_valid && write_index == scan;
+  assign scan_state    = scan_written ? ENTRY_LIVE : state[scan];
+  assign scan_link     = scan_written ? write_link : link[scan];
+  assign scan_slot     = scan_written ? write_slot : slot[scan];
+  assign scan_distance = link_ack_ptr[scan_link] - scan_slot;
   assign scan_retire   = scan_state == ENTRY_LIVE && link_up[scan_link]
                          && !link_retrain[scan_link] && scan_distance[9:8] == 2'b00;
   assign scan_report   = scan_state == ENTRY_ERROR && !error_busy && link_up[scan_link]
@@ -288,8 +308,12 @@ module rru_order_window #(
       for (int i = 0; i < ENTRIES; i++) begin
         case (state[i])
           ENTRY_FREE: begin
-            if (allocate && first_available == INDEX_W'(i))
-              state[i] <= ENTRY_LIVE;
+            if (write_valid && write_index == INDEX_W'(i)) begin
+              if (link_retrain[write_link])
+                state[i] <= ENTRY_ERROR;
+              else if (!(scan_retire && scan == INDEX_W'(i)))
+                state[i] <= ENTRY_LIVE;
+            end
           end
           ENTRY_LIVE: begin
             if (link_retrain[link[i]])
