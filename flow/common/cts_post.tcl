@@ -55,6 +55,18 @@ proc report_bank_paths {bank} {
 }
 
 # --------------------------------------------------------------------------
+# Partition trunk
+# --------------------------------------------------------------------------
+# The port budgets count from the mean arrival, so the constraints are read
+# again once the trunk has moved it.
+if {[info exists ::env(RRU_CLOCK_TRUNK_TCL)]} {
+    source $::env(RRU_CLOCK_TRUNK_TCL)
+    read_sdc $::env(RRU_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+
+# --------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # --------------------------------------------------------------------------
 # Each bank clock pin joins the output net of a nearby tree buffer whose

@@ -28,3 +28,22 @@ if {[llength $::rru_bank_clock_pins] != $::env(RRU_BANK_COUNT)} {
 foreach entry $::rru_bank_clock_pins {
     utl::report "cts: [lindex $entry 0]/clk taken off [lindex $entry 1]"
 }
+
+# Partition clock pins off the tree
+# The tree builder would balance the top's registers against the
+# partitions' internal insertion behind a chain of delay buffers, with the
+# partition pins as leaves of the same tree. Their pins are taken off here
+# and given a trunk of their own after the tree is built (clock_trunk.tcl).
+set ::rru_link_clock_pins {}
+if {[info exists ::env(RRU_LINK_MASTER)]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(RRU_LINK_MASTER)} continue
+        set iterm [$inst findITerm core_clk]
+        if {[$iterm getNet] eq "NULL"} {
+            utl::error FLW 24 "cts: [$inst getName]/core_clk has no clock net"
+        }
+        lappend ::rru_link_clock_pins [$inst getName]
+        $iterm disconnect
+        utl::report "cts: [$inst getName]/core_clk taken off the tree"
+    }
+}

@@ -17,6 +17,12 @@ global_connect
 # net alone, yet it runs from the pin to every reset synchronizer and broke
 # the slew limit. It is repaired here with the case analysis lifted.
 unset_case_analysis [get_ports test_mode]
-repair_design -verbose
+set margins {}
+foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+    if {[info exists ::env($variable)]} {
+        lappend margins $option $::env($variable)
+    }
+}
+repair_design -verbose {*}$margins
 set_case_analysis 0 [get_ports test_mode]
 global_connect

@@ -20,8 +20,10 @@ export RRU_VIEW_SDC_FILE = $(RRU_ROOT)/constraints/rru_link/view.sdc
 
 # The flow copies its SDC into the results, where a relative source would
 # fail, so it reads a one-line file that sources the constraints in place.
+# The line names no checkout, so that a second checkout on the same work
+# folder leaves its date alone.
 export SDC_FILE = $(WORK_HOME)/flow.sdc
-$(shell mkdir -p $(WORK_HOME); grep -qsx 'source $(RRU_SDC_FILE)' $(SDC_FILE) || echo 'source $(RRU_SDC_FILE)' > $(SDC_FILE))
+$(shell mkdir -p $(WORK_HOME); grep -qsx 'source $$::env(RRU_SDC_FILE)' $(SDC_FILE) || echo 'source $$::env(RRU_SDC_FILE)' > $(SDC_FILE))
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # --------------------------------------------------------------------------

@@ -20,8 +20,10 @@ export RRU_SDC_FILE    = $(RRU_ROOT)/constraints/rru_top/flow.sdc
 
 # The flow copies its SDC into the results, where a relative source would
 # fail, so it reads a one-line file that sources the constraints in place.
+# The line names no checkout, so that a second checkout on the same work
+# folder leaves its date alone.
 export SDC_FILE = $(WORK_HOME)/flow.sdc
-$(shell mkdir -p $(WORK_HOME); grep -qsx 'source $(RRU_SDC_FILE)' $(SDC_FILE) || echo 'source $(RRU_SDC_FILE)' > $(SDC_FILE))
+$(shell mkdir -p $(WORK_HOME); grep -qsx 'source $$::env(RRU_SDC_FILE)' $(SDC_FILE) || echo 'source $$::env(RRU_SDC_FILE)' > $(SDC_FILE))
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # --------------------------------------------------------------------------
@@ -63,13 +65,13 @@ export ADDER_MAP_FILE          =
 # Floorplan
 # --------------------------------------------------------------------------
 # Eight partitions in a row with 9 um channels, a slice of 60 um above them,
-# and 2 um between core and die.
+# and 2.16 um between core and die, on the site and row grids.
 LINK_SIZE     := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(LINK_RESULTS)/rru_link.lef 2>/dev/null)
 LINK_WIDTH    := $(word 1,$(LINK_SIZE))
 LINK_HEIGHT   := $(word 2,$(LINK_SIZE))
 export RRU_CHANNEL     = 9.0
 export RRU_SLICE       = 60.0
-export RRU_MARGIN      = 2.0
+export RRU_MARGIN      = 2.160
 CORE_WIDTH    := $(shell echo "8 * $(LINK_WIDTH) + 7 * $(RRU_CHANNEL)" | bc -l)
 CORE_HEIGHT   := $(shell echo "$(LINK_HEIGHT) + $(RRU_SLICE)" | bc -l)
 export DIE_AREA  = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(RRU_MARGIN)" | bc -l) $(shell echo "$(CORE_HEIGHT) + 2 * $(RRU_MARGIN)" | bc -l)
@@ -89,11 +91,15 @@ export POST_PDN_TCL       = $(BLOCK_DIR)/bumps.tcl
 # --------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.60
 # The partitions stand on the south core edge, so each PHY pin of the die
-# lies 2 um below its partition pin. The stock port buffers cannot be
-# placed there and went into the slice band, which sent all 4,100 PHY bits
-# twice across the partitions and overflowed global routing (run s5).
-# Upstream ports drive the top's port registers directly.
+# lies 2 um below its partition pin. The flow's own port buffers are off,
+# and port_buffers.tcl buffers every other port before global placement.
 export DONT_BUFFER_PORTS  = 1
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/port_buffers.tcl
+export RRU_PORT_BUFFER    = BUFx4_ASAP7_75t_R
+# Routing detours in the window and long scan-enable nets broke the slew
+# limit after routing, which placement repair had met exactly (run s7).
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 export IO_PLACER_H        = M4
 export IO_PLACER_V        = M5
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/io.tcl
@@ -108,18 +114,27 @@ export RRU_SCAN_CHAINS    = core_clk ring_clk
 export PRE_CTS_TCL        = $(RRU_ROOT)/flow/common/cts_prepare.tcl
 export RRU_BANK_MASTERS   = fakeram7_256x34 fakeram_256x64
 export RRU_BANK_COUNT     = 16
-# The partitions' clock pins are balanced by the insertion delay that their
-# views state (max_clock_tree_path), so they are reached early.
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -balance_levels \
                             -buf_list BUFx12_ASAP7_75t_R
+# The partitions' clock pins get a trunk of their own, and the top's
+# registers a delay chain that puts them level with the partitions'
+# registers by the insertion that the partition's view states.
+export RRU_LINK_MASTER     = rru_link
+export RRU_LINK_SLOW_LIB   = $(LINK_RESULTS)/rru_link_slow.lib
+export RRU_CLOCK_TRUNK_TCL = $(BLOCK_DIR)/clock_trunk.tcl
+export RRU_TRUNK_BUFFER    = BUFx12_ASAP7_75t_R
+export RRU_TRUNK_RISE      = 3.0
+export RRU_TRUNK_SPAN      = 50.0
+export RRU_CHAIN_MAX       = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(RRU_ROOT)/flow/common/cts_post.tcl
 export HOLD_SLACK_MARGIN  = 10
-export RRU_BANK_CLOCK_EARLY ?= 40
-# Setup at the top misses by about 180 ps on window and tag-pipeline paths
-# that only the RTL can shorten, and repair made no headway on them in 50
-# minutes. This pass repairs hold only, after the tree and at global route.
-export RRU_CTS_REPAIR_ARGS = -hold
+# Header bank input paths missed setup with the banks clocked 40 ps early
+# (run s7), while their read paths kept over 350 ps.
+export RRU_BANK_CLOCK_EARLY ?= 0
+# Setup repair after the tree is bounded: in the first pass it ran 50
+# minutes without headway on paths that the RTL has since shortened.
+export RRU_CTS_REPAIR_ARGS = -repair_tns 20 -max_passes 10
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # --------------------------------------------------------------------------
