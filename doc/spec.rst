@@ -107,9 +107,12 @@ on every plain copy. Sharing the window's compare lanes between ports and
 sharing the tag pipeline's row mux were tried for the frozen RTL and cost
 line rate (1.75 flits a cycle) and order, so the top stays above its bound.
 
-The RTL is frozen at commit 32a087b for the first full pass. A later RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit.
+The RTL was frozen at commit 32a087b for the first full pass. The routed
+top of that pass missed setup on the ordering window's entry write enable,
+so the window now writes an entry one cycle after its allocation (section
+4.4, commit a87b627), with no change at its ports. The RTL is frozen at
+commit a87b627. A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
 
 2 Packet formats
 ================
@@ -526,7 +529,10 @@ between open ports a request accepted one or more cycles after a posted
 write keeps its place behind it. A posted write that still waits at its own
 ingress holds no request of another port. Requests of different ports that
 enter in the same cycle have no defined order. At most one entry is
-allocated a cycle.
+allocated a cycle. The entry is written into the array one cycle after its
+allocation, and in that cycle the first compare stage and the retire scan
+read it from the write register, so the window behaves as if it had been
+written at once.
 
 The window orders by the 64-byte block of the header's address. A request
 of more than 64 bytes must be aligned to its size and is ordered by its

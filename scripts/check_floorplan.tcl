@@ -351,6 +351,51 @@ verdict [expr {[llength $unmatched] == 0}] "every port has a side rule [lrange $
 verdict [expr {[llength $wrong] == 0}] "every pin on its side [llength $wrong] wrong [lrange $wrong 0 5]"
 
 # --------------------------------------------------------------------------
+# Port buffers (top)
+# --------------------------------------------------------------------------
+# Every port meets buffers alone, except a PHY port, which meets one pin of
+# its own partition close by, where the partition's own port buffer stands,
+# and a clock port.
+if {$level eq "rru_top"} {
+    puts "Port buffers"
+    set bare {}
+    set phy_wrong {}
+    set phy_count 0
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND} || [$port getNet] eq "NULL"} continue
+        set name [$port getName]
+        set iterms [[$port getNet] getITerms]
+        if {[regexp {^phy(\d+)_} $name -> index]} {
+            incr phy_count
+            set iterm [lindex $iterms 0]
+            if {[llength $iterms] != 1 || [[$iterm getInst] getName] ne "u_link$index"} {
+                lappend phy_wrong $name
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set pin_box [[lindex [$port getBPins] 0] getBBox]
+            set distance [expr {abs($x - ([$pin_box xMin] + [$pin_box xMax]) / 2.0)
+                                + abs($y - ([$pin_box yMin] + [$pin_box yMax]) / 2.0)}]
+            if {$distance > 3.0 * $dbu} {
+                lappend phy_wrong "$name:[um $distance]um"
+            }
+            continue
+        }
+        # The clock ports drive their trees
+        if {$name in {core_clk ring_clk}} continue
+        foreach iterm $iterms {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend bare $name
+                break
+            }
+        }
+    }
+    verdict [expr {[llength $bare] == 0}] "every port but the PHY ports meets buffers alone, [llength $bare] not [lrange $bare 0 4]"
+    verdict [expr {$phy_count > 0 && [llength $phy_wrong] == 0}] \
+        "each of $phy_count PHY ports meets one pin of its partition within 3 um, [llength $phy_wrong] not [lrange $phy_wrong 0 4]"
+}
+
+# --------------------------------------------------------------------------
 # M6 bands (partition)
 # --------------------------------------------------------------------------
 if {$level eq "rru_link"} {
