@@ -49,8 +49,9 @@ utl::report [format "trunk: partition insertion %.1f ps at the slow corner" $lin
 # buffer stands at the mean x of the pins below it, a little above the
 # pins, and repeaters split every run into spans of at most RRU_TRUNK_SPAN
 # um. Both halves of every node are alike, so the pins are reached at equal
-# delays. Runs of 96 um without a repeater gave 110 ps slews and 75 ps a
-# buffer at the slow corner (trial on the placement of run s7).
+# delays. At the slow corner, spans of 100 um reached the pins at 407 ps
+# (trial on the placement of run s7) and spans of 50 um at 455 ps (run s8),
+# since a buffer costs more than the wire that it saves.
 if {[llength $::rru_link_clock_pins] != 8} {
     utl::error FLW 41 "trunk: expected eight partition clock pins, found [llength $::rru_link_clock_pins]"
 }

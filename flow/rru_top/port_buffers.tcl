@@ -35,6 +35,19 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# The remaining port buffers are kept through the flow's buffer removal
+# ahead of timing-driven placement, which took all 4,223 out in run s8.
+set kept 0
+foreach bterm [$block getBTerms] {
+    if {[string match phy* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set iterms [[$bterm getNet] getITerms]
+    set inst [[lindex $iterms 0] getInst]
+    if {[llength $iterms] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+
 # Every PHY port meets its partition pin alone
 set phy_ports 0
 foreach bterm [$block getBTerms] {
@@ -45,4 +58,4 @@ foreach bterm [$block getBTerms] {
     }
     incr phy_ports
 }
-utl::report "ports: port buffers in, $removed taken off $phy_ports PHY ports"
+utl::report "ports: $kept port buffers kept, $removed taken off $phy_ports PHY ports"
