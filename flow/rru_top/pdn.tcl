@@ -46,18 +46,42 @@ foreach inst [$block getInsts] {
 }
 lappend m6_ranges [list $link_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]]
 add_m6_straps die_grid [lsort -unique $m6_ranges]
-add_pdn_stripe -grid die_grid -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid die_grid -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid die_grid -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+
+# M7 pitch and offset from the partitions
+# The drop analysis draws each partition's current at the middle of its M6
+# supply pins, so an M7 pair straddles that point in every partition. The
+# partition spacing is split into whole M7 pitches near 10.8 um.
+set link_origins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rru_link"} continue
+    lappend link_origins [expr {double([[$inst getBBox] xMin]) / $dbu}]
+    set link_master [$inst getMaster]
+}
+set link_origins [lsort -real $link_origins]
+set pin_box [lindex [[lindex [[$link_master findMTerm VDD] getMPins] 0] getGeometry] 0]
+set pin_middle [expr {[lindex $link_origins 0] + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set link_spacing [expr {[lindex $link_origins 1] - [lindex $link_origins 0]}]
+set m7_pitch [expr {$link_spacing / round($link_spacing / 10.8)}]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set m7_offset [expr {fmod($pin_middle - (0.544 + 0.48) / 2 - $core_left, $m7_pitch)}]
+add_pdn_stripe -grid die_grid -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset $m7_offset
+
+# M8 and M9 mesh
+# Straps stay at the deck's 2 um maximum width, with the 1 um that wide
+# metal needs between them. Eight pitches make the 50 um bump pitch, so
+# every bump pad is centred on a strap of its supply.
+add_pdn_stripe -grid die_grid -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.0
+add_pdn_stripe -grid die_grid -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.0
 
 add_pdn_connect -grid die_grid -layers {M1 M2}
 add_pdn_connect -grid die_grid -layers {M2 M5}
 add_pdn_connect -grid die_grid -layers {M5 M6}
 # V6 cuts at pdngen's own pitch stand closer than the deck allows
 add_pdn_connect -grid die_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid die_grid -layers {M7 M8}
-# V8 cuts at pdngen's own pitch break the GDS wire check
-add_pdn_connect -grid die_grid -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid die_grid -layers {M7 M8} -max_rows 8
+# V8 cuts at pdngen's own pitch break the GDS wire check. An 8 by 8 array
+# at every crossing is plenty and keeps the GDS small.
+add_pdn_connect -grid die_grid -layers {M8 M9} -cut_pitch 0.114 -max_rows 8 -max_columns 8
 
 # --------------------------------------------------------------------------
 # Partitions and slice banks
