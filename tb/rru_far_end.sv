@@ -10,6 +10,7 @@
 //   null_percent       chance of a NULL flit slot between packets (0)
 //   retry_limit        replays and retry requests before a retrain (16)
 //   truncate_replay    cut a packet in progress when a replay starts (0)
+//   replay_pause       rx_clk cycles without a word after a replay marker (0)
 //   strict             a link error from the design fails the run (1)
 //   excuse_errors()    link errors are expected until the design's next
 //                      replay has been followed by a good packet
@@ -106,6 +107,7 @@ module rru_far_end #(
   int  train_interval = 16;
   int  first_train_delay = 0;
   int  late_trains    = 0;
+  int  replay_pause   = 0;
   bit  prompt_train;
   bit  truncate_replay;
   bit  strict         = 1;
@@ -208,6 +210,7 @@ module rru_far_end #(
   int          replay_pointer;
   int          replay_end;
   bit          marker_pending;
+  int          pause_left;
   int          retry_count;
   longint      last_marker_sent;
   response_t   responses [$];
@@ -984,6 +987,7 @@ module rru_far_end #(
         return word;
       end
       start_replay();
+      pause_left = replay_pause;
       valid = 1;
       return {128'h0, finish(make_flow(CMD_IRTRY, rx_error, 1), '0, 0)};
     end
@@ -995,6 +999,12 @@ module rru_far_end #(
       retry_sent_time = $realtime;
       valid = 1;
       return {128'h0, finish(make_flow(CMD_IRTRY, 1, 0), '0, 0)};
+    end
+
+    // idle words between the marker and the replay
+    if (replaying && pause_left > 0) begin
+      pause_left--;
+      return word;
     end
 
     // replayed words, NULL after the last flit

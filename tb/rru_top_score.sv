@@ -320,13 +320,23 @@ package rru_top_score;
     end
   endfunction
 
-  // A write that may or may not have reached memory
+  // A write that may or may not have reached memory. Reads still open may
+  // see either value, a read reissued after the write's retrain too.
   function automatic void write_uncertain(Request r);
     for (int j = 0; j < r.units; j++) begin
       UnitSet u;
-      u = unit(unit_key(r.addr, j));
+      logic [29:0] key;
+      key = unit_key(r.addr, j);
+      u = unit(key);
       foreach (r.prior[j][i]) add_value(u, r.prior[j][i]);
       add_value(u, r.data[128 * j +: 128]);
+      foreach (u.readers[i])
+        if (!u.readers[i].done)
+          for (int k = 0; k < u.readers[i].units; k++)
+            if (unit_key(u.readers[i].addr, k) == key) begin
+              foreach (r.prior[j][m]) add_allowed(u.readers[i], k, r.prior[j][m]);
+              add_allowed(u.readers[i], k, r.data[128 * j +: 128]);
+            end
     end
   endfunction
 

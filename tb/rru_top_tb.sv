@@ -161,6 +161,7 @@ module rru_top_tb;
   int          trains [LINKS];
   int          truncations [LINKS];
   longint      meter [LINKS][4];
+  longint      tokens_left [LINKS];
 
   int trace_link = -1;
   initial void'($value$plusargs("trace=%d", trace_link));
@@ -229,6 +230,7 @@ module rru_top_tb;
       meter[n][1] = monitor.engine.tx_cycles;
       meter[n][2] = monitor.engine.rx_flits;
       meter[n][3] = monitor.engine.rx_cycles;
+      tokens_left[n] = monitor.engine.tokens_total - monitor.engine.fresh_flits;
     end
 
     // No port accepts a transfer while the logic behind it is in reset
@@ -489,6 +491,15 @@ module rru_top_tb;
   task automatic run_workload();
     real lowest;
     string lowest_at;
+    int retries_before [LINKS];
+    int trains_before [LINKS];
+
+    // No error is injected, so no link may ask for a retry or retrain
+    for (int n = 0; n < LINKS; n++) begin
+      retries_before[n] = far_retries[n];
+      trains_before[n] = trains[n];
+    end
+
     for (int n = 0; n < LINKS; n++) begin
       `ON_LINK(n, port.engine.alternate = 1)
       `ON_LINK(n, port.engine.max_open = 200)
@@ -534,6 +545,12 @@ module rru_top_tb;
     for (int n = 0; n < LINKS; n += 7) begin
       check_tokens(n, 128);
       check_pointers(n);
+    end
+    for (int n = 0; n < LINKS; n++) begin
+      if (far_retries[n] != retries_before[n])
+        fail($sformatf("link %0d: %0d retry requests in a run without errors", n, far_retries[n] - retries_before[n]));
+      if (trains[n] != trains_before[n])
+        fail($sformatf("link %0d: %0d retrains in a run without errors", n, trains[n] - trains_before[n]));
     end
   endtask
 
@@ -661,6 +678,39 @@ module rru_top_tb;
         fail($sformatf("link %0d: first replayed word %0d tx cycles after the marker", n, gap_max[n]));
     if (latency_max >= 0) $display("FIGURE replay_latency_cycles %0d", latency_max);
     if (span_max[3] > 0) $display("FIGURE replay_span_cycles %0d", span_max[3]);
+    headers_wait_for_tokens();
+  endtask
+
+  // With the far end's returns frozen, each port spends its link's tokens
+  // exactly and then sends a write of three or four flits. Its header must
+  // wait for tokens in the link while the rest of the packet stands in the
+  // link's input, with nothing behind it at the port.
+  task automatic headers_wait_for_tokens();
+    Request waiting [LINKS];
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, far.withhold_rtc = 1)
+    end
+    core_cycles(100);
+    for (int n = 0; n < LINKS; n++) begin
+      int          tokens;
+      logic [33:0] addr;
+      tokens = int'(tokens_left[n]);
+      addr = 34'h0_0800_0000 + 34'(n) * 34'h10000;
+      for (int i = 0; i < tokens / 9; i++) send(n, 6'(CMD_WR + 7), addr + 34'(i) * 128);
+      for (int i = 0; i < tokens % 9 / 2; i++) send(n, 6'(CMD_WR + 0), addr + 34'h8000 + 34'(i) * 128);
+      send(n, 6'(CMD_WR + 1 + n % 2), addr + 34'hC000);
+      `ON_LINK(n, port.engine.get_last(waiting[n]))
+    end
+    core_cycles(200);
+    for (int n = 0; n < LINKS; n++) begin
+      if (waiting[n].sent)
+        fail($sformatf("link %0d: write sent with %0d tokens left", n, tokens_left[n]));
+      `ON_LINK(n, far.withhold_rtc = 0)
+    end
+    core_cycles(150);
+    for (int n = 0; n < LINKS; n++)
+      if (!waiting[n].sent) fail($sformatf("link %0d: write still waits after tokens returned", n));
+    drain();
   endtask
 
   // ==========================================================================
@@ -760,11 +810,15 @@ module rru_top_tb;
   endtask
 
   // The window allocates one entry a cycle, so six of the seven writes wait
-  // for theirs and must still hold the reads.
-  task automatic seven_writers(int reader, logic [33:0] base);
+  // for theirs and must still hold the reads. A lone posted write of port
+  // late goes first, so that its write of the round is likely to be
+  // allocated last, and the reader asks for that block first.
+  task automatic seven_writers(int reader, int late, logic [33:0] base);
     Request writes [LINKS];
     int     first;
     first = -1;
+    send(late, 6'(CMD_PWR + 0), base + 34'h800);
+    core_cycles(30);
     for (int n = 0; n < LINKS; n++) begin
       `ON_LINK(n, port.engine.hold = 1)
     end
@@ -775,8 +829,9 @@ module rru_top_tb;
         writes[n].keeps_place = 1;
         if (first < 0) first = n;
       end
+    send(reader, 6'(CMD_RD + 7), base + 34'(late) * 128);
     for (int n = 0; n < LINKS; n++)
-      if (n != reader) send(reader, 6'(CMD_RD + 7), base + 34'(n) * 128);
+      if (n != reader && n != late) send(reader, 6'(CMD_RD + 7), base + 34'(n) * 128);
     core_cycles(4);
     @(posedge core_clk);
     for (int n = 0; n < LINKS; n++) begin
@@ -808,8 +863,9 @@ module rru_top_tb;
 
     // Posted writes on seven idle ports in one cycle, and reads of their
     // blocks on the eighth from the next cycle on, each port reading once
+    // and each port's write held longest once
     for (int reader = LINKS - 1; reader >= 0; reader--)
-      seven_writers(reader, 34'h0_1000_3000 + 34'(LINKS - 1 - reader) * 34'h1000);
+      seven_writers(reader, (reader + 1) % LINKS, 34'h0_1000_3000 + 34'(LINKS - 1 - reader) * 34'h1000);
 
     // Writes on two ports to one block in turn, then reads from a third
     for (int i = 0; i < 8; i++) begin
@@ -1274,9 +1330,43 @@ module rru_top_tb;
     end
   endtask
 
+  // A CRC error inside a stream of read responses, the far end cutting its
+  // packet in progress for the replay and pausing after the marker. The
+  // receiver takes the next word from a packet boundary, so each error
+  // costs one retry request.
+  task automatic error_exits();
+    int retries_at [LINKS];
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, port.engine.alternate = 0)
+      `ON_LINK(n, port.engine.read_pct = 100)
+      `ON_LINK(n, port.engine.max_open = 32)
+      `ON_LINK(n, far.truncate_replay = 1)
+      `ON_LINK(n, far.replay_pause = 2)
+    end
+    traffic_all(1);
+    core_cycles(100);
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < LINKS; n++) begin
+        retries_at[n] = far_retries[n];
+        `ON_LINK(n, far.corrupt_rx(1, round + n % 3))
+      end
+      core_cycles(150);
+      for (int n = 0; n < LINKS; n++)
+        if (far_retries[n] - retries_at[n] != 1)
+          fail($sformatf("link %0d: %0d retry requests for one CRC error in a response stream", n, far_retries[n] - retries_at[n]));
+    end
+    drain();
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, far.truncate_replay = 0)
+      `ON_LINK(n, far.replay_pause = 0)
+    end
+  endtask
+
   task automatic run_links();
     int previous [LINKS];
     logic [15:0] value;
+
+    error_exits();
 
     // Framing error on idle links: a PRET of two flits with a good CRC,
     // sent while a write's returns are owed
