@@ -95,6 +95,7 @@ export PLACE_DENSITY      = 0.60
 # and port_buffers.tcl buffers every other port before global placement.
 export DONT_BUFFER_PORTS  = 1
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/port_buffers.tcl
+export PRE_RESIZE_TCL     = $(BLOCK_DIR)/port_release.tcl
 export RRU_PORT_BUFFER    = BUFx4_ASAP7_75t_R
 # Routing detours in the window and long scan-enable nets broke the slew
 # limit after routing, which placement repair had met exactly (run s7).
