@@ -115,6 +115,8 @@ package rru_top_score;
 
   longint cycle;
   int     errors;
+
+  localparam longint ACK_SETTLE = 200;
   int     error_limit = 40;
   int     epoch [PORTS];
 
@@ -176,6 +178,7 @@ package rru_top_score;
   UnitSet memory [logic [29:0]];
 
   int     trained_epoch [PORTS];   // epoch in which the far end last sent flag 22
+  longint retrain_cycle [PORTS][int];   // cycle in which each epoch began
   longint posted_accepted;
 
   int open_total [PORTS];
@@ -381,6 +384,7 @@ package rru_top_score;
   // Retrain of a link seen at its PHY: epochs order error responses
   function automatic void retrain(int link);
     epoch[link]++;
+    retrain_cycle[link][epoch[link]] = cycle;
     for (int t = 0; t < 256; t++)
       if (posted[link][t] != null && !posted[link][t].done && !posted[link][t].acked)
         write_uncertain(posted[link][t]);
@@ -470,6 +474,12 @@ package rru_top_score;
         fail($sformatf("port %0d: ERROR for posted tag 0x%03h with no live posted write", port, tag));
         return;
       end
+      // The link's ack reaches the window within a few tens of cycles of the
+      // PHY, so a write acknowledged well before the retrain has retired.
+      if (r.acked && retrain_cycle[port].exists(r.sent_epoch + 1) &&
+          r.acked_cycle + ACK_SETTLE < retrain_cycle[port][r.sent_epoch + 1])
+        fail($sformatf("port %0d: ERROR code 2 for posted write tag 0x%03h acknowledged %0d cycles before its link's retrain",
+                       port, tag, retrain_cycle[port][r.sent_epoch + 1] - r.acked_cycle));
       check_error(port, head, r, 0);
       write_uncertain(r);
       r.lost = 1;
@@ -670,6 +680,15 @@ package rru_top_score;
                          p, outstanding[p][t].tag, outstanding[p][t].cmd, outstanding[p][t].accept_cycle));
     foreach (deferred[i])
       check_error(deferred[i].port, deferred[i].head, deferred[i].r, 1);
+
+    // Every posted write sent and not acknowledged before a retrain of its
+    // link is failed with ERROR code 2
+    for (int p = 0; p < PORTS; p++)
+      for (int t = 0; t < 256; t++)
+        if (posted[p][t] != null && !posted[p][t].done && posted[p][t].sent && !posted[p][t].acked &&
+            posted[p][t].sent_epoch < epoch[p])
+          fail($sformatf("port %0d: posted write tag 0x%03h sent at frp %0d before a retrain, unacknowledged, has no ERROR code 2",
+                         p, posted[p][t].tag, posted[p][t].frp));
   endfunction
 
 endpackage

@@ -846,11 +846,40 @@ module rru_top_tb;
                        n, writes[n].accept_cycle, first, writes[first].accept_cycle));
   endtask
 
+  localparam int READ_LINK [7] = '{4, 5, 6, 7, 5, 6, 4};
+  localparam int READ_LINE [7] = '{7, 7, 7, 7, 0, 1, 2};
+
+  function automatic logic [33:0] full_block(int n, int line);
+    return 34'h0_2000_0000 + 34'(n) * 34'h10000 + 34'(line) * 128;
+  endfunction
+
+  task automatic hold_posted(int n, logic [33:0] addr, ref Request held [$]);
+    Request r;
+    send(n, 6'(CMD_PWR + 7), addr);
+    `ON_LINK(n, port.engine.get_last(r))
+    held.push_back(r);
+  endtask
+
+  task automatic wait_sent(Request held [$], int limit);
+    int waited;
+    bit all_sent;
+    waited = 0;
+    all_sent = 0;
+    while (!all_sent && waited < limit) begin
+      core_cycles(4);
+      waited += 4;
+      all_sent = 1;
+      foreach (held[i]) if (!held[i].sent) all_sent = 0;
+    end
+    if (!all_sent) fail($sformatf("posted writes with acknowledgements held not sent within %0d cycles", limit));
+  endtask
+
   task automatic run_order();
     logic [15:0] count;
     Request extra_write;
     Request held_read;
     Request held [$];
+    Request held_reads [$];
 
     // One and two cycles apart, both directions between port pairs
     posted_then_read(0, 1, 1, 34'h0_1000_0000);
@@ -876,81 +905,102 @@ module rru_top_tb;
     send(2, 6'(CMD_RD + 7), 34'h0_1000_2000);
     core_cycles(400);
 
-    // Full window: acknowledgements held on links 4 to 7
+    // Full window: acknowledgements held on links 4 to 7. The last write of
+    // links 4 to 6 goes alone once the others are sent, so that the last
+    // entries to be allocated are known.
     for (int n = 4; n < 8; n++) begin
       `ON_LINK(n, far.withhold_rrp = 1)
     end
     core_cycles(20);
     for (int n = 4; n < 8; n++)
-      for (int i = 0; i < 8; i++) begin
-        Request r;
-        send(n, 6'(CMD_PWR + 7), 34'h0_2000_0000 + 34'(n) * 34'h10000 + 34'(i) * 128);
-        `ON_LINK(n, port.engine.get_last(r))
-        held.push_back(r);
-      end
-    begin
-      int waited;
-      bit all_sent;
-      waited = 0;
-      all_sent = 0;
-      while (!all_sent && waited < 3000) begin
-        core_cycles(20);
-        waited += 20;
-        all_sent = 1;
-        foreach (held[i]) if (!held[i].sent) all_sent = 0;
-      end
-      core_cycles(100);
+      for (int i = 0; i < 8; i++)
+        if (i < 7 || n == 7) hold_posted(n, full_block(n, i), held);
+    wait_sent(held, 3000);
+    for (int n = 4; n < 7; n++) begin
+      hold_posted(n, full_block(n, 7), held);
+      wait_sent(held, 500);
     end
+    core_cycles(100);
     reg_read(0, WINDOW_COUNT, count);
     note($sformatf("window holds %0d entries", count[5:0]));
     if (count[5:0] != 32) fail($sformatf("WINDOW_COUNT %0d with 32 posted writes held", count[5:0]));
 
-    // A 33rd posted write waits, and so does a read of a held block
-    send(0, 6'(CMD_PWR + 7), 34'h0_2100_0000);
-    slice[0].port.engine.get_last(extra_write);
-    send(1, 6'(CMD_RD + 7), 34'h0_2000_0000 + 34'(5) * 34'h10000);
-    slice[1].port.engine.get_last(held_read);
+    // A 33rd posted write waits, and so do reads of held blocks from seven
+    // ports, the blocks of the last three writes among them
+    send(7, 6'(CMD_PWR + 7), 34'h0_2100_0000);
+    slice[7].port.engine.get_last(extra_write);
+    for (int n = 0; n < 7; n++) begin
+      Request r;
+      send(n, 6'(CMD_RD + 7), full_block(READ_LINK[n], READ_LINE[n]));
+      `ON_LINK(n, port.engine.get_last(r))
+      held_reads.push_back(r);
+    end
     core_cycles(300);
-    if (extra_write.sent) fail("port 0: a posted write left while the window was full");
-    if (held_read.sent) fail("port 1: a read left ahead of a held posted write to its block");
+    if (extra_write.sent) fail("port 7: a posted write left while the window was full");
+    foreach (held_reads[i])
+      if (held_reads[i].sent)
+        fail($sformatf("port %0d: a read left ahead of a held posted write to block 0x%07h", i, held_reads[i].addr[33:6]));
     for (int n = 4; n < 8; n++) begin
       `ON_LINK(n, far.withhold_rrp = 0)
     end
 
-    // Retrain of a link with an unacknowledged posted write: its entry holds
-    // a read of another port until link_up rises, then ERROR code 2
+    // Retrain of a link with four unacknowledged posted writes to different
+    // blocks behind an acknowledged one. Their entries hold reads of the
+    // first and last block from other ports until link_up rises, and then
+    // each write, and no other, gets one ERROR code 2.
     core_cycles(400);
     begin
-      Request flushed;
+      Request flushed [$];
+      Request acknowledged;
+      Request last_read;
       int     trains_before;
+      int     errors_before;
       logic [15:0] entries;
+      send(0, 6'(CMD_PWR + 1), 34'h0_2200_0400);
+      slice[0].port.engine.get_last(acknowledged);
+      while (!acknowledged.acked) core_cycles(4);
+      core_cycles(100);
       slice[0].far.withhold_rrp = 1;
       slice[0].far.first_train_delay = 600;
-      send(0, 6'(CMD_PWR + 3), 34'h0_2200_0000);
-      slice[0].port.engine.get_last(flushed);
-      while (!flushed.sent) core_cycles(4);
+      for (int i = 0; i < 4; i++) begin
+        Request r;
+        send(0, 6'(CMD_PWR + 3), 34'h0_2200_0000 + 34'(i) * 34'h1040);
+        slice[0].port.engine.get_last(r);
+        flushed.push_back(r);
+      end
+      wait_sent(flushed, 500);
       core_cycles(20);
+      errors_before = error_count[0];
       trains_before = trains[0];
       ring.write(1, LINK_CTRL, 16'h0108);
       while (trains[0] == trains_before) core_cycles(1);
-      send(1, 6'(CMD_RD + 3), 34'h0_2200_0000);
+      send(1, 6'(CMD_RD + 3), flushed[0].addr);
       slice[1].port.engine.get_last(held_read);
+      send(2, 6'(CMD_RD + 3), flushed[3].addr);
+      slice[2].port.engine.get_last(last_read);
       core_cycles(40);
       reg_read(0, WINDOW_COUNT, entries);
       if (slice[0].far.sent_final)
         note("link 0 came up before the window could be read");
-      else if (entries[5:0] != 1)
-        fail($sformatf("WINDOW_COUNT %0d during a retrain with one posted write held", entries[5:0]));
-      if (held_read.sent && !slice[0].far.sent_final)
-        fail("port 1: read left while link 0 retrains with a posted write to its block");
+      else if (entries[5:0] != 4)
+        fail($sformatf("WINDOW_COUNT %0d during a retrain with four posted writes held", entries[5:0]));
+      if (!slice[0].far.sent_final) begin
+        if (held_read.sent) fail("port 1: read left while link 0 retrains with a posted write to its block");
+        if (last_read.sent) fail("port 2: read left while link 0 retrains with a posted write to its block");
+      end
       slice[0].far.withhold_rrp = 0;
       while (!slice[0].far.up) core_cycles(8);
       slice[0].far.first_train_delay = 0;
       core_cycles(300);
-      if (!flushed.done)
-        fail("port 0: no ERROR code 2 for a posted write held through a retrain");
-      if (!held_read.sent)
-        fail("port 1: read still held after link 0 came up");
+      foreach (flushed[i])
+        if (!flushed[i].done || !flushed[i].lost)
+          fail($sformatf("port 0: no ERROR code 2 for posted write tag 0x%03h held through a retrain", flushed[i].tag));
+      if (acknowledged.lost)
+        fail($sformatf("port 0: ERROR code 2 for acknowledged posted write tag 0x%03h", acknowledged.tag));
+      if (error_count[0] - errors_before != 4)
+        fail($sformatf("port 0: %0d ERROR responses for four posted writes lost in a retrain", error_count[0] - errors_before));
+      if (!held_read.sent || !last_read.sent)
+        fail("ports 1 and 2: reads still held after link 0 came up");
     end
 
     // A write waiting at its ingress when its own link retrains goes on
