@@ -13,13 +13,15 @@ proc trunk_dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# A clock buffer at (x, y) um between a net and a new net of its own
+# A clock buffer at (x, y) um between a net and a new net of its own. The
+# net's name differs from the buffer's, since a Verilog netlist cannot hold
+# both under one name.
 proc trunk_buffer {name net x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $::trunk_master $name]
     $inst setLocation [trunk_dbu $x] [trunk_dbu $y]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $output
@@ -132,7 +134,7 @@ proc chain_add {count} {
         set inst [odb::dbInst_create [ord::get_db_block] $::trunk_master clkchain_$::chain_count]
         $inst setLocation [trunk_dbu $::chain_x] [trunk_dbu [expr {$::chain_y - 0.27 * $::chain_count}]]
         $inst setPlacementStatus PLACED
-        set net [odb::dbNet_create [ord::get_db_block] clkchain_$::chain_count]
+        set net [odb::dbNet_create [ord::get_db_block] clkchain_${::chain_count}_net]
         $net setSigType CLOCK
         foreach iterm $::tree_loads {
             $iterm disconnect
