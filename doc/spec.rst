@@ -90,6 +90,7 @@ rru_link    29,476    8,611    first synthesis, runs/2026-12-24-rru_link-place
 rru_top     72,978    17,800   fixed check pipeline, top alone
 rru_link    31,525    8,793    frozen RTL, run s5 (signoff synth_cells)
 rru_top     69,161    18,384   frozen RTL, run s5, top alone
+rru_top     70,177    18,433   RTL of a87b627, run s9, top alone
 ==========  ========  =======  ========================================
 
 The partition is planned at about 30,000 cells instead of 24,000. The
