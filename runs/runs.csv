@@ -22,3 +22,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-25-rru_top-pass2,rru_top,grt,,,,0,,,32a087b,run s7 global routing with 10% of each layer held back: no overflow in 7 minutes
 2026-12-25-rru_top-pass2,rru_top,route,,,,0,0,,32a087b,run s7 detailed routing: 54556 violations after the first iteration, 0 after the last, 94 minutes at 10 threads
 2026-12-25-rru_top-pass2,rru_top,final,-0.376,-270.9,-0.132,0,0,14037,32a087b,run s7 sign-off (clocks, sdc, constrained and exceptions unfinished): routing, LVS and DRC pass; setup and hold open (tree); 6265 unbuffered ports; slew up to 0.536 ns; IR 9.63% VDD
+2026-12-25-rru_top-pass3,rru_top,cts,-0.118,-14.881,,,,,a87b627,run s8 after setup repair (hold repair stopped with the run); trunk at 50 um spans: partition pins 455 ps; registers behind 9 chain buffers at 864 ps; port buffers lost to the flow's buffer removal
+2026-12-25-rru_top-pass3,rru_top,place,-0.024,-0.306,,,,,a87b627,run s9 with port buffers and the new grid; 3 endpoints at u_window/stage_hit
+2026-12-25-rru_top-pass3,rru_top,cts,-0.259,-42.784,-0.174,,,,a87b627,run s9 after repair (3630 hold buffers); partition pins 392 to 394 ps on their trunk; registers behind 5 chain buffers at 786 ps against 792 ps
+2026-12-25-rru_top-pass3,rru_top,grt,-0.299,,-0.189,0,,,a87b627,run s9 global routing: no overflow in 114 s

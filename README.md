@@ -17,24 +17,31 @@ ordering window in the middle.
 
 The partition `rru_link` is **signed off**: `signoff run` on run s5g ended
 `SIGNOFF PASS` in both modes (28 checks, recorded in `runs/signoff.csv`).
-The design as a whole is **not signed off**. The top `rru_top` is routed
-to GDS without router violations (run s7), and its sign-off run fails
-setup and hold at 1.0 GHz (the top's clock tree is not yet built to the
-plan), port buffering, slew on the ordering window and IR drop; these and
-the top's cell count and mutant score are listed in `signoff/pending` with
-their causes.
+The design as a whole is **not signed off**. The top `rru_top` was routed
+to GDS without router violations in run s7, whose full sign-off run is
+recorded (`SIGNOFF FAIL`, 23 of 29 checks passed). Run s9 carries the changes that run's results
+called for: the ordering window's entry write a cycle after allocation
+(RTL), a clock trunk of its own for the partition pins with the top's
+registers held level with the partitions' registers, port buffers, and a
+power grid whose M8 and M9 mesh meets every bump pad. Run s9 places within
+the plan's 50 ps, and its tree still leaves setup and hold misses of about
+0.2 ns (clock gates of the ingress data registers, header bank inputs).
+The open items, with the top's cell count, are listed in `signoff/pending`
+with their causes.
 
-The RTL is frozen at commit 32a087b for this pass (doc/spec.rst, section
-1.4). Later RTL changes need a reason from a report, a review or a failing
-test, named in the commit.
+The RTL was frozen at commit 32a087b for the first full pass and is now
+frozen at commit a87b627, which adds the window's write stage that run
+s7's setup report asked for (doc/spec.rst, section 1.4). Later RTL changes
+need a reason from a report, a review or a failing test, named in the
+commit.
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest
-measured figure, with the run or check that gave it. Runs s5 to s5g (s5g is the partition's reference, s7 the top's) are
+measured figure, with the run or check that gave it. Runs s5 to s9 (s5g is the partition's reference, s7 the top's last routed run) are
 described in runs/2026-12-25-rru_link-pass2.rst,
 runs/2026-12-25-rru_link-pass3.rst (s5g), runs/2026-12-25-rru_top-pass1.rst
-and runs/2026-12-25-rru_top-pass2.rst (s6, s7). Partition figures come from RTL commit
+runs/2026-12-25-rru_top-pass2.rst (s6, s7) and runs/2026-12-25-rru_top-pass3.rst (s7's sign-off, s8, s9). Partition figures come from RTL commit
 49b8264, which equals the frozen RTL for the partition.
 
 | Target | Requirement | Measured | Run or check |
@@ -42,7 +49,7 @@ and runs/2026-12-25-rru_top-pass2.rst (s6, s7). Partition figures come from RTL 
 | Line rate, `link_flits_per_cycle` | at least 1.98 | 1.9968 (partition bench), 1.988 (top bench) | `signoff --only bench`, commit 1d13a84 |
 | Replay latency, `replay_latency_cycles` | at most 7 | 6 | both benches, commit 1d13a84 |
 | Full-buffer replay, `replay_span_cycles` | at most 256 | 256 | both benches, commit 1d13a84 |
-| Benches | all runs pass | partition 12 of 12, top 10 of 10 | commit 1d13a84 |
+| Benches | all runs pass | partition 12 of 12, top 11 of 11 (31 items, 18.2 s together under `signoff`, over the 15 s budget) | commit 027937d |
 | Coverage, partition | 90% of lines and branches | 98.9% lines, 98.7% branches | `signoff`, run s5 |
 | Mutants, partition | 85% (control 70%) | 90% (95%) | `signoff`, run s5 |
 | core_clk setup at SS, `rru_link`, signed off | met | +0.002 ns at SS | `signoff run`, run s5g |
@@ -56,18 +63,20 @@ and runs/2026-12-25-rru_top-pass2.rst (s6, s7). Partition figures come from RTL 
 | Retry bank clock offsets | at most 60 ps, listed | 20.2 and 17.8 ps early at SS | `make check-clock-rru_link`, run s5g |
 | Partition utilization and outline | 54% at the floorplan | 54% sizing, 62.7% routed, 87.277 x 172.554 um | `signoff`, run s5g |
 | Scan chains, partition | every chain shifts | 4 chains pass at gate level | `make scan-shift-rru_link`, run s5g |
-| Reset, four-state | no control output X | pass, partition; pass, top (placed netlist of run s5) | `make reset-sim-*` |
-| Benches, top, against mutants | 85% (control 70%) | 80% (75%), open | `signoff --only mutants`, strengthened top bench |
-| core_clk setup at SS, placed, `rru_top` | within 50 ps | -0.061 ns (run s7), -0.039 ns (run s6), open | flow, runs s6 and s7 |
+| Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level | `make scan-shift-rru_top`, run s7 |
+| Reset, four-state | no control output X | pass, partition (run s5g); pass, top (final netlist of run s7) | `make reset-sim-*` |
+| Benches, top, against mutants | 85% (control 70%) | 86.7% (95%) | `signoff --only mutants`, commit 027937d |
+| core_clk setup at SS, placed, `rru_top` | within 50 ps | -0.024 ns | flow, run s9 |
 | core_clk setup and hold, `rru_top`, signed off | met | setup -0.376 ns at SS, hold -0.132 ns at SS and -0.067 ns at FF, open | `signoff run`, run s7 |
-| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | 975 ps, 251 ps, 47 to 112 ps, open | `make check-clock-rru_top`, run s7 |
+| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s7: 975 ps, 251 ps, 47 to 112 ps; run s9 (flow estimate at the tree): top registers 786 ps against the partitions' registers at 792 ps, partition pins 392 to 394 ps, open | `make check-clock-rru_top`, run s7; flow, run s9 |
+| Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | 87.3 ps at SS; 122.3 ps at TT on 81 window registers, open | `signoff run`, run s7 |
 | Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | 7.18%, 12.56% | `make check-cells-rru_top`, run s7 |
-| Cells, `rru_top` | sign-off bound 51,000 | 62,394 by the sign-off count (69,161 synthesized), open | `signoff run`, run s7 |
-| Channels at the top | at most 10 um | 8.63 um; link 0 0.108 um off the west core edge, open | `make check-floorplan-rru_top`, run s7 |
+| Cells, `rru_top` | sign-off bound 51,000 | 63,217 by the sign-off count (70,177 synthesized), open | `signoff --only size`, run s9 |
+| Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
 | Top routing and GDS | no violations | 0 router violations; `routing`, `lvs` and `drc` pass | `signoff run`, run s7 |
-| IR drop, `rru_top` | 2.5% | 9.63% VDD, 5.32% VSS, open | `signoff run`, run s7 |
-| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | 6,265 ports unbuffered; up to 0.536 ns on 81 to 102 pins, open | `signoff run`, run s7 |
-| Flat timing across levels | met | not run on final data | -- |
+| IR drop, `rru_top` | 2.5% | run s7: 9.63% VDD, 5.32% VSS; the new grid on run s7's routed database: 1.27% VDD, 1.23% VSS; run s9 not measured, open | `signoff run` and `--only ir` trials |
+| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | run s7: 6,265 ports unbuffered, slew up to 0.536 ns on 81 to 102 pins; run s9: every port but the 4,144 PHY ports buffered (the partition buffers those), open | `signoff run`, run s7; `make check-floorplan-rru_top`, run s9 |
+| Flat timing across levels | met | func setup -0.376 ns at SS, hold -0.168 ns at SS and -0.094 ns at FF; shift hold -0.138 ns, open | `make flat-timing`, run s7 |
 
 The recorded partition run (run s5g) ended `SIGNOFF PASS`. The reference
 was reached by three ECO rounds (s5e and s5f with the earlier script on the
@@ -75,14 +84,12 @@ flow's extraction, s5g with the present one on the sign-off extraction);
 `make layout-rru_link` runs one round of the present script on a fresh
 routed database, and that path has not been run end to end.
 
-The top's full run on run s7 (started with `--record`) had not ended when
-this pass closed: its clocks, sdc, constrained and exceptions checks were
-still running after 75 minutes, so it wrote no verdict and no row of
-`runs/signoff.csv`. Its other checks are given above and in
-runs/2026-12-25-rru_top-pass2.rst. Its verdict cannot be better than
-`SIGNOFF FAIL`: crossings failed because the raw resets into the partitions
-were not listed, which the settings now do (a run of that check alone
-passes), and electrical and IR fail as listed above.
+The top's full run on run s7 ended `SIGNOFF FAIL` after about 4.5 hours,
+most of it in the timing audit, which traces each of the top's 8,340 ports
+alone; its figures are in `runs/signoff.csv` and its checks in
+runs/2026-12-25-rru_top-pass3.rst. Run s9, which answers its slack, ir,
+port-buffer and mutant results, was still in detailed routing when this
+pass closed.
 
 Open items are listed in `signoff/pending`. The model checks (`make model`)
 pass: four runs of the two Murphi models, each under five minutes.
