@@ -209,7 +209,8 @@ its placement: 0 misses, channels 8.63 um, port buffers as in section 5).
   (``g_slice[7].u_ingress/_3083_/ENA``); setup repair, bounded to 20% of
   the endpoints and 10 passes, left -258.7 ps on 736; hold repair inserted
   3,630 buffers and stopped at -174.2 ps (``RSZ-0064``) on the header bank
-  write data of slice 7.
+  write data of slice 7. ``make check-cells-rru_top`` on the tree's
+  database: 6,081 hold buffers, 4.44% of cell area; 14.27% SLVT cells.
 * Global routing: no overflow on any layer, usage at most 26.6% (M3), in
   114 s; setup -299 ps and hold -189 ps on its estimate.
 

@@ -70,7 +70,7 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7) and runs/2026-12-25-rru_top-pass3.rst
 | core_clk setup and hold, `rru_top`, signed off | met | setup -0.376 ns at SS, hold -0.132 ns at SS and -0.067 ns at FF, open | `signoff run`, run s7 |
 | core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s7: 975 ps, 251 ps, 47 to 112 ps; run s9 (flow estimate at the tree): top registers 786 ps against the partitions' registers at 792 ps, partition pins 392 to 394 ps, open | `make check-clock-rru_top`, run s7; flow, run s9 |
 | Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | 87.3 ps at SS; 122.3 ps at TT on 81 window registers, open | `signoff run`, run s7 |
-| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | 7.18%, 12.56% | `make check-cells-rru_top`, run s7 |
+| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s7: 7.18%, 12.56%; run s9 after the tree: 4.44%, 14.27% | `make check-cells-rru_top`, runs s7 and s9 |
 | Cells, `rru_top` | sign-off bound 51,000 | 63,217 by the sign-off count (70,177 synthesized), open | `signoff --only size`, run s9 |
 | Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
 | Top routing and GDS | no violations | 0 router violations; `routing`, `lvs` and `drc` pass | `signoff run`, run s7 |
