@@ -226,18 +226,34 @@ sign-off command's netlist reader refused (``Cannot add cell clkchain_1``);
 the final stage now renames such nets, and the trunk script names its
 nets apart.
 
-Detailed routing of run s9 was still in its optimization iterations when
-this pass closed (about 8,600 violations left in the second, 90 minutes
-in), so run s9 has no final database yet.
+Detailed routing of run s9 ended with no violations (about 2 h 15 min,
+part of it restarted after a stop); its final stage renamed 14 trunk and
+chain nets. ``signoff run ... -D variant=s9 --only ir,slack,electrical``:
+
+==============  ==================================  ==================
+Item            Run s9                              Run s7
+==============  ==================================  ==================
+drop VDD / VSS  1.27% / 1.21% (pass)                9.63% / 5.32%
+setup at SS     -0.293 ns, 370 endpoints (ingress   -0.376 ns, 2,009
+                clock gate ENA, slice 4)
+output setup    -0.130 ns (``up3_req_ready``)       -0.117 ns
+hold SS / FF    -0.187 / -0.116 ns (header bank 7   -0.132 / -0.067 ns
+                write data)
+data slew       47 pins at SS, up to 0.391 ns       up to 0.536 ns
+port_buffers    4,128 PHY data ports (tool row)     6,265 ports
+==============  ==================================  ==================
+
+The other checks were not run on run s9.
 
 
 8 What was not run
 ==================
 
-* Run s9 has no final data, so the sign-off command and the project's own
-  checks (cells, clock, flat timing, scan shift, reset simulation) were not
-  run on it. Its grid's drop figure rests on the trials of section 6 on
-  run s7's routed database, not on run s9.
+* On run s9 only the ir, slack and electrical checks of the sign-off
+  command were run, and of the project's own checks only the cell and
+  floorplan checks (after the tree and at placement); no full sign-off run,
+  flat timing, clock check, scan shift or reset simulation was made on its
+  final data.
 * The clocks results of run s7 (port register skew, clock slew on the
   window's entry registers) are not yet answered.
 * The top bench found a request answered twice after a retrain (links run

@@ -26,3 +26,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-25-rru_top-pass3,rru_top,place,-0.024,-0.306,,,,,a87b627,run s9 with port buffers and the new grid; 3 endpoints at u_window/stage_hit
 2026-12-25-rru_top-pass3,rru_top,cts,-0.259,-42.784,-0.174,,,,a87b627,run s9 after repair (3630 hold buffers); partition pins 392 to 394 ps on their trunk; registers behind 5 chain buffers at 786 ps against 792 ps
 2026-12-25-rru_top-pass3,rru_top,grt,-0.299,,-0.189,0,,,a87b627,run s9 global routing: no overflow in 114 s
+2026-12-25-rru_top-pass3,rru_top,final,-0.293,-30.36,-0.187,0,0,,a87b627,run s9 sign-off subset (ir slack electrical): IR 1.27% VDD 1.21% VSS pass; 0 router violations; slew up to 0.391 ns; 4128 PHY data ports without a top buffer (tool row)

@@ -24,8 +24,9 @@ called for: the ordering window's entry write a cycle after allocation
 (RTL), a clock trunk of its own for the partition pins with the top's
 registers held level with the partitions' registers, port buffers, and a
 power grid whose M8 and M9 mesh meets every bump pad. Run s9 places within
-the plan's 50 ps, and its tree still leaves setup and hold misses of about
-0.2 ns (clock gates of the ingress data registers, header bank inputs).
+the plan's 50 ps, routes without violations and passes the IR check
+(1.27%), and its tree still leaves setup -0.293 ns and hold -0.187 ns at
+sign-off (clock gates of the ingress data registers, header bank inputs).
 The open items, with the top's cell count, are listed in `signoff/pending`
 with their causes.
 
@@ -67,15 +68,15 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7) and runs/2026-12-25-rru_top-pass3.rst
 | Reset, four-state | no control output X | pass, partition (run s5g); pass, top (final netlist of run s7) | `make reset-sim-*` |
 | Benches, top, against mutants | 85% (control 70%) | 86.7% (95%) | `signoff --only mutants`, commit 027937d |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | -0.024 ns | flow, run s9 |
-| core_clk setup and hold, `rru_top`, signed off | met | setup -0.376 ns at SS, hold -0.132 ns at SS and -0.067 ns at FF, open | `signoff run`, run s7 |
+| core_clk setup and hold, `rru_top`, signed off | met | setup -0.293 ns at SS, hold -0.187 ns at SS and -0.116 ns at FF (run s7: -0.376, -0.132, -0.067), open | `signoff --only slack`, run s9 |
 | core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s7: 975 ps, 251 ps, 47 to 112 ps; run s9 (flow estimate at the tree): top registers 786 ps against the partitions' registers at 792 ps, partition pins 392 to 394 ps, open | `make check-clock-rru_top`, run s7; flow, run s9 |
 | Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | 87.3 ps at SS; 122.3 ps at TT on 81 window registers, open | `signoff run`, run s7 |
 | Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s7: 7.18%, 12.56%; run s9 after the tree: 4.44%, 14.27% | `make check-cells-rru_top`, runs s7 and s9 |
 | Cells, `rru_top` | sign-off bound 51,000 | 63,217 by the sign-off count (70,177 synthesized), open | `signoff --only size`, run s9 |
 | Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
-| Top routing and GDS | no violations | 0 router violations; `routing`, `lvs` and `drc` pass | `signoff run`, run s7 |
-| IR drop, `rru_top` | 2.5% | run s7: 9.63% VDD, 5.32% VSS; the new grid on run s7's routed database: 1.27% VDD, 1.23% VSS; run s9 not measured, open | `signoff run` and `--only ir` trials |
-| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | run s7: 6,265 ports unbuffered, slew up to 0.536 ns on 81 to 102 pins; run s9: every port but the 4,144 PHY ports buffered (the partition buffers those), open | `signoff run`, run s7; `make check-floorplan-rru_top`, run s9 |
+| Top routing and GDS | no violations | 0 router violations in runs s7 and s9; `routing`, `lvs` and `drc` pass on run s7 (not run on s9) | `signoff run`, run s7; flow, run s9 |
+| IR drop, `rru_top` | 2.5% | 1.27% VDD, 1.21% VSS (run s7: 9.63%, 5.32%) | `signoff --only ir`, run s9 |
+| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row); slew up to 0.391 ns on 22 to 47 pins, open | `signoff --only electrical` and `make check-floorplan-rru_top`, run s9 |
 | Flat timing across levels | met | func setup -0.376 ns at SS, hold -0.168 ns at SS and -0.094 ns at FF; shift hold -0.138 ns, open | `make flat-timing`, run s7 |
 
 The recorded partition run (run s5g) ended `SIGNOFF PASS`. The reference
@@ -88,8 +89,8 @@ The top's full run on run s7 ended `SIGNOFF FAIL` after about 4.5 hours,
 most of it in the timing audit, which traces each of the top's 8,340 ports
 alone; its figures are in `runs/signoff.csv` and its checks in
 runs/2026-12-25-rru_top-pass3.rst. Run s9, which answers its slack, ir,
-port-buffer and mutant results, was still in detailed routing when this
-pass closed.
+port-buffer and mutant results, is routed without violations; its ir
+check passes, and its slack and electrical checks remain open.
 
 Open items are listed in `signoff/pending`. The model checks (`make model`)
 pass: four runs of the two Murphi models, each under five minutes.
