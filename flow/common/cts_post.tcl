@@ -409,6 +409,54 @@ if {[info exists ::env(RRU_CTS_STOP)] && $::env(RRU_CTS_STOP)} {
     utl::error FLW 23 "cts: stopped before repair as RRU_CTS_STOP asks"
 }
 
+# The clock network is held as built. On run s9 setup repair swapped the
+# five chain buffers and 17 buffers of the tree above the clock gates from
+# RVT to SLVT: the gates' registers then came 60 to 130 ps earlier than
+# the arrivals that the bank clocks and the skew trim were set from (the
+# ingress gates' registers of slice 7 at 514 ps against the header bank's
+# 831 ps in sign-off). Every buffer, inverter and clock gate reached from a
+# clock port before a register is set dont_touch, and any change of their
+# cells stops the step.
+proc clock_network_cells {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set front {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set term [$block findBTerm [get_full_name $source]]
+            if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+                lappend front [$term getNet]
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|ICG)} $master]} continue
+            if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+            dict set found [$inst getName] $master
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend front [$out getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+set clock_cells [clock_network_cells]
+foreach name [dict keys $clock_cells] {
+    set_dont_touch [get_cells $name]
+}
+utl::report "cts: [dict size $clock_cells] clock network cells held for repair"
+
 # The PHY receive inputs are timed at the pin, so each needs the whole
 # rx_clk insertion as hold delay, which takes more buffers than the
 # resizer's default share of the instances.
@@ -416,6 +464,22 @@ set repair_args [expr {[info exists ::env(RRU_CTS_REPAIR_ARGS)] ? $::env(RRU_CTS
 repair_timing_helper -max_buffer_percent 40 {*}$repair_args
 detailed_placement
 check_placement -verbose
+
+set changed 0
+dict for {name master} $clock_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::warn FLW 26 "cts: clock cell $name was removed by repair"
+        incr changed
+    } elseif {[[$inst getMaster] getName] ne $master} {
+        utl::warn FLW 27 "cts: clock cell $name changed from $master to [[$inst getMaster] getName]"
+        incr changed
+    }
+}
+if {$changed} {
+    utl::error FLW 28 "cts: repair changed $changed clock network cells"
+}
+utl::report "cts: clock network unchanged by repair"
 
 foreach entry $::rru_bank_clock_pins {
     report_bank_paths [lindex $entry 0]
