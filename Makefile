@@ -39,11 +39,14 @@ early: flow-ci netlist-rru_top
 # Full sign-off of both levels
 # --------------------------------------------------------------------------
 # Both levels from the sources to GDS, then the command and the project's
-# own checks. The partition's routed database takes one ECO round (variant
-# eco) on the sign-off command's extraction of it, and the top reads the
-# views of that round.
+# own checks. Each level's routed database takes one ECO round (variant
+# eco), and the top reads the partition's views of its round. The
+# partition's round reads the sign-off command's extraction; the top's
+# reads the flow's own, because OpenROAD does not find in the sign-off
+# extraction the top's clock buffers whose names hold a '/' (the tree names
+# them after the hierarchical nets of the clock gates).
 LINK_DONE = build/flow_rru_link/results/asap7/rru_link/eco
-TOP_DONE  = build/flow_rru_top/results/asap7/rru_top/base
+TOP_DONE  = build/flow_rru_top/results/asap7/rru_top/eco
 
 .PHONY: layout-rru_link layout-rru_top own-checks
 layout-rru_link:
@@ -54,11 +57,12 @@ layout-rru_link:
 
 layout-rru_top: layout-rru_link
 	$(MAKE) -f flow/flow.mk final-rru_top FLOW_ARGS="LINK_RESULTS=$(CURDIR)/$(LINK_DONE)"
+	$(MAKE) -f flow/flow.mk eco-rru_top ECO_FROM=base FLOW_VARIANT=eco FLOW_ARGS="LINK_RESULTS=$(CURDIR)/$(LINK_DONE)"
 
 own-checks:
 	$(MAKE) check-floorplan-rru_link CHECK_STAGE=6_final FLOW_VARIANT=eco
 	$(MAKE) check-cells-rru_link check-clock-rru_link CHECK_VARIANT=eco
-	$(MAKE) check-cells-rru_top check-clock-rru_top flat-timing CHECK_VARIANT=base CHECK_LINK_VIEWS=$(CURDIR)/$(LINK_DONE) \
+	$(MAKE) check-cells-rru_top check-clock-rru_top flat-timing CHECK_VARIANT=eco CHECK_LINK_VIEWS=$(CURDIR)/$(LINK_DONE) \
 		CHECK_DB_rru_link=$(CURDIR)/$(LINK_DONE)/6_final.odb CHECK_SPEF_rru_link=$(CURDIR)/$(LINK_DONE)/6_final.spef \
 		CHECK_NETLIST_rru_link=$(CURDIR)/$(LINK_DONE)/6_final.v
 	$(MAKE) scan-shift-rru_link scan-shift-rru_top reset-sim-rru_link reset-sim-rru_top SCAN_NETLIST_rru_link=$(LINK_DONE)/6_final.v
@@ -66,8 +70,8 @@ own-checks:
 
 signoff: layout-rru_top
 	$(SIGNOFF) run signoff/rru_link.toml -j $(JOBS) -D variant=eco
-	$(MAKE) check-power-sources CHECK_VARIANT=base
-	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) -D link_variant=eco
+	$(MAKE) check-power-sources CHECK_VARIANT=eco
+	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) -D variant=eco -D link_variant=eco
 	$(MAKE) own-checks
 
 clean:

@@ -58,23 +58,23 @@ route-rru_link:
 final-rru_link:
 	$(call flow_orfs,rru_link) finish
 
-# Engineering change on the routed partition, in a variant of its own that
-# starts as a copy of ECO_FROM. The script writes 6_1_fill, and the flow's
-# own steps rebuild 6_final, its reports and the GDS from it.
+# Engineering change on a routed level, in a variant of its own that starts
+# as a copy of ECO_FROM. The script writes 6_1_fill, and the flow's own
+# steps rebuild 6_final, its reports and the GDS from it.
 ECO_FROM ?= base
 # ECO_SPEF_DIR names the parasitics of a sign-off run on ECO_FROM
 # (SS.spef and FF.spef); empty, the round reads the flow's extraction.
 ECO_SPEF_DIR ?=
-.PHONY: eco-rru_link
-eco-rru_link:
-	test -f $(FLOW_ROOT)/build/flow_rru_link/results/asap7/rru_link/$(ECO_FROM)/6_final.odb
+.PHONY: eco-rru_link eco-rru_top
+eco-rru_link eco-rru_top: eco-%:
+	test -f $(FLOW_ROOT)/build/flow_$*/results/asap7/$*/$(ECO_FROM)/6_final.odb
 	for kind in results logs reports objects; do \
-		rm -rf $(FLOW_ROOT)/build/flow_rru_link/$$kind/asap7/rru_link/$(FLOW_VARIANT); \
-		cp -pr $(FLOW_ROOT)/build/flow_rru_link/$$kind/asap7/rru_link/$(ECO_FROM) \
-			$(FLOW_ROOT)/build/flow_rru_link/$$kind/asap7/rru_link/$(FLOW_VARIANT); \
+		rm -rf $(FLOW_ROOT)/build/flow_$*/$$kind/asap7/$*/$(FLOW_VARIANT); \
+		cp -pr $(FLOW_ROOT)/build/flow_$*/$$kind/asap7/$*/$(ECO_FROM) \
+			$(FLOW_ROOT)/build/flow_$*/$$kind/asap7/$*/$(FLOW_VARIANT); \
 	done
-	RRU_ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call flow_orfs,rru_link) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rru_link/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(call flow_orfs,rru_link) do-6_final.sdc do-6_report do-gds
+	RRU_ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$*/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(call flow_orfs,$*) do-6_final.sdc do-6_report do-gds
 
 # Partition views for the top, one corner per session. The routed database
 # is the source once it exists.

@@ -1,5 +1,171 @@
 # ==========================================================================
-# eco.tcl -- rru_top engineering change script
+# eco.tcl -- rru_top slew, hold and setup repair on the routed top
 # ==========================================================================
+# Run through the flow's 'run' target on a copy of the routed top (make -f
+# flow/flow.mk eco-rru_top): reads 6_final.odb with the sign-off
+# extraction of the same database when RRU_ECO_SPEF_DIR names it, and
+# writes 6_1_fill.odb, from which the flow's own final report and GDS steps
+# rebuild 6_final.
+#
+# Slew: on run s9 sign-off found 22 to 47 pins over the 0.32 ns limit, most
+# inside the ordering window (scan enable and data pins), which the
+# placement estimate of the flow's repair did not show. Their drivers are
+# sized up one step, or their far loads split off, as in the partition's
+# round.
+#
+# Timing: hold and then setup repair on the extracted parasitics, with the
+# clock network held as the tree step left it (its cells are dont_touch in
+# the database). The resizer estimates the nets that it changes from their
+# placement.
 
-utl::error FLW 90 "eco.tcl: no engineering change is defined for rru_top yet"
+source [file join [file dirname [info script]] .. common eco_lib.tcl]
+eco_read_design
+set block [ord::get_db_block]
+
+set clock_held 0
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        incr clock_held
+    }
+}
+utl::report "eco: $clock_held instances held dont_touch"
+
+set before [net_signatures]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# --------------------------------------------------------------------------
+# Slew
+# --------------------------------------------------------------------------
+set slew_limit [expr {[info exists ::env(RRU_ECO_SLEW)] ? $::env(RRU_ECO_SLEW) : 300.0}]
+set slew_plan [eco_slew_plan $slew_limit]
+
+remove_fillers
+set changes [eco_slew_apply $slew_plan]
+utl::report "eco: $changes slew changes"
+
+# --------------------------------------------------------------------------
+# Clock gates clocked later
+# --------------------------------------------------------------------------
+# The enable of a clock gate must settle before the gate's own clock edge,
+# which the tree places ahead of the registers by the gate's subtree. Small
+# gates of the ingress (about 20 registers, their enable computed through
+# the tag pipeline's pending lookup) miss setup at the gate by up to
+# 0.21 ns while the paths from their registers keep 0.37 to 0.47 ns (run
+# s9's tree, placement estimate). Each gate that misses setup at SS gets a
+# chain of buffers ahead of its clock pin, one at a time, while the
+# setup slack of the paths from its registers stays above
+# RRU_ECO_SKEW_KEEP; the hold misses that this makes on the paths into
+# its registers are left to the hold repair below. The buffers are held
+# dont_touch with the rest of the clock network.
+set skew_cell [expr {[info exists ::env(RRU_ECO_SKEW_CELL)] ? $::env(RRU_ECO_SKEW_CELL) : "BUFx2_ASAP7_75t_R"}]
+set skew_keep [expr {[info exists ::env(RRU_ECO_SKEW_KEEP)] ? $::env(RRU_ECO_SKEW_KEEP) : 40.0}]
+set skew_max  [expr {[info exists ::env(RRU_ECO_SKEW_MAX)] ? $::env(RRU_ECO_SKEW_MAX) : 16}]
+
+# Clock pins of the registers behind a gate, through the buffers of its
+# subtree
+proc gated_clock_pins {gate} {
+    set pins {}
+    set front [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } else {
+                    lappend pins [timing_pin $iterm]
+                }
+            }
+        }
+        set front $next
+    }
+    return $pins
+}
+
+proc launch_slack {clock_pins} {
+    set paths [find_timing_paths -path_delay max -corner slow -from $clock_pins -group_path_count 1]
+    if {![llength $paths]} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+set gates {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+        -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_name [$pin port]] ne "ENA"} continue
+    lappend gates [list [sta::sta_to_db_inst [$pin instance]] $pin [get_property $path slack]]
+}
+utl::report "eco: [llength $gates] clock gates miss setup at SS"
+set skew_buffers 0
+foreach entry $gates {
+    lassign $entry gate ena start_slack
+    set name [$gate getName]
+    set clock_pins [gated_clock_pins $gate]
+    set start_launch [launch_slack $clock_pins]
+    if {$start_launch eq "" || $start_launch < $skew_keep} {
+        utl::report [format "eco: %s enable %.1f ps, its registers launch at %s ps, left" \
+            $name $start_slack $start_launch]
+        continue
+    }
+    set added 0
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$gate getLocation] x y
+    while {$added < $skew_max} {
+        set clk [$gate findITerm CLK]
+        incr skew_buffers
+        # The buffer's name is made unique from the one given: the command
+        # returns the instance
+        set result [insert_buffer -buffer_cell $skew_cell -load_pins [list [timing_pin $clk]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_skew -net_name eco_skew_net]
+        if {[catch {sta::sta_to_db_inst $result} buffer]} {
+            set buffer [$block findInst $result]
+        }
+        if {$buffer eq "NULL" || $buffer eq ""} {
+            utl::error FLW 94 "eco: no buffer inserted ahead of $name/CLK"
+        }
+        $buffer setDoNotTouch 1
+        incr added
+        set launch [launch_slack $clock_pins]
+        set enable [slack_at max slow $ena]
+        if {$launch < $skew_keep} {
+            # One buffer too many: the last one comes off again
+            set input_net [[$buffer findITerm A] getNet]
+            set output_net [[$buffer findITerm Y] getNet]
+            $clk disconnect
+            $clk connect $input_net
+            $buffer setDoNotTouch 0
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output_net
+            incr added -1
+            incr skew_buffers -1
+            break
+        }
+        if {$enable >= 0} break
+    }
+    utl::report [format "eco: %s enable %.1f -> %.1f ps with %d buffers, launch %.1f -> %.1f ps, %d registers" \
+        $name $start_slack [slack_at max slow $ena] $added $start_launch [launch_slack $clock_pins] \
+        [llength $clock_pins]]
+}
+
+# --------------------------------------------------------------------------
+# Hold and setup
+# --------------------------------------------------------------------------
+# Hold first, with a margin for the difference between the resizer's
+# estimate of new nets and their extraction; setup then recovers what the
+# hold buffers cost where it can without breaking hold.
+set hold_margin  [expr {[info exists ::env(RRU_ECO_HOLD_MARGIN)] ? $::env(RRU_ECO_HOLD_MARGIN) : 15.0}]
+set setup_margin [expr {[info exists ::env(RRU_ECO_SETUP_MARGIN)] ? $::env(RRU_ECO_SETUP_MARGIN) : 10.0}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+repair_timing -setup -setup_margin $setup_margin -max_passes 10 -repair_tns 20 -verbose
+if {!$changes && !$skew_buffers} {
+    utl::report "eco: no slew or clock gate change"
+}
+
+eco_route_and_write $before

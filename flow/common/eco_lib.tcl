@@ -1,0 +1,239 @@
+# ==========================================================================
+# eco_lib.tcl -- procedures shared by the engineering change scripts
+# ==========================================================================
+# Sourced by flow/<level>/eco.tcl, which runs through the flow's 'run'
+# target on a copy of a routed database: the round reads 6_final.odb and
+# writes 6_1_fill.odb, from which the flow's own final report and GDS steps
+# rebuild 6_final.
+
+# --------------------------------------------------------------------------
+# Database, parasitics and constraints
+# --------------------------------------------------------------------------
+# With RRU_ECO_SPEF_DIR set, the round reads the sign-off extraction of the
+# same database (SS.spef for the slow corner, FF.spef for the fast one);
+# otherwise the flow's own 6_final.spef for both. The flow's extraction
+# sets no via resistance.
+proc eco_read_design {} {
+    source $::env(SCRIPTS_DIR)/util.tcl
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $::env(RESULTS_DIR)/6_final.odb
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::env(RRU_ECO_SPEF_DIR)] && $::env(RRU_ECO_SPEF_DIR) ne ""} {
+        foreach {corner file} {slow SS.spef fast FF.spef} {
+            set path [file join $::env(RRU_ECO_SPEF_DIR) $file]
+            if {![file exists $path]} {
+                utl::error FLW 92 "eco: no sign-off extraction $path"
+            }
+            set divider [lindex [exec grep -m1 DIVIDER $path] 1]
+            sta::set_path_divider $divider
+            read_spef -corner $corner $path
+            sta::set_path_divider /
+        }
+        utl::report "eco: parasitics of $::env(RRU_ECO_SPEF_DIR)"
+    } else {
+        read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+        read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+        utl::report "eco: parasitics of the flow's 6_final.spef"
+    }
+    # The port budgets count from the mean clock arrival, which the SDC
+    # reads from the annotated tree: the parasitics come first.
+    set ::clock_tree_built 1
+    read_sdc $::env(RRU_SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
+
+# Pins of each signal net, to find the nets that the change touches. The
+# kit's three threshold flavours of a cell share one layout, so a swap
+# between them leaves the net's wires as they are.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+            lappend pins [$inst getName] $footprint [$inst getLocation] [$inst getOrient]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+proc slack_at {side corner pin} {
+    set paths [find_timing_paths -path_delay $side -corner $corner -to $pin]
+    if {![llength $paths]} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# A pin of the timing graph by its full name, without pattern matching
+proc timing_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 93 "eco: no timing pin for $name"
+    }
+    return $pin
+}
+
+# --------------------------------------------------------------------------
+# Slew
+# --------------------------------------------------------------------------
+# The placement estimate that repair_design uses misses some nets whose
+# extracted slew breaks the limit. Their drivers are sized up one step;
+# where no stronger cell exists the far loads get a buffer of their own.
+proc stronger_master {master} {
+    set name [$master getName]
+    if {![regexp {^(.*x)([0-9]+)(.*_ASAP7_75t_[A-Z]+)$} $name -> head drive tail]} {
+        return ""
+    }
+    set db [ord::get_db]
+    foreach step {2 3 4 6 8 10 12 16} {
+        if {$step <= $drive} continue
+        set candidate [$db findMaster "${head}${step}${tail}"]
+        if {$candidate ne "NULL"} {
+            return $candidate
+        }
+        set candidate [$db findMaster "${head}${step}f${tail}"]
+        if {$candidate ne "NULL"} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+# Nets with a load pin over the limit (ps), as a dict with the list of
+# resizes ({inst master}) and the list of splits ({net loads}). A driver
+# held dont_touch (the clock network) is left to the report.
+proc eco_slew_plan {limit} {
+    set block [ord::get_db_block]
+    set slow_pins [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [timing_pin $iterm]
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $limit} continue
+            dict lappend slow_pins [[$iterm getNet] getName] $iterm
+        }
+    }
+    set resize {}
+    set splits {}
+    dict for {net_name loads} $slow_pins {
+        set net [$block findNet $net_name]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            utl::report "eco: $net_name has no driving cell"
+            continue
+        }
+        set inst [$driver getInst]
+        if {[$inst isDoNotTouch]} {
+            utl::report "eco: $net_name is driven by [$inst getName], held, left"
+            continue
+        }
+        set master [stronger_master [$inst getMaster]]
+        if {$master ne ""} {
+            utl::report "eco: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
+            lappend resize [list $inst $master]
+            continue
+        }
+        lappend splits [list $net_name $loads]
+    }
+    return [dict create resize $resize splits $splits]
+}
+
+# Applies a plan of eco_slew_plan after the fillers are off; returns the
+# number of changes. A net whose driver is the strongest cell already: its
+# loads beyond the limit, and those within 10 um of them, get a buffer at
+# their centre.
+proc eco_slew_apply {plan} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set changes 0
+    foreach entry [dict get $plan resize] {
+        lassign $entry inst master
+        $inst swapMaster $master
+        incr changes
+    }
+    set split_count 0
+    foreach entry [dict get $plan splits] {
+        lassign $entry net_name loads
+        set net [$block findNet $net_name]
+        set far {}
+        foreach iterm $loads {
+            lappend far [$iterm getInst]
+        }
+        set taken {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] x y
+            set near 0
+            foreach other $far {
+                lassign [$other getLocation] ox oy
+                if {abs($x - $ox) + abs($y - $oy) <= 10000} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} continue
+            lappend taken [timing_pin $iterm]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $taken]
+        set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+        incr split_count
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net_name -load_pins $taken \
+            -location $location -buffer_name eco_split_$split_count -net_name eco_split_net_$split_count
+        utl::report "eco: $net_name split, $count loads on eco_split_$split_count at $location"
+        incr changes
+    }
+    return $changes
+}
+
+# --------------------------------------------------------------------------
+# Routing and the result
+# --------------------------------------------------------------------------
+# Legalizes the change, takes the wires off every net whose pins changed
+# or moved since the signatures 'before', routes again and writes
+# 6_1_fill. The routed database keeps no guides, so global routing is run
+# again on every net; detailed routing then mends the nets without wires.
+proc eco_route_and_write {before} {
+    set block [ord::get_db_block]
+    detailed_placement
+    set touched 0
+    dict for {name pins} [net_signatures] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    utl::report "eco: $touched nets to route again"
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+    if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+        source $::env(PRE_GLOBAL_ROUTE_TCL)
+    }
+    global_route
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
