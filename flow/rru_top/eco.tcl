@@ -62,9 +62,9 @@ set skew_cell [expr {[info exists ::env(RRU_ECO_SKEW_CELL)] ? $::env(RRU_ECO_SKE
 set skew_keep [expr {[info exists ::env(RRU_ECO_SKEW_KEEP)] ? $::env(RRU_ECO_SKEW_KEEP) : 40.0}]
 set skew_max  [expr {[info exists ::env(RRU_ECO_SKEW_MAX)] ? $::env(RRU_ECO_SKEW_MAX) : 16}]
 
-# Clock pins of the registers behind a gate, through the buffers of its
-# subtree
-proc gated_clock_pins {gate} {
+# Clock pins (database terminals) of the registers behind a gate, through
+# the buffers of its subtree
+proc gated_clock_iterms {gate} {
     set pins {}
     set front [list [[$gate findITerm GCLK] getNet]]
     while {[llength $front]} {
@@ -77,7 +77,7 @@ proc gated_clock_pins {gate} {
                 if {[string match BUF* [[$inst getMaster] getName]]} {
                     lappend next [[$inst findITerm Y] getNet]
                 } else {
-                    lappend pins [timing_pin $iterm]
+                    lappend pins $iterm
                 }
             }
         }
@@ -102,11 +102,24 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
     lappend gates [list [sta::sta_to_db_inst [$pin instance]] $pin [get_property $path slack]]
 }
 utl::report "eco: [llength $gates] clock gates miss setup at SS"
+# Port registers are budgeted from the mean clock arrival and held within
+# 50 ps of it, so a gate with any of them behind it takes at most
+# RRU_ECO_SKEW_PORT_MAX buffers (about 20 ps each at SS).
+source [file join [file dirname [info script]] .. common port_registers.tcl]
+set port_set [port_registers]
+set skew_port_max [expr {[info exists ::env(RRU_ECO_SKEW_PORT_MAX)] ? $::env(RRU_ECO_SKEW_PORT_MAX) : 1}]
 set skew_buffers 0
 foreach entry $gates {
     lassign $entry gate ena start_slack
     set name [$gate getName]
-    set clock_pins [gated_clock_pins $gate]
+    set clock_pins {}
+    set limit $skew_max
+    foreach iterm [gated_clock_iterms $gate] {
+        lappend clock_pins [timing_pin $iterm]
+        if {[dict exists $port_set [[$iterm getInst] getName]]} {
+            set limit [expr {min($limit, $skew_port_max)}]
+        }
+    }
     set start_launch [launch_slack $clock_pins]
     if {$start_launch eq "" || $start_launch < $skew_keep} {
         utl::report [format "eco: %s enable %.1f ps, its registers launch at %s ps, left" \
@@ -116,7 +129,7 @@ foreach entry $gates {
     set added 0
     set dbu [$block getDbUnitsPerMicron]
     lassign [$gate getLocation] x y
-    while {$added < $skew_max} {
+    while {$added < $limit} {
         set clk [$gate findITerm CLK]
         incr skew_buffers
         # The buffer's name is made unique from the one given: the command
@@ -149,8 +162,8 @@ foreach entry $gates {
         }
         if {$enable >= 0} break
     }
-    utl::report [format "eco: %s enable %.1f -> %.1f ps with %d buffers, launch %.1f -> %.1f ps, %d registers" \
-        $name $start_slack [slack_at max slow $ena] $added $start_launch [launch_slack $clock_pins] \
+    utl::report [format "eco: %s enable %.1f -> %.1f ps with %d buffers (at most %d), launch %.1f -> %.1f ps, %d registers" \
+        $name $start_slack [slack_at max slow $ena] $added $limit $start_launch [launch_slack $clock_pins] \
         [llength $clock_pins]]
 }
 
