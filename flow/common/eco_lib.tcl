@@ -226,7 +226,30 @@ proc eco_route_and_write {before} {
         source $::env(PRE_GLOBAL_ROUTE_TCL)
     }
     global_route
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+    # Detailed routing of a routed database can stop on a pin that it finds
+    # without an access point (DRT-1231), on a net that the change did not
+    # touch (run s9t: a register's SE pin next to a resized cell). The
+    # wires of every net on that instance are taken off and routing starts
+    # again, up to eight times.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} break
+        if {$attempt >= 8 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+            error $message
+        }
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for the pin of '$message'"
+        }
+        set freed 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
+        utl::report "eco: detailed routing stopped at $pin_name without an access point; $freed nets of [$inst getName] to route again (attempt $attempt)"
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement

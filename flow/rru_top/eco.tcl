@@ -168,6 +168,91 @@ foreach entry $gates {
 }
 
 # --------------------------------------------------------------------------
+# Clock slew at the registers
+# --------------------------------------------------------------------------
+# Sign-off holds every register clock pin to 60 ps of slew at the typical
+# corner. On run s9 it found 112 pins over, up to 173 ps at TT, on the
+# ordering window's entry registers, which their clock gates (ICGx1) drive
+# without a buffer. Only the slow and fast corners are loaded here, so a
+# clock net whose register pins exceed RRU_ECO_CLOCK_SLEW (ps) at SS gets
+# its driver one size stronger, up to three rounds: a clock gate within
+# the ICG family, a tree buffer by the next drive strength. The drivers
+# are held cells, released for the swap only.
+set clock_slew_limit [expr {[info exists ::env(RRU_ECO_CLOCK_SLEW)] ? $::env(RRU_ECO_CLOCK_SLEW) : 70.0}]
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+
+proc clock_slew_drivers {limit} {
+    set drivers [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm [get_name [$pin port]]]
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set name [[$candidate getInst] getName]
+                if {![dict exists $drivers $name]} {
+                    dict set drivers $name [dict create slew $slew net [[$iterm getNet] getName] loads {}]
+                }
+                dict set drivers $name slew [expr {max($slew, [dict get $drivers $name slew])}]
+                dict set drivers $name loads [linsert [dict get $drivers $name loads] end $iterm]
+            }
+        }
+    }
+    return $drivers
+}
+
+set clock_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers [clock_slew_drivers $clock_slew_limit]
+    utl::report "eco: clock slew round $round, [dict size $drivers] drivers with register pins over $clock_slew_limit ps at SS"
+    if {![dict size $drivers]} break
+    set swapped_here 0
+    set splits {}
+    dict for {driver_name entry} $drivers {
+        set slew [dict get $entry slew]
+        set inst [$block findInst $driver_name]
+        set master_name [[$inst getMaster] getName]
+        set index [lsearch -exact $gate_sizes $master_name]
+        if {$index >= 0} {
+            set next [lindex $gate_sizes [expr {$index + 1}]]
+            set master [expr {$next eq "" ? "" : [[ord::get_db] findMaster $next]}]
+        } else {
+            set master [stronger_master [$inst getMaster]]
+        }
+        if {$master eq "" || $master eq "NULL"} {
+            # The strongest driver already: the wire is the cause, and the
+            # pins over the limit get a buffer of their own
+            utl::report [format "eco: %s %s, register clock slew %.1f ps, %d pins split off" \
+                $driver_name $master_name $slew [llength [dict get $entry loads]]]
+            lappend splits [list [dict get $entry net] [dict get $entry loads]]
+            continue
+        }
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch $held
+        incr swapped_here
+        utl::report [format "eco: %s %s to %s, register clock slew %.1f ps" $driver_name $master_name [$master getName] $slew]
+    }
+    if {[llength $splits]} {
+        set before_split [dict create]
+        foreach inst [$block getInsts] {
+            dict set before_split [$inst getName] 1
+        }
+        incr swapped_here [eco_slew_apply [dict create resize {} splits $splits]]
+        foreach inst [$block getInsts] {
+            if {![dict exists $before_split [$inst getName]]} {
+                $inst setDoNotTouch 1
+            }
+        }
+    }
+    incr clock_swaps $swapped_here
+    if {!$swapped_here} break
+}
+
+# --------------------------------------------------------------------------
 # Hold and setup
 # --------------------------------------------------------------------------
 # Hold first, with a margin for the difference between the resizer's
@@ -175,10 +260,13 @@ foreach entry $gates {
 # hold buffers cost where it can without breaking hold.
 set hold_margin  [expr {[info exists ::env(RRU_ECO_HOLD_MARGIN)] ? $::env(RRU_ECO_HOLD_MARGIN) : 15.0}]
 set setup_margin [expr {[info exists ::env(RRU_ECO_SETUP_MARGIN)] ? $::env(RRU_ECO_SETUP_MARGIN) : 10.0}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
-repair_timing -setup -setup_margin $setup_margin -max_passes 10 -repair_tns 20 -verbose
-if {!$changes && !$skew_buffers} {
-    utl::report "eco: no slew or clock gate change"
+# RRU_ECO_REPAIR=0 leaves both out (a trial of the round's other steps)
+if {![info exists ::env(RRU_ECO_REPAIR)] || $::env(RRU_ECO_REPAIR)} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+    repair_timing -setup -setup_margin $setup_margin -max_passes 10 -repair_tns 20 -verbose
+}
+if {!$changes && !$skew_buffers && !$clock_swaps} {
+    utl::report "eco: no slew or clock change"
 }
 
 eco_route_and_write $before
