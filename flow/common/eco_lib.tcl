@@ -231,9 +231,18 @@ proc eco_route_and_write {before} {
     # touch (run s9t: a register's SE pin next to a resized cell). The
     # wires of every net on that instance are taken off and routing starts
     # again, up to eight times.
+    # The error's text reaches the log only, so the router's output is
+    # copied into a file of each attempt as well.
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} break
-        if {$attempt >= 8 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        set copy $::env(REPORTS_DIR)/eco_route_$attempt.log
+        utl::teeFileBegin $copy
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]
+        utl::teeFileEnd
+        if {!$failed} break
+        set handle [open $copy]
+        set output [read $handle]
+        close $handle
+        if {$attempt >= 8 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
             error $message
         }
         set slash [string last / $pin_name]
