@@ -27,3 +27,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-25-rru_top-pass3,rru_top,cts,-0.259,-42.784,-0.174,,,,a87b627,run s9 after repair (3630 hold buffers); partition pins 392 to 394 ps on their trunk; registers behind 5 chain buffers at 786 ps against 792 ps
 2026-12-25-rru_top-pass3,rru_top,grt,-0.299,,-0.189,0,,,a87b627,run s9 global routing: no overflow in 114 s
 2026-12-25-rru_top-pass3,rru_top,final,-0.293,-30.36,-0.187,0,0,,a87b627,run s9 sign-off subset (ir slack electrical): IR 1.27% VDD 1.21% VSS pass; 0 router violations; slew up to 0.391 ns; 4128 PHY data ports without a top buffer (tool row)
+2026-12-25-rru_top-pass4,rru_top,final,-0.293,-30.36,-0.187,0,0,13974,a87b627,run s9 full sign-off run (recorded): SIGNOFF FAIL; 24 pass; gatesim fails on the retrain fault; size slack clocks electrical open
+2026-12-25-rru_top-pass4,rru_top,cts,-0.174,,-0.026,,,,a87b627,run s10 from run s9's placement with the clock network held through repair (1426 hold buffers)
+2026-12-25-rru_top-pass4,rru_top,final,-0.281,-37.79,-0.038,0,0,,a87b627,run s10 sign-off subset (slack electrical): output setup -0.046; hold -0.027 at FF; slew up to 0.459 ns on 42 window scan-enable pins

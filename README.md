@@ -17,18 +17,19 @@ ordering window in the middle.
 
 The partition `rru_link` is **signed off**: `signoff run` on run s5g ended
 `SIGNOFF PASS` in both modes (28 checks, recorded in `runs/signoff.csv`).
-The design as a whole is **not signed off**. The top `rru_top` was routed
-to GDS without router violations in run s7, whose full sign-off run is
-recorded (`SIGNOFF FAIL`, 23 of 29 checks passed). Run s9 carries the changes that run's results
-called for: the ordering window's entry write a cycle after allocation
-(RTL), a clock trunk of its own for the partition pins with the top's
-registers held level with the partitions' registers, port buffers, and a
-power grid whose M8 and M9 mesh meets every bump pad. Run s9 places within
-the plan's 50 ps, routes without violations and passes the IR check
-(1.27%), and its tree still leaves setup -0.293 ns and hold -0.187 ns at
-sign-off (clock gates of the ingress data registers, header bank inputs).
-The open items, with the top's cell count, are listed in `signoff/pending`
-with their causes.
+The design as a whole is **not signed off**. The top `rru_top` is routed
+to GDS without router violations in runs s7, s9 and s10. The full sign-off
+run of run s9 is the recorded one (`SIGNOFF FAIL`, 24 checks pass; gatesim
+fails on the known retrain fault, and size, slack, clocks and electrical
+are open). Its gated registers came out 60 to 300 ps early because the
+tree step's setup repair had swapped clock buffers to SLVT; run s10 holds
+the clock network through that repair and reads hold -0.038 ns and output
+setup -0.046 ns at sign-off (run s9: -0.187 and -0.130 ns), while setup
+stays at -0.281 ns on the ingress queries into the ordering window. An ECO
+round on the routed top (`make eco-rru_top`: clock gates clocked later,
+slew, clock slew, hold and setup) is built and was tried on runs s9 and
+s10. The open items, with the top's cell count, are listed in
+`signoff/pending` with their causes.
 
 The RTL was frozen at commit 32a087b for the first full pass and is now
 frozen at commit a87b627, which adds the window's write stage that run
@@ -39,10 +40,10 @@ commit.
 ## Targets and results
 
 The table gives each target of the requirements against the latest
-measured figure, with the run or check that gave it. Runs s5 to s9 (s5g is the partition's reference, s7 the top's last routed run) are
+measured figure, with the run or check that gave it. Runs s5 to s10 (s5g is the partition's reference; s9 carries the top's recorded full sign-off run, s10 its latest routed run) are
 described in runs/2026-12-25-rru_link-pass2.rst,
 runs/2026-12-25-rru_link-pass3.rst (s5g), runs/2026-12-25-rru_top-pass1.rst
-runs/2026-12-25-rru_top-pass2.rst (s6, s7) and runs/2026-12-25-rru_top-pass3.rst (s7's sign-off, s8, s9). Partition figures come from RTL commit
+runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s7's sign-off, s8, s9) and runs/2026-12-25-rru_top-pass4.rst (s9's sign-off, s10, the ECO round). Partition figures come from RTL commit
 49b8264, which equals the frozen RTL for the partition.
 
 | Target | Requirement | Measured | Run or check |
@@ -66,17 +67,18 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7) and runs/2026-12-25-rru_top-pass3.rst
 | Scan chains, partition | every chain shifts | 4 chains pass at gate level | `make scan-shift-rru_link`, run s5g |
 | Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level | `make scan-shift-rru_top`, run s7 |
 | Reset, four-state | no control output X | pass, partition (run s5g); pass, top (final netlist of run s7) | `make reset-sim-*` |
-| Benches, top, against mutants | 85% (control 70%) | 86.7% (95%) | `signoff --only mutants`, commit 027937d |
+| Gate simulation, `rru_top` | the bench passes on both netlists | synthesized netlist passes; final netlist fails the retrain run at `+seed=3` on the known retrain fault (the RTL fails it at `+seed=11`), open | `signoff run`, run s9 |
+| Benches, top, against mutants | 85% (control 70%) | 86.7% (95%); mutants pass in the full run of run s9 | `signoff --only mutants`, commit 027937d; `signoff run`, run s9 |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | -0.024 ns | flow, run s9 |
-| core_clk setup and hold, `rru_top`, signed off | met | setup -0.293 ns at SS, hold -0.187 ns at SS and -0.116 ns at FF (run s7: -0.376, -0.132, -0.067), open | `signoff --only slack`, run s9 |
+| core_clk setup and hold, `rru_top`, signed off | met | run s10: setup -0.281 ns at SS, output setup -0.046 ns, hold -0.038 ns at SS and -0.027 ns at FF (run s9: -0.293, -0.130, -0.187, -0.116), open | `signoff --only slack`, run s10; full run, run s9 |
 | core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s7: 975 ps, 251 ps, 47 to 112 ps; run s9 (flow estimate at the tree): top registers 786 ps against the partitions' registers at 792 ps, partition pins 392 to 394 ps, open | `make check-clock-rru_top`, run s7; flow, run s9 |
-| Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | 87.3 ps at SS; 122.3 ps at TT on 81 window registers, open | `signoff run`, run s7 |
-| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s7: 7.18%, 12.56%; run s9 after the tree: 4.44%, 14.27% | `make check-cells-rru_top`, runs s7 and s9 |
+| Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | run s9: 119.1 ps at SS (gated registers early after the repair's swap), 173.1 ps at TT on 112 window registers, open | `signoff run`, run s9 |
+| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s10 final: 7.16%, 13.61% (run s7: 7.18%, 12.56%) | `make check-cells-rru_top`, runs s7 and s10 |
 | Cells, `rru_top` | sign-off bound 51,000 | 63,217 by the sign-off count (70,177 synthesized), open | `signoff --only size`, run s9 |
 | Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
-| Top routing and GDS | no violations | 0 router violations in runs s7 and s9; `routing`, `lvs` and `drc` pass on run s7 (not run on s9) | `signoff run`, run s7; flow, run s9 |
+| Top routing and GDS | no violations | 0 router violations in runs s7, s9 and s10; `routing`, `lvs` and `drc` pass on runs s7 and s9 | `signoff run`, runs s7 and s9; flow, run s10 |
 | IR drop, `rru_top` | 2.5% | 1.27% VDD, 1.21% VSS (run s7: 9.63%, 5.32%) | `signoff --only ir`, run s9 |
-| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row); slew up to 0.391 ns on 22 to 47 pins, open | `signoff --only electrical` and `make check-floorplan-rru_top`, run s9 |
+| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, tried again under sign-off 1.6d); slew up to 0.459 ns on 15 to 42 pins (run s10), open | `signoff --only electrical`, run s10; `make check-floorplan-rru_top`, run s9 |
 | Flat timing across levels | met | func setup -0.376 ns at SS, hold -0.168 ns at SS and -0.094 ns at FF; shift hold -0.138 ns, open | `make flat-timing`, run s7 |
 
 The recorded partition run (run s5g) ended `SIGNOFF PASS`. The reference
@@ -85,12 +87,11 @@ flow's extraction, s5g with the present one on the sign-off extraction);
 `make layout-rru_link` runs one round of the present script on a fresh
 routed database, and that path has not been run end to end.
 
-The top's full run on run s7 ended `SIGNOFF FAIL` after about 4.5 hours,
-most of it in the timing audit, which traces each of the top's 8,340 ports
-alone; its figures are in `runs/signoff.csv` and its checks in
-runs/2026-12-25-rru_top-pass3.rst. Run s9, which answers its slack, ir,
-port-buffer and mutant results, is routed without violations; its ir
-check passes, and its slack and electrical checks remain open.
+The top's full run on run s9 ended `SIGNOFF FAIL` after 94 minutes (run
+s7's took about 4.5 hours, most of it in the timing audit); its figures
+are in `runs/signoff.csv` and its checks in
+runs/2026-12-25-rru_top-pass4.rst. Run s10 was judged by the slack and
+electrical checks only.
 
 Open items are listed in `signoff/pending`. The model checks (`make model`)
 pass: four runs of the two Murphi models, each under five minutes.
@@ -114,7 +115,7 @@ it a spoiled input (`make selftest sim-selftest`).
 | `make ci` | the test command: benches under `signoff`, the partition's flow through global placement with its floorplan check, and `signoff run --early` at both levels |
 | `make model` | model-checks the link retry protocol and the tag pipeline (Murphi, outside CI) |
 | `make place-rru_link`, `make place-rru_top` | synthesis, scan, floorplan, power grid and placement of one level |
-| `make layout-rru_link`, `make layout-rru_top` | each level to GDS; the partition through its ECO round and views |
+| `make layout-rru_link`, `make layout-rru_top` | each level to GDS through its ECO round (`flow/<level>/eco.tcl`); the partition's views for the top |
 | `make signoff` | both levels to GDS, the `signoff` runs and the project's own checks |
 | `make power-sources` | copies the bump points that the top's grid script writes into `signoff/rru_top.toml` (generated block); `make signoff` compares them first |
 | `make own-checks` | the project's own checks on the built levels (clock tree, cells, floorplan, flat timing, scan shift, reset simulation) and their self-tests |
