@@ -71,7 +71,7 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Benches, top, against mutants | 85% (control 70%) | 86.7% (95%); mutants pass in the full run of run s9 | `signoff --only mutants`, commit 027937d; `signoff run`, run s9 |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | -0.024 ns | flow, run s9 |
 | core_clk setup and hold, `rru_top`, signed off | met | run s10: setup -0.281 ns at SS, output setup -0.046 ns, hold -0.038 ns at SS and -0.027 ns at FF (run s9: -0.293, -0.130, -0.187, -0.116), open | `signoff --only slack`, run s10; full run, run s9 |
-| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s7: 975 ps, 251 ps, 47 to 112 ps; run s9 (flow estimate at the tree): top registers 786 ps against the partitions' registers at 792 ps, partition pins 392 to 394 ps, open | `make check-clock-rru_top`, run s7; flow, run s9 |
+| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s10: 784 ps, 143.2 ps at SS (81.6 ps at FF), 19.5 to 36.2 ps at FF; partition pins 359 to 376 ps (run s7: 975 ps, 251 ps, 47 to 112 ps), open | `make check-clock-rru_top`, runs s7 and s10 |
 | Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | run s9: 119.1 ps at SS (gated registers early after the repair's swap), 173.1 ps at TT on 112 window registers, open | `signoff run`, run s9 |
 | Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s10 final: 7.16%, 13.61% (run s7: 7.18%, 12.56%) | `make check-cells-rru_top`, runs s7 and s10 |
 | Cells, `rru_top` | sign-off bound 51,000 | 63,217 by the sign-off count (70,177 synthesized), open | `signoff --only size`, run s9 |
