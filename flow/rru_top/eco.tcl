@@ -132,6 +132,16 @@ foreach entry $gates {
     while {$added < $limit} {
         set clk [$gate findITerm CLK]
         incr skew_buffers
+        # The resizer inserts nothing beside a held cell: the gate and the
+        # driver of its clock net are released for the insertion only
+        set released {}
+        foreach iterm [[$clk getNet] getITerms] {
+            set other [$iterm getInst]
+            if {($other eq $gate || [$iterm isOutputSignal]) && [$other isDoNotTouch]} {
+                $other setDoNotTouch 0
+                lappend released $other
+            }
+        }
         # The buffer's name is made unique from the one given: the command
         # returns the instance
         set result [insert_buffer -buffer_cell $skew_cell -load_pins [list [timing_pin $clk]] \
@@ -139,6 +149,9 @@ foreach entry $gates {
             -buffer_name eco_skew -net_name eco_skew_net]
         if {[catch {sta::sta_to_db_inst $result} buffer]} {
             set buffer [$block findInst $result]
+        }
+        foreach other $released {
+            $other setDoNotTouch 1
         }
         if {$buffer eq "NULL" || $buffer eq ""} {
             utl::error FLW 94 "eco: no buffer inserted ahead of $name/CLK"
@@ -151,8 +164,11 @@ foreach entry $gates {
             # One buffer too many: the last one comes off again
             set input_net [[$buffer findITerm A] getNet]
             set output_net [[$buffer findITerm Y] getNet]
+            set held [$gate isDoNotTouch]
+            $gate setDoNotTouch 0
             $clk disconnect
             $clk connect $input_net
+            $gate setDoNotTouch $held
             $buffer setDoNotTouch 0
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $output_net
@@ -241,7 +257,20 @@ for {set round 1} {$round <= 3} {incr round} {
         foreach inst [$block getInsts] {
             dict set before_split [$inst getName] 1
         }
+        # The held drivers of the split nets are released for the insertion
+        set released {}
+        foreach split $splits {
+            foreach iterm [[$block findNet [lindex $split 0]] getITerms] {
+                if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+                    [$iterm getInst] setDoNotTouch 0
+                    lappend released [$iterm getInst]
+                }
+            }
+        }
         incr swapped_here [eco_slew_apply [dict create resize {} splits $splits]]
+        foreach other $released {
+            $other setDoNotTouch 1
+        }
         foreach inst [$block getInsts] {
             if {![dict exists $before_split [$inst getName]]} {
                 $inst setDoNotTouch 1
