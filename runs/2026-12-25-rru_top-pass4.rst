@@ -153,6 +153,12 @@ port_buffers    4,128 PHY data ports (tool row)        the same
 
 * ``make check-cells-rru_top`` on its final database: 89,165 cells, hold
   buffers 7.16% of cell area, SLVT 13.61% of cells, 0 misses.
+* ``make check-clock-rru_top`` on its final data (18 misses): top
+  registers at 783.9 ps mean at SS against the plan's 595 ps; partition
+  clock pins 358.7 to 376.3 ps against 245 ps; skew across levels 143.2 ps
+  at SS (719.5 to 862.6 ps) and 81.6 ps at FF against 100 ps; boundary
+  skew 19.5 to 36.2 ps at FF against 15 ps (run s7: 251 ps across levels,
+  47 to 112 ps at the boundaries).
 
 Holding the tree took the hold misses from -0.187 to -0.038 ns and the
 outputs from -0.130 to -0.046 ns. Setup is no better: with the gates'
@@ -201,16 +207,32 @@ wires off every net of that instance and routes again, up to eight
 times; each stop costs the router's set-up and first iterations again
 (10 to 25 minutes at the top).
 
-The round on run s10 (variant s10e) had reached setup repair when this
-record was written; its routing and sign-off figures are not in it.
+The round on run s10 (variant s10e) ran through its changes: 25 slew
+changes; the eight small ingress gates from -155 to -83 ps to +4 to
++21 ps with four to eight buffers each, and three of the large egress
+gates within one buffer; 27 clock drivers sized up and 15 nets split,
+leaving no register clock pin over 70 ps at SS; 2,867 hold buffers; setup
+repair on 1,405 endpoints, which did not repair all (``RSZ-0062``). It
+then had 14,585 nets to route again. Detailed routing stopped once on
+``DRT-1231`` (``g_slice[4].u_egress/buffer_data_n[188]`` SE), and in the
+second attempt the kernel's out-of-memory killer ended it at 21 GB, while
+a second trial of the round (s9v, 18 GB) and the flat timing ran beside
+it. No routed database came out of it, so it has no sign-off figures.
+
+Trial s9v took the wires off every other net on the instances of each
+touched net over 16 pins (2,514 more nets), to give the rerouted scan
+enable nets access to their pins; detailed routing still stopped on the
+same pin as in s9u (``g_slice[3].u_tag_pipe/bitmap[178]`` SE), so that
+step was not kept. The DRT-1231 stops remain the round's main cost.
 
 5 What was not run
 ==================
 
-* On run s10 only the slack and electrical checks of the sign-off command
-  were run, and of the project's own checks the cell check; the clock
-  check and flat timing were started on its final data and their figures
-  are not in this record. No scan shift or reset simulation was run on it.
-* The ECO round has not yet given a routed database with sign-off figures.
+* Of the project's own checks on run s10's final data, the cell and clock
+  checks were run (section 3 and the clock row of ``signoff/pending``);
+  flat timing was started and its figures are not in this record. No scan
+  shift or reset simulation was run on it.
+* The ECO round has not given a routed database with sign-off figures:
+  run s10e was killed for memory in detailed routing (above).
 * The top's cell count (63,217 against 51,000) is unchanged: no RTL change
   was made in this pass.
