@@ -230,8 +230,9 @@ step was not kept. The DRT-1231 stops remain the round's main cost.
 
 * Of the project's own checks on run s10's final data, the cell and clock
   checks were run (section 3 and the clock row of ``signoff/pending``);
-  flat timing was started and its figures are not in this record. No scan
-  shift or reset simulation was run on it.
+  flat timing in the functional mode read setup -0.281 ns at SS (1,803
+  endpoints) and hold -0.039 ns at SS and -0.027 ns at FF; the shift
+  mode was not run. No scan shift or reset simulation was run on it.
 * The ECO round has not given a routed database with sign-off figures:
   run s10e was killed for memory in detailed routing (above).
 * The top's cell count (63,217 against 51,000) is unchanged: no RTL change

@@ -79,7 +79,7 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Top routing and GDS | no violations | 0 router violations in runs s7, s9 and s10; `routing`, `lvs` and `drc` pass on runs s7 and s9 | `signoff run`, runs s7 and s9; flow, run s10 |
 | IR drop, `rru_top` | 2.5% | 1.27% VDD, 1.21% VSS (run s7: 9.63%, 5.32%) | `signoff --only ir`, run s9 |
 | Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, tried again under sign-off 1.6d); slew up to 0.459 ns on 15 to 42 pins (run s10), open | `signoff --only electrical`, run s10; `make check-floorplan-rru_top`, run s9 |
-| Flat timing across levels | met | func setup -0.376 ns at SS, hold -0.168 ns at SS and -0.094 ns at FF; shift hold -0.138 ns, open | `make flat-timing`, run s7 |
+| Flat timing across levels | met | run s10, func: setup -0.281 ns at SS, hold -0.039 ns at SS and -0.027 ns at FF (run s7: -0.376, -0.168, -0.094; shift hold -0.138 ns), open | `make flat-timing`, runs s7 and s10 |
 
 The recorded partition run (run s5g) ended `SIGNOFF PASS`. The reference
 was reached by three ECO rounds (s5e and s5f with the earlier script on the
