@@ -151,6 +151,14 @@ data slew       42 pins at SS, up to 0.459 ns          47, up to 0.391 ns
 port_buffers    4,128 PHY data ports (tool row)        the same
 ==============  =====================================  ===================
 
+* Full run ``signoff run ... -D variant=s10 -D link_variant=s5g --record``
+  (commit a628b6a, 5,272 s): ``SIGNOFF OPEN rru_top (not signed off): 24
+  passed; open: gatesim, size, slack, clocks, electrical``; every failing
+  item is on the pending list, and its figures replace run s9's in
+  ``runs/signoff.csv``. Clocks: port registers up to 59.4 ps from the mean
+  at SS (256 of 8,417 over 50 ps; run s9: 119.1 ps, 3,660), passing at TT
+  and FF; clock slew 138.3 ps at TT on 148 window register pins (run s9:
+  173.1 ps on 112). gatesim misses the same retrain run as run s9.
 * ``make check-cells-rru_top`` on its final database: 89,165 cells, hold
   buffers 7.16% of cell area, SLVT 13.61% of cells, 0 misses.
 * ``make check-clock-rru_top`` on its final data (18 misses): top

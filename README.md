@@ -19,9 +19,10 @@ The partition `rru_link` is **signed off**: `signoff run` on run s5g ended
 `SIGNOFF PASS` in both modes (28 checks, recorded in `runs/signoff.csv`).
 The design as a whole is **not signed off**. The top `rru_top` is routed
 to GDS without router violations in runs s7, s9 and s10. The full sign-off
-run of run s9 is the recorded one (`SIGNOFF FAIL`, 24 checks pass; gatesim
-fails on the known retrain fault, and size, slack, clocks and electrical
-are open). Its gated registers came out 60 to 300 ps early because the
+runs of runs s9 (`SIGNOFF FAIL`, 24 checks pass) and s10 (`SIGNOFF OPEN`,
+24 checks pass, every failing item on the pending list; recorded) leave
+gatesim (the known retrain fault), size, slack, clocks and electrical
+open. Its gated registers came out 60 to 300 ps early because the
 tree step's setup repair had swapped clock buffers to SLVT; run s10 holds
 the clock network through that repair and reads hold -0.038 ns and output
 setup -0.046 ns at sign-off (run s9: -0.187 and -0.130 ns), while setup
@@ -72,7 +73,7 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | -0.024 ns | flow, run s9 |
 | core_clk setup and hold, `rru_top`, signed off | met | run s10: setup -0.281 ns at SS, output setup -0.046 ns, hold -0.038 ns at SS and -0.027 ns at FF (run s9: -0.293, -0.130, -0.187, -0.116), open | `signoff --only slack`, run s10; full run, run s9 |
 | core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s10: 784 ps, 143.2 ps at SS (81.6 ps at FF), 19.5 to 36.2 ps at FF; partition pins 359 to 376 ps (run s7: 975 ps, 251 ps, 47 to 112 ps), open | `make check-clock-rru_top`, runs s7 and s10 |
-| Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | run s9: 119.1 ps at SS (gated registers early after the repair's swap), 173.1 ps at TT on 112 window registers, open | `signoff run`, run s9 |
+| Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | run s10: 59.4 ps at SS (pass at TT and FF), 138.3 ps at TT on 148 window registers (run s9: 119.1 ps, 173.1 ps), open | `signoff run`, runs s9 and s10 |
 | Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s10 final: 7.16%, 13.61% (run s7: 7.18%, 12.56%) | `make check-cells-rru_top`, runs s7 and s10 |
 | Cells, `rru_top` | sign-off bound 51,000 | 63,217 by the sign-off count (70,177 synthesized), open | `signoff --only size`, run s9 |
 | Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
@@ -87,11 +88,10 @@ flow's extraction, s5g with the present one on the sign-off extraction);
 `make layout-rru_link` runs one round of the present script on a fresh
 routed database, and that path has not been run end to end.
 
-The top's full run on run s9 ended `SIGNOFF FAIL` after 94 minutes (run
-s7's took about 4.5 hours, most of it in the timing audit); its figures
-are in `runs/signoff.csv` and its checks in
-runs/2026-12-25-rru_top-pass4.rst. Run s10 was judged by the slack and
-electrical checks only.
+The top's full runs on runs s9 and s10 took about 90 minutes each (run
+s7's took about 4.5 hours, most of it in the timing audit); run s10's
+figures are in `runs/signoff.csv`, and both runs' checks in
+runs/2026-12-25-rru_top-pass4.rst.
 
 Open items are listed in `signoff/pending`. The model checks (`make model`)
 pass: four runs of the two Murphi models, each under five minutes.
