@@ -30,3 +30,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-25-rru_top-pass4,rru_top,final,-0.293,-30.36,-0.187,0,0,13974,a87b627,run s9 full sign-off run (recorded): SIGNOFF FAIL; 24 pass; gatesim fails on the retrain fault; size slack clocks electrical open
 2026-12-25-rru_top-pass4,rru_top,cts,-0.174,,-0.026,,,,a87b627,run s10 from run s9's placement with the clock network held through repair (1426 hold buffers)
 2026-12-25-rru_top-pass4,rru_top,final,-0.281,-37.79,-0.038,0,0,,a87b627,run s10 sign-off subset (slack electrical): output setup -0.046; hold -0.027 at FF; slew up to 0.459 ns on 42 window scan-enable pins
+2026-12-25-rru_top-pass4,rru_top,final,-0.281,-37.79,-0.038,0,0,14383,a87b627,run s10 full sign-off run (recorded): SIGNOFF OPEN; 24 pass; port skew 59.4 ps SS; clock slew 138.3 ps TT
