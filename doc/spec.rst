@@ -99,14 +99,23 @@ FIFOs hold six 256-bit words, which the first estimate left out. Eight
 partitions and the top come to about 309,000 cells against the first
 estimate of 209,000. Depth 5 would save about 950 cells a partition, about
 2% of the total, and would carry line rate only at a favourable phase, so
-depth 6 is kept. The top's count is above its sign-off bound and is still
-being reduced without cutting function: its storage alone is about 17,800
-flops, against 9,000 in the plan, because the check pipeline needs three
-256-bit stages in each ingress and three in each egress, and the
-only scan flop of the kit has an inverted output, which costs an inverter
-on every plain copy. Sharing the window's compare lanes between ports and
-sharing the tag pipeline's row mux were tried for the frozen RTL and cost
-line rate (1.75 flits a cycle) and order, so the top stays above its bound.
+depth 6 is kept.
+
+The top is planned at about 63,000 cells (63,217 by the sign-off count,
+which leaves out buffers and ties, run s9) instead of 24,000, and it stays above its sign-off
+bound of 51,000. Its storage alone is about 18,400 flops, against 9,000 in
+the plan. The port registers, the two-beat output buffers and the
+pending-retire bitmaps that the interface requires hold about 10,200 of
+them, and the check pipeline adds a second and third 256-bit stage in each
+ingress (4,096 flops), so that a header can wait for its window result
+while the port keeps line rate. The kit's only scan flop has an inverted
+output, which costs an inverter on each plain copy (7,285 inverters at
+the top in the synthesis of run s10). The ordering window's compare of eight queries against 32
+entries and its own stages takes about 14,400 cells, and the eight tag
+pipelines about 22,000, most of them in the bitmap's set, clear and
+lowest-bit logic. Sharing the window's compare lanes between ports and
+sharing the tag pipeline's row mux were tried and cost line rate (1.75
+flits a cycle) and order, so neither was kept.
 
 The RTL was frozen at commit 32a087b for the first full pass. The routed
 top of that pass missed setup on the ordering window's entry write enable,
