@@ -231,7 +231,8 @@
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=retrain +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=phy_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=links"
+      "+test=links",
+      "+test=links +full_buffer"
     ]
   },
   "spec": "doc/spec.rst",

@@ -120,9 +120,14 @@ flits a cycle) and order, so neither was kept.
 The RTL was frozen at commit 32a087b for the first full pass. The routed
 top of that pass missed setup on the ordering window's entry write enable,
 so the window now writes an entry one cycle after its allocation (section
-4.4, commit a87b627), with no change at its ports. The RTL is frozen at
-commit a87b627. A later RTL change needs a reason from a report, a review
-or a failing test, named in its commit.
+4.4, commit a87b627), with no change at its ports. The top bench's retrain
+run at seed 11 and its links run with a full retry buffer then showed a
+request sent twice after a retrain, because an ingress could pass a
+younger header while an older one of its port failed the window check.
+An ingress now queries a header either as the follower of the previous
+cycle's query or once the older headers have passed (section 4.6), with
+no change at its ports or in line rate. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 2 Packet formats
 ================
@@ -426,6 +431,14 @@ them until they are written again. The link then sends a TRAIN word every
 received. A TRAIN that starts a retrain counts as received in it. The
 receiver ignores everything but good TRAIN packets in flit 0.
 
+Words already in the tx crossing FIFO when the retrain starts are sent
+ahead of the first TRAIN. Every other flit that the link has taken from
+the top is dropped and never sent. That covers the input register, the
+waiting register and the pipeline stages ahead of the FIFO, and also a
+word taken in the first cycle of the retrain, in which ``req_ready`` can
+still be high. A flit taken before or during a retrain therefore reaches
+the far end before the retrain or not at all.
+
 The retrain ends once a matching TRAIN with flag 22 has been received and
 one with flag 22 has been sent, in either order. The received ``rtc`` gives
 the first ``tokens``, and the received retrain number is recorded. The link
@@ -570,8 +583,16 @@ rest of any packet already forwarded in part, and then holds the port. A
 request whose header had not passed the window check when the retrain
 started is still waiting. It stays at the ingress and goes on after the
 rebuild walk, ahead of the reissues. A header that had passed counts as
-forwarded even if its flits were not yet sent. Until the port opens, the
-ingress takes in only the rest of the packet open at the port. Tag pipeline N first retires the responses that arrived before the
+forwarded even if its flits were not yet sent. Its unsent flits are
+dropped, at the ingress or in the link (section 3.5).
+Headers of one port pass the window check in the order accepted. A header
+is queried either as the follower of its port's query of the previous
+cycle, which fails it when that one fails, or once every older header of
+its port has passed. The headers that had passed are thus the oldest at
+the ingress. A request is therefore either counted as forwarded, and then
+reissued or failed by the walk, or sent after the walk, but not both.
+Until the port opens, the ingress takes in only the rest of the packet
+open at the port. Tag pipeline N first retires the responses that arrived before the
 retrain. Until ``link_up`` rises again the window keeps the entries of link N,
 which go on holding matching requests of every port, because the far end
 may still perform those writes before it enters its own retrain.

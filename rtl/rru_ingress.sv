@@ -222,8 +222,12 @@ module rru_ingress
   assign chosen      = choose != 6'b0;
 
   // After a query of the previous cycle, the next may follow it only if
-  // no older header is open again.
-  assign allowed = ~issued1 | ((lowest_one(head_all & ~ok_all) & fly_all) != 6'b0);
+  // no older header is open again. Otherwise a query waits for the result
+  // of the query two cycles back. The window would judge it alone and could
+  // pass it ahead of an older header that fails, and a retrain must find
+  // the passed headers oldest at the port.
+  assign allowed = issued1 ? ((lowest_one(head_all & ~ok_all) & fly_all) != 6'b0)
+                           : (~issued2 | result_q);
 
   // Header fields of the chosen position
   /* verilator lint_off UNUSEDSIGNAL */
