@@ -229,8 +229,8 @@ proc eco_route_and_write {before} {
     # Detailed routing of a routed database can stop on a pin that it finds
     # without an access point (DRT-1231), on a net that the change did not
     # touch (run s9t: a register's SE pin next to a resized cell). The
-    # wires of every net on that instance are taken off and routing starts
-    # again, up to eight times.
+    # wires of every net on each instance that it names are taken off and
+    # routing starts again, up to eight times.
     # The error's text reaches the log only, so the router's output is
     # copied into a file of each attempt as well.
     for {set attempt 1} {1} {incr attempt} {
@@ -242,22 +242,25 @@ proc eco_route_and_write {before} {
         set handle [open $copy]
         set output [read $handle]
         close $handle
-        if {$attempt >= 8 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+        set pin_names [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$attempt >= 8 || ![llength $pin_names]} {
             error $message
         }
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: no instance for the pin of '$message'"
+        foreach {match pin_name} $pin_names {
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for the pin $pin_name of '$message'"
+            }
+            set freed 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+            }
+            utl::report "eco: detailed routing stopped at $pin_name without an access point; $freed nets of [$inst getName] to route again (attempt $attempt)"
         }
-        set freed 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr freed
-        }
-        utl::report "eco: detailed routing stopped at $pin_name without an access point; $freed nets of [$inst getName] to route again (attempt $attempt)"
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
