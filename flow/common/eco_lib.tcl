@@ -205,22 +205,33 @@ proc eco_slew_apply {plan} {
 # Routing and the result
 # --------------------------------------------------------------------------
 # Legalizes the change, takes the wires off every net whose pins changed
-# or moved since the signatures 'before', routes again and writes
-# 6_1_fill. The routed database keeps no guides, so global routing is run
-# again on every net; detailed routing then mends the nets without wires.
-proc eco_route_and_write {before} {
+# or moved since the signatures 'before' (scope 'touched') or off every
+# net but the supplies (scope 'all'), routes again and writes 6_1_fill.
+# The routed database keeps no guides, so global routing is run again on
+# every net; detailed routing then routes the nets without wires.
+proc eco_route_and_write {before {scope touched}} {
     set block [ord::get_db_block]
     detailed_placement
     set touched 0
-    dict for {name pins} [net_signatures] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    if {$scope eq "all"} {
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
         }
-        incr touched
+    } else {
+        dict for {name pins} [net_signatures] {
+            if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
+        }
     }
-    utl::report "eco: $touched nets to route again"
+    utl::report "eco: $touched nets to route again ($scope)"
     source $::env(PLATFORM_DIR)/fastroute.tcl
     if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
         source $::env(PRE_GLOBAL_ROUTE_TCL)

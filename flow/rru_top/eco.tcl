@@ -298,4 +298,7 @@ if {!$changes && !$skew_buffers && !$clock_swaps} {
     utl::report "eco: no slew or clock change"
 }
 
-eco_route_and_write $before
+# A reroute of the touched nets alone stopped again and again on scan
+# enable pins without an access point (run s10f: three stops in an hour),
+# so the whole top is routed again, as the route step does.
+eco_route_and_write $before all
