@@ -52,7 +52,7 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Line rate, `link_flits_per_cycle` | at least 1.98 | 1.9968 (partition bench), 1.988 (top bench) | `signoff --only bench`, commit 1d13a84 |
 | Replay latency, `replay_latency_cycles` | at most 7 | 6 | both benches, commit 1d13a84 |
 | Full-buffer replay, `replay_span_cycles` | at most 256 | 256 | both benches, commit 1d13a84 |
-| Benches | all runs pass | partition 12 of 12, top 11 of 11 (31 items, 18.2 s together under `signoff`, over the 15 s budget) | commit 027937d |
+| Benches | all runs pass | partition 12 of 12, top 12 of 12 (top: 32 items, 149 s under `signoff -j 4` with coverage; the runs are over the 15 s budget) | `signoff --only bench`, commits 027937d (partition) and bf6d163 (top) |
 | Coverage, partition | 90% of lines and branches | 98.9% lines, 98.7% branches | `signoff`, run s5 |
 | Mutants, partition | 85% (control 70%) | 90% (95%) | `signoff`, run s5 |
 | core_clk setup at SS, `rru_link`, signed off | met | +0.002 ns at SS | `signoff run`, run s5g |
@@ -66,11 +66,11 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Retry bank clock offsets | at most 60 ps, listed | 20.2 and 17.8 ps early at SS | `make check-clock-rru_link`, run s5g |
 | Partition utilization and outline | 54% at the floorplan | 54% sizing, 62.7% routed, 87.277 x 172.554 um | `signoff`, run s5g |
 | Scan chains, partition | every chain shifts | 4 chains pass at gate level | `make scan-shift-rru_link`, run s5g |
-| Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level | `make scan-shift-rru_top`, run s7 |
-| Reset, four-state | no control output X | pass, partition (run s5g); pass, top (final netlist of run s7) | `make reset-sim-*` |
-| Gate simulation, `rru_top` | the bench passes on both netlists | synthesized netlist passes; final netlist fails the retrain run at `+seed=3` on the known retrain fault (the RTL fails it at `+seed=11`), open | `signoff run`, run s9 |
-| Benches, top, against mutants | 85% (control 70%) | 86.7% (95%); mutants pass in the full run of run s9 | `signoff --only mutants`, commit 027937d; `signoff run`, run s9 |
-| core_clk setup at SS, placed, `rru_top` | within 50 ps | -0.024 ns | flow, run s9 |
+| Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level | `make scan-shift-rru_top`, runs s7 and s10 |
+| Reset, four-state | no control output X | pass, partition (run s5g); pass, top (synthesized netlists of run s10: 25 control outputs known within 7.33 ns) | `make reset-sim-*` |
+| Gate simulation, `rru_top` | the bench passes on both netlists | runs s9 and s10 (RTL of a87b627): the final netlist fails the retrain run at `+seed=3` on the retrain fault, since fixed in the ingress (commit bf6d163, 100 RTL runs of retrain and links on seeds 1 to 25 pass); no netlist with the fix simulated yet, open | `signoff run`, runs s9 and s10 |
+| Benches, top, against mutants | 85% (control 70%) | 86.7% (90%) on the RTL of bf6d163 | `signoff --only mutants`, commit bf6d163 |
+| core_clk setup at SS, placed, `rru_top` | within 50 ps | run s11 (RTL of bf6d163): -0.106 ns on the ingress query into the window (run s9, RTL of a87b627 with the same path: -0.024 ns), open | `make timing-rru_top`, runs s9 and s11 |
 | core_clk setup and hold, `rru_top`, signed off | met | run s10: setup -0.281 ns at SS, output setup -0.046 ns, hold -0.038 ns at SS and -0.027 ns at FF (run s9: -0.293, -0.130, -0.187, -0.116), open | `signoff --only slack`, run s10; full run, run s9 |
 | core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s10: 784 ps, 143.2 ps at SS (81.6 ps at FF), 19.5 to 36.2 ps at FF; partition pins 359 to 376 ps (run s7: 975 ps, 251 ps, 47 to 112 ps), open | `make check-clock-rru_top`, runs s7 and s10 |
 | Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | run s10: 59.4 ps at SS (pass at TT and FF), 138.3 ps at TT on 148 window registers (run s9: 119.1 ps, 173.1 ps), open | `signoff run`, runs s9 and s10 |
@@ -80,7 +80,7 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Top routing and GDS | no violations | 0 router violations in runs s7, s9 and s10; `routing`, `lvs` and `drc` pass on runs s7 and s9 | `signoff run`, runs s7 and s9; flow, run s10 |
 | IR drop, `rru_top` | 2.5% | 1.27% VDD, 1.21% VSS (run s7: 9.63%, 5.32%) | `signoff --only ir`, run s9 |
 | Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, tried again under sign-off 1.6d); slew up to 0.459 ns on 15 to 42 pins (run s10), open | `signoff --only electrical`, run s10; `make check-floorplan-rru_top`, run s9 |
-| Flat timing across levels | met | run s10, func: setup -0.281 ns at SS, hold -0.039 ns at SS and -0.027 ns at FF (run s7: -0.376, -0.168, -0.094; shift hold -0.138 ns), open | `make flat-timing`, runs s7 and s10 |
+| Flat timing across levels | met | run s10, func: setup -0.281 ns at SS, hold -0.039 ns at SS and -0.027 ns at FF; shift: hold -0.014 ns at SS and -0.012 ns at FF (run s7: -0.376, -0.168, -0.094; shift hold -0.138 ns), open | `make flat-timing`, runs s7 and s10 |
 
 The recorded partition run (run s5g) ended `SIGNOFF PASS`. The reference
 was reached by three ECO rounds (s5e and s5f with the earlier script on the
