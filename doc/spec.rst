@@ -425,7 +425,9 @@ On entry the link drops ``link_up`` and ``req_ready``, raises
 ``link_retrain``, advances its retrain number, clears the transmit and
 receive state (``wr``, ``ack``, ``rd``, ``tokens``, sequence numbers, last
 accepted ``frp``, the error state and the replay) and sets ``rx_rtc`` to
-``RX_GRANT``. The retry buffer rows are not cleared. No pointer can reach
+``RX_GRANT``. Response packets that the checker has passed before the
+retrain still leave on ``rsp_*`` whole. The retry buffer rows are not
+cleared. No pointer can reach
 them until they are written again. The link then sends a TRAIN word every
 16 cycles with flag 21 set, and flag 22 set once a matching TRAIN has been
 received. A TRAIN that starts a retrain counts as received in it. The
@@ -502,7 +504,10 @@ packet's last flit. Per header the ingress checks, in order:
 
 It then writes the tag state of a non-posted request, writes the header into
 the header bank, and forwards the flits to its link. A beat with two
-headers takes two cycles. ``up<N>_req_ready`` is low while the port's logic
+headers takes two cycles. A non-posted request also needs a tag state
+write, and the tag bank takes one every three cycles when retires wait too
+(section 4.3), so a port forwards about one non-posted header every three
+cycles. ``up<N>_req_ready`` is low while the port's logic
 is in reset, during a retrain and its rebuild, while a request waits, and
 while the link does not accept.
 
@@ -530,8 +535,9 @@ bitmap when the header enters the egress. The pipeline takes the lowest set
 bit whenever the bank is free, reads the tag state and writes it back with
 ``outstanding`` clear on the next cycle, and then clears the bit. A
 response for a tag that is not outstanding is counted in ``SPURIOUS_RSP``.
-The bank allows one access a cycle. The write-back has the first claim;
-request writes and retire reads alternate when both wait.
+The bank allows one access a cycle. The write-back has the first claim,
+and request writes and retire reads alternate when both wait, so a port
+retires one response every three cycles while requests keep coming.
 
 4.4 Ordering window
 -------------------

@@ -32,6 +32,8 @@ package rru_top_port_pkg;
     int          stall_pct;
     int          stall_gap;
     int          stalls;
+    int          wait_run;
+    int          wait_max;
     bit          trace;
     bit          link_trained;   // far end has sent flag 22 since the last retrain
     logic [33:0] region_base;
@@ -297,6 +299,8 @@ package rru_top_port_pkg;
       if (trace && valid_now)
         $display("%t port %0d req %s", $realtime, port, ready_now ? "take" : "wait");
       watch_ready(ready_now === 1'b1);
+      wait_run = (valid_now && ready_now !== 1'b1) ? wait_run + 1 : 0;
+      if (wait_run > wait_max) wait_max = wait_run;
       if (valid_now && ready_now) beat_taken();
       fill_stream();
       valid_next = 0;

@@ -144,6 +144,7 @@ package rru_top_score;
     longint      accept_cycle;
     int          accept_epoch;
     bit          sent;
+    longint      sent_cycle;
     int          sent_epoch;
     logic [9:0]  frp;
     bit          acked;
@@ -611,6 +612,7 @@ package rru_top_score;
     if (lng > 1 && packet_payload(flits, lng) != r.data)
       fail($sformatf("link %0d: data of tag 0x%03h changed on the way to the PHY", link, tag));
     r.sent = 1;
+    r.sent_cycle = cycle;
     r.sent_epoch = epoch[link];
     r.frp = frp;
 

@@ -144,6 +144,7 @@ module rru_top_tb;
 
   bit          port_idle [LINKS];
   int          port_stalls [LINKS];
+  int          port_wait_max [LINKS];
   int          far_violations [LINKS];
   int          far_responses [LINKS];
   int          far_requests [LINKS];
@@ -210,6 +211,7 @@ module rru_top_tb;
       if (far.sent_final) trained_epoch[n] = epoch[n];
       port_idle[n] = port.engine.idle();
       port_stalls[n] = port.engine.stalls;
+      port_wait_max[n] = port.engine.wait_max;
       far_violations[n] = far.violations;
       far_responses[n] = far.responses_sent;
       far_requests[n] = far.requests_done;
@@ -488,6 +490,8 @@ module rru_top_tb;
   // Workload: 128-byte reads and writes on every port, line rate measured
   // ==========================================================================
 
+  localparam int WORKLOAD_WAIT_LIMIT = 32;
+
   task automatic run_workload();
     real lowest;
     string lowest_at;
@@ -508,6 +512,7 @@ module rru_top_tb;
     core_cycles(100);
     for (int n = 0; n < LINKS; n++) begin
       `ON_LINK(n, monitor.engine.measure = 1)
+      `ON_LINK(n, port.engine.wait_max = 0)
     end
     #(window_ns);
     for (int n = 0; n < LINKS; n++) begin
@@ -521,7 +526,8 @@ module rru_top_tb;
       real rx_rate;
       tx_rate = real'(meter[n][0]) / real'(meter[n][1]);
       rx_rate = real'(meter[n][2]) / real'(meter[n][3]);
-      note($sformatf("link %0d: %0.3f tx and %0.3f rx flits per PHY cycle", n, tx_rate, rx_rate));
+      note($sformatf("link %0d: %0.3f tx and %0.3f rx flits per PHY cycle, longest request wait %0d cycles",
+                     n, tx_rate, rx_rate, port_wait_max[n]));
       if (tx_rate < lowest) begin
         lowest = tx_rate;
         lowest_at = $sformatf("link %0d tx", n);
@@ -533,6 +539,16 @@ module rru_top_tb;
     end
     $display("FIGURE link_flits_per_cycle %0.3f", lowest);
     note($sformatf("lowest rate on %s", lowest_at));
+
+    // Nothing here makes a request wait at its ingress: the regions of the
+    // ports are apart, no write is posted, and a tag comes back some 24
+    // responses after it was freed, long after its retire, because retire
+    // reads alternate with request writes. req_ready is therefore low only
+    // for a second header or while the link is full, a few cycles at most.
+    for (int n = 0; n < LINKS; n++)
+      if (port_wait_max[n] > WORKLOAD_WAIT_LIMIT)
+        fail($sformatf("port %0d: a request beat waited %0d cycles in the workload, limit %0d",
+                       n, port_wait_max[n], WORKLOAD_WAIT_LIMIT));
 
     // Posted writes and short requests mixed in
     for (int n = 0; n < LINKS; n++) begin
@@ -1044,6 +1060,71 @@ module rru_top_tb;
     #1500;
     drain();
     reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, port.engine.traffic = 0)
+    end
+    posted_bursts();
+  endtask
+
+  // ==========================================================================
+  // Posted writes back to back
+  // ==========================================================================
+
+  // A port takes a beat with one header every cycle, as a header may be
+  // queried as the follower of the previous cycle's query, and the window
+  // allocates one entry a cycle. Two-flit posted writes on one port at a
+  // time therefore leave the link at one a tx_clk cycle, once the first
+  // has left.
+  localparam int POSTED_BURST = 16;
+  localparam int BURST_SLACK = 8;
+
+  function automatic logic [33:0] burst_block(int n, int i);
+    return 34'h0_2800_0000 + 34'(n) * 34'h10000 + 34'(i) * 64;
+  endfunction
+
+  task automatic wait_all_sent(Request list [$], int limit, output bit all_sent);
+    int waited;
+    waited = 0;
+    all_sent = 0;
+    while (!all_sent && waited < limit) begin
+      core_cycles(4);
+      waited += 4;
+      all_sent = 1;
+      foreach (list[i]) if (!list[i].sent) all_sent = 0;
+    end
+  endtask
+
+  task automatic posted_bursts();
+    real tx_period;
+    int  limit;
+    tx_period = 1.28 * (1.0 + drift * 3.5);
+    limit = int'($ceil(real'(POSTED_BURST - 1) * tx_period / period_ns)) + BURST_SLACK;
+    for (int n = 0; n < LINKS; n++) begin
+      Request writes [$];
+      bit     all_sent;
+      `ON_LINK(n, port.engine.hold = 1)
+      for (int i = 0; i < POSTED_BURST; i++) begin
+        Request r;
+        send(n, CMD_PWR, burst_block(n, i));
+        `ON_LINK(n, port.engine.get_last(r))
+        writes.push_back(r);
+      end
+      @(posedge core_clk);
+      `ON_LINK(n, port.engine.hold = 0)
+      wait_all_sent(writes, 400, all_sent);
+      if (!all_sent) begin
+        fail($sformatf("port %0d: burst of %0d posted writes not sent", n, POSTED_BURST));
+      end else begin
+        longint span;
+        span = writes[POSTED_BURST - 1].sent_cycle - writes[0].sent_cycle;
+        note($sformatf("port %0d: %0d posted writes accepted over %0d cycles, sent over %0d", n, POSTED_BURST,
+                       writes[POSTED_BURST - 1].accept_cycle - writes[0].accept_cycle, span));
+        if (span > longint'(limit))
+          fail($sformatf("port %0d: %0d two-flit posted writes left link %0d over %0d core cycles, limit %0d",
+                         n, POSTED_BURST, n, span, limit));
+      end
+      core_cycles(40);
+    end
   endtask
 
   // ==========================================================================
