@@ -31,3 +31,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-25-rru_top-pass4,rru_top,cts,-0.174,,-0.026,,,,a87b627,run s10 from run s9's placement with the clock network held through repair (1426 hold buffers)
 2026-12-25-rru_top-pass4,rru_top,final,-0.281,-37.79,-0.038,0,0,,a87b627,run s10 sign-off subset (slack electrical): output setup -0.046; hold -0.027 at FF; slew up to 0.459 ns on 42 window scan-enable pins
 2026-12-25-rru_top-pass4,rru_top,final,-0.281,-37.79,-0.038,0,0,14383,a87b627,run s10 full sign-off run (recorded): SIGNOFF OPEN; 24 pass; port skew 59.4 ps SS; clock slew 138.3 ps TT
+2026-12-25-rru_top-pass5,rru_top,eco,,,,,,,c3d3991,run s10f: ECO round on run s10 alone; same changes as s10e (2867 hold buffers); reroute of 14585 touched nets stopped three times on DRT-1231 and was ended; no database
+2026-12-25-rru_top-pass5,rru_top,place,-0.106,-0.275,-0.068,,,12655,bf6d163,run s11 from the fixed ingress RTL; ingress query of slice 0 into u_window/stage_hit (run s9: -0.024 on the same path)
+2026-12-25-rru_top-pass5,rru_top,cts,-0.211,,-0.034,,,,bf6d163,run s11 after the tree and repair (6179 hold buffers; hold miss on tag bank address pins that also miss setup); clock network unchanged by repair
+2026-12-25-rru_top-pass5,rru_top,grt,,,,0,,,bf6d163,run s11 global routing: no overflow in 6 minutes
