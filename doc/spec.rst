@@ -101,19 +101,23 @@ estimate of 209,000. Depth 5 would save about 950 cells a partition, about
 2% of the total, and would carry line rate only at a favourable phase, so
 depth 6 is kept.
 
-The top is planned at about 63,000 cells (63,217 by the sign-off count,
-which leaves out buffers and ties, run s9) instead of 24,000, and it stays above its sign-off
-bound of 51,000. Its storage alone is about 18,400 flops, against 9,000 in
-the plan. The port registers, the two-beat output buffers and the
-pending-retire bitmaps that the interface requires hold about 10,200 of
-them, and the check pipeline adds a second and third 256-bit stage in each
-ingress (4,096 flops), so that a header can wait for its window result
-while the port keeps line rate. The kit's only scan flop has an inverted
-output, which costs an inverter on each plain copy (7,285 inverters at
-the top in the synthesis of run s10). The ordering window's compare of eight queries against 32
-entries and its own stages takes about 14,400 cells, and the eight tag
-pipelines about 22,000, most of them in the bitmap's set, clear and
-lowest-bit logic. Sharing the window's compare lanes between ports and
+The top is planned at about 67,000 cells (66,570 in the synthesis of run
+s12, buffers, hold cells and ties aside; the sign-off count of run s9,
+before the fourth ingress register, was 63,217) instead of 24,000, and it
+stays above its sign-off bound of 51,000. Its storage alone is about
+21,200 flops, against 9,000 in the plan. The port registers, the two-beat
+output buffers and the pending-retire bitmaps that the interface requires
+hold about 10,200 of them. The check pipeline adds a second, third and
+fourth 256-bit register in each ingress (6,144 flops), so that a header
+can wait three cycles for its window result while the port keeps line
+rate, and the window registers the queries at its input (about 320 flops)
+because the wire from the outer ingresses and the compare do not fit in
+one cycle. The kit's only scan flop has an inverted output, which costs
+an inverter on each plain copy (7,285 inverters at the top in the
+synthesis of run s10). The ordering window's compare of eight queries
+against 32 entries and its own stages takes about 14,400 cells, and the
+eight tag pipelines about 22,000, most of them in the bitmap's set, clear
+and lowest-bit logic. Sharing the window's compare lanes between ports and
 sharing the tag pipeline's row mux were tried and cost line rate (1.75
 flits a cycle) and order, so neither was kept.
 
@@ -126,7 +130,12 @@ request sent twice after a retrain, because an ingress could pass a
 younger header while an older one of its port failed the window check.
 An ingress now queries a header either as the follower of the previous
 cycle's query or once the older headers have passed (section 4.6), with
-no change at its ports or in line rate. A later RTL change needs a reason
+no change at its ports or in line rate. Run s11 then placed the ingress
+query into the window's compare stage at -0.106 ns, a two-cycle loop
+across the die, so the window now registers the queries at its input and
+answers three cycles after the query, and each ingress has a fourth beat
+register and a held tag state write to keep line rate (sections 4.1 and
+4.4). Run s12 placed it at -0.014 ns. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
 2 Packet formats
@@ -511,6 +520,15 @@ cycles. ``up<N>_req_ready`` is low while the port's logic
 is in reset, during a retrain and its rebuild, while a request waits, and
 while the link does not accept.
 
+A beat passes four registers in the ingress: P at the north edge, Q, R and
+the head register H, from which its flits are offered to the link. A
+header is queried from P, from flit 1 of Q or from H, and its result
+returns three cycles after the query (section 4.4). A header queried in P
+therefore reaches H as its result returns, and a port takes one beat with a
+header every cycle. The tag pipeline queues two tag state writes, and three
+queries can be in flight. A write that finds the queue full waits in a
+held register of the ingress and goes to the queue before any later one.
+
 4.2 Tag state
 -------------
 
@@ -549,19 +567,47 @@ when the write's header passes the ingress checks, with its slot pending
 until the last flit is forwarded. An entry retires when its link's ``ack``
 passes the slot, in order per link. A false match only delays.
 
+The window registers each query at its input and answers it three cycles
+after the ingress drives it. A port drives at most one query a cycle. The
+cycles of one query are given below, counted from the cycle in which the
+ingress drives it.
+
+=====  ====================================  =====================================================
+Cycle  Ingress                               Window
+=====  ====================================  =====================================================
+0      chooses the oldest open header and    --
+       drives the query
+1      --                                    query in the first compare stage, its fold compared
+                                             with every entry in use and the write register
+2      --                                    compare result in the second compare stage, checked
+                                             against the held folds, the write register and the
+                                             port's query of the previous cycle; result formed,
+                                             at most one entry allocated
+3      result registered; the flits of a     allocated entry in the write register
+       passed header may leave, and its
+       tag state write is queued
+4      --                                    entry written into the array
+=====  ====================================  =====================================================
+
 Order between ports is taken where a header enters the window's first
 compare stage. A request that enters it after a posted write to the same
 block waits until that write's entry retires, also while the write is
-still in a compare stage. A header from a port that is open and idle enters
-the first compare stage one cycle after its beat is registered, so
-between open ports a request accepted one or more cycles after a posted
-write keeps its place behind it. A posted write that still waits at its own
-ingress holds no request of another port. Requests of different ports that
-enter in the same cycle have no defined order. At most one entry is
-allocated a cycle. The entry is written into the array one cycle after its
-allocation, and in that cycle the first compare stage and the retire scan
-read it from the write register, so the window behaves as if it had been
-written at once.
+still in a compare stage or in the write register. A header from a port
+that is open and idle enters the first compare stage one cycle after its
+beat is registered, so between open ports a request accepted one or more
+cycles after a posted write keeps its place behind it. A posted write that
+still waits at its own ingress holds no request of another port. Requests
+of different ports that enter in the same cycle have no defined order.
+
+At most one entry is allocated a cycle, and the ports take turns. A posted
+write that passes the compare but gets no entry, because another port's
+write took the cycle or the window is full, fails and keeps its place. Its
+fold is held until the write is allocated, and a request of another port
+that enters later waits for it as for an entry. The write itself, queried
+again, is not held by the folds of other ports' writes, which are as old.
+The entry is written into the array one cycle after its allocation, and
+in that cycle both compare stages and the retire scan read it from the
+write register, so the window behaves as if it had been written at once.
 
 The window orders by the 64-byte block of the header's address. A request
 of more than 64 bytes must be aligned to its size and is ordered by its
@@ -594,14 +640,19 @@ dropped, at the ingress or in the link (section 3.5).
 Headers of one port pass the window check in the order accepted. A header
 is queried either as the follower of its port's query of the previous
 cycle, which fails it when that one fails, or once every older header of
-its port has passed. The headers that had passed are thus the oldest at
-the ingress. A request is therefore either counted as forwarded, and then
-reissued or failed by the walk, or sent after the walk, but not both.
+its port has passed. Because a result returns three cycles after its
+query, a header that is not a follower is queried at the earliest in the
+cycle in which the result of its port's last query returns. The headers
+that had passed are thus the oldest at the ingress. A request is therefore
+either counted as forwarded, and then reissued or failed by the walk, or
+sent after the walk, but not both.
 Until the port opens, the ingress takes in only the rest of the packet
-open at the port. Tag pipeline N first retires the responses that arrived before the
-retrain. Until ``link_up`` rises again the window keeps the entries of link N,
-which go on holding matching requests of every port, because the far end
-may still perform those writes before it enters its own retrain.
+open at the port. Tag pipeline N first retires the responses that arrived
+before the retrain, and waits until ingress N has no query in flight and
+no tag state write waiting. Until ``link_up`` rises again the window keeps
+the entries of link N, which go on holding matching requests of every
+port, because the far end may still perform those writes before it enters
+its own retrain.
 
 When ``link_up`` rises, the window removes the entries of link N that are
 not acknowledged and sends an ERROR response with code 2 for each one's tag

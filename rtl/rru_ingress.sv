@@ -58,16 +58,18 @@ module rru_ingress
     return {1'b0, keep[0]} + {1'b0, keep[1]};
   endfunction
 
-  function automatic logic [5:0] lowest_one(input logic [5:0] bits);
-    return bits & (~bits + 6'd1);
+  function automatic logic [7:0] lowest_one(input logic [7:0] bits);
+    return bits & (~bits + 8'd1);
   endfunction
 
-  // The beat moves through three registers: P at the north edge, Q and the
-  // head H, which drives the link. Header positions are numbered from the
-  // oldest: 0 and 1 are H's flits, 2 and 3 Q's, 4 and 5 P's.
+  // The beat moves through four registers: P at the north edge, Q, R and
+  // the head H, which drives the link. Header positions are numbered from
+  // the oldest: 0 and 1 are H's flits, 2 and 3 R's, 4 and 5 Q's, 6 and 7
+  // P's. A beat needs the fourth register because a header queried in P
+  // reaches H only as its result comes back.
   //
   // A query goes to the window for the oldest open header, and its result
-  // is registered here, two cycles after the query. Queries of one port
+  // is registered here, three cycles after the query. Queries of one port
   // stay in order: a second one may follow the query of the previous cycle
   // only, because the window passes it only if that one passed.
   //
@@ -149,9 +151,19 @@ module rru_ingress
   logic [1:0]   q_ok;
   logic [1:0]   q_fly;
 
-  // Q holds the beat inverted, which saves an inverter a bit between the
-  // inverted-output library flops.
+  // Q and H hold the beat inverted, which saves an inverter a bit between
+  // the inverted-output library flops.
   assign q_data = ~q_data_n;
+
+  // ------------------------------------------------------------------------
+  // R: second middle register
+  // ------------------------------------------------------------------------
+  logic         r_valid;
+  logic [255:0] r_data;
+  logic [1:0]   r_keep;
+  logic [1:0]   r_head;
+  logic [1:0]   r_ok;
+  logic [1:0]   r_fly;
 
   // ------------------------------------------------------------------------
   // H: head register toward the link
@@ -159,6 +171,7 @@ module rru_ingress
   // A flit 1 left behind when flit 0 goes alone is offered in flit 0 of the
   // link word from here, so the register itself never shifts.
   logic         h_valid;
+  logic [255:0] h_data_n;
   logic [255:0] h_data;
   logic [1:0]   h_keep;
   logic [1:0]   h_head;
@@ -166,30 +179,33 @@ module rru_ingress
   logic [1:0]   h_fly;
   logic         h_shifted;
 
+  assign h_data    = ~h_data_n;
   assign h_shifted = h_keep == 2'b10;
 
   assign link_req_data[127:0]   = h_shifted ? h_data[255:128] : h_data[127:0];
   assign link_req_data[255:128] = h_data[255:128];
 
   // ------------------------------------------------------------------------
-  // Header states over the six positions
+  // Header states over the eight positions
   // ------------------------------------------------------------------------
   logic       issued1;
   logic       issued2;
+  logic       issued3;
   logic       result_q;
-  logic [5:0] head_all;
-  logic [5:0] ok_all;
-  logic [5:0] fly_all;
-  logic [5:0] result_hit;
-  logic [5:0] ok_now;
-  logic [5:0] fly_now;
+  logic [7:0] head_all;
+  logic [7:0] ok_all;
+  logic [7:0] fly_all;
+  logic [7:0] result_hit;
+  logic [7:0] ok_now;
+  logic [7:0] fly_now;
   logic [1:0] h_open;
 
   assign head_all = {p_valid ? p_head & p_keep : 2'b00,
                      q_valid ? q_head & q_keep : 2'b00,
+                     r_valid ? r_head & r_keep : 2'b00,
                      h_valid ? h_head & h_keep : 2'b00};
-  assign ok_all   = {p_ok, q_ok, h_ok} & head_all;
-  assign fly_all  = {p_fly, q_fly, h_fly} & head_all;
+  assign ok_all   = {p_ok, q_ok, r_ok, h_ok} & head_all;
+  assign fly_all  = {p_fly, q_fly, r_fly, h_fly} & head_all;
 
   // Results come back in query order, so each belongs to the oldest header
   // in flight.
@@ -197,8 +213,8 @@ module rru_ingress
     result_q <= result_pass;
   end
 
-  assign result_hit = issued2 ? lowest_one(fly_all) : 6'b0;
-  assign ok_now     = ok_all | (result_q ? result_hit : 6'b0);
+  assign result_hit = issued3 ? lowest_one(fly_all) : 8'b0;
+  assign ok_now     = ok_all | (result_q ? result_hit : 8'b0);
   assign fly_now    = fly_all & ~result_hit;
   assign h_open     = head_all[1:0] & ~ok_now[1:0] & ~fly_now[1:0];
 
@@ -208,26 +224,26 @@ module rru_ingress
   // The choice is made from the registered states alone, so that the
   // window's result of this cycle does not reach the query path; a header
   // that fails is asked again a cycle later. H's flit 1 is queried only
-  // once it is offered in flit 0 of the link word, and Q's flit 0 waits
-  // until it reaches H.
-  logic [5:0] askable;
-  logic [5:0] open_before;
-  logic [5:0] choose;
+  // once it is offered in flit 0 of the link word. Q's flit 0 and both of
+  // R's flits wait until they reach H, which keeps the header mux small.
+  logic [7:0] askable;
+  logic [7:0] open_before;
+  logic [7:0] choose;
   logic       allowed;
   logic       chosen;
 
-  assign askable     = {2'b11, 2'b10, h_shifted, 1'b1};
+  assign askable     = {2'b11, 2'b10, 2'b00, h_shifted, 1'b1};
   assign open_before = head_all & ~ok_all & ~fly_all;
   assign choose      = lowest_one(open_before) & askable;
-  assign chosen      = choose != 6'b0;
+  assign chosen      = choose != 8'b0;
 
   // After a query of the previous cycle, the next may follow it only if
-  // no older header is open again. Otherwise a query waits for the result
-  // of the query two cycles back. The window would judge it alone and could
-  // pass it ahead of an older header that fails, and a retrain must find
-  // the passed headers oldest at the port.
-  assign allowed = issued1 ? ((lowest_one(head_all & ~ok_all) & fly_all) != 6'b0)
-                           : (~issued2 | result_q);
+  // no older header is open again. Otherwise a query waits until the query
+  // three cycles back has passed and no later one is in flight. The window
+  // would judge it alone and could pass it ahead of an older header that
+  // fails, and a retrain must find the passed headers oldest at the port.
+  assign allowed = issued1 ? ((lowest_one(head_all & ~ok_all) & fly_all) != 8'b0)
+                           : (~issued2 & (~issued3 | result_q));
 
   // Header fields of the chosen position
   /* verilator lint_off UNUSEDSIGNAL */
@@ -240,12 +256,15 @@ module rru_ingress
   logic        go;
   logic        push1;
   logic        push2;
-  logic [1:0]  pushes_in_flight;
+  logic        push3;
+  logic        push_held;
+  logic [2:0]  pushes_due;
+  logic [2:0]  push_room;
 
   assign subject = ({64{choose[0] | choose[1]}} & link_req_data[63:0])
-                   | ({64{choose[3]}} & q_data[191:128])
-                   | ({64{choose[4]}} & p_data[63:0])
-                   | ({64{choose[5]}} & p_data[191:128]);
+                   | ({64{choose[5]}} & q_data[191:128])
+                   | ({64{choose[6]}} & p_data[63:0])
+                   | ({64{choose[7]}} & p_data[191:128]);
 
   assign subject_cmd    = subject[5:0];
   assign subject_length = packet_length(subject[9:6]);
@@ -253,27 +272,33 @@ module rru_ingress
   assign subject_push   = ~subject_posted;
   assign lookup_tag     = subject[17:10];
 
-  assign pushes_in_flight = {1'b0, issued1 & push1} + {1'b0, issued2 & push2};
+  // Every non-posted query in flight and a held write need room, counted
+  // as if the queue had no grant until they arrive.
+  assign pushes_due = 3'(issued1 & push1) + 3'(issued2 & push2)
+                      + 3'(issued3 & push3) + 3'(push_held);
+  assign push_room  = 3'(push_space) + 3'd1;
 
   assign go = chosen & allowed & ~hold & ~lost & ~lookup_pending
-              & (~subject_push | push_space > pushes_in_flight);
+              & (~subject_push | push_room > pushes_due);
 
   // Flits ahead of the header that the link has not yet taken
   logic [9:0] sent;
   logic [1:0] h_count;
+  logic [1:0] r_count;
   logic [1:0] q_count;
   logic [9:0] ahead;
 
   assign h_count = h_valid ? flit_count(h_keep) : 2'd0;
+  assign r_count = r_valid ? flit_count(r_keep) : 2'd0;
   assign q_count = q_valid ? flit_count(q_keep) : 2'd0;
 
   always_comb begin
     ahead = sent;
-    if (choose[3])
-      ahead = ahead + 10'(h_count) + 10'(q_keep[0]);
-    if (choose[4] || choose[5])
-      ahead = ahead + 10'(h_count) + 10'(q_count);
     if (choose[5])
+      ahead = ahead + 10'(h_count) + 10'(r_count) + 10'(q_keep[0]);
+    if (choose[6] || choose[7])
+      ahead = ahead + 10'(h_count) + 10'(r_count) + 10'(q_count);
+    if (choose[7])
       ahead = ahead + 10'(p_keep[0]);
   end
 
@@ -296,14 +321,20 @@ module rru_ingress
   // ------------------------------------------------------------------------
   logic [7:0]  push_tag1;
   logic [11:0] push_state1;
+  logic [7:0]  push_tag2;
+  logic [11:0] push_state2;
+  logic [7:0]  push_tag3;
+  logic [11:0] push_state3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued1 <= 1'b0;
       issued2 <= 1'b0;
+      issued3 <= 1'b0;
     end else begin
       issued1 <= go;
       issued2 <= issued1;
+      issued3 <= issued2;
     end
   end
 
@@ -317,19 +348,56 @@ module rru_ingress
 
   always_ff @(posedge clk) begin
     if (issued1) begin
-      push2      <= push1;
-      push_tag   <= push_tag1;
-      push_state <= push_state1;
+      push2       <= push1;
+      push_tag2   <= push_tag1;
+      push_state2 <= push_state1;
     end
   end
 
-  // Tag state is written for a request that passed
-  assign push_valid = issued2 & push2 & result_q;
+  always_ff @(posedge clk) begin
+    if (issued2) begin
+      push3       <= push2;
+      push_tag3   <= push_tag2;
+      push_state3 <= push_state2;
+    end
+  end
 
-  logic [5:0] fly_set;
-  logic [5:0] fly_next;
+  // Tag state is written for a request that passed. A write that finds the
+  // tag pipeline's queue full waits in the held register and goes before
+  // any later one, so that the two-entry queue serves three queries in
+  // flight.
+  logic        landing;
+  logic        no_space;
+  logic [7:0]  push_held_tag;
+  logic [11:0] push_held_state;
 
-  assign fly_set  = go ? choose : 6'b0;
+  assign landing    = issued3 & push3 & result_q;
+  assign no_space   = push_space == 2'd0;
+  assign push_valid = (push_held | landing) & ~no_space;
+  assign push_tag   = push_held ? push_held_tag : push_tag3;
+  assign push_state = push_held ? push_held_state : push_state3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_held <= 1'b0;
+    end else if (landing) begin
+      push_held <= push_held | no_space;
+    end else if (!no_space) begin
+      push_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (landing && (push_held || no_space)) begin
+      push_held_tag   <= push_tag3;
+      push_held_state <= push_state3;
+    end
+  end
+
+  logic [7:0] fly_set;
+  logic [7:0] fly_next;
+
+  assign fly_set  = go ? choose : 8'b0;
   assign fly_next = fly_now | fly_set;
 
   // ------------------------------------------------------------------------
@@ -396,13 +464,17 @@ module rru_ingress
   // Pipeline flow
   // ------------------------------------------------------------------------
   logic h_free;
+  logic r_free;
+  logic r_advance;
   logic q_free;
   logic q_advance;
   logic p_consume;
   logic p_advance;
 
   assign h_free    = ~h_valid | h_leave;
-  assign q_advance = q_valid & h_free;
+  assign r_advance = r_valid & h_free;
+  assign r_free    = ~r_valid | r_advance;
+  assign q_advance = q_valid & r_free;
   assign q_free    = ~q_valid | q_advance;
   assign p_consume = p_valid & ((p_keep == 2'b00) | q_free);
   assign p_advance = p_consume & (p_keep != 2'b00);
@@ -434,8 +506,8 @@ module rru_ingress
       p_ok  <= 2'b00;
       p_fly <= 2'b00;
     end else begin
-      p_ok  <= ok_now[5:4];
-      p_fly <= fly_next[5:4];
+      p_ok  <= ok_now[7:6];
+      p_fly <= fly_next[7:6];
     end
   end
 
@@ -476,11 +548,38 @@ module rru_ingress
 
   always_ff @(posedge clk) begin
     if (p_advance) begin
+      q_ok  <= ok_now[7:6];
+      q_fly <= fly_next[7:6];
+    end else begin
       q_ok  <= ok_now[5:4];
       q_fly <= fly_next[5:4];
+    end
+  end
+
+  // R
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
     end else begin
-      q_ok  <= ok_now[3:2];
-      q_fly <= fly_next[3:2];
+      r_valid <= (r_valid & ~r_advance) | q_advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_advance) begin
+      r_data <= q_data;
+      r_keep <= q_keep;
+      r_head <= q_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_advance) begin
+      r_ok  <= ok_now[5:4];
+      r_fly <= fly_next[5:4];
+    end else begin
+      r_ok  <= ok_now[3:2];
+      r_fly <= fly_next[3:2];
     end
   end
 
@@ -489,26 +588,26 @@ module rru_ingress
     if (!rst_n) begin
       h_valid <= 1'b0;
     end else begin
-      h_valid <= (h_valid & ~h_leave) | q_advance;
+      h_valid <= (h_valid & ~h_leave) | r_advance;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (q_advance) begin
-      h_data <= q_data;
-      h_head <= q_head;
+    if (r_advance) begin
+      h_data_n <= ~r_data;
+      h_head   <= r_head;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (q_advance)
-      h_keep <= q_keep;
+    if (r_advance)
+      h_keep <= r_keep;
     else if (h_split || drop_first)
       h_keep <= 2'b10;
   end
 
   always_ff @(posedge clk) begin
-    if (q_advance) begin
+    if (r_advance) begin
       h_ok  <= ok_now[3:2];
       h_fly <= fly_next[3:2];
     end else begin
@@ -538,13 +637,14 @@ module rru_ingress
   // ------------------------------------------------------------------------
   // Port ready
   // ------------------------------------------------------------------------
-  // The port takes a beat when one of the three registers is free at the
+  // The port takes a beat when one of the four registers is free at the
   // start of the cycle or H leaves whole in it. Both parts are registered
   // ahead, so only the link's ready and one gate stand before the pin. The
   // mode follows port_open a cycle late, and a beat taken in that cycle
   // waits like any request.
   logic       p_valid_next;
   logic       q_valid_next;
+  logic       r_valid_next;
   logic       h_valid_next;
   logic [1:0] h_keep_next;
   logic [1:0] h_unresolved_next;
@@ -559,15 +659,16 @@ module rru_ingress
 
   assign p_valid_next = (p_valid & ~p_consume) | accept | reissue_load;
   assign q_valid_next = (q_valid & ~q_advance) | p_advance;
-  assign h_valid_next = (h_valid & ~h_leave) | q_advance;
+  assign r_valid_next = (r_valid & ~r_advance) | q_advance;
+  assign h_valid_next = (h_valid & ~h_leave) | r_advance;
   assign owed_after   = (p_consume && !p_reissue) ? owed_next : owed;
 
   always_comb begin
     logic [1:0] head_next;
     logic [1:0] ok_next;
-    if (q_advance) begin
-      h_keep_next = q_keep;
-      head_next   = q_head;
+    if (r_advance) begin
+      h_keep_next = r_keep;
+      head_next   = r_head;
       ok_next     = ok_now[3:2];
       h_fly_next  = fly_next[3:2];
     end else begin
@@ -588,17 +689,17 @@ module rru_ingress
       whole_if_pass_q <= 1'b0;
     end else begin
       open_q          <= port_open & ~link_retrain;
-      room_q          <= ~p_valid_next | ~q_valid_next | ~h_valid_next;
+      room_q          <= ~p_valid_next | ~q_valid_next | ~r_valid_next | ~h_valid_next;
       closed_q        <= ~p_valid_next & (owed_after != 4'd0);
       whole_q         <= h_valid_next & (h_unresolved_next == 2'b00);
-      whole_if_pass_q <= h_valid_next & issued1
+      whole_if_pass_q <= h_valid_next & issued2
                          & ((h_unresolved_next == 2'b01 && h_fly_next[0])
                             || (h_unresolved_next == 2'b10 && h_fly_next[1]));
     end
   end
 
   // The result of this cycle belongs to H's one open header when H has a
-  // header in flight and a query was made two cycles ago.
+  // header in flight and a query was made three cycles ago.
   assign whole = (whole_q | (whole_if_pass_q & result_q)) & ~flush;
 
   assign up_req_ready = open_q ? (room_q | (whole & link_req_ready)) : closed_q;
@@ -606,7 +707,7 @@ module rru_ingress
   // ------------------------------------------------------------------------
   // Status toward the tag pipeline
   // ------------------------------------------------------------------------
-  assign settled = ~issued1 & ~issued2;
-  assign idle    = ~p_valid & ~q_valid & ~h_valid & ~issued1 & ~issued2 & (owed == 4'd0);
+  assign settled = ~issued1 & ~issued2 & ~issued3 & ~push_held;
+  assign idle    = ~p_valid & ~q_valid & ~r_valid & ~h_valid & settled & (owed == 4'd0);
 
 endmodule

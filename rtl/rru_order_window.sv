@@ -60,7 +60,38 @@ module rru_order_window #(
   logic [9:0]         write_slot;
 
   // ------------------------------------------------------------------------
-  // First compare stage: every entry in use against every query
+  // First compare stage: queries registered at the input
+  // ------------------------------------------------------------------------
+  // Queries are registered before the compare, because the ingresses
+  // stand up to 350 um away and the wire and the compare do not fit in one
+  // cycle.
+  logic [PORTS-1:0]       query_valid_q;
+  logic [PORTS-1:0]       query_follows_q;
+  logic [PORTS-1:0]       query_posted_q;
+  logic [PORTS-1:0][15:0] query_fold_q;
+  logic [PORTS-1:0][7:0]  query_tag_q;
+  logic [PORTS-1:0][2:0]  query_kind_q;
+  logic [PORTS-1:0][9:0]  query_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_valid_q <= '0;
+    end else begin
+      query_valid_q <= query_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    query_follows_q <= query_follows;
+    query_posted_q  <= query_posted;
+    query_fold_q    <= query_fold;
+    query_tag_q     <= query_tag;
+    query_kind_q    <= query_kind;
+    query_slot_q    <= query_slot;
+  end
+
+  // ------------------------------------------------------------------------
+  // Every entry in use against every query, into the second stage
   // ------------------------------------------------------------------------
   logic [PORTS-1:0]       stage_valid;
   logic [PORTS-1:0]       stage_follows;
@@ -74,9 +105,9 @@ module rru_order_window #(
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      entry_hit[p] = write_valid && write_fold == query_fold[p];
+      entry_hit[p] = write_valid && write_fold == query_fold_q[p];
       for (int i = 0; i < ENTRIES; i++)
-        if (state[i] != ENTRY_FREE && fold[i] == query_fold[p])
+        if (state[i] != ENTRY_FREE && fold[i] == query_fold_q[p])
           entry_hit[p] = 1'b1;
     end
   end
@@ -85,22 +116,22 @@ module rru_order_window #(
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= query_valid;
+      stage_valid <= query_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_follows <= query_follows;
-    stage_posted  <= query_posted;
-    stage_fold    <= query_fold;
-    stage_tag     <= query_tag;
-    stage_kind    <= query_kind;
-    stage_slot    <= query_slot;
+    stage_follows <= query_follows_q;
+    stage_posted  <= query_posted_q;
+    stage_fold    <= query_fold_q;
+    stage_tag     <= query_tag_q;
+    stage_kind    <= query_kind_q;
+    stage_slot    <= query_slot_q;
     stage_hit     <= entry_hit;
   end
 
   // ------------------------------------------------------------------------
-  // Second stage: result and at most one allocation
+  // Second compare stage: result and at most one allocation
   // ------------------------------------------------------------------------
   // The entry allocated in the previous cycle was not yet in the entries
   // when this stage's queries were compared, so it is compared here. A
