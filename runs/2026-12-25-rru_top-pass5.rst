@@ -209,3 +209,51 @@ The incremental reroute of a routed top does not converge in useful time.
 The next round takes every signal wire off after its changes and routes
 the whole top again (about two hours at ten threads, as for run s10),
 which the router has always finished without violations.
+
+5 Run s12: the window query in three cycles
+===========================================
+
+Section 3 found the query loop two cycles long and over its budget on
+both legs. The window now registers the eight queries at its input,
+compares them against its entries in the next cycle and answers three
+cycles after the query (specification section 4.4 gives the cycle table).
+With only that and the tracking of three queries in each ingress, the
+workload measured 1.801 flits a cycle: a beat with a read and a write
+header reached H before both results were back. A fourth beat register
+(1.855) and a held tag state write in each ingress, for the write that
+finds the tag pipeline's two-entry queue full with three queries in
+flight, brought it back to 1.988.
+
+====================================================  ================
+Check on the RTL of commit 858963a                    Result
+====================================================  ================
+``signoff --only lock,design,bench,coverage``         pass, 32 of 32
+link_flits_per_cycle, replay latency, replay span     1.988, 6, 256
+retrain, random-reset retrain, links, links with a    300 of 300 pass
+full buffer and order, seeds 1 to 60
+the same runs against three faults put in by hand     each caught
+(write register left out of the second compare,
+non-follower queried early, held write dropped)
+====================================================  ================
+
+Run s12 synthesizes that RTL (73,790 cells, 66,570 without buffers, hold
+cells and ties, 21,201 flops against 18,433) and places it with the flow
+of run s11 (four threads). Placed timing at SS with ideal clocks:
+
+==================================  ============  ============
+Figure                              Run s11       Run s12
+==================================  ============  ============
+core_clk WNS                        -0.106 ns     -0.014 ns
+core_clk TNS                        -0.275 ns     -0.072 ns
+failing endpoints                   24            13
+hold WNS at FF (before the tree)    -0.068 ns     -0.068 ns
+cell area                           12,655 um2    13,545 um2
+==================================  ============  ============
+
+The worst path is now inside the window, from its retire scan register
+into its entry count (``u_window/scan[0]`` to ``u_window/count[4]``,
+-14.3 ps). The query no longer appears among the worst paths. The change
+adds about 2,770 flops to a top that is already above its sign-off size
+bound (``signoff/pending``). Run s12 goes on to its tree in this pass;
+its routing, and the gate simulation of a netlist with the retrain fix,
+are left to the next one.
