@@ -18,41 +18,44 @@ ordering window in the middle.
 The partition `rru_link` is **signed off**: `signoff run` on run s5g ended
 `SIGNOFF PASS` in both modes (28 checks, recorded in `runs/signoff.csv`).
 The design as a whole is **not signed off**. The top `rru_top` is routed
-to GDS without router violations in runs s7, s9 and s10. The full sign-off
-runs of runs s9 (`SIGNOFF FAIL`, 24 checks pass) and s10 (`SIGNOFF OPEN`,
-24 checks pass, every failing item on the pending list; recorded) leave
-gatesim (the known retrain fault), size, slack, clocks and electrical
-open. Its gated registers came out 60 to 300 ps early because the
-tree step's setup repair had swapped clock buffers to SLVT; run s10 holds
-the clock network through that repair and reads hold -0.038 ns and output
-setup -0.046 ns at sign-off (run s9: -0.187 and -0.130 ns), while setup
-stays at -0.281 ns on the ingress queries into the ordering window. An ECO
-round on the routed top (`make eco-rru_top`: clock gates clocked later,
-slew, clock slew, hold and setup) is built and was tried on runs s9 and
-s10. The open items, with the top's cell count, are listed in
-`signoff/pending` with their causes.
+to GDS without router violations in runs s7, s9 and s10, all on the RTL of
+commit a87b627. The full sign-off run of run s10 (`SIGNOFF OPEN`, 24
+checks pass, every failing item on the pending list; recorded) leaves
+gatesim, size, slack, clocks and electrical open. The open items, with
+the top's cell count, are listed in `signoff/pending` with their causes.
 
-The RTL was frozen at commit 32a087b for the first full pass and is now
-frozen at commit a87b627, which adds the window's write stage that run
-s7's setup report asked for (doc/spec.rst, section 1.4). Later RTL changes
-need a reason from a report, a review or a failing test, named in the
-commit.
+Two RTL changes of the top followed from those runs. The gate-simulation
+miss was a fault of the ingress, which could pass a younger header while
+an older one failed the window check, so a retrain both sent and reissued
+it (commit bf6d163). And the ingress query into the ordering window was a
+two-cycle loop across the die, placed at -0.106 ns in run s11 and read at
+-0.281 and -0.149 ns on its two legs at run s10's sign-off; the window now
+answers in three cycles, which places at -0.014 ns (run s12, commit
+858963a) at the cost of about 2,770 flops. Neither change has been routed
+and signed off yet. The ECO round on the routed top (`make eco-rru_top`)
+did not finish on runs s9 and s10, because the reroute of the touched
+nets stopped again and again on scan-enable pins without an access
+point; it now routes the whole top again, which has not been run.
+
+The RTL changes since the first full pass (commit 32a087b) are given with
+their reasons in doc/spec.rst, section 1.4. Later RTL changes need a
+reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest
-measured figure, with the run or check that gave it. Runs s5 to s10 (s5g is the partition's reference; s9 carries the top's recorded full sign-off run, s10 its latest routed run) are
+measured figure, with the run or check that gave it. Runs s5 to s12 (s5g is the partition's reference; s10 carries the top's recorded full sign-off run and is its latest routed run; s11 and s12 are laid out from the later RTL) are
 described in runs/2026-12-25-rru_link-pass2.rst,
 runs/2026-12-25-rru_link-pass3.rst (s5g), runs/2026-12-25-rru_top-pass1.rst
-runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s7's sign-off, s8, s9) and runs/2026-12-25-rru_top-pass4.rst (s9's sign-off, s10, the ECO round). Partition figures come from RTL commit
+runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s7's sign-off, s8, s9) and runs/2026-12-25-rru_top-pass4.rst (s9's sign-off, s10, the ECO round) and runs/2026-12-25-rru_top-pass5.rst (the retrain fault, s10f, s11, s12). Partition figures come from RTL commit
 49b8264, which equals the frozen RTL for the partition.
 
 | Target | Requirement | Measured | Run or check |
 |---|---|---|---|
-| Line rate, `link_flits_per_cycle` | at least 1.98 | 1.9968 (partition bench), 1.988 (top bench) | `signoff --only bench`, commit 1d13a84 |
+| Line rate, `link_flits_per_cycle` | at least 1.98 | 1.9968 (partition bench), 1.988 (top bench) | `signoff --only bench`, commits 1d13a84 and 858963a |
 | Replay latency, `replay_latency_cycles` | at most 7 | 6 | both benches, commit 1d13a84 |
 | Full-buffer replay, `replay_span_cycles` | at most 256 | 256 | both benches, commit 1d13a84 |
-| Benches | all runs pass | partition 12 of 12, top 12 of 12 (top: 32 items, 149 s under `signoff -j 4` with coverage; the runs are over the 15 s budget) | `signoff --only bench`, commits 027937d (partition) and bf6d163 (top) |
+| Benches | all runs pass | partition 12 of 12, top 12 of 12 (32 items; the top's twelve runs take 16.05 s, over the 15 s budget) | `signoff --only bench`, commits 027937d (partition) and 858963a (top) |
 | Coverage, partition | 90% of lines and branches | 98.9% lines, 98.7% branches | `signoff`, run s5 |
 | Mutants, partition | 85% (control 70%) | 90% (95%) | `signoff`, run s5 |
 | core_clk setup at SS, `rru_link`, signed off | met | +0.002 ns at SS | `signoff run`, run s5g |
@@ -70,12 +73,12 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Reset, four-state | no control output X | pass, partition (run s5g); pass, top (synthesized netlists of run s10: 25 control outputs known within 7.33 ns) | `make reset-sim-*` |
 | Gate simulation, `rru_top` | the bench passes on both netlists | runs s9 and s10 (RTL of a87b627): the final netlist fails the retrain run at `+seed=3` on the retrain fault, since fixed in the ingress (commit bf6d163, 100 RTL runs of retrain and links on seeds 1 to 25 pass); no netlist with the fix simulated yet, open | `signoff run`, runs s9 and s10 |
 | Benches, top, against mutants | 85% (control 70%) | 86.7% (90%) on the RTL of bf6d163 | `signoff --only mutants`, commit bf6d163 |
-| core_clk setup at SS, placed, `rru_top` | within 50 ps | run s11 (RTL of bf6d163): -0.106 ns on the ingress query into the window (run s9, RTL of a87b627 with the same path: -0.024 ns), open | `make timing-rru_top`, runs s9 and s11 |
+| core_clk setup at SS, placed, `rru_top` | within 50 ps | run s12 (RTL of 858963a, window query in three cycles): -0.014 ns (run s11, two-cycle query: -0.106 ns) | `make timing-rru_top`, runs s11 and s12 |
 | core_clk setup and hold, `rru_top`, signed off | met | run s10: setup -0.281 ns at SS, output setup -0.046 ns, hold -0.038 ns at SS and -0.027 ns at FF (run s9: -0.293, -0.130, -0.187, -0.116), open | `signoff --only slack`, run s10; full run, run s9 |
 | core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s10: 784 ps, 143.2 ps at SS (81.6 ps at FF), 19.5 to 36.2 ps at FF; partition pins 359 to 376 ps (run s7: 975 ps, 251 ps, 47 to 112 ps), open | `make check-clock-rru_top`, runs s7 and s10 |
 | Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | run s10: 59.4 ps at SS (pass at TT and FF), 138.3 ps at TT on 148 window registers (run s9: 119.1 ps, 173.1 ps), open | `signoff run`, runs s9 and s10 |
 | Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s10 final: 7.16%, 13.61% (run s7: 7.18%, 12.56%) | `make check-cells-rru_top`, runs s7 and s10 |
-| Cells, `rru_top` | sign-off bound 51,000 | 63,217 by the sign-off count (70,177 synthesized), open | `signoff --only size`, run s9 |
+| Cells, `rru_top` | sign-off bound 51,000 | 63,217 by the sign-off count on the RTL of a87b627 (run s9); the RTL of 858963a synthesizes to 66,570 without buffers, hold cells and ties (run s12), open | `signoff --only size`, run s9; flow, run s12 |
 | Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
 | Top routing and GDS | no violations | 0 router violations in runs s7, s9 and s10; `routing`, `lvs` and `drc` pass on runs s7 and s9 | `signoff run`, runs s7 and s9; flow, run s10 |
 | IR drop, `rru_top` | 2.5% | 1.27% VDD, 1.21% VSS (run s7: 9.63%, 5.32%) | `signoff --only ir`, run s9 |
