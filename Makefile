@@ -23,7 +23,7 @@ ci: bench flow-ci early
 
 bench:
 	$(SIGNOFF) run signoff/rru_link.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_rru_link
-	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/ci_rru_top
+	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_rru_top
 
 # The top's early run needs only its synthesized netlist, not the
 # partition's views

@@ -72,7 +72,7 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level | `make scan-shift-rru_top`, runs s7 and s10 |
 | Reset, four-state | no control output X | pass, partition (run s5g); pass, top (synthesized netlists of run s10: 25 control outputs known within 7.33 ns) | `make reset-sim-*` |
 | Gate simulation, `rru_top` | the bench passes on both netlists | runs s9 and s10 (RTL of a87b627): the final netlist fails the retrain run at `+seed=3` on the retrain fault, since fixed in the ingress (commit bf6d163, 100 RTL runs of retrain and links on seeds 1 to 25 pass); no netlist with the fix simulated yet, open | `signoff run`, runs s9 and s10 |
-| Benches, top, against mutants | 85% (control 70%) | 86.7% (90%) on the RTL of bf6d163 | `signoff --only mutants`, commit bf6d163 |
+| Benches, top, against mutants | 85% (control 70%) | 90% (95%) on the RTL of 858963a (bf6d163: 86.7%, 90%); in CI from this pass | `signoff --only mutants`, commit 858963a |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | run s12 (RTL of 858963a, window query in three cycles): -0.014 ns (run s11, two-cycle query: -0.106 ns) | `make timing-rru_top`, runs s11 and s12 |
 | core_clk setup and hold, `rru_top`, signed off | met | run s10: setup -0.281 ns at SS, output setup -0.046 ns, hold -0.038 ns at SS and -0.027 ns at FF (run s9: -0.293, -0.130, -0.187, -0.116), open | `signoff --only slack`, run s10; full run, run s9 |
 | core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s10: 784 ps, 143.2 ps at SS (81.6 ps at FF), 19.5 to 36.2 ps at FF; partition pins 359 to 376 ps (run s7: 975 ps, 251 ps, 47 to 112 ps), open | `make check-clock-rru_top`, runs s7 and s10 |
@@ -115,7 +115,7 @@ it a spoiled input (`make selftest sim-selftest`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: benches under `signoff`, the partition's flow through global placement with its floorplan check, and `signoff run --early` at both levels |
+| `make ci` | the test command: benches, coverage and mutants of both levels under `signoff`, the partition's flow through global placement with its floorplan check, and `signoff run --early` at both levels |
 | `make model` | model-checks the link retry protocol and the tag pipeline (Murphi, outside CI) |
 | `make place-rru_link`, `make place-rru_top` | synthesis, scan, floorplan, power grid and placement of one level |
 | `make layout-rru_link`, `make layout-rru_top` | each level to GDS through its ECO round (`flow/<level>/eco.tcl`); the partition's views for the top |
