@@ -234,7 +234,11 @@ full buffer and order, seeds 1 to 60
 the same runs against three faults put in by hand     each caught
 (write register left out of the second compare,
 non-follower queried early, held write dropped)
+``signoff --only mutants``                            27 of 30 (90%),
+                                                      control 19 of 20
 ====================================================  ================
+
+With the top's mutants passing on this RTL, CI now runs them too.
 
 Run s12 synthesizes that RTL (73,790 cells, 66,570 without buffers, hold
 cells and ties, 21,201 flops against 18,433) and places it with the flow
