@@ -877,16 +877,8 @@ module rru_top_tb;
   endtask
 
   task automatic wait_sent(Request held [$], int limit);
-    int waited;
     bit all_sent;
-    waited = 0;
-    all_sent = 0;
-    while (!all_sent && waited < limit) begin
-      core_cycles(4);
-      waited += 4;
-      all_sent = 1;
-      foreach (held[i]) if (!held[i].sent) all_sent = 0;
-    end
+    wait_all_sent(held, limit, all_sent);
     if (!all_sent) fail($sformatf("posted writes with acknowledgements held not sent within %0d cycles", limit));
   endtask
 
