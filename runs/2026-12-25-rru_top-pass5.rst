@@ -258,6 +258,12 @@ The worst path is now inside the window, from its retire scan register
 into its entry count (``u_window/scan[0]`` to ``u_window/count[4]``,
 -14.3 ps). The query no longer appears among the worst paths. The change
 adds about 2,770 flops to a top that is already above its sign-off size
-bound (``signoff/pending``). Run s12 goes on to its tree in this pass;
-its routing, and the gate simulation of a netlist with the retrain fix,
-are left to the next one.
+bound (``signoff/pending``).
+
+The tree step of run s12 (four threads, 35 minutes) held its clock cells
+through repair and left setup at -96.7 ps and hold at -50.6 ps with 2,420
+hold buffers (run s11: -211.1 ps, -33.5 ps and 6,179; run s10 from run
+s9's placement: -174.2 ps, -26.0 ps and 1,426). The hold miss is on the
+write data of header bank 0, whose clock arrives after the register mean,
+on paths that also miss setup at the bank. Global routing took 10 minutes
+with no overflow. Detailed routing of run s12 is left to the next pass.
