@@ -173,8 +173,36 @@ and hold repair put a 116 ps delay cell on the query's fan-out. No clock
 skew can pay for both legs at once. The loop needs a third cycle: the
 window registers the queries at its input and answers three cycles after
 the query, and the ingress tracks three queries in flight, with the
-window's compare covering its one more stage. That change is not made in
-this pass.
+window's compare covering its one more stage (section 5).
+
+Run s11 went on with the RTL of bf6d163: the tree (36 minutes) left setup
+at -211.1 ps and hold at -33.5 ps with 6,179 hold buffers, global routing
+took 6 minutes with no overflow, and detailed routing 2 h 08 min at ten
+threads (peak 20.5 GB) with 0 violations. ``signoff run ... -D
+variant=s11 -D link_variant=s5g --only gatesim,size,equiv,slack,electrical``:
+
+==========  ==================================================================
+Check       Run s11
+==========  ==================================================================
+gatesim     every bench run passes on the synthesized and the final netlist;
+            the check failed only because the pending row of the retrain miss
+            was no longer needed, and the row is gone
+equiv       pass, final against synthesized netlist (scan_en at 0)
+size        open: 63,192 cells against 51,000
+slack       setup -0.223 ns at SS on the query loop (``g_slice[0].u_ingress/
+            h_keep[0]`` to ``u_window/stage_hit[0]``, 533 endpoints); output
+            setup -0.057 ns; hold -0.020 ns at SS, -0.044 ns at FF (tag bank
+            address pins during the clear walk)
+electrical  slew over 0.32 ns on 52 pins at SS, up to 0.479 ns; the
+            port_buffers tool row
+==========  ==================================================================
+
+The project's own checks on its final database: ``make check-cells-rru_top``
+finds 6.38% of cell area in hold buffers and 13.36% SLVT cells (0 misses);
+``make check-clock-rru_top`` finds 19 misses, with the top's registers at
+774.2 ps at SS, the partition pins at 386.0 to 400.1 ps, 144.0 ps of skew
+across levels at SS (102.8 ps at FF) and boundary skew of 20.8 to 60.2 ps
+at FF. The README's picture is now run s11's GDS.
 
 4 ECO round on run s10 alone (variant s10f)
 ===========================================

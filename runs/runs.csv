@@ -38,3 +38,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-25-rru_top-pass5,rru_top,place,-0.014,-0.072,-0.068,,,13545,858963a,run s12: window query in three cycles with a fourth ingress register; worst path the window's retire scan into its count
 2026-12-25-rru_top-pass5,rru_top,cts,-0.097,,-0.051,,,,858963a,run s12 after the tree and repair (2420 hold buffers); hold miss on the header bank write data of slice 0 whose bank clock arrives after the register mean
 2026-12-25-rru_top-pass5,rru_top,grt,,,,0,,,858963a,run s12 global routing: no overflow in 10 minutes at four threads
+2026-12-25-rru_top-pass5,rru_top,route,,,,0,0,,bf6d163,run s11 detailed routing: 0 violations after 2 h 08 min at ten threads (peak 20.5 GB)
+2026-12-25-rru_top-pass5,rru_top,final,-0.223,-24.44,-0.044,0,0,,bf6d163,run s11 sign-off subset (gatesim size equiv slack electrical): gate simulation passes both netlists; setup on the two-cycle query loop; output setup -0.057

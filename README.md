@@ -11,7 +11,7 @@ eight times, and a top level `rru_top`.
 
 ![rru_top routed](runs/rru_top-route.png)
 
-The picture shows the routed top from its GDS (run s7): eight partitions
+The picture shows the routed top from its GDS (run s11): eight partitions
 along the south edge and their slices of top logic above them, with the
 ordering window in the middle.
 
@@ -19,7 +19,7 @@ The partition `rru_link` is **signed off**: `signoff run` on run s5g ended
 `SIGNOFF PASS` in both modes (28 checks, recorded in `runs/signoff.csv`).
 The design as a whole is **not signed off**. The top `rru_top` is routed
 to GDS without router violations in runs s7, s9 and s10, all on the RTL of
-commit a87b627. The full sign-off run of run s10 (`SIGNOFF OPEN`, 24
+commit a87b627, and in run s11 on the RTL of commit bf6d163. The full sign-off run of run s10 (`SIGNOFF OPEN`, 24
 checks pass, every failing item on the pending list; recorded) leaves
 gatesim, size, slack, clocks and electrical open. The open items, with
 the top's cell count, are listed in `signoff/pending` with their causes.
@@ -27,12 +27,14 @@ the top's cell count, are listed in `signoff/pending` with their causes.
 Two RTL changes of the top followed from those runs. The gate-simulation
 miss was a fault of the ingress, which could pass a younger header while
 an older one failed the window check, so a retrain both sent and reissued
-it (commit bf6d163). And the ingress query into the ordering window was a
+it (commit bf6d163); the final netlist of run s11 passes the gate
+simulation with it. And the ingress query into the ordering window was a
 two-cycle loop across the die, placed at -0.106 ns in run s11 and read at
 -0.281 and -0.149 ns on its two legs at run s10's sign-off; the window now
 answers in three cycles, which places at -0.014 ns (run s12, commit
-858963a) at the cost of about 2,770 flops. Neither change has been routed
-and signed off yet. The ECO round on the routed top (`make eco-rru_top`)
+858963a) at the cost of about 2,770 flops. Run s11 (the first change
+alone) reads setup -0.223 ns on the query loop and hold -0.044 ns at
+sign-off; the second change has not been routed yet. The ECO round on the routed top (`make eco-rru_top`)
 did not finish on runs s9 and s10, because the reroute of the touched
 nets stopped again and again on scan-enable pins without an access
 point; it now routes the whole top again, which has not been run.
@@ -71,7 +73,7 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Scan chains, partition | every chain shifts | 4 chains pass at gate level | `make scan-shift-rru_link`, run s5g |
 | Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level | `make scan-shift-rru_top`, runs s7 and s10 |
 | Reset, four-state | no control output X | pass, partition (run s5g); pass, top (synthesized netlists of run s10: 25 control outputs known within 7.33 ns) | `make reset-sim-*` |
-| Gate simulation, `rru_top` | the bench passes on both netlists | runs s9 and s10 (RTL of a87b627): the final netlist fails the retrain run at `+seed=3` on the retrain fault, since fixed in the ingress (commit bf6d163, 100 RTL runs of retrain and links on seeds 1 to 25 pass); no netlist with the fix simulated yet, open | `signoff run`, runs s9 and s10 |
+| Gate simulation, `rru_top` | the bench passes on both netlists | pass on the synthesized and final netlists of run s11 (RTL of bf6d163, with the ingress retrain fix); runs s9 and s10 (RTL of a87b627) failed the retrain run at `+seed=3` | `signoff --only gatesim`, run s11; `signoff run`, runs s9 and s10 |
 | Benches, top, against mutants | 85% (control 70%) | 90% (95%) on the RTL of 858963a (bf6d163: 86.7%, 90%); in CI from this pass | `signoff --only mutants`, commit 858963a |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | run s12 (RTL of 858963a, window query in three cycles): -0.014 ns (run s11, two-cycle query: -0.106 ns) | `make timing-rru_top`, runs s11 and s12 |
 | core_clk setup and hold, `rru_top`, signed off | met | run s10: setup -0.281 ns at SS, output setup -0.046 ns, hold -0.038 ns at SS and -0.027 ns at FF (run s9: -0.293, -0.130, -0.187, -0.116), open | `signoff --only slack`, run s10; full run, run s9 |
@@ -80,7 +82,7 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s10 final: 7.16%, 13.61% (run s7: 7.18%, 12.56%) | `make check-cells-rru_top`, runs s7 and s10 |
 | Cells, `rru_top` | sign-off bound 51,000 | 63,217 by the sign-off count on the RTL of a87b627 (run s9); the RTL of 858963a synthesizes to 66,570 without buffers, hold cells and ties (run s12), open | `signoff --only size`, run s9; flow, run s12 |
 | Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
-| Top routing and GDS | no violations | 0 router violations in runs s7, s9 and s10; `routing`, `lvs` and `drc` pass on runs s7 and s9 | `signoff run`, runs s7 and s9; flow, run s10 |
+| Top routing and GDS | no violations | 0 router violations in runs s7, s9, s10 and s11; `routing`, `lvs` and `drc` pass on runs s7 and s9 | `signoff run`, runs s7 and s9; flow, runs s10 and s11 |
 | IR drop, `rru_top` | 2.5% | 1.27% VDD, 1.21% VSS (run s7: 9.63%, 5.32%) | `signoff --only ir`, run s9 |
 | Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, tried again under sign-off 1.6d); slew up to 0.459 ns on 15 to 42 pins (run s10), open | `signoff --only electrical`, run s10; `make check-floorplan-rru_top`, run s9 |
 | Flat timing across levels | met | run s10, func: setup -0.281 ns at SS, hold -0.039 ns at SS and -0.027 ns at FF; shift: hold -0.014 ns at SS and -0.012 ns at FF (run s7: -0.376, -0.168, -0.094; shift hold -0.138 ns), open | `make flat-timing`, runs s7 and s10 |
