@@ -82,6 +82,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RRU_ROOT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(RRU_ROOT)/flow/common/supply_connect.tcl
 export PRE_DETAIL_PLACE_TCL = $(RRU_ROOT)/flow/common/place_repair.tcl
 export RRU_SCAN_CHAINS    = core_clk rx_clk tx_clk ring_clk
+# Repair works to 80% of the slew and capacitance limits. Run p4 repaired
+# to the limits exactly and its routed scan-enable nets reached 0.353 ns at
+# SS against 0.32 ns (62 pins); the top has used the same margins since
+# run s7.
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 
 # --------------------------------------------------------------------------
 # Clock tree
@@ -116,6 +122,7 @@ export RRU_BANK_CLOCK_EARLY ?= 40
 # --------------------------------------------------------------------------
 # Routing and layout
 # --------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(RRU_ROOT)/flow/common/grt_repair.tcl
 # The retry bank view has no layout, so the bank stays a black box in the
 # GDS.
 export GDS_ALLOW_EMPTY    = fakeram_256x128

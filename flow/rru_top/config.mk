@@ -169,7 +169,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Routing
 # --------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RRU_ROOT)/flow/common/grt_repair.tcl
 
 # --------------------------------------------------------------------------
 # Final report
