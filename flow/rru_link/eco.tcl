@@ -143,7 +143,9 @@ set slew_plan [eco_slew_plan $slew_limit]
 # Change and routing
 # --------------------------------------------------------------------------
 # A database that needs no change is written as it is, so that the round
-# still ends on a database of its own
+# still ends on a database of its own. The script runs at the top level of
+# the session (the flow's 'run' target), where 'return' is an error, so the
+# two cases are the branches of one 'if'.
 set planned [expr {[llength [dict get $slew_plan resize]] + [llength [dict get $slew_plan splits]]}]
 if {![llength $chosen] && ![llength $swapped] && !$planned} {
     utl::report "eco: nothing to change, the routed database is written unchanged"
@@ -151,13 +153,12 @@ if {![llength $chosen] && ![llength $swapped] && !$planned} {
     report_worst_slack -min -digits 1
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-    return
+} else {
+    remove_fillers
+    if {[llength $chosen]} {
+        remove_buffers {*}$chosen
+    }
+    set changes [eco_slew_apply $slew_plan]
+    utl::report "eco: $changes slew changes"
+    eco_route_and_write $before
 }
-
-remove_fillers
-if {[llength $chosen]} {
-    remove_buffers {*}$chosen
-}
-set changes [eco_slew_apply $slew_plan]
-utl::report "eco: $changes slew changes"
-eco_route_and_write $before
