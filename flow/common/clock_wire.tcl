@@ -4,10 +4,11 @@
 
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
 # on M4 to M6 (M4 20.3, M5 19.3 ohm/um), so the estimate takes the layer
-# RRU_CLOCK_LAYER. With RRU_CLOCK_NDR set, the trunk nets carry double
-# width and spacing and the estimate halves the resistance. It keeps the
-# layer's capacitance, an upper bound, since a wider wire at double spacing
-# loses more coupling than it gains area.
+# RRU_CLOCK_LAYER. The trunk's rule (RRU_CLOCK_NDR) keeps the default width,
+# since the layers allow only their listed widths (LEF58_WIDTHTABLE: 0.024
+# or 0.12 um and up on M5, 0.032 or 0.16 um and up on M6 and M7), so the
+# estimate keeps the layer's resistance. It keeps the layer's capacitance,
+# an upper bound, since the double spacing lowers the coupling.
 set clock_layer [expr {[info exists ::env(RRU_CLOCK_LAYER)] ? $::env(RRU_CLOCK_LAYER) : "M5"}]
 set clock_layer_rc [dict get {
     M4 {2.03083E-02 1.89434E-01}
@@ -16,7 +17,4 @@ set clock_layer_rc [dict get {
     M7 {1.25311E-02 1.47030E-01}
 } $clock_layer]
 lassign $clock_layer_rc clock_resistance clock_capacitance
-if {[info exists ::env(RRU_CLOCK_NDR)] && $::env(RRU_CLOCK_NDR)} {
-    set clock_resistance [expr {$clock_resistance / 2.0}]
-}
 set_wire_rc -clock -resistance $clock_resistance -capacitance $clock_capacitance

@@ -177,54 +177,58 @@ foreach entry $::rru_bank_clock_pins {
         $bank_name [llength $arrivals] $driver_mean [dict size $branch]]
 }
 
-# The pin lags its driver by the wire and its own load. The first round
-# takes a lag of 30 ps for every bank, measures each bank's own, and the
-# second round allows for it. Parasitics are estimated once a round, which
-# takes 10 s at the top.
-set lags [dict create]
-foreach entry $::rru_bank_clock_pins {
-    dict set lags [lindex $entry 0] 30.0
-}
-foreach round {1 2} {
-    set drivers [dict create]
-    foreach buffer $tree_buffers {
-        tree_arrival [lindex $buffer 0] [lindex $buffer 2]
-    }
+if {[info exists ::env(RRU_BANK_CLOCK_BUFFER)] && $::env(RRU_BANK_CLOCK_BUFFER) ne ""} {
+    source [file join [file dirname [info script]] bank_clock_buffers.tcl]
+} else {
+    # The pin lags its driver by the wire and its own load. The first round
+    # takes a lag of 30 ps for every bank, measures each bank's own, and the
+    # second round allows for it. Parasitics are estimated once a round, which
+    # takes 10 s at the top.
+    set lags [dict create]
     foreach entry $::rru_bank_clock_pins {
-        set bank_name [lindex $entry 0]
-        set iterm [[$block findInst $bank_name] findITerm clk]
-        set target [expr {[dict get $bank_targets $bank_name] - $early - [dict get $lags $bank_name]}]
-        set branch [dict get $bank_branches $bank_name]
-        set candidates {}
+        dict set lags [lindex $entry 0] 30.0
+    }
+    foreach round {1 2} {
+        set drivers [dict create]
         foreach buffer $tree_buffers {
-            if {[dict exists $branch [[lindex $buffer 1] getName]]} {
-                lappend candidates $buffer
+            tree_arrival [lindex $buffer 0] [lindex $buffer 2]
+        }
+        foreach entry $::rru_bank_clock_pins {
+            set bank_name [lindex $entry 0]
+            set iterm [[$block findInst $bank_name] findITerm clk]
+            set target [expr {[dict get $bank_targets $bank_name] - $early - [dict get $lags $bank_name]}]
+            set branch [dict get $bank_branches $bank_name]
+            set candidates {}
+            foreach buffer $tree_buffers {
+                if {[dict exists $branch [[lindex $buffer 1] getName]]} {
+                    lappend candidates $buffer
+                }
             }
-        }
-        set best [pick_tree_net $iterm $target $candidates $reach]
-        if {$best eq ""} {
-            utl::warn FLW 30 "cts: no tree net of the drivers' branch within $reach um of $bank_name/clk"
-            set best [pick_tree_net $iterm $target $tree_buffers $reach]
-        }
-        if {$best eq ""} {
-            utl::error FLW 22 "cts: no core_clk tree buffer within $reach um of $bank_name/clk"
-        }
-        lassign $best cost net arrival
-        dict set drivers $bank_name $arrival
-        if {[$iterm getNet] ne $net} {
-            if {[$iterm getNet] ne "NULL"} {
-                $iterm disconnect
+            set best [pick_tree_net $iterm $target $candidates $reach]
+            if {$best eq ""} {
+                utl::warn FLW 30 "cts: no tree net of the drivers' branch within $reach um of $bank_name/clk"
+                set best [pick_tree_net $iterm $target $tree_buffers $reach]
             }
-            $iterm connect $net
+            if {$best eq ""} {
+                utl::error FLW 22 "cts: no core_clk tree buffer within $reach um of $bank_name/clk"
+            }
+            lassign $best cost net arrival
+            dict set drivers $bank_name $arrival
+            if {[$iterm getNet] ne $net} {
+                if {[$iterm getNet] ne "NULL"} {
+                    $iterm disconnect
+                }
+                $iterm connect $net
+            }
+            utl::report [format "cts: round %d, %s/clk on %s, driver arrival %.1f ps" \
+                $round $bank_name [$net getName] $arrival]
         }
-        utl::report [format "cts: round %d, %s/clk on %s, driver arrival %.1f ps" \
-            $round $bank_name [$net getName] $arrival]
-    }
-    estimate_parasitics -placement
-    set ::tree_arrivals [dict create]
-    foreach entry $::rru_bank_clock_pins {
-        set bank_name [lindex $entry 0]
-        dict set lags $bank_name [expr {[slow_arrival [get_pins $bank_name/clk]] - [dict get $drivers $bank_name]}]
+        estimate_parasitics -placement
+        set ::tree_arrivals [dict create]
+        foreach entry $::rru_bank_clock_pins {
+            set bank_name [lindex $entry 0]
+            dict set lags $bank_name [expr {[slow_arrival [get_pins $bank_name/clk]] - [dict get $drivers $bank_name]}]
+        }
     }
 }
 
@@ -427,8 +431,12 @@ if {$spread_after > $spread_before} {
 # Clock trunk rule
 # --------------------------------------------------------------------------
 # With RRU_CLOCK_NDR set, the nets of the tree that feed only tree cells
-# (buffers, inverters, clock gates and macro clock pins) get double width
-# and spacing on the layers of RRU_CLOCK_NDR_LAYERS (M2 to M6 unless set).
+# (buffers, inverters, clock gates and macro clock pins) get double spacing
+# at the default width on the layers of RRU_CLOCK_NDR_LAYERS (M2 to M6
+# unless set). Double width is no legal width on M2 to M7 (the technology's
+# LEF58_WIDTHTABLE lists 0.024 um, then 0.12 um and up, on M5, and 0.032 um,
+# then 0.16 um and up, on M6 and M7); runs s13 and p4 routed it with
+# thousands of Rect Only violations that did not clear.
 # Leaf nets into the registers keep the default
 # rule, because they are short and their M1 pins are dense.
 if {[info exists ::env(RRU_CLOCK_NDR)] && $::env(RRU_CLOCK_NDR)} {
@@ -437,11 +445,11 @@ if {[info exists ::env(RRU_CLOCK_NDR)] && $::env(RRU_CLOCK_NDR)} {
     set spacings {}
     foreach name [expr {[info exists ::env(RRU_CLOCK_NDR_LAYERS)] ? $::env(RRU_CLOCK_NDR_LAYERS) : "M2 M3 M4 M5 M6"}] {
         set layer [$tech findLayer $name]
-        lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+        lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
         lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
     }
-    create_ndr -name clock_2w2s -width $widths -spacing $spacings
-    set rule [$block findNonDefaultRule clock_2w2s]
+    create_ndr -name clock_1w2s -width $widths -spacing $spacings
+    set rule [$block findNonDefaultRule clock_1w2s]
     set trunk 0
     set clock_nets [dict create]
     set front {}
@@ -480,7 +488,7 @@ if {[info exists ::env(RRU_CLOCK_NDR)] && $::env(RRU_CLOCK_NDR)} {
             incr trunk
         }
     }
-    utl::report "cts: clock_2w2s on $trunk trunk nets of [dict size $clock_nets] clock nets"
+    utl::report "cts: clock_1w2s on $trunk trunk nets of [dict size $clock_nets] clock nets"
 }
 
 # --------------------------------------------------------------------------
@@ -560,6 +568,9 @@ set repair_args [expr {[info exists ::env(RRU_CTS_REPAIR_ARGS)] ? $::env(RRU_CTS
 repair_timing_helper -max_buffer_percent 40 {*}$repair_args
 detailed_placement
 check_placement -verbose
+# Supplies of the tree's cells and of the repair's. Without this, run p5
+# reached sign-off with 2,128 supply pins on no net (its grid check).
+global_connect
 
 set changed 0
 dict for {name master} $clock_cells {

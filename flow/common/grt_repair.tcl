@@ -24,6 +24,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 foreach inst $held_gates {
     $inst setDoNotTouch 1
 }
+global_connect
 
 global_route -start_incremental
 detailed_placement
@@ -35,7 +36,7 @@ report_worst_slack -min -digits 1
 # Reset trunk nets back to signals (top only: rru_top/grt_layers.tcl)
 foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "reset_2w2s"} {
+    if {$rule ne "NULL" && [$rule getName] eq "reset_1w2s"} {
         $net setSigType SIGNAL
     }
 }

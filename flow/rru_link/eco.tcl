@@ -149,6 +149,9 @@ set slew_plan [eco_slew_plan $slew_limit]
 set planned [expr {[llength [dict get $slew_plan resize]] + [llength [dict get $slew_plan splits]]}]
 if {![llength $chosen] && ![llength $swapped] && !$planned} {
     utl::report "eco: nothing to change, the routed database is written unchanged"
+    # Supply pins of cells added after the last global_connect (run p5:
+    # 2,128 pins of tree and repair cells, which the grid check fails)
+    global_connect
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

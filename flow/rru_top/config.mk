@@ -126,16 +126,21 @@ export RRU_SCAN_CHAINS    = core_clk ring_clk
 export PRE_CTS_TCL        = $(RRU_ROOT)/flow/common/cts_prepare.tcl
 export RRU_BANK_MASTERS   = fakeram7_256x34 fakeram_256x64
 export RRU_BANK_COUNT     = 16
-# The tree above the leaves runs on M5 to M7 at double width and spacing
-# (grt_layers.tcl, cts_post.tcl), so its estimate is M6 at that rule. In LVT
-# with repeaters 100 um apart the tree reached the registers at a mean of
-# 379 ps at the slow corner, against 586 ps for RVT BUFx12 on the platform
-# spacing (estimates on run s12's placement).
+# The tree above the leaves runs on M6 and M7 at double spacing
+# (grt_layers.tcl, cts_post.tcl), so its estimate is M6. Run s14 let the
+# router take M5 as well: its trunk nets ran their vertical legs on M5
+# (5,887 um, against 29 um on M7), at 19.3 ohm/um where the tree had been
+# built for 5.9, and on the global routes single nets took 73 to 85 ps of
+# wire and slices 4 to 7 came 60 to 120 ps after slices 0 to 3, which the
+# placement estimate had put level. The rule no longer doubles the width,
+# which the layers do not allow (cts_post.tcl), so the estimate takes M6's
+# full resistance. In LVT with repeaters 100 um apart the tree reached the
+# registers at a mean of 379 ps at the slow corner, against 586 ps for RVT
+# BUFx12 on the platform spacing (estimates on run s12's placement, at the
+# halved resistance).
 export RRU_CLOCK_LAYER     = M6
-export RRU_CLOCK_LAYERS    = M5-M7
+export RRU_CLOCK_LAYERS    = M6-M7
 export RRU_CLOCK_NDR       = 1
-# M5 takes no double-width wires: run s13's detailed routing stood at 7,534
-# Rect Only violations on M5 after two iterations, as the partition's did.
 export RRU_CLOCK_NDR_LAYERS = M6 M7
 export RRU_CLOCK_GATE      = ICGx2_ASAP7_75t_L
 export RRU_GATE_AT_SINKS   = 1
@@ -160,6 +165,12 @@ export HOLD_SLACK_MARGIN  = 10
 # Header bank input paths missed setup with the banks clocked 40 ps early
 # (run s7), while their read paths kept over 350 ps.
 export RRU_BANK_CLOCK_EARLY ?= 0
+# Each bank gets a clock buffer of its own, hung on the drivers' branch
+# (bank_clock_buffers.tcl). Hung straight on tree nets within 40 um, run
+# s14 left four banks 71 to 122 ps off their drivers' mean; on run s14's
+# tree the buffers put all 16 within 12 ps (placement estimate).
+export RRU_BANK_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export RRU_BANK_CLOCK_REACH  = 150.0
 # Setup repair after the tree is bounded: in the first pass it ran 50
 # minutes without headway on paths that the RTL has since shortened.
 export RRU_CTS_REPAIR_ARGS = -repair_tns 20 -max_passes 10

@@ -24,7 +24,7 @@ if {[info exists ::env(RRU_CLOCK_LAYERS)]} {
 
 # Reset trunk layers
 # The router gives the clock range only to nets of the clock type, so the
-# nets of the reset trunks (reset_trunk.tcl, rule reset_2w2s) take that
+# nets of the reset trunks (reset_trunk.tcl, rule reset_1w2s) take that
 # type until grt_repair.tcl has routed them. Left as signals on run s12's
 # placement they went to M2 to M4 and reached the partition pins at 384.2
 # and 686.3 ps, against 198.9 and 310.7 ps on M5 and M6 (global routing
@@ -32,7 +32,7 @@ if {[info exists ::env(RRU_CLOCK_LAYERS)]} {
 set reset_nets 0
 foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "reset_2w2s"} {
+    if {$rule ne "NULL" && [$rule getName] eq "reset_1w2s"} {
         $net setSigType CLOCK
         incr reset_nets
     }

@@ -62,19 +62,20 @@ if {[llength $partitions] != 8} {
     utl::error FLW 61 "reset: expected eight partitions, found [llength $partitions]"
 }
 
-# Double width and spacing on the trunk layers, as for the clock trunk
+# Double spacing at the default width on the trunk layers, as for the clock
+# trunk (cts_post.tcl: double width is no legal width on these layers)
 set tech [[ord::get_db] getTech]
 set widths {}
 set spacings {}
 foreach name $::env(RRU_RESET_NDR_LAYERS) {
     set layer [$tech findLayer $name]
-    lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-set rule [$block findNonDefaultRule reset_2w2s]
+set rule [$block findNonDefaultRule reset_1w2s]
 if {$rule eq "NULL"} {
-    create_ndr -name reset_2w2s -width $widths -spacing $spacings
-    set rule [$block findNonDefaultRule reset_2w2s]
+    create_ndr -name reset_1w2s -width $widths -spacing $spacings
+    set rule [$block findNonDefaultRule reset_1w2s]
 }
 
 # --------------------------------------------------------------------------
