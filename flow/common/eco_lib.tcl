@@ -29,7 +29,7 @@ proc eco_read_design {} {
             }
             set divider [lindex [exec grep -m1 DIVIDER $path] 1]
             sta::set_path_divider $divider
-            read_spef -corner $corner $path
+            read_spef -corner $corner [eco_spef_names $path]
             sta::set_path_divider /
         }
         utl::report "eco: parasitics of $::env(RRU_ECO_SPEF_DIR)"
@@ -43,6 +43,50 @@ proc eco_read_design {} {
     set ::clock_tree_built 1
     read_sdc $::env(RRU_SDC_FILE)
     set_propagated_clock [all_clocks]
+}
+
+# The sign-off extraction names the tree cells that the tree builder named
+# after a gate inside a module (clkbuf_leaf_2_u_rx_fifo\/_2573_ in the
+# database) without the escape, and read_spef then takes the slash for a
+# hierarchy divider and drops the net (run p5: over 1,000 STA-1648
+# warnings, and setup read -17.2 ps in the round against -3.2 ps in
+# sign-off). The name map of a copy gets the escapes back for every name
+# that the database holds only in its escaped form; the copy is read in
+# the file's place.
+proc eco_spef_names {path} {
+    set block [ord::get_db_block]
+    set escaped [dict create]
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        set name [$object getName]
+        if {[string first "\\/" $name] >= 0} {
+            dict set escaped [string map [list "\\/" /] $name] $name
+        }
+    }
+    if {![dict size $escaped]} {
+        return $path
+    }
+    set copy [file join $::env(OBJECTS_DIR) eco_names_[file tail $path]]
+    set in [open $path]
+    set out [open $copy w]
+    set fixed 0
+    set in_map 0
+    while {[gets $in line] >= 0} {
+        if {$line eq "*NAME_MAP"} {
+            set in_map 1
+        } elseif {$in_map && [regexp {^\*[A-Z]} $line]} {
+            puts $out $line
+            break
+        } elseif {$in_map && [regexp {^(\*[0-9]+) (\S+)$} $line -> index name] && [dict exists $escaped $name]} {
+            set line "$index [dict get $escaped $name]"
+            incr fixed
+        }
+        puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    utl::report "eco: [file tail $path]: $fixed names given their escapes back"
+    return $copy
 }
 
 # Pins of each signal net, to find the nets that the change touches. The
@@ -83,6 +127,70 @@ proc timing_pin {iterm} {
         utl::error FLW 93 "eco: no timing pin for $name"
     }
     return $pin
+}
+
+# --------------------------------------------------------------------------
+# Setup by threshold swaps
+# --------------------------------------------------------------------------
+# The kit's three threshold flavours of a cell share one layout, so a swap
+# to a faster flavour changes no wire and needs no routing. Each round
+# takes the paths under the margin at SS and swaps their logic cells one
+# flavour faster (RVT to LVT, LVT to SLVT); flops, hold cells and the clock
+# network stay. A round that takes FF hold below the floor is undone.
+# Returns the number of swaps kept.
+proc eco_vt_setup {margin hold_floor {rounds 4}} {
+    set db [ord::get_db]
+    set kept 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+            -group_path_count 1000 -endpoint_path_count 1]
+        if {![llength $paths]} break
+        set worst [get_property [lindex $paths 0] slack]
+        set swaps {}
+        set seen [dict create]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set cell [get_cells -of_objects $pin]
+                set inst [sta::sta_to_db_inst $cell]
+                if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} continue
+                dict set seen [$inst getName] 1
+                set master [$inst getMaster]
+                set name [$master getName]
+                if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock] ||
+                        [regexp {^(HB|ICG|DFF|SDF|DHL|DLL)} $name]} continue
+                if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
+                    set faster [$db findMaster ${base}_ASAP7_75t_L]
+                } elseif {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+                    set faster [$db findMaster ${base}_ASAP7_75t_SL]
+                } else {
+                    continue
+                }
+                if {$faster eq "NULL"} continue
+                lappend swaps [list $inst $master]
+                $inst swapMaster $faster
+            }
+        }
+        if {![llength $swaps]} break
+        set hold [sta::worst_slack_cmd min]
+        foreach corner_name {fast} {
+            set hold_paths [find_timing_paths -path_delay min -corner $corner_name]
+            set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
+        }
+        set after [get_property [lindex [find_timing_paths -path_delay max -corner slow] 0] slack]
+        if {$hold < $hold_floor} {
+            foreach swap $swaps {
+                lassign $swap inst master
+                $inst swapMaster $master
+            }
+            utl::report [format "eco: threshold round %d undone: %d swaps took FF hold to %.1f ps" $round [llength $swaps] $hold]
+            break
+        }
+        incr kept [llength $swaps]
+        utl::report [format "eco: threshold round %d: %d paths under %.1f ps (worst %.1f), %d cells one flavour faster, worst now %.1f ps, FF hold %.1f ps" \
+            $round [llength $paths] $margin $worst [llength $swaps] $after $hold]
+    }
+    return $kept
 }
 
 # --------------------------------------------------------------------------

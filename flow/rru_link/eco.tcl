@@ -146,9 +146,17 @@ set slew_plan [eco_slew_plan $slew_limit]
 # still ends on a database of its own. The script runs at the top level of
 # the session (the flow's 'run' target), where 'return' is an error, so the
 # two cases are the branches of one 'if'.
+# Setup that is left is taken back by threshold swaps, which move no wire
+# (run p5: -3.2 ps at SS on 22 endpoints in sign-off). The margin covers
+# the difference between this session's two-corner reference and
+# sign-off's.
+set vt_margin [expr {[info exists ::env(RRU_ECO_VT_MARGIN)] ? $::env(RRU_ECO_VT_MARGIN) : 15.0}]
+set vt_swaps [eco_vt_setup $vt_margin $hold_floor]
+utl::report "eco: $vt_swaps threshold swaps"
+
 set planned [expr {[llength [dict get $slew_plan resize]] + [llength [dict get $slew_plan splits]]}]
 if {![llength $chosen] && ![llength $swapped] && !$planned} {
-    utl::report "eco: nothing to change, the routed database is written unchanged"
+    utl::report "eco: no wire to change, the routed database is written with $vt_swaps threshold swaps"
     # Supply pins of cells added after the last global_connect (run p5:
     # 2,128 pins of tree and repair cells, which the grid check fails)
     global_connect
