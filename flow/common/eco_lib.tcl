@@ -141,6 +141,8 @@ proc timing_pin {iterm} {
 proc eco_vt_setup {margin hold_floor {rounds 4}} {
     set db [ord::get_db]
     set kept 0
+    set hold_paths [find_timing_paths -path_delay min -corner fast]
+    set hold_before [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
     for {set round 1} {$round <= $rounds} {incr round} {
         set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin \
             -group_path_count 1000 -endpoint_path_count 1]
@@ -172,13 +174,12 @@ proc eco_vt_setup {margin hold_floor {rounds 4}} {
             }
         }
         if {![llength $swaps]} break
-        set hold [sta::worst_slack_cmd min]
-        foreach corner_name {fast} {
-            set hold_paths [find_timing_paths -path_delay min -corner $corner_name]
-            set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
-        }
+        set hold_paths [find_timing_paths -path_delay min -corner fast]
+        set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
         set after [get_property [lindex [find_timing_paths -path_delay max -corner slow] 0] slack]
-        if {$hold < $hold_floor} {
+        # A round may not take FF hold below the floor, nor lower it where
+        # it already stood below
+        if {$hold < $hold_floor && $hold < $hold_before - 0.5} {
             foreach swap $swaps {
                 lassign $swap inst master
                 $inst swapMaster $master
@@ -186,11 +187,100 @@ proc eco_vt_setup {margin hold_floor {rounds 4}} {
             utl::report [format "eco: threshold round %d undone: %d swaps took FF hold to %.1f ps" $round [llength $swaps] $hold]
             break
         }
+        set hold_before [expr {min($hold_before, $hold)}]
         incr kept [llength $swaps]
         utl::report [format "eco: threshold round %d: %d paths under %.1f ps (worst %.1f), %d cells one flavour faster, worst now %.1f ps, FF hold %.1f ps" \
             $round [llength $paths] $margin $worst [llength $swaps] $after $hold]
     }
     return $kept
+}
+
+# --------------------------------------------------------------------------
+# Clock slew at the registers by a clone of the leaf driver
+# --------------------------------------------------------------------------
+# A leaf net whose registers stand far apart breaks the register clock
+# slew limit (run p5: one leaf buffer, BUFx16f, the strongest of its kind,
+# drove 18 registers spread over 60 um, 69.8 ps at TT against 60 ps). Its
+# driver is cloned at the same level of the tree: the clone takes the same
+# input nets, stands at the centre of the half of the loads that lie
+# farther from the driver along the net's longer side, and drives that
+# half, so that no register gains a stage. Register clock pins over
+# limit (ps, at SS) name the nets. Returns the number of clones.
+proc eco_clock_clone {limit} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set net [[$inst findITerm [get_name [$pin port]]] getNet]
+        dict set nets [$net getName] [expr {max($slew, [expr {[dict exists $nets [$net getName]] ? [dict get $nets [$net getName]] : 0}])}]
+    }
+    set clones 0
+    dict for {net_name slew} $nets {
+        set net [$block findNet $net_name]
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] < 2} {
+            utl::warn FLW 94 "eco: clock net $net_name at [format %.1f $slew] ps has no driver or one load, left"
+            continue
+        }
+        set source [$driver getInst]
+        lassign [$source getLocation] driver_x driver_y
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+            ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+        set origin [expr {$axis == 0 ? $driver_x : $driver_y}]
+        set ranked {}
+        foreach iterm $loads {
+            set location [[$iterm getInst] getLocation]
+            lappend ranked [list [expr {abs([lindex $location $axis] - $origin)}] $iterm]
+        }
+        set ranked [lsort -real -index 0 $ranked]
+        set far [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
+        incr clones
+        set clone [odb::dbInst_create $block [$source getMaster] eco_clock_clone_$clones]
+        set clone_net [odb::dbNet_create $block eco_clock_clone_net_$clones]
+        $clone_net setSigType CLOCK
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+        $clone setPlacementStatus PLACED
+        $clone setDoNotTouch [$source isDoNotTouch]
+        utl::report [format "eco: clock net %s at %.1f ps: %s cloned as %s for %d of its %d loads" \
+            $net_name $slew [$source getName] [$clone getName] [llength $far] [llength $loads]]
+    }
+    if {$clones} {
+        global_connect
+    }
+    return $clones
 }
 
 # --------------------------------------------------------------------------

@@ -154,7 +154,14 @@ set vt_margin [expr {[info exists ::env(RRU_ECO_VT_MARGIN)] ? $::env(RRU_ECO_VT_
 set vt_swaps [eco_vt_setup $vt_margin $hold_floor]
 utl::report "eco: $vt_swaps threshold swaps"
 
-set planned [expr {[llength [dict get $slew_plan resize]] + [llength [dict get $slew_plan splits]]}]
+# Register clock slew: sign-off holds register clock pins to 60 ps at TT;
+# the round loads SS and FF only, and takes 70 ps at SS (the top's round
+# uses the same figure).
+set clock_slew_limit [expr {[info exists ::env(RRU_ECO_CLOCK_SLEW)] ? $::env(RRU_ECO_CLOCK_SLEW) : 70.0}]
+set clock_clones [eco_clock_clone $clock_slew_limit]
+utl::report "eco: $clock_clones clock leaf clones"
+
+set planned [expr {[llength [dict get $slew_plan resize]] + [llength [dict get $slew_plan splits]] + $clock_clones}]
 if {![llength $chosen] && ![llength $swapped] && !$planned} {
     utl::report "eco: no wire to change, the routed database is written with $vt_swaps threshold swaps"
     # Supply pins of cells added after the last global_connect (run p5:
@@ -171,5 +178,10 @@ if {![llength $chosen] && ![llength $swapped] && !$planned} {
     }
     set changes [eco_slew_apply $slew_plan]
     utl::report "eco: $changes slew changes"
-    eco_route_and_write $before
+    # Run p4's round, routing the touched nets alone, stopped on DRT-1231
+    # and then stood at 1,608 violations through twelve iterations; the
+    # partition's whole routing takes about 30 minutes, so the round routes
+    # every net again from the new global routes unless RRU_ECO_SCOPE says
+    # otherwise.
+    eco_route_and_write $before [expr {[info exists ::env(RRU_ECO_SCOPE)] ? $::env(RRU_ECO_SCOPE) : "all"}]
 }
