@@ -19,6 +19,19 @@ if {$bank_buffer_master eq "NULL"} {
     utl::error FLW 31 "cts: no cell $::env(RRU_BANK_CLOCK_BUFFER) for the bank clocks"
 }
 set bank_reach [expr {[info exists ::env(RRU_BANK_CLOCK_REACH)] ? $::env(RRU_BANK_CLOCK_REACH) : 150.0}]
+# RRU_BANK_CLOCK_OFFSETS gives a bank kind its own offset, as pairs of
+# master and ps before the drivers' mean (negative: after it); other banks
+# take RRU_BANK_CLOCK_EARLY.
+set bank_offsets [expr {[info exists ::env(RRU_BANK_CLOCK_OFFSETS)] ? $::env(RRU_BANK_CLOCK_OFFSETS) : {}}]
+proc bank_offset {bank_name offsets default} {
+    set master [[[[ord::get_db_block] findInst $bank_name] getMaster] getName]
+    foreach {name offset} $offsets {
+        if {$name eq $master} {
+            return $offset
+        }
+    }
+    return $default
+}
 
 # One buffer and net for each bank
 set bank_buffers [dict create]
@@ -90,7 +103,7 @@ foreach round {1 2 3} {
     foreach entry $::rru_bank_clock_pins {
         set bank_name [lindex $entry 0]
         set clock_iterm [[$block findInst $bank_name] findITerm clk]
-        set target [expr {[dict get $bank_targets $bank_name] - $early}]
+        set target [expr {[dict get $bank_targets $bank_name] - [bank_offset $bank_name $bank_offsets $early]}]
         set branch [dict get $bank_branches $bank_name]
         set on_branch {}
         foreach tree_entry $tree_buffers {

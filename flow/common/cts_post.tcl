@@ -556,10 +556,18 @@ proc clock_network_cells {} {
     return $found
 }
 set clock_cells [clock_network_cells]
-foreach name [dict keys $clock_cells] {
+# The clock gates stay free: setup repair buffers their enables, and on run
+# s15 it stopped with ODB-0370 when it met a held gate's ENA pin. A gate
+# that the repair resizes is put back to its cell below.
+set gate_cells 0
+dict for {name master} $clock_cells {
+    if {[string match ICG* $master]} {
+        incr gate_cells
+        continue
+    }
     set_dont_touch [get_cells $name]
 }
-utl::report "cts: [dict size $clock_cells] clock network cells held for repair"
+utl::report "cts: [expr {[dict size $clock_cells] - $gate_cells}] clock network cells held for repair, $gate_cells clock gates free"
 
 # The PHY receive inputs are timed at the pin, so each needs the whole
 # rx_clk insertion as hold delay, which takes more buffers than the
@@ -573,6 +581,18 @@ check_placement -verbose
 global_connect
 
 set changed 0
+set gates_back 0
+dict for {name master} $clock_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [string match ICG* $master] && [[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr gates_back
+    }
+}
+if {$gates_back} {
+    utl::report "cts: $gates_back clock gates resized by repair put back to their cells"
+    detailed_placement
+}
 dict for {name master} $clock_cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {

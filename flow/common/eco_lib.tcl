@@ -141,11 +141,11 @@ proc timing_pin {iterm} {
 proc eco_vt_setup {margin hold_floor {rounds 4}} {
     set db [ord::get_db]
     set kept 0
-    set hold_paths [find_timing_paths -path_delay min -corner fast]
+    set hold_paths [find_timing_paths -path_delay min -corner fast -sort_by_slack]
     set hold_before [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
     for {set round 1} {$round <= $rounds} {incr round} {
         set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin \
-            -group_path_count 1000 -endpoint_path_count 1]
+            -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
         if {![llength $paths]} break
         set worst [get_property [lindex $paths 0] slack]
         set swaps {}
@@ -174,9 +174,9 @@ proc eco_vt_setup {margin hold_floor {rounds 4}} {
             }
         }
         if {![llength $swaps]} break
-        set hold_paths [find_timing_paths -path_delay min -corner fast]
+        set hold_paths [find_timing_paths -path_delay min -corner fast -sort_by_slack]
         set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
-        set after [get_property [lindex [find_timing_paths -path_delay max -corner slow] 0] slack]
+        set after [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
         # A round may not take FF hold below the floor, nor lower it where
         # it already stood below
         if {$hold < $hold_floor && $hold < $hold_before - 0.5} {

@@ -170,6 +170,14 @@ export RRU_BANK_CLOCK_EARLY ?= 0
 # s14 left four banks 71 to 122 ps off their drivers' mean; on run s14's
 # tree the buffers put all 16 within 12 ps (placement estimate).
 export RRU_BANK_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# Offsets from the bank paths' slack after run s15's tree, banks on their
+# drivers' mean (ps, SS setup / FF hold, before repair): header banks
+# (fakeram_256x64) missed setup into the bank by 67 to 113 ps with over
+# 540 ps left on their read paths, so they are clocked 40 ps after their
+# drivers; tag banks (fakeram7_256x34) missed hold into the bank at FF by
+# 19 to 67 ps with over 160 ps of setup left, so they are clocked 20 ps
+# before.
+export RRU_BANK_CLOCK_OFFSETS = fakeram_256x64 -40 fakeram7_256x34 20
 export RRU_BANK_CLOCK_REACH  = 150.0
 # Setup repair after the tree is bounded: in the first pass it ran 50
 # minutes without headway on paths that the RTL has since shortened.
