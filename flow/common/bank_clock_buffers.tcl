@@ -52,7 +52,7 @@ foreach entry $::rru_bank_clock_pins {
     dict set bank_corrections $bank_name 0.0
     incr index
 }
-global_connect
+source [file join [file dirname [info script]] supply_connect.tcl]
 
 # Tree nets within reach of a bank pin, as lists of predicted error, net,
 # driver, distance and predicted arrival, best first

@@ -576,9 +576,8 @@ set repair_args [expr {[info exists ::env(RRU_CTS_REPAIR_ARGS)] ? $::env(RRU_CTS
 repair_timing_helper -max_buffer_percent 40 {*}$repair_args
 detailed_placement
 check_placement -verbose
-# Supplies of the tree's cells and of the repair's. Without this, run p5
-# reached sign-off with 2,128 supply pins on no net (its grid check).
-global_connect
+# Supplies of the tree's cells and of the repair's, the held ones too
+source [file join [file dirname [info script]] supply_connect.tcl]
 
 set changed 0
 set gates_back 0

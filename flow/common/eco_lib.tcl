@@ -6,6 +6,8 @@
 # writes 6_1_fill.odb, from which the flow's own final report and GDS steps
 # rebuild 6_final.
 
+set ::rru_common_dir [file dirname [file normalize [info script]]]
+
 # --------------------------------------------------------------------------
 # Database, parasitics and constraints
 # --------------------------------------------------------------------------
@@ -278,7 +280,7 @@ proc eco_clock_clone {limit} {
             $net_name $slew [$source getName] [$clone getName] [llength $far] [llength $loads]]
     }
     if {$clones} {
-        global_connect
+        source [file join $::rru_common_dir supply_connect.tcl]
     }
     return $clones
 }
@@ -549,7 +551,7 @@ proc eco_route_and_write {before {scope touched}} {
         }
     }
     filler_placement $::env(FILL_CELLS)
-    global_connect
+    source [file join $::rru_common_dir supply_connect.tcl]
     check_placement
 
     estimate_parasitics -global_routing

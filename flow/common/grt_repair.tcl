@@ -24,7 +24,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 foreach inst $held_gates {
     $inst setDoNotTouch 1
 }
-global_connect
+source [file join [file dirname [info script]] supply_connect.tcl]
 
 global_route -start_incremental
 detailed_placement

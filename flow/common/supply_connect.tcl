@@ -1,7 +1,44 @@
 # ==========================================================================
 # supply_connect.tcl -- supply pins of cells added since the grid
 # ==========================================================================
-# Buffers and resized cells from placement and repair come without supply
-# connections, which the grid's rules give them again.
+# Buffers and resized cells from placement, the tree and repair come
+# without supply connections, which the grid's rules give them again.
+# global_connect passes over cells held dont_touch without a word, and the
+# tree step holds every clock buffer: run p5 reached sign-off with 2,130
+# supply pins on no net, all of held tree cells (its grid and drop checks
+# failed). The hold is lifted for the connection and set again. Sourced as
+# a hook (POST_GLOBAL_PLACE_TCL) and by the tree, global-route and ECO
+# scripts.
 
-global_connect
+proc rru_supply_connect {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isDoNotTouch]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend held $inst
+                $inst setDoNotTouch 0
+                break
+            }
+        }
+    }
+    global_connect
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        utl::warn FLW 95 "supply: $open supply pins on no net after global_connect"
+    } else {
+        utl::report "supply: every supply pin on its net ([llength $held] held cells connected)"
+    }
+}
+
+rru_supply_connect

@@ -164,9 +164,9 @@ utl::report "eco: $clock_clones clock leaf clones"
 set planned [expr {[llength [dict get $slew_plan resize]] + [llength [dict get $slew_plan splits]] + $clock_clones}]
 if {![llength $chosen] && ![llength $swapped] && !$planned} {
     utl::report "eco: no wire to change, the routed database is written with $vt_swaps threshold swaps"
-    # Supply pins of cells added after the last global_connect (run p5:
-    # 2,128 pins of tree and repair cells, which the grid check fails)
-    global_connect
+    # Supply pins of cells added after the last connection (run p5: 2,128
+    # pins of held tree cells, which the grid check fails)
+    source [file join $::rru_common_dir supply_connect.tcl]
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

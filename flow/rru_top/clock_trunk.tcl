@@ -166,4 +166,4 @@ while {$target - $register_mean > $step / 2.0 && $::chain_count < $::env(RRU_CHA
 }
 utl::report [format "trunk: %d chain buffers, top registers at %.1f ps against %.1f ps" \
     $::chain_count $register_mean $target]
-global_connect
+source [file join [file dirname [info script]] .. common supply_connect.tcl]
