@@ -52,3 +52,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-26-rru_link-pass4,rru_link,final,,,,0,0,6145,eae89af,run p4 routed: insertion 257.0 ps and skew 44.1 ps at SS (31.2 ps FF); banks 56.9 and 52.7 ps early; hold buffers 3.74%; sign-off subset passes slack clocks placement; slew 0.353 ns on 62 tx scan-enable pins; ECO round stopped on DRT-1231
 2026-12-26-rru_top-pass6,rru_top,cts,-0.083,,-0.005,,,,858963a,run s14 (fresh placement on run s5g's views) with reset trunks and gates at their registers: partition pins 216 to 219 ps and top registers 591 ps (estimate); 2839 hold buffers; register spread 121 ps after the trim
 2026-12-26-rru_top-pass6,rru_top,grt,-0.248,,-0.254,0,,,858963a,run s14 global routing: no overflow; slew repair 123 buffers on 88 nets; setup -248 ps and hold -254 ps on the global routes against -83 and -5 ps after the tree, cause not yet traced
+2026-12-26-rru_link-pass5,rru_link,route,,,,0,0,6147,c4ec397,run p5 make layout-rru_link from an empty build folder with 20% slew and capacitance margins: 13711 to 0 violations in 2001 s; electrical passes; setup -3.2 ps on 22 endpoints; 2128 supply pins of held tree cells open; one register clock pin at 69.8 ps at TT
+2026-12-26-rru_link-pass5,rru_link,eco,0.0059,,0.0062,0,0,6147,b27fd0e,round eco4: 36 threshold swaps and one leaf clone then every net routed again from new global routes (13707 to 0 violations); sign-off passes all but grid and ir
+2026-12-26-rru_link-pass5,rru_link,signoff,0.0226,,0.0062,0,0,6147,efb9631,round eco5: supply pins of 1065 held cells connected and 28 threshold swaps without routing; SIGNOFF PASS (28 checks) recorded; insertion 260.3 ps; skew 54.6 ps SS and 32.7 ps FF; hold buffers 3.75%; SLVT 18.37%
