@@ -126,22 +126,28 @@ export RRU_SCAN_CHAINS    = core_clk ring_clk
 export PRE_CTS_TCL        = $(RRU_ROOT)/flow/common/cts_prepare.tcl
 export RRU_BANK_MASTERS   = fakeram7_256x34 fakeram_256x64
 export RRU_BANK_COUNT     = 16
-# The tree above the leaves runs on M6 and M7 at double spacing
-# (grt_layers.tcl, cts_post.tcl), so its estimate is M6. Run s14 let the
-# router take M5 as well: its trunk nets ran their vertical legs on M5
-# (5,887 um, against 29 um on M7), at 19.3 ohm/um where the tree had been
-# built for 5.9, and on the global routes single nets took 73 to 85 ps of
-# wire and slices 4 to 7 came 60 to 120 ps after slices 0 to 3, which the
-# placement estimate had put level. The rule no longer doubles the width,
-# which the layers do not allow (cts_post.tcl), so the estimate takes M6's
-# full resistance. In LVT with repeaters 100 um apart the tree reached the
+# The tree above the leaves runs on M5 to M7 at double spacing
+# (grt_layers.tcl, cts_post.tcl), and its estimate is M6. Run s14 ran its
+# trunk nets' vertical legs on M5 (5,887 um, against 29 um on M7) outside
+# the rule, at 19.3 ohm/um where the tree had been built for 5.9, and on
+# the global routes single nets took 73 to 85 ps of wire and slices 4 to 7
+# came 60 to 120 ps after slices 0 to 3, which the placement estimate had
+# put level. The rule no longer doubles the width, which the layers do not
+# allow (cts_post.tcl), so it covers M5 as well and the estimate takes
+# M6's full resistance. Held to M6 and M7 alone (run s15), the tree nets
+# kept the global router in its overflow iterations, with single clock
+# nets at a usage of 200 against capacities of 16 to 21 in one gcell. In LVT with repeaters 100 um apart the tree reached the
 # registers at a mean of 379 ps at the slow corner, against 586 ps for RVT
 # BUFx12 on the platform spacing (estimates on run s12's placement, at the
 # halved resistance).
 export RRU_CLOCK_LAYER     = M6
-export RRU_CLOCK_LAYERS    = M6-M7
-export RRU_CLOCK_NDR       = 1
-export RRU_CLOCK_NDR_LAYERS = M6 M7
+# The tree's own rule stays off: at the default width with double spacing
+# on M6 and M7 (run s15) it kept the global router in its overflow
+# iterations with M5 to M7 too, 282 gcells showing one clock net of the
+# rule at a usage of 200. The tree builder's own rules (CTS_NDR_*) stay.
+export RRU_CLOCK_LAYERS    = M5-M7
+export RRU_CLOCK_NDR       = 0
+export RRU_CLOCK_NDR_LAYERS = M5 M6 M7
 export RRU_CLOCK_GATE      = ICGx2_ASAP7_75t_L
 export RRU_GATE_AT_SINKS   = 1
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \

@@ -22,6 +22,22 @@ if {[info exists ::env(RRU_CLOCK_LAYERS)]} {
     utl::report "grt: clock nets above the leaves on $::env(RRU_CLOCK_LAYERS)"
 }
 
+# A database whose tree carries the rule clock_1w2s (cts_post.tcl) is
+# routed without it when RRU_CLOCK_NDR is off
+if {![info exists ::env(RRU_CLOCK_NDR)] || !$::env(RRU_CLOCK_NDR)} {
+    set freed 0
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_1w2s"} {
+            $net setNonDefaultRule NULL
+            incr freed
+        }
+    }
+    if {$freed} {
+        utl::report "grt: clock_1w2s taken off $freed tree nets (RRU_CLOCK_NDR off)"
+    }
+}
+
 # Reset trunk layers
 # The router gives the clock range only to nets of the clock type, so the
 # nets of the reset trunks (reset_trunk.tcl, rule reset_1w2s) take that

@@ -15,19 +15,16 @@ The picture shows the routed top of run s11, drawn from its database by
 `make pictures`: the eight partitions along the south edge, each slice's
 tag and header banks and logic above them, the ordering window (`u_window`)
 in the middle and the core_clk trunk in red. The partition of run s5g is in
-runs/rru_link-route.png.
+runs/rru_link-route.png (run p5's picture is not drawn yet).
 
-The design is **not signed off**. The partition `rru_link` was signed off
-on its earlier outline: `signoff run` on run s5g ended `SIGNOFF PASS` in
-both modes (28 checks, recorded in `runs/signoff.csv`), but its die is
-1.977:1, not twice as tall as wide, and its core_clk insertion is 391.7 ps
-against 350 ps. Run p4 (flow of commit eae89af and later, same RTL) lays
-the partition out on a die of exactly 2:1 (86.94 x 173.88 um) with an LVT
-tree and routes it without violations: insertion 257.0 ps and skew 44.1 ps
-at SS, banks 56.9 and 52.7 ps early, and a sign-off subset passes slack and
-clocks in both modes. Its slew misses on 62 scan-enable pins wait for its
-ECO round, which stopped on pins without an access point, so run p4 is
-not signed off yet (runs/2026-12-26-rru_link-pass4.rst).
+The design is **not signed off**: the partition is, the top is not. The
+partition `rru_link` is signed off on its 2:1 outline: `signoff run` on
+run p5 (round eco5, flow of commit efb9631, RTL of commit 49b8264) ended
+`SIGNOFF PASS` in both modes (28 checks, recorded in `runs/signoff.csv`),
+on a die of 86.94 x 173.88 um with core_clk insertion 260.3 ps and skew
+54.6 ps at SS (runs/2026-12-26-rru_link-pass5.rst). That result came from
+the flow and two ECO rounds; `make layout-rru_link` with the present
+scripts runs one round and has not been run end to end since.
 
 The top `rru_top` was routed to GDS without router violations in runs s7,
 s9, s10 and s11. The recorded full sign-off run is run s10's (`SIGNOFF
@@ -68,20 +65,20 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Benches | all runs pass | partition 12 of 12, top 12 of 12 (32 items; the top's twelve runs take 14.38 s and 113,134 ns simulated, against 18.41 s and 124,954 ns before, within the 15 s budget) | `signoff --only bench`, commit 02efeb1 |
 | Coverage, partition | 90% of lines and branches | 98.9% lines, 98.7% branches | `signoff`, run s5 |
 | Mutants, partition | 85% (control 70%) | 90% (95%) | `signoff`, run s5 |
-| core_clk setup at SS, `rru_link`, signed off | met | +0.002 ns at SS | `signoff run`, run s5g |
-| Hold, `rru_link`, signed off | met | +0.005 ns at FF, met at SS, TT and FF in both modes | `signoff run`, run s5g |
-| Other sign-off checks, `rru_link` | pass | all 28 checks pass, `SIGNOFF PASS` | `signoff run --record`, run s5g |
-| IR drop, `rru_link` | 0.5% | 0.42% (own M6 supply pins as sources) | `signoff run`, run s5g |
-| Hold buffers, `rru_link` | under 8% of cell area | run p4: 3.74%; run s5g: 4.36% | `make check-cells-rru_link`, runs p4 and s5g |
-| SLVT share, `rru_link` | at most 32% of cells | run p4: 18.43%; run s5g: 17.7% | `make check-cells-rru_link`, runs p4 and s5g |
-| core_clk skew, `rru_link` | at most 80 ps | run p4 routed: 44.1 ps SS, 31.2 ps FF; run s5g: 75.4 ps SS, 49.2 ps FF | `make check-clock-rru_link`, runs p4 and s5g |
-| core_clk insertion, `rru_link` | 350 ps | run p4 routed: 257.0 ps at SS (flow extraction), not yet signed off; run s5g: 391.7 ps, open | `make check-clock-rru_link`, runs p4 and s5g |
-| Retry bank clock offsets | at most 60 ps, listed | run p4 routed: 56.9 and 52.7 ps early at SS, input setup +22.2 and +19.8 ps at SS, hold +43.4 and +50.8 ps at FF; run s5g: 20.2 and 17.8 ps | `make check-clock-rru_link`, runs p4 and s5g |
-| Partition utilization and outline | 54% at the floorplan, twice as tall as wide | run p4: 53.95% at the floorplan, 86.94 x 173.88 um, exactly 2:1, 15,117 um2; run s5g: 87.277 x 172.554 um (1.977:1), open | `make check-floorplan-rru_link`, run p4 (commit eae89af); `signoff`, run s5g |
-| Deliberate clock offsets | at most 60 ps, listed | retry banks 20.2 and 17.8 ps early at SS (run s5g); top banks -72.4 to +55.3 ps (run s11), open | `make clock-offsets-rru_link`, `make clock-offsets-rru_top` |
-| Scan chains, partition | every chain shifts | 4 chains pass at gate level | `make scan-shift-rru_link`, run s5g |
+| core_clk setup at SS, `rru_link`, signed off | met | +0.023 ns at SS | `signoff run`, run p5 (eco5) |
+| Hold, `rru_link`, signed off | met | +0.006 ns at FF, met at SS, TT and FF in both modes | `signoff run`, run p5 (eco5) |
+| Other sign-off checks, `rru_link` | pass | all 28 checks pass, `SIGNOFF PASS` | `signoff run --record`, run p5 (eco5) |
+| IR drop, `rru_link` | 0.5% | 0.43% VDD, 0.43% VSS (own M6 supply pins as sources) | `signoff run`, run p5 (eco5) |
+| Hold buffers, `rru_link` | under 8% of cell area | 3.75% | `make check-cells-rru_link`, run p5 (eco5) |
+| SLVT share, `rru_link` | at most 32% of cells | 18.37% | `make check-cells-rru_link`, run p5 (eco5) |
+| core_clk skew, `rru_link` | at most 80 ps | 54.6 ps SS, 32.7 ps FF | `make check-clock-rru_link`, run p5 (eco5) |
+| core_clk insertion, `rru_link` | 350 ps | 260.3 ps at SS, 152.9 ps at FF | `make check-clock-rru_link`, run p5 (eco5) |
+| Retry bank clock offsets | at most 60 ps, listed | 47.3 and 56.0 ps early at SS, input setup +22.6 and +33.0 ps at SS, hold +30.6 and +41.8 ps at FF | `make check-clock-rru_link`, run p5 (eco5) |
+| Partition utilization and outline | 54% at the floorplan, twice as tall as wide | 53.95% at the floorplan, 86.94 x 173.88 um, exactly 2:1, 15,117 um2 | `make check-floorplan-rru_link`, run p4 (same outline script); `signoff run`, run p5 (eco5) |
+| Deliberate clock offsets | at most 60 ps, listed | retry banks 47.3 and 56.0 ps early at SS, 23.3 and 31.6 ps at FF (run p5, table in runs/rru_link_clock_offsets.rst); top banks -72.4 to +55.3 ps (run s11), open | `make clock-offsets-rru_link`, run p5 (eco5); `make clock-offsets-rru_top`, run s11 |
+| Scan chains, partition | every chain shifts | 4 chains pass at gate level | `make scan-shift-rru_link`, run p5 (eco5) |
 | Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level | `make scan-shift-rru_top`, runs s7 and s10 |
-| Reset, four-state | no control output X | pass, partition (run s5g); pass, top (synthesized netlists of run s10: 25 control outputs known within 7.33 ns) | `make reset-sim-*` |
+| Reset, four-state | no control output X | pass, partition (run p5); pass, top (synthesized netlists of run s10: 25 control outputs known within 7.33 ns) | `make reset-sim-*` |
 | Gate simulation, `rru_top` | the bench passes on both netlists | pass on the synthesized and final netlists of run s11 (RTL of bf6d163, with the ingress retrain fix); runs s9 and s10 (RTL of a87b627) failed the retrain run at `+seed=3` | `signoff --only gatesim`, run s11; `signoff run`, runs s9 and s10 |
 | Benches, top, against mutants | 85% (control 70%) | 90% (95%) on the RTL of 858963a (bf6d163: 86.7%, 90%), the same on the benches of commit 02efeb1; the check takes 1,390 s at three jobs (1,461 s before) | `signoff --only mutants`, commits 858963a and 02efeb1 |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | run s12 (RTL of 858963a, window query in three cycles): -0.014 ns (run s11, two-cycle query: -0.106 ns) | `make timing-rru_top`, runs s11 and s12 |
@@ -96,14 +93,14 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, tried again under sign-off 1.6d); slew up to 0.459 ns on 15 to 42 pins (run s10), open | `signoff --only electrical`, run s10; `make check-floorplan-rru_top`, run s9 |
 | Flat timing across levels | met | run s11, func: setup -0.226 ns at SS, hold -0.014 ns at SS and -0.044 ns at FF; shift: setup met, the same hold misses, every register timed; raw resets up to 226.4 ps over their 500 ps bound into u_link4 to u_link7 (run s10: -0.281, -0.039, -0.027), open | `make flat-timing`, runs s10 and s11 |
 
-The recorded partition run (run s5g) ended `SIGNOFF PASS`. The reference
-was reached by three ECO rounds (s5e and s5f with the earlier script on the
-flow's extraction, s5g with the present one on the sign-off extraction).
-`make layout-rru_link` runs one round of the present script on a fresh
-routed database. Run p4 ran it from an empty build folder through
-placement, the tree and global routing; its detailed routing was ended by
-the out-of-memory killer in the fourth iteration, so the round, the views
-and the sign-off of the 2:1 outline are still to come.
+The recorded partition run (run p5, round eco5) ended `SIGNOFF PASS`. It
+was reached by the flow and two ECO rounds on the sign-off extraction:
+eco4 (threshold swaps, a clone of one clock leaf driver, every net routed
+again) and eco5 (supply pins of held tree cells connected, threshold
+swaps, no routing). `make layout-rru_link` runs one round of the present
+script, which does both, on a fresh routed database; it has not been run
+end to end with the present scripts, so its one-round figures are not yet
+measured (runs/2026-12-26-rru_link-pass5.rst).
 
 The top's full runs on runs s9 and s10 took about 90 minutes each (run
 s7's took about 4.5 hours, most of it in the timing audit); run s10's
