@@ -87,3 +87,113 @@ model fitted over three rounds. On run s14's tree (session of its own
 from ``4_1_pre_repair.odb``) the model came to 27.8 ps plus 0.89 ps per um
 of wire, and the 16 banks stood -11.8 to +10.7 ps from their drivers'
 mean.
+
+4 Run s15
+=========
+
+Run s15 takes run s14's synthesized netlist and floorplan (the partition's
+LEF of run p5 is the same file as run p4's but for its date). Placement
+used run p4's views; the tree and later steps use run p5's (``eco``, slow
+maximum clock tree path 269.0 ps; the signed-off ``eco5`` reads 267.7 ps).
+
+Placement, with the reset trunks at the default width and double spacing:
+
+.. code-block:: text
+
+   reset: core_rst_n reaches the partition pins within 228.1 ps against 325.0 ps
+   reset: ring_rst_n reaches the partition pins within 234.3 ps against 325.0 ps
+
+(run s14, at the halved resistance: 179.9 and 196.8 ps).
+
+The tree (placement estimate at M6's full resistance):
+
+.. code-block:: text
+
+   trunk: partition insertion 269.0 ps at the slow corner
+   trunk: partition pins 243.0 to 245.7 ps, their registers at 513.3 ps; top registers at 403.9 ps
+   trunk: 2 chain buffers, top registers at 508.8 ps against 513.3 ps
+   cts: skew trim over 403 groups, register mean 508.8 ps, spread 140.5 ps
+   cts: skew trim moved 46, spread now 92.5 ps
+   [INFO RSZ-0032] Inserted 1161 hold buffers.
+   worst slack max -75.3
+   worst slack min -45.5
+
+The partition pins meet the plan's 245 ps and the whole insertion (513 ps
+to the registers) lies inside its 595 ps. The first attempt of the step
+stopped in setup repair, which met a held clock gate's enable
+(``ODB-0370 Attempt to disconnect term ENA of dont_touch instance``); the
+gates are now left free for the repair and put back to their cells if it
+resizes them (it resized none).
+
+Bank clocks. On the first attempt, with every bank at its drivers' mean,
+the header banks missed setup into the bank by 67 to 113 ps at SS with
+540 ps or more left on their read paths, and the tag banks hold into the
+bank at FF by 19 to 67 ps with 160 ps or more of setup left. The header
+banks are now clocked 40 ps after their drivers and the tag banks 20 ps
+before (``RRU_BANK_CLOCK_OFFSETS``). The second attempt placed the header
+banks 35 to 56 ps after their drivers but one, slice 7's at 78.4 ps, over
+the 60 ps bound, and the tag banks 8 to 35 ps before. After repair the
+header banks still miss setup into the bank (-7.7 to -73.5 ps at SS) and
+hold (-6 to -46 ps at FF) at once, on different pins (``addr_in`` and
+``ce_in`` for setup, ``wd_in`` for hold); the tag banks meet setup and
+miss hold by up to 9 ps.
+
+Global routing. Held to M6 and M7, the tree nets kept the router in its
+overflow iterations (section 2's report of usage 200 in single gcells,
+282 of them); with M5 to M7 and the tree's rule still on, the same. With
+the rule taken off (``RRU_CLOCK_NDR = 0``; the tree builder's own rules
+stay) the router needed three extra iterations and ended without
+overflow, 15.07% of the resources used. The repair on the global routes
+found 26 slew violations, resized 5 cells and added 19 buffers.
+
+Mean clock arrival by module on the global routes (slow corner, ps;
+after the tree the estimate had every module at 509 ps within the 92.5
+ps spread):
+
+===========================  ===========  ===========
+Group                        Mean         Range
+===========================  ===========  ===========
+slices 0 to 3 (by module)    566 to 604   529 to 618
+slices 4 to 7 (by module)    588 to 646   570 to 660
+ordering window (2,211)      609.3        578 to 656
+top registers (96)           609.1        579 to 635
+===========================  ===========  ===========
+
+Run s14 had these groups at 737 to 861 ps on its global routes. The rise
+of about 90 ps over the tree's estimate is the vertical legs on M5 at
+19.3 ohm/um against the estimate's M6 at 11.9.
+
+Worst paths on the global routes (session of its own, constraints read
+after the estimate so that the mean-arrival reference is taken on the
+global routes):
+
+.. code-block:: text
+
+   setup  g_slice[3].u_tag_pipe/u_header_bank/u_ram/ce_in        -148.5
+   setup  g_slice[2].u_tag_pipe/u_header_bank/u_ram/addr_in[7]   -135.1
+   setup  g_slice[5].u_ingress/whole_if_pass_q/D                 -115.6
+   setup  u_window/query_valid_q[0]/D                            -115.0
+   setup  g_slice[0].u_egress/overflow/D                         -114.6
+   setup  g_slice[6].u_ingress/_3282_/ENA (ICGx2)                -102.7
+   hold   g_slice[7].u_egress/in_data[28]/D                       -79.2
+   hold   g_slice[5].u_egress/in_data[133]/D                      -78.0
+   setup TNS -18,309 ps
+
+The header banks' inputs lead setup; hold is the partitions' response
+data into the egress input registers of slices 5 and 7, whose clocks came
+later than the partitions' on the global routes.
+
+The two worst classes on the global routes carry hold buffers of the
+tree step that the global routes no longer ask for. Header bank 3's
+``ce_in`` misses setup by 148.5 ps behind a 173 ps HB4xp67 that the tree
+step's hold repair put there, when the bank stood 40 ps after its drivers
+in the estimate; on the global routes the launching ingress register is
+clocked at 634 ps and the bank at 573 ps, so the bank now comes first.
+``whole_if_pass_q`` misses by 115.6 ps behind a 120 ps HB4xp67 at its
+launching register. The tree's estimate took one wire for both
+directions (M6), while the router runs the vertical legs on M5 at 19.3
+ohm/um, and the branches differ in their share of vertical wire. The
+estimate now takes M6 for horizontal and M5 for vertical wires
+(``RRU_CLOCK_LAYER_V``, ``set_wire_rc -h_* -v_*``), so that the tree is
+balanced and the hold repaired on the wires the router will use. That
+setting was made after run s15's tree and is not yet tried.

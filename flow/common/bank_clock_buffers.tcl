@@ -57,16 +57,9 @@ source [file join [file dirname [info script]] supply_connect.tcl]
 # Tree nets within reach of a bank pin, as lists of predicted error, net,
 # driver, distance and predicted arrival, best first
 proc bank_candidates {clock_iterm buffers target stage_base stage_per_um reach} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [$clock_iterm getAvgXY] found pin_x pin_y
     set found {}
-    foreach entry $buffers {
-        lassign $entry inst net mterm
-        lassign [$inst getLocation] x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance > $reach} continue
-        set arrival [tree_arrival $inst $mterm]
-        if {$arrival eq ""} continue
+    foreach candidate [tree_nets_near $clock_iterm $buffers $reach] {
+        lassign $candidate inst net distance arrival
         set predicted [expr {$arrival + $stage_base + $stage_per_um * $distance}]
         lappend found [list [expr {abs($predicted - $target)}] $net $inst $distance $predicted]
     }

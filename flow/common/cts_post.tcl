@@ -97,12 +97,12 @@ while {[llength $front]} {
 }
 utl::report "cts: core_clk tree has [llength $tree_buffers] buffers, register mean [format %.1f $register_mean] ps"
 
-# Nearest tree buffer output to a target driver arrival, as a list of cost,
-# net and arrival
-proc pick_tree_net {iterm target buffers reach} {
+# Tree buffers within reach (um) of a pin, as lists of buffer, net,
+# distance and output arrival
+proc tree_nets_near {iterm buffers reach} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
+    set near {}
     foreach buffer $buffers {
         lassign $buffer inst net mterm
         lassign [$inst getLocation] x y
@@ -110,6 +110,17 @@ proc pick_tree_net {iterm target buffers reach} {
         if {$distance > $reach} continue
         set arrival [tree_arrival $inst $mterm]
         if {$arrival eq ""} continue
+        lappend near [list $inst $net $distance $arrival]
+    }
+    return $near
+}
+
+# Nearest tree buffer output to a target driver arrival, as a list of cost,
+# net and arrival
+proc pick_tree_net {iterm target buffers reach} {
+    set best ""
+    foreach candidate [tree_nets_near $iterm $buffers $reach] {
+        lassign $candidate inst net distance arrival
         set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $net $arrival]

@@ -208,20 +208,37 @@ proc eco_vt_setup {margin hold_floor {rounds 4}} {
 # farther from the driver along the net's longer side, and drives that
 # half, so that no register gains a stage. Register clock pins over
 # limit (ps, at SS) name the nets. Returns the number of clones.
-proc eco_clock_clone {limit} {
-    set block [ord::get_db_block]
-    set nets [dict create]
+# Register clock pins (not of blocks) whose slew exceeds limit (ps), as
+# lists of the pin's iterm and its slew
+proc clock_slew_pins {limit} {
+    set found {}
     foreach pin [sta::all_registers -clock_pins] {
         set slew [get_property $pin slew_max]
         if {$slew eq "" || $slew <= $limit} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {[[$inst getMaster] isBlock]} continue
-        set net [[$inst findITerm [get_name [$pin port]]] getNet]
-        dict set nets [$net getName] [expr {max($slew, [expr {[dict exists $nets [$net getName]] ? [dict get $nets [$net getName]] : 0}])}]
+        lappend found [list [$inst findITerm [get_name [$pin port]]] $slew]
+    }
+    return $found
+}
+
+proc eco_clock_clone {limit} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    # Keyed by name, holding the net itself: findNet does not take back
+    # every name that getName gives (escaped slashes)
+    foreach entry [clock_slew_pins $limit] {
+        lassign $entry iterm slew
+        set net [$iterm getNet]
+        set name [$net getName]
+        if {[dict exists $nets $name]} {
+            set slew [expr {max($slew, [lindex [dict get $nets $name] 1])}]
+        }
+        dict set nets $name [list $net $slew]
     }
     set clones 0
-    dict for {net_name slew} $nets {
-        set net [$block findNet $net_name]
+    dict for {net_name entry} $nets {
+        lassign $entry net slew
         set driver ""
         set loads {}
         foreach iterm [$net getITerms] {
@@ -255,8 +272,14 @@ proc eco_clock_clone {limit} {
         set ranked [lsort -real -index 0 $ranked]
         set far [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
         incr clones
-        set clone [odb::dbInst_create $block [$source getMaster] eco_clock_clone_$clones]
-        set clone_net [odb::dbNet_create $block eco_clock_clone_net_$clones]
+        # Names unused so far, since a round may run on an earlier round's
+        # database
+        set index $clones
+        while {[$block findInst eco_clock_clone_$index] ne "NULL" || [$block findNet eco_clock_clone_net_$index] ne "NULL"} {
+            incr index
+        }
+        set clone [odb::dbInst_create $block [$source getMaster] eco_clock_clone_$index]
+        set clone_net [odb::dbNet_create $block eco_clock_clone_net_$index]
         $clone_net setSigType CLOCK
         foreach iterm [$source getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {

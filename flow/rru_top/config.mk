@@ -141,6 +141,7 @@ export RRU_BANK_COUNT     = 16
 # BUFx12 on the platform spacing (estimates on run s12's placement, at the
 # halved resistance).
 export RRU_CLOCK_LAYER     = M6
+export RRU_CLOCK_LAYER_V   = M5
 # The tree's own rule stays off: at the default width with double spacing
 # on M6 and M7 (run s15) it kept the global router in its overflow
 # iterations with M5 to M7 too, 282 gcells showing one clock net of the

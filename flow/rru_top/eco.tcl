@@ -177,12 +177,8 @@ set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP
 
 proc clock_slew_drivers {limit} {
     set drivers [dict create]
-    foreach pin [sta::all_registers -clock_pins] {
-        set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= $limit} continue
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[[$inst getMaster] isBlock]} continue
-        set iterm [$inst findITerm [get_name [$pin port]]]
+    foreach entry [clock_slew_pins $limit] {
+        lassign $entry iterm slew
         foreach candidate [[$iterm getNet] getITerms] {
             if {[$candidate isOutputSignal]} {
                 set name [[$candidate getInst] getName]

@@ -22,19 +22,27 @@ if {[info exists ::env(RRU_CLOCK_LAYERS)]} {
     utl::report "grt: clock nets above the leaves on $::env(RRU_CLOCK_LAYERS)"
 }
 
+# Nets that carry the non-default rule of the given name
+proc rule_nets {name} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $name} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
 # A database whose tree carries the rule clock_1w2s (cts_post.tcl) is
 # routed without it when RRU_CLOCK_NDR is off
 if {![info exists ::env(RRU_CLOCK_NDR)] || !$::env(RRU_CLOCK_NDR)} {
-    set freed 0
-    foreach net [[ord::get_db_block] getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL" && [$rule getName] eq "clock_1w2s"} {
-            $net setNonDefaultRule NULL
-            incr freed
-        }
+    set freed [rule_nets clock_1w2s]
+    foreach net $freed {
+        $net setNonDefaultRule NULL
     }
-    if {$freed} {
-        utl::report "grt: clock_1w2s taken off $freed tree nets (RRU_CLOCK_NDR off)"
+    if {[llength $freed]} {
+        utl::report "grt: clock_1w2s taken off [llength $freed] tree nets (RRU_CLOCK_NDR off)"
     }
 }
 
@@ -45,14 +53,10 @@ if {![info exists ::env(RRU_CLOCK_NDR)] || !$::env(RRU_CLOCK_NDR)} {
 # placement they went to M2 to M4 and reached the partition pins at 384.2
 # and 686.3 ps, against 198.9 and 310.7 ps on M5 and M6 (global routing
 # estimate).
-set reset_nets 0
-foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "reset_1w2s"} {
-        $net setSigType CLOCK
-        incr reset_nets
-    }
+set reset_nets [rule_nets reset_1w2s]
+foreach net $reset_nets {
+    $net setSigType CLOCK
 }
-if {$reset_nets} {
-    utl::report "grt: $reset_nets reset trunk nets routed as clock nets"
+if {[llength $reset_nets]} {
+    utl::report "grt: [llength $reset_nets] reset trunk nets routed as clock nets"
 }
