@@ -164,3 +164,13 @@ run s15 built its tree; the LEF is the same file but for its date.
   reference of a two-corner session) was not checked further.
 - The clock slew item passed on ``eco4`` and ``eco5`` after the leaf clone;
   the check at TT was not run inside the round, which loads SS and FF only.
+
+6 Replay bound on the final netlist
+===================================
+
+The sign-off run's gate simulation ran the partition bench's twelve runs
+on the synthesized and on the final netlist of ``eco5`` (24 items, each
+from four initial states), among them ``test=replay`` and ``test=full``,
+which fail a first replayed flit later than seven cycles after the
+registered retry request or a full-buffer replay longer than 256 cycles.
+All 24 passed.

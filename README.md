@@ -14,8 +14,8 @@ eight times, and a top level `rru_top`.
 The picture shows the routed top of run s11, drawn from its database by
 `make pictures`: the eight partitions along the south edge, each slice's
 tag and header banks and logic above them, the ordering window (`u_window`)
-in the middle and the core_clk trunk in red. The partition of run s5g is in
-runs/rru_link-route.png (run p5's picture is not drawn yet).
+in the middle and the core_clk trunk in red. The partition of run p5 (round eco5) is in
+runs/rru_link-route.png.
 
 The design is **not signed off**: the partition is, the top is not. The
 partition `rru_link` is signed off on its 2:1 outline: `signoff run` on
