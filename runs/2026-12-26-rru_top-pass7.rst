@@ -197,3 +197,86 @@ estimate now takes M6 for horizontal and M5 for vertical wires
 (``RRU_CLOCK_LAYER_V``, ``set_wire_rc -h_* -v_*``), so that the tree is
 balanced and the hold repaired on the wires the router will use. That
 setting was made after run s15's tree and is not yet tried.
+
+5 Run s15 routed
+================
+
+Detailed routing at twelve threads, alone on the machine but for the tree
+and global routing of run s16 at three threads, took 65 min 41 s (peak
+21.2 GB). It went 53,024 violations after the first pass, 10,120, 8,196,
+..., 4, 4, 0, with no Rect Only violation on any layer; run s13, with the
+double-width rule, had stood at 7,534 Rect Only on M5 after two
+iterations. The final report and GDS took another seven minutes. The
+picture (runs/rru_top-route.png, ``make picture-route-rru_top
+VIEWS_TOP_VARIANT=s15``) shows the partition trunk and the register tree's
+upper nets in red.
+
+``signoff run signoff/rru_top.toml -D variant=s15 -D link_variant=p5
+--only placement,parasitics,slack,electrical`` (10 min; ``link_variant``
+is the signed-off partition round eco5):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        31 of 39 items passed
+     setup/func/SS   -0.15063 ns, g_slice[3].u_ingress/p_data[19] to
+                     g_slice[3].u_tag_pipe/u_header_bank/u_ram/ce_in; 279 of 47620 endpoints
+     output_setup    -0.037139 ns, g_slice[5].u_egress/buffer_count[1] to up5_rsp_data[235]; 337 of 4170
+     hold/func/SS    -0.040199 ns, u_link5/rsp_data[235] to g_slice[5].u_egress/in_data[235]; 455 endpoints
+     hold/func/TT    -0.063717 ns; 1427 endpoints
+     hold/func/FF    -0.07891 ns, u_link6/rsp_data[248] to g_slice[6].u_egress/in_data[248]; 2961 endpoints
+   OPEN  electrical   8 of 13 items passed
+     slew/func/SS    2 pins over, worst u_ring_node/_243_/Y 0.3448 ns
+     slew/func/FF    25 pins over, worst u_window/_17799_/A2 0.3431 ns
+     port_buffers    4128 ports meet logic with no buffer or pad between (the PHY data ports)
+   figures: cell_area_um2=15174 setup_slack_ns=-0.15063 hold_slack_ns=-0.07891
+
+The clock check on the same database and the flow's extraction
+(``make check-clock-rru_top CHECK_VARIANT=s15``, partition of run p5, 19
+misses):
+
+.. code-block:: text
+
+   MISS  insertion at SS 604.9 ps (mean of 21147 registers), at most 595
+   info  insertion at FF 411.8 ps
+   info  skew of the top's own sinks at SS 143.5 ps (547.2 to 690.7 over 21163 sinks)
+   MISS  u_link0/core_clk at SS 277.0 ps, at most 245 (FF 198.5) ... u_link3 290.1 ps, u_link7 265.9 ps
+   MISS  skew across levels at SS 181.3 ps (509.4 to 690.7), at most 100
+   MISS  skew across levels at FF 143.7 ps (330.3 to 474.0), at most 100
+   MISS  boundary skew of u_link0..7 at FF 70.5 to 98.3 ps, at most 15
+
+``make check-cells-rru_top CHECK_VARIANT=s15``: 86,865 cells, 15,174.1
+um2; hold buffers 4.99% of cell area (limit 10%); SLVT 14.42% of cells.
+
+Against run s11, the last routed top (extracted): insertion 604.9 ps
+against 774.2 ps, partition pins 266 to 290 ps against 386 to 400 ps,
+skew across levels 181.3 ps against 144.0 ps at SS. The insertion now
+misses by 9.9 ps. The level skew grew because the top's own registers
+spread over 143.5 ps (the tree's estimate had 92.5 ps after the trim) and
+the partitions' registers start at 509 ps; the hold misses are that skew,
+the partitions' response data captured by egress registers clocked up to
+180 ps after the partitions' registers.
+
+6 Run s16, the two-direction estimate
+=====================================
+
+Run s16 takes run s15's placement and builds the tree again with the
+clock estimate at M6 for horizontal and M5 for vertical wires, on run p5's
+signed-off views (``eco5``):
+
+.. code-block:: text
+
+   trunk: 2 chain buffers, top registers at 512.7 ps against 514.1 ps
+   cts: skew trim moved 57, spread now 112.9 ps
+   [INFO RSZ-0032] Inserted 1565 hold buffers.
+   worst slack max -82.5   (run s15: -75.3)
+   worst slack min -62.9   (run s15: -45.5)
+
+Global routing: no overflow (15.18% used), 24 slew buffers, setup -178.7
+ps and hold -69.4 ps on the global routes (run s15: -148.5 and -79.2).
+The module means on the global routes lie at 565 to 625 ps (run s15: 566
+to 646), still about 90 ps after the tree's estimate. The two-direction
+estimate narrowed the spread of the module means by a quarter but did not
+move the whole; the cause of the common 90 ps is not found yet. Run s16
+was not routed.

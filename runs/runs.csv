@@ -55,3 +55,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-26-rru_link-pass5,rru_link,route,,,,0,0,6147,c4ec397,run p5 make layout-rru_link from an empty build folder with 20% slew and capacitance margins: 13711 to 0 violations in 2001 s; electrical passes; setup -3.2 ps on 22 endpoints; 2128 supply pins of held tree cells open; one register clock pin at 69.8 ps at TT
 2026-12-26-rru_link-pass5,rru_link,eco,0.0059,,0.0062,0,0,6147,b27fd0e,round eco4: 36 threshold swaps and one leaf clone then every net routed again from new global routes (13707 to 0 violations); sign-off passes all but grid and ir
 2026-12-26-rru_link-pass5,rru_link,signoff,0.0226,,0.0062,0,0,6147,efb9631,round eco5: supply pins of 1065 held cells connected and 28 threshold swaps without routing; SIGNOFF PASS (28 checks) recorded; insertion 260.3 ps; skew 54.6 ps SS and 32.7 ps FF; hold buffers 3.75%; SLVT 18.37%
+2026-12-26-rru_top-pass7,rru_top,cts,-0.075,,-0.046,,,,1ed1bce,run s15 on run p5's views: partition pins 243 to 246 ps and top registers 509 ps against 513 ps (estimate); 1161 hold buffers; banks on buffers of their own with header banks 40 ps late and tag banks 20 ps early
+2026-12-26-rru_top-pass7,rru_top,grt,-0.149,-18.309,-0.079,0,,,9783990,run s15 global routing with the tree rule off and clock nets on M5 to M7: no overflow; module means 566 to 646 ps against 509 ps estimated; header bank inputs lead setup
+2026-12-26-rru_top-pass7,rru_top,route,-0.151,-13.75,-0.079,0,0,15174,9783990,run s15 routed: 53024 to 0 violations in 66 min at 12 threads with no Rect Only; signoff subset: setup -0.151 ns SS; hold -0.079 ns FF on 2961 egress inputs; insertion 604.9 ps; partition pins 266 to 290 ps; level skew 181.3 ps SS; hold buffers 4.99%
+2026-12-26-rru_top-pass7,rru_top,grt,-0.179,,-0.069,0,,,f8fe591,run s16 (run s15 placement; clock estimate M6 horizontal and M5 vertical): 1565 hold buffers after the tree; module means 565 to 625 ps on the global routes; not routed
