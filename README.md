@@ -11,7 +11,7 @@ eight times, and a top level `rru_top`.
 
 ![rru_top routed](runs/rru_top-route.png)
 
-The picture shows the routed top of run s11, drawn from its database by
+The picture shows the routed top of run s15, drawn from its database by
 `make pictures`: the eight partitions along the south edge, each slice's
 tag and header banks and logic above them, the ordering window (`u_window`)
 in the middle and the core_clk trunk in red. The partition of run p5 (round eco5) is in
@@ -27,22 +27,21 @@ the flow and two ECO rounds; `make layout-rru_link` with the present
 scripts runs one round and has not been run end to end since.
 
 The top `rru_top` was routed to GDS without router violations in runs s7,
-s9, s10 and s11. The recorded full sign-off run is run s10's (`SIGNOFF
-OPEN`, 24 checks pass, every failing item on the pending list). Run s11
-(RTL of commit bf6d163) passes the gate simulation on both netlists and
-reads setup -0.223 ns on the two-cycle window query, which the RTL of
-commit 858963a answers in three cycles (-0.014 ns placed, run s12). Run
-s13 lays out that RTL on run s12's placement with a clock network rebuilt
-from measured stage delays (runs/2026-12-26-rru_top-pass6.rst): the
-partition pins at 274 ps and the top registers level with the partitions'
-registers at both corners (-41 ps at SS, -42 ps at FF, against 144 and
-103 ps on run s11), with 238 hold buffers against run s12's 2,420. Its
-detailed routing was stopped on 7,534 Rect Only violations of the
-double-width clock wires on M5, which now keep the platform's width, so
-the present RTL has no routed top yet. The
-top's synthesized netlist now passes the size check under the corrected
-planned size. The open items are listed in `signoff/pending` with their
-causes.
+s9, s10, s11 and s15. The recorded full sign-off run is run s10's
+(`SIGNOFF OPEN`, 24 checks pass, every failing item on the pending list).
+Run s15 (runs/2026-12-26-rru_top-pass7.rst) is the present RTL (commit
+858963a, window query in three cycles) on the rebuilt clock network and
+the signed-off partition of run p5: each bank has a clock buffer of its
+own on its drivers' branch, and the clock and reset rules no longer use
+the double width that the layers do not allow (runs s13 and p4 had stood
+at thousands of Rect Only violations). It routed without violations in
+66 minutes. Its sign-off subset (placement, parasitics, slack,
+electrical) reads setup -0.151 ns and hold -0.079 ns; the clock check
+reads the top registers at 604.9 ps (run s11: 774.2 ps), the partition
+pins at 266 to 290 ps (run s11: 386 to 400 ps) and skew across levels at
+181.3 ps at SS. It has no ECO round and no full sign-off yet. The top's
+synthesized netlist passes the size check under the corrected planned
+size. The open items are listed in `signoff/pending` with their causes.
 
 The RTL changes since the first full pass (commit 32a087b) are given with
 their reasons in doc/spec.rst, section 1.4. Later RTL changes need a
@@ -53,7 +52,7 @@ reason from a report, a review or a failing test, named in the commit.
 The table gives each target of the requirements against the latest
 measured figure, with the run or check that gave it. Runs s5 to s12 (s5g is the partition's reference; s10 carries the top's recorded full sign-off run and is its latest routed run; s11 and s12 are laid out from the later RTL) are
 described in runs/2026-12-25-rru_link-pass2.rst,
-runs/2026-12-25-rru_link-pass3.rst (s5g), runs/2026-12-26-rru_link-pass4.rst (p4), runs/2026-12-25-rru_top-pass1.rst
+runs/2026-12-25-rru_link-pass3.rst (s5g), runs/2026-12-26-rru_link-pass4.rst (p4), runs/2026-12-26-rru_link-pass5.rst (p5), runs/2026-12-26-rru_top-pass7.rst (s14 to s16), runs/2026-12-25-rru_top-pass1.rst
 runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s7's sign-off, s8, s9) and runs/2026-12-25-rru_top-pass4.rst (s9's sign-off, s10, the ECO round) and runs/2026-12-25-rru_top-pass5.rst (the retrain fault, s10f, s11, s12) and runs/2026-12-26-rru_top-pass6.rst (the clock structure, s13); the benches' open points, replay checks and test time are in runs/2026-12-26-bench-pass6.rst. Partition figures come from RTL commit
 49b8264, which equals the frozen RTL for the partition.
 
@@ -82,15 +81,15 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Gate simulation, `rru_top` | the bench passes on both netlists | pass on the synthesized and final netlists of run s11 (RTL of bf6d163, with the ingress retrain fix); runs s9 and s10 (RTL of a87b627) failed the retrain run at `+seed=3` | `signoff --only gatesim`, run s11; `signoff run`, runs s9 and s10 |
 | Benches, top, against mutants | 85% (control 70%) | 90% (95%) on the RTL of 858963a (bf6d163: 86.7%, 90%), the same on the benches of commit 02efeb1; the check takes 1,390 s at three jobs (1,461 s before) | `signoff --only mutants`, commits 858963a and 02efeb1 |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | run s12 (RTL of 858963a, window query in three cycles): -0.014 ns (run s11, two-cycle query: -0.106 ns) | `make timing-rru_top`, runs s11 and s12 |
-| core_clk setup and hold, `rru_top`, signed off | met | run s10: setup -0.281 ns at SS, output setup -0.046 ns, hold -0.038 ns at SS and -0.027 ns at FF (run s9: -0.293, -0.130, -0.187, -0.116), open | `signoff --only slack`, run s10; full run, run s9 |
-| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s13 after the tree (placement estimate): top registers at 672 ps SS and 415 ps FF, partition pins 274 and 166 ps, level skew -41 ps SS and -42 ps FF against the partition view of run s5g (399 ps); run s11 (extracted): 774 ps, 144.0 ps SS, 102.8 ps FF, partition pins 386 to 400 ps, open | own estimate on run s13 (runs/2026-12-26-rru_top-pass6.rst); `make check-clock-rru_top`, run s11 |
+| core_clk setup and hold, `rru_top`, signed off | met | run s15: setup -0.151 ns at SS, output setup -0.037 ns, hold -0.040 ns at SS and -0.079 ns at FF (run s10: -0.281, -0.046, -0.038, -0.027), open | `signoff --only slack`, runs s15 and s10 |
+| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s15 routed: top registers at 604.9 ps SS and 411.8 ps FF, partition pins 265.9 to 290.1 ps (plan 245 ps), skew across levels 181.3 ps SS and 143.7 ps FF, boundary skew 70.5 to 98.3 ps at FF; run s11: 774.2 ps, 144.0 ps SS, 102.8 ps FF, partition pins 386 to 400 ps, open | `make check-clock-rru_top`, runs s15 and s11 |
 | Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | run s10: 59.4 ps at SS (pass at TT and FF), 138.3 ps at TT on 148 window registers (run s9: 119.1 ps, 173.1 ps), open | `signoff run`, runs s9 and s10 |
-| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s10 final: 7.16%, 13.61% (run s7: 7.18%, 12.56%) | `make check-cells-rru_top`, runs s7 and s10 |
+| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s15 final: 4.99%, 14.42% (run s10: 7.16%, 13.61%) | `make check-cells-rru_top`, runs s15 and s10 |
 | Cells, `rru_top` | at most 1.5 times the planned 67,000 (specification, section 1.4) | 73,790 synthesized on the RTL of 858963a, pass | `signoff --only size`, run s13 |
 | Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
-| Top routing and GDS | no violations | 0 router violations in runs s7, s9, s10 and s11; `routing`, `lvs` and `drc` pass on runs s7 and s9 | `signoff run`, runs s7 and s9; flow, runs s10 and s11 |
+| Top routing and GDS | no violations | 0 router violations in runs s7, s9, s10, s11 and s15; `routing`, `lvs` and `drc` pass on runs s7 and s9 | `signoff run`, runs s7 and s9; flow, runs s10, s11 and s15 |
 | IR drop, `rru_top` | 2.5% | 1.27% VDD, 1.21% VSS (run s7: 9.63%, 5.32%) | `signoff --only ir`, run s9 |
-| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, tried again under sign-off 1.6d); slew up to 0.459 ns on 15 to 42 pins (run s10), open | `signoff --only electrical`, run s10; `make check-floorplan-rru_top`, run s9 |
+| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, tried again under sign-off 1.6d on run s15, still counted); slew up to 0.345 ns on 2 pins at SS and 25 at FF (run s15), open | `signoff --only electrical`, run s15; `make check-floorplan-rru_top`, run s9 |
 | Flat timing across levels | met | run s11, func: setup -0.226 ns at SS, hold -0.014 ns at SS and -0.044 ns at FF; shift: setup met, the same hold misses, every register timed; raw resets up to 226.4 ps over their 500 ps bound into u_link4 to u_link7 (run s10: -0.281, -0.039, -0.027), open | `make flat-timing`, runs s10 and s11 |
 
 The recorded partition run (run p5, round eco5) ended `SIGNOFF PASS`. It
