@@ -52,16 +52,18 @@ proc eco_read_design {} {
 # database) without the escape, and read_spef then takes the slash for a
 # hierarchy divider and drops the net (run p5: over 1,000 STA-1648
 # warnings, and setup read -17.2 ps in the round against -3.2 ps in
-# sign-off). The name map of a copy gets the escapes back for every name
-# that the database holds only in its escaped form; the copy is read in
-# the file's place.
+# sign-off). The extraction also escapes other characters that the
+# database leaves plain (g_slice\[2\]\.u_ingress at the top, run s15), so
+# names are compared with every backslash taken out. The name map of a
+# copy gets the database's form back for every name that the database
+# holds with an escaped slash; the copy is read in the file's place.
 proc eco_spef_names {path} {
     set block [ord::get_db_block]
     set escaped [dict create]
     foreach object [concat [$block getInsts] [$block getNets]] {
         set name [$object getName]
         if {[string first "\\/" $name] >= 0} {
-            dict set escaped [string map [list "\\/" /] $name] $name
+            dict set escaped [string map [list "\\" ""] $name] $name
         }
     }
     if {![dict size $escaped]} {
@@ -78,8 +80,9 @@ proc eco_spef_names {path} {
         } elseif {$in_map && [regexp {^\*[A-Z]} $line]} {
             puts $out $line
             break
-        } elseif {$in_map && [regexp {^(\*[0-9]+) (\S+)$} $line -> index name] && [dict exists $escaped $name]} {
-            set line "$index [dict get $escaped $name]"
+        } elseif {$in_map && [regexp {^(\*[0-9]+) (\S+)$} $line -> index name] &&
+                [dict exists $escaped [string map [list "\\" ""] $name]]} {
+            set line "$index [dict get $escaped [string map [list "\\" ""] $name]]"
             incr fixed
         }
         puts $out $line
