@@ -280,3 +280,28 @@ to 646), still about 90 ps after the tree's estimate. The two-direction
 estimate narrowed the spread of the module means by a quarter but did not
 move the whole; the cause of the common 90 ps is not found yet. Run s16
 was not routed.
+
+7 Run s15's ECO round
+=====================
+
+``make -f flow/flow.mk eco-rru_top ECO_FROM=s15 FLOW_VARIANT=s15e`` on
+the sign-off extraction of section 5, twelve threads. The round gave 404
+tree names their escapes back in the extraction's name map, yet still
+dropped tree nets of the slices whose names the extraction writes with an
+escaped dot (``clkbuf_leaf_6_g_slice\[2\]\.u_ingress/_1811_``); names are
+now compared with every backslash taken out (tested on the partition
+only). Its steps, in its own words:
+
+.. code-block:: text
+
+   eco: g_slice[4].u_ingress/_3268_ enable -57.1 -> 8.6 ps with 3 buffers (at most 16), launch 397.4 -> 320.6 ps, 21 registers
+   eco: g_slice[0].u_ingress/_3320_ enable -65.3 ps, its registers launch at -96.7 ps, left
+   eco: clock slew round 1, 0 drivers with register pins over 70.0 ps at SS
+   [INFO RSZ-0032] Inserted 3354 hold buffers.
+   eco: 13214 changed cells, 55983 cells within 1.0 um of them, 46426 more nets to route again
+   eco: 67647 nets to route again (touched)
+
+With 3,354 hold buffers for the egress inputs, the touched nets and
+their neighbours are most of the top's nets, so the round's routing is a
+whole routing in all but name. The cause of the hold misses is the level
+skew (section 5), which a new tree, not the round, has to take out.
