@@ -305,3 +305,10 @@ With 3,354 hold buffers for the egress inputs, the touched nets and
 their neighbours are most of the top's nets, so the round's routing is a
 whole routing in all but name. The cause of the hold misses is the level
 skew (section 5), which a new tree, not the round, has to take out.
+
+Detailed routing of the round (twelve threads) passed pin access without
+a DRT-1231 stop, which had ended run s10f's rounds three times. It went
+64,809 violations after the first pass and 7,608 after the first
+optimization iteration, and stood at 5,089 at 70% of the second at
+15:11, when this record was written. The round was still routing when
+the work stopped; it has no database, extraction or sign-off.
