@@ -59,4 +59,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-26-rru_top-pass7,rru_top,grt,-0.149,-18.309,-0.079,0,,,9783990,run s15 global routing with the tree rule off and clock nets on M5 to M7: no overflow; module means 566 to 646 ps against 509 ps estimated; header bank inputs lead setup
 2026-12-26-rru_top-pass7,rru_top,route,-0.151,-13.75,-0.079,0,0,15174,9783990,run s15 routed: 53024 to 0 violations in 66 min at 12 threads with no Rect Only; signoff subset: setup -0.151 ns SS; hold -0.079 ns FF on 2961 egress inputs; insertion 604.9 ps; partition pins 266 to 290 ps; level skew 181.3 ps SS; hold buffers 4.99%
 2026-12-26-rru_top-pass7,rru_top,grt,-0.179,,-0.069,0,,,f8fe591,run s16 (run s15 placement; clock estimate M6 horizontal and M5 vertical): 1565 hold buffers after the tree; module means 565 to 625 ps on the global routes; not routed
-2026-12-26-rru_top-pass7,rru_top,eco,,,,0,5089,,1d648a3,run s15e ECO round on run s15: 3354 hold buffers touched 67647 nets; detailed routing passed pin access without DRT-1231; 64809 then 7608 violations; still routing (5089 at 70% of the second iteration) when the work stopped
+2026-12-26-rru_top-pass7,rru_top,eco,,,,0,5089,,6042522,run s15e ECO round on run s15: 3354 hold buffers touched 67647 nets; detailed routing passed pin access without DRT-1231; 64809 then 7608 violations; still routing (5089 at 70% of the second iteration) when the work stopped
