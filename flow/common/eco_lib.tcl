@@ -52,21 +52,32 @@ proc eco_read_design {} {
 # database) without the escape, and read_spef then takes the slash for a
 # hierarchy divider and drops the net (run p5: over 1,000 STA-1648
 # warnings, and setup read -17.2 ps in the round against -3.2 ps in
-# sign-off). The extraction also escapes other characters that the
-# database leaves plain (g_slice\[2\]\.u_ingress at the top, run s15), so
-# names are compared with every backslash taken out. The name map of a
-# copy gets the database's form back for every name that the database
-# holds with an escaped slash; the copy is read in the file's place.
+# sign-off). At the top the names also hold escaped brackets
+# (clkbuf_leaf_7_g_slice\[2\].u_ingress\/_1811_), which read_spef did
+# not find with the escapes given back either (run s15t: over 1,000
+# warnings on the tree of the slices' clock gates). Every instance and net
+# whose name holds an escaped slash is renamed in the database with plain
+# characters (each of / [ ] . becomes _), and the name map of a copy of the
+# extraction gets the same names, compared with every backslash taken out;
+# the copy is read in the file's place.
+proc eco_plain_name {name} {
+    return [string map {/ __ [ _ ] _ . _} [string map [list "\\" ""] $name]]
+}
+
 proc eco_spef_names {path} {
     set block [ord::get_db_block]
-    set escaped [dict create]
-    foreach object [concat [$block getInsts] [$block getNets]] {
-        set name [$object getName]
-        if {[string first "\\/" $name] >= 0} {
-            dict set escaped [string map [list "\\" ""] $name] $name
+    if {![info exists ::eco_renamed]} {
+        set ::eco_renamed [dict create]
+        foreach object [concat [$block getInsts] [$block getNets]] {
+            set name [$object getName]
+            if {[string first "\\/" $name] < 0} continue
+            set plain [eco_plain_name $name]
+            $object rename $plain
+            dict set ::eco_renamed [string map [list "\\" ""] $name] $plain
         }
+        utl::report "eco: [dict size $::eco_renamed] instances and nets renamed with plain characters"
     }
-    if {![dict size $escaped]} {
+    if {![dict size $::eco_renamed]} {
         return $path
     }
     set copy [file join $::env(OBJECTS_DIR) eco_names_[file tail $path]]
@@ -81,8 +92,8 @@ proc eco_spef_names {path} {
             puts $out $line
             break
         } elseif {$in_map && [regexp {^(\*[0-9]+) (\S+)$} $line -> index name] &&
-                [dict exists $escaped [string map [list "\\" ""] $name]]} {
-            set line "$index [dict get $escaped [string map [list "\\" ""] $name]]"
+                [dict exists $::eco_renamed [string map [list "\\" ""] $name]]} {
+            set line "$index [dict get $::eco_renamed [string map [list "\\" ""] $name]]"
             incr fixed
         }
         puts $out $line
@@ -90,7 +101,7 @@ proc eco_spef_names {path} {
     fcopy $in $out
     close $in
     close $out
-    utl::report "eco: [file tail $path]: $fixed names given their escapes back"
+    utl::report "eco: [file tail $path]: $fixed names renamed as in the database"
     return $copy
 }
 

@@ -35,13 +35,8 @@ proc mean {values} {
 # --------------------------------------------------------------------------
 # Partition insertion from its timing view
 # --------------------------------------------------------------------------
-set handle [open $::env(RRU_LINK_SLOW_LIB)]
-set view [read $handle]
-close $handle
-if {![regexp {pin\("core_clk"\)(.*?)timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-        $view -> skipped link_insertion]} {
-    utl::error FLW 40 "trunk: no max_clock_tree_path for core_clk in $::env(RRU_LINK_SLOW_LIB)"
-}
+source [file join [file dirname [info script]] clock_trim.tcl]
+set link_insertion [link_view_insertion $::env(RRU_LINK_SLOW_LIB)]
 utl::report [format "trunk: partition insertion %.1f ps at the slow corner" $link_insertion]
 
 # --------------------------------------------------------------------------

@@ -35,6 +35,31 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # --------------------------------------------------------------------------
+# Register tree against the partitions
+# --------------------------------------------------------------------------
+# Run s15 routed read the top's registers at 604.9 ps at SS against the
+# partitions' registers at about 534 ps, where the placement estimate of
+# the tree step had put them level: on the same database the extraction
+# reads the register tree 20 to 46 ps later than the estimate, and the
+# partition trunk within 12 ps (clock path stage by stage, extraction
+# against estimate). The chain that holds the registers back is cut to the
+# extraction, and subtrees whose registers all stand more than
+# RRU_ECO_TRIM_MARGIN (ps) late or early move by one threshold flavour.
+source [file join [file dirname [info script]] clock_trim.tcl]
+set trim_target [link_register_target]
+trim_report routed $trim_target
+set chain_removed [trim_chain $trim_target]
+utl::report "eco: $chain_removed chain buffers taken out"
+set trim_margin [expr {[info exists ::env(RRU_ECO_TRIM_MARGIN)] ? $::env(RRU_ECO_TRIM_MARGIN) : 30.0}]
+set flavour_swaps [trim_flavours $trim_target $trim_margin]
+trim_report trimmed $trim_target
+# The port budgets' reference registers are chosen again
+read_sdc $::env(RRU_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# --------------------------------------------------------------------------
 # Slew
 # --------------------------------------------------------------------------
 set slew_limit [expr {[info exists ::env(RRU_ECO_SLEW)] ? $::env(RRU_ECO_SLEW) : 300.0}]
@@ -268,11 +293,17 @@ if {![info exists ::env(RRU_ECO_REPAIR)] || $::env(RRU_ECO_REPAIR)} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
     repair_timing -setup -setup_margin $setup_margin -max_passes 10 -repair_tns 20 -verbose
 }
-if {!$changes && !$skew_buffers && !$clock_swaps} {
+# Setup that is left is taken back by threshold swaps, which move no wire,
+# as in the partition's round
+set vt_margin  [expr {[info exists ::env(RRU_ECO_VT_MARGIN)] ? $::env(RRU_ECO_VT_MARGIN) : 15.0}]
+set hold_floor [expr {[info exists ::env(RRU_ECO_HOLD_FLOOR)] ? $::env(RRU_ECO_HOLD_FLOOR) : 0.0}]
+utl::report "eco: [eco_vt_setup $vt_margin $hold_floor] threshold swaps"
+if {!$changes && !$skew_buffers && !$clock_swaps && !$chain_removed && !$flavour_swaps} {
     utl::report "eco: no slew or clock change"
 }
 
-# Only the touched nets and those of the cells beside the changed ones are
-# routed again. RRU_ECO_SCOPE=all routes the whole top again, as the route
-# step does (about two hours at ten threads).
-eco_route_and_write $before [expr {[info exists ::env(RRU_ECO_SCOPE)] ? $::env(RRU_ECO_SCOPE) : "touched"}]
+# Every net is routed again from new global routes, as the route step does
+# (run s15: 66 minutes at twelve threads): run s15's round (s15e), routing
+# only the touched nets and their neighbours, touched 67,647 of them for
+# 3,354 hold buffers. RRU_ECO_SCOPE=touched routes those alone.
+eco_route_and_write $before [expr {[info exists ::env(RRU_ECO_SCOPE)] ? $::env(RRU_ECO_SCOPE) : "all"}]
