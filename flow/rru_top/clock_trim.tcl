@@ -115,9 +115,10 @@ proc trim_register_arrivals {sinks} {
 # is its output's arrival less that of the cell before it (the port at the
 # head of the chain), since the next cell takes over its wire to the same
 # loads. The loads move onto the buffer's input net; the net keeps its
-# extraction, which lacks the moved loads' wire until the next extraction.
-# Returns the number of buffers taken out.
-proc trim_chain {target} {
+# extraction, which lacks the moved loads' wire until the next extraction,
+# unless a refresh script given routes and estimates it again. Returns the
+# number of buffers taken out.
+proc trim_chain {target {refresh ""}} {
     set block [ord::get_db_block]
     set removed 0
     lassign [trim_tree] parents sinks
@@ -149,6 +150,9 @@ proc trim_chain {target} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output_net
         incr removed
+        if {$refresh ne ""} {
+            uplevel #0 $refresh
+        }
         lassign [trim_tree] parents sinks
         lassign [trim_figures [trim_register_arrivals $sinks]] mean
     }

@@ -69,6 +69,8 @@ export ADDER_MAP_FILE          =
 LINK_SIZE     := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(LINK_RESULTS)/rru_link.lef 2>/dev/null)
 LINK_WIDTH    := $(word 1,$(LINK_SIZE))
 LINK_HEIGHT   := $(word 2,$(LINK_SIZE))
+export RRU_LINK_WIDTH  = $(LINK_WIDTH)
+export RRU_LINK_HEIGHT = $(LINK_HEIGHT)
 export RRU_CHANNEL     = 9.0
 export RRU_SLICE       = 60.0
 export RRU_MARGIN      = 2.160
@@ -195,7 +197,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Routing
 # --------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(RRU_ROOT)/flow/common/grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_post.tcl
+# Subtrees of the register tree whose registers all stand more than this
+# (ps at SS) after or before the partitions' registers on the global routes
+# move by one threshold flavour (grt_post.tcl)
+export RRU_TRIM_MARGIN    = 30
 
 # --------------------------------------------------------------------------
 # Final report

@@ -39,6 +39,17 @@ if {[dict size $links] != 8} {
 set link_master [[$block findInst [dict get $links 0]] getMaster]
 set link_width  [microns [$link_master getWidth]]
 set link_height [microns [$link_master getHeight]]
+
+# The synthesis database keeps the partition abstract that was read when
+# it was written, and the floorplan step does not read the LEF again. Run
+# s15 was laid out on an older abstract (87.277 x 172.554 um) while its die
+# was sized from the present one (86.94 x 173.88 um), so its wires and
+# supply vias met the old pins.
+set lef_size [list $::env(RRU_LINK_WIDTH) $::env(RRU_LINK_HEIGHT)]
+if {abs($link_width - [lindex $lef_size 0]) > 1e-3 || abs($link_height - [lindex $lef_size 1]) > 1e-3} {
+    utl::error FLW 22 [format "floorplan: the database's partition abstract is %.3f x %.3f um, its LEF %s x %s um; write 1_synth.odb again" \
+        $link_width $link_height {*}$lef_size]
+}
 set grid  0.432
 set west  [expr {ceil([microns [$core xMin]] / $grid - 1e-6) * $grid}]
 set south [microns [$core yMin]]
