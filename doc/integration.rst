@@ -17,12 +17,13 @@ netlist instantiates ``rru_link`` as a cell, so gate-level simulation, LVS
 and flat timing of the chip need the partition's netlist and SPEF as well.
 
 Every figure below names the run that it comes from. The partition figures
-come from run s5g, which is signed off. The top figures come from run s11
-(RTL of commit bf6d163) or, where s11 was not measured, from run s10. The
-top is not signed off, and the release run will replace every top figure,
-because the RTL of commit 858963a (three-cycle window query, about 2,770
-more flops) has not been routed yet. The run records in ``runs/`` give the
-reports behind each run.
+come from run p5 (RTL of commit 49b8264, final ECO round eco5), which is
+signed off. The top figures come from run s15, the latest routed run of the
+top (RTL of commit 858963a, with the clock network of section 4.2), or from
+an earlier run where run s15 was not measured. The top is not signed off.
+An ECO round on run s15 (run s15t) is in progress. Its figures, and then
+those of the release run, will replace the top figures given here. The run
+records in ``runs/`` give the reports behind each run.
 
 2 Views
 =======
@@ -42,7 +43,7 @@ level are listed below.
 File                        Content
 ==========================  ===================================================================
 ``<level>.gds``             layout, the flow's final GDS
-``<level>.lef``             abstract; pins, and every occupied layer as an obstruction
+``<level>.lef``             abstract with pins, and every occupied layer as an obstruction
 ``<level>.v``               final netlist as the sign-off command exports it
 ``<level>_slow.lib``        timing model at SS, 0.63 V, 100 C
 ``<level>_typ.lib``         timing model at TT, 0.70 V, 25 C
@@ -68,12 +69,23 @@ and their source latency is zero, so the arcs include the level's own
 insertion delay. The top's models read the partition's models of the same
 corner.
 
-``make views VIEWS_LINK_VARIANT=s5g VIEWS_TOP_VARIANT=s11`` wrote all 22
-files in 43 minutes on two threads, 14 of them in the top's extraction.
-
 The retry, tag and header banks have no layout in the kit. Their cells in
 both GDS files are empty, and must be replaced by the memory's own layout
 at chip assembly.
+
+2.2 Views of the present runs
+-----------------------------
+
+The partition's views of run p5 were written from the database of round
+eco5 with ``make views-rru_link VIEWS_LINK_VARIANT=p5``. The target wrote
+all 11 files into ``build/views/rru_link`` in about 7 minutes on two
+threads.
+
+The top's views have not been written from run s15, whose database must
+first be laid out again on the partition's abstract of run p5 (section
+3.2). The last top views came from run s11 on the partition of run s5g
+(``make views VIEWS_LINK_VARIANT=s5g VIEWS_TOP_VARIANT=s11``, 22 files in
+43 minutes on two threads), so they do not hold the partition of run p5.
 
 3 Outline and pins
 ==================
