@@ -93,84 +93,112 @@ first be laid out again on the partition's abstract of run p5 (section
 3.1 Partition
 -------------
 
-The partition is 87.277 x 172.554 um (run s5g). It routes signals on M2 to
+The partition is 86.940 x 173.880 um, exactly twice as tall as wide, and
+its core lies 1.080 um inside the die (run p5). It routes signals on M2 to
 M6. Its signal pins are on M5 at the north and south edges and on M4 at the
-west and east edges. They are listed below, with the spacing between
-neighbouring pins of a group.
+west and east edges. They are listed below from the abstract of run p5,
+with spans as pin centres and the pitch between neighbouring pins of a
+group.
 
-=====================================================  ======  =====  =====  =================  =========
+=====================================================  ======  =====  =====  =================  ==========
 Pins                                                   Edge    Layer  Count  Span (um)          Pitch (um)
-=====================================================  ======  =====  =====  =================  =========
-``rx_clk``                                             south   M5     1      x 6.540
-``rx_data``                                            south   M5     256    x 9.900-34.380     0.096
-``rx_valid``, ``rx_rst_n``                             south   M5     2      x 34.476-34.572
-``tx_data``                                            south   M5     256    x 52.716-77.196    0.096
-``tx_valid``, ``tx_rst_n``, ``tx_clk``                 south   M5     3      x 77.292-77.484
-``rsp_data``                                           north   M5     256    x 9.996-34.476     0.096
-``rsp_valid``, ``rsp_stop``                            north   M5     3      x 43.020-43.596
-``req_valid``, ``req_ready``                           north   M5     3      x 47.820-48.012
-``link_wr_ptr``, ``link_ack_ptr``                      north   M5     20     x 49.356-52.812    0.096
-``link_up``, ``link_retrain``                          north   M5     2      x 51.564-52.620
-``core_rst_n``, ``test_mode``                          north   M5     2      x 50.604-50.796
-``ring_clk``, ``ring_rst_n``                           north   M5     2      x 52.044-52.332
-``req_data``                                           north   M5     256    x 52.908-77.388    0.096
-``core_clk``                                           north   M5     1      x 79.212
-``scan_en``                                            north   M5     1      x 82.284
-``scan_in``, ``scan_out``                              north   M5     8      x 9.324-80.076
-``ring_in``                                            west    M4     16     y 155.244-169.452  0.096
-``ring_out``                                           east    M4     16     y 155.052-170.316  0.096
-=====================================================  ======  =====  =====  =================  =========
+=====================================================  ======  =====  =====  =================  ==========
+``rx_clk``                                             south   M5     1      x 3.852
+``rx_data``                                            south   M5     256    x 9.804-34.284     0.096
+``rx_rst_n``, ``rx_valid``                             south   M5     2      x 43.308-43.404
+``tx_data``                                            south   M5     256    x 52.524-77.004    0.096
+``tx_rst_n``, ``tx_clk``, ``tx_valid``                 south   M5     3      x 81.900-82.572
+``rsp_data``                                           north   M5     256    x 9.900-34.380     0.096
+``rsp_stop``, ``rsp_valid``                            north   M5     3      x 43.212-43.404
+``req_ready``, ``req_valid``                           north   M5     3      x 47.724-49.932
+``link_wr_ptr``, ``link_ack_ptr``                      north   M5     20     x 50.028-52.524
+``link_retrain``, ``link_up``                          north   M5     2      x 50.316-50.892
+``core_clk``                                           north   M5     1      x 51.084
+``ring_clk``, ``ring_rst_n``                           north   M5     2      x 51.180-51.468
+``req_data``                                           north   M5     256    x 52.620-77.100    0.096
+``core_rst_n``, ``test_mode``                          north   M5     2      x 79.980-80.268
+``scan_en``                                            north   M5     1      x 84.396
+``scan_in``, ``scan_out``                              north   M5     8      x 9.516-83.148
+``ring_in``                                            west    M4     16     y 48.876-56.268
+``ring_out``                                           east    M4     16     y 47.148-56.844
+=====================================================  ======  =====  =====  =================  ==========
+
+The ``link_*`` pins stand on every M5 track from x 50.028 to 52.524 um
+that ``core_clk``, the ring's clock and reset, ``scan_in[3]`` and
+``scan_out[3]`` leave free. ``core_clk`` stands above the median x of its
+sinks (``flow/rru_link/io.tcl``).
 
 3.2 Top
 -------
 
-The top's die is 765.536 x 236.874 um (run s11). The eight partitions stand
-in a row on the south core edge at y = 2.160 um, unrotated, with link N at
-x = 2.160 + 95.904 N um, so the channels between them are 8.627 um wide.
-The top routes signals on M2 to M7 and carries its supply mesh on M8 and
-M9. Its pins are listed below. Each upstream and PHY group repeats for
-N = 0 to 7, above and below its own partition.
+The top's die is 762.840 x 238.200 um (run s15). It is sized for eight
+partitions of run p5's outline with 9 um channels and a 60 um slice band
+above them, with the core 2.160 um inside the die
+(``flow/rru_top/config.mk``). The eight partitions stand in a row on the
+south core edge at y = 2.160 um, unrotated, with link N at
+x = 2.160 + 95.472 N um, which leaves channels of 8.532 um beside run p5's
+partitions. The top routes signals on M2 to M7 and carries its supply mesh
+on M8 and M9.
+
+Run s15 was placed and routed on the partition abstract of run s5g
+(87.277 x 172.554 um), which its database holds, although its die was sized
+for run p5's outline and its timing read run p5's models. Its channels are
+therefore 8.195 um wide. Its PHY pins, its wires to the partition pins and
+its supply vias onto the partition's M6 straps meet the pins and straps of
+run s5g, not those of run p5. For example, ``phy0_rx_clk`` is routed to
+x 8.700 um, while the ``rx_clk`` pin of ``u_link0`` in run p5 lies at
+x 6.012 um. The top must be laid out again on run p5's abstract before its
+views are written. The ECO round run s15t starts from the same database.
+
+The pins of run s15 are listed below. Each upstream and PHY group repeats
+for N = 0 to 7, above and below its own partition.
 
 ===================================================  ======  =====  =====  ==================  ==========
 Pins                                                 Edge    Layer  Count  Span (um)           Pitch (um)
 ===================================================  ======  =====  =====  ==================  ==========
-``phy<N>_rx_data``                                   south   M5     2048   x 12.060-707.868    0.096
-``phy<N>_rx_clk``, ``_rx_rst_n``, ``_rx_valid``      south   M5     24     x 8.700-708.060
-``phy<N>_tx_data``                                   south   M5     2048   x 54.876-750.684    0.096
-``phy<N>_tx_clk``, ``_tx_rst_n``, ``_tx_valid``      south   M5     24     x 79.452-750.972
-``up<N>_rsp_data``                                   north   M5     2048   x 11.820-707.628    0.096
-``up<N>_req_data``                                   north   M5     2048   x 55.404-751.212    0.096
-``up<N>_req_valid``, ``_req_ready``                  north   M5     16     x 45.804-717.228
-``up<N>_rsp_valid``, ``_rsp_ready``                  north   M5     16     x 41.196-707.820
-``core_clk``, ``core_rst_n``                         north   M5     2      x 387.660-387.756
-``scan_in``, ``scan_out``                            north   M5     68     x 11.532-753.612
-``test_mode``, ``scan_en``                           north   M5     2      x 724.044-758.988
-``ring_clk``, ``ring_rst_n``, ``ring_in``            west    M4     18     y 187.596-191.724   0.096
-``ring_out``                                         east    M4     16     y 157.164-172.428   0.096
+``phy<N>_rx_data``                                   south   M5     2048   x 12.060-704.844    0.096
+``phy<N>_rx_clk``, ``_rx_rst_n``, ``_rx_valid``      south   M5     24     x 8.700-705.036
+``phy<N>_tx_data``                                   south   M5     2048   x 54.876-747.660    0.096
+``phy<N>_tx_clk``, ``_tx_rst_n``, ``_tx_valid``      south   M5     24     x 79.452-747.948
+``up<N>_rsp_data``                                   north   M5     2048   x 11.820-704.556    0.096
+``up<N>_req_data``                                   north   M5     2048   x 55.404-748.236    0.096
+``up<N>_req_valid``, ``_req_ready``                  north   M5     16     x 45.804-714.252
+``up<N>_rsp_valid``, ``_rsp_ready``                  north   M5     16     x 41.676-704.652
+``core_clk``, ``core_rst_n``, ``ring_rst_n``         north   M5     3      x 386.220-386.412
+``scan_in``, ``scan_out``                            north   M5     68     x 11.532-750.540
+``test_mode``, ``scan_en``                           north   M5     2      x 721.068-759.948
+``ring_clk``, ``ring_in``                            west    M4     17     y 191.436-193.452
+``ring_out``                                         east    M4     16     y 157.164-172.428
 ===================================================  ======  =====  =====  ==================  ==========
 
 Each PHY pin of the top meets one pin of its own partition 2.16 um above
-it, because the partition registers the PHY interface itself
-(``make check-floorplan-rru_top``, run s9).
+it, because the partition registers the PHY interface itself. The pin step
+of run s15 placed all 4,144 PHY pins below their partition pins, which in
+that run are the pins of run s5g.
 
 3.3 M6 bands
 ------------
 
 The partition keeps three horizontal bands of M6 free of its own wires and
-straps, so that the top can route its buses across the partitions. The
-abstract leaves them open. The bands are listed below (run s5g).
+straps, so that the top can route its buses across the partitions. Each
+band is one ninth of the die height, rounded up to whole M6 tracks of
+0.064 um, and the bands are centred in the thirds of the die
+(``flow/rru_link/floorplan.tcl``). The bands of run p5 are listed below.
 
-=========  ===========  ========  =========
+=========  ===========  ========  ===========
 Band       Bottom (um)  Top (um)  Height (um)
-=========  ===========  ========  =========
-south      19.120       38.320    19.200
-middle     76.656       95.856    19.200
-north      134.192      153.392   19.200
-=========  ===========  ========  =========
+=========  ===========  ========  ===========
+south      19.312       38.640    19.328
+middle     77.232       96.560    19.328
+north      135.216      154.544   19.328
+=========  ===========  ========  ===========
 
-The bands hold 57.6 um of the partition's 172.554 um height, 33.4% of its
-M6 tracks, which is the third that the specification reserves. Outside the
-bands, M6 over the partition is an obstruction in the abstract.
+The bands hold 906 of the partition's 2,717 M6 tracks, 33.3%, which is the
+third that the specification reserves (section 7.1). The floorplan places
+a routing obstruction over each band, and the power grid sets its M6 straps
+only between them (``flow/rru_link/pdn.tcl``). In the routed DEF of run p5
+no M6 wire and no supply strap lies inside a band. The abstract leaves the
+bands open, and outside them M6 over the partition is an obstruction.
 
 4 Clocks
 ========
