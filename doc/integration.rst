@@ -223,55 +223,98 @@ ring_clk    ``ring_clk``       ``ring_clk``      west M4 at the top, north M5 be
 
 The plan splits the top's 595 ps of core_clk insertion into 245 ps from the
 top's clock port to each partition's clock pin and 350 ps inside the
-partition, so that the partition's registers arrive with the top's own. The
-budget is listed below against the measured arrivals, as mean register
-arrival at SS and FF (``make check-clock-rru_link`` on run s5g,
-``make check-clock-rru_top`` on run s11).
+partition (the specification, section 8.1). The partition's tree of run p5
+takes 260.3 ps at SS, 90 ps less than its share.
+
+In run s15, core_clk reaches the eight partition pins through an SLVT
+trunk. The top's registers hang on a tree of their own behind a chain of
+delay buffers, which sets their mean arrival to that of the partitions'
+registers as the partition's slow model states it. Each SRAM bank of the
+top has a clock buffer of its own on its drivers' branch, with the header
+banks planned 40 ps after their drivers and the tag banks 20 ps before.
+
+The budget is listed below against the measured arrivals, as mean register
+arrival at SS and FF (``make check-clock-rru_link`` on run p5,
+``make check-clock-rru_top`` on run s15, both on the flow's extraction).
 
 ===============================================  =======  ================  ================  =====
 Figure                                           Plan     SS                FF                Run
 ===============================================  =======  ================  ================  =====
-top port to partition clock pin                  245 ps   386.0-400.1 ps    227.8-240.9 ps    s11
-partition insertion, pin to registers (mean)     350 ps   391.7 ps          206.1 ps          s5g
-top port to top registers (mean)                 595 ps   774.2 ps          413.0 ps          s11
-skew inside the partition                        80 ps    75.4 ps           49.2 ps           s5g
-skew across levels                               100 ps   144.0 ps          102.8 ps          s11
-boundary skew, partition pin to its slice        15 ps    --                20.8-60.2 ps      s11
+top port to partition clock pin                  245 ps   265.9-290.1 ps    188.5-210.6 ps    s15
+partition insertion, pin to registers (mean)     350 ps   260.3 ps          152.9 ps          p5
+top port to top registers (mean)                 595 ps   604.9 ps          411.8 ps          s15
+skew inside the partition                        80 ps    54.6 ps           32.7 ps           p5
+spread of the top's own sinks                    none     143.5 ps          105.6 ps          s15
+skew across levels                               100 ps   181.3 ps          143.7 ps          s15
+boundary skew, partition pin to its slice        15 ps    not measured      70.5-98.3 ps      s15
 ===============================================  =======  ================  ================  =====
 
-The partition pins are reached later than planned, and the partition's own
-tree is longer than planned, so both levels sit near 780 ps at SS, about
-185 ps later than the plan. The top's tree is balanced against the
-insertion that the partition's slow model states. Skew across levels and
-the boundary skew are open (section 10).
+After the tree, on the placement estimate, run s15 put the partition pins
+at 243.0 to 245.7 ps and the top registers at 508.8 ps against the
+partitions' 513.3 ps. On the routed run the partition pins are reached 21
+to 45 ps later than planned, and the top's own sinks spread over 143.5 ps
+at SS, so skew across levels and the boundary skew miss their limits
+(section 10). The trunk of run s15 was balanced on the partition's slow
+model of round eco of run p5, whose latest core_clk sink is 269.0 ps. The
+signed-off round eco5 states 267.7 ps.
 
-The partition clocks its two retry banks early on purpose. The offsets
-are listed below (``make check-clock-rru_link``, run s5g).
+The partition clocks its two retry banks early on purpose. The offsets are
+listed below in ps, as arrival minus the register mean (negative is early),
+with the worst slack of each path group under the sign-off uncertainties
+and derates (``make clock-offsets-rru_link``, run p5, table in
+``runs/rru_link_clock_offsets.rst``). The specification allows 60 ps
+either way.
 
-=================  ============  ============  ==========================================
-Endpoint           Early at SS   Early at FF   Slack of the bank's paths, SS and FF
-=================  ============  ============  ==========================================
-``u_bank0/u_ram``  20.2 ps       9.2 ps        setup 12.0 and 443.8 ps, hold 91.8 and 6.0 ps
-``u_bank1/u_ram``  17.8 ps       5.2 ps        setup 30.5 and 443.1 ps, hold 129.6 and 30.7 ps
-=================  ============  ============  ==========================================
+=================  ============================  =======  =========  =========  ========  =======  ========  =======
+Endpoint           Paths served                  Planned  Offset SS  Offset FF  Setup SS  Hold SS  Setup FF  Hold FF
+=================  ============================  =======  =========  =========  ========  =======  ========  =======
+``u_bank0/u_ram``  address, data and enables in  -40      -47.3      -23.3      22.6      139.2    415.8     30.6
+``u_bank0/u_ram``  read data out                 -40      -47.3      -23.3      500.4     162.9    604.9     176.8
+``u_bank1/u_ram``  address, data and enables in  -40      -56.0      -31.6      33.0      153.6    420.3     41.8
+``u_bank1/u_ram``  read data out                 -40      -56.0      -31.6      548.1     145.2    634.3     163.3
+=================  ============================  =======  =========  =========  ========  =======  ========  =======
+
+The top's bank offsets of run s15 were taken only after the tree, on the
+placement estimate. There the header banks stood 35 to 56 ps after their
+drivers, except slice 7's at 78.4 ps, over the 60 ps bound, and the tag
+banks 8 to 35 ps before their drivers. The offsets of the routed run are
+not measured.
 
 4.3 Other clocks
 ----------------
 
 The PHY clocks have no sinks at the top. Their trees inside the partition
-are kept short, because the PHY interface is timed at the pins. The mean
-register arrival of each partition clock is listed below (sign-off clocks
-check, run s5g). At the top, ring_clk reaches its registers at a mean of
-604.9 ps at SS (run s10).
+are kept short, because the PHY interface is timed at the pins. The
+partition's timing models state its insertion as clock tree path arcs,
+the latest and the earliest sink of each clock on the rising edge. They are
+listed below with the mean register arrival of the sign-off clocks check,
+both from run p5.
 
-==========  ========  ========  ========
-Clock       SS        TT        FF
-==========  ========  ========  ========
-core_clk    391.7 ps  276.9 ps  212.0 ps
-rx_clk      244.2 ps  170.1 ps  128.4 ps
-tx_clk      228.4 ps  158.9 ps  119.3 ps
-ring_clk    148.5 ps  103.9 ps  78.2 ps
-==========  ========  ========  ========
+==========  =====================  ========  ========  ========
+Clock       Figure                 SS        TT        FF
+==========  =====================  ========  ========  ========
+core_clk    latest sink, model     267.7 ps  207.8 ps  175.0 ps
+core_clk    earliest sink, model   165.4 ps  130.2 ps  110.6 ps
+core_clk    register mean          260.3 ps  195.0 ps  160.0 ps
+rx_clk      latest sink, model     181.4 ps  140.5 ps  117.9 ps
+rx_clk      earliest sink, model   156.8 ps  120.4 ps  100.4 ps
+rx_clk      register mean          199.8 ps  148.7 ps  120.5 ps
+tx_clk      latest sink, model     166.3 ps  127.6 ps  106.2 ps
+tx_clk      earliest sink, model   145.2 ps  110.6 ps  91.4 ps
+tx_clk      register mean          183.4 ps  136.2 ps  110.5 ps
+ring_clk    latest sink, model     143.5 ps  112.5 ps  94.3 ps
+ring_clk    earliest sink, model   118.1 ps  94.4 ps   80.6 ps
+ring_clk    register mean          163.5 ps  120.8 ps  98.3 ps
+==========  =====================  ========  ========  ========
+
+The register means of the sign-off check include the BUFx4 port driver of
+the sign-off constraints, and the models are written without it (section
+2.1). In a session of its own on the database of run p5, that driver made
+the earliest and latest register arrival of core_clk, rx_clk and ring_clk
+28 to 40 ps later at SS. The sign-off check also reads core_clk at FF
+7.1 ps later than the project's check of section 4.2 (160.0 against
+152.9 ps), which reads the flow's extraction. At the top, ring_clk reaches
+its registers at a mean of 604.9 ps at SS (run s10).
 
 5 Port budgets
 ==============
