@@ -342,61 +342,64 @@ constraints. The timing models are written without the driver, which the
 integrating level supplies.
 
 The worst slack of each port group in the functional mode is listed below,
-in ns, from the sign-off timing of run s5g for the partition and of run s11
-for the top. A negative figure is a budget that does not hold at that
-corner. At the top, the PHY ports are timed through to the partition's pins
-by its slow, typical and fast models.
+in ns. The partition's figures come from the full sign-off run of run p5
+(round eco5), and the top's from the sign-off subset of run s15, which
+timed the partitions by run p5's slow, typical and fast models. Each figure
+is the worst over the endpoints whose worst path starts at an input of the
+group or ends at an output of it, taken from the slack list of the sign-off
+timing. A negative figure is a budget that does not hold at that corner.
 
 ========  ==================  ========  ========  ========  ========  ========  ========
 Level     Ports               Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
 ========  ==================  ========  ========  ========  ========  ========  ========
-rru_link  PHY receive         +0.277    +0.464    +0.569    +0.089    +0.050    +0.028
-rru_link  PHY transmit        +0.206    +0.374    +0.472    +0.372    +0.251    +0.182
-rru_link  core_clk inputs     +0.002    +0.137    +0.209    +0.071    +0.040    +0.021
-rru_link  core_clk outputs    +0.133    +0.214    +0.261    +0.132    +0.082    +0.055
-rru_link  ring inputs         +5.285    +5.425    +5.491    +0.049    +0.022    +0.016
-rru_link  ring outputs        +5.471    +5.535    +5.582    +0.158    +0.113    +0.078
-rru_link  scan inputs         +0.385    +0.482    +0.530    +0.072    +0.043    +0.026
-rru_link  scan outputs        +0.416    +0.483    +0.521    +0.159    +0.115    +0.080
-rru_top   PHY receive         +0.316    +0.491    +0.589    +0.125    +0.073    +0.045
-rru_top   PHY transmit        +0.217    +0.379    +0.474    +0.382    +0.258    +0.188
-rru_top   upstream inputs     -0.176    +0.041    +0.133    +0.005    +0.002    -0.003
-rru_top   upstream outputs    -0.057    +0.086    +0.146    +0.081    +0.055    +0.037
-rru_top   ring inputs         +5.134    +5.313    +5.403    +0.063    +0.017    -0.010
-rru_top   ring outputs        +5.456    +5.507    +5.534    +0.166    +0.133    +0.116
-rru_top   scan inputs         +0.232    +0.386    +0.465    +0.034    +0.026    +0.020
-rru_top   scan outputs        +0.218    +0.416    +0.470    +0.087    +0.082    +0.080
+rru_link  PHY receive         +0.215    +0.430    +0.550    +0.086    +0.041    +0.014
+rru_link  PHY transmit        +0.319    +0.465    +0.547    +0.330    +0.229    +0.174
+rru_link  core_clk inputs     +0.065    +0.163    +0.215    +0.034    +0.018    +0.010
+rru_link  core_clk outputs    +0.060    +0.165    +0.221    +0.144    +0.093    +0.064
+rru_link  ring inputs         +5.321    +5.431    +5.491    +0.052    +0.035    +0.023
+rru_link  ring outputs        +5.319    +5.451    +5.521    +0.234    +0.160    +0.115
+rru_link  scan inputs         +0.456    +0.521    +0.557    +0.040    +0.029    +0.020
+rru_link  scan outputs        +0.442    +0.506    +0.541    +0.167    +0.112    +0.079
+rru_top   PHY receive         +0.254    +0.458    +0.571    +0.115    +0.060    +0.027
+rru_top   PHY transmit        +0.327    +0.469    +0.549    +0.340    +0.238    +0.181
+rru_top   upstream inputs     -0.073    +0.087    +0.133    +0.019    -0.001    -0.015
+rru_top   upstream outputs    -0.037    +0.100    +0.173    +0.101    +0.063    +0.041
+rru_top   ring inputs         +5.153    +5.311    +5.400    +0.078    +0.047    +0.032
+rru_top   ring outputs        +5.405    +5.479    +5.515    +0.166    +0.136    +0.119
+rru_top   scan inputs         +0.276    +0.373    +0.427    +0.018    +0.011    +0.002
+rru_top   scan outputs        +0.315    +0.445    +0.497    +0.068    +0.063    +0.057
 ========  ==================  ========  ========  ========  ========  ========  ========
 
 Every partition budget holds at all three corners. At the top, the
-upstream inputs miss setup at SS by up to 0.176 ns (``up2_rsp_ready`` into
-the egress), 586 of its 4,170 output endpoints miss it by up to 0.057 ns, and
-``up6_req_valid`` and ``ring_in[4]`` miss hold at FF by 3 and 10 ps. In
-shift mode every port group keeps at least 6.1 ns of setup slack, and the
-worst hold slack is +0.016 ns in the partition and -0.010 ns at the top,
-both on ``ring_in`` at FF.
+upstream inputs miss setup at SS by up to 0.073 ns on 25 endpoints
+(``up0_req_valid`` into an ingress clock gate's enable) and hold at FF by
+up to 0.015 ns on 115 endpoints (``up3_req_data[5]``). Of the 4,170
+upstream outputs, 337 miss setup at SS by up to 0.037 ns. In shift mode
+every port group keeps at least 6.1 ns of setup slack. The worst hold
+slack in shift mode is +0.010 ns in the partition (core_clk inputs at FF)
+and -0.015 ns at the top (upstream inputs at FF).
 
 6 Resets
 ========
 
 Each domain has an active-low reset, asserted asynchronously and released
 through a two-stage synchronizer in each level. The resets and their
-minimum lengths are listed below. Each minimum covers the synchronizer on
-the far side of the crossings that the reset empties, and four of that
-side's clock cycles.
+minimum lengths are listed below (the specification, section 6.2). Each
+minimum covers the synchronizer on the far side of the crossings that the
+reset empties, and four of that side's clock cycles.
 
 ================================  =========  =================================================
 rru_top pin                       Minimum    Effect when asserted alone
 ================================  =========  =================================================
-``core_rst_n``                    8 ns       core logic of both levels, both crossing FIFOs of
-                                             every link; a retrain starts at release and the
-                                             tag banks are cleared before any port opens
-``phy<N>_rx_rst_n``               8 ns       rx crossing FIFO of link N; words in flight are
-                                             lost and recovered by retry
-``phy<N>_tx_rst_n``               8 ns       tx crossing FIFO of link N; words in flight are
-                                             lost and recovered by retry
-``ring_rst_n``                    60 ns      ring registers of both levels; a frame in flight
-                                             is lost
+``core_rst_n``                    8 ns       core logic of both levels and both crossing FIFOs
+                                             of every link, with a retrain at release and the
+                                             tag banks cleared before any port opens
+``phy<N>_rx_rst_n``               8 ns       rx crossing FIFO of link N, whose words in flight
+                                             are lost and recovered by retry
+``phy<N>_tx_rst_n``               8 ns       tx crossing FIFO of link N, whose words in flight
+                                             are lost and recovered by retry
+``ring_rst_n``                    60 ns      ring registers of both levels, with a frame in
+                                             flight lost
 ================================  =========  =================================================
 
 No order between the resets is required. Each can be asserted alone or with
@@ -404,6 +407,11 @@ any of the others, and the testbenches run them alone, together and at
 random offsets, each at its minimum length. Every clock must run while its
 reset is asserted. No port accepts a transfer while the logic behind it is
 in reset.
+
+``core_rst_n`` and ``ring_rst_n`` enter at the centre of the top's north
+edge and reach the eight partitions through trunks of their own. On the
+placement of run s15 they reached the partition pins within 228.1 and
+234.3 ps against the flow's bound of 325 ps.
 
 7 Scan
 ======
@@ -416,22 +424,26 @@ flow stitches after placement. The chains of the top are listed below.
 ==========  ==========  =====================  ======  ========  =====
 Chain       Clock       Level                  Length  Output    Run
 ==========  ==========  =====================  ======  ========  =====
-0           core_clk    rru_top                18,361  inverted  s11
-1           ring_clk    rru_top                52      true      s11
-2 + 4N      core_clk    ``u_link<N>`` chain 0  6,631   inverted  s5g
-3 + 4N      rx_clk      ``u_link<N>`` chain 1  1,811   inverted  s5g
-4 + 4N      tx_clk      ``u_link<N>`` chain 2  275     inverted  s5g
-5 + 4N      ring_clk    ``u_link<N>`` chain 3  52      true      s5g
+0           core_clk    rru_top                21,129  inverted  s15
+1           ring_clk    rru_top                52      true      s15
+2 + 4N      core_clk    ``u_link<N>`` chain 0  6,631   inverted  p5
+3 + 4N      rx_clk      ``u_link<N>`` chain 1  1,811   inverted  p5
+4 + 4N      tx_clk      ``u_link<N>`` chain 2  275     inverted  p5
+5 + 4N      ring_clk    ``u_link<N>`` chain 3  52      true      p5
 ==========  ==========  =====================  ======  ========  =====
 
 Chain K enters at ``scan_in[K]`` and leaves at ``scan_out[K]``. Every
 scan flop passes its bit on inverted, because the kit's only scan flop has
 an inverted output, so a chain of odd length delivers the complement of the
-shifted pattern. The 16 reset synchronizer flops of each partition and the
-20 of the top are on no chain. All 34 chains shifted through at gate level on run s10
-(``make scan-shift-rru_top``); the top's chain 0 of run s11 has the same
-length and output. The RTL of commit 858963a adds about 2,770 flops to the
-top.
+shifted pattern. The 16 reset synchronizer flops of each partition (run p5)
+and the 20 of the top (run s10) are on no chain.
+
+The partition's four chains shift through at gate level on the final
+netlist of run p5 (``make scan-shift-rru_link``). The top's chains of run
+s15 were stitched by the flow and have not been simulated. All 34 chains
+last shifted through at gate level on run s10 (``make scan-shift-rru_top``),
+whose top chain 0 was shorter, since the RTL of commit 858963a adds flops
+to the top.
 
 8 Power
 =======
