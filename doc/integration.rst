@@ -233,9 +233,10 @@ registers as the partition's slow model states it. Each SRAM bank of the
 top has a clock buffer of its own on its drivers' branch, with the header
 banks planned 40 ps after their drivers and the tag banks 20 ps before.
 
-The budget is listed below against the measured arrivals, as mean register
-arrival at SS and FF (``make check-clock-rru_link`` on run p5,
-``make check-clock-rru_top`` on run s15, both on the flow's extraction).
+The budget is listed below against the arrivals measured at SS and FF,
+at the partition clock pins and as mean register arrival
+(``make check-clock-rru_link`` on run p5, ``make check-clock-rru_top`` on
+run s15, both on the flow's extraction).
 
 ===============================================  =======  ================  ================  =====
 Figure                                           Plan     SS                FF                Run
@@ -453,20 +454,21 @@ to the top.
 
 The supply pins of both levels are listed below.
 
-=========  ======  =====  =====  =====================================================
-Level      Net     Layer  Count  Shape
-=========  ======  =====  =====  =====================================================
-rru_link   VDD     M6     22     horizontal straps, 85.212 x 0.288 um, x 1.026-86.238
-rru_link   VSS     M6     22     horizontal straps, 85.212 x 0.288 um, x 1.026-86.238
-rru_top    VDD     M9     121    vertical straps, 2.0 x 232.488 um
-rru_top    VSS     M9     122    vertical straps, 2.0 x 232.488 um
-=========  ======  =====  =====  =====================================================
+=========  ======  =====  =====  =====================================================  =====
+Level      Net     Layer  Count  Shape                                                  Run
+=========  ======  =====  =====  =====================================================  =====
+rru_link   VDD     M6     22     horizontal straps, 84.780 x 0.288 um, x 1.080-85.860   p5
+rru_link   VSS     M6     22     horizontal straps, 84.780 x 0.288 um, x 1.080-85.860   p5
+rru_top    VDD     M9     121    vertical straps, 2.0 x 233.838 um                      s15
+rru_top    VSS     M9     121    vertical straps, 2.0 x 233.838 um                      s15
+=========  ======  =====  =====  =====================================================  =====
 
 The partition's straps lie outside the M6 bands, and the top joins them
-from its M7 straps. The top is fed from bumps on its M9 mesh: 75 bumps for
-each supply, in 15 columns and 5 rows at a 50 um pitch, with 16 um pads and
-the VSS columns 22 um east of the VDD columns (``flow/rru_top/bumps.tcl``,
-run s11). Sign-off takes each bump as the points of the M9 straps under its
+from its M7 straps. In run s15 the top's vias stand on the straps of run
+s5g (section 3.2). The top is fed from 75 bumps for each supply on its M9
+mesh, in 15 columns and 5 rows at a 50 um pitch, with 16 um pads and the
+VSS columns 22 um east of the VDD columns (``flow/rru_top/bumps.tcl``, run
+s15). Sign-off takes each bump as the points of the M9 straps under its
 pad, 2,025 points for each supply.
 
 8.2 IR drop
@@ -479,14 +481,14 @@ drops are listed below, with the power of the testbench workload at TT.
 =========  =====  ========  ========  =========  =====
 Level      Limit  VDD       VSS       Power      Run
 =========  =====  ========  ========  =========  =====
-rru_link   0.5%   0.417%    0.380%    37.62 mW   s5g
+rru_link   0.5%   0.433%    0.427%    37.12 mW   p5
 rru_top    2.5%   1.267%    1.213%    416.5 mW   s10
 =========  =====  ========  ========  =========  =====
 
 The partition's drop is taken with its own M6 pins as ideal sources, and the
 top's with the bump points as ideal sources and each partition at the
-workload power of its own run. Both figures rest on the assumed macro
-power of section 9.
+workload power of its own run. The top's drop has not been taken since run
+s10. Both figures rest on the assumed macro power of section 9.
 
 9 SRAM macros
 =============
@@ -494,49 +496,83 @@ power of section 9.
 The macros are the kit's single-port SRAM views, with one access a cycle
 and a read latency of one cycle. They are listed below.
 
-==========  ====================  =====  ================  ===========  ==================================
-Level       Macro                 Count  Size (um)         Orientation  Placement
-==========  ====================  =====  ================  ===========  ==================================
-rru_link    ``fakeram_256x128``   2      16.720 x 84.000   MY and R0    west and east edges, mid-height
-rru_top     ``fakeram7_256x34``   8      8.930 x 42.000    MY           west end of each slice, y 183.600
-rru_top     ``fakeram_256x64``    8      16.720 x 42.000   R0           east end of each slice, y 183.600
-==========  ====================  =====  ================  ===========  ==================================
+==========  ====================  =====  ================  ===========  ========================================  =====
+Level       Macro                 Count  Size (um)         Orientation  Placement                                 Run
+==========  ====================  =====  ================  ===========  ========================================  =====
+rru_link    ``fakeram_256x128``   2      16.720 x 84.000   MY and R0    west and east edges, y 44.832             p5
+rru_top     ``fakeram7_256x34``   8      8.930 x 42.000    MY           west end of each slice, y 184.416         s15
+rru_top     ``fakeram_256x64``    8      16.720 x 42.000   R0           east end of each slice, y 184.416         s15
+==========  ====================  =====  ================  ===========  ========================================  =====
+
+Bank 0 of the partition is mirrored against the west core edge and bank 1
+stands against the east core edge, both at mid-height, so that both pin
+columns face the replay logic between them.
 
 Each macro has a typical view only, with a fixed clock-to-output of 218 ps.
 Its cell delays are derated by 10% early and late in every corner, twice
 the standard derate, and its power is taken as 4 mW for a 256x128 macro and
 2.5 mW for each other macro. Every timing, power and IR figure that
-involves a macro is therefore an estimate, and must be taken again with the
-memory's own views.
+involves a macro is therefore an estimate, among them the bank offsets and
+slacks of section 4.2 and the drops of section 8.2, and must be taken again
+with the memory's own views.
 
 10 Status
 =========
 
 The partition is signed off. The top is not, and the design as a whole is
-not signed off. The status of each level is listed below.
+not signed off. The cell figures of each level are listed below, from the
+project's cell check (``make check-cells-<level>``).
+
+=========  ======  ===============  ====================  ==============  ======  =====
+Level      Cells   Cell area (um2)  Hold buffers          Hold share      SLVT    Run
+=========  ======  ===============  ====================  ==============  ======  =====
+rru_link   34,214  6,147.2          2,413, 230.4 um2      3.75% of 8%     18.37%  p5
+rru_top    86,865  15,174.1         7,417, 756.9 um2      4.99% of 10%    14.42%  s15
+=========  ======  ===============  ====================  ==============  ======  =====
+
+The status of each level is listed below.
 
 =========  =================================================================  =====
 Level      Status                                                             Run
 =========  =================================================================  =====
-rru_link   ``SIGNOFF PASS``, 28 checks, both modes, SS, TT and FF             s5g
-rru_link   open: core_clk insertion 391.7 ps at SS against 350 ps             s5g
-rru_top    full sign-off run ``SIGNOFF OPEN``: 24 checks pass, every failing  s10
-           item listed as open
-rru_top    open: setup -0.223 ns at SS on the window query loop, output       s11
-           setup -0.057 ns at SS, hold -0.020 ns at SS and -0.044 ns at FF
-rru_top    open: core_clk insertion, skew across levels and boundary skew     s11
-           (section 4.2)
+rru_link   ``SIGNOFF PASS``, 28 checks, both modes, SS, TT and FF             p5
+rru_link   passed: clock check, bank offsets, cell shares, scan shift of the  p5
+           four chains and the four-state reset simulation
+rru_link   passed: replay bound on the final netlist, 24 of 24 gate           p5
+           simulation items
+rru_link   not run: ``make layout-rru_link`` end to end with the present      p5
+           scripts, which do in one ECO round what rounds eco4 and eco5 did
+rru_top    full sign-off run ended ``SIGNOFF OPEN`` with 24 checks passed     s10
+           and every failing item listed as open
+rru_top    sign-off subset ended ``SIGNOFF PARTIAL``, placement and           s15
+           parasitics passed, slack and electrical open
+rru_top    open: laid out on the partition abstract of run s5g, so its PHY    s15
+           pins, partition wires and strap vias miss run p5's (section 3.2)
+rru_top    open: setup -0.151 ns at SS on 279 endpoints led by header bank    s15
+           inputs, output setup -0.037 ns, hold -0.040 ns at SS, -0.064 ns
+           at TT and -0.079 ns at FF on the partitions' response data into
+           the egress
+rru_top    open: core_clk insertion 604.9 ps against 595 ps, partition        s15
+           pins up to 290.1 ps against 245 ps, skew across levels 181.3 ps
+           and boundary skew up to 98.3 ps (section 4.2)
+rru_top    open: header bank clock of slice 7 78.4 ps after its drivers       s15
+           against 60 ps, on the placement estimate
+rru_top    open: slew up to 0.345 ns on 2 pins at SS and 0.343 ns on 25       s15
+           pins at FF, against 0.32 ns
 rru_top    open: clock slew at TT up to 138.3 ps on window registers, and     s10
            port register skew 59.4 ps at SS
-rru_top    open: slew up to 0.479 ns on scan-enable pins in the window        s11
-rru_top    open: 63,217 cells by the sign-off count against 51,000            s9
-rru_top    open: flat timing across levels, setup -0.281 ns at SS             s10
-rru_top    open, tool: port buffer check counts the PHY data ports, which     s9
-           the partition buffers itself
-rru_top    passed: gate simulation on both netlists, routing, DRC and LVS     s11, s9
+rru_top    open: flat timing across levels with run s5g's partitions, setup   s11
+           -0.226 ns at SS, hold -0.044 ns at FF, raw resets up to 226.4 ps
+           over their bound
+rru_top    open, tool: port buffer check counts the 4,128 PHY data ports,     s15
+           which the partition buffers itself
+rru_top    passed: routing without violations                                 s15
+rru_top    passed: size check, 73,790 synthesized cells                       s13
+rru_top    passed: gate simulation on both netlists                           s11
+rru_top    passed: DRC and LVS                                                s9
 =========  =================================================================  =====
 
-The open items are kept with their causes in ``signoff/pending``. The RTL of
-commit 858963a answers the window query in three cycles and placed at
--0.014 ns (run s12). It has not been routed, so the top's views of the
-release will come from a later run than any figure here.
+The open items are kept with their causes in ``signoff/pending``. The ECO
+round run s15t is in progress on the database of run s15, so it keeps that
+run's partition abstract. Its figures, and then those of a release run
+laid out on the abstract of run p5, will replace the top figures here.
