@@ -283,21 +283,23 @@ for {set round 1} {$round <= 3} {incr round} {
 # --------------------------------------------------------------------------
 # Hold and setup
 # --------------------------------------------------------------------------
-# Hold first, with a margin for the difference between the resizer's
-# estimate of new nets and their extraction; setup then recovers what the
-# hold buffers cost where it can without breaking hold.
+# Setup first, then hold with a margin for the difference between the
+# resizer's estimate of new nets and their extraction. The other order left
+# FF hold at -45.6 ps in run s15t, after the setup repair's threshold swaps
+# had undone the hold repair's +15 ps; hold repair keeps setup as it finds
+# it.
 set hold_margin  [expr {[info exists ::env(RRU_ECO_HOLD_MARGIN)] ? $::env(RRU_ECO_HOLD_MARGIN) : 15.0}]
 set setup_margin [expr {[info exists ::env(RRU_ECO_SETUP_MARGIN)] ? $::env(RRU_ECO_SETUP_MARGIN) : 10.0}]
 # RRU_ECO_REPAIR=0 leaves both out (a trial of the round's other steps)
 if {![info exists ::env(RRU_ECO_REPAIR)] || $::env(RRU_ECO_REPAIR)} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
     repair_timing -setup -setup_margin $setup_margin -max_passes 10 -repair_tns 20 -verbose
+    # Setup that is left is taken back by threshold swaps, which move no
+    # wire, as in the partition's round
+    set vt_margin  [expr {[info exists ::env(RRU_ECO_VT_MARGIN)] ? $::env(RRU_ECO_VT_MARGIN) : 15.0}]
+    set hold_floor [expr {[info exists ::env(RRU_ECO_HOLD_FLOOR)] ? $::env(RRU_ECO_HOLD_FLOOR) : 0.0}]
+    utl::report "eco: [eco_vt_setup $vt_margin $hold_floor] threshold swaps"
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 }
-# Setup that is left is taken back by threshold swaps, which move no wire,
-# as in the partition's round
-set vt_margin  [expr {[info exists ::env(RRU_ECO_VT_MARGIN)] ? $::env(RRU_ECO_VT_MARGIN) : 15.0}]
-set hold_floor [expr {[info exists ::env(RRU_ECO_HOLD_FLOOR)] ? $::env(RRU_ECO_HOLD_FLOOR) : 0.0}]
-utl::report "eco: [eco_vt_setup $vt_margin $hold_floor] threshold swaps"
 if {!$changes && !$skew_buffers && !$clock_swaps && !$chain_removed && !$flavour_swaps} {
     utl::report "eco: no slew or clock change"
 }

@@ -41,10 +41,12 @@ trim_report trimmed $trim_target
 # --------------------------------------------------------------------------
 # The tree step repaired on the placement estimate (run s15: 1,161 hold
 # buffers); on the routed top 2,961 egress inputs still missed hold at FF.
-# Hold is repaired again on the global routes, then setup within a bound.
+# Setup is repaired first, within a bound, and hold after it: in run s15's
+# ECO round the setup repair's threshold swaps, made after the hold repair,
+# took FF hold from +15 back to -45.6 ps.
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
 repair_timing -setup -repair_tns 20 -max_passes 10
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
 source [file join [file dirname [info script]] .. common supply_connect.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_trim.rpt
