@@ -162,8 +162,11 @@ proc trim_chain {target {refresh ""}} {
 # One threshold flavour faster or slower for every tree buffer whose
 # registers all stand later than target + margin, or all earlier than
 # target - margin (ps at SS). The partition trunk, the chain, the clock
-# gates and every subtree with a bank or a partition below keep their
-# cells. Returns the number of swaps.
+# gates, every subtree with a bank or a partition below and every subtree
+# with a register that drives a bank keep their cells, since the banks are
+# clocked at a set offset from their drivers (run s15t: slowing such
+# subtrees took the header banks' setup from -150.6 to -176.9 ps). Returns
+# the number of swaps.
 proc trim_flavours {target margin} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -181,6 +184,27 @@ proc trim_flavours {target margin} {
             dict set high $cell [expr {[dict exists $high $cell] ? max([dict get $high $cell], $arrival) : $arrival}]
         }
     }
+    # Cells above a bank's drivers keep their flavour
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match fakeram* [[$inst getMaster] getName]]} continue
+        set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+        foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+            # Ports among the startpoints have no instance
+            if {[catch {sta::sta_to_db_inst [$pin instance]} cell] || $cell eq "NULL" || $cell eq ""} continue
+            dict set drivers [$cell getName] 1
+        }
+    }
+    foreach sink $sinks {
+        lassign $sink pin driver
+        if {![dict exists $drivers [lindex [split $pin /] 0]] &&
+                ![dict exists $drivers [string range $pin 0 [expr {[string last / $pin] - 1}]]]} continue
+        for {set cell $driver} {$cell ne ""} {set cell [dict get $parents $cell]} {
+            dict set fixed $cell 1
+        }
+    }
+    utl::report "trim: [dict size $drivers] registers drive the banks"
+
     # Cells above a block's clock pin keep their flavour
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
