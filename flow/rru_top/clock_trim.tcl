@@ -40,6 +40,7 @@ proc trim_arrival {pin_name} {
 # plus the view's insertion (ps)
 proc link_register_target {} {
     set block [ord::get_db_block]
+    sta::worst_slack_cmd max
     set arrivals {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::env(RRU_LINK_MASTER)} continue
