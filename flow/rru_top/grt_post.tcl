@@ -44,10 +44,13 @@ trim_report trimmed $trim_target
 # Setup is repaired first, within a bound, and hold after it: in run s15's
 # ECO round the setup repair's threshold swaps, made after the hold repair,
 # took FF hold from +15 back to -45.6 ps.
-global_route -start_incremental
+# The repair runs outside an incremental routing session, where the
+# parasitics estimate stops it (EST-0104), and the changed nets are routed
+# again with the legalization after it, as in the flow's own repair.
 repair_timing -setup -repair_tns 20 -max_passes 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
 source [file join [file dirname [info script]] .. common supply_connect.tcl]
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_trim.rpt
 estimate_parasitics -global_routing
