@@ -34,6 +34,9 @@ utl::report "grt: [trim_chain $trim_target $refresh] chain buffers taken out"
 global_route -end_incremental
 estimate_parasitics -global_routing
 trim_flavours $trim_target $::env(RRU_TRIM_MARGIN)
+# The swaps leave the estimate stale, and repair refuses to start on it
+# (EST-0104, run s17)
+estimate_parasitics -global_routing
 trim_report trimmed $trim_target
 
 # --------------------------------------------------------------------------
