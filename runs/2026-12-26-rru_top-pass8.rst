@@ -1,0 +1,110 @@
+.. ==========================================================================
+.. 2026-12-26-rru_top-pass8.rst -- rru_top eighth pass: clock trim, abstract
+.. ==========================================================================
+
+=====================
+rru_top eighth pass
+=====================
+
+This pass measures run s15's clock tree stage by stage on its extraction,
+trims the register tree to it in an ECO round (run s15t), finds that run
+s15 was laid out on an old partition abstract, and lays the top out again
+on run p5's abstract with the trim moved before detailed routing (run
+s17). All figures are at SS in ps unless a corner is named.
+
+1 Run s15: estimate against extraction
+======================================
+
+The clock path of each sample register was read twice in one session on
+run s15's final database: on the flow's extraction (``6_final.spef``) and
+on the placement estimate of the same database. Three samples of the
+register tree, the gated tree and the partition trunk follow (arrival at
+the sink, and the first stage where the two part):
+
+.. code-block:: text
+
+   sink                                     estimate  extraction  difference
+   g_slice[0].u_egress/buffer_count[0]        604.9      605.6        0.7
+   g_slice[2].u_egress/buffer_data_n[396]     572.0      613.5       41.5
+   g_slice[4].u_egress/in_data[225]           601.4      635.1       33.7
+   u_window/query_kind_q[14]                  598.0      644.4       46.4
+   u_link0/core_clk                           281.5      277.7       -3.8
+   u_link3/core_clk                           279.4      290.9       11.6
+   u_link7/core_clk                           278.1      266.4      -11.7
+
+   clkbuf_0_core_clk_regs/Y -> clkbuf_1_1_0_core_clk_regs/A
+                                 wire 16.2 ps (estimate)  38.8 ps (extraction)
+
+The register tree reads 20 to 46 ps later on the extraction, mostly in the
+wires of its upper levels, while the partition trunk stays within 12 ps.
+The tree step sizes the delay chain ahead of the register tree
+(``clkchain_1``, ``clkchain_2``, each about 80 ps on the extraction) on
+the estimate, so the routed top's registers stood at 604.9 ps, 63 ps after
+the partitions' registers (542.0 ps: the pins' mean plus the partition's
+260.3 ps).
+
+2 ECO round s15t
+================
+
+The round on run s15 (``make -f flow/flow.mk eco-rru_top``, sign-off
+extraction of run s15) took the chain to the extraction and moved
+subtrees that stood more than 30 ps off by one threshold flavour
+(``flow/rru_top/clock_trim.tcl``). Its log:
+
+.. code-block:: text
+
+   trim: routed: 21147 top registers at 604.9 ps mean, 547.2 to 667.2 ps; partitions' registers at 542.0 ps
+   trim: registers at 604.9 ps against 542.0 ps, clkchain_1 would take 80.2 ps off
+   trim: registers at 494.5 ps against 542.0 ps, clkchain_2 would take 101.3 ps off
+   trim: 0 tree buffers one flavour faster, 1326 one flavour slower (margin 30.0 ps about 542.0 ps)
+   trim: trimmed: 21147 top registers at 519.6 ps mean, 472.8 to 555.9 ps
+
+After the chain cut the moved loads have no wire in the extraction, so the
+494.5 ps reads about 20 ps early, and the flavour step slowed subtrees on
+that reading. FF hold went from -78.9 to -30.1 ps before any repair, and
+setup from -150.6 to -176.9 ps, led by the header banks' inputs, whose
+drivers were slowed while the banks were not. The round's repair then
+inserted 5,248 hold buffers, took setup to -38.4 ps and, by 106 threshold
+swaps, to -14.3 ps, but the swaps took FF hold back to -45.6 ps.
+
+The round also showed that the extraction's names of the clock gates'
+subtrees (``clkbuf_leaf_7_g_slice\[2\].u_ingress\/_1811_``) were still
+dropped by read_spef after the escapes had been given back: over 1,000
+STA-1648 warnings. The round now renames the 2,496 such instances and
+nets with plain characters in the database and in the extraction's name
+map, and read both corners without a warning.
+
+The round was stopped at the start of detailed routing, because of the
+fault in section 3. Three changes followed from it: the trim moved to the
+global routes, where the changed nets are routed again before they are
+measured; the subtrees of the banks' drivers keep their flavour; setup is
+repaired before hold.
+
+3 The partition abstract of run s15
+===================================
+
+Run s15's databases hold the partition abstract of run s5g (87.277 x
+172.554 um), not run p5's (86.94 x 173.88 um), while its die was sized
+from run p5's LEF and its timing read run p5's models:
+
+.. code-block:: text
+
+   read on run s15's 2_1_floorplan.odb
+   MASTER 87.277 x 172.554
+   rx_clk 6528 0 layer M5           (run p5: x 6.012 um)
+
+The flow writes ``1_synth.odb`` from the netlist with the LEF files of
+that moment, and the floorplan step loads it without reading the LEF
+again. Run s15 started from a synthesis database of run s12's time. Its
+PHY pins, its wires to the partition pins and its supply vias over the
+partitions therefore meet run s5g's pin and strap positions, and neither
+run s15 nor its ECO round can be handed off. The top's floorplan now
+compares the database's abstract with the LEF and stops on a difference
+(FLW-0022). Run on run s15's synthesis database it stopped:
+
+.. code-block:: text
+
+   [ERROR FLW-0022] floorplan: the database's partition abstract is 87.277 x 172.554 um, its LEF 86.94 x 173.88 um; write 1_synth.odb again
+
+Run s17 writes the synthesis database again from the same netlist (RTL of
+commit 858963a) on run p5's abstract.
