@@ -39,7 +39,12 @@ at thousands of Rect Only violations). It routed without violations in
 electrical) reads setup -0.151 ns and hold -0.079 ns; the clock check
 reads the top registers at 604.9 ps (run s11: 774.2 ps), the partition
 pins at 266 to 290 ps (run s11: 386 to 400 ps) and skew across levels at
-181.3 ps at SS. It has no ECO round and no full sign-off yet. The top's
+181.3 ps at SS. It has no ECO round and no full sign-off. Run s15 was later found to
+hold run s5g's partition abstract in its databases (the synthesis
+database had been written before run p5's LEF existed, and the floorplan
+step does not read the LEF again), so its wires and supply vias meet run
+s5g's pins and its figures stand for no top on run p5; the floorplan now
+stops on such a database (runs/2026-12-26-rru_top-pass8.rst). The top's
 synthesized netlist passes the size check under the corrected planned
 size. The open items are listed in `signoff/pending` with their causes.
 
