@@ -46,12 +46,12 @@ proc link_register_target {} {
         if {[[$inst getMaster] getName] ne $::env(RRU_LINK_MASTER)} continue
         set arrival [trim_arrival [$inst getName]/core_clk]
         if {$arrival eq ""} {
-            utl::error FLW 95 "trim: [$inst getName]/core_clk has no core_clk arrival"
+            utl::error FLW 97 "trim: [$inst getName]/core_clk has no core_clk arrival"
         }
         lappend arrivals $arrival
     }
     if {[llength $arrivals] != 8} {
-        utl::error FLW 96 "trim: [llength $arrivals] partition clock pins, expected eight"
+        utl::error FLW 98 "trim: [llength $arrivals] partition clock pins, expected eight"
     }
     set insertion [link_view_insertion $::env(RRU_LINK_SLOW_LIB)]
     return [expr {[tcl::mathop::+ {*}$arrivals] / 8.0 + $insertion}]

@@ -26,6 +26,7 @@ trim_report "global routes" $trim_target
 
 set refresh {
     global_route -end_incremental
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     global_route -start_incremental
 }
@@ -34,8 +35,11 @@ utl::report "grt: [trim_chain $trim_target $refresh] chain buffers taken out"
 global_route -end_incremental
 estimate_parasitics -global_routing
 trim_flavours $trim_target $::env(RRU_TRIM_MARGIN)
-# The swaps leave the estimate stale, and repair refuses to start on it
-# (EST-0104, run s17)
+# Repair refuses to start after swaps of held tree cells (EST-0104, run
+# s17) until the placement estimate has run once; the global-route
+# estimate alone leaves the swapped nets pending (trial on run s15's
+# global routes)
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 trim_report trimmed $trim_target
 
