@@ -46,21 +46,9 @@ trim_report trimmed $trim_target
 # --------------------------------------------------------------------------
 # Hold and setup
 # --------------------------------------------------------------------------
-# The tree step repaired on the placement estimate (run s15: 1,161 hold
-# buffers); on the routed top 2,961 egress inputs still missed hold at FF.
-# Setup is repaired first, within a bound, and hold after it: in run s15's
-# ECO round the setup repair's threshold swaps, made after the hold repair,
-# took FF hold from +15 back to -45.6 ps.
-# The repair runs outside an incremental routing session, where the
-# parasitics estimate stops it (EST-0104), and the changed nets are routed
-# again with the legalization after it, as in the flow's own repair.
-repair_timing -setup -repair_tns 20 -max_passes 10
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
-source [file join [file dirname [info script]] .. common supply_connect.tcl]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_trim.rpt
-estimate_parasitics -global_routing
-trim_report repaired $trim_target
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# Timing is not repaired here. On run s17's global routes the setup repair
+# took 12 minutes (-115.4 to -56.6 ps, header bank enables left), and the
+# hold repair, which routes every change again at once, had not finished
+# its first report interval of 3,144 endpoints after 10 minutes. Both are
+# left to the ECO round on the extraction (run s15t: 5,248 hold buffers in
+# about 15 minutes).
