@@ -108,3 +108,49 @@ compares the database's abstract with the LEF and stops on a difference
 
 Run s17 writes the synthesis database again from the same netlist (RTL of
 commit 858963a) on run p5's abstract.
+
+4 Run s17
+=========
+
+Run s17 starts from the netlist of run s15 (RTL of commit 858963a),
+writes the synthesis database again on run p5's abstract and runs the
+whole flow at fourteen threads, with the register tree trimmed on the
+global routes (``flow/rru_top/grt_post.tcl``) instead of in the ECO
+round. Its floorplan reads the abstract that the LEF gives:
+
+.. code-block:: text
+
+   floorplan: partitions 86.940 um wide, 95.904 um apart from 2.160 um, channels 8.964 um
+
+After the tree (placement estimate) the partition pins stood at 230.8 to
+233.5 ps against the planned 245 ps, and the chain of two buffers put the
+top's registers at 506.6 ps against the partitions' 499.9 ps. The tree
+step's repair inserted 1,745 hold buffers and left setup at -60.4 ps and
+hold at -37.9 ps. On the global routes both levels moved by about 53 ps
+together, unlike run s15, where the register tree had moved alone:
+
+.. code-block:: text
+
+   trim: global routes: 21147 top registers at 561.5 ps mean, 510.6 to 613.6 ps; partitions' registers at 552.5 ps
+   trim: registers at 561.5 ps against 552.5 ps, clkchain_1 would take 64.7 ps off
+   grt: 0 chain buffers taken out
+   trim: 62 tree buffers one flavour faster, 0 one flavour slower (margin 30 ps about 552.5 ps)
+
+The global routes had no overflow (15.4% usage, M3 the fullest at 28.3%)
+and read setup -115.4 ps and hold -30.9 ps.
+
+Two attempts to repair timing on the global routes failed and were
+taken out again:
+
+* Repair refused to start after the trim's swaps of held tree cells
+  (``[ERROR EST-0104] inconsistent parasitics state``), twice. A trial on
+  run s15's global routes showed that the global-route estimate alone
+  leaves the swapped nets pending, and that a placement estimate ahead of
+  it clears them; a supply connection alone did not raise the error.
+* With that fixed, setup repair took 12 minutes (-115.4 to -56.6 ps, 33
+  endpoints left, all on header bank enables and addresses), and hold
+  repair, which routes each change again at once on the global routes,
+  had not printed its first report interval of 3,144 endpoints after 10
+  minutes. The run was stopped and started again from its tree with the
+  trim alone. Hold and setup repair stay in the ECO round on the
+  extraction.
