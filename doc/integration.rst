@@ -18,12 +18,12 @@ and flat timing of the chip need the partition's netlist and SPEF as well.
 
 Every figure below names the run that it comes from. The partition figures
 come from run p5 (RTL of commit 49b8264, final ECO round eco5), which is
-signed off. The top figures come from run s15, the latest routed run of the
-top (RTL of commit 858963a, with the clock network of section 4.2), or from
-an earlier run where run s15 was not measured. The top is not signed off.
-An ECO round on run s15 (run s15t) is in progress. Its figures, and then
-those of the release run, will replace the top figures given here. The run
-records in ``runs/`` give the reports behind each run.
+signed off. The top is not signed off. Its outline and pins come from run
+s17, the first top laid out on run p5's abstract (RTL of commit 858963a,
+with the clock network of section 4.2). Its timing and clock figures come
+from run s15 where run s17 was not yet measured, and run s15's databases
+hold run s5g's abstract (section 3.2). The run records in ``runs/`` give
+the reports behind each run.
 
 2 Views
 =======
@@ -131,24 +131,24 @@ sinks (``flow/rru_link/io.tcl``).
 3.2 Top
 -------
 
-The top's die is 762.840 x 238.200 um (run s15). It is sized for eight
-partitions of run p5's outline with 9 um channels and a 60 um slice band
-above them, with the core 2.160 um inside the die
+The top's die is 762.840 x 238.200 um (runs s15 and s17). It is sized for
+eight partitions of run p5's outline with 9 um channels and a 60 um slice
+band above them, with the core 2.160 um inside the die
 (``flow/rru_top/config.mk``). The eight partitions stand in a row on the
 south core edge at y = 2.160 um, unrotated, with link N at
-x = 2.160 + 95.472 N um, which leaves channels of 8.532 um beside run p5's
-partitions. The top routes signals on M2 to M7 and carries its supply mesh
+x = 2.160 + 95.904 N um, which leaves channels of 8.964 um (run s17). The top routes signals on M2 to M7 and carries its supply mesh
 on M8 and M9.
 
 Run s15 was placed and routed on the partition abstract of run s5g
 (87.277 x 172.554 um), which its database holds, although its die was sized
-for run p5's outline and its timing read run p5's models. Its channels are
+for run p5's outline and its timing read run p5's models. Its channels were
 therefore 8.195 um wide. Its PHY pins, its wires to the partition pins and
 its supply vias onto the partition's M6 straps meet the pins and straps of
 run s5g, not those of run p5. For example, ``phy0_rx_clk`` is routed to
 x 8.700 um, while the ``rx_clk`` pin of ``u_link0`` in run p5 lies at
-x 6.012 um. The top must be laid out again on run p5's abstract before its
-views are written. The ECO round run s15t starts from the same database.
+x 6.012 um. Run s17 writes the synthesis database again on run p5's
+abstract, and the top's floorplan step now stops where the database's
+abstract differs from the LEF.
 
 The pins of run s15 are listed below. Each upstream and PHY group repeats
 for N = 0 to 7, above and below its own partition.
