@@ -150,31 +150,35 @@ x 6.012 um. Run s17 writes the synthesis database again on run p5's
 abstract, and the top's floorplan step now stops where the database's
 abstract differs from the LEF.
 
-The pins of run s15 are listed below. Each upstream and PHY group repeats
-for N = 0 to 7, above and below its own partition.
+The pins of run s17 are listed below from its placed database, with spans
+as pin centres. Each upstream and PHY group repeats for N = 0 to 7, above
+and below its own partition.
 
 ===================================================  ======  =====  =====  ==================  ==========
 Pins                                                 Edge    Layer  Count  Span (um)           Pitch (um)
 ===================================================  ======  =====  =====  ==================  ==========
-``phy<N>_rx_data``                                   south   M5     2048   x 12.060-704.844    0.096
-``phy<N>_rx_clk``, ``_rx_rst_n``, ``_rx_valid``      south   M5     24     x 8.700-705.036
-``phy<N>_tx_data``                                   south   M5     2048   x 54.876-747.660    0.096
-``phy<N>_tx_clk``, ``_tx_rst_n``, ``_tx_valid``      south   M5     24     x 79.452-747.948
-``up<N>_rsp_data``                                   north   M5     2048   x 11.820-704.556    0.096
-``up<N>_req_data``                                   north   M5     2048   x 55.404-748.236    0.096
-``up<N>_req_valid``, ``_req_ready``                  north   M5     16     x 45.804-714.252
-``up<N>_rsp_valid``, ``_rsp_ready``                  north   M5     16     x 41.676-704.652
+``phy<N>_rx_data``                                   south   M5     2048   x 11.964-707.772    0.096
+``phy<N>_rx_clk``, ``_rx_rst_n``, ``_rx_valid``      south   M5     24     x 6.012-716.892
+``phy<N>_tx_data``                                   south   M5     2048   x 54.684-750.492    0.096
+``phy<N>_tx_clk``, ``_tx_rst_n``, ``_tx_valid``      south   M5     24     x 84.060-756.060
+``up<N>_rsp_data``                                   north   M5     2048   x 11.724-707.532    0.096
+``up<N>_req_data``                                   north   M5     2048   x 55.212-751.020    0.096
+``up<N>_req_valid``, ``_req_ready``                  north   M5     16     x 45.708-717.132
+``up<N>_rsp_valid``, ``_rsp_ready``                  north   M5     16     x 38.508-707.724
 ``core_clk``, ``core_rst_n``, ``ring_rst_n``         north   M5     3      x 386.220-386.412
-``scan_in``, ``scan_out``                            north   M5     68     x 11.532-750.540
-``test_mode``, ``scan_en``                           north   M5     2      x 721.068-759.948
-``ring_clk``, ``ring_in``                            west    M4     17     y 191.436-193.452
-``ring_out``                                         east    M4     16     y 157.164-172.428
+``scan_in``, ``scan_out``                            north   M5     68     x 11.340-756.684
+``test_mode``, ``scan_en``                           north   M5     2      x 753.708-759.948
+``ring_clk``, ``ring_in``                            west    M4     17     y 191.148-193.740
+``ring_out``                                         east    M4     16     y 49.260-58.956
 ===================================================  ======  =====  =====  ==================  ==========
 
 Each PHY pin of the top meets one pin of its own partition 2.16 um above
-it, because the partition registers the PHY interface itself. The pin step
-of run s15 placed all 4,144 PHY pins below their partition pins, which in
-that run are the pins of run s5g.
+it, because the partition registers the PHY interface itself. In run s17
+all 4,144 PHY pins are fixed on M5 at exactly the x of their pins in run
+p5's abstract, and each partition pin begins 2.160 um above the lower edge
+of its PHY pin. Both pins are 0.084 um deep, which leaves a gap of
+2.076 um between them. The same offsets were measured against the LEF of
+run p5 and against the partition pins that the placed database holds.
 
 3.3 M6 bands
 ------------
