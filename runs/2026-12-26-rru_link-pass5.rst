@@ -174,3 +174,41 @@ from four initial states), among them ``test=replay`` and ``test=full``,
 which fail a first replayed flit later than seven cycles after the
 registered retry request or a full-buffer replay longer than 256 cycles.
 All 24 passed.
+
+7 Run p6: one pass of make
+==========================
+
+``make layout-rru_link FLOW_THREADS=4 JOBS=2`` ran in a worktree of commit
+89b0e38 with an empty build folder: synthesis, the flow, the sign-off
+extraction of the routed database, one ECO round and the views of the
+three corners. It ended without error in 160 minutes. The round's log:
+
+.. code-block:: text
+
+   eco: threshold round 1: 101 paths under 15.0 ps (worst -3.3), 27 cells one flavour faster, worst now 0.9 ps, FF hold 7.5 ps
+   eco: 36 threshold swaps
+   eco: clock net clknet_leaf_44_core_clk_regs at 74.3 ps: clkbuf_leaf_44_core_clk_regs cloned as eco_clock_clone_1 for 9 of its 18 loads
+   eco: 34556 nets to route again (all)
+
+``signoff run signoff/rru_link.toml -j 3 -D variant=eco --record`` on
+that database ended ``SIGNOFF PASS rru_link: 28 passed`` in 48 minutes,
+and its figures replace run p5's in ``runs/signoff.csv``. The own checks
+on the same database (``make check-cells-rru_link check-clock-rru_link
+CHECK_VARIANT=eco``) had no miss.
+
+=========================  ===============  ===============
+Figure                     Run p5 (eco5)    Run p6 (make)
+=========================  ===============  ===============
+setup at SS                +22.6 ps         +5.9 ps
+hold at FF                 +6.2 ps          +6.2 ps
+wire length                266,721 um       266,723 um
+core_clk insertion, SS     260.3 ps         260.3 ps
+skew at SS and FF          54.6, 32.7 ps    54.6, 32.7 ps
+hold buffers               3.75%            3.75%
+SLVT share                 18.37%           18.34%
+=========================  ===============  ===============
+
+The flow repeats run p5's layout to within a few um of wire at four
+threads where run p5 ran at eight. Setup is the +5.9 ps that section 5
+expected of one round, without eco5's second set of swaps. The top's runs
+keep run p5's views, which differ from run p6's only by those swaps.

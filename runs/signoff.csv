@@ -7,14 +7,14 @@ rru_link,core_area_um2,14558.4
 rru_link,die_area_um2,15117.1
 rru_link,excepted_endpoints,2340
 rru_link,exceptions,19
-rru_link,hold_slack_ns,0.006225
+rru_link,hold_slack_ns,0.006224
 rru_link,max_delays_ns,0.5
 rru_link,period_ns,1
-rru_link,power_mw,37.1245
-rru_link,setup_slack_ns,0.022572
+rru_link,power_mw,37.124
+rru_link,setup_slack_ns,0.005879
 rru_link,synth_cells,31525
 rru_link,timed_endpoints,36851
-rru_link,wire_length_um,266721
+rru_link,wire_length_um,266723
 rru_top,bench_link_flits_per_cycle,1.988
 rru_top,bench_replay_latency_cycles,6
 rru_top,bench_replay_span_cycles,256

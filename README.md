@@ -17,14 +17,19 @@ tag and header banks and logic above them, the ordering window (`u_window`)
 in the middle and the core_clk trunk in red. The partition of run p5 (round eco5) is in
 runs/rru_link-route.png.
 
-The design is **not signed off**: the partition is, the top is not. The
-partition `rru_link` is signed off on its 2:1 outline: `signoff run` on
-run p5 (round eco5, flow of commit efb9631, RTL of commit 49b8264) ended
-`SIGNOFF PASS` in both modes (28 checks, recorded in `runs/signoff.csv`),
-on a die of 86.94 x 173.88 um with core_clk insertion 260.3 ps and skew
-54.6 ps at SS (runs/2026-12-26-rru_link-pass5.rst). That result came from
-the flow and two ECO rounds; `make layout-rru_link` with the present
-scripts runs one round and has not been run end to end since.
+The design is **not signed off**: the partition is, the top is not, and
+release 1.0 has not been made. The partition `rru_link` is signed off on
+its 2:1 outline, and in one pass of make: `make layout-rru_link` from an
+empty build folder (flow of commit 89b0e38, RTL of commit 49b8264, one
+ECO round, 160 minutes at four threads) and one `signoff run --record`
+on its database ended `SIGNOFF PASS` in both modes (28 checks, recorded
+in `runs/signoff.csv`): setup +0.006 ns, hold +0.006 ns, on a die of
+86.94 x 173.88 um (run p6, runs/2026-12-26-rru_link-pass5.rst, section 7).
+The partition's views and the top's runs use run p5 (round eco5), the
+same flow reached by hand in two rounds, which also ended `SIGNOFF PASS`
+(setup +0.023 ns, core_clk insertion 260.3 ps and skew 54.6 ps at SS).
+`make signoff` from a clean checkout, which takes the top through its ECO
+round as well, has not been run.
 
 The top `rru_top` was routed to GDS without router violations in runs s7,
 s9, s10, s11 and s15. The recorded full sign-off run is run s10's
@@ -69,9 +74,9 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Benches | all runs pass | partition 12 of 12, top 12 of 12 (32 items; the top's twelve runs take 14.38 s and 113,134 ns simulated, against 18.41 s and 124,954 ns before, within the 15 s budget) | `signoff --only bench`, commit 02efeb1 |
 | Coverage, partition | 90% of lines and branches | 98.9% lines, 98.7% branches | `signoff`, run s5 |
 | Mutants, partition | 85% (control 70%) | 90% (95%) | `signoff`, run s5 |
-| core_clk setup at SS, `rru_link`, signed off | met | +0.023 ns at SS | `signoff run`, run p5 (eco5) |
+| core_clk setup at SS, `rru_link`, signed off | met | +0.006 ns at SS from one pass of `make layout-rru_link` (run p6); +0.023 ns after two rounds (run p5, eco5) | `signoff run --record`, runs p6 and p5 |
 | Hold, `rru_link`, signed off | met | +0.006 ns at FF, met at SS, TT and FF in both modes | `signoff run`, run p5 (eco5) |
-| Other sign-off checks, `rru_link` | pass | all 28 checks pass, `SIGNOFF PASS` | `signoff run --record`, run p5 (eco5) |
+| Other sign-off checks, `rru_link` | pass | all 28 checks pass, `SIGNOFF PASS`, in runs p6 and p5 | `signoff run --record`, run p6 (`make layout-rru_link`, commit 89b0e38); run p5 (eco5) |
 | IR drop, `rru_link` | 0.5% | 0.43% VDD, 0.43% VSS (own M6 supply pins as sources) | `signoff run`, run p5 (eco5) |
 | Hold buffers, `rru_link` | under 8% of cell area | 3.75% | `make check-cells-rru_link`, run p5 (eco5) |
 | SLVT share, `rru_link` | at most 32% of cells | 18.37% | `make check-cells-rru_link`, run p5 (eco5) |
@@ -97,14 +102,11 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, tried again under sign-off 1.6d on run s15, still counted); slew up to 0.345 ns on 2 pins at SS and 25 at FF (run s15), open | `signoff --only electrical`, run s15; `make check-floorplan-rru_top`, run s9 |
 | Flat timing across levels | met | run s11, func: setup -0.226 ns at SS, hold -0.014 ns at SS and -0.044 ns at FF; shift: setup met, the same hold misses, every register timed; raw resets up to 226.4 ps over their 500 ps bound into u_link4 to u_link7 (run s10: -0.281, -0.039, -0.027), open | `make flat-timing`, runs s10 and s11 |
 
-The recorded partition run (run p5, round eco5) ended `SIGNOFF PASS`. It
-was reached by the flow and two ECO rounds on the sign-off extraction:
-eco4 (threshold swaps, a clone of one clock leaf driver, every net routed
-again) and eco5 (supply pins of held tree cells connected, threshold
-swaps, no routing). `make layout-rru_link` runs one round of the present
-script, which does both, on a fresh routed database; it has not been run
-end to end with the present scripts, so its one-round figures are not yet
-measured (runs/2026-12-26-rru_link-pass5.rst).
+The recorded partition run is run p6: `make layout-rru_link` from an
+empty build folder and one `signoff run --record`, `SIGNOFF PASS`. Run p5
+reached the same layout by the flow and two ECO rounds (eco4 and eco5);
+its views are the ones that the top's runs read
+(runs/2026-12-26-rru_link-pass5.rst).
 
 The top's full runs on runs s9 and s10 took about 90 minutes each (run
 s7's took about 4.5 hours, most of it in the timing audit); run s10's
