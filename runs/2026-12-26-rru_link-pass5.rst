@@ -191,7 +191,7 @@ three corners. It ended without error in 160 minutes. The round's log:
    eco: 34556 nets to route again (all)
 
 ``signoff run signoff/rru_link.toml -j 3 -D variant=eco --record`` on
-that database ended ``SIGNOFF PASS rru_link: 28 passed`` in 48 minutes,
+that database ended ``SIGNOFF PASS rru_link: 28 passed`` in about 50 minutes,
 and its figures replace run p5's in ``runs/signoff.csv``. The own checks
 on the same database (``make check-cells-rru_link check-clock-rru_link
 CHECK_VARIANT=eco``) had no miss.

@@ -60,3 +60,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-26-rru_top-pass7,rru_top,route,-0.151,-13.75,-0.079,0,0,15174,9783990,run s15 routed: 53024 to 0 violations in 66 min at 12 threads with no Rect Only; signoff subset: setup -0.151 ns SS; hold -0.079 ns FF on 2961 egress inputs; insertion 604.9 ps; partition pins 266 to 290 ps; level skew 181.3 ps SS; hold buffers 4.99%
 2026-12-26-rru_top-pass7,rru_top,grt,-0.179,,-0.069,0,,,f8fe591,run s16 (run s15 placement; clock estimate M6 horizontal and M5 vertical): 1565 hold buffers after the tree; module means 565 to 625 ps on the global routes; not routed
 2026-12-26-rru_top-pass7,rru_top,eco,,,,0,5089,,6042522,run s15e ECO round on run s15: 3354 hold buffers touched 67647 nets; detailed routing passed pin access without DRT-1231; 64809 then 7608 violations; still routing (5089 at 70% of the second iteration) when the work stopped
+2026-12-26-rru_top-pass8,rru_top,eco,-0.0143,,-0.0456,,,,9302d84,run s15t ECO round on run s15: chain buffer clkchain_1 cut and 1326 tree buffers one flavour slower (registers 604.9 to 519.6 ps against 542.0 ps); 5248 hold buffers; 106 threshold swaps; stopped before routing (run s15 holds run s5g's partition abstract)
+2026-12-26-rru_top-pass8,rru_top,cts,-0.0604,,-0.0379,,,,0ba82c5,run s17 on run p5's abstract (synthesis database written again): partition pins 230.8 to 233.5 ps; two chain buffers; top registers 506.6 ps against 499.9 ps (estimate); 1745 hold buffers
+2026-12-26-rru_top-pass8,rru_top,grt,-0.1154,,-0.0309,0,,,d62e96c,run s17 global routes: no overflow; registers 561.5 ps against 552.5 ps; no chain buffer cut; 62 tree buffers one flavour faster; repair on the global routes taken out (EST-0104; hold repair too slow)
