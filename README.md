@@ -32,7 +32,11 @@ same flow reached by hand in two rounds, which also ended `SIGNOFF PASS`
 round as well, has not been run.
 
 The top `rru_top` was routed to GDS without router violations in runs s7,
-s9, s10, s11 and s15. The recorded full sign-off run is run s10's
+s9, s10, s11, s15 and s17. Run s17 (runs/2026-12-26-rru_top-pass8.rst) is
+the first top on run p5's partition abstract: the present RTL (commit
+858963a), the rebuilt clock network with the register tree trimmed on the
+global routes, no overflow, and 0 violations after 81 minutes of detailed
+routing at fourteen threads. It has had no ECO round. The recorded full sign-off run is run s10's
 (`SIGNOFF OPEN`, 24 checks pass, every failing item on the pending list).
 Run s15 (runs/2026-12-26-rru_top-pass7.rst) is the present RTL (commit
 858963a, window query in three cycles) on the rebuilt clock network and
