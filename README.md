@@ -11,7 +11,7 @@ eight times, and a top level `rru_top`.
 
 ![rru_top routed](runs/rru_top-route.png)
 
-The picture shows the routed top of run s15, drawn from its database by
+The picture shows the routed top of run s17, drawn from its database by
 `make pictures`: the eight partitions along the south edge, each slice's
 tag and header banks and logic above them, the ordering window (`u_window`)
 in the middle and the core_clk trunk in red. The partition of run p5 (round eco5) is in
