@@ -154,3 +154,37 @@ taken out again:
   minutes. The run was stopped and started again from its tree with the
   trim alone. Hold and setup repair stay in the ECO round on the
   extraction.
+
+5 Run s17 routed
+================
+
+Detailed routing went from 53,947 to 0 violations in 81 minutes at
+fourteen threads (``runs/rru_top-route.png`` is drawn from its database).
+The sign-off subset (``signoff run signoff/rru_top.toml -D variant=s17 -D
+link_variant=p5 --only placement,parasitics,slack,electrical``) and the own
+clock check (``make check-clock-rru_top``, flow extraction) read, before
+any ECO round:
+
+=============================  ===================  ===================
+Figure                         Run s15 (s5g pins)   Run s17
+=============================  ===================  ===================
+setup at SS                    -0.151 ns            -0.112 ns
+output setup at SS             -0.037 ns            -0.028 ns
+hold at FF                     -0.079 ns, 2,961     -0.038 ns, 1,152
+top registers, mean at SS      604.9 ps             535.0 ps (595)
+partition pins at SS           265.9 to 290.1 ps    245.8 to 277.6 ps
+skew across levels, SS         181.3 ps             108.9 ps (100)
+skew across levels, FF         143.7 ps             87.5 ps, met
+boundary skew at FF            70.5 to 98.3 ps      17.7 to 41.5 ps (15)
+slew over 0.32 ns at SS        2 pins               9 pins, 0.468 ns
+=============================  ===================  ===================
+
+Setup is led by the header bank inputs (``g_slice[3]`` address pins, 305
+endpoints), hold by the partitions' response data into the egress input
+registers of slice 7. The clock offset table (``make
+clock-offsets-rru_top``) has one miss: slice 7's header bank at +63.0 ps at
+SS against 60 ps. The worst slew pins are two long wires of the placement
+repair (``wire33292``, ``wire33295``). These are the inputs of the ECO
+round, which has not been run on run s17. The sign-off groups clocks,
+routing, drc, lvs, ir, gatesim and the rest were not run on run s17, and
+nor were flat timing, the scan shift and the reset simulation.

@@ -63,3 +63,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-26-rru_top-pass8,rru_top,eco,-0.0143,,-0.0456,,,,9302d84,run s15t ECO round on run s15: chain buffer clkchain_1 cut and 1326 tree buffers one flavour slower (registers 604.9 to 519.6 ps against 542.0 ps); 5248 hold buffers; 106 threshold swaps; stopped before routing (run s15 holds run s5g's partition abstract)
 2026-12-26-rru_top-pass8,rru_top,cts,-0.0604,,-0.0379,,,,0ba82c5,run s17 on run p5's abstract (synthesis database written again): partition pins 230.8 to 233.5 ps; two chain buffers; top registers 506.6 ps against 499.9 ps (estimate); 1745 hold buffers
 2026-12-26-rru_top-pass8,rru_top,grt,-0.1154,,-0.0309,0,,,d62e96c,run s17 global routes: no overflow; registers 561.5 ps against 552.5 ps; no chain buffer cut; 62 tree buffers one flavour faster; repair on the global routes taken out (EST-0104; hold repair too slow)
+2026-12-26-rru_top-pass8,rru_top,route,-0.112,-14.18,-0.0377,0,0,15204,d62e96c,run s17 routed on run p5's abstract: 53947 to 0 violations in 81 min at 14 threads; signoff subset setup -0.112 ns SS (header bank addresses); hold -0.038 ns FF on 1152 endpoints; top registers 535.0 ps; skew across levels 108.9 ps SS and 87.5 ps FF; boundary skew 17.7 to 41.5 ps; no ECO round

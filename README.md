@@ -95,8 +95,8 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | Gate simulation, `rru_top` | the bench passes on both netlists | pass on the synthesized and final netlists of run s11 (RTL of bf6d163, with the ingress retrain fix); runs s9 and s10 (RTL of a87b627) failed the retrain run at `+seed=3` | `signoff --only gatesim`, run s11; `signoff run`, runs s9 and s10 |
 | Benches, top, against mutants | 85% (control 70%) | 90% (95%) on the RTL of 858963a (bf6d163: 86.7%, 90%), the same on the benches of commit 02efeb1; the check takes 1,390 s at three jobs (1,461 s before) | `signoff --only mutants`, commits 858963a and 02efeb1 |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | run s12 (RTL of 858963a, window query in three cycles): -0.014 ns (run s11, two-cycle query: -0.106 ns) | `make timing-rru_top`, runs s11 and s12 |
-| core_clk setup and hold, `rru_top`, signed off | met | run s15: setup -0.151 ns at SS, output setup -0.037 ns, hold -0.040 ns at SS and -0.079 ns at FF (run s10: -0.281, -0.046, -0.038, -0.027), open | `signoff --only slack`, runs s15 and s10 |
-| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s15 routed: top registers at 604.9 ps SS and 411.8 ps FF, partition pins 265.9 to 290.1 ps (plan 245 ps), skew across levels 181.3 ps SS and 143.7 ps FF, boundary skew 70.5 to 98.3 ps at FF; run s11: 774.2 ps, 144.0 ps SS, 102.8 ps FF, partition pins 386 to 400 ps, open | `make check-clock-rru_top`, runs s15 and s11 |
+| core_clk setup and hold, `rru_top`, signed off | met | run s17 (run p5's abstract, no ECO round): setup -0.112 ns at SS, output setup -0.028 ns, hold -0.004 ns at SS and -0.038 ns at FF on 1,152 endpoints (run s15: -0.151, -0.037, -0.040, -0.079), open | `signoff --only slack`, runs s17 and s15 |
+| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s17 routed: top registers at 535.0 ps SS (met), partition pins 245.8 to 277.6 ps (plan 245 ps), skew across levels 108.9 ps SS and 87.5 ps FF (met), boundary skew 17.7 to 41.5 ps at FF; run s15: 604.9 ps, 181.3 ps, 143.7 ps, 70.5 to 98.3 ps, open | `make check-clock-rru_top`, runs s17 and s15 |
 | Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | run s10: 59.4 ps at SS (pass at TT and FF), 138.3 ps at TT on 148 window registers (run s9: 119.1 ps, 173.1 ps), open | `signoff run`, runs s9 and s10 |
 | Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s15 final: 4.99%, 14.42% (run s10: 7.16%, 13.61%) | `make check-cells-rru_top`, runs s15 and s10 |
 | Cells, `rru_top` | at most 1.5 times the planned 67,000 (specification, section 1.4) | 73,790 synthesized on the RTL of 858963a, pass | `signoff --only size`, run s13 |
