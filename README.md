@@ -98,7 +98,7 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | core_clk setup and hold, `rru_top`, signed off | met | run s17 (run p5's abstract, no ECO round): setup -0.112 ns at SS, output setup -0.028 ns, hold -0.004 ns at SS and -0.038 ns at FF on 1,152 endpoints (run s15: -0.151, -0.037, -0.040, -0.079), open | `signoff --only slack`, runs s17 and s15 |
 | core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s17 routed: top registers at 535.0 ps SS (met), partition pins 245.8 to 277.6 ps (plan 245 ps), skew across levels 108.9 ps SS and 87.5 ps FF (met), boundary skew 17.7 to 41.5 ps at FF; run s15: 604.9 ps, 181.3 ps, 143.7 ps, 70.5 to 98.3 ps, open | `make check-clock-rru_top`, runs s17 and s15 |
 | Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | run s10: 59.4 ps at SS (pass at TT and FF), 138.3 ps at TT on 148 window registers (run s9: 119.1 ps, 173.1 ps), open | `signoff run`, runs s9 and s10 |
-| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s15 final: 4.99%, 14.42% (run s10: 7.16%, 13.61%) | `make check-cells-rru_top`, runs s15 and s10 |
+| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s17 routed: 4.97%, 13.95% (run s15: 4.99%, 14.42%) | `make check-cells-rru_top`, runs s17 and s15 |
 | Cells, `rru_top` | at most 1.5 times the planned 67,000 (specification, section 1.4) | 73,790 synthesized on the RTL of 858963a, pass | `signoff --only size`, run s13 |
 | Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
 | Top routing and GDS | no violations | 0 router violations in runs s7, s9, s10, s11 and s15; `routing`, `lvs` and `drc` pass on runs s7 and s9 | `signoff run`, runs s7 and s9; flow, runs s10, s11 and s15 |
