@@ -531,7 +531,7 @@ project's cell check (``make check-cells-<level>``).
 Level      Cells   Cell area (um2)  Hold buffers          Hold share      SLVT    Run
 =========  ======  ===============  ====================  ==============  ======  =====
 rru_link   34,214  6,147.2          2,413, 230.4 um2      3.75% of 8%     18.37%  p5
-rru_top    86,865  15,174.1         7,417, 756.9 um2      4.99% of 10%    14.42%  s15
+rru_top    87,171  15,204.1         7,410, 756.1 um2      4.97% of 10%    13.95%  s17
 =========  ======  ===============  ====================  ==============  ======  =====
 
 The status of each level is listed below.
@@ -544,39 +544,36 @@ rru_link   passed: clock check, bank offsets, cell shares, scan shift of the  p5
            four chains and the four-state reset simulation
 rru_link   passed: replay bound on the final netlist, 24 of 24 gate           p5
            simulation items
-rru_link   not run: ``make layout-rru_link`` end to end with the present      p5
-           scripts, which do in one ECO round what rounds eco4 and eco5 did
+rru_link   ``make layout-rru_link`` from an empty build folder and one        p6
+           ``signoff run``: ``SIGNOFF PASS``, 28 checks, setup +5.9 ps
 rru_top    full sign-off run ended ``SIGNOFF OPEN`` with 24 checks passed     s10
            and every failing item listed as open
-rru_top    sign-off subset ended ``SIGNOFF PARTIAL``, placement and           s15
-           parasitics passed, slack and electrical open
-rru_top    open: laid out on the partition abstract of run s5g, so its PHY    s15
-           pins, partition wires and strap vias miss run p5's (section 3.2)
-rru_top    open: setup -0.151 ns at SS on 279 endpoints led by header bank    s15
-           inputs, output setup -0.037 ns, hold -0.040 ns at SS, -0.064 ns
-           at TT and -0.079 ns at FF on the partitions' response data into
-           the egress
-rru_top    open: core_clk insertion 604.9 ps against 595 ps, partition        s15
-           pins up to 290.1 ps against 245 ps, skew across levels 181.3 ps
-           and boundary skew up to 98.3 ps (section 4.2)
-rru_top    open: header bank clock of slice 7 78.4 ps after its drivers       s15
-           against 60 ps, on the placement estimate
-rru_top    open: slew up to 0.345 ns on 2 pins at SS and 0.343 ns on 25       s15
-           pins at FF, against 0.32 ns
+rru_top    sign-off subset ended ``SIGNOFF PARTIAL``, placement and           s17
+           parasitics passed, slack and electrical open; no ECO round yet
+rru_top    open: setup -0.112 ns at SS on 305 endpoints led by header bank    s17
+           inputs, output setup -0.028 ns, hold -0.038 ns at FF on 1,152
+           endpoints of the partitions' response data into the egress
+rru_top    open: partition pins 245.8 to 277.6 ps against 245 ps, skew        s17
+           across levels 108.9 ps at SS against 100 ps (87.5 ps at FF),
+           boundary skew 17.7 to 41.5 ps at FF against 15 ps; top registers
+           at 535.0 ps, within 595 ps (section 4.2)
+rru_top    open: header bank clock of slice 7 63.0 ps after the mean at SS    s17
+           against 60 ps
+rru_top    open: slew up to 0.468 ns on 9 pins at SS, against 0.32 ns         s17
 rru_top    open: clock slew at TT up to 138.3 ps on window registers, and     s10
            port register skew 59.4 ps at SS
 rru_top    open: flat timing across levels with run s5g's partitions, setup   s11
            -0.226 ns at SS, hold -0.044 ns at FF, raw resets up to 226.4 ps
            over their bound
-rru_top    open, tool: port buffer check counts the 4,128 PHY data ports,     s15
+rru_top    open, tool: port buffer check counts the 4,128 PHY data ports,     s17
            which the partition buffers itself
-rru_top    passed: routing without violations                                 s15
+rru_top    passed: routing without violations                                 s17
 rru_top    passed: size check, 73,790 synthesized cells                       s13
 rru_top    passed: gate simulation on both netlists                           s11
 rru_top    passed: DRC and LVS                                                s9
 =========  =================================================================  =====
 
-The open items are kept with their causes in ``signoff/pending``. The ECO
-round run s15t is in progress on the database of run s15, so it keeps that
-run's partition abstract. Its figures, and then those of a release run
-laid out on the abstract of run p5, will replace the top figures here.
+The open items are kept with their causes in ``signoff/pending``. Run s17
+is the first top on run p5's abstract. Its ECO round, then a release run
+from a clean checkout, are the next steps, and their figures will replace
+the top figures here.
