@@ -168,9 +168,12 @@ written fails the target. The views are not committed.
 | Parasitics at SS, TT and FF | `<level>_slow.spef`, `<level>_typ.spef`, `<level>_fast.spef` |
 | Constraints of each mode | `<level>_func.sdc`, `<level>_shift.sdc` |
 
-The target has been run on the partition's run s5g and the top's run s11
-(`make views VIEWS_LINK_VARIANT=s5g VIEWS_TOP_VARIANT=s11`, 43 minutes on
-two threads); the release runs it on the variants of its own sign-off run. The pins, clocks, budgets,
+The partition's views were last written from run p5 (`make views-rru_link
+VIEWS_LINK_VARIANT=p5`, 11 files in about 7 minutes on two threads). The
+top's were last written from run s11 on run s5g's partition (`make views
+VIEWS_LINK_VARIANT=s5g VIEWS_TOP_VARIANT=s11`, 43 minutes on two threads)
+and have not been written from run s17. The release runs the target on
+the variants of its own sign-off run. The pins, clocks, budgets,
 resets, scan chains, supplies and macros that integration needs are in
 doc/integration.rst.
 
