@@ -88,7 +88,7 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | core_clk insertion, `rru_link` | 350 ps | 260.3 ps at SS, 152.9 ps at FF | `make check-clock-rru_link`, run p5 (eco5) |
 | Retry bank clock offsets | at most 60 ps, listed | 47.3 and 56.0 ps early at SS, input setup +22.6 and +33.0 ps at SS, hold +30.6 and +41.8 ps at FF | `make check-clock-rru_link`, run p5 (eco5) |
 | Partition utilization and outline | 54% at the floorplan, twice as tall as wide | 53.95% at the floorplan, 86.94 x 173.88 um, exactly 2:1, 15,117 um2 | `make check-floorplan-rru_link`, run p4 (same outline script); `signoff run`, run p5 (eco5) |
-| Deliberate clock offsets | at most 60 ps, listed | retry banks 47.3 and 56.0 ps early at SS, 23.3 and 31.6 ps at FF (run p5, table in runs/rru_link_clock_offsets.rst); top banks -72.4 to +55.3 ps (run s11), open | `make clock-offsets-rru_link`, run p5 (eco5); `make clock-offsets-rru_top`, run s11 |
+| Deliberate clock offsets | at most 60 ps, listed | retry banks 47.3 and 56.0 ps early at SS, 23.3 and 31.6 ps at FF (run p5, runs/rru_link_clock_offsets.rst); top banks -40.6 to +63.0 ps at SS, slice 7's header bank over the bound, header bank inputs missing setup by up to 112.0 ps (run s17, runs/rru_top_clock_offsets.rst, before its ECO round), open | `make clock-offsets-rru_link`, run p5 (eco5); `make clock-offsets-rru_top`, run s17 |
 | Scan chains, partition | every chain shifts | 4 chains pass at gate level | `make scan-shift-rru_link`, run p5 (eco5) |
 | Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level | `make scan-shift-rru_top`, runs s7 and s10 |
 | Reset, four-state | no control output X | pass, partition (run p5); pass, top (synthesized netlists of run s10: 25 control outputs known within 7.33 ns) | `make reset-sim-*` |
