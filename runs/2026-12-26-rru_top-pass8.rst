@@ -200,3 +200,13 @@ reads +0 for every bank, because the script takes the plan from
 drivers' mean (``RRU_BANK_CLOCK_OFFSETS``: header banks 40 ps late, tag
 banks 20 ps early). That column is wrong for the top and is listed here as
 a weakness of the script; it was not corrected in this pass.
+
+Flat timing of run s17 with eight copies of run p5 (``make flat-timing``,
+flow extraction of the top, functional mode) read setup -0.112 ns at SS on
+986 endpoints and hold -0.007 ns at SS, -0.025 ns at TT and -0.036 ns at FF
+(1,926 endpoints), the same classes as the top's own sign-off subset. The
+shift mode and the reset bounds were still running when the work stopped
+and have no figure. The top's views from run s17 (``make views-rru_top
+VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17``) had written the LEF, the
+three timing models and the functional SDC when the work stopped; the
+shift SDC was still being written.
