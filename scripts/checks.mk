@@ -104,6 +104,7 @@ check-clock-rru_top: $(CHECK_LINK_FIGURES)
 clock_offsets_run = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SPEF=$(3) CHECK_CONFIG=$(4) \
 	CHECK_TABLE=$(5) CHECK_RUN=$(CHECK_RUN_$(1)) \
 	CHECK_BANK_EARLY="$(call check_setting,$(1),RRU_BANK_CLOCK_EARLY)" \
+	CHECK_BANK_OFFSETS="$(call check_setting,$(1),RRU_BANK_CLOCK_OFFSETS)" \
 	CHECK_LIBS_SS="$(call check_setting,$(1),SLOW_LIB_FILES)" \
 	CHECK_LIBS_FF="$(call check_setting,$(1),FAST_LIB_FILES)" \
 	$(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) $(CHECKS_ROOT)/scripts/clock_offsets.tcl

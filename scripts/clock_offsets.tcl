@@ -18,6 +18,17 @@ set config     [setting CHECK_CONFIG [file join $root signoff $level.toml]]
 set table_file [setting CHECK_TABLE]
 set run        [setting CHECK_RUN]
 set planned    [setting CHECK_BANK_EARLY]
+# Pairs of bank master and its own planned offset (ps before its drivers'
+# mean), which take the place of CHECK_BANK_EARLY for that master
+set planned_by_master [setting CHECK_BANK_OFFSETS ""]
+if {[llength $planned_by_master] % 2 != 0} {
+    refuse "CHECK_BANK_OFFSETS is not a list of master and offset pairs ('$planned_by_master')"
+}
+foreach {master offset} $planned_by_master {
+    if {![string is double -strict $offset]} {
+        refuse "CHECK_BANK_OFFSETS gives '$master' no number ('$offset')"
+    }
+}
 if {$level ni {rru_link rru_top}} {
     refuse "set CHECK_LEVEL to rru_link or rru_top"
 }
@@ -123,12 +134,19 @@ puts [format "  info  register mean at SS %.1f ps, at FF %.1f ps, %d registers" 
 set endpoints {}
 
 # SRAM banks, whose clock pins the flow hangs on the register tree at the
-# mean less RRU_BANK_CLOCK_EARLY
+# mean less RRU_BANK_CLOCK_EARLY, or less their master's own offset
 dict for {name times} $macros {
     set inst_name [file dirname $name]
+    set bank_master [[[$block findInst $inst_name] getMaster] getName]
+    set bank_planned $planned
+    foreach {master offset} $planned_by_master {
+        if {$master eq $bank_master} {
+            set bank_planned $offset
+        }
+    }
     set inputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
     set outputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"]
-    lappend endpoints [list $name [list $inst_name] [format %+.0f [expr {-$planned}]] $times \
+    lappend endpoints [list $name [list $inst_name] [format %+.0f [expr {-$bank_planned}]] $times \
         [list "address, data and enables in" to $inputs] [list "read data out" through $outputs]]
 }
 
