@@ -86,8 +86,29 @@ utl::report "eco: $changes slew changes"
 set skew_cell [expr {[info exists ::env(RRU_ECO_SKEW_CELL)] ? $::env(RRU_ECO_SKEW_CELL) : "BUFx2_ASAP7_75t_R"}]
 set skew_keep [expr {[info exists ::env(RRU_ECO_SKEW_KEEP)] ? $::env(RRU_ECO_SKEW_KEEP) : 40.0}]
 set skew_max  [expr {[info exists ::env(RRU_ECO_SKEW_MAX)] ? $::env(RRU_ECO_SKEW_MAX) : 16}]
+# A gate's registers are a deliberate offset, which the specification bounds
+# at 60 ps from the register mean: their mean arrival at SS stays within
+# RRU_ECO_SKEW_OFFSET (ps) after the partitions' registers (trim_target),
+# which leaves room for the extraction of the new wires. Run s17e, without
+# this bound, put them up to 125 ps after the mean with four buffers.
+set skew_offset [expr {[info exists ::env(RRU_ECO_SKEW_OFFSET)] ? $::env(RRU_ECO_SKEW_OFFSET) : 50.0}]
 
 source [file join [file dirname [info script]] .. common gated_registers.tcl]
+
+# Mean arrival at SS of the registers behind a gate (ps)
+proc gated_mean_arrival {clock_pins} {
+    set arrivals {}
+    foreach pin $clock_pins {
+        set arrival [trim_arrival [get_full_name $pin]]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        utl::error FLW 96 "eco: no register behind a clock gate has a core_clk arrival"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
 
 proc launch_slack {clock_pins} {
     set paths [find_timing_paths -path_delay max -corner slow -from $clock_pins -group_path_count 1]
@@ -163,7 +184,8 @@ foreach entry $gates {
         incr added
         set launch [launch_slack $clock_pins]
         set enable [slack_at max slow $ena]
-        if {$launch < $skew_keep} {
+        set offset [expr {[gated_mean_arrival $clock_pins] - $trim_target}]
+        if {$launch < $skew_keep || $offset > $skew_offset} {
             # One buffer too many: the last one comes off again
             set input_net [[$buffer findITerm A] getNet]
             set output_net [[$buffer findITerm Y] getNet]
@@ -181,9 +203,9 @@ foreach entry $gates {
         }
         if {$enable >= 0} break
     }
-    utl::report [format "eco: %s enable %.1f -> %.1f ps with %d buffers (at most %d), launch %.1f -> %.1f ps, %d registers" \
+    utl::report [format "eco: %s enable %.1f -> %.1f ps with %d buffers (at most %d), launch %.1f -> %.1f ps, %d registers %+.1f ps from the partitions' registers" \
         $name $start_slack [slack_at max slow $ena] $added $limit $start_launch [launch_slack $clock_pins] \
-        [llength $clock_pins]]
+        [llength $clock_pins] [expr {[gated_mean_arrival $clock_pins] - $trim_target}]]
 }
 
 # --------------------------------------------------------------------------
