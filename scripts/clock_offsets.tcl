@@ -154,7 +154,9 @@ dict for {name times} $macros {
 # buffers, measured at the mean of the registers behind each
 set gates {}
 foreach inst [$block getInsts] {
-    if {![string match eco_skew* [$inst getName]]} continue
+    # The buffer takes the hierarchy of the gate that it drives
+    # (g_slice\[4\].u_ingress/eco_skew33361), so its own name is matched
+    if {![string match eco_skew* [lindex [split [$inst getName] /] end]]} continue
     set net [[$inst findITerm Y] getNet]
     foreach iterm [$net getITerms] {
         set load [$iterm getInst]
@@ -183,9 +185,21 @@ dict for {gate_name gate} $gates {
         }
         dict set times $corner [expr {$total / [llength $sinks]}]
     }
-    set clock_pins [get_pins $sinks]
+    # Pins by their database names, which hold the escapes of the bus
+    # brackets (g_slice\[5\].u_ingress/...) that get_pins would read as
+    # patterns
+    set clock_pins {}
+    foreach name [concat $sinks [list $gate_name/ENA]] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            refuse "no timing pin $name"
+        }
+        lappend clock_pins $pin
+    }
+    set enable_pin [lindex $clock_pins end]
+    set clock_pins [lrange $clock_pins 0 end-1]
     lappend endpoints [list "$gate_name/CLK" [lmap name $sinks {file dirname $name}] "later" $times \
-        [list "enable into the gate" to [get_pins $gate_name/ENA]] \
+        [list "enable into the gate" to $enable_pin] \
         [list "[llength $sinks] registers out" from $clock_pins]]
 }
 puts "  info  [dict size $macros] macro clock pins, [dict size $gates] clock gates behind eco_skew buffers"

@@ -105,9 +105,9 @@ proc eco_spef_names {path} {
     return $copy
 }
 
-# Pins of each signal net, to find the nets that the change touches. The
-# kit's three threshold flavours of a cell share one layout, so a swap
-# between them leaves the net's wires as they are.
+# Pins of each signal and clock net, to find the nets that the change
+# touches. The kit's three threshold flavours of a cell share one layout, so
+# a swap between them leaves the net's wires as they are.
 proc net_signatures {} {
     set signatures [dict create]
     set ::eco_instances [dict create]
@@ -115,7 +115,7 @@ proc net_signatures {} {
         dict set ::eco_instances [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
@@ -506,7 +506,14 @@ proc eco_free_neighbours {instances_before} {
 
 # Legalizes the change, takes the wires off every net whose pins changed
 # or moved since the signatures 'before' (scope 'touched') or off every
-# net but the supplies (scope 'all'), routes again and writes 6_1_fill.
+# net but the supplies and the untouched clock nets (scope 'all'), routes
+# again and writes 6_1_fill. The clock nets keep their wires because the
+# round's repair is timed on their extraction: run s17e, which routed them
+# again, read the partition pins 15 to 18 ps earlier and the top's
+# registers 3 ps later at SS, and FF hold on the partitions' response data
+# went from +6.9 ps in the round to -24.2 ps in sign-off. The level's flow
+# settings turn this on (RRU_ECO_KEEP_CLOCK_WIRES=1); the partition's
+# signed-off round (run p6) routed its clock nets again.
 # The routed database keeps no guides, so global routing is run again on
 # every net; detailed routing then routes the nets without wires.
 proc eco_route_and_write {before {scope touched}} {
@@ -514,8 +521,17 @@ proc eco_route_and_write {before {scope touched}} {
     detailed_placement
     set touched 0
     if {$scope eq "all"} {
+        set kept 0
+        set keep_clocks [expr {[info exists ::env(RRU_ECO_KEEP_CLOCK_WIRES)] && $::env(RRU_ECO_KEEP_CLOCK_WIRES)}]
+        set now [net_signatures]
         foreach net [$block getNets] {
             if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            set name [$net getName]
+            if {$keep_clocks && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [dict exists $before $name]
+                    && [dict get $before $name] eq [dict get $now $name]} {
+                incr kept
+                continue
+            }
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
@@ -532,6 +548,9 @@ proc eco_route_and_write {before {scope touched}} {
             incr touched
         }
         incr touched [eco_free_neighbours $instances_before]
+    }
+    if {$scope eq "all"} {
+        utl::report "eco: $kept clock nets keep their wires"
     }
     utl::report "eco: $touched nets to route again ($scope)"
     source $::env(PLATFORM_DIR)/fastroute.tcl

@@ -209,3 +209,8 @@ export RRU_TRIM_MARGIN    = 30
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 # The stock metrics reports did not finish in ten minutes at this size
 export SKIP_REPORT_METRICS = 1
+
+# The ECO round (eco.tcl) routes every net again but the clock nets that it
+# did not touch, whose extraction its repair was timed on (eco_lib.tcl,
+# eco_route_and_write)
+export RRU_ECO_KEEP_CLOCK_WIRES = 1
