@@ -20,9 +20,11 @@ Every figure below names the run that it comes from. The partition figures
 come from run p5 (RTL of commit 49b8264, final ECO round eco5), which is
 signed off. The top is not signed off. Its outline and pins come from run
 s17, the first top laid out on run p5's abstract (RTL of commit 858963a,
-with the clock network of section 4.2). Its timing and clock figures come
-from run s15 where run s17 was not yet measured, and run s15's databases
-hold run s5g's abstract (section 3.2). The run records in ``runs/`` give
+with the clock network of section 4.2). Its timing, clock and cell
+figures come from round s17e, the ECO round on run s17. A few figures
+(scan chains, supply straps, macro places and the IR share of section 8)
+still come from run s15, whose databases hold run s5g's abstract (section
+3.2); run s17 has the same die (section 3). The run records in ``runs/`` give
 the reports behind each run.
 
 2 Views
@@ -230,7 +232,7 @@ top's clock port to each partition's clock pin and 350 ps inside the
 partition (the specification, section 8.1). The partition's tree of run p5
 takes 260.3 ps at SS, 90 ps less than its share.
 
-In run s15, core_clk reaches the eight partition pins through an SLVT
+In runs s15, s17 and round s17e, core_clk reaches the eight partition pins through an SLVT
 trunk. The top's registers hang on a tree of their own behind a chain of
 delay buffers, which sets their mean arrival to that of the partitions'
 registers as the partition's slow model states it. Each SRAM bank of the
@@ -240,28 +242,28 @@ banks planned 40 ps after their drivers and the tag banks 20 ps before.
 The budget is listed below against the arrivals measured at SS and FF,
 at the partition clock pins and as mean register arrival
 (``make check-clock-rru_link`` on run p5, ``make check-clock-rru_top`` on
-run s15, both on the flow's extraction).
+round s17e, the ECO round on run s17, both on the flow's extraction).
 
 ===============================================  =======  ================  ================  =====
 Figure                                           Plan     SS                FF                Run
 ===============================================  =======  ================  ================  =====
-top port to partition clock pin                  245 ps   265.9-290.1 ps    188.5-210.6 ps    s15
+top port to partition clock pin                  245 ps   237.6-259.2 ps    163.1-183.8 ps    s17e
 partition insertion, pin to registers (mean)     350 ps   260.3 ps          152.9 ps          p5
-top port to top registers (mean)                 595 ps   604.9 ps          411.8 ps          s15
+top port to top registers (mean)                 595 ps   538.7 ps          358.2 ps          s17e
 skew inside the partition                        80 ps    54.6 ps           32.7 ps           p5
-spread of the top's own sinks                    none     143.5 ps          105.6 ps          s15
-skew across levels                               100 ps   181.3 ps          143.7 ps          s15
-boundary skew, partition pin to its slice        15 ps    not measured      70.5-98.3 ps      s15
+spread of the top's own sinks                    none     175.0 ps          116.5 ps          s17e
+skew across levels                               100 ps   182.2 ps          128.4 ps          s17e
+boundary skew, partition pin to its slice        15 ps    not measured      55.2-96.7 ps      s17e
 ===============================================  =======  ================  ================  =====
 
-After the tree, on the placement estimate, run s15 put the partition pins
-at 243.0 to 245.7 ps and the top registers at 508.8 ps against the
-partitions' 513.3 ps. On the routed run the partition pins are reached 21
-to 45 ps later than planned, and the top's own sinks spread over 143.5 ps
-at SS, so skew across levels and the boundary skew miss their limits
-(section 10). The trunk of run s15 was balanced on the partition's slow
-model of round eco of run p5, whose latest core_clk sink is 269.0 ps. The
-signed-off round eco5 states 267.7 ps.
+Before its ECO round, run s17 read the partition pins at 245.8 to 277.6
+ps, the top registers at 535.0 ps, skew across levels at 108.9 ps at SS
+and 87.5 ps at FF, and boundary skew at 17.7 to 41.5 ps. The round made
+skew and boundary skew worse, for two causes of the round itself: its
+clock-gate chains put one gate's registers 122.6 ps after the mean, and
+its rerouting of the clock nets brought the partition pins 15 to 18 ps
+earlier (section 10). The trunk is balanced on the partition's slow model
+of run p5, whose latest core_clk sink is 267.7 ps.
 
 The partition clocks its two retry banks early on purpose. The offsets are
 listed below in ps, as arrival minus the register mean (negative is early),
@@ -279,11 +281,13 @@ Endpoint           Paths served                  Planned  Offset SS  Offset FF  
 ``u_bank1/u_ram``  read data out                 -40      -56.0      -31.6      548.1     145.2    634.3     163.3
 =================  ============================  =======  =========  =========  ========  =======  ========  =======
 
-The top's bank offsets of run s15 were taken only after the tree, on the
-placement estimate. There the header banks stood 35 to 56 ps after their
-drivers, except slice 7's at 78.4 ps, over the 60 ps bound, and the tag
-banks 8 to 35 ps before their drivers. The offsets of the routed run are
-not measured.
+The top's banks and the ECO round's clock gates are listed in the same
+form in ``runs/rru_top_clock_offsets.rst`` (``make clock-offsets-rru_top``,
+round s17e). The header banks, planned 40 ps after their drivers, stand
++4.9 to +69.6 ps from the register mean at SS, slice 7's over the bound;
+the tag banks, planned 20 ps before, stand -48.2 to -5.5 ps. Three of the
+round's seven clock gates stand +81.1 to +122.6 ps after the mean, and
+none of the seven is listed in the sign-off configuration.
 
 4.3 Other clocks
 ----------------
@@ -531,7 +535,7 @@ project's cell check (``make check-cells-<level>``).
 Level      Cells   Cell area (um2)  Hold buffers          Hold share      SLVT    Run
 =========  ======  ===============  ====================  ==============  ======  =====
 rru_link   34,214  6,147.2          2,413, 230.4 um2      3.75% of 8%     18.37%  p5
-rru_top    87,171  15,204.1         7,410, 756.1 um2      4.97% of 10%    13.95%  s17
+rru_top    92,394  15,748.7         12,516, 1,277.2 um2   8.11% of 10%    14.04%  s17e
 =========  ======  ===============  ====================  ==============  ======  =====
 
 The status of each level is listed below.
@@ -546,34 +550,32 @@ rru_link   passed: replay bound on the final netlist, 24 of 24 gate           p5
            simulation items
 rru_link   ``make layout-rru_link`` from an empty build folder and one        p6
            ``signoff run``: ``SIGNOFF PASS``, 28 checks, setup +5.9 ps
-rru_top    full sign-off run ended ``SIGNOFF OPEN`` with 24 checks passed     s10
-           and every failing item listed as open
-rru_top    sign-off subset ended ``SIGNOFF PARTIAL``, placement and           s17
-           parasitics passed, slack and electrical open; no ECO round yet
-rru_top    open: setup -0.112 ns at SS on 305 endpoints led by header bank    s17
-           inputs, output setup -0.028 ns, hold -0.038 ns at FF on 1,152
-           endpoints of the partitions' response data into the egress
-rru_top    open: partition pins 245.8 to 277.6 ps against 245 ps, skew        s17
-           across levels 108.9 ps at SS against 100 ps (87.5 ps at FF),
-           boundary skew 17.7 to 41.5 ps at FF against 15 ps; top registers
-           at 535.0 ps, within 595 ps (section 4.2)
-rru_top    open: header bank clock of slice 7 63.0 ps after the mean at SS    s17
-           against 60 ps
-rru_top    open: slew up to 0.468 ns on 9 pins at SS, against 0.32 ns         s17
-rru_top    open: clock slew at TT up to 138.3 ps on window registers, and     s10
-           port register skew 59.4 ps at SS
-rru_top    open: flat timing across levels with run s5g's partitions, setup   s11
-           -0.226 ns at SS, hold -0.044 ns at FF, raw resets up to 226.4 ps
-           over their bound
-rru_top    open, tool: port buffer check counts the 4,128 PHY data ports,     s17
+rru_top    full sign-off run ended ``SIGNOFF FAIL``: slack, clocks and        s17e
+           electrical open, levels failed (no partition run on run p5's
+           GDS in the build folder); 25 groups passed
+rru_top    open: setup -0.015 ns at SS on 27 endpoints, output setup          s17e
+           -0.021 ns on 82 outputs, hold -0.024 ns at FF on 503 endpoints
+           of the partitions' response data into the egress
+rru_top    open: partition pins 237.6 to 259.2 ps against 245 ps, skew        s17e
+           across levels 182.2 ps at SS and 128.4 ps at FF against 100 ps,
+           boundary skew 55.2 to 96.7 ps at FF against 15 ps; top registers
+           at 538.7 ps, within 595 ps (section 4.2)
+rru_top    open: slice 7's header bank at +69.6 ps and three clock gates at   s17e
+           +81.1 to +122.6 ps against 60 ps; seven gates not listed
+rru_top    open: slew up to 0.437 ns on 11 pins at SS, against 0.32 ns        s17e
+rru_top    open: port register skew 99.5 ps at SS on one register, clock      s17e
+           slew 88.7 ps at TT on 15 window registers
+rru_top    open: flat timing across levels with run p5's partitions, setup    s17e
+           -0.059 ns at SS, hold -0.029 ns at FF in both modes; reset
+           bounds met
+rru_top    open, tool: port buffer check counts the 4,128 PHY data ports,     s17e
            which the partition buffers itself
-rru_top    passed: routing without violations                                 s17
+rru_top    passed: DRC, LVS, routing, IR (0.78% VDD, 0.99% VSS), gate         s17e
+           simulation on both netlists, benches, mutants, equivalence
 rru_top    passed: size check, 73,790 synthesized cells                       s13
-rru_top    passed: gate simulation on both netlists                           s11
-rru_top    passed: DRC and LVS                                                s9
 =========  =================================================================  =====
 
-The open items are kept with their causes in ``signoff/pending``. Run s17
-is the first top on run p5's abstract. Its ECO round, then a release run
-from a clean checkout, are the next steps, and their figures will replace
-the top figures here.
+The open items are kept with their causes in ``signoff/pending``. Round
+s17f, the ECO round again on run s17 with its clock-gate chains bounded and
+the untouched clock nets' wires kept, is the next step; a release run from
+a clean checkout follows it.

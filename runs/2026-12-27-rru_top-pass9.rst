@@ -49,46 +49,69 @@ cell check uses; the difference was not traced further in this pass.
 ========================
 
 ``signoff run signoff/rru_top.toml -j 8 -D variant=s17e -D link_variant=p5
---record --out build/signoff/s17e_full`` (sign-off 1.6d). The groups that
-had ended when this record was written:
+--record --out build/signoff/s17e_full`` (sign-off 1.6d) took 118 minutes
+at eight jobs, most of it in the timing audit at SS. Its groups ended as
+follows.
 
-==========  ===========  ====================================================
-Group       Result       Figures
-==========  ===========  ====================================================
-lock        pass         2 of 2
-design      pass         14 of 14
-size        pass         2 of 2
-structure   pass         6 of 6
-placement   pass         4 of 4
-bench       pass         32 of 32
-equiv       pass         6 of 6
-crossings   pass         7 of 7
-coverage    pass         3 of 3
-grid        pass         7 of 7
-parasitics  pass         3 of 3
-electrical  open         10 of 13: slew 11 pins over 0.32 ns in both modes,
-                         up to 0.437 ns on ``eco_split_6333360/A`` (a split
-                         buffer of the round's slew step); port_buffers
-                         (4,128 PHY data ports, the tool row)
-slack       open         33 of 39: setup -0.015 ns (27 endpoints, slice 4's
-                         ingress ``r_head`` into ``whole_if_pass_q``), output
-                         setup -0.021 ns (82 outputs, ``up2_rsp_data``), hold
-                         -0.002 ns at TT (1 endpoint) and -0.024 ns at FF
-                         (503 endpoints, the partitions' response data into
-                         the egress input registers ``in_data``), the same in
-                         shift mode
-corners     pass         11 of 11
-gatesim     pass         24 of 24
-macros      pass         15 of 15
-power       pass         20 of 20
-lvs         pass         7 of 7
-ir          pass         2 of 2
-rtl         pass         7 of 7
-routing     pass         5 of 5
-mutants     pass         2 of 2
-drc         pass         3 of 3 (370 of 1,848 windows; 318,511 markers in
-                         19 rules that stock blocks break too)
-==========  ===========  ====================================================
+===========  ===========  ====================================================
+Group        Result       Figures
+===========  ===========  ====================================================
+lock         pass         2 of 2
+design       pass         14 of 14
+size         pass         2 of 2
+structure    pass         6 of 6
+placement    pass         4 of 4
+bench        pass         32 of 32
+equiv        pass         6 of 6
+crossings    pass         7 of 7
+coverage     pass         3 of 3
+grid         pass         7 of 7
+parasitics   pass         3 of 3
+electrical   open         10 of 13: slew 11 pins over 0.32 ns in both modes,
+                          up to 0.437 ns on ``eco_split_6333360/A`` (a split
+                          buffer of the round's slew step); port_buffers
+                          (4,128 PHY data ports, the tool row)
+slack        open         33 of 39: setup -0.015 ns (27 endpoints, slice 4's
+                          ingress ``r_head`` into ``whole_if_pass_q``), output
+                          setup -0.021 ns (82 outputs, ``up2_rsp_data``), hold
+                          -0.002 ns at TT (1 endpoint) and -0.024 ns at FF
+                          (503 endpoints, the partitions' response data into
+                          the egress input registers ``in_data``), the same in
+                          shift mode
+corners      pass         11 of 11
+gatesim      pass         24 of 24
+macros       pass         15 of 15
+power        pass         20 of 20
+lvs          pass         7 of 7
+ir           pass         2 of 2
+rtl          pass         7 of 7
+routing      pass         5 of 5
+mutants      pass         2 of 2
+drc          pass         3 of 3 (370 of 1,848 windows; 318,511 markers in
+                          19 rules that stock blocks break too)
+exceptions   pass         3 of 3
+clocks       open         11 of 16: port skew 99.5 ps at SS, 87.0 ps at TT
+                          and 78.4 ps at FF on one register
+                          (``g_slice[4].u_egress/in_data[25]``); clock slew
+                          88.7 ps at TT on 15 pins of the window's entry
+                          registers, in both modes
+constrained  pass         19 of 19
+sdc          pass         37 of 37
+levels       fail         no run of the partition's own under
+                          ``build/signoff`` had judged run p5's GDS
+goals        pass         2 of 2
+===========  ===========  ====================================================
+
+The run ended ``SIGNOFF FAIL rru_top (not signed off): 25 passed; failed:
+levels; open: slack, clocks, electrical``, and its figures replaced run
+s10's in ``runs/signoff.csv``. The register over the port skew bound is
+the single load that the round's clock slew step split off
+``clknet_leaf_227_core_clk_regs`` onto a buffer of its own
+(``eco_split_net_133375`` in the final netlist), so it is clocked one
+buffer late. The ``levels`` check needs a PASS of the partition's own run
+on the same GDS under ``build/signoff``; run p5's own runs had been made
+in folders that no longer exist, so the partition's run on run p5 was
+made again (section 6).
 
 Against run s17's subset, setup went from -0.112 to -0.015 ns, output
 setup from -0.028 to -0.021 ns and FF hold from -0.038 ns on 1,152
@@ -116,7 +139,13 @@ flat setup at SS, func         -0.112 ns            -0.059 ns (772)
 flat hold at FF, func          -0.036 ns            -0.029 ns (1,210)
 flat hold at FF, shift         not finished         -0.029 ns (751)
 reset bounds into partitions   met, 80.2 ps worst   met, 79.9 ps worst
+four-state reset simulation    not run              pass, 25 outputs
 =============================  ===================  ===================
+
+The reset simulation (``make -f scripts/sim.mk reset-sim-rru_top``, 215 s)
+ran on the synthesized netlists of run s17 and run p5, which round s17e
+keeps; its 25 control outputs are known after reset. The scan shift was
+not run on round s17e.
 
 The offset table (``runs/rru_top_clock_offsets.rst``, generated from
 round s17e) has 11 misses: slice 7's header bank at +69.6 ps, four clock
