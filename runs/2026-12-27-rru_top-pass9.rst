@@ -197,6 +197,30 @@ Round s17f runs the round again on run s17 with both fixes (flow of
 commit da5faa0, twelve threads). Before routing it gave the same chain
 decisions as the trial (5 buffers; the gates at +21.9 to +42.5 ps after
 the partitions' registers), the same repair results, and it keeps the
-wires of 1,782 clock nets while 99,047 nets are routed again. Its
-detailed routing had not ended when this record was written, and it has
-no sign-off run.
+wires of 1,782 clock nets while 99,047 nets are routed again. Keeping
+the clock wires did not shorten the router's first iteration (54,228
+violations, against 54,785 in round s17e).
+
+Its detailed routing was in its second iteration (41,402 violations at
+30%) when the disk of the build folder filled up. The sign-off run's
+outputs, the views' extraction and the routing together reached the
+filesystem's limit, and every run then stopped on a failed write ("No
+space left on device" in the views' copy of the typical SPEF; the
+partition's sign-off run ended in a traceback of its gate simulation).
+Round s17f has no database. The old variants of the top (runs s9 to s16)
+and three old sign-off folders were removed to give room, and the
+partition's sign-off run and the top's views were started again.
+
+6 Partition run for the levels check
+====================================
+
+``signoff run signoff/rru_link.toml -j 6 -D variant=p5 --out
+build/signoff/link_p5`` judges run p5's GDS again, so that the top's
+``levels`` check finds a run of the partition's own on the same GDS and
+RTL. It ended ``SIGNOFF PASS rru_link: 29 passed`` in 16 minutes at
+six jobs, its 18 figures equal to those recorded. The top's check alone
+(``signoff run signoff/rru_top.toml -D variant=s17e -D link_variant=p5
+--only levels --out build/signoff/s17e_levels``) then passed. With it, round
+s17e's failing groups are slack, clocks and electrical, all open with
+their items in ``signoff/pending``; the full run's recorded verdict stays
+``SIGNOFF FAIL``, since it was not made again.

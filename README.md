@@ -11,51 +11,29 @@ eight times, and a top level `rru_top`.
 
 ![rru_top routed](runs/rru_top-route.png)
 
-The picture shows the routed top of run s17, drawn from its database by
+The picture shows the routed top of round s17e, drawn from its database by
 `make pictures`: the eight partitions along the south edge, each slice's
 tag and header banks and logic above them, the ordering window (`u_window`)
 in the middle and the core_clk trunk in red. The partition of run p5 (round eco5) is in
 runs/rru_link-route.png.
 
-The design is **not signed off**: the partition is, the top is not, and
-release 1.0 has not been made. The partition `rru_link` is signed off on
-its 2:1 outline, and in one pass of make: `make layout-rru_link` from an
-empty build folder (flow of commit 89b0e38, RTL of commit 49b8264, one
-ECO round, 160 minutes at four threads) and one `signoff run --record`
-on its database ended `SIGNOFF PASS` in both modes (28 checks, recorded
-in `runs/signoff.csv`): setup +0.006 ns, hold +0.006 ns, on a die of
-86.94 x 173.88 um (run p6, runs/2026-12-26-rru_link-pass5.rst, section 7).
-The partition's views and the top's runs use run p5 (round eco5), the
-same flow reached by hand in two rounds, which also ended `SIGNOFF PASS`
-(setup +0.023 ns, core_clk insertion 260.3 ps and skew 54.6 ps at SS).
-`make signoff` from a clean checkout, which takes the top through its ECO
-round as well, has not been run.
+## Status
 
-The top `rru_top` was routed to GDS without router violations in runs s7,
-s9, s10, s11, s15 and s17. Run s17 (runs/2026-12-26-rru_top-pass8.rst) is
-the first top on run p5's partition abstract: the present RTL (commit
-858963a), the rebuilt clock network with the register tree trimmed on the
-global routes, no overflow, and 0 violations after 81 minutes of detailed
-routing at fourteen threads. It has had no ECO round. The recorded full sign-off run is run s10's
-(`SIGNOFF OPEN`, 24 checks pass, every failing item on the pending list).
-Run s15 (runs/2026-12-26-rru_top-pass7.rst) is the present RTL (commit
-858963a, window query in three cycles) on the rebuilt clock network and
-the signed-off partition of run p5: each bank has a clock buffer of its
-own on its drivers' branch, and the clock and reset rules no longer use
-the double width that the layers do not allow (runs s13 and p4 had stood
-at thousands of Rect Only violations). It routed without violations in
-66 minutes. Its sign-off subset (placement, parasitics, slack,
-electrical) reads setup -0.151 ns and hold -0.079 ns; the clock check
-reads the top registers at 604.9 ps (run s11: 774.2 ps), the partition
-pins at 266 to 290 ps (run s11: 386 to 400 ps) and skew across levels at
-181.3 ps at SS. It has no ECO round and no full sign-off. Run s15 was later found to
-hold run s5g's partition abstract in its databases (the synthesis
-database had been written before run p5's LEF existed, and the floorplan
-step does not read the LEF again), so its wires and supply vias meet run
-s5g's pins and its figures stand for no top on run p5; the floorplan now
-stops on such a database (runs/2026-12-26-rru_top-pass8.rst). The top's
-synthesized netlist passes the size check under the corrected planned
-size. The open items are listed in `signoff/pending` with their causes.
+The design is **not signed off**. The partition is signed off; the top is
+not, and release 1.0 has not been made. `make signoff` from a clean
+checkout has not been run. The status of each level is as follows.
+
+| Level | Status | Run and commit | Record |
+|---|---|---|---|
+| `rru_link` | `SIGNOFF PASS`, 28 checks, setup +0.006 ns, hold +0.006 ns, 86.94 x 173.88 um (2:1); from one pass of `make layout-rru_link` on an empty build folder (one ECO round, 160 minutes at four threads) | run p6, flow of commit 89b0e38, RTL of 49b8264 | runs/2026-12-26-rru_link-pass5.rst, section 7 |
+| `rru_link` views for the top | run p5 (round eco5), the same flow in two rounds, also `SIGNOFF PASS` (setup +0.023 ns, insertion 260.3 ps, skew 54.6 ps) | run p5 | runs/2026-12-26-rru_link-pass5.rst |
+| `rru_top` | `SIGNOFF FAIL` (25 groups pass, among them DRC, LVS, IR, routing, gate simulation, benches, mutants and equivalence): `slack` open at setup -0.015 ns, output setup -0.021 ns and hold -0.024 ns at FF; `clocks` open at port skew 99.5 ps on one register and clock slew 88.7 ps at TT on 15 pins; `electrical` open at slew 0.437 ns on 11 pins and the `port_buffers` tool row; `levels` failed because no partition run on run p5's GDS stood under `build/signoff` (the partition's run on run p5 was made again, `SIGNOFF PASS` with 29 checks, and `--only levels` on round s17e then passed) | round s17e (ECO round on run s17), flow of commit 9d21b09, RTL of 858963a | runs/2026-12-27-rru_top-pass9.rst |
+| `rru_top` clock | insertion 538.7 ps (met); skew across levels 182.2 ps at SS, boundary skew up to 96.7 ps, slice 7's header bank and three of the round's clock gates over the 60 ps offset bound | round s17e | runs/2026-12-27-rru_top-pass9.rst, section 3 |
+| `rru_top` next round | round s17f: the ECO round with its clock-gate chains bounded at 50 ps and the untouched clock nets' wires kept, the two causes found in round s17e; its detailed routing was ended by a full build disk, so it has no database and is to be run again | flow of commit da5faa0 | runs/2026-12-27-rru_top-pass9.rst, section 5 |
+
+Every open item is listed in `signoff/pending` with its best figure and
+cause. The top's synthesized netlist passes the size check under the
+corrected planned size.
 
 The RTL changes since the first full pass (commit 32a087b) are given with
 their reasons in doc/spec.rst, section 1.4. Later RTL changes need a
@@ -64,11 +42,11 @@ reason from a report, a review or a failing test, named in the commit.
 ## Targets and results
 
 The table gives each target of the requirements against the latest
-measured figure, with the run or check that gave it. Runs s5 to s12 (s5g is the partition's reference; s10 carries the top's recorded full sign-off run and is its latest routed run; s11 and s12 are laid out from the later RTL) are
-described in runs/2026-12-25-rru_link-pass2.rst,
-runs/2026-12-25-rru_link-pass3.rst (s5g), runs/2026-12-26-rru_link-pass4.rst (p4), runs/2026-12-26-rru_link-pass5.rst (p5), runs/2026-12-26-rru_top-pass7.rst (s14 to s16), runs/2026-12-25-rru_top-pass1.rst
-runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s7's sign-off, s8, s9) and runs/2026-12-25-rru_top-pass4.rst (s9's sign-off, s10, the ECO round) and runs/2026-12-25-rru_top-pass5.rst (the retrain fault, s10f, s11, s12) and runs/2026-12-26-rru_top-pass6.rst (the clock structure, s13); the benches' open points, replay checks and test time are in runs/2026-12-26-bench-pass6.rst. Partition figures come from RTL commit
-49b8264, which equals the frozen RTL for the partition.
+measured figure, with the run or check that gave it. Each run is described
+in its record in `runs/` (one file a pass and level, named by date), and
+the run table `runs/runs.csv` lists every run with its commit. Partition
+figures come from RTL commit 49b8264, which equals the frozen RTL for the
+partition.
 
 | Target | Requirement | Measured | Run or check |
 |---|---|---|---|
@@ -88,23 +66,23 @@ runs/2026-12-25-rru_top-pass2.rst (s6, s7), runs/2026-12-25-rru_top-pass3.rst (s
 | core_clk insertion, `rru_link` | 350 ps | 260.3 ps at SS, 152.9 ps at FF | `make check-clock-rru_link`, run p5 (eco5) |
 | Retry bank clock offsets | at most 60 ps, listed | 47.3 and 56.0 ps early at SS, input setup +22.6 and +33.0 ps at SS, hold +30.6 and +41.8 ps at FF | `make check-clock-rru_link`, run p5 (eco5) |
 | Partition utilization and outline | 54% at the floorplan, twice as tall as wide | 53.95% at the floorplan, 86.94 x 173.88 um, exactly 2:1, 15,117 um2 | `make check-floorplan-rru_link`, run p4 (same outline script); `signoff run`, run p5 (eco5) |
-| Deliberate clock offsets | at most 60 ps, listed | retry banks 47.3 and 56.0 ps early at SS, 23.3 and 31.6 ps at FF (run p5, runs/rru_link_clock_offsets.rst); top banks -40.6 to +63.0 ps at SS, slice 7's header bank over the bound, header bank inputs missing setup by up to 112.0 ps (run s17, runs/rru_top_clock_offsets.rst, before its ECO round), open | `make clock-offsets-rru_link`, run p5 (eco5); `make clock-offsets-rru_top`, run s17 |
+| Deliberate clock offsets | at most 60 ps, listed | retry banks 47.3 and 56.0 ps early at SS, 23.3 and 31.6 ps at FF (run p5, runs/rru_link_clock_offsets.rst); top banks -48.2 to +69.6 ps at SS, slice 7's header bank over the bound, and the ECO round's clock gates up to +122.6 ps and not listed (round s17e, runs/rru_top_clock_offsets.rst), open | `make clock-offsets-rru_link`, run p5; `make clock-offsets-rru_top`, round s17e |
 | Scan chains, partition | every chain shifts | 4 chains pass at gate level | `make scan-shift-rru_link`, run p5 (eco5) |
 | Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level | `make scan-shift-rru_top`, runs s7 and s10 |
 | Reset, four-state | no control output X | pass, partition (run p5); pass, top (synthesized netlists of run s10: 25 control outputs known within 7.33 ns) | `make reset-sim-*` |
-| Gate simulation, `rru_top` | the bench passes on both netlists | pass on the synthesized and final netlists of run s11 (RTL of bf6d163, with the ingress retrain fix); runs s9 and s10 (RTL of a87b627) failed the retrain run at `+seed=3` | `signoff --only gatesim`, run s11; `signoff run`, runs s9 and s10 |
+| Gate simulation, `rru_top` | the bench passes on both netlists | pass on the synthesized and final netlists of round s17e (24 of 24) | `signoff run`, round s17e |
 | Benches, top, against mutants | 85% (control 70%) | 90% (95%) on the RTL of 858963a (bf6d163: 86.7%, 90%), the same on the benches of commit 02efeb1; the check takes 1,390 s at three jobs (1,461 s before) | `signoff --only mutants`, commits 858963a and 02efeb1 |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | run s12 (RTL of 858963a, window query in three cycles): -0.014 ns (run s11, two-cycle query: -0.106 ns) | `make timing-rru_top`, runs s11 and s12 |
-| core_clk setup and hold, `rru_top`, signed off | met | run s17 (run p5's abstract, no ECO round): setup -0.112 ns at SS, output setup -0.028 ns, hold -0.004 ns at SS and -0.038 ns at FF on 1,152 endpoints (run s15: -0.151, -0.037, -0.040, -0.079), open | `signoff --only slack`, runs s17 and s15 |
-| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | run s17 routed: top registers at 535.0 ps SS (met), partition pins 245.8 to 277.6 ps (plan 245 ps), skew across levels 108.9 ps SS and 87.5 ps FF (met), boundary skew 17.7 to 41.5 ps at FF; run s15: 604.9 ps, 181.3 ps, 143.7 ps, 70.5 to 98.3 ps, open | `make check-clock-rru_top`, runs s17 and s15 |
-| Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | run s10: 59.4 ps at SS (pass at TT and FF), 138.3 ps at TT on 148 window registers (run s9: 119.1 ps, 173.1 ps), open | `signoff run`, runs s9 and s10 |
-| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | run s17 routed: 4.97%, 13.95% (run s15: 4.99%, 14.42%) | `make check-cells-rru_top`, runs s17 and s15 |
+| core_clk setup and hold, `rru_top`, signed off | met | round s17e: setup -0.015 ns at SS (27 endpoints), output setup -0.021 ns (82 outputs), hold -0.002 ns at TT and -0.024 ns at FF (503 endpoints, the partitions' response data into the egress input registers), open (run s17 before the round: -0.112, -0.028, -0.038 ns) | `signoff run`, round s17e |
+| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | round s17e: top registers at 538.7 ps at SS (met), partition pins 237.6 to 259.2 ps (plan 245 ps), skew across levels 182.2 ps at SS and 128.4 ps at FF, boundary skew 55.2 to 96.7 ps at FF, open; best before the round (run s17): 108.9 ps and 87.5 ps (met at FF), 17.7 to 41.5 ps | `make check-clock-rru_top`, round s17e and run s17 |
+| Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | round s17e: 99.5 ps at SS on one register (the ECO round's clock slew split), clock slew 88.7 ps at TT on 15 window registers, open | `signoff run`, round s17e |
+| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | round s17e: 8.11%, 14.04% (run s17: 4.97%, 13.95%) | `make check-cells-rru_top`, round s17e |
 | Cells, `rru_top` | at most 1.5 times the planned 67,000 (specification, section 1.4) | 73,790 synthesized on the RTL of 858963a, pass | `signoff --only size`, run s13 |
 | Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
-| Top routing and GDS | no violations | 0 router violations in runs s7, s9, s10, s11 and s15; `routing`, `lvs` and `drc` pass on runs s7 and s9 | `signoff run`, runs s7 and s9; flow, runs s10, s11 and s15 |
-| IR drop, `rru_top` | 2.5% | 1.27% VDD, 1.21% VSS (run s7: 9.63%, 5.32%) | `signoff --only ir`, run s9 |
-| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, tried again under sign-off 1.6d on run s15, still counted); slew up to 0.345 ns on 2 pins at SS and 25 at FF (run s15), open | `signoff --only electrical`, run s15; `make check-floorplan-rru_top`, run s9 |
-| Flat timing across levels | met | run s11, func: setup -0.226 ns at SS, hold -0.014 ns at SS and -0.044 ns at FF; shift: setup met, the same hold misses, every register timed; raw resets up to 226.4 ps over their 500 ps bound into u_link4 to u_link7 (run s10: -0.281, -0.039, -0.027), open | `make flat-timing`, runs s10 and s11 |
+| Top routing and GDS | no violations | round s17e: 0 router violations; `routing`, `lvs` and `drc` pass | `signoff run`, round s17e |
+| IR drop, `rru_top` | 2.5% | 0.78% VDD, 0.99% VSS (run s9: 1.27%, 1.21%) | `signoff run`, round s17e |
+| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, still counted under sign-off 1.6d on round s17e); slew up to 0.437 ns on 11 pins at SS, inputs of the ECO round's split buffers, open | `signoff run`, round s17e; `make check-floorplan-rru_top`, run s9 |
+| Flat timing across levels | met | round s17e with eight copies of run p5, func: setup -0.059 ns at SS, hold -0.029 ns at FF; shift: setup met, hold -0.029 ns at FF; every register timed; reset bounds met (worst slack 79.9 ps), open | `make flat-timing`, round s17e |
 
 The recorded partition run is run p6: `make layout-rru_link` from an
 empty build folder and one `signoff run --record`, `SIGNOFF PASS`. Run p5
