@@ -83,11 +83,10 @@ eco5 with ``make views-rru_link VIEWS_LINK_VARIANT=p5``. The target wrote
 all 11 files into ``build/views/rru_link`` in about 7 minutes on two
 threads.
 
-The top's views have not been written from run s15, whose database must
-first be laid out again on the partition's abstract of run p5 (section
-3.2). The last top views came from run s11 on the partition of run s5g
-(``make views VIEWS_LINK_VARIANT=s5g VIEWS_TOP_VARIANT=s11``, 22 files in
-43 minutes on two threads), so they do not hold the partition of run p5.
+The top's views were written from round s17e, the ECO round on run s17,
+with ``make views-rru_top VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17e
+VIEWS_THREADS=4``, which wrote the 11 files of each level in 46 minutes.
+Round s17e is not signed off (section 10).
 
 3 Outline and pins
 ==================

@@ -224,3 +224,13 @@ six jobs, its 18 figures equal to those recorded. The top's check alone
 s17e's failing groups are slack, clocks and electrical, all open with
 their items in ``signoff/pending``; the full run's recorded verdict stays
 ``SIGNOFF FAIL``, since it was not made again.
+
+7 Views of round s17e
+=====================
+
+``make views-rru_top VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17e
+VIEWS_THREADS=4``, started again after the disk was cleared, wrote the 11
+views of each level into ``build/views`` in 46 minutes (the partition's
+from run p5, the top's from round s17e): GDS, LEF, netlist, the timing
+models at SS, TT and FF each in a session of its own, SPEF at the three
+corners and the SDC of both modes.

@@ -125,7 +125,7 @@ it a spoiled input (`make selftest sim-selftest`).
 | `make clock-offsets-rru_link`, `make clock-offsets-rru_top`, `make cells-table` | the tables of deliberate clock offsets and of hold-buffer area and SLVT share, from the final databases (`TABLE_DIR` names their folder) |
 | `make own-checks` | the project's own checks on the built levels (clock tree, cells, floorplan, flat timing, scan shift, reset simulation) and their self-tests |
 
-CI runs `.ci/run`, which installs what is missing and runs `make ci` with the two levels' benches and the flows side by side (`make -j4`). On a clean clone with an empty home folder it took 20 minutes (commit 6403729; 25 minutes with the benches one after the other before).
+CI runs `.ci/run`, which installs what is missing and runs `make ci` with the two levels' benches and the flows side by side (`make -j4`). On a clean clone with an empty home folder it took 18 minutes (commit fa18712, beside the layout runs of this pass; 20 minutes on commit 6403729).
 
 ## Hand-off views
 
@@ -146,11 +146,10 @@ written fails the target. The views are not committed.
 | Parasitics at SS, TT and FF | `<level>_slow.spef`, `<level>_typ.spef`, `<level>_fast.spef` |
 | Constraints of each mode | `<level>_func.sdc`, `<level>_shift.sdc` |
 
-The partition's views were last written from run p5 (`make views-rru_link
-VIEWS_LINK_VARIANT=p5`, 11 files in about 7 minutes on two threads). The
-top's were last written from run s11 on run s5g's partition (`make views
-VIEWS_LINK_VARIANT=s5g VIEWS_TOP_VARIANT=s11`, 43 minutes on two threads)
-and have not been written from run s17. The release runs the target on
+The views were last written from run p5 and round s17e (`make
+views-rru_top VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17e
+VIEWS_THREADS=4`, both levels, 22 files in 46 minutes). Round s17e is not
+signed off, so its views stand for the present top, not for a release. The release runs the target on
 the variants of its own sign-off run. The pins, clocks, budgets,
 resets, scan chains, supplies and macros that integration needs are in
 doc/integration.rst.
