@@ -264,6 +264,9 @@ foreach entry $endpoints {
     }
     verdict [expr {![llength $unlisted]}] \
         "[plain $name] listed under \[\[timing.offset\]\] in [file tail $config] ([llength $unlisted] of [llength $members] instances not)"
+    foreach member $unlisted {
+        puts "  info  not listed: $member"
+    }
 }
 foreach pattern $listed {
     set matched 0

@@ -396,7 +396,9 @@ proc eco_slew_plan {limit} {
 # Applies a plan of eco_slew_plan after the fillers are off; returns the
 # number of changes. A net whose driver is the strongest cell already: its
 # loads beyond the limit, and those within 10 um of them, get a buffer at
-# their centre.
+# their centre, or half way between the driver and that centre when
+# RRU_ECO_SPLIT_MIDPOINT=1 (the top; the partition's signed-off round places
+# at the centre).
 proc eco_slew_apply {plan} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -407,6 +409,7 @@ proc eco_slew_apply {plan} {
         incr changes
     }
     set split_count 0
+    set midpoint [expr {[info exists ::env(RRU_ECO_SPLIT_MIDPOINT)] && $::env(RRU_ECO_SPLIT_MIDPOINT)}]
     foreach entry [dict get $plan splits] {
         lassign $entry net_name loads
         set net [$block findNet $net_name]
@@ -435,7 +438,23 @@ proc eco_slew_apply {plan} {
             set sum_y [expr {$sum_y + $y}]
         }
         set count [llength $taken]
-        set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+        set cx [expr {$sum_x / $count}]
+        set cy [expr {$sum_y / $count}]
+        if {$midpoint} {
+            # Half way from the driver to the loads: a buffer at the loads
+            # left the whole wire on the driver and its input as slow as
+            # the loads had been (0.437 ns on eco_split_6333360/A, round
+            # s17e), and put a single split clock load a buffer late
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] dx dy
+                    set cx [expr {($cx + $dx) / 2.0}]
+                    set cy [expr {($cy + $dy) / 2.0}]
+                    break
+                }
+            }
+        }
+        set location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
         incr split_count
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net_name -load_pins $taken \
             -location $location -buffer_name eco_split_$split_count -net_name eco_split_net_$split_count

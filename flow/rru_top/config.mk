@@ -214,3 +214,6 @@ export SKIP_REPORT_METRICS = 1
 # did not touch, whose extraction its repair was timed on (eco_lib.tcl,
 # eco_route_and_write)
 export RRU_ECO_KEEP_CLOCK_WIRES = 1
+# The slew steps' split buffers stand half way between the driver and its
+# far loads (eco_lib.tcl, eco_slew_apply)
+export RRU_ECO_SPLIT_MIDPOINT = 1
