@@ -58,7 +58,8 @@ both        ``rru_sram_*``          SRAM wrappers
 The 32 macros are the platform's single-port fakeram views. Each allows
 one access a cycle and has a read latency of one cycle. Read data is valid
 only in the cycle after the read, so the design registers it there. Rows
-keep their contents through every reset.
+keep their contents through every reset. The macros and their use are
+listed below.
 
 ================  ===================  =====  ==============================================
 Level             Macro                Count  Use
@@ -80,7 +81,7 @@ clock phase.
 1.4 Size
 --------
 
-The first synthesis counts are given below, with ``CROSSING_DEPTH`` of 6.
+The synthesis counts are given below, with ``CROSSING_DEPTH`` of 6.
 Counts are those of the flow's synthesis, buffers and inverters included.
 
 ==========  ========  =======  ========================================
@@ -166,8 +167,8 @@ Bits     Field      Meaning
 =======  =========  ==========================================================
 5:0      ``cmd``    command, section 2.4
 9:6      ``lng``    packet length in flits, 1 to 9
-20:10    ``tag``    request tag; bits 10:8 name the upstream port and link
-54:21    ``addr``   byte address (34 bits); block address is ``addr[33:6]``
+20:10    ``tag``    request tag, bits 10:8 naming the upstream port and link
+54:21    ``addr``   byte address (34 bits), block address ``addr[33:6]``
 63:55    --         zero
 =======  =========  ==========================================================
 
@@ -183,8 +184,8 @@ The tail fields are as follows. Bits are numbered within the last flit.
 ========  =========  ========================================================
 Bits      Field      Meaning
 ========  =========  ========================================================
-73:64     ``rrp``    return retry pointer: FRP of the last packet accepted
-83:74     ``frp``    forward retry pointer: pointer after this packet's last flit
+73:64     ``rrp``    return retry pointer, the ``frp`` of the last packet accepted
+83:74     ``frp``    forward retry pointer, the pointer after this packet's last flit
 86:84     ``seq``    sequence number of a retry-buffer packet
 94:87     ``rtc``    cumulative return token count, modulo 256
 95        --         zero
@@ -204,9 +205,9 @@ bytes.
 Code         Name        Length       Meaning
 ===========  ==========  ===========  ======================================
 0x00         NULL        --           empty flit slot
-0x01         PRET        1            flow packet: pointer and tokens
-0x02         IRTRY       1            flow packet: retry request, replay start
-0x03         TRAIN       1            flow packet: retrain handshake
+0x01         PRET        1            flow packet carrying pointer and tokens
+0x02         IRTRY       1            flow packet for retry request and replay start
+0x03         TRAIN       1            flow packet for the retrain handshake
 0x08+k       RD          1            read of ``(k+1)*16`` bytes
 0x10+k       WR          k+2          non-posted write
 0x18+k       PWR         k+2          posted write, no response
@@ -220,12 +221,12 @@ Flags of flow packets are as follows.
 =========  ======  ========================================================
 Command    Bit     Meaning
 =========  ======  ========================================================
-IRTRY      21      retry request: the receiver of this packet must replay
-IRTRY      22      replay start: the words that follow are a replay
+IRTRY      21      retry request (the receiver of this packet must replay)
+IRTRY      22      replay start (the words that follow are a replay)
 TRAIN      21      sender is in retrain and has reset its link state
 TRAIN      22      sender has received a matching TRAIN in this retrain
 TRAIN      24:23   sender's retrain number
-TRAIN      26:25   echo: the last retrain number received from the far end
+TRAIN      26:25   echo of the last retrain number received from the far end
 =========  ======  ========================================================
 
 Any other command code, a length that does not match the command, or a
@@ -383,18 +384,18 @@ transmit FIFO at the core_clk edge at which the FIFO stores it
 (``fifo_write`` of ``rru_tx_pipe`` high in the cycle before, which is
 ``wr_en`` of ``u_tx_fifo``). The replay bound counts the edges from E0 to
 the edge that stores the word holding the first flit read from the retry
-buffer.
+buffer. The stages are given below.
 
 =====  ===========================================================================
 Edge   Stage
 =====  ===========================================================================
 E0     retry request and returned pointer registered, new words from the top stop
-E1     read pointer loaded, bank rows picked, SRAM address pins sampled;
-       marker word loaded into the E2 stage register
+E1     read pointer loaded, bank rows picked, SRAM address pins sampled,
+       and the marker word loaded into the E2 stage register
 E2     SRAM data registered, flit order swapped for an odd start
 E3     ``rrp`` and ``rtc`` rewritten
 E4     CRC terms of each flit registered
-E5     CRC folded with the running packet value and inserted; marker into the FIFO
+E5     CRC folded with the running packet value and inserted, marker written into the FIFO
 E6     first replayed word written into the tx crossing FIFO
 =====  ===========================================================================
 
@@ -558,7 +559,7 @@ held register of the ingress and goes to the queue before any later one.
 4.2 Tag state
 -------------
 
-A tag bank row holds the state of one tag.
+A tag bank row holds the state of one tag in the fields below.
 
 =======  ===============  ==================================================
 Bits     Field            Meaning
@@ -594,8 +595,8 @@ Cycle  Step
 0      header in the egress input register, its bit set at the edge
 1      bit in the bitmap
 2      group flags of 16 tags registered
-3      lowest set bit registered as the candidate; tag state read
-4      write-back of the tag state with ``outstanding`` clear; the bit is
+3      lowest set bit registered as the candidate, tag state read
+4      write-back of the tag state with ``outstanding`` clear, and the bit
        cleared at the edge that ends this cycle
 =====  ==================================================================
 
@@ -649,11 +650,11 @@ Cycle  Ingress                               Window
                                              with every entry in use and the write register
 2      --                                    compare result in the second compare stage, checked
                                              against the held folds, the write register and the
-                                             port's query of the previous cycle; result formed,
-                                             at most one entry allocated
-3      result registered; the flits of a     allocated entry in the write register
-       passed header may leave, and its
-       tag state write is queued
+                                             port's query of the previous cycle, then the result
+                                             formed and at most one entry allocated
+3      result registered, after which the    allocated entry in the write register
+       flits of a passed header may leave
+       and its tag state write is queued
 4      --                                    entry written into the array
 =====  ====================================  =====================================================
 
@@ -792,7 +793,7 @@ open.
 A 16-bit register ring on ``ring_clk`` enters the top at ``ring_in``,
 passes the top's node and links 0 to 7, and leaves at ``ring_out``. Every
 node is one register stage. The idle word is zero. A frame is a command word
-followed by a data word.
+followed by a data word. The command word has the fields below.
 
 =======  ==========  ========================================================
 Bits     Field       Meaning
@@ -829,8 +830,8 @@ and clear when written.
 ======  ================  ======  =======  ===================================================
 Addr    Name              Access  Reset    Fields
 ======  ================  ======  =======  ===================================================
-0x00    LINK_CTRL         RW      0x0008   [7:0] retry_limit; [8] retrain, write 1 to start, reads 0
-0x01    LINK_STATUS       RO      --       [0] up; [1] retrain; [2] replay; [3] rx error state
+0x00    LINK_CTRL         RW      0x0008   [7:0] retry_limit, [8] retrain (write 1 to start, reads 0)
+0x01    LINK_STATUS       RO      --       [0] up, [1] retrain, [2] replay, [3] rx error state
 0x02    CRC_ERRORS        RC      0        CRC, framing and sequence errors
 0x03    RETRY_COUNT       RC      0        replays started
 0x04    RETRAIN_COUNT     RC      0        retrains started, not the one after a core reset
@@ -886,14 +887,15 @@ the other side's synchronizer and four of its clock cycles.
 ============  =========  =================================================================
 Reset         Minimum    Effect when asserted alone
 ============  =========  =================================================================
-core_rst_n    8 ns       core logic of both levels; both crossing FIFOs emptied on both
-                         sides; pending ring access completes after release; at release a
-                         retrain starts and the tag banks are cleared before any port opens
-rx_rst_n      8 ns       rx crossing FIFO emptied on both sides; words in flight lost and
+core_rst_n    8 ns       Core logic of both levels. Both crossing FIFOs are emptied on
+                         both sides. A pending ring access completes after release. At
+                         release a retrain starts and the tag banks are cleared before any
+                         port opens.
+rx_rst_n      8 ns       rx crossing FIFO emptied on both sides, words in flight lost and
                          recovered by retry
-tx_rst_n      8 ns       tx crossing FIFO emptied on both sides; words in flight lost and
-                         recovered by retry; ``tx_valid`` low
-ring_rst_n    60 ns      ring registers idle; a frame in flight is lost
+tx_rst_n      8 ns       tx crossing FIFO emptied on both sides, words in flight lost and
+                         recovered by retry, ``tx_valid`` low
+ring_rst_n    60 ns      ring registers idle, a frame in flight lost
 ============  =========  =================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
