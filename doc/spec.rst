@@ -102,10 +102,10 @@ estimate of 209,000. Depth 5 would save about 950 cells a partition, about
 2% of the total, and would carry line rate only at a favourable phase, so
 depth 6 is kept.
 
-The top is planned at about 67,000 cells (66,570 in the synthesis of run
-s12, buffers, hold cells and ties aside; the sign-off count of run s9,
-before the fourth ingress register, was 63,217) instead of 24,000, and it
-stays above its sign-off bound of 51,000. Its storage alone is about
+The top is planned at about 67,000 cells instead of 24,000, and it stays
+above its sign-off bound of 51,000. The synthesis of run s12 gives 66,570
+cells, buffers, hold cells and ties aside. The sign-off count of run s9,
+before the fourth ingress register, was 63,217. Its storage alone is about
 21,200 flops, against 9,000 in the plan. The port registers, the two-beat
 output buffers and the pending-retire bitmaps that the interface requires
 hold about 10,200 of them. The check pipeline adds a second, third and
@@ -151,11 +151,10 @@ header in bits 63:0 and its last flit a 64-bit tail in bits 127:64. A
 single-flit packet carries both. All other bits are data. A packet may
 start in either flit of a word.
 
-The data bytes of a packet follow its header: bits 127:64 of the first
-flit, then the middle flits, then bits 63:0 of the last flit, byte 0 in the
-lowest bits. A flit slot that holds no packet flit is a NULL flit, all
-zeros. A NULL
-flit is allowed only between packets. It carries no CRC and is skipped.
+The data bytes of a packet follow its header: bits 127:64 of the first flit,
+then the middle flits, then bits 63:0 of the last flit, byte 0 in the lowest
+bits. A flit slot that holds no packet flit is a NULL flit, all zeros. A
+NULL flit is allowed only between packets. It carries no CRC and is skipped.
 
 2.2 Header
 ----------
@@ -264,7 +263,8 @@ retry buffer costs one token. Replayed flits and flow packets cost none.
 The far end's ``rtc`` is a running total modulo 256. The link keeps the last
 value received and adds the difference modulo 256 to ``tokens`` for every
 good packet. A lost packet therefore loses no tokens, because the next good
-one carries the newer total.
+one carries the newer total. The far end's first token grant must be at
+least 9 flits, one whole packet, and at least 50 flits for line rate.
 
 The receive side counts the flits of accepted retry-buffer packets into its
 own running total ``rx_rtc``. At link-up ``rx_rtc`` starts at the grant
@@ -274,21 +274,20 @@ cover the round trip of about 30 ns at line rate, about 50 flits.
 
 Sequence numbers have 3 bits. The transmit side gives every retry-buffer
 packet the next number, and the first packet after a retrain carries 0.
-The far end's first token grant must be at least 9 flits, one whole
-packet, and at least 50 flits for line rate. Flow packets carry zero, which is not checked.
+Flow packets carry zero, which is not checked.
 
 3.2 Transmit
 ------------
 
 The top offers a word on ``req_data`` with ``req_valid``. ``req_valid`` is
-``2'b11``, ``2'b01`` when flit 0 is the last flit of a packet or a
-header, or ``2'b10`` when flit 1 is a header. A lone header in flit 0 whose
-packet goes on in the next word is sent in flit 1 behind a NULL, so that
-the packet's flits stay contiguous. No NULL flit stands inside a packet. The link accepts the word in a cycle
-in which ``req_ready`` is high. ``req_ready`` is a register, high when no
-replay, retrain or reset is active and the link's input register will be
-free in the next cycle. It is also low while the transmit pipeline is held
-by a full tx FIFO.
+``2'b11``, ``2'b01`` when flit 0 is the last flit of a packet or a header,
+or ``2'b10`` when flit 1 is a header. A lone header in flit 0 whose packet
+goes on in the next word is sent in flit 1 behind a NULL, so that the
+packet's flits stay contiguous. No NULL flit stands inside a packet. The
+link accepts the word in a cycle in which ``req_ready`` is high.
+``req_ready`` is a register, high when no replay, retrain or reset is active
+and the link's input register will be free in the next cycle. It is also low
+while the transmit pipeline is held by a full tx FIFO.
 
 A packet leaves the input register only when ``tokens`` and the free retry
 buffer slots each cover all its flits, checked at its header. Flits after
@@ -297,9 +296,9 @@ header. A word may hold the last flit of one packet and the header of the
 next. The link then sends the last flit and keeps the header in the input
 register until it is covered, with ``req_ready`` low. The header then goes
 out in flit 1 with NULL in flit 0. The NULL is not stored, and the header
-takes slot ``wr``. A packet is therefore
-never stopped between its flits by a lack of tokens or room, and flow
-packets can go out while a header waits.
+takes slot ``wr``. A packet is therefore never stopped between its flits
+by a lack of tokens or room, and flow packets can go out while a header
+waits.
 
 Each accepted flit gets its ``frp`` and ``seq`` at the first pipeline stage
 and is written into the retry buffer at ``wr``. ``wr`` then advances. The
@@ -314,18 +313,18 @@ inserts a word with a PRET in flit 0 and NULL in flit 1. A header that waits
 for tokens or room does not hold a flow packet back. Flow packets need
 neither tokens nor retry buffer room and are not stored. A PRET carries
 ``frp`` equal to ``wr``, the pointer after the last packet sent before it,
-and ``seq`` of zero. IRTRY and TRAIN carry ``frp`` and ``seq`` of zero. A retry request is sent as the replay marker with flag 21
-(section 3.4).
+and ``seq`` of zero. IRTRY and TRAIN carry ``frp`` and ``seq`` of zero. A
+retry request is sent as the replay marker with flag 21 (section 3.4).
 
 3.3 Receive
 -----------
 
-The PHY word and ``rx_valid`` are registered at the pins on the free
+The PHY word and ``rx_valid`` are registered at the pins on the free-running
 rx_clk, and the registered word is written into the rx crossing FIFO one
-cycle later while the registered valid is high. The input register keeps
-the pin-timed paths off the FIFO's clock-gated slots. The core side reads faster than the writer, so the
-writer never waits. The checker frames packets across words, checks each
-packet in stream order and acts as follows.
+cycle later while the registered valid is high. The input register keeps the
+pin-timed paths off the FIFO's clock-gated slots. The core side reads faster
+than the writer, so the writer never waits. The checker frames packets
+across words, checks each packet in stream order and acts as follows.
 
 1. A NULL flit is skipped.
 2. A CRC error, a framing error or a sequence error puts the receiver in
@@ -340,17 +339,17 @@ packet in stream order and acts as follows.
    already accepted. It gives ``rrp`` and ``rtc`` and is dropped without a
    sequence check.
 5. Any other good packet must carry the expected ``seq`` and start at the
-   last accepted ``frp`` (``frp - lng`` equals it modulo 1024); otherwise it
-   is a sequence error. It is accepted:
-   its flits leave on ``rsp_*``, ``seq`` advances, its ``frp`` becomes the
-   last accepted one and its length is added to ``rx_rtc``.
+   last accepted ``frp`` (``frp - lng`` equals it modulo 1024), or it is a
+   sequence error. When it is accepted, its flits leave on ``rsp_*``,
+   ``seq`` advances, its ``frp`` becomes the last accepted one and its
+   length is added to ``rx_rtc``.
 
 Flits leave on ``rsp_*`` only after their packet has passed every check.
 The checker holds each word until every packet with a flit in it has been
 decided, at most five words, so a gap in mid-packet on the receive side
 loses nothing. Two packets in one word are checked in flit order. A packet
-that fails its sequence check returns no ``rrp`` or ``rtc``. ``rsp_valid`` gives a valid bit
-for each flit of ``rsp_data``. Flow packets, duplicates, NULL flits and
+that fails its sequence check returns no ``rrp`` or ``rtc``. ``rsp_valid``
+gives a valid bit for each flit of ``rsp_data``. Flow packets, duplicates, NULL flits and
 dropped flits leave a zero, so ``2'b10`` can occur.
 
 In the error state the receiver looks only at flit 0 of each word. It
@@ -425,10 +424,11 @@ that holds the last.
 No PRET is sent while a replay runs, because the replayed words carry the
 returns. Every replay counts toward the retry limit
 ``LINK_CTRL.retry_limit`` when it starts, and so does every marker sent
-while the receiver waits in the error state. The count clears when ``ack`` advances. A retry request that
-arrives while the count is at or above the limit starts a retrain instead
-of a replay, so a limit of zero retrains at the first request. A replay of
-an empty range leaves ``REPLAY_LATENCY`` unchanged.
+while the receiver waits in the error state. The count clears when ``ack``
+advances. A retry request that arrives while the count is at or above the
+limit starts a retrain instead of a replay, so a limit of zero retrains at
+the first request. A replay of an empty range leaves ``REPLAY_LATENCY``
+unchanged.
 
 3.5 Retrain
 -----------
@@ -452,11 +452,11 @@ receive state (``wr``, ``ack``, ``rd``, ``tokens``, sequence numbers, last
 accepted ``frp``, the error state and the replay) and sets ``rx_rtc`` to
 ``RX_GRANT``. Response packets that the checker has passed before the
 retrain still leave on ``rsp_*`` whole. The retry buffer rows are not
-cleared. No pointer can reach
-them until they are written again. The link then sends a TRAIN word every
-16 cycles with flag 21 set, and flag 22 set once a matching TRAIN has been
-received. A TRAIN that starts a retrain counts as received in it. The
-receiver ignores everything but good TRAIN packets in flit 0.
+cleared. No pointer can reach them until they are written again. The link
+then sends a TRAIN word every 16 cycles with flag 21 set, and flag 22 set
+once a matching TRAIN has been received. A TRAIN that starts a retrain
+counts as received in it. The receiver ignores everything but good TRAIN
+packets in flit 0.
 
 Words already in the tx crossing FIFO when the retrain starts are sent
 ahead of the first TRAIN. Every other flit that the link has taken from the
@@ -486,8 +486,9 @@ late TRAIN that crossed the link's own flag-22 TRAIN is answered too, and
 its replay counts toward the retry limit.
 
 The far end performs a request when it accepts it. It discards the
-responses that it has not yet sent when it enters retrain. A TRAIN with flag 22 thus confirms that nothing sent before
-the retrain will be answered. The top reissues or fails requests only after
+responses that it has not yet sent when it enters retrain. A TRAIN with
+flag 22 thus confirms that nothing sent before the retrain will be
+answered. The top reissues or fails requests only after
 ``link_up`` rises again.
 
 3.6 Crossing resets
@@ -759,8 +760,8 @@ ready in the same cycle leave the egress in either order.
 An ERROR response is a single flit: ``cmd`` 0x3E, ``lng`` 1, the tag, the
 request's command in header bits 26:21 and the code in bits 30:27. Code 1
 means a request lost in a retrain. Code 2 means a posted write lost in a
-retrain. The tail is zero. The top's own ERROR responses set no pending-retire bit
-and are not counted in ``SPURIOUS_RSP``.
+retrain. The tail is zero. The top's own ERROR responses set no
+pending-retire bit and are not counted in ``SPURIOUS_RSP``.
 
 4.8 Fabric rules
 ----------------
@@ -808,7 +809,7 @@ Bits     Field       Meaning
 
 A node forwards a command word with ``done`` set unchanged, and one with
 ``hop`` not zero with ``hop`` less one. A command word with ``done`` clear
-and ``hop`` zero is taken: the node emits idle words in place of both words,
+and ``hop`` zero is taken. The node emits idle words in place of both words,
 performs the access and then emits the command word with ``done`` set,
 followed by the read data or the written data. The top's node has hop 0 and
 link N hop N+1. Only one frame may be on the ring at a time.
@@ -818,8 +819,8 @@ link N hop N+1. Only one frame may be on the ring at a time.
 
 The access crosses to core_clk by a four-phase handshake with two-stage
 synchronizers. An access to a node whose core logic is in reset completes
-after that reset ends. A ring reset loses a frame in flight; the ring master
-sends it again.
+after that reset ends. A ring reset loses a frame in flight, and the ring
+master sends it again.
 
 5.3 Registers
 -------------
@@ -879,7 +880,7 @@ through a two-stage synchronizer in each level. Every other register has a
 synchronous reset or none. Every clock runs while a reset is asserted.
 
 A reset of one domain alone empties the crossings that it touches on both
-sides: each side of a crossing FIFO is held in reset while the reset of
+sides. Each side of a crossing FIFO is held in reset while the reset of
 either side, synchronized into its own domain, is asserted. The effect of
 each reset alone and its minimum length are as follows. The minimum covers
 the other side's synchronizer and four of its clock cycles.
@@ -954,7 +955,7 @@ node sit between slices 3 and 4. The top routes up to M7.
 north edge, and the ring's other pins at the west and east edges. Each of
 the two raw resets reaches the eight partitions through a balanced trunk of
 strong inverters on M5 to M7, so that the farthest partition pin is reached
-from the centre well inside the reset bound; from the west edge
+from the centre well inside the reset bound. From the west edge
 ``ring_rst_n`` would reach link 7 only just inside it.
 
 7.3 Power
@@ -990,15 +991,16 @@ margin for its clock gates. The top's registers cover the whole slice band
 (765 um) and need more stages than a partition, so their tree is built
 from the same strong buffers at 100 um repeater spacing and starts behind
 a chain of trunk buffers, which sets their arrival to the partitions'
-register arrival (trunk plus partition insertion) at every corner. Skew is at most 80 ps in a partition and
-100 ps across levels, besides deliberate offsets of at most 60 ps. Every
-offset is listed with its endpoint, the path it serves and its setup and
-hold slack at both corners. In each slice the top's boundary registers and
-the partition's clock pin hang on one trunk branch, so that the boundary
-skew stays within 15 ps at FF. SRAM clocks are taken early by listed
-offsets, which pays the macros' 50 ps input hold and gives their read data
-more time. The rx_clk and tx_clk trees are kept short, because the PHY
-interface is timed at the pins.
+register arrival (trunk plus partition insertion) at every corner.
+
+Skew is at most 80 ps in a partition and 100 ps across levels, besides
+deliberate offsets of at most 60 ps. Every offset is listed with its
+endpoint, the path it serves and its setup and hold slack at both corners.
+In each slice the top's boundary registers and the partition's clock pin
+hang on one trunk branch, so that the boundary skew stays within 15 ps at
+FF. SRAM clocks are taken early by listed offsets, which pays the macros' 50
+ps input hold and gives their read data more time. The rx_clk and tx_clk
+trees are kept short, because the PHY interface is timed at the pins.
 
 8.2 Port budgets
 ----------------
@@ -1021,8 +1023,8 @@ The partition's core_clk budget of 0.60 ns covers the top's boundary
 register, its clock-to-output of about 60 ps at SS, the channel wire and
 the 15 ps boundary skew, with both sides registered. Setup is signed off at
 SS (0.63 V, 100 C) with 5% OCV and hold at SS and FF. Setup uncertainty is
-30 ps on core_clk, 40 ps on rx_clk and tx_clk and 300 ps on ring_clk; hold
-uncertainty is 10 ps. Every crossing path is bounded by a maximum delay of
+30 ps on core_clk, 40 ps on rx_clk and tx_clk and 300 ps on ring_clk.
+Hold uncertainty is 10 ps. Every crossing path is bounded by a maximum delay of
 0.5 ns without clock latency, and has no hold check.
 
 8.3 Area budgets
