@@ -803,7 +803,7 @@ Bits     Field       Meaning
 14       ``write``   write access
 13       ``done``    set by the target node
 12       ``error``   set by the target node for an unknown address
-11:8     ``hop``     nodes still to pass: 0 is the next node
+11:8     ``hop``     nodes still to pass (0 is the next node)
 7:0      ``addr``    register address
 =======  ==========  ========================================================
 
