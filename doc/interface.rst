@@ -84,8 +84,8 @@ Port                         Dir    Width  Clock       Function
 ``scan_out``                 out    4      --          chains: core_clk, rx_clk, tx_clk, ring_clk
 ===========================  =====  =====  ==========  ===============================================
 
-``rsp_stop`` is not in the plan's port list. The egress needs it to stop the
-link's token return after an overflow, as the plan's response rule states.
+The egress drives ``rsp_stop`` to stop the link's token return after an
+overflow (specification, section 4.5).
 
 3 Requests that meet
 ====================
@@ -104,29 +104,29 @@ given below.
    * - Posted write, then any request to its block on another port entering the window later
      - The later request waits until the write's entry retires, also while the write is still in a compare stage. From open, idle ports this holds for a request accepted one or more cycles after the write.
    * - Posted write still waiting at its own ingress, then a request to its block on another port
-     - Order free: the waiting write holds no request of another port.
+     - Order free, because the waiting write holds no request of another port.
    * - Any two requests on one port
      - Kept in the order accepted.
    * - Non-posted requests to one block on two ports
      - Order free.
    * - Response and a new request on one tag
-     - The request waits at its ingress until the response's retire has written the tag state back and cleared the pending-retire bit, and its port takes no later request meanwhile. A response retires 5 or 6 cycles after it enters the egress, plus up to 4 cycles for each lower tag of its link that retires first (specification section 4.3).
+     - The request waits at its ingress until the response's retire has written the tag state back and cleared the pending-retire bit, and its port takes no later request meanwhile. A response retires 5 or 6 cycles after it enters the egress, plus up to 4 cycles for each lower tag of its link that retires first (specification, section 4.3).
    * - Response and a reissue on one tag
-     - Cannot meet: the far end confirmed at the retrain that it discarded every response that it had not sent.
+     - Cannot meet, because the far end confirms at the retrain that it has discarded every response that it had not sent.
    * - Posted writes of several ports passing the window check in the same cycle
      - One entry a cycle, in rotating port order from the port after the last one allocated. A write that gets no entry keeps its place and is asked again.
    * - Two headers in one beat
      - Taken in flit order over two cycles.
    * - Request write and retire read on one tag bank
-     - Alternate; a write-back always goes first.
+     - Alternate. A write-back always goes first.
    * - Ring access while core logic is in reset
      - Completes after the core reset ends, on reset values.
    * - Ring access while the ring is in reset
-     - Lost; the master sends the frame again.
+     - Lost. The master sends the frame again.
    * - Retry request during a replay
      - The replay restarts from the new returned pointer.
    * - Retrain during a replay
-     - The replay stops; the retrain clears all link state.
+     - The replay stops, and the retrain clears all link state.
    * - Posted write and a retrain of its link
      - ERROR code 2 with its tag once ``link_up`` rises again, unless its window entry retired before the retrain. The entry retires at most 34 cycles after the link's ``ack`` passes the write, so a write acknowledged within that time before the retrain can still be reported. The write may or may not have been performed.
    * - Request flits that a link has taken but not yet written into its tx FIFO when the link starts a retrain
