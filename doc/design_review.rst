@@ -9,10 +9,10 @@ Meersburg-RRU design review
 1 Findings
 ==========
 
-The plan was reviewed against the requirements before design work. Each
+The plan was read against the requirements before design work, and each
 finding below was shown by a concrete failing case. The table gives the
 case, its severity, the fix taken into the specification and the test or
-run that shows the fix.
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +74,8 @@ run that shows the fix.
      - The top is planned at about 24,000 cells. The FIFO depth follows DR-1.
      - First synthesis cell counts of both levels.
 
-2 Second review
-===============
+2 Second reading
+================
 
 A second reading of the plan found the cases below. Each held for the plan
 and is answered in the specification.
