@@ -1,22 +1,10 @@
 # ==========================================================================
-# eco.tcl -- rru_top slew, hold and setup repair on the routed top
+# eco.tcl -- rru_top repair round on the routed top
 # ==========================================================================
-# Run through the flow's 'run' target on a copy of the routed top (make -f
-# flow/flow.mk eco-rru_top): reads 6_final.odb with the sign-off
-# extraction of the same database when RRU_ECO_SPEF_DIR names it, and
-# writes 6_1_fill.odb, from which the flow's own final report and GDS steps
-# rebuild 6_final.
-#
-# Slew: on run s9 sign-off found 22 to 47 pins over the 0.32 ns limit, most
-# inside the ordering window (scan enable and data pins), which the
-# placement estimate of the flow's repair did not show. Their drivers are
-# sized up one step, or their far loads split off, as in the partition's
-# round.
-#
-# Timing: hold and then setup repair on the extracted parasitics, with the
-# clock network held as the tree step left it (its cells are dont_touch in
-# the database). The resizer estimates the nets that it changes from their
-# placement.
+# Reads 6_final.odb with the sign-off extraction of the same database
+# (RRU_ECO_SPEF_DIR) and writes 6_1_fill.odb, from which the flow's final
+# report and GDS steps rebuild 6_final. The clock network stays held
+# dont_touch but for the cells that the clock steps below change.
 
 source [file join [file dirname [info script]] .. common eco_lib.tcl]
 eco_read_design
@@ -62,6 +50,8 @@ report_worst_slack -min -digits 1
 # --------------------------------------------------------------------------
 # Slew
 # --------------------------------------------------------------------------
+# Sign-off's extraction shows slew misses inside the ordering window that
+# the placement estimate did not (run s9: 22 to 47 pins over 0.32 ns).
 set slew_limit [expr {[info exists ::env(RRU_ECO_SLEW)] ? $::env(RRU_ECO_SLEW) : 300.0}]
 set slew_plan [eco_slew_plan $slew_limit]
 
