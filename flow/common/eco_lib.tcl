@@ -440,23 +440,36 @@ proc eco_slew_apply {plan} {
         set count [llength $taken]
         set cx [expr {$sum_x / $count}]
         set cy [expr {$sum_y / $count}]
+        set cell BUFx12f_ASAP7_75t_R
         if {$midpoint} {
-            # Half way from the driver to the loads: a buffer at the loads
-            # left the whole wire on the driver and its input as slow as
-            # the loads had been (0.437 ns on eco_split_6333360/A, round
+            # Half way from the driver pin to the loads: a buffer at the
+            # loads left the whole wire on the driver and its input as slow
+            # as the loads had been (0.437 ns on eco_split_6333360/A, round
             # s17e), and put a single split clock load a buffer late
             foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
+                if {![$iterm isOutputSignal]} continue
+                lassign [$iterm getAvgXY] found dx dy
+                if {!$found} {
                     lassign [[$iterm getInst] getLocation] dx dy
+                }
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    # A partition's output: the buffer goes at the pin with
+                    # a small input, because the partition's driver is weak
+                    # (ring_out of u_link7 at 0.646 ns on a BUFx12f input,
+                    # round s17f)
+                    set cx $dx
+                    set cy $dy
+                    set cell BUFx4f_ASAP7_75t_R
+                } else {
                     set cx [expr {($cx + $dx) / 2.0}]
                     set cy [expr {($cy + $dy) / 2.0}]
-                    break
                 }
+                break
             }
         }
         set location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
         incr split_count
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net_name -load_pins $taken \
+        insert_buffer -buffer_cell $cell -net $net_name -load_pins $taken \
             -location $location -buffer_name eco_split_$split_count -net_name eco_split_net_$split_count
         utl::report "eco: $net_name split, $count loads on eco_split_$split_count at $location"
         incr changes
