@@ -21,7 +21,7 @@ come from run p5 (RTL of commit 49b8264, final ECO round eco5), which is
 signed off. The top is not signed off. Its outline and pins come from run
 s17, the first top laid out on run p5's abstract (RTL of commit 858963a,
 with the clock network of section 4.2). Its timing, clock and cell
-figures come from round s17e, the ECO round on run s17. A few figures
+figures come from round s17f, the ECO round on run s17. A few figures
 (scan chains, supply straps, macro places and the IR share of section 8)
 still come from run s15, whose databases hold run s5g's abstract (section
 3.2); run s17 has the same die (section 3). The run records in ``runs/`` give
@@ -83,10 +83,10 @@ eco5 with ``make views-rru_link VIEWS_LINK_VARIANT=p5``. The target wrote
 all 11 files into ``build/views/rru_link`` in about 7 minutes on two
 threads.
 
-The top's views were written from round s17e, the ECO round on run s17,
-with ``make views-rru_top VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17e
-VIEWS_THREADS=4``, which wrote the 11 files of each level in 46 minutes.
-Round s17e is not signed off (section 10).
+The top's views were written from round s17f, the ECO round on run s17,
+with ``make views-rru_top VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17f
+VIEWS_THREADS=4``, which wrote the 11 files of each level in 52 minutes.
+Round s17f is not signed off (section 10).
 
 3 Outline and pins
 ==================
@@ -231,7 +231,7 @@ top's clock port to each partition's clock pin and 350 ps inside the
 partition (the specification, section 8.1). The partition's tree of run p5
 takes 260.3 ps at SS, 90 ps less than its share.
 
-In runs s15, s17 and round s17e, core_clk reaches the eight partition pins through an SLVT
+In runs s15, s17 and rounds s17e and s17f, core_clk reaches the eight partition pins through an SLVT
 trunk. The top's registers hang on a tree of their own behind a chain of
 delay buffers, which sets their mean arrival to that of the partitions'
 registers as the partition's slow model states it. Each SRAM bank of the
@@ -241,27 +241,27 @@ banks planned 40 ps after their drivers and the tag banks 20 ps before.
 The budget is listed below against the arrivals measured at SS and FF,
 at the partition clock pins and as mean register arrival
 (``make check-clock-rru_link`` on run p5, ``make check-clock-rru_top`` on
-round s17e, the ECO round on run s17, both on the flow's extraction).
+round s17f, the ECO round on run s17, both on the flow's extraction).
 
 ===============================================  =======  ================  ================  =====
 Figure                                           Plan     SS                FF                Run
 ===============================================  =======  ================  ================  =====
-top port to partition clock pin                  245 ps   237.6-259.2 ps    163.1-183.8 ps    s17e
+top port to partition clock pin                  245 ps   243.8-269.8 ps    168.6-194.4 ps    s17f
 partition insertion, pin to registers (mean)     350 ps   260.3 ps          152.9 ps          p5
-top port to top registers (mean)                 595 ps   538.7 ps          358.2 ps          s17e
+top port to top registers (mean)                 595 ps   536.6 ps          356.6 ps          s17f
 skew inside the partition                        80 ps    54.6 ps           32.7 ps           p5
-spread of the top's own sinks                    none     175.0 ps          116.5 ps          s17e
-skew across levels                               100 ps   182.2 ps          128.4 ps          s17e
-boundary skew, partition pin to its slice        15 ps    not measured      55.2-96.7 ps      s17e
+spread of the top's own sinks                    none     105.5 ps          80.2 ps           s17f
+skew across levels                               100 ps   110.9 ps          90.0 ps           s17f
+boundary skew, partition pin to its slice        15 ps    not measured      24.4-45.2 ps      s17f
 ===============================================  =======  ================  ================  =====
 
 Before its ECO round, run s17 read the partition pins at 245.8 to 277.6
 ps, the top registers at 535.0 ps, skew across levels at 108.9 ps at SS
-and 87.5 ps at FF, and boundary skew at 17.7 to 41.5 ps. The round made
-skew and boundary skew worse, for two causes of the round itself: its
-clock-gate chains put one gate's registers 122.6 ps after the mean, and
-its rerouting of the clock nets brought the partition pins 15 to 18 ps
-earlier (section 10). The trunk is balanced on the partition's slow model
+and 87.5 ps at FF, and boundary skew at 17.7 to 41.5 ps. Round s17e made
+skew and boundary skew worse, because its clock-gate chains had no bound
+and it routed the clock nets again. Round s17f bounds the chains at 50 ps
+after the partitions' registers and keeps the wires of untouched clock
+nets. Its latest sink across levels is slice 7's header bank. The trunk is balanced on the partition's slow model
 of run p5, whose latest core_clk sink is 267.7 ps.
 
 The partition clocks its two retry banks early on purpose. The offsets are
@@ -282,11 +282,11 @@ Endpoint           Paths served                  Planned  Offset SS  Offset FF  
 
 The top's banks and the ECO round's clock gates are listed in the same
 form in ``runs/rru_top_clock_offsets.rst`` (``make clock-offsets-rru_top``,
-round s17e). The header banks, planned 40 ps after their drivers, stand
-+4.9 to +69.6 ps from the register mean at SS, slice 7's over the bound;
-the tag banks, planned 20 ps before, stand -48.2 to -5.5 ps. Three of the
-round's seven clock gates stand +81.1 to +122.6 ps after the mean, and
-none of the seven is listed in the sign-off configuration.
+round s17f). The header banks, planned 40 ps after their drivers, stand
++1.9 to +61.5 ps from the register mean at SS, slice 7's over the bound.
+The tag banks, planned 20 ps before, stand -36.2 to -4.3 ps. The round's
+four clock gates with chains stand +29.4 to +42.7 ps, and their registers
+are listed in the sign-off configuration.
 
 4.3 Other clocks
 ----------------
@@ -488,7 +488,7 @@ drops are listed below, with the power of the testbench workload at TT.
 =========  =====  ========  ========  =========  =====
 Level      Limit  VDD       VSS       Power      Run
 =========  =====  ========  ========  =========  =====
-rru_link   0.5%   0.433%    0.427%    37.12 mW   p5
+rru_link   0.5%   0.433%    0.427%    37.12 mW                                p5
 rru_top    2.5%   1.267%    1.213%    416.5 mW   s10
 =========  =====  ========  ========  =========  =====
 
@@ -534,7 +534,7 @@ project's cell check (``make check-cells-<level>``).
 Level      Cells   Cell area (um2)  Hold buffers          Hold share      SLVT    Run
 =========  ======  ===============  ====================  ==============  ======  =====
 rru_link   34,214  6,147.2          2,413, 230.4 um2      3.75% of 8%     18.37%  p5
-rru_top    92,394  15,748.7         12,516, 1,277.2 um2   8.11% of 10%    14.04%  s17e
+rru_top    92,371  15,746.6         12,503, 1,275.9 um2   8.10% of 10%    14.05%  s17f
 =========  ======  ===============  ====================  ==============  ======  =====
 
 The status of each level is listed below.
@@ -549,32 +549,32 @@ rru_link   passed: replay bound on the final netlist, 24 of 24 gate           p5
            simulation items
 rru_link   ``make layout-rru_link`` from an empty build folder and one        p6
            ``signoff run``: ``SIGNOFF PASS``, 28 checks, setup +5.9 ps
-rru_top    full sign-off run ended ``SIGNOFF FAIL``: slack, clocks and        s17e
-           electrical open, levels failed (no partition run on run p5's
-           GDS in the build folder); 25 groups passed
-rru_top    open: setup -0.015 ns at SS on 27 endpoints, output setup          s17e
-           -0.021 ns on 82 outputs, hold -0.024 ns at FF on 503 endpoints
-           of the partitions' response data into the egress
-rru_top    open: partition pins 237.6 to 259.2 ps against 245 ps, skew        s17e
-           across levels 182.2 ps at SS and 128.4 ps at FF against 100 ps,
-           boundary skew 55.2 to 96.7 ps at FF against 15 ps; top registers
-           at 538.7 ps, within 595 ps (section 4.2)
-rru_top    open: slice 7's header bank at +69.6 ps and three clock gates at   s17e
-           +81.1 to +122.6 ps against 60 ps; seven gates not listed
-rru_top    open: slew up to 0.437 ns on 11 pins at SS, against 0.32 ns        s17e
-rru_top    open: port register skew 99.5 ps at SS on one register, clock      s17e
-           slew 88.7 ps at TT on 15 window registers
-rru_top    open: flat timing across levels with run p5's partitions, setup    s17e
-           -0.059 ns at SS, hold -0.029 ns at FF in both modes; reset
-           bounds met
-rru_top    open, tool: port buffer check counts the 4,128 PHY data ports,     s17e
+rru_top    full sign-off run ended ``SIGNOFF FAIL``: clocks ended in an       s17f
+           error (an offset pattern matched no register), slack and
+           electrical open; 26 groups passed, levels among them
+rru_top    open: setup -0.023 ns at SS on 37 endpoints, output setup          s17f
+           -0.012 ns on 6 outputs, hold -0.0002 ns at FF on one endpoint
+rru_top    open: partition pins 243.8 to 269.8 ps against 245 ps, skew        s17f
+           across levels 110.9 ps at SS against 100 ps (90.0 ps at FF),
+           boundary skew 24.4 to 45.2 ps at FF against 15 ps; top
+           registers at 536.6 ps, within 595 ps (section 4.2)
+rru_top    open: slice 7's header bank at +61.5 ps against 60 ps              s17f
+rru_top    open: slew up to 0.646 ns on 21 pins at SS, against 0.32 ns        s17f
+rru_top    open: port register skew and clock slew, no figure of round        s17f
+           s17f (clocks check in error, its re-run unfinished); round
+           s17e read 99.5 ps and 88.7 ps
+rru_top    open: flat timing across levels with run p5's partitions, setup    s17f
+           -0.042 ns at SS, hold -0.017 ns at FF (func) and -0.008 ns at
+           FF (shift); reset bounds met
+rru_top    open, tool: port buffer check counts the 4,128 PHY data ports,     s17f
            which the partition buffers itself
-rru_top    passed: DRC, LVS, routing, IR (0.78% VDD, 0.99% VSS), gate         s17e
-           simulation on both netlists, benches, mutants, equivalence
+rru_top    passed: DRC, LVS, routing, IR (1.25% VDD, 1.17% VSS), levels,      s17f
+           gate simulation on both netlists, benches, mutants, equivalence,
+           scan shift of 34 chains, four-state reset simulation
 rru_top    passed: size check, 73,790 synthesized cells                       s13
 =========  =================================================================  =====
 
-The open items are kept with their causes in ``signoff/pending``. Round
-s17f, the ECO round again on run s17 with its clock-gate chains bounded and
-the untouched clock nets' wires kept, is the next step; a release run from
-a clean checkout follows it.
+The open items are kept with their causes in ``signoff/pending``. The
+next ECO round places its split buffers from the driver's pin, with a
+BUFx4f at a partition's output pin, which is the cause of round s17f's
+slew misses; a release run from a clean checkout follows it.

@@ -11,7 +11,7 @@ eight times, and a top level `rru_top`.
 
 ![rru_top routed](runs/rru_top-route.png)
 
-The picture shows the routed top of round s17e, drawn from its database by
+The picture shows the routed top of round s17f, drawn from its database by
 `make pictures`: the eight partitions along the south edge, each slice's
 tag and header banks and logic above them, the ordering window (`u_window`)
 in the middle and the core_clk trunk in red. The partition of run p5 (round eco5) is in
@@ -27,9 +27,9 @@ checkout has not been run. The status of each level is as follows.
 |---|---|---|---|
 | `rru_link` | `SIGNOFF PASS`, 28 checks, setup +0.006 ns, hold +0.006 ns, 86.94 x 173.88 um (2:1); from one pass of `make layout-rru_link` on an empty build folder (one ECO round, 160 minutes at four threads) | run p6, flow of commit 89b0e38, RTL of 49b8264 | runs/2026-12-26-rru_link-pass5.rst, section 7 |
 | `rru_link` views for the top | run p5 (round eco5), the same flow in two rounds, also `SIGNOFF PASS` (setup +0.023 ns, insertion 260.3 ps, skew 54.6 ps) | run p5 | runs/2026-12-26-rru_link-pass5.rst |
-| `rru_top` | `SIGNOFF FAIL` (25 groups pass, among them DRC, LVS, IR, routing, gate simulation, benches, mutants and equivalence): `slack` open at setup -0.015 ns, output setup -0.021 ns and hold -0.024 ns at FF; `clocks` open at port skew 99.5 ps on one register and clock slew 88.7 ps at TT on 15 pins; `electrical` open at slew 0.437 ns on 11 pins and the `port_buffers` tool row; `levels` failed because no partition run on run p5's GDS stood under `build/signoff` (the partition's run on run p5 was made again, `SIGNOFF PASS` with 29 checks, and `--only levels` on round s17e then passed) | round s17e (ECO round on run s17), flow of commit 9d21b09, RTL of 858963a | runs/2026-12-27-rru_top-pass9.rst |
-| `rru_top` clock | insertion 538.7 ps (met); skew across levels 182.2 ps at SS, boundary skew up to 96.7 ps, slice 7's header bank and three of the round's clock gates over the 60 ps offset bound | round s17e | runs/2026-12-27-rru_top-pass9.rst, section 3 |
-| `rru_top` next round | round s17f: the ECO round with its clock-gate chains bounded at 50 ps and the untouched clock nets' wires kept, the two causes found in round s17e; its detailed routing was ended by a full build disk, so it has no database and is to be run again | flow of commit da5faa0 | runs/2026-12-27-rru_top-pass9.rst, section 5 |
+| `rru_top` | `SIGNOFF FAIL` (26 groups pass, among them DRC, LVS, IR, routing, levels, gate simulation, benches, mutants and equivalence): `slack` open at setup -0.023 ns, output setup -0.012 ns and hold -0.0002 ns at FF (one endpoint); `electrical` open at slew 0.646 ns on 21 pins (the ECO round's misplaced splits of u_link7's ring_out) and the `port_buffers` tool row; `clocks` ended in an error, because a `[[timing.offset]]` pattern of the configuration matched no register (`?` for a bracket); its re-run (`signoff run ... --only clocks --out build/signoff/s17f_clocks`) had not finished when this pass closed, so round s17f has no port skew or clock slew figure from sign-off | round s17f (ECO round on run s17), flow of commit 55b234c, RTL of 858963a | runs/2026-12-27-rru_top-pass10.rst |
+| `rru_top` clock | insertion 536.6 ps (met); skew across levels 110.9 ps at SS (90.0 ps at FF, met), boundary skew 24.4 to 45.2 ps at FF, partition pins 243.8 to 269.8 ps, slice 7's header bank +61.5 ps over the 60 ps offset bound | round s17f | runs/2026-12-27-rru_top-pass10.rst, section 4 |
+| `rru_top` next round | the ECO round with its split buffers placed from the driver's pin and a BUFx4f at a partition output pin (commit 508aed6), the cause of round s17f's slew misses; not yet run | flow of commit 508aed6 | runs/2026-12-27-rru_top-pass10.rst, section 5 |
 
 Every open item is listed in `signoff/pending` with its best figure and
 cause. The top's synthesized netlist passes the size check under the
@@ -66,23 +66,23 @@ partition.
 | core_clk insertion, `rru_link` | 350 ps | 260.3 ps at SS, 152.9 ps at FF | `make check-clock-rru_link`, run p5 (eco5) |
 | Retry bank clock offsets | at most 60 ps, listed | 47.3 and 56.0 ps early at SS, input setup +22.6 and +33.0 ps at SS, hold +30.6 and +41.8 ps at FF | `make check-clock-rru_link`, run p5 (eco5) |
 | Partition utilization and outline | 54% at the floorplan, twice as tall as wide | 53.95% at the floorplan, 86.94 x 173.88 um, exactly 2:1, 15,117 um2 | `make check-floorplan-rru_link`, run p4 (same outline script); `signoff run`, run p5 (eco5) |
-| Deliberate clock offsets | at most 60 ps, listed | retry banks 47.3 and 56.0 ps early at SS, 23.3 and 31.6 ps at FF (run p5, runs/rru_link_clock_offsets.rst); top banks -48.2 to +69.6 ps at SS, slice 7's header bank over the bound, and the ECO round's clock gates up to +122.6 ps and not listed (round s17e, runs/rru_top_clock_offsets.rst), open | `make clock-offsets-rru_link`, run p5; `make clock-offsets-rru_top`, round s17e |
+| Deliberate clock offsets | at most 60 ps, listed | retry banks 47.3 and 56.0 ps early at SS, 23.3 and 31.6 ps at FF (run p5, runs/rru_link_clock_offsets.rst); top banks -36.2 to +61.5 ps at SS, slice 7's header bank over the bound, and the ECO round's four clock gates +29.4 to +42.7 ps, listed (round s17f, runs/rru_top_clock_offsets.rst), open | `make clock-offsets-rru_link`, run p5; `make clock-offsets-rru_top`, round s17f |
 | Scan chains, partition | every chain shifts | 4 chains pass at gate level | `make scan-shift-rru_link`, run p5 (eco5) |
-| Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level | `make scan-shift-rru_top`, runs s7 and s10 |
-| Reset, four-state | no control output X | pass, partition (run p5); pass, top (synthesized netlists of run s10: 25 control outputs known within 7.33 ns) | `make reset-sim-*` |
-| Gate simulation, `rru_top` | the bench passes on both netlists | pass on the synthesized and final netlists of round s17e (24 of 24) | `signoff run`, round s17e |
+| Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level, 42,514 shift cycles | `make scan-shift-rru_top`, rounds s17e and s17f |
+| Reset, four-state | no control output X | pass, partition (run p5); pass, top (synthesized netlists of run s17, which round s17f keeps: 25 control outputs known within 7.33 ns) | `make reset-sim-*` |
+| Gate simulation, `rru_top` | the bench passes on both netlists | pass on the synthesized and final netlists of round s17f (24 of 24) | `signoff run`, round s17f |
 | Benches, top, against mutants | 85% (control 70%) | 90% (95%) on the RTL of 858963a (bf6d163: 86.7%, 90%), the same on the benches of commit 02efeb1; the check takes 1,390 s at three jobs (1,461 s before) | `signoff --only mutants`, commits 858963a and 02efeb1 |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | run s12 (RTL of 858963a, window query in three cycles): -0.014 ns (run s11, two-cycle query: -0.106 ns) | `make timing-rru_top`, runs s11 and s12 |
-| core_clk setup and hold, `rru_top`, signed off | met | round s17e: setup -0.015 ns at SS (27 endpoints), output setup -0.021 ns (82 outputs), hold -0.002 ns at TT and -0.024 ns at FF (503 endpoints, the partitions' response data into the egress input registers), open (run s17 before the round: -0.112, -0.028, -0.038 ns) | `signoff run`, round s17e |
-| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | round s17e: top registers at 538.7 ps at SS (met), partition pins 237.6 to 259.2 ps (plan 245 ps), skew across levels 182.2 ps at SS and 128.4 ps at FF, boundary skew 55.2 to 96.7 ps at FF, open; best before the round (run s17): 108.9 ps and 87.5 ps (met at FF), 17.7 to 41.5 ps | `make check-clock-rru_top`, round s17e and run s17 |
-| Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | round s17e: 99.5 ps at SS on one register (the ECO round's clock slew split), clock slew 88.7 ps at TT on 15 window registers, open | `signoff run`, round s17e |
-| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | round s17e: 8.11%, 14.04% (run s17: 4.97%, 13.95%) | `make check-cells-rru_top`, round s17e |
+| core_clk setup and hold, `rru_top`, signed off | met | round s17f: setup -0.023 ns at SS (37 endpoints, led by up7_rsp_ready into slice 7's egress overflow register), output setup -0.012 ns (6 outputs), hold -0.0002 ns at FF (1 endpoint), open (round s17e: -0.015, -0.021, -0.024 ns; run s17 before any round: -0.112, -0.028, -0.038 ns) | `signoff run`, round s17f |
+| core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | round s17f: top registers at 536.6 ps at SS (met), partition pins 243.8 to 269.8 ps (plan 245 ps), skew across levels 110.9 ps at SS and 90.0 ps at FF (met), boundary skew 24.4 to 45.2 ps at FF, open; run s17 before any round: 108.9 ps and 87.5 ps, 17.7 to 41.5 ps | `make check-clock-rru_top`, round s17f and run s17 |
+| Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | round s17f: no figure (the clocks check ended in an error on an offset pattern, and its re-run had not finished); round s17e: 99.5 ps at SS on one register (the ECO round's clock slew split), clock slew 88.7 ps at TT on 15 window registers, open | `signoff run`, rounds s17e and s17f |
+| Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | round s17f: 8.10%, 14.05% (run s17: 4.97%, 13.95%) | `make check-cells-rru_top`, round s17f |
 | Cells, `rru_top` | at most 1.5 times the planned 67,000 (specification, section 1.4) | 73,790 synthesized on the RTL of 858963a, pass | `signoff --only size`, run s13 |
 | Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
-| Top routing and GDS | no violations | round s17e: 0 router violations; `routing`, `lvs` and `drc` pass | `signoff run`, round s17e |
-| IR drop, `rru_top` | 2.5% | 0.78% VDD, 0.99% VSS (run s9: 1.27%, 1.21%) | `signoff run`, round s17e |
-| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, still counted under sign-off 1.6d on round s17e); slew up to 0.437 ns on 11 pins at SS, inputs of the ECO round's split buffers, open | `signoff run`, round s17e; `make check-floorplan-rru_top`, run s9 |
-| Flat timing across levels | met | round s17e with eight copies of run p5, func: setup -0.059 ns at SS, hold -0.029 ns at FF; shift: setup met, hold -0.029 ns at FF; every register timed; reset bounds met (worst slack 79.9 ps), open | `make flat-timing`, round s17e |
+| Top routing and GDS | no violations | round s17f: 0 router violations; `routing`, `lvs` and `drc` pass | `signoff run`, round s17f |
+| IR drop, `rru_top` | 2.5% | 1.25% VDD, 1.17% VSS, with each partition at the 37.12 mW of its own run (round s17e, which found no partition run to read: 0.78%, 0.99%) | `signoff run`, round s17f |
+| Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, still counted under sign-off 1.6d on round s17f); slew up to 0.646 ns on 21 pins at SS, ten of them the inputs of the ECO round's splits of u_link7's ring_out, open | `signoff run`, round s17f; `make check-floorplan-rru_top`, run s9 |
+| Flat timing across levels | met | round s17f with eight copies of run p5, func: setup -0.042 ns at SS, hold -0.017 ns at FF; shift: setup met, hold -0.008 ns at FF; every register timed; reset bounds met (worst slack 88.7 ps), open | `make flat-timing`, round s17f |
 
 The recorded partition run is run p6: `make layout-rru_link` from an
 empty build folder and one `signoff run --record`, `SIGNOFF PASS`. Run p5
@@ -146,9 +146,9 @@ written fails the target. The views are not committed.
 | Parasitics at SS, TT and FF | `<level>_slow.spef`, `<level>_typ.spef`, `<level>_fast.spef` |
 | Constraints of each mode | `<level>_func.sdc`, `<level>_shift.sdc` |
 
-The views were last written from run p5 and round s17e (`make
-views-rru_top VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17e
-VIEWS_THREADS=4`, both levels, 22 files in 46 minutes). Round s17e is not
+The views were last written from run p5 and round s17f (`make
+views-rru_top VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17f
+VIEWS_THREADS=4`, both levels, 22 files in 52 minutes). Round s17f is not
 signed off, so its views stand for the present top, not for a release. The release runs the target on
 the variants of its own sign-off run. The pins, clocks, budgets,
 resets, scan chains, supplies and macros that integration needs are in
