@@ -85,6 +85,56 @@ set skew_offset [expr {[info exists ::env(RRU_ECO_SKEW_OFFSET)] ? $::env(RRU_ECO
 
 source [file join [file dirname [info script]] .. common gated_registers.tcl]
 
+# A clock pin is clocked later by a buffer of the given cell ahead of it, placed
+# at (x, y) in DBU; the buffer is held dont_touch with the rest of the
+# clock network and returned.
+proc clock_pin_delay {iterm cell x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$iterm getInst]
+    # The resizer inserts nothing beside a held cell: the clocked cell and
+    # the driver of its clock net are released for the insertion only
+    set released {}
+    foreach other_iterm [[$iterm getNet] getITerms] {
+        set other [$other_iterm getInst]
+        if {($other eq $inst || [$other_iterm isOutputSignal]) && [$other isDoNotTouch]} {
+            $other setDoNotTouch 0
+            lappend released $other
+        }
+    }
+    # The buffer's name is made unique from the one given: the command
+    # returns the instance
+    set result [insert_buffer -buffer_cell $cell -load_pins [list [timing_pin $iterm]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_skew -net_name eco_skew_net]
+    if {[catch {sta::sta_to_db_inst $result} buffer]} {
+        set buffer [$block findInst $result]
+    }
+    foreach other $released {
+        $other setDoNotTouch 1
+    }
+    if {$buffer eq "NULL" || $buffer eq ""} {
+        utl::error FLW 94 "eco: no buffer inserted ahead of [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    $buffer setDoNotTouch 1
+    return $buffer
+}
+
+# Takes a buffer of clock_pin_delay off again
+proc clock_pin_undo {iterm buffer} {
+    set inst [$iterm getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input_net
+    $inst setDoNotTouch $held
+    $buffer setDoNotTouch 0
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+}
+
 # Mean arrival at SS of the registers behind a gate (ps)
 proc gated_mean_arrival {clock_pins} {
     set arrivals {}
@@ -146,47 +196,14 @@ foreach entry $gates {
     while {$added < $limit} {
         set clk [$gate findITerm CLK]
         incr skew_buffers
-        # The resizer inserts nothing beside a held cell: the gate and the
-        # driver of its clock net are released for the insertion only
-        set released {}
-        foreach iterm [[$clk getNet] getITerms] {
-            set other [$iterm getInst]
-            if {($other eq $gate || [$iterm isOutputSignal]) && [$other isDoNotTouch]} {
-                $other setDoNotTouch 0
-                lappend released $other
-            }
-        }
-        # The buffer's name is made unique from the one given: the command
-        # returns the instance
-        set result [insert_buffer -buffer_cell $skew_cell -load_pins [list [timing_pin $clk]] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_skew -net_name eco_skew_net]
-        if {[catch {sta::sta_to_db_inst $result} buffer]} {
-            set buffer [$block findInst $result]
-        }
-        foreach other $released {
-            $other setDoNotTouch 1
-        }
-        if {$buffer eq "NULL" || $buffer eq ""} {
-            utl::error FLW 94 "eco: no buffer inserted ahead of $name/CLK"
-        }
-        $buffer setDoNotTouch 1
+        set buffer [clock_pin_delay $clk $skew_cell $x $y]
         incr added
         set launch [launch_slack $clock_pins]
         set enable [slack_at max slow $ena]
         set offset [expr {[gated_mean_arrival $clock_pins] - $trim_target}]
         if {$launch < $skew_keep || $offset > $skew_offset} {
             # One buffer too many: the last one comes off again
-            set input_net [[$buffer findITerm A] getNet]
-            set output_net [[$buffer findITerm Y] getNet]
-            set held [$gate isDoNotTouch]
-            $gate setDoNotTouch 0
-            $clk disconnect
-            $clk connect $input_net
-            $gate setDoNotTouch $held
-            $buffer setDoNotTouch 0
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $output_net
+            clock_pin_undo $clk $buffer
             incr added -1
             incr skew_buffers -1
             break
@@ -197,6 +214,133 @@ foreach entry $gates {
         $name $start_slack [slack_at max slow $ena] $added $limit $start_launch [launch_slack $clock_pins] \
         [llength $clock_pins] [expr {[gated_mean_arrival $clock_pins] - $trim_target}]]
 }
+
+# --------------------------------------------------------------------------
+# Port registers clocked early
+# --------------------------------------------------------------------------
+# Sign-off holds the registers on port paths within 50 ps of the mean clock
+# arrival, and the port budgets count from that mean. Round s17f clocked
+# slice 7's egress overflow register 62 ps before it, and its input path
+# from up7_rsp_ready missed setup by 23 ps. A top register on a port path
+# that stands more than RRU_ECO_PORT_EARLY (ps) before the partitions'
+# registers at SS gets buffers ahead of its clock pin, one at a time, while
+# the setup slack of the paths that it launches stays above
+# RRU_ECO_SKEW_KEEP and it stays within RRU_ECO_SKEW_OFFSET after them.
+set port_early [expr {[info exists ::env(RRU_ECO_PORT_EARLY)] ? $::env(RRU_ECO_PORT_EARLY) : 35.0}]
+set port_max   [expr {[info exists ::env(RRU_ECO_PORT_MAX)] ? $::env(RRU_ECO_PORT_MAX) : 3}]
+set port_reached [dict create]
+# The upstream ports are the core clock's ports budgeted from its mean
+foreach pin [get_fanout -from [get_ports {up*_req_valid up*_req_data[*] up*_rsp_ready}] -endpoints_only -flat] {
+    if {[$pin instance] ne "NULL"} {
+        dict set port_reached [get_full_name [$pin instance]] 1
+    }
+}
+foreach pin [get_fanin -to [get_ports {up*_req_ready up*_rsp_valid up*_rsp_data[*]}] -startpoints_only -flat] {
+    if {[$pin instance] ne "NULL"} {
+        dict set port_reached [get_full_name [$pin instance]] 1
+    }
+}
+set port_buffers 0
+set port_early_count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {!([string match SDF* $master] || [string match DFF* $master])} continue
+    if {![dict exists $port_reached [$inst getName]]} continue
+    set clk [$inst findITerm CLK]
+    set clock_pins [list [timing_pin $clk]]
+    set start [trim_arrival [get_full_name [lindex $clock_pins 0]]]
+    if {$start eq "" || $start - $trim_target >= -$port_early} continue
+    incr port_early_count
+    set start_launch [launch_slack $clock_pins]
+    set added 0
+    lassign [$inst getLocation] x y
+    while {$added < $port_max} {
+        set buffer [clock_pin_delay $clk $skew_cell $x $y]
+        incr added
+        set launch [launch_slack $clock_pins]
+        set offset [expr {[trim_arrival [get_full_name [lindex $clock_pins 0]]] - $trim_target}]
+        if {($launch ne "" && $launch < $skew_keep) || $offset > $skew_offset} {
+            clock_pin_undo $clk $buffer
+            incr added -1
+            break
+        }
+        if {$offset >= -$port_early} break
+    }
+    incr port_buffers $added
+    utl::report [format "eco: port register %s %+.1f -> %+.1f ps from the partitions' registers with %d buffers, launch %s -> %s ps" \
+        [$inst getName] [expr {$start - $trim_target}] \
+        [expr {[trim_arrival [get_full_name [lindex $clock_pins 0]]] - $trim_target}] $added \
+        $start_launch [launch_slack $clock_pins]]
+}
+utl::report "eco: [dict size $port_reached] cells on port paths, $port_early_count top registers early, $port_buffers buffers"
+
+# --------------------------------------------------------------------------
+# Bank clocks against their input paths
+# --------------------------------------------------------------------------
+# Round s17f left the header banks of slices 1, 2 and 4 12 to 37 ps before
+# their planned +40 ps, and their address inputs missed setup by up to
+# 20.9 ps at SS, while their read paths kept over 400 ps and their inputs
+# 12 to 20 ps of hold at FF. A bank whose inputs miss setup at SS gets
+# buffers ahead of its clock pin, one at a time, while the inputs keep
+# RRU_ECO_BANK_HOLD (ps) of hold at FF, its read paths keep
+# RRU_ECO_SKEW_KEEP, and its clock stays within RRU_ECO_SKEW_OFFSET after
+# the partitions' registers.
+set bank_hold [expr {[info exists ::env(RRU_ECO_BANK_HOLD)] ? $::env(RRU_ECO_BANK_HOLD) : 5.0}]
+
+proc bank_input_slacks {bank} {
+    set setup 1e9
+    set hold 1e9
+    foreach iterm [$bank getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+        set pin [timing_pin $iterm]
+        set value [slack_at max slow $pin]
+        if {$value ne ""} {
+            set setup [expr {min($setup, $value)}]
+        }
+        set value [slack_at min fast $pin]
+        if {$value ne ""} {
+            set hold [expr {min($hold, $value)}]
+        }
+    }
+    return [list $setup $hold]
+}
+
+set bank_buffers 0
+foreach bank [$block getInsts] {
+    if {![string match fakeram* [[$bank getMaster] getName]]} continue
+    set clk [$bank findITerm clk]
+    set clock_pins [list [timing_pin $clk]]
+    lassign [bank_input_slacks $bank] start_setup start_hold
+    if {$start_setup >= 0} continue
+    set start_read [launch_slack $clock_pins]
+    set start_offset [expr {[trim_arrival [get_full_name [lindex $clock_pins 0]]] - $trim_target}]
+    set added 0
+    # The buffer stands beside the bank's clock pin
+    lassign [$clk getAvgXY] found x y
+    if {!$found} {
+        lassign [$bank getLocation] x y
+    }
+    while {$added < $port_max} {
+        set buffer [clock_pin_delay $clk $skew_cell $x $y]
+        incr added
+        lassign [bank_input_slacks $bank] setup hold
+        set read [launch_slack $clock_pins]
+        set offset [expr {[trim_arrival [get_full_name [lindex $clock_pins 0]]] - $trim_target}]
+        if {$hold < $bank_hold || ($read ne "" && $read < $skew_keep) || $offset > $skew_offset} {
+            clock_pin_undo $clk $buffer
+            incr added -1
+            break
+        }
+        if {$setup >= 0} break
+    }
+    incr bank_buffers $added
+    lassign [bank_input_slacks $bank] setup hold
+    utl::report [format "eco: bank %s inputs setup %.1f -> %.1f ps, FF hold %.1f -> %.1f ps, read %s -> %s ps, clock %+.1f -> %+.1f ps from the partitions' registers, %d buffers" \
+        [$bank getName] $start_setup $setup $start_hold $hold $start_read [launch_slack $clock_pins] \
+        $start_offset [expr {[trim_arrival [get_full_name [lindex $clock_pins 0]]] - $trim_target}] $added]
+}
+utl::report "eco: $bank_buffers bank clock buffers"
 
 # --------------------------------------------------------------------------
 # Clock slew at the registers
@@ -312,7 +456,7 @@ if {![info exists ::env(RRU_ECO_REPAIR)] || $::env(RRU_ECO_REPAIR)} {
     utl::report "eco: [eco_vt_setup $vt_margin $hold_floor] threshold swaps"
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 }
-if {!$changes && !$skew_buffers && !$clock_swaps && !$chain_removed && !$flavour_swaps} {
+if {!$changes && !$skew_buffers && !$port_buffers && !$bank_buffers && !$clock_swaps && !$chain_removed && !$flavour_swaps} {
     utl::report "eco: no slew or clock change"
 }
 
