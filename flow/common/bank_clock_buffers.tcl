@@ -1,5 +1,5 @@
 # ==========================================================================
-# bank_clock_buffers.tcl -- a clock buffer of its own for each SRAM bank
+# bank_clock_buffers.tcl -- one clock buffer for each SRAM bank
 # ==========================================================================
 # Sourced by cts_post.tcl, in its scope, when RRU_BANK_CLOCK_BUFFER names a
 # cell. Run s14 hung each bank clock pin straight on a tree net within 40 um

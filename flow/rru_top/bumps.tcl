@@ -1,5 +1,5 @@
 # ==========================================================================
-# bumps.tcl -- bump points on the M9 mesh as sign-off power sources
+# bumps.tcl -- bump points on the M9 mesh for sign-off
 # ==========================================================================
 # Bumps of each supply stand on a 50 um grid, with the VSS columns 22 um
 # east of the VDD columns so that the 16 um pads keep clear of each other.

@@ -68,11 +68,11 @@ utl::report "eco: $changes slew changes"
 # the tag pipeline's pending lookup) miss setup at the gate by up to
 # 0.21 ns while the paths from their registers keep 0.37 to 0.47 ns (run
 # s9's tree, placement estimate). Each gate that misses setup at SS gets a
-# chain of buffers ahead of its clock pin, one at a time, while the
-# setup slack of the paths from its registers stays above
-# RRU_ECO_SKEW_KEEP; the hold misses that this makes on the paths into
-# its registers are left to the hold repair below. The buffers are held
-# dont_touch with the rest of the clock network.
+# chain of buffers ahead of its clock pin, about RRU_ECO_SKEW_STEP (ps)
+# each, as many as its enable needs while the setup slack of the paths
+# from its registers stays above RRU_ECO_SKEW_KEEP. The hold misses that
+# this makes on the paths into its registers are left to the hold repair.
+# The buffers are held dont_touch with the rest of the clock network.
 set skew_cell [expr {[info exists ::env(RRU_ECO_SKEW_CELL)] ? $::env(RRU_ECO_SKEW_CELL) : "BUFx2_ASAP7_75t_R"}]
 set skew_keep [expr {[info exists ::env(RRU_ECO_SKEW_KEEP)] ? $::env(RRU_ECO_SKEW_KEEP) : 40.0}]
 set skew_max  [expr {[info exists ::env(RRU_ECO_SKEW_MAX)] ? $::env(RRU_ECO_SKEW_MAX) : 16}]
@@ -82,12 +82,12 @@ set skew_max  [expr {[info exists ::env(RRU_ECO_SKEW_MAX)] ? $::env(RRU_ECO_SKEW
 # which leaves room for the extraction of the new wires. Run s17e, without
 # this bound, put them up to 125 ps after the mean with four buffers.
 set skew_offset [expr {[info exists ::env(RRU_ECO_SKEW_OFFSET)] ? $::env(RRU_ECO_SKEW_OFFSET) : 50.0}]
+set skew_step   [expr {[info exists ::env(RRU_ECO_SKEW_STEP)] ? $::env(RRU_ECO_SKEW_STEP) : 20.0}]
 
 source [file join [file dirname [info script]] .. common gated_registers.tcl]
 
-# A clock pin is clocked later by a buffer of the given cell ahead of it, placed
-# at (x, y) in DBU; the buffer is held dont_touch with the rest of the
-# clock network and returned.
+# A buffer of the given cell ahead of a clock pin, placed at (x, y) in DBU
+# and held dont_touch with the rest of the clock network
 proc clock_pin_delay {iterm cell x y} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -118,21 +118,6 @@ proc clock_pin_delay {iterm cell x y} {
     }
     $buffer setDoNotTouch 1
     return $buffer
-}
-
-# Takes a buffer of clock_pin_delay off again
-proc clock_pin_undo {iterm buffer} {
-    set inst [$iterm getInst]
-    set input_net [[$buffer findITerm A] getNet]
-    set output_net [[$buffer findITerm Y] getNet]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $input_net
-    $inst setDoNotTouch $held
-    $buffer setDoNotTouch 0
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output_net
 }
 
 # Mean arrival at SS of the registers behind a gate (ps)
@@ -190,157 +175,76 @@ foreach entry $gates {
             $name $start_slack $start_launch]
         continue
     }
-    set added 0
-    set dbu [$block getDbUnitsPerMicron]
+    # The count is set before the first insertion, from the extracted
+    # arrivals: a changed net's estimate reads the clock up to 40 ps early
+    set offset [expr {[gated_mean_arrival $clock_pins] - $trim_target}]
+    set added [expr {min($limit, int(ceil(-$start_slack / $skew_step)),
+        int(floor(($start_launch - $skew_keep) / $skew_step)),
+        int(floor(($skew_offset - $offset) / $skew_step)))}]
+    set added [expr {max(0, $added)}]
     lassign [$gate getLocation] x y
-    while {$added < $limit} {
-        set clk [$gate findITerm CLK]
-        incr skew_buffers
-        set buffer [clock_pin_delay $clk $skew_cell $x $y]
-        incr added
-        set launch [launch_slack $clock_pins]
-        set enable [slack_at max slow $ena]
-        set offset [expr {[gated_mean_arrival $clock_pins] - $trim_target}]
-        if {$launch < $skew_keep || $offset > $skew_offset} {
-            # One buffer too many: the last one comes off again
-            clock_pin_undo $clk $buffer
-            incr added -1
-            incr skew_buffers -1
-            break
-        }
-        if {$enable >= 0} break
+    for {set index 0} {$index < $added} {incr index} {
+        clock_pin_delay [$gate findITerm CLK] $skew_cell $x $y
     }
+    incr skew_buffers $added
     utl::report [format "eco: %s enable %.1f -> %.1f ps with %d buffers (at most %d), launch %.1f -> %.1f ps, %d registers %+.1f ps from the partitions' registers" \
         $name $start_slack [slack_at max slow $ena] $added $limit $start_launch [launch_slack $clock_pins] \
         [llength $clock_pins] [expr {[gated_mean_arrival $clock_pins] - $trim_target}]]
 }
 
 # --------------------------------------------------------------------------
-# Port registers clocked early
+# Input port registers clocked early
 # --------------------------------------------------------------------------
-# Sign-off holds the registers on port paths within 50 ps of the mean clock
-# arrival, and the port budgets count from that mean. Round s17f clocked
-# slice 7's egress overflow register 62 ps before it, and its input path
-# from up7_rsp_ready missed setup by 23 ps. A top register on a port path
-# that stands more than RRU_ECO_PORT_EARLY (ps) before the partitions'
-# registers at SS gets buffers ahead of its clock pin, one at a time, while
-# the setup slack of the paths that it launches stays above
-# RRU_ECO_SKEW_KEEP and it stays within RRU_ECO_SKEW_OFFSET after them.
-set port_early [expr {[info exists ::env(RRU_ECO_PORT_EARLY)] ? $::env(RRU_ECO_PORT_EARLY) : 35.0}]
-set port_max   [expr {[info exists ::env(RRU_ECO_PORT_MAX)] ? $::env(RRU_ECO_PORT_MAX) : 3}]
+# The upstream inputs are budgeted from the mean clock arrival. Round s17f
+# clocked slice 7's egress overflow register about 28 ps before the
+# partitions' registers, and with the derates its input path from
+# up7_rsp_ready missed setup by 23 ps. A top register behind an upstream
+# input that stands more than RRU_ECO_PORT_EARLY (ps) before the
+# partitions' registers at SS gets buffers ahead of its clock pin, about
+# RRU_ECO_SKEW_STEP (ps) each, while the paths that it launches keep
+# RRU_ECO_SKEW_KEEP. The count is set from the extracted arrival before the
+# first insertion, because the estimate that replaces a changed net's
+# extraction reads the clock nets up to 40 ps early.
+set port_early [expr {[info exists ::env(RRU_ECO_PORT_EARLY)] ? $::env(RRU_ECO_PORT_EARLY) : 20.0}]
+set port_max   [expr {[info exists ::env(RRU_ECO_PORT_MAX)] ? $::env(RRU_ECO_PORT_MAX) : 2}]
 set port_reached [dict create]
-# The upstream ports are the core clock's ports budgeted from its mean
 foreach pin [get_fanout -from [get_ports {up*_req_valid up*_req_data[*] up*_rsp_ready}] -endpoints_only -flat] {
     if {[$pin instance] ne "NULL"} {
         dict set port_reached [get_full_name [$pin instance]] 1
     }
 }
-foreach pin [get_fanin -to [get_ports {up*_req_ready up*_rsp_valid up*_rsp_data[*]}] -startpoints_only -flat] {
-    if {[$pin instance] ne "NULL"} {
-        dict set port_reached [get_full_name [$pin instance]] 1
-    }
-}
-set port_buffers 0
-set port_early_count 0
+
+set port_plan {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {!([string match SDF* $master] || [string match DFF* $master])} continue
     if {![dict exists $port_reached [$inst getName]]} continue
     set clk [$inst findITerm CLK]
-    set clock_pins [list [timing_pin $clk]]
-    set start [trim_arrival [get_full_name [lindex $clock_pins 0]]]
-    if {$start eq "" || $start - $trim_target >= -$port_early} continue
-    incr port_early_count
-    set start_launch [launch_slack $clock_pins]
-    set added 0
+    set offset [trim_arrival [get_full_name [timing_pin $clk]]]
+    if {$offset eq ""} continue
+    set offset [expr {$offset - $trim_target}]
+    if {$offset >= -$port_early} continue
+    set count [expr {min($port_max, int(ceil((-$port_early - $offset) / $skew_step)))}]
+    set launch [launch_slack [list [timing_pin $clk]]]
+    if {$launch ne ""} {
+        set count [expr {min($count, max(0, int(floor(($launch - $skew_keep) / $skew_step))))}]
+    }
+    lappend port_plan [list $inst $offset $launch $count]
+}
+
+set port_buffers 0
+foreach entry $port_plan {
+    lassign $entry inst offset launch count
+    set clk [$inst findITerm CLK]
     lassign [$inst getLocation] x y
-    while {$added < $port_max} {
-        set buffer [clock_pin_delay $clk $skew_cell $x $y]
-        incr added
-        set launch [launch_slack $clock_pins]
-        set offset [expr {[trim_arrival [get_full_name [lindex $clock_pins 0]]] - $trim_target}]
-        if {($launch ne "" && $launch < $skew_keep) || $offset > $skew_offset} {
-            clock_pin_undo $clk $buffer
-            incr added -1
-            break
-        }
-        if {$offset >= -$port_early} break
+    for {set index 0} {$index < $count} {incr index} {
+        clock_pin_delay $clk $skew_cell $x $y
     }
-    incr port_buffers $added
-    utl::report [format "eco: port register %s %+.1f -> %+.1f ps from the partitions' registers with %d buffers, launch %s -> %s ps" \
-        [$inst getName] [expr {$start - $trim_target}] \
-        [expr {[trim_arrival [get_full_name [lindex $clock_pins 0]]] - $trim_target}] $added \
-        $start_launch [launch_slack $clock_pins]]
+    incr port_buffers $count
+    utl::report [format "eco: port register %s %+.1f ps from the partitions' registers, launch %s ps, %d buffers" \
+        [$inst getName] $offset $launch $count]
 }
-utl::report "eco: [dict size $port_reached] cells on port paths, $port_early_count top registers early, $port_buffers buffers"
-
-# --------------------------------------------------------------------------
-# Bank clocks against their input paths
-# --------------------------------------------------------------------------
-# Round s17f left the header banks of slices 1, 2 and 4 12 to 37 ps before
-# their planned +40 ps, and their address inputs missed setup by up to
-# 20.9 ps at SS, while their read paths kept over 400 ps and their inputs
-# 12 to 20 ps of hold at FF. A bank whose inputs miss setup at SS gets
-# buffers ahead of its clock pin, one at a time, while the inputs keep
-# RRU_ECO_BANK_HOLD (ps) of hold at FF, its read paths keep
-# RRU_ECO_SKEW_KEEP, and its clock stays within RRU_ECO_SKEW_OFFSET after
-# the partitions' registers.
-set bank_hold [expr {[info exists ::env(RRU_ECO_BANK_HOLD)] ? $::env(RRU_ECO_BANK_HOLD) : 5.0}]
-
-proc bank_input_slacks {bank} {
-    set setup 1e9
-    set hold 1e9
-    foreach iterm [$bank getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
-        set pin [timing_pin $iterm]
-        set value [slack_at max slow $pin]
-        if {$value ne ""} {
-            set setup [expr {min($setup, $value)}]
-        }
-        set value [slack_at min fast $pin]
-        if {$value ne ""} {
-            set hold [expr {min($hold, $value)}]
-        }
-    }
-    return [list $setup $hold]
-}
-
-set bank_buffers 0
-foreach bank [$block getInsts] {
-    if {![string match fakeram* [[$bank getMaster] getName]]} continue
-    set clk [$bank findITerm clk]
-    set clock_pins [list [timing_pin $clk]]
-    lassign [bank_input_slacks $bank] start_setup start_hold
-    if {$start_setup >= 0} continue
-    set start_read [launch_slack $clock_pins]
-    set start_offset [expr {[trim_arrival [get_full_name [lindex $clock_pins 0]]] - $trim_target}]
-    set added 0
-    # The buffer stands beside the bank's clock pin
-    lassign [$clk getAvgXY] found x y
-    if {!$found} {
-        lassign [$bank getLocation] x y
-    }
-    while {$added < $port_max} {
-        set buffer [clock_pin_delay $clk $skew_cell $x $y]
-        incr added
-        lassign [bank_input_slacks $bank] setup hold
-        set read [launch_slack $clock_pins]
-        set offset [expr {[trim_arrival [get_full_name [lindex $clock_pins 0]]] - $trim_target}]
-        if {$hold < $bank_hold || ($read ne "" && $read < $skew_keep) || $offset > $skew_offset} {
-            clock_pin_undo $clk $buffer
-            incr added -1
-            break
-        }
-        if {$setup >= 0} break
-    }
-    incr bank_buffers $added
-    lassign [bank_input_slacks $bank] setup hold
-    utl::report [format "eco: bank %s inputs setup %.1f -> %.1f ps, FF hold %.1f -> %.1f ps, read %s -> %s ps, clock %+.1f -> %+.1f ps from the partitions' registers, %d buffers" \
-        [$bank getName] $start_setup $setup $start_hold $hold $start_read [launch_slack $clock_pins] \
-        $start_offset [expr {[trim_arrival [get_full_name [lindex $clock_pins 0]]] - $trim_target}] $added]
-}
-utl::report "eco: $bank_buffers bank clock buffers"
+utl::report "eco: [dict size $port_reached] cells behind upstream inputs, [llength $port_plan] top registers early, $port_buffers buffers"
 
 # --------------------------------------------------------------------------
 # Clock slew at the registers
@@ -456,7 +360,7 @@ if {![info exists ::env(RRU_ECO_REPAIR)] || $::env(RRU_ECO_REPAIR)} {
     utl::report "eco: [eco_vt_setup $vt_margin $hold_floor] threshold swaps"
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 }
-if {!$changes && !$skew_buffers && !$port_buffers && !$bank_buffers && !$clock_swaps && !$chain_removed && !$flavour_swaps} {
+if {!$changes && !$skew_buffers && !$port_buffers && !$clock_swaps && !$chain_removed && !$flavour_swaps} {
     utl::report "eco: no slew or clock change"
 }
 
