@@ -21,7 +21,8 @@ come from run p5 (RTL of commit 49b8264, final ECO round eco5), which is
 signed off. The top is not signed off. Its outline and pins come from run
 s17, the first top laid out on run p5's abstract (RTL of commit 858963a,
 with the clock network of section 4.2). Its timing, clock and cell
-figures come from round s17f, the ECO round on run s17. A few figures
+figures come from round s17g, the latest ECO round on run s17, and its
+last full sign-off run from round s17f. A few figures
 (scan chains, supply straps, macro places and the IR share of section 8)
 still come from run s15, whose databases hold run s5g's abstract (section
 3.2); run s17 has the same die (section 3). The run records in ``runs/`` give
@@ -231,7 +232,7 @@ top's clock port to each partition's clock pin and 350 ps inside the
 partition (the specification, section 8.1). The partition's tree of run p5
 takes 260.3 ps at SS, 90 ps less than its share.
 
-In runs s15, s17 and rounds s17e and s17f, core_clk reaches the eight partition pins through an SLVT
+In runs s15, s17 and rounds s17e to s17g, core_clk reaches the eight partition pins through an SLVT
 trunk. The top's registers hang on a tree of their own behind a chain of
 delay buffers, which sets their mean arrival to that of the partitions'
 registers as the partition's slow model states it. Each SRAM bank of the
@@ -241,18 +242,18 @@ banks planned 40 ps after their drivers and the tag banks 20 ps before.
 The budget is listed below against the arrivals measured at SS and FF,
 at the partition clock pins and as mean register arrival
 (``make check-clock-rru_link`` on run p5, ``make check-clock-rru_top`` on
-round s17f, the ECO round on run s17, both on the flow's extraction).
+round s17g, the ECO round on run s17, both on the flow's extraction).
 
 ===============================================  =======  ================  ================  =====
 Figure                                           Plan     SS                FF                Run
 ===============================================  =======  ================  ================  =====
-top port to partition clock pin                  245 ps   243.8-269.8 ps    168.6-194.4 ps    s17f
+top port to partition clock pin                  245 ps   242.6-272.0 ps    167.6-196.1 ps    s17g
 partition insertion, pin to registers (mean)     350 ps   260.3 ps          152.9 ps          p5
-top port to top registers (mean)                 595 ps   536.6 ps          356.6 ps          s17f
+top port to top registers (mean)                 595 ps   536.5 ps          356.5 ps          s17g
 skew inside the partition                        80 ps    54.6 ps           32.7 ps           p5
-spread of the top's own sinks                    none     105.5 ps          80.2 ps           s17f
-skew across levels                               100 ps   110.9 ps          90.0 ps           s17f
-boundary skew, partition pin to its slice        15 ps    not measured      24.4-45.2 ps      s17f
+spread of the top's own sinks                    none     108.1 ps          81.9 ps           s17g
+skew across levels                               100 ps   113.6 ps          92.1 ps           s17g
+boundary skew, partition pin to its slice        15 ps    not measured      21.8-47.5 ps      s17g
 ===============================================  =======  ================  ================  =====
 
 Before its ECO round, run s17 read the partition pins at 245.8 to 277.6
@@ -261,8 +262,12 @@ and 87.5 ps at FF, and boundary skew at 17.7 to 41.5 ps. Round s17e made
 skew and boundary skew worse, because its clock-gate chains had no bound
 and it routed the clock nets again. Round s17f bounds the chains at 50 ps
 after the partitions' registers and keeps the wires of untouched clock
-nets. Its latest sink across levels is slice 7's header bank. The trunk is balanced on the partition's slow model
-of run p5, whose latest core_clk sink is 267.7 ps.
+nets. Round s17g counts the chain buffers before inserting them. Its
+latest sink across levels is slice 7's header bank. The partition pins
+spread because the trunk's east half reaches its second stage 20 ps later
+than the west half, and the last legs to the pins differ by up to 14 ps.
+The trunk is balanced on the partition's slow model of run p5, whose
+latest core_clk sink is 267.7 ps.
 
 The partition clocks its two retry banks early on purpose. The offsets are
 listed below in ps, as arrival minus the register mean (negative is early),
@@ -282,10 +287,10 @@ Endpoint           Paths served                  Planned  Offset SS  Offset FF  
 
 The top's banks and the ECO round's clock gates are listed in the same
 form in ``runs/rru_top_clock_offsets.rst`` (``make clock-offsets-rru_top``,
-round s17f). The header banks, planned 40 ps after their drivers, stand
-+1.9 to +61.5 ps from the register mean at SS, slice 7's over the bound.
-The tag banks, planned 20 ps before, stand -36.2 to -4.3 ps. The round's
-four clock gates with chains stand +29.4 to +42.7 ps, and their registers
+round s17g). The header banks, planned 40 ps after their drivers, stand
++3.4 to +63.1 ps from the register mean at SS, slice 7's over the bound.
+The tag banks, planned 20 ps before, stand -37.9 to -3.3 ps. The round's
+five clock gates with chains stand +30.6 to +56.3 ps, and their registers
 are listed in the sign-off configuration.
 
 4.3 Other clocks
@@ -534,7 +539,7 @@ project's cell check (``make check-cells-<level>``).
 Level      Cells   Cell area (um2)  Hold buffers          Hold share      SLVT    Run
 =========  ======  ===============  ====================  ==============  ======  =====
 rru_link   34,214  6,147.2          2,413, 230.4 um2      3.75% of 8%     18.37%  p5
-rru_top    92,371  15,746.6         12,503, 1,275.9 um2   8.10% of 10%    14.05%  s17f
+rru_top    92,386  15,738.9         12,515, 1,277.1 um2   8.11% of 10%    14.05%  s17g
 =========  ======  ===============  ====================  ==============  ======  =====
 
 The status of each level is listed below.
@@ -552,17 +557,20 @@ rru_link   ``make layout-rru_link`` from an empty build folder and one        p6
 rru_top    full sign-off run ended ``SIGNOFF FAIL``: clocks ended in an       s17f
            error (an offset pattern matched no register), slack and
            electrical open; 26 groups passed, levels among them
-rru_top    open: setup -0.023 ns at SS on 37 endpoints, output setup          s17f
-           -0.012 ns on 6 outputs, hold -0.0002 ns at FF on one endpoint
-rru_top    open: partition pins 243.8 to 269.8 ps against 245 ps, skew        s17f
-           across levels 110.9 ps at SS against 100 ps (90.0 ps at FF),
-           boundary skew 24.4 to 45.2 ps at FF against 15 ps; top
-           registers at 536.6 ps, within 595 ps (section 4.2)
-rru_top    open: slice 7's header bank at +61.5 ps against 60 ps              s17f
-rru_top    open: slew up to 0.646 ns on 21 pins at SS, against 0.32 ns        s17f
-rru_top    open: port register skew and clock slew, no figure of round        s17f
-           s17f (clocks check in error, its re-run unfinished); round
-           s17e read 99.5 ps and 88.7 ps
+rru_top    round s17g, sign-off without the clocks and sdc groups: 15         s17g
+           groups passed when the pass closed, LVS, IR, gate simulation
+           and equivalence among them; slack and electrical open
+rru_top    open: setup -0.0225 ns at SS on input ports, hold -0.0027 ns at    s17g
+           FF; round s17f's full run read -0.023 ns on 37 endpoints,
+           output setup -0.012 ns and hold -0.0002 ns
+rru_top    open: partition pins 242.6 to 272.0 ps against 245 ps, skew        s17g
+           across levels 113.6 ps at SS against 100 ps (92.1 ps at FF),
+           boundary skew 21.8 to 47.5 ps at FF against 15 ps; top
+           registers at 536.5 ps, within 595 ps (section 4.2)
+rru_top    open: slice 7's header bank at +63.1 ps against 60 ps              s17g
+rru_top    open: slew up to 0.662 ns on 13 pins at SS, against 0.32 ns        s17g
+rru_top    open: port register skew and clock slew, no figure of rounds       s17g
+           s17f and s17g; round s17e read 99.5 ps and 88.7 ps
 rru_top    open: flat timing across levels with run p5's partitions, setup    s17f
            -0.042 ns at SS, hold -0.017 ns at FF (func) and -0.008 ns at
            FF (shift); reset bounds met
@@ -571,10 +579,13 @@ rru_top    open, tool: port buffer check counts the 4,128 PHY data ports,     s1
 rru_top    passed: DRC, LVS, routing, IR (1.25% VDD, 1.17% VSS), levels,      s17f
            gate simulation on both netlists, benches, mutants, equivalence,
            scan shift of 34 chains, four-state reset simulation
+rru_top    passed: LVS, IR (1.24% VDD, 1.17% VSS), gate simulation,           s17g
+           equivalence, scan shift of 34 chains
 rru_top    passed: size check, 73,790 synthesized cells                       s13
 =========  =================================================================  =====
 
 The open items are kept with their causes in ``signoff/pending``. The
-next ECO round places its split buffers from the driver's pin, with a
-BUFx4f at a partition's output pin, which is the cause of round s17f's
-slew misses; a release run from a clean checkout follows it.
+slew misses at ``u_link7``'s ring outputs need a floorplan change (a row
+east of the partition, or the last partition's ring pins facing west),
+since no buffer can stand at those pins; a release run from a clean
+checkout follows it.
