@@ -134,8 +134,8 @@ s17f's clocks check with the corrected offset entry, had not ended either.
 
 The own checks ran on the flow's extraction of the final database
 (``make check-clock-rru_top clock-offsets-rru_top check-cells-rru_top
-cells-table`` with ``CHECK_VARIANT=s17g``, the scan shift and the reset
-simulation through ``scripts/sim.mk``).
+cells-table flat-timing`` with ``CHECK_VARIANT=s17g``, the scan shift and
+the reset simulation through ``scripts/sim.mk``).
 
 =============================  ===================  ===================
 Figure                         Round s17f           Round s17g
@@ -148,6 +148,9 @@ boundary skew at FF            24.4 to 45.2 ps      21.8 to 47.5 ps (15)
 offset table misses            1                    1
 hold buffers, share of area    8.10%                8.11% (10)
 SLVT share of cells            14.05%               14.05% (32)
+flat setup at SS, func         -0.042 ns            -0.043 ns (190)
+flat hold at FF, func          -0.017 ns            -0.015 ns (233)
+reset bounds into partitions   met, 88.7 ps worst   met, 89.1 ps worst
 scan shift                     pass, 34 chains      pass, 34 chains
 four-state reset simulation    pass                 pass
 =============================  ===================  ===================
@@ -156,7 +159,10 @@ The offset table's miss is again slice 7's header bank, at +63.1 ps at SS
 against 60 ps (+45.0 ps at FF). The header banks of slices 0 to 6 stand
 +3.4 to +36.0 ps against their planned +40 ps. The five chained gates
 stand +30.6 to +56.3 ps at SS, all within the bound, and their registers
-agree with ``[[timing.offset]]``. The scan shift took 42,514 cycles (521 s).
+agree with ``[[timing.offset]]``. The scan shift took 42,514 cycles (521 s). Flat
+timing's worst setup path is the output port ``up2_rsp_data[210]`` from
+slice 2, its worst hold path the input port ``up0_req_data[6]`` into
+slice 0's ``p_data``, both as in round s17f.
 
 4 Causes
 ========
@@ -200,5 +206,6 @@ The full sign-off run of round s17g, and with it ``clocks``, ``sdc`` and
 the record in ``runs/signoff.csv``, was not made in this pass, so round
 s17f's full run stays the last one. Flat timing of round s17g was started
 twice. The first start was stopped when memory ran short beside the
-sign-off run, and the second had not ended when this pass closed. ``make
+sign-off run. The second gave the functional figures above, and its shift
+mode had not ended when this pass closed. ``make
 signoff`` from a clean checkout and release 1.0 were not run.
