@@ -557,9 +557,9 @@ rru_link   ``make layout-rru_link`` from an empty build folder and one        p6
 rru_top    full sign-off run ended ``SIGNOFF FAIL``: clocks ended in an       s17f
            error (an offset pattern matched no register), slack and
            electrical open; 26 groups passed, levels among them
-rru_top    round s17g, sign-off without the clocks and sdc groups: 15         s17g
-           groups passed when the pass closed, LVS, IR, gate simulation
-           and equivalence among them; slack and electrical open
+rru_top    round s17g, sign-off without the clocks and sdc groups: 17         s17g
+           groups passed when the pass closed, DRC, LVS, routing, IR and
+           gate simulation among them; slack and electrical open
 rru_top    open: setup -0.0225 ns at SS on input ports, hold -0.0027 ns at    s17g
            FF; round s17f's full run read -0.023 ns on 37 endpoints,
            output setup -0.012 ns and hold -0.0002 ns
@@ -579,8 +579,8 @@ rru_top    open, tool: port buffer check counts the 4,128 PHY data ports,     s1
 rru_top    passed: DRC, LVS, routing, IR (1.25% VDD, 1.17% VSS), levels,      s17f
            gate simulation on both netlists, benches, mutants, equivalence,
            scan shift of 34 chains, four-state reset simulation
-rru_top    passed: LVS, IR (1.24% VDD, 1.17% VSS), gate simulation,           s17g
-           equivalence, scan shift of 34 chains
+rru_top    passed: DRC, LVS, routing, IR (1.24% VDD, 1.17% VSS), gate         s17g
+           simulation, equivalence, scan shift of 34 chains
 rru_top    passed: size check, 73,790 synthesized cells                       s13
 =========  =================================================================  =====
 

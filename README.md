@@ -28,7 +28,7 @@ checkout has not been run. The status of each level is as follows.
 | `rru_link` | `SIGNOFF PASS`, 28 checks, setup +0.006 ns, hold +0.006 ns, 86.94 x 173.88 um (2:1); from one pass of `make layout-rru_link` on an empty build folder (one ECO round, 160 minutes at four threads) | run p6, flow of commit 89b0e38, RTL of 49b8264 | runs/2026-12-26-rru_link-pass5.rst, section 7 |
 | `rru_link` views for the top | run p5 (round eco5), the same flow in two rounds, also `SIGNOFF PASS` (setup +0.023 ns, insertion 260.3 ps, skew 54.6 ps) | run p5 | runs/2026-12-26-rru_link-pass5.rst |
 | `rru_top` | `SIGNOFF FAIL` (26 groups pass, among them DRC, LVS, IR, routing, levels, gate simulation, benches, mutants and equivalence): `slack` open at setup -0.023 ns, output setup -0.012 ns and hold -0.0002 ns at FF (one endpoint); `electrical` open at slew 0.646 ns on 21 pins (the ECO round's misplaced splits of u_link7's ring_out) and the `port_buffers` tool row; `clocks` ended in an error, because a `[[timing.offset]]` pattern of the configuration matched no register (`?` for a bracket); its re-run (`signoff run ... --only clocks --out build/signoff/s17f_clocks`) had not finished when this pass closed, so round s17f has no port skew or clock slew figure from sign-off | round s17f (ECO round on run s17), flow of commit 55b234c, RTL of 858963a | runs/2026-12-27-rru_top-pass10.rst |
-| `rru_top` round s17g | the ECO round with the split point from the driver's pin and clock-gate buffers counted before insertion, signed off without the `clocks` and `sdc` groups (their constraint audit takes two hours; the full run was not made): 15 groups pass, among them LVS, IR (1.24% and 1.17%), gate simulation, equivalence and power; `slack` open at setup -0.0225 ns (input ports) and hold -0.0027 ns at FF; `electrical` open at slew 0.662 ns on 13 pins (u_link7's ring_out splits, legalised west of the partition because no row stands east of it) and the `port_buffers` tool row; `routing`, `drc` and the groups after them had not ended when this pass closed | round s17g, flow of commit ad997df, RTL of 858963a | runs/2026-12-27-rru_top-pass11.rst |
+| `rru_top` round s17g | the ECO round with the split point from the driver's pin and clock-gate buffers counted before insertion, signed off without the `clocks` and `sdc` groups (their constraint audit takes two hours; the full run was not made): 17 groups pass, among them DRC, LVS, routing, IR (1.24% and 1.17%), gate simulation, equivalence and power; `slack` open at setup -0.0225 ns (input ports) and hold -0.0027 ns at FF; `electrical` open at slew 0.662 ns on 13 pins (u_link7's ring_out splits, legalised west of the partition because no row stands east of it) and the `port_buffers` tool row; `levels`, `goals` and the other groups that wait on the constraint audit had not ended when this pass closed | round s17g, flow of commit ad997df, RTL of 858963a | runs/2026-12-27-rru_top-pass11.rst |
 | `rru_top` clock | insertion 536.5 ps (met); skew across levels 113.6 ps at SS (92.1 ps at FF, met), boundary skew 21.8 to 47.5 ps at FF, partition pins 242.6 to 272.0 ps, slice 7's header bank +63.1 ps over the 60 ps offset bound | round s17g | runs/2026-12-27-rru_top-pass11.rst, section 3 |
 
 Every open item is listed in `signoff/pending` with its best figure and
@@ -79,7 +79,7 @@ partition.
 | Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | round s17g: 8.11%, 14.05% (round s17f: 8.10%, 14.05%; run s17: 4.97%, 13.95%) | `make check-cells-rru_top`, round s17g |
 | Cells, `rru_top` | at most 1.5 times the planned 67,000 (specification, section 1.4) | 73,790 synthesized on the RTL of 858963a, pass | `signoff --only size`, run s13 |
 | Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
-| Top routing and GDS | no violations | round s17f: 0 router violations; `routing`, `lvs` and `drc` pass; round s17g: 0 router violations, `lvs` passes | `signoff run`, rounds s17f and s17g |
+| Top routing and GDS | no violations | rounds s17f and s17g: 0 router violations; `routing`, `lvs` and `drc` pass | `signoff run`, rounds s17f and s17g |
 | IR drop, `rru_top` | 2.5% | round s17g: 1.24% VDD, 1.17% VSS (round s17f: 1.25%, 1.17%), with each partition at the 37.12 mW of its own run (round s17e, which found no partition run to read: 0.78%, 0.99%) | `signoff run`, rounds s17f and s17g |
 | Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, still counted under sign-off 1.6d on round s17f); slew up to 0.662 ns on 13 pins at SS, ten of them the inputs of the ECO round's splits of u_link7's ring_out, which no row east of the partition can hold (round s17g; round s17f: 0.646 ns on 21 pins), open | `signoff run`, rounds s17f and s17g; `make check-floorplan-rru_top`, run s9 |
 | Flat timing across levels | met | round s17g with eight copies of run p5, func: setup -0.043 ns at SS, hold -0.015 ns at FF, every register timed, reset bounds met (worst slack 89.1 ps); round s17f, shift: setup met, hold -0.008 ns at FF; open | `make flat-timing`, rounds s17f and s17g |
