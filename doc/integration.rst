@@ -84,10 +84,10 @@ eco5 with ``make views-rru_link VIEWS_LINK_VARIANT=p5``. The target wrote
 all 11 files into ``build/views/rru_link`` in about 7 minutes on two
 threads.
 
-The top's views were written from round s17f, the ECO round on run s17,
-with ``make views-rru_top VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17f
-VIEWS_THREADS=4``, which wrote the 11 files of each level in 52 minutes.
-Round s17f is not signed off (section 10).
+The top's views were written from round s17g, the ECO round on run s17,
+with ``make views-rru_top VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17g
+VIEWS_THREADS=4``, which wrote the 11 files of each level in 59 minutes.
+Round s17g is not signed off (section 10).
 
 3 Outline and pins
 ==================

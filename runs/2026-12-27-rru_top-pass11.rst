@@ -201,7 +201,14 @@ the last legs to the pins take 18.5 ps (``u_link3``) to 32.1 ps
 between ``u_link3`` and ``u_link4``. The trunk's first east span is the
 longer one.
 
-5 Not done
+5 Views
+=======
+
+``make views-rru_top VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17g
+VIEWS_THREADS=4`` wrote the 11 views of each level into ``build/views`` in
+59 minutes, the top's from round s17g.
+
+6 Not done
 ==========
 
 The full sign-off run of round s17g, and with it ``clocks``, ``sdc`` and

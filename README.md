@@ -146,9 +146,9 @@ written fails the target. The views are not committed.
 | Parasitics at SS, TT and FF | `<level>_slow.spef`, `<level>_typ.spef`, `<level>_fast.spef` |
 | Constraints of each mode | `<level>_func.sdc`, `<level>_shift.sdc` |
 
-The views were last written from run p5 and round s17f (`make
-views-rru_top VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17f
-VIEWS_THREADS=4`, both levels, 22 files in 52 minutes). Round s17f is not
+The views were last written from run p5 and round s17g (`make
+views-rru_top VIEWS_LINK_VARIANT=p5 VIEWS_TOP_VARIANT=s17g
+VIEWS_THREADS=4`, both levels, 22 files in 59 minutes). Round s17g is not
 signed off, so its views stand for the present top, not for a release. The release runs the target on
 the variants of its own sign-off run. The pins, clocks, budgets,
 resets, scan chains, supplies and macros that integration needs are in
