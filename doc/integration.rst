@@ -572,8 +572,8 @@ rru_top    open: slew up to 0.662 ns on 13 pins at SS, against 0.32 ns        s1
 rru_top    open: port register skew and clock slew, no figure of rounds       s17g
            s17f and s17g; round s17e read 99.5 ps and 88.7 ps
 rru_top    open: flat timing across levels with run p5's partitions, setup    s17g
-           -0.043 ns at SS, hold -0.015 ns at FF (func); reset bounds met;
-           round s17f read hold -0.008 ns at FF in shift mode
+           -0.043 ns at SS, hold -0.015 ns at FF (func) and -0.007 ns at
+           FF (shift); reset bounds met
 rru_top    open, tool: port buffer check counts the 4,128 PHY data ports,     s17f
            which the partition buffers itself
 rru_top    passed: DRC, LVS, routing, IR (1.25% VDD, 1.17% VSS), levels,      s17f

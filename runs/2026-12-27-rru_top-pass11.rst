@@ -152,6 +152,7 @@ hold buffers, share of area    8.10%                8.11% (10)
 SLVT share of cells            14.05%               14.05% (32)
 flat setup at SS, func         -0.042 ns            -0.043 ns (190)
 flat hold at FF, func          -0.017 ns            -0.015 ns (233)
+flat hold at FF, shift         -0.008 ns            -0.007 ns (27)
 reset bounds into partitions   met, 88.7 ps worst   met, 89.1 ps worst
 scan shift                     pass, 34 chains      pass, 34 chains
 four-state reset simulation    pass                 pass
@@ -214,7 +215,6 @@ VIEWS_THREADS=4`` wrote the 11 views of each level into ``build/views`` in
 The full sign-off run of round s17g, and with it ``clocks``, ``sdc`` and
 the record in ``runs/signoff.csv``, was not made in this pass, so round
 s17f's full run stays the last one. Flat timing of round s17g was started
-twice. The first start was stopped when memory ran short beside the
-sign-off run. The second gave the functional figures above, and its shift
-mode had not ended when this pass closed. ``make
+twice, and the first start was stopped when memory ran short beside the
+sign-off run. ``make
 signoff`` from a clean checkout and release 1.0 were not run.

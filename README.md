@@ -82,7 +82,7 @@ partition.
 | Top routing and GDS | no violations | rounds s17f and s17g: 0 router violations; `routing`, `lvs` and `drc` pass | `signoff run`, rounds s17f and s17g |
 | IR drop, `rru_top` | 2.5% | round s17g: 1.24% VDD, 1.17% VSS (round s17f: 1.25%, 1.17%), with each partition at the 37.12 mW of its own run (round s17e, which found no partition run to read: 0.78%, 0.99%) | `signoff run`, rounds s17f and s17g |
 | Port buffers and slew, `rru_top` | every port buffered, 0.32 ns | every port but the 4,128 PHY data ports buffered (the partition buffers those; tool row, still counted under sign-off 1.6d on round s17f); slew up to 0.662 ns on 13 pins at SS, ten of them the inputs of the ECO round's splits of u_link7's ring_out, which no row east of the partition can hold (round s17g; round s17f: 0.646 ns on 21 pins), open | `signoff run`, rounds s17f and s17g; `make check-floorplan-rru_top`, run s9 |
-| Flat timing across levels | met | round s17g with eight copies of run p5, func: setup -0.043 ns at SS, hold -0.015 ns at FF, every register timed, reset bounds met (worst slack 89.1 ps); round s17f, shift: setup met, hold -0.008 ns at FF; open | `make flat-timing`, rounds s17f and s17g |
+| Flat timing across levels | met | round s17g with eight copies of run p5, func: setup -0.043 ns at SS, hold -0.015 ns at FF, every register timed, reset bounds met (worst slack 89.1 ps); shift: setup met, hold -0.007 ns at FF (round s17f: -0.008 ns); open | `make flat-timing`, round s17g |
 
 The recorded partition run is run p6: `make layout-rru_link` from an
 empty build folder and one `signoff run --record`, `SIGNOFF PASS`. Run p5
