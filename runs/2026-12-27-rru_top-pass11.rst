@@ -216,5 +216,5 @@ The full sign-off run of round s17g, and with it ``clocks``, ``sdc`` and
 the record in ``runs/signoff.csv``, was not made in this pass, so round
 s17f's full run stays the last one. Flat timing of round s17g was started
 twice, and the first start was stopped when memory ran short beside the
-sign-off run. ``make
-signoff`` from a clean checkout and release 1.0 were not run.
+sign-off run. ``make signoff`` from a clean checkout and release 1.0 were
+not run.
