@@ -21,17 +21,17 @@ sign-off subset (``ECO_SPEF_DIR``), flow of commit ad997df. Against round
 s17f it carries the following changes of the round's script.
 
 =============================  ============================================
-Change                         Cause in round s17f
+Change                         Cause
 =============================  ============================================
-split point from the driver's  ten splits of ``u_link7``'s ``ring_out``
-pin, BUFx4f at a partition     placed from the partition's south-west
-output pin                     corner, slew 0.646 ns
+split point from the driver's  round s17f placed ten splits of
+pin, BUFx4f at a partition     ``u_link7``'s ``ring_out`` from the
+output pin                     partition's south-west corner (0.646 ns)
 clock-gate buffers counted     a trial buffer taken off again left its
-from the extracted arrivals    clock net on the placement estimate
-before the first insertion
-upstream input registers 20    ``up7_rsp_ready`` into slice 7's egress
-ps or more before the mean     ``overflow`` register, setup -0.023 ns
-get clock buffers
+from the extracted arrivals    clock net on the placement estimate (first
+before the first insertion     start of this round, below)
+upstream input registers 20    round s17f: ``up7_rsp_ready`` into slice
+ps or more before the mean     7's egress ``overflow`` register, setup
+get clock buffers              -0.023 ns
 =============================  ============================================
 
 A first start of the round also carried a bank clock step, which gave a
@@ -54,9 +54,9 @@ Step                    Result (round's own log)
 slew                    81 changes, of which 63 splits; ``u_link7``'s
                         ``ring_out`` splits asked at x = 760 um, its pins
 clock-gate skew         9 gates missed setup at SS; 5 got chains of 1 to 3
-                        BUFx2 cells (8 in all), 2 were left because their
-                        registers launch short paths, and 2 stood too near
-                        the 50 ps bound for one buffer
+                        BUFx2 cells (8 in all), 2 were left because the
+                        paths from their registers miss setup, and 2 stood
+                        too near the 50 ps bound for one buffer
 port registers          2,176 cells behind the upstream inputs, no top
                         register among them 20 ps before the partitions'
                         registers, no buffer
@@ -115,7 +115,7 @@ slack        open         35 of 39: setup -0.0225 ns (input ports
                           ``up4_req_data[141]``, ``up7_rsp_ready`` and
                           ``up4_rsp_ready``), hold -0.0027 ns at FF on
                           ``u_link7`` into slice 7's egress ``in_data[114]``,
-                          the same in shift mode
+                          the same hold in shift mode
 ===========  ===========  ====================================================
 
 The timing reports list five paths for each clock group. The header bank
@@ -124,8 +124,8 @@ five (all input ports, -0.0137 ns and worse), but the project's offset
 table still reads the header bank inputs of slices 0, 1, 2 and 4 at -3.6
 to -12.4 ps, so they are not met. The groups ``constrained``,
 ``exceptions``, ``levels``, ``goals`` and ``faults`` had not ended when
-this pass closed, since the run waits on the constraint audit. ``clocks`` and ``sdc`` were not run on
-round s17g.
+this pass closed, since the run waits on the constraint audit. ``clocks``
+and ``sdc`` were not run on round s17g.
 
 ``signoff run signoff/rru_top.toml --only clocks -j 2 -D variant=s17f -D
 link_variant=p5 --out build/signoff/s17f_clocks``, the re-run of round
