@@ -44,13 +44,15 @@ early: flow-ci netlist-rru_top
 # --------------------------------------------------------------------------
 # Both levels from the sources to GDS, then the command and the project's
 # own checks. Each level's routed database takes one ECO round (variant
-# eco), and the top reads the partition's views of its round. The
-# partition's round reads the sign-off command's extraction; the top's
-# reads the flow's own, because OpenROAD does not find in the sign-off
-# extraction the top's clock buffers whose names hold a '/' (the tree names
-# them after the hierarchical nets of the clock gates).
-LINK_DONE = build/flow_rru_link/results/asap7/rru_link/eco
-TOP_DONE  = build/flow_rru_top/results/asap7/rru_top/eco
+# eco) on the sign-off command's extraction of that database, and the top
+# reads the partition's views of its round. The top then takes a closing
+# round (variant close, eco_close.tcl) on the extraction of its ECO round,
+# which changes only what that extraction still shows and routes the
+# touched nets alone.
+LINK_DONE   = build/flow_rru_link/results/asap7/rru_link/eco
+TOP_VARIANT = close
+TOP_DONE    = build/flow_rru_top/results/asap7/rru_top/$(TOP_VARIANT)
+TOP_FLOW    = FLOW_ARGS="LINK_RESULTS=$(CURDIR)/$(LINK_DONE)"
 
 .PHONY: layout-rru_link layout-rru_top own-checks
 layout-rru_link:
@@ -60,25 +62,33 @@ layout-rru_link:
 	$(MAKE) -f flow/flow.mk abstract-rru_link FLOW_VARIANT=eco
 
 layout-rru_top: layout-rru_link
-	$(MAKE) -f flow/flow.mk final-rru_top FLOW_ARGS="LINK_RESULTS=$(CURDIR)/$(LINK_DONE)"
-	$(MAKE) -f flow/flow.mk eco-rru_top ECO_FROM=base FLOW_VARIANT=eco FLOW_ARGS="LINK_RESULTS=$(CURDIR)/$(LINK_DONE)"
+	$(MAKE) -f flow/flow.mk final-rru_top $(TOP_FLOW)
+	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) -D variant=base -D link_variant=eco --only parasitics --out build/signoff/top_base_parasitics
+	$(MAKE) -f flow/flow.mk eco-rru_top ECO_FROM=base FLOW_VARIANT=eco $(TOP_FLOW) \
+		ECO_SPEF_DIR=$(CURDIR)/build/signoff/top_base_parasitics/parasitics
+	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) -D variant=eco -D link_variant=eco --only parasitics --out build/signoff/top_eco_parasitics
+	$(MAKE) -f flow/flow.mk eco-rru_top ECO_FROM=eco FLOW_VARIANT=$(TOP_VARIANT) ECO_SCRIPT=eco_close $(TOP_FLOW) \
+		ECO_SPEF_DIR=$(CURDIR)/build/signoff/top_eco_parasitics/parasitics
 
 own-checks:
 	$(MAKE) check-floorplan-rru_link CHECK_STAGE=6_final FLOW_VARIANT=eco
 	$(MAKE) check-cells-rru_link check-clock-rru_link CHECK_VARIANT=eco
-	$(MAKE) check-cells-rru_top check-clock-rru_top flat-timing CHECK_VARIANT=eco CHECK_LINK_VIEWS=$(CURDIR)/$(LINK_DONE) \
+	$(MAKE) check-cells-rru_top check-clock-rru_top flat-timing CHECK_VARIANT=$(TOP_VARIANT) CHECK_LINK_VIEWS=$(CURDIR)/$(LINK_DONE) \
 		CHECK_DB_rru_link=$(CURDIR)/$(LINK_DONE)/6_final.odb CHECK_SPEF_rru_link=$(CURDIR)/$(LINK_DONE)/6_final.spef \
 		CHECK_NETLIST_rru_link=$(CURDIR)/$(LINK_DONE)/6_final.v
-	$(MAKE) clock-offsets-rru_link clock-offsets-rru_top cells-table CHECK_VARIANT=eco TABLE_DIR=$(CURDIR)/runs \
+	$(MAKE) clock-offsets-rru_link CHECK_VARIANT=eco TABLE_DIR=$(CURDIR)/runs
+	$(MAKE) clock-offsets-rru_top cells-table CHECK_VARIANT=$(TOP_VARIANT) TABLE_DIR=$(CURDIR)/runs \
 		CHECK_LINK_VIEWS=$(CURDIR)/$(LINK_DONE) CHECK_DB_rru_link=$(CURDIR)/$(LINK_DONE)/6_final.odb \
 		CHECK_SPEF_rru_link=$(CURDIR)/$(LINK_DONE)/6_final.spef
-	$(MAKE) scan-shift-rru_link scan-shift-rru_top reset-sim-rru_link reset-sim-rru_top SCAN_NETLIST_rru_link=$(LINK_DONE)/6_final.v
+	$(MAKE) scan-shift-rru_link reset-sim-rru_link CHECK_VARIANT=eco
+	$(MAKE) scan-shift-rru_top reset-sim-rru_top CHECK_VARIANT=$(TOP_VARIANT) \
+		SCAN_NETLIST_rru_link=$(LINK_DONE)/6_final.v RESET_NETLIST_rru_link=$(LINK_DONE)/1_2_yosys.v
 	$(MAKE) selftest sim-selftest
 
 signoff: layout-rru_top
 	$(SIGNOFF) run signoff/rru_link.toml -j $(JOBS) -D variant=eco
-	$(MAKE) check-power-sources CHECK_VARIANT=eco
-	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) -D variant=eco -D link_variant=eco
+	$(MAKE) check-power-sources CHECK_VARIANT=$(TOP_VARIANT)
+	$(SIGNOFF) run signoff/rru_top.toml -j $(JOBS) -D variant=$(TOP_VARIANT) -D link_variant=eco
 	$(MAKE) own-checks
 
 clean:

@@ -67,6 +67,9 @@ ECO_FROM ?= base
 # ECO_SPEF_DIR names the parasitics of a sign-off run on ECO_FROM
 # (SS.spef and FF.spef); empty, the round reads the flow's extraction.
 ECO_SPEF_DIR ?=
+# ECO_SCRIPT names the round's script in flow/<level>/: eco, or for the
+# top's closing round on an ECO round, eco_close
+ECO_SCRIPT ?= eco
 .PHONY: eco-rru_link eco-rru_top
 eco-rru_link eco-rru_top: eco-%:
 	test -f $(FLOW_ROOT)/build/flow_$*/results/asap7/$*/$(ECO_FROM)/6_final.odb
@@ -77,7 +80,7 @@ eco-rru_link eco-rru_top: eco-%:
 	done
 	rm -f $(addprefix $(FLOW_ROOT)/build/flow_$*/results/asap7/$*/$(FLOW_VARIANT)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.spef 6_final.gds 6_final.v)
 	RRU_ECO_SPEF_DIR=$(ECO_SPEF_DIR) RRU_ECO_FROM_DIR=$(FLOW_ROOT)/build/flow_$*/results/asap7/$*/$(ECO_FROM) \
-		$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$*/eco.tcl RUN_LOG_NAME_STEM=eco
+		$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$*/$(ECO_SCRIPT).tcl RUN_LOG_NAME_STEM=$(ECO_SCRIPT)
 	$(call flow_orfs,$*) do-6_final.sdc do-6_report do-gds
 
 # Partition views for the top, one corner per session. The routed database

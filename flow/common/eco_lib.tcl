@@ -146,6 +146,72 @@ proc timing_pin {iterm} {
 }
 
 # --------------------------------------------------------------------------
+# Clock delay and timing repair
+# --------------------------------------------------------------------------
+# A buffer of the given cell ahead of a clock pin, placed at (x, y) in DBU
+# and held dont_touch with the rest of the clock network
+proc clock_pin_delay {iterm cell x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$iterm getInst]
+    # The resizer inserts nothing beside a held cell: the clocked cell and
+    # the driver of its clock net are released for the insertion only
+    set released {}
+    foreach other_iterm [[$iterm getNet] getITerms] {
+        set other [$other_iterm getInst]
+        if {($other eq $inst || [$other_iterm isOutputSignal]) && [$other isDoNotTouch]} {
+            $other setDoNotTouch 0
+            lappend released $other
+        }
+    }
+    # The buffer's name is made unique from the one given: the command
+    # returns the instance
+    set result [insert_buffer -buffer_cell $cell -load_pins [list [timing_pin $iterm]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_skew -net_name eco_skew_net]
+    if {[catch {sta::sta_to_db_inst $result} buffer]} {
+        set buffer [$block findInst $result]
+    }
+    foreach other $released {
+        $other setDoNotTouch 1
+    }
+    if {$buffer eq "NULL" || $buffer eq ""} {
+        utl::error FLW 94 "eco: no buffer inserted ahead of [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    $buffer setDoNotTouch 1
+    return $buffer
+}
+
+# Worst setup slack at SS of the paths that the given clock pins launch
+# (ps), or ""
+proc launch_slack {clock_pins} {
+    set paths [find_timing_paths -path_delay max -corner slow -from $clock_pins -group_path_count 1]
+    if {![llength $paths]} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Setup first, then threshold swaps, then hold with a margin for the
+# difference between the resizer's estimate of new nets and their
+# extraction. RRU_ECO_REPAIR=0 leaves all three out (a trial of a round's
+# other steps).
+proc eco_repair_timing {} {
+    if {[info exists ::env(RRU_ECO_REPAIR)] && !$::env(RRU_ECO_REPAIR)} {
+        return
+    }
+    set hold_margin  [expr {[info exists ::env(RRU_ECO_HOLD_MARGIN)] ? $::env(RRU_ECO_HOLD_MARGIN) : 15.0}]
+    set setup_margin [expr {[info exists ::env(RRU_ECO_SETUP_MARGIN)] ? $::env(RRU_ECO_SETUP_MARGIN) : 10.0}]
+    repair_timing -setup -setup_margin $setup_margin -max_passes 10 -repair_tns 20 -verbose
+    # Setup that is left is taken back by threshold swaps, which move no
+    # wire, as in the partition's round
+    set vt_margin  [expr {[info exists ::env(RRU_ECO_VT_MARGIN)] ? $::env(RRU_ECO_VT_MARGIN) : 15.0}]
+    set hold_floor [expr {[info exists ::env(RRU_ECO_HOLD_FLOOR)] ? $::env(RRU_ECO_HOLD_FLOOR) : 0.0}]
+    utl::report "eco: [eco_vt_setup $vt_margin $hold_floor] threshold swaps"
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+}
+
+# --------------------------------------------------------------------------
 # Setup by threshold swaps
 # --------------------------------------------------------------------------
 # The kit's three threshold flavours of a cell share one layout, so a swap
@@ -499,9 +565,18 @@ proc eco_free_neighbours {instances_before} {
                 dict lappend bins "$bx $by" $inst
             }
         }
+        # A swap between threshold flavours keeps the cell's layout, so it
+        # frees no neighbour
         set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $now} {
+        regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+        set now [list $footprint [$inst getLocation] [$inst getOrient]]
+        set was {}
+        if {[dict exists $instances_before $name]} {
+            lassign [dict get $instances_before $name] master location orient
+            regsub {_ASAP7_75t_(R|L|SL)$} $master {} master
+            set was [list $master $location $orient]
+        }
+        if {$was ne $now} {
             lappend changed $inst
         }
     }

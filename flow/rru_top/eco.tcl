@@ -86,40 +86,6 @@ set skew_step   [expr {[info exists ::env(RRU_ECO_SKEW_STEP)] ? $::env(RRU_ECO_S
 
 source [file join [file dirname [info script]] .. common gated_registers.tcl]
 
-# A buffer of the given cell ahead of a clock pin, placed at (x, y) in DBU
-# and held dont_touch with the rest of the clock network
-proc clock_pin_delay {iterm cell x y} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set inst [$iterm getInst]
-    # The resizer inserts nothing beside a held cell: the clocked cell and
-    # the driver of its clock net are released for the insertion only
-    set released {}
-    foreach other_iterm [[$iterm getNet] getITerms] {
-        set other [$other_iterm getInst]
-        if {($other eq $inst || [$other_iterm isOutputSignal]) && [$other isDoNotTouch]} {
-            $other setDoNotTouch 0
-            lappend released $other
-        }
-    }
-    # The buffer's name is made unique from the one given: the command
-    # returns the instance
-    set result [insert_buffer -buffer_cell $cell -load_pins [list [timing_pin $iterm]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_skew -net_name eco_skew_net]
-    if {[catch {sta::sta_to_db_inst $result} buffer]} {
-        set buffer [$block findInst $result]
-    }
-    foreach other $released {
-        $other setDoNotTouch 1
-    }
-    if {$buffer eq "NULL" || $buffer eq ""} {
-        utl::error FLW 94 "eco: no buffer inserted ahead of [$inst getName]/[[$iterm getMTerm] getName]"
-    }
-    $buffer setDoNotTouch 1
-    return $buffer
-}
-
 # Mean arrival at SS of the registers behind a gate (ps)
 proc gated_mean_arrival {clock_pins} {
     set arrivals {}
@@ -133,14 +99,6 @@ proc gated_mean_arrival {clock_pins} {
         utl::error FLW 96 "eco: no register behind a clock gate has a core_clk arrival"
     }
     return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-}
-
-proc launch_slack {clock_pins} {
-    set paths [find_timing_paths -path_delay max -corner slow -from $clock_pins -group_path_count 1]
-    if {![llength $paths]} {
-        return ""
-    }
-    return [get_property [lindex $paths 0] slack]
 }
 
 set gates {}
@@ -348,18 +306,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # FF hold at -45.6 ps in run s15t, after the setup repair's threshold swaps
 # had undone the hold repair's +15 ps; hold repair keeps setup as it finds
 # it.
-set hold_margin  [expr {[info exists ::env(RRU_ECO_HOLD_MARGIN)] ? $::env(RRU_ECO_HOLD_MARGIN) : 15.0}]
-set setup_margin [expr {[info exists ::env(RRU_ECO_SETUP_MARGIN)] ? $::env(RRU_ECO_SETUP_MARGIN) : 10.0}]
-# RRU_ECO_REPAIR=0 leaves both out (a trial of the round's other steps)
-if {![info exists ::env(RRU_ECO_REPAIR)] || $::env(RRU_ECO_REPAIR)} {
-    repair_timing -setup -setup_margin $setup_margin -max_passes 10 -repair_tns 20 -verbose
-    # Setup that is left is taken back by threshold swaps, which move no
-    # wire, as in the partition's round
-    set vt_margin  [expr {[info exists ::env(RRU_ECO_VT_MARGIN)] ? $::env(RRU_ECO_VT_MARGIN) : 15.0}]
-    set hold_floor [expr {[info exists ::env(RRU_ECO_HOLD_FLOOR)] ? $::env(RRU_ECO_HOLD_FLOOR) : 0.0}]
-    utl::report "eco: [eco_vt_setup $vt_margin $hold_floor] threshold swaps"
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
-}
+eco_repair_timing
 if {!$changes && !$skew_buffers && !$port_buffers && !$clock_swaps && !$chain_removed && !$flavour_swaps} {
     utl::report "eco: no slew or clock change"
 }
