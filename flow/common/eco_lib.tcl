@@ -611,6 +611,109 @@ proc eco_free_neighbours {instances_before} {
     return $freed
 }
 
+# Detailed routing of the nets without wires, with the stops on pins
+# without an access point handled as below
+proc eco_detailed_route {} {
+    set block [ord::get_db_block]
+    # Detailed routing of a routed database can stop on a pin that it finds
+    # without an access point (DRT-1231), on a net that the change did not
+    # touch (run s9t: a register's SE pin next to a resized cell). The
+    # wires of every net on each instance that it names are taken off and
+    # routing starts again, up to eight times.
+    # The error's text reaches the log only, so the router's output is
+    # copied into a file of each attempt as well.
+    for {set attempt 1} {1} {incr attempt} {
+        set copy $::env(REPORTS_DIR)/eco_route_$attempt.log
+        utl::teeFileBegin $copy
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]
+        utl::teeFileEnd
+        if {!$failed} break
+        set handle [open $copy]
+        set output [read $handle]
+        close $handle
+        set pin_names [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$attempt >= 8 || ![llength $pin_names]} {
+            error $message
+        }
+        foreach {match pin_name} $pin_names {
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for the pin $pin_name of '$message'"
+            }
+            # The pin's net is often a split one whose other loads stop
+            # next, so every cell on that net gives up its wires at once
+            # (run p4: the 34 scan-enable loads of one split net).
+            set cells [list $inst]
+            set pin_iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+            if {$pin_iterm ne "NULL" && [$pin_iterm getNet] ne "NULL"} {
+                foreach other [[$pin_iterm getNet] getITerms] {
+                    lappend cells [$other getInst]
+                }
+            }
+            set freed 0
+            foreach cell [lsort -unique $cells] {
+                foreach iterm [$cell getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                    odb::dbWire_destroy [$net getWire]
+                    incr freed
+                }
+            }
+            utl::report "eco: detailed routing stopped at $pin_name without an access point; $freed nets of [$inst getName] and the cells on its net to route again (attempt $attempt)"
+        }
+    }
+}
+
+# The count of markers in a router report, and the number of nets freed:
+# each signal net that a marker names, and each net of a cell that it names
+proc eco_free_violations {report} {
+    set block [ord::get_db_block]
+    if {![file exists $report]} {
+        utl::error FLW 106 "eco: no router report $report"
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set markers [regexp -all {violation type:} $text]
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources]] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net ne "NULL"} {
+                    dict set nets [$net getName] $net
+                }
+            } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst [string map {\\ {}} $name]]
+                }
+                if {$inst eq "NULL"} continue
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL"} {
+                        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+                    }
+                }
+            }
+        }
+    }
+    set freed 0
+    dict for {name net} $nets {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+    }
+    if {$markers && !$freed} {
+        utl::error FLW 107 "eco: $markers router violations in $report name no signal net with wires"
+    }
+    return [list $markers $freed]
+}
+
 # Legalizes the change, takes the wires off every net whose pins changed
 # or moved since the signatures 'before' (scope 'touched') or off every
 # net but the supplies and the untouched clock nets (scope 'all'), routes
@@ -665,52 +768,21 @@ proc eco_route_and_write {before {scope touched}} {
         source $::env(PRE_GLOBAL_ROUTE_TCL)
     }
     global_route
-    # Detailed routing of a routed database can stop on a pin that it finds
-    # without an access point (DRT-1231), on a net that the change did not
-    # touch (run s9t: a register's SE pin next to a resized cell). The
-    # wires of every net on each instance that it names are taken off and
-    # routing starts again, up to eight times.
-    # The error's text reaches the log only, so the router's output is
-    # copied into a file of each attempt as well.
-    for {set attempt 1} {1} {incr attempt} {
-        set copy $::env(REPORTS_DIR)/eco_route_$attempt.log
-        utl::teeFileBegin $copy
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]
-        utl::teeFileEnd
-        if {!$failed} break
-        set handle [open $copy]
-        set output [read $handle]
-        close $handle
-        set pin_names [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {$attempt >= 8 || ![llength $pin_names]} {
-            error $message
-        }
-        foreach {match pin_name} $pin_names {
-            set slash [string last / $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco: no instance for the pin $pin_name of '$message'"
-            }
-            # The pin's net is often a split one whose other loads stop
-            # next, so every cell on that net gives up its wires at once
-            # (run p4: the 34 scan-enable loads of one split net).
-            set cells [list $inst]
-            set pin_iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-            if {$pin_iterm ne "NULL" && [$pin_iterm getNet] ne "NULL"} {
-                foreach other [[$pin_iterm getNet] getITerms] {
-                    lappend cells [$other getInst]
-                }
-            }
-            set freed 0
-            foreach cell [lsort -unique $cells] {
-                foreach iterm [$cell getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-                    odb::dbWire_destroy [$net getWire]
-                    incr freed
-                }
-            }
-            utl::report "eco: detailed routing stopped at $pin_name without an access point; $freed nets of [$inst getName] and the cells on its net to route again (attempt $attempt)"
+    eco_detailed_route
+    # In the touched scope the wires of every other net stay as they were,
+    # and the router leaves a violation between two of them, or between one
+    # of them and a cell that the legaliser moved, where it stands: round
+    # s17h ended its iterations at 6,143 violations that no iteration
+    # changed. The nets that the router's report names, and the nets of
+    # the cells that it names, give up their wires and are routed again,
+    # up to RRU_ECO_REROUTE times.
+    if {$scope ne "all"} {
+        set limit [expr {[info exists ::env(RRU_ECO_REROUTE)] ? $::env(RRU_ECO_REROUTE) : 3}]
+        for {set pass 1} {$pass <= $limit} {incr pass} {
+            lassign [eco_free_violations $::env(REPORTS_DIR)/eco_drc.rpt] markers freed
+            utl::report "eco: $markers router violations left, $freed nets to route again (pass $pass)"
+            if {!$markers} break
+            eco_detailed_route
         }
     }
     filler_placement $::env(FILL_CELLS)
