@@ -2,8 +2,10 @@
 # views.mk -- hand-off views and layout pictures of both levels
 # ==========================================================================
 
+# The variants that make signoff builds: the partition's ECO round and the
+# top's closing round
 VIEWS_LINK_VARIANT ?= eco
-VIEWS_TOP_VARIANT  ?= eco
+VIEWS_TOP_VARIANT  ?= close
 VIEWS_DIR          ?= $(FLOW_ROOT)/build/views
 VIEWS_THREADS      ?= 2
 VIEWS_CORNERS      := slow typ fast

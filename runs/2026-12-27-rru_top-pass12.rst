@@ -120,3 +120,32 @@ a violation names and off every net of a cell that it names, and routes
 again, up to three passes (``eco_lib.tcl``, ``eco_free_violations``).
 ``flow/rru_top/eco_reroute.tcl`` runs the same passes alone on a round's
 final database, and round s17i is round s17h through it.
+
+3 Round s17i
+============
+
+Round s17i ran as ``make -f flow/flow.mk eco-rru_top ECO_FROM=s17h
+FLOW_VARIANT=s17i ECO_SCRIPT=eco_reroute FLOW_THREADS=14``, flow of commit
+c816db8. The 6,143 violations of round s17h named 3,102 signal nets, whose
+wires were taken off. Detailed routing read 22,047 violations after its
+first iteration and 2,243 after its second, then stopped again on a pin
+without an access point (DRT-1231, slice 1's egress
+``buffer_data_n[298]`` SI pin, in the third iteration) and started again
+from the beginning. It had not ended when this pass closed, so round s17i
+has no routed database and no sign-off or own-check figure.
+
+4 Not done
+==========
+
+No routed database of the closing round exists yet, so none of its
+changes has been read by the sign-off command or the own checks: the
+ring_out slew, slice 7's header bank offset, the input-port setup and the
+FF hold of round s17g stay open with round s17g's figures in
+``signoff/pending``. Round s17g's full sign-off run with ``--record`` and
+release 1.0 were not made. ``make layout-rru_top`` as committed (ECO round
+and closing round, each on the sign-off command's extraction) has not run
+from an empty build folder.
+
+Each DRT-1231 stop costs a whole detailed routing from the start (about 45
+minutes at fourteen threads), and three of the four starts of this pass
+stopped so. Why the named pins lost their access points was not read.

@@ -68,3 +68,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-27-rru_top-pass9,rru_top,eco,-0.001,,0.0069,,,,da5faa0,round s17f on run s17 before routing (round's estimate): clock-gate chains bounded at 50 ps after the partitions' registers (5 buffers); 1782 untouched clock nets keep their wires; 1424 hold insertions reported; routing not finished in this pass
 2026-12-27-rru_top-pass10,rru_top,eco,-0.023,,-0.0002,0,0,15747,55b234c,round s17f ECO round on run s17 (full sign-off run): clock-gate chains bounded at 50 ps (5 buffers on 4 gates); 1782 untouched clock nets keep their wires; split buffers half way from the driving instance (u_link7 ring_out splits misplaced: slew 0.646 ns); 54642 to 0 router violations in 112 min at 14 threads; output setup -0.012 ns; skew across levels 110.9 ps SS; 90.0 ps FF; boundary skew 24.4 to 45.2 ps
 2026-12-27-rru_top-pass11,rru_top,eco,-0.0225,,-0.0027,0,,15739,ad997df,round s17g ECO round on run s17 (sign-off subset without clocks and sdc): split point from the driver pin (u_link7 ring_out splits legalised into the west channel: slew 0.662 ns on 13 pins); clock-gate buffers counted before insertion (8 on 5 gates); no upstream input register 20 ps early; 54271 to 0 router violations in 133 min at 14 threads; skew across levels 113.6 ps SS; 92.1 ps FF; boundary skew 21.8 to 47.5 ps
+2026-12-27-rru_top-pass12,rru_top,eco,-0.0028,,0.0150,,6143,,04c481a,"round s17h closing round on round s17g (round's own estimate before routing, on the s17g sign-off extraction): 16 ring_out chains collapsed to their port buffers north of u_link7 (79 buffers out); slice 7 header bank clock +63.1 to +56.8 ps; 11 hold buffers one flavour faster; 1 port register clock buffer; 252 hold buffers; touched-scope routing of 23115 nets stopped twice on DRT-1231 and ended at 6143 violations against kept wires"
