@@ -182,6 +182,15 @@ proc clock_pin_delay {iterm cell x y} {
     return $buffer
 }
 
+# Count buffers ahead of a register's clock pin, at the register
+proc register_clock_delay {inst count cell} {
+    set clk [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        clock_pin_delay $clk $cell $x $y
+    }
+}
+
 # Worst setup slack at SS of the paths that the given clock pins launch
 # (ps), or ""
 proc launch_slack {clock_pins} {
@@ -546,6 +555,21 @@ proc eco_slew_apply {plan} {
 # --------------------------------------------------------------------------
 # Routing and the result
 # --------------------------------------------------------------------------
+# Takes the wires off every signal net on the given cells; returns the
+# number of nets freed
+proc eco_free_cell_nets {cells} {
+    set freed 0
+    foreach cell $cells {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
+    }
+    return $freed
+}
+
 # Detailed routing of a routed database stopped on pins of untouched cells
 # beside a new, resized or moved one (DRT-1231, scan-enable pins of
 # registers in runs s9t and s10f), whose old vias no longer fit. The wires
@@ -598,15 +622,7 @@ proc eco_free_neighbours {instances_before} {
             }
         }
     }
-    set freed 0
-    dict for {name inst} $neighbours {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr freed
-        }
-    }
+    set freed [eco_free_cell_nets [dict values $neighbours]]
     utl::report "eco: [llength $changed] changed cells, [dict size $neighbours] cells within [expr {double($reach) / $dbu}] um of them, $freed more nets to route again"
     return $freed
 }
@@ -651,15 +667,7 @@ proc eco_detailed_route {} {
                     lappend cells [$other getInst]
                 }
             }
-            set freed 0
-            foreach cell [lsort -unique $cells] {
-                foreach iterm [$cell getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-                    odb::dbWire_destroy [$net getWire]
-                    incr freed
-                }
-            }
+            set freed [eco_free_cell_nets [lsort -unique $cells]]
             utl::report "eco: detailed routing stopped at $pin_name without an access point; $freed nets of [$inst getName] and the cells on its net to route again (attempt $attempt)"
         }
     }

@@ -193,11 +193,7 @@ foreach inst [$block getInsts] {
 set port_buffers 0
 foreach entry $port_plan {
     lassign $entry inst offset launch count
-    set clk [$inst findITerm CLK]
-    lassign [$inst getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-        clock_pin_delay $clk $skew_cell $x $y
-    }
+    register_clock_delay $inst $count $skew_cell
     incr port_buffers $count
     utl::report [format "eco: port register %s %+.1f ps from the partitions' registers, launch %s ps, %d buffers" \
         [$inst getName] $offset $launch $count]

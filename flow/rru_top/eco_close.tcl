@@ -248,11 +248,7 @@ dict for {name entry} $port_ends {
 set port_buffers 0
 dict for {name entry} $port_plan {
     lassign $entry inst slack offset launch count
-    set clk [$inst findITerm CLK]
-    lassign [$inst getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-        clock_pin_delay $clk $skew_cell $x $y
-    }
+    register_clock_delay $inst $count $skew_cell
     incr port_buffers $count
     utl::report [format "eco: port register %s setup %.1f ps, clock %+.1f ps from the reference, launch %s ps, %d buffers, setup now %.1f ps" \
         $name $slack $offset $launch $count [slack_at max slow [timing_pin [$inst findITerm D]]]]
