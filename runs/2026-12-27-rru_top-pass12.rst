@@ -131,8 +131,13 @@ wires were taken off. Detailed routing read 22,047 violations after its
 first iteration and 2,243 after its second, then stopped again on a pin
 without an access point (DRT-1231, slice 1's egress
 ``buffer_data_n[298]`` SI pin, in the third iteration) and started again
-from the beginning. It had not ended when this pass closed, so round s17i
-has no routed database and no sign-off or own-check figure.
+from the beginning. The second start read 23,646 and 3,809 violations
+after its first two iterations and stopped in its third on slice 4's
+egress ``in_data[60]`` SI pin. It was stopped there, because a third start
+could not end before this pass closed, so round s17i has no routed
+database and no sign-off or own-check figure. Every DRT-1231 stop of this
+pass fell on a D or SI pin of a scan register, in the second or third
+iteration.
 
 4 Not done
 ==========
@@ -147,5 +152,6 @@ and closing round, each on the sign-off command's extraction) has not run
 from an empty build folder.
 
 Each DRT-1231 stop costs a whole detailed routing from the start (about 45
-minutes at fourteen threads), and three of the four starts of this pass
-stopped so. Why the named pins lost their access points was not read.
+minutes at fourteen threads), and four of the five starts of this pass
+stopped so. Why the named pins lost their access points was not read;
+the all-nets routing of rounds s17f and s17g did not stop so.
