@@ -47,8 +47,7 @@ early: flow-ci netlist-rru_top
 # eco) on the sign-off command's extraction of that database, and the top
 # reads the partition's views of its round. The top then takes a closing
 # round (variant close, eco_close.tcl) on the extraction of its ECO round,
-# which changes only what that extraction still shows and routes the
-# touched nets alone.
+# which changes only what that extraction still shows.
 LINK_DONE   = build/flow_rru_link/results/asap7/rru_link/eco
 TOP_VARIANT = close
 TOP_DONE    = build/flow_rru_top/results/asap7/rru_top/$(TOP_VARIANT)

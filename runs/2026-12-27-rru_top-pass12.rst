@@ -119,7 +119,11 @@ report after detailed routing, takes the wires off every signal net that
 a violation names and off every net of a cell that it names, and routes
 again, up to three passes (``eco_lib.tcl``, ``eco_free_violations``).
 ``flow/rru_top/eco_reroute.tcl`` runs the same passes alone on a round's
-final database, and round s17i is round s17h through it.
+final database, and round s17i is round s17h through it. After round
+s17i (section 3), the closing round's default scope became ``all``: every
+net is routed again but the clock nets that the round did not touch, as
+in ``eco.tcl`` and rounds s17f and s17g, which ended at 0 violations
+without a stop (commit after 956adb1). That default has not been run.
 
 3 Round s17i
 ============

@@ -3,9 +3,12 @@
 # ==========================================================================
 # Reads the ECO round's 6_final.odb with the sign-off extraction of the same
 # database (RRU_ECO_SPEF_DIR) and writes 6_1_fill.odb. It changes only what
-# the sign-off run of that round names, and routes again only the nets that
-# it touches and their neighbours: the clock tree, trim and gate steps of
-# eco.tcl stay as that round left them.
+# the sign-off run of that round names: the clock tree, trim and gate steps
+# of eco.tcl stay as that round left them. It routes every net again but
+# the clock nets that it did not touch, as eco.tcl does: round s17h, which
+# routed only the touched nets and their neighbours (RRU_ECO_SCOPE=touched),
+# ended at 6,143 router violations against the wires that stayed, and its
+# re-route (round s17i) stopped on pins without access points.
 
 source [file join [file dirname [info script]] .. common eco_lib.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
@@ -330,4 +333,4 @@ for {set round 1} {$round <= 4} {incr round} {
 # Hold and setup, then routing
 # --------------------------------------------------------------------------
 eco_repair_timing
-eco_route_and_write $before [expr {[info exists ::env(RRU_ECO_SCOPE)] ? $::env(RRU_ECO_SCOPE) : "touched"}]
+eco_route_and_write $before [expr {[info exists ::env(RRU_ECO_SCOPE)] ? $::env(RRU_ECO_SCOPE) : "all"}]
