@@ -123,7 +123,7 @@ final database, and round s17i is round s17h through it. After round
 s17i (section 3), the closing round's default scope became ``all``: every
 net is routed again but the clock nets that the round did not touch, as
 in ``eco.tcl`` and rounds s17f and s17g, which ended at 0 violations
-without a stop (commit after 956adb1). That default has not been run.
+without a stop (commit d7dc6bb). That default has not been run.
 
 3 Round s17i
 ============

@@ -29,7 +29,7 @@ checkout has not been run. The status of each level is as follows.
 | `rru_link` views for the top | run p5 (round eco5), the same flow in two rounds, also `SIGNOFF PASS` (setup +0.023 ns, insertion 260.3 ps, skew 54.6 ps) | run p5 | runs/2026-12-26-rru_link-pass5.rst |
 | `rru_top`, last full run | `SIGNOFF FAIL` (26 groups pass, among them DRC, LVS, IR, routing, levels, gate simulation, benches, mutants and equivalence): `slack` open at setup -0.023 ns, output setup -0.012 ns and hold -0.0002 ns at FF (one endpoint); `electrical` open at slew 0.646 ns on 21 pins (the ECO round's misplaced splits of u_link7's ring_out) and the `port_buffers` tool row; `clocks` ended in an error, because a `[[timing.offset]]` pattern of the configuration matched no register (`?` for a bracket); its re-run (`signoff run ... --only clocks --out build/signoff/s17f_clocks`) had not finished when the tenth and eleventh passes closed, so round s17f has no port skew or clock slew figure from sign-off | round s17f (ECO round on run s17), flow of commit 55b234c, RTL of 858963a | runs/2026-12-27-rru_top-pass10.rst |
 | `rru_top` round s17g | the ECO round with the split point from the driver's pin and clock-gate buffers counted before insertion, signed off without the `clocks` and `sdc` groups (their constraint audit takes two hours; the full run was not made): 17 groups pass, among them DRC, LVS, routing, IR (1.24% and 1.17%), gate simulation, equivalence and power; `slack` open at setup -0.0225 ns (input ports) and hold -0.0027 ns at FF; `electrical` open at slew 0.662 ns on 13 pins (u_link7's ring_out splits, legalised west of the partition because no row stands east of it) and the `port_buffers` tool row; `levels`, `goals` and the other groups that wait on the constraint audit had not ended when this pass closed | round s17g, flow of commit ad997df, RTL of 858963a | runs/2026-12-27-rru_top-pass11.rst |
-| `rru_top` closing round | rounds s17h and s17i on round s17g: the closing round (`flow/rru_top/eco_close.tcl`) took out the 79 buffers of the 16 ring_out chains and placed the port buffers north of u_link7, made slice 7's header bank clock buffer SLVT (+63.1 to +56.8 ps on the extraction), made 11 hold buffers of the worst input paths faster and repaired hold to +15.0 ps, reading setup -2.8 ps on its own estimate; its touched-scope routing left 6,143 violations against kept wires (round s17h), and the re-route of their 3,102 nets (round s17i) stopped twice on pins without access points (DRT-1231) and was stopped unfinished, so neither is signed off | rounds s17h and s17i, flow of commits 04c481a and c816db8 | runs/2026-12-27-rru_top-pass12.rst |
+| `rru_top` closing round | rounds s17h and s17i on round s17g: the closing round (`flow/rru_top/eco_close.tcl`) took out the 79 buffers of the 16 ring_out chains and placed the port buffers north of u_link7, made slice 7's header bank clock buffer SLVT (+63.1 to +56.8 ps on the extraction), made 11 hold buffers of the worst input paths faster and repaired hold to +15.0 ps, reading setup -2.8 ps on its own estimate; its touched-scope routing left 6,143 violations against kept wires (round s17h), and the re-route of their 3,102 nets (round s17i) stopped twice on pins without access points (DRT-1231) and was stopped unfinished, so neither is signed off; the closing round now routes every net but its untouched clock nets, as the ECO round does (not yet run) | rounds s17h and s17i, flow of commits 04c481a and c816db8 | runs/2026-12-27-rru_top-pass12.rst |
 | `rru_top` clock | insertion 536.5 ps (met); skew across levels 113.6 ps at SS (92.1 ps at FF, met), boundary skew 21.8 to 47.5 ps at FF, partition pins 242.6 to 272.0 ps, slice 7's header bank +63.1 ps over the 60 ps offset bound | round s17g | runs/2026-12-27-rru_top-pass11.rst, section 3 |
 
 Every open item is listed in `signoff/pending` with its best figure and
