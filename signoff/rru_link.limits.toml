@@ -1,7 +1,9 @@
 # Meersburg-RRU link partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 48000
+# Planned at about 30,000 cells (specification, section Size); the size
+# check passes up to 1.5 times that.
+cells = 30000
 
 [limits]
 ir_drop_pct = 0.5

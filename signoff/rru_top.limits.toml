@@ -1,9 +1,9 @@
 # Meersburg-RRU top level: the specification's limits
 kind = "block"
 kit = "asap7"
-# Planned at about 67,000 cells (specification, section Size); the ceiling
-# is twice that, because synthesis settings alone move the count by half.
-cells = 134000
+# Planned at about 67,000 cells (specification, section Size); the size
+# check passes up to 1.5 times that.
+cells = 67000
 
 [limits]
 ir_drop_pct = 2.5
