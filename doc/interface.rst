@@ -64,7 +64,7 @@ Port                         Dir    Width  Clock       Function
 ``tx_rst_n``                 in     1      async       transmit reset
 ``tx_valid``                 out    1      tx_clk      transmit word valid
 ``tx_data``                  out    256    tx_clk      transmit word
-``req_valid``                in     2      core_clk    flit valids, ``2'b01`` or ``2'b11``
+``req_valid``                in     2      core_clk    flit valids, ``2'b01``, ``2'b10`` or ``2'b11``
 ``req_data``                 in     256    core_clk    request flits without tail fields
 ``req_ready``                out    1      core_clk    word accepted when high and valid
 ``rsp_valid``                out    2      core_clk    flit valids of ``rsp_data``
@@ -86,6 +86,11 @@ Port                         Dir    Width  Clock       Function
 
 The egress drives ``rsp_stop`` to stop the link's token return after an
 overflow (specification, section 4.5).
+
+``req_valid`` of ``rru_link`` and ``up<N>_req_valid`` may be low between
+the words or beats of one packet. ``rsp_data`` and ``up<N>_rsp_data`` carry
+each flit as received, the tail of the accepted transmission included (its
+``rrp``, ``frp``, ``seq``, ``rtc`` and CRC).
 
 3 Requests that meet
 ====================

@@ -424,12 +424,12 @@ that holds the last.
 
 No PRET is sent while a replay runs, because the replayed words carry the
 returns. Every replay counts toward the retry limit
-``LINK_CTRL.retry_limit`` when it starts, and so does every marker sent
-while the receiver waits in the error state. The count clears when ``ack``
+``LINK_CTRL.retry_limit`` when it starts, and the count clears when ``ack``
 advances. A retry request that arrives while the count is at or above the
 limit starts a retrain instead of a replay, so a limit of zero retrains at
-the first request. A replay of an empty range leaves ``REPLAY_LATENCY``
-unchanged.
+the first request. Each marker sent while the receiver waits in the error
+state is a retry request of its own and counts like one. A replay of an
+empty range leaves ``REPLAY_LATENCY`` unchanged.
 
 3.5 Retrain
 -----------
@@ -441,8 +441,10 @@ retrain number differs from the one recorded at link-up. A good TRAIN acts
 in the receiver's error state too.
 
 Each end keeps a 2-bit retrain number, which advances at every entry into
-retrain. The number is kept through a core reset and advances when the
-reset ends. A TRAIN carries the sender's number and an echo of the last number
+retrain. A write of 1 to ``LINK_CTRL.retrain`` during a retrain is such an
+entry. It starts the retrain again with the next number and counts in
+``RETRAIN_COUNT``. The number is kept through a core reset and advances
+when the reset ends. A TRAIN carries the sender's number and an echo of the last number
 that the sender received from the far end. Flag 22 counts only when the
 echo equals the receiver's own number, so a late copy of a TRAIN from an
 earlier retrain can never complete this one.
@@ -580,8 +582,10 @@ Bits     Field            Meaning
 The tag of each response header sets a bit in a 256-bit pending-retire
 bitmap when the header enters the egress. The pipeline takes the lowest set
 bit whenever the bank is free, reads the tag state and writes it back with
-``outstanding`` clear on the next cycle, and then clears the bit. A
-response for a tag that is not outstanding is counted in ``SPURIOUS_RSP``.
+``outstanding`` clear on the next cycle, and then clears the bit.
+``SPURIOUS_RSP`` counts the retires of a tag that is not outstanding, so
+responses to one tag that arrive before its retire set one bit and count
+once.
 The bank allows one access a cycle. The write-back has the first claim,
 and request writes and retire reads alternate when both wait, so a port
 retires one response every three cycles while requests keep coming.
@@ -821,22 +825,26 @@ link N hop N+1. Only one frame may be on the ring at a time.
 The access crosses to core_clk by a four-phase handshake with two-stage
 synchronizers. An access to a node whose core logic is in reset completes
 after that reset ends. A ring reset loses a frame in flight, and the ring
-master sends it again.
+master sends it again. The nodes leave reset at the third ring_clk edge
+after ``ring_rst_n`` rises, and the ring first takes the word at ``ring_in``
+at that edge. A word sent earlier is lost.
 
 5.3 Registers
 -------------
 
-The link registers (hop N+1) are as follows. Counters are 16 bits, saturate
-and clear when written.
+Registers are read and written (RW), read only (RO), cleared by a write of
+any value (WC) or cleared bit by bit where a 1 is written (W1C). Counters
+are 16 bits, saturate and are WC. The link registers (hop N+1) are as
+follows.
 
 ======  ================  ======  =======  ===================================================
 Addr    Name              Access  Reset    Fields
 ======  ================  ======  =======  ===================================================
 0x00    LINK_CTRL         RW      0x0008   [7:0] retry_limit, [8] retrain (write 1 to start, reads 0)
 0x01    LINK_STATUS       RO      --       [0] up, [1] retrain, [2] replay, [3] rx error state
-0x02    CRC_ERRORS        RC      0        CRC, framing and sequence errors
-0x03    RETRY_COUNT       RC      0        replays started
-0x04    RETRAIN_COUNT     RC      0        retrains started, not the one after a core reset
+0x02    CRC_ERRORS        WC      0        CRC, framing and sequence errors
+0x03    RETRY_COUNT       WC      0        replays started
+0x04    RETRAIN_COUNT     WC      0        retrains started, not the one after a core reset
 0x05    TOKENS            RO      --       [7:0] tokens
 0x06    WR_PTR            RO      --       [9:0] ``wr``
 0x07    ACK_PTR           RO      --       [9:0] ``ack``
@@ -850,8 +858,8 @@ Addr    Name              Access  Reset    Fields
 ======  ================  ======  =======  ===================================================
 0x00    TOP_ID            RO      0x5252   identifier
 0x01    OVERFLOW          W1C     0        [7:0] one bit per port
-0x02    TAG_ERRORS        RC      0        requests dropped for a tag outside the port's range
-0x03    SPURIOUS_RSP      RC      0        responses for a tag that is not outstanding
+0x02    TAG_ERRORS        WC      0        requests dropped for a tag outside the port's range
+0x03    SPURIOUS_RSP      WC      0        retires of a tag that is not outstanding
 0x04    WINDOW_COUNT      RO      --       [5:0] entries in use
 0x05    SCRATCH           RW      0        [15:0]
 ======  ================  ======  =======  ===================================================
