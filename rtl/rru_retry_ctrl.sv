@@ -174,13 +174,14 @@ module rru_retry_ctrl
   assign retries_base = ack_moves ? 8'd0 : retries;
   assign limit_hit = replay_wanted & (retries_base >= retry_limit);
 
-  // While up, a TRAIN with a new retrain number starts a retrain. One with
-  // the recorded number and flag 21 set shows that the far end missed the
-  // link's flag 22, and is answered with a TRAIN and a replay. Its flag 22
-  // counts only when it echoes the link's own number.
+  // While up, a TRAIN with a new retrain number or with flag 22 clear
+  // starts a retrain. One with the recorded number and flags 21 and 22 set
+  // shows that the far end missed the link's flag 22, and is answered with
+  // a TRAIN and a replay. Its flag 22 counts only when it echoes the link's
+  // own number.
   assign train_matches = train_echo_q == own_number;
-  assign train_restart = link_up & train_valid_q & (train_number_q != peer_number);
-  assign answer_due = link_up & train_valid_q & (train_number_q == peer_number) & train_flag21_q;
+  assign train_restart = link_up & train_valid_q & ((train_number_q != peer_number) | ~train_ack_q);
+  assign answer_due = link_up & train_valid_q & (train_number_q == peer_number) & train_flag21_q & train_ack_q;
   assign retrain_start = retrain_cmd | train_restart | range_fault | limit_hit;
   assign replay_start_next = replay_wanted & ~retrain_start;
 
