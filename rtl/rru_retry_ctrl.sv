@@ -96,6 +96,7 @@ module rru_retry_ctrl
   logic [5:0] marker_timer;
   logic       marker_due;
   logic       error_start;
+  logic       retry_wanted;
   logic       replay_wanted;
   logic       limit_hit;
   logic       retrain_start;
@@ -170,9 +171,13 @@ module rru_retry_ctrl
 
   assign error_start = rx_error_q & ~rx_error_before;
   assign marker_due = rx_error_q & (marker_timer == MARKER_PERIOD_LAST);
-  assign replay_wanted = link_up & (error_start | marker_due | (retry_req_q & in_range) | answer_done | tx_lost);
+  assign retry_wanted = link_up & (error_start | marker_due | (retry_req_q & in_range));
+  assign replay_wanted = retry_wanted | (link_up & (answer_done | tx_lost));
   assign retries_base = ack_moves ? 8'd0 : retries;
-  assign limit_hit = replay_wanted & (retries_base >= retry_limit);
+
+  // The replays after a TRAIN answer and after a tx reset count toward the
+  // limit, but only a retry request that meets it starts a retrain.
+  assign limit_hit = retry_wanted & (retries_base >= retry_limit);
 
   // While up, a TRAIN with a new retrain number or with flag 22 clear
   // starts a retrain. One with the recorded number and flags 21 and 22 set
