@@ -319,6 +319,7 @@ module rru_link #(
     .word_take         (rx_word_take),
     .state_clear       (state_clear),
     .train_flag_sent   (train_flag_sent),
+    .own_number        (own_number),
     .rx_lost           (rx_lost),
     .rsp_stop          (stop_returns),
     .rsp_valid         (check_rsp_valid),

@@ -14,6 +14,7 @@ module rru_rx_check
 
   input  logic         state_clear,
   input  logic         train_flag_sent,
+  input  logic [1:0]   own_number,
   input  logic         rx_lost,
   input  logic         rsp_stop,
 
@@ -250,6 +251,7 @@ module rru_rx_check
   logic             exit_prev;
   logic             exit_now;
   logic             marker_exit;
+  logic             train_final;
   logic             train_exit;
 
   logic             f_valid;
@@ -421,6 +423,7 @@ module rru_rx_check
   roles_t       c_frame;
   logic [1:0]   c_crc_good;
   logic         c_train;
+  logic         c_train_echo;
   logic [1:0]   c_flow;
   logic [1:0]   c_irtry;
   logic [1:0]   c_pret;
@@ -522,6 +525,7 @@ module rru_rx_check
       end
       c_marker <= f_marker;
       c_train <= f_train;
+      c_train_echo <= f_data[25 +: 2] == own_number;
       c_flow <= f_flow;
       c_irtry <= f_irtry;
       c_pret <= f_pret;
@@ -626,10 +630,14 @@ module rru_rx_check
 
   assign error_now = normal & (error0 | error1);
   // The error state ends at a replay marker in flit 0, the retrain at a
-  // TRAIN with flag 22 once the link has sent its own. Either way the next
-  // word starts at a packet boundary.
+  // TRAIN with flag 22 that echoes the link's own number, once the link has
+  // sent its own flag 22. Either way the next word starts at a packet
+  // boundary. The echo is compared in stage 2 to keep it off the framing
+  // path. The own number changes only as a retrain starts, and the clear
+  // that follows drops any decision made against the old one.
   assign marker_exit = error_mode & c_marker;
-  assign train_exit = retrain_mode & c_train & c_data[HDR_FLAG_B] & train_flag_sent;
+  assign train_final = retrain_mode & c_train & c_train_echo & c_data[HDR_FLAG_B];
+  assign train_exit = train_final & train_flag_sent;
   assign exit_now = marker_exit | train_exit;
 
   // Flow packet flags
@@ -668,7 +676,7 @@ module rru_rx_check
       if (retrain_exit) begin
         rx_retrain <= 1'b0;
       end
-      if (retrain_mode && c_train && c_data[HDR_FLAG_B]) begin
+      if (train_final) begin
         final_seen <= 1'b1;
       end
     end
