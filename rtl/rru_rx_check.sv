@@ -104,22 +104,16 @@ module rru_rx_check
     logic [3:0] length1;
   } roles_t;
 
-  // Roles, and the flits still owed after the word with their packet length.
-  // A gap bit is set when a NULL flit stood directly before the header of
-  // the packet in that flit, or of the open packet, or before the next flit
-  // when no packet is open.
+  // Roles, and the flits still owed after the word with their packet length
   typedef struct packed {
     roles_t     roles;
-    logic [1:0] flit_gap;
     logic [3:0] owed;
     logic [3:0] length;
-    logic       gap;
   } frame_t;
 
   function automatic frame_t frame_word(
     input logic [3:0] owed_in,
     input logic [3:0] length_in,
-    input logic       gap_in,
     input logic [1:0] nonzero,
     input logic [1:0] length_good,
     input logic [3:0] lng0,
@@ -128,7 +122,6 @@ module rru_rx_check
     frame_t     f;
     logic [3:0] owed_mid;
     logic [3:0] length_mid;
-    logic       gap_mid;
     f = '0;
 
     // flit 0
@@ -145,8 +138,6 @@ module rru_rx_check
       length_mid = length_in;
     end
     f.roles.length0 = length_mid;
-    f.flit_gap[0] = gap_in;
-    gap_mid = ((owed_in == 4'd0) & ~nonzero[0]) | (gap_in & (owed_mid != 4'd0));
 
     // flit 1
     if (owed_mid == 4'd0) begin
@@ -162,8 +153,6 @@ module rru_rx_check
       f.length = length_mid;
     end
     f.roles.length1 = f.length;
-    f.flit_gap[1] = gap_mid;
-    f.gap = ((owed_mid == 4'd0) & ~nonzero[1]) | (gap_mid & (f.owed != 4'd0));
     return f;
   endfunction
 
@@ -176,10 +165,10 @@ module rru_rx_check
     return ~distance[9];
   endfunction
 
-  // Continuity test: the packet starts at base, or one slot later behind a
-  // NULL flit, which the sender may have stored in its retry buffer
-  function automatic logic starts_at(input logic [9:0] base, input logic [9:0] start, input logic gap);
-    return (start == base) | (gap & (start == base + 10'd1));
+  // Continuity test: the packet starts exactly at base. A NULL flit ahead
+  // of its header is not stored and does not move the start.
+  function automatic logic starts_at(input logic [9:0] base, input logic [9:0] start);
+    return start == base;
   endfunction
 
   // ==========================================================================
@@ -235,14 +224,11 @@ module rru_rx_check
   logic             clear_q;
   logic [3:0]       owed_a;
   logic [3:0]       length_a;
-  logic             gap_a;
   logic [3:0]       owed_b;
   logic [3:0]       length_b;
-  logic             gap_b;
   logic             take_b;
   logic [3:0]       start_owed;
   logic [3:0]       start_length;
-  logic             start_gap;
   frame_t           frame_a;
   frame_t           frame_b;
 
@@ -258,8 +244,6 @@ module rru_rx_check
   logic [255:0]     f_data;
   roles_t           f_frame_a;
   roles_t           f_frame_b;
-  logic [1:0]       f_gap_a;
-  logic [1:0]       f_gap_b;
   logic [31:0]      f_term0_last;
   logic [31:0]      f_term1_last;
   logic [31:0]      f_term1_full;
@@ -320,22 +304,17 @@ module rru_rx_check
     if (rx_retrain && !retrain_exit) begin
       start_owed = 4'd0;
       start_length = 4'd0;
-      start_gap = 1'b0;
     end else if (take_b) begin
       start_owed = owed_b;
       start_length = length_b;
-      start_gap = gap_b;
     end else begin
       start_owed = owed_a;
       start_length = length_a;
-      start_gap = gap_a;
     end
   end
 
-  // The word that ends the error state or the retrain carries NULL in
-  // flit 1, so framing (b) starts behind a NULL flit.
-  assign frame_a = frame_word(start_owed, start_length, start_gap, in_nonzero, in_length_good, in_lng[0], in_lng[1]);
-  assign frame_b = frame_word(4'd0, 4'd0, 1'b1, in_nonzero, in_length_good, in_lng[0], in_lng[1]);
+  assign frame_a = frame_word(start_owed, start_length, in_nonzero, in_length_good, in_lng[0], in_lng[1]);
+  assign frame_b = frame_word(4'd0, 4'd0, in_nonzero, in_length_good, in_lng[0], in_lng[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -349,17 +328,13 @@ module rru_rx_check
     if (!rst_n || state_clear) begin
       owed_a <= 4'd0;
       length_a <= 4'd0;
-      gap_a <= 1'b0;
       owed_b <= 4'd0;
       length_b <= 4'd0;
-      gap_b <= 1'b0;
     end else if (in_valid) begin
       owed_a <= frame_a.owed;
       length_a <= frame_a.length;
-      gap_a <= frame_a.gap;
       owed_b <= frame_b.owed;
       length_b <= frame_b.length;
-      gap_b <= frame_b.gap;
     end
   end
 
@@ -376,8 +351,6 @@ module rru_rx_check
       f_data <= in_data;
       f_frame_a <= frame_a.roles;
       f_frame_b <= frame_b.roles;
-      f_gap_a <= frame_a.flit_gap;
-      f_gap_b <= frame_b.flit_gap;
       f_term0_last <= in_term_last[0];
       f_term1_last <= in_term_last[1];
       f_term1_full <= in_term1_full;
@@ -486,14 +459,14 @@ module rru_rx_check
   assign start0_b = f_frp0 - {6'd0, f_frame_b.length0};
   assign start1_b = f_frp1 - {6'd0, f_frame_b.length1};
 
-  assign start0_hit_a = {starts_at(10'd0, start0_a, f_gap_a[0]), starts_at(c_frp1, start0_a, f_gap_a[0]),
-                         starts_at(c_frp0, start0_a, f_gap_a[0]), starts_at(last_frp, start0_a, f_gap_a[0])};
-  assign start1_hit_a = {starts_at(10'd0, start1_a, f_gap_a[1]), starts_at(c_frp1, start1_a, f_gap_a[1]),
-                         starts_at(c_frp0, start1_a, f_gap_a[1]), starts_at(last_frp, start1_a, f_gap_a[1])};
-  assign start0_hit_b = {starts_at(10'd0, start0_b, f_gap_b[0]), starts_at(c_frp1, start0_b, f_gap_b[0]),
-                         starts_at(c_frp0, start0_b, f_gap_b[0]), starts_at(last_frp, start0_b, f_gap_b[0])};
-  assign start1_hit_b = {starts_at(10'd0, start1_b, f_gap_b[1]), starts_at(c_frp1, start1_b, f_gap_b[1]),
-                         starts_at(c_frp0, start1_b, f_gap_b[1]), starts_at(last_frp, start1_b, f_gap_b[1])};
+  assign start0_hit_a = {starts_at(10'd0, start0_a), starts_at(c_frp1, start0_a),
+                         starts_at(c_frp0, start0_a), starts_at(last_frp, start0_a)};
+  assign start1_hit_a = {starts_at(10'd0, start1_a), starts_at(c_frp1, start1_a),
+                         starts_at(c_frp0, start1_a), starts_at(last_frp, start1_a)};
+  assign start0_hit_b = {starts_at(10'd0, start0_b), starts_at(c_frp1, start0_b),
+                         starts_at(c_frp0, start0_b), starts_at(last_frp, start0_b)};
+  assign start1_hit_b = {starts_at(10'd0, start1_b), starts_at(c_frp1, start1_b),
+                         starts_at(c_frp0, start1_b), starts_at(last_frp, start1_b)};
 
   // Framing (b) is used for the word after the one that ends the error
   // state, decided in stage 3 now or before
@@ -515,13 +488,13 @@ module rru_rx_check
         c_crc_good <= {check1_b == 32'd0, f_term0_last == 32'd0};
         c_start0 <= start0_hit_b;
         c_start1 <= start1_hit_b;
-        c_start1_own <= starts_at(f_frp0, start1_b, f_gap_b[1]);
+        c_start1_own <= starts_at(f_frp0, start1_b);
       end else begin
         c_frame <= f_frame_a;
         c_crc_good <= {check1_a == 32'd0, check0_a == 32'd0};
         c_start0 <= start0_hit_a;
         c_start1 <= start1_hit_a;
-        c_start1_own <= starts_at(f_frp0, start1_a, f_gap_a[1]);
+        c_start1_own <= starts_at(f_frp0, start1_a);
       end
       c_marker <= f_marker;
       c_train <= f_train;
