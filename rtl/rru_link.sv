@@ -44,6 +44,20 @@ module rru_link #(
 );
 
   // ==========================================================================
+  // Crossing depth
+  // ==========================================================================
+
+  // The rx FIFO's writer cannot wait and sees a freed slot only after both
+  // synchronizers, so it needs six slots to take every word at line rate.
+  // Any other depth instantiates a module that does not exist, which stops
+  // elaboration in Verilator and in read_slang. An elaboration $error would
+  // be a system task, and Verilator lets it pass as a warning under
+  // -Wno-fatal.
+  if (CROSSING_DEPTH != 6) begin : g_depth_refused
+    rru_link_crossing_depth_not_supported u_refused ();
+  end
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
