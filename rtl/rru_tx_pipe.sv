@@ -220,6 +220,8 @@ module rru_tx_pipe
   logic         e5_answer;
   logic         skid_answer;
   logic         output_answer;
+  logic [5:0]   idle_count;
+  logic         keep_alive;
   logic         pret_insert;
 
   logic         e2_load;
@@ -539,10 +541,25 @@ module rru_tx_pipe
   assign train_insert = (~link_up & ~link_clear & train_request & ~hold) | answer_insert;
   assign train_sent = train_insert;
 
+  // Keep-alive after 32 cycles without a FIFO write
+  // Without it a receiver that waits for the flits of a packet whose length
+  // field was hit on the line would wait on a quiet link for ever. The count
+  // also restarts at the insertion, so that one PRET on its way to the FIFO
+  // is not followed by more.
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_clear || fifo_write || pret_insert) begin
+      idle_count <= '0;
+    end else if (!idle_count[5]) begin
+      idle_count <= idle_count + 6'd1;
+    end
+  end
+
+  assign keep_alive = idle_count[5];
+
   // A PRET goes only between packets of the top. A word in E2 carries the
   // returns at E3 if it holds a tail, so a PRET waits one cycle behind it.
   assign pret_insert = link_up & ~link_clear & ~replay_busy & ~hold & ~stamp & (rem == 4'd0)
-                     & owed & (e2_valid == 2'b00);
+                     & (owed | keep_alive) & (e2_valid == 2'b00);
 
   // ==========================================================================
   // E2: stamped, replayed or flow word
