@@ -96,6 +96,7 @@ module rru_retry_ctrl
   logic [5:0] marker_timer;
   logic       marker_due;
   logic       error_start;
+  logic       retry_wanted;
   logic       replay_wanted;
   logic       limit_hit;
   logic       retrain_start;
@@ -170,17 +171,22 @@ module rru_retry_ctrl
 
   assign error_start = rx_error_q & ~rx_error_before;
   assign marker_due = rx_error_q & (marker_timer == MARKER_PERIOD_LAST);
-  assign replay_wanted = link_up & (error_start | marker_due | (retry_req_q & in_range) | answer_done | tx_lost);
+  assign retry_wanted = link_up & (error_start | marker_due | (retry_req_q & in_range));
+  assign replay_wanted = retry_wanted | (link_up & (answer_done | tx_lost));
   assign retries_base = ack_moves ? 8'd0 : retries;
-  assign limit_hit = replay_wanted & (retries_base >= retry_limit);
 
-  // While up, a TRAIN with a new retrain number starts a retrain. One with
-  // the recorded number and flag 21 set shows that the far end missed the
-  // link's flag 22, and is answered with a TRAIN and a replay. Its flag 22
-  // counts only when it echoes the link's own number.
+  // The replays after a TRAIN answer and after a tx reset count toward the
+  // limit, but only a retry request that meets it starts a retrain.
+  assign limit_hit = retry_wanted & (retries_base >= retry_limit);
+
+  // While up, a TRAIN with a new retrain number or with flag 22 clear
+  // starts a retrain. One with the recorded number and flags 21 and 22 set
+  // shows that the far end missed the link's flag 22, and is answered with
+  // a TRAIN and a replay. Its flag 22 counts only when it echoes the link's
+  // own number.
   assign train_matches = train_echo_q == own_number;
-  assign train_restart = link_up & train_valid_q & (train_number_q != peer_number);
-  assign answer_due = link_up & train_valid_q & (train_number_q == peer_number) & train_flag21_q;
+  assign train_restart = link_up & train_valid_q & ((train_number_q != peer_number) | ~train_ack_q);
+  assign answer_due = link_up & train_valid_q & (train_number_q == peer_number) & train_flag21_q & train_ack_q;
   assign retrain_start = retrain_cmd | train_restart | range_fault | limit_hit;
   assign replay_start_next = replay_wanted & ~retrain_start;
 
