@@ -73,10 +73,12 @@ rru_top           fakeram_256x64       8      request headers for reissue, row =
 --------------------
 
 ``CROSSING_DEPTH`` sets the depth of both crossing FIFOs of ``rru_link``.
-Values 3 to 6 are accepted and 6 is used. A freed slot returns to the
-writer only after both synchronizers, 4.6 to 6.8 ns, against 1.28 ns a
-word, so the transmit FIFO needs six entries to carry line rate at every
-clock phase.
+Only 6 is accepted, and elaboration fails for any other value. A freed slot
+returns to the writer only after both synchronizers, 4.6 to 6.8 ns, against
+1.28 ns a word. The transmit FIFO therefore needs six entries to carry line
+rate at every clock phase, and the receive FIFO, whose writer cannot wait,
+needs six so that no word is lost (section 3.7). The line rate and the
+full-buffer replay time (sections 3.4 and 9) are figures at this depth.
 
 1.4 Size
 --------
@@ -99,8 +101,8 @@ retry-buffer checker holds up to five words for the CRC decision and both
 FIFOs hold six 256-bit words, which the first estimate left out. Eight
 partitions and the top come to about 309,000 cells against the first
 estimate of 209,000. Depth 5 would save about 950 cells a partition, about
-2% of the total, and would carry line rate only at a favourable phase, so
-depth 6 is kept.
+2% of the total, but would lose received words at line rate, so it is
+refused.
 
 The top is planned at about 67,000 cells instead of 24,000, and its
 synthesized netlist passes the size check under that planned size (run
@@ -311,7 +313,13 @@ Flow packets carry owed returns. When a pointer or tokens are owed (``rrp``
 or ``rx_rtc`` differ from the values last sent), and no flit of a packet
 from the top leaves the first stage in that cycle and none is open, the link
 inserts a word with a PRET in flit 0 and NULL in flit 1. A header that waits
-for tokens or room does not hold a flow packet back. Flow packets need
+for tokens or room does not hold a flow packet back. The link also sends
+such a word when it is up, neither replays nor retrains, no packet from the
+top is open and no word has entered the tx FIFO for 32 cycles. A link that
+is up is therefore never quiet for more than about 40 cycles. Both ends keep
+this rule. A receiver that waits inside a packet whose length field was hit
+on the line then receives flow words in place of the missing flits, and its
+check at the claimed last flit fails. Flow packets need
 neither tokens nor retry buffer room and are not stored. A PRET carries
 ``frp`` equal to ``wr``, the pointer after the last packet sent before it,
 and ``seq`` of zero. IRTRY and TRAIN carry ``frp`` and ``seq`` of zero. A
@@ -341,7 +349,8 @@ across words, checks each packet in stream order and acts as follows.
    sequence check.
 5. Any other good packet must carry the expected ``seq`` and start at the
    last accepted ``frp`` (``frp - lng`` equals it modulo 1024), or it is a
-   sequence error. When it is accepted, its flits leave on ``rsp_*``,
+   sequence error. A NULL flit ahead of its header does not move its
+   start. When it is accepted, its flits leave on ``rsp_*``,
    ``seq`` advances, its ``frp`` becomes the last accepted one and its
    length is added to ``rx_rtc``.
 
@@ -428,8 +437,10 @@ returns. Every replay counts toward the retry limit
 advances. A retry request that arrives while the count is at or above the
 limit starts a retrain instead of a replay, so a limit of zero retrains at
 the first request. Each marker sent while the receiver waits in the error
-state is a retry request of its own and counts like one. A replay of an
-empty range leaves ``REPLAY_LATENCY`` unchanged.
+state is a retry request of its own and counts like one. The replays that
+answer a TRAIN (section 3.5) or follow a tx reset (section 3.6) count toward
+the limit but never start a retrain. A replay of an empty range leaves
+``REPLAY_LATENCY`` unchanged.
 
 3.5 Retrain
 -----------
@@ -471,13 +482,16 @@ before the retrain or not at all. From the link's first TRAIN of a retrain
 to its first TRAIN with flag 22 only TRAIN words leave ``tx_data``.
 
 The retrain ends once a matching TRAIN with flag 22 has been received and
-one with flag 22 has been sent, in either order. The received ``rtc`` gives
-the first ``tokens``, and the received retrain number is recorded. The link
-then lowers ``link_retrain`` and raises ``link_up``. The receiver takes
-normal packets again from the word after the received TRAIN that ends the
-retrain, or from the cycle in which the link sends its first TRAIN with
-flag 22, whichever is later. The far end sends nothing else before it has
-received that TRAIN, so no word is lost at link-up.
+one with flag 22 has been sent, in either order. Any TRAIN with flag 22
+that the link has sent since its retrain began counts, whatever number it
+echoed, so a far end can come up while this end is still in its retrain.
+The received ``rtc`` gives the first ``tokens``, and the received retrain
+number is recorded. The link then lowers ``link_retrain`` and raises
+``link_up``. The receiver takes normal packets again from the word after
+the received TRAIN that ends the retrain, or from the cycle in which the
+link sends its first TRAIN with flag 22, whichever is later. Packets that
+arrive before this end's retrain ends are ignored. They come back with the
+replay that the far end sends after it answers this end's next TRAIN.
 
 While up, a TRAIN with the recorded number and flag 22 clear also starts
 a retrain, because in an ordered stream it cannot be a late copy. A TRAIN
@@ -521,8 +535,9 @@ the read reaches the writer's full check two to three rx_clk cycles later.
 The FIFO therefore holds at most three words, and the writer counts at
 most five when it writes, including those whose reads it has not yet
 seen. That stays below the depth of six at every phase and with both
-clocks 1% off their period, so the full flag is never reached. A word
-that meets a full FIFO would be dropped and recovered by retry.
+clocks 1% off their period, so the full flag is never reached at the
+accepted depth of six. A word that meets a full FIFO would be dropped and
+recovered by retry.
 
 4 Top level
 ===========

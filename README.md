@@ -50,9 +50,9 @@ partition.
 
 | Target | Requirement | Measured | Run or check |
 |---|---|---|---|
-| Line rate, `link_flits_per_cycle` | at least 1.98 | 1.9968 (partition bench), 1.988 (top bench) | `signoff --only bench`, commits 1d13a84 and 858963a |
+| Line rate, `link_flits_per_cycle`, at `CROSSING_DEPTH` 6 (the only depth accepted) | at least 1.98 | 1.9968 (partition bench), 1.988 (top bench) | `signoff --only bench`, commits 1d13a84 and 858963a |
 | Replay latency, `replay_latency_cycles` | at most 7 | 6, from E0 to the FIFO write of the first replayed word; a run fails above 7 | both benches, `+test=replay` and `+test=full`, commits f086c4b and c59e445 |
-| Full-buffer replay, `replay_span_cycles` | at most 256 | 256; a run fails above 256 | both benches, commits f086c4b and c59e445 |
+| Full-buffer replay, `replay_span_cycles`, at `CROSSING_DEPTH` 6 | at most 256 | 256; a run fails above 256 | both benches, commits f086c4b and c59e445 |
 | Benches | all runs pass | partition 12 of 12, top 12 of 12 (32 items; the top's twelve runs take 14.38 s and 113,134 ns simulated, against 18.41 s and 124,954 ns before, within the 15 s budget) | `signoff --only bench`, commit 02efeb1 |
 | Coverage, partition | 90% of lines and branches | 98.9% lines, 98.7% branches | `signoff`, run s5 |
 | Mutants, partition | 85% (control 70%) | 90% (95%) | `signoff`, run s5 |
