@@ -44,6 +44,20 @@
 //   ignore_retries     retry requests from the design left unanswered (0)
 //   hold_flag22        TRAINs of a retrain keep flag 22 clear (0)
 //   train_noise        a PRET with a bad CRC between TRAINs in retrain (0)
+//   keep_alive         a PRET word after 32 idle rx_clk cycles while up,
+//                      not replaying and with no packet open (0)
+//   lose_state()       enter retrain keeping the retrain number, as after a
+//                      loss of the link state
+//   wrong_echo_train() the next flag-22 TRAIN of a retrain echoes another
+//                      number than the design's and does not end it
+//   inject(word)       word sent as it stands, ahead of everything else,
+//                      once inject_hold is clear; a wrong-echo TRAIN clears it
+//   skip_frp_rx(n, k)  n response packets, after k, sent with frp one too
+//                      high and the header in flit 1 behind a NULL flit
+//   hit_lng_rx(n)      next n response packets sent with lng 9 in the
+//                      header and the CRC of the packet as stored
+//   hit_lng_tx(n)      next n write packets received taken as nine-flit
+//                      writes of their kind
 //
 //   up                 link trained on this side
 //   sent_final         a TRAIN with flag 22 sent in the latest retrain
@@ -64,6 +78,8 @@
 //   first_replay_word  flits of the first word after the last marker
 //   requests_done      requests executed, responses_sent responses sent
 //   retrains, replays_sent, retries_received, duplicates, train_answers
+//   keep_alives        PRET words sent for keep_alive
+//   last_train_time    time the last TRAIN word left
 //   design_trains      TRAIN words received, design_answers those with
 //                      flag 21 clear received while up
 //   train_number_reused   retrains started by a TRAIN with the recorded
@@ -118,6 +134,8 @@ module rru_far_end #(
   int  ignore_retries;
   bit  hold_flag22;
   bit  train_noise;
+  bit  keep_alive;
+  bit  inject_hold;
 
   rru_memory    mem;
   rru_ref_model reference;
@@ -138,6 +156,13 @@ module rru_far_end #(
   int  corrupt_tx_count;
   int  drop_train22_count;
   int  bad_seq_count;
+  int  skip_frp_count;
+  int  skip_frp_skip;
+  int  hit_rx_count;
+  int  hit_tx_count;
+  bit  lose_pending;
+  bit  wrong_echo_pending;
+  logic [255:0] inject_words [$];
   bit  long_pret_pending;
   bit  retry_request_pending;
   bit  bad_rrp_pending;
@@ -184,6 +209,8 @@ module rru_far_end #(
   int      design_answers;
   int      train_number_reused;
   int      flit1_prets;
+  int      keep_alives;
+  realtime last_train_time;
   realtime retry_sent_time;
   realtime last_error_time;
 
@@ -217,6 +244,10 @@ module rru_far_end #(
   bit          packet_drop;
   bit          packet_corrupt;
   bit          packet_bad_seq;
+  bit          packet_skip_frp;
+  bit          packet_hit;
+  int          packet_start;
+  int          idle_words;
   int          sent_rrp = 0;
   int          sent_rtc = 0;
   longint      sent_rtc_total;
@@ -331,6 +362,34 @@ module rru_far_end #(
     tag_delay[tag] = cycles;
   endtask
 
+  task automatic lose_state();
+    lose_pending = 1;
+  endtask
+
+  task automatic wrong_echo_train();
+    wrong_echo_pending = 1;
+  endtask
+
+  task automatic inject(logic [255:0] word);
+    inject_words.push_back(word);
+  endtask
+
+  task automatic skip_frp_rx(int n = 1, int skip = 0);
+    skip_frp_count += n;
+    skip_frp_skip   = skip;
+    excuse          = 1;
+  endtask
+
+  task automatic hit_lng_rx(int n = 1);
+    hit_rx_count += n;
+    excuse        = 1;
+  endtask
+
+  task automatic hit_lng_tx(int n = 1);
+    hit_tx_count += n;
+    excuse        = 1;
+  endtask
+
   // ==========================================================================
   // Retrain
   // ==========================================================================
@@ -384,6 +443,13 @@ module rru_far_end #(
     retrains++;
     number = number + 2'd1;
     clear_link(by_train);
+  endfunction
+
+  // The number stays, so the first TRAIN carries the number that the
+  // design recorded, with flag 22 clear.
+  function automatic void lose_link_state();
+    retrains++;
+    clear_link(0);
   endfunction
 
   function automatic void link_up();
@@ -663,6 +729,11 @@ module rru_far_end #(
         tx_null++;
         return;
       end
+      if (hit_tx_count > 0 && (is_write(hdr_cmd(f)) || is_posted(hdr_cmd(f)))) begin
+        hit_tx_count--;
+        f[5:0] = f[5:0] | 6'h07;
+        f[9:6] = 4'd9;
+      end
       if (!framing_ok(hdr_cmd(f), hdr_lng(f))) begin
         link_error("framing");
         return;
@@ -759,6 +830,10 @@ module rru_far_end #(
       if (retrain_pending) begin
         retrain_pending = 0;
         enter_retrain(0);
+      end
+      if (lose_pending) begin
+        lose_pending = 0;
+        lose_link_state();
       end
       if (up && !tx_valid)
         tx_idle++;
@@ -865,6 +940,19 @@ module rru_far_end #(
     packet_drop    = 0;
     packet_corrupt = 0;
     packet_bad_seq = 0;
+    packet_skip_frp = 0;
+    packet_hit     = 0;
+    packet_start   = wrap(wr - lng);
+    if (skip_frp_count > 0 && skip_frp_skip > 0) begin
+      skip_frp_skip--;
+    end else if (skip_frp_count > 0) begin
+      skip_frp_count--;
+      packet_skip_frp = 1;
+    end
+    if (hit_rx_count > 0 && lng > 1) begin
+      hit_rx_count--;
+      packet_hit = 1;
+    end
     if (drop_rx_count > 0) begin
       drop_rx_count--;
       packet_drop = 1;
@@ -911,6 +999,18 @@ module rru_far_end #(
       f[127:96] = crc32_fold(tx_buffer_crc[send_pointer & 511], f);
       last_error_time = $realtime;
     end
+    if (last && packet_skip_frp) begin
+      f = set_tail(f, tail_rrp(f), tail_frp(f) + 10'd1, tail_seq(f), tail_rtc(f));
+      f[127:96] = '0;
+      f[127:96] = crc32_fold(tx_buffer_crc[send_pointer & 511], f);
+      last_error_time = $realtime;
+    end
+
+    // The length is hit on the line, after the CRC was formed
+    if (packet_hit && send_pointer == packet_start) begin
+      f[9:6] = 4'd9;
+      last_error_time = $realtime;
+    end
     if (packet_drop)
       f = '0;
     send_pointer = wrap(send_pointer + 1);
@@ -926,12 +1026,24 @@ module rru_far_end #(
     packet_drop    = 0;
     packet_corrupt = 0;
     packet_bad_seq = 0;
+    packet_skip_frp = 0;
+    packet_hit     = 0;
+  endfunction
+
+  // The next packet to start goes in flit 1 behind a NULL flit
+  function automatic bit skip_frp_next();
+    return skip_frp_count > 0 && skip_frp_skip == 0;
   endfunction
 
   function automatic logic [255:0] next_word(output bit valid);
     logic [255:0] word = '0;
     int           sent = 0;
     valid = 0;
+
+    if (inject_words.size() > 0 && !inject_hold) begin
+      valid = 1;
+      return inject_words.pop_front();
+    end
 
     // retrain: a TRAIN word every train_interval cycles
     if (!up) begin
@@ -940,7 +1052,15 @@ module rru_far_end #(
         valid       = 1;
         word        = train_word(1, flag22, grant);
         train_timer = train_interval;
-        if (flag22) begin
+        last_train_time = $realtime;
+        if (flag22 && wrong_echo_pending) begin
+          flit_t f = make_train(1, 1, number, peer_number - 2'd1);
+          f = set_tail(f, '0, '0, '0, 8'(grant));
+          f[127:96] = single_crc(f);
+          word = {128'h0, f};
+          wrong_echo_pending = 0;
+          inject_hold = 0;
+        end else if (flag22) begin
           sent_flag22 = 1;
           sent_final  = 1;
           if (got_final)
@@ -1036,6 +1156,15 @@ module rru_far_end #(
       return word;
     end
 
+    // keep-alive on a quiet link
+    if (keep_alive && idle_words >= 32 && send_pointer == wr) begin
+      flit_t f = make_flow(CMD_PRET, 0, 0);
+      f[83:74] = 10'(wr);
+      keep_alives++;
+      valid = 1;
+      return {128'h0, finish(f, '0, 0)};
+    end
+
     // normal stream
     if (send_pointer == wr && $urandom_range(99) < gap_percent)
       return word;
@@ -1052,9 +1181,12 @@ module rru_far_end #(
       valid = 1;
       return {finish(tail, crc32_fold('0, head), 0), head};
     end
-    for (int i = 0; i < 2; i++)
-      word[128 * i +: 128] = normal_flit(sent, send_pointer != wr || $urandom_range(99) >= null_percent,
-                                         i == 1 || !pret_flit1);
+    for (int i = 0; i < 2; i++) begin
+      bit allow = send_pointer != wr || $urandom_range(99) >= null_percent;
+      if (skip_frp_next() && send_pointer == wr && (i == 0 || word[127:0] != '0))
+        allow = 0;
+      word[128 * i +: 128] = normal_flit(sent, allow, i == 1 || !pret_flit1);
+    end
     valid = word != '0;
     if (sent > 0) begin
       rx_flits += sent;
@@ -1073,6 +1205,7 @@ module rru_far_end #(
       logic [255:0] word;
       rx_cycles++;
       word = next_word(valid);
+      idle_words = valid ? 0 : idle_words + 1;
       rx_valid <= valid;
       rx_data  <= valid ? word : '0;
     end
