@@ -139,6 +139,8 @@ module rru_link_tb;
     void'($value$plusargs("tx_period_ns=%f", tx_period));
     void'($value$plusargs("rx_phase_ns=%f", rx_phase));
     void'($value$plusargs("tx_phase_ns=%f", tx_phase));
+    if (test == "retrain")
+      timeout_us = 150.0;
     void'($value$plusargs("timeout_us=%f", timeout_us));
     void'($urandom(seed));
     marker_bound_ns = rx_period + (3 + CHECK_CYCLES + 6) * core_period + (CROSSING_DEPTH + 4) * tx_period;
@@ -362,6 +364,7 @@ module rru_link_tb;
   // ==========================================================================
 
   flit_q_t rsp_frame;
+  longint  rsp_flits;
   int      markers_at_retrain;
   bit      was_up;
   bit      was_retrain;
@@ -462,6 +465,7 @@ module rru_link_tb;
 
       // responses
       if (!in_reset) begin
+        rsp_flits += rsp_valid[0] + rsp_valid[1];
         if (rsp_valid[0])
           receive_flit(rsp_data[127:0]);
         if (rsp_valid[1])
@@ -566,6 +570,14 @@ module rru_link_tb;
     if (rx_held_max > RX_HELD_WORDS || rx_counted_max > RX_COUNTED_WORDS)
       fail("rx FIFO model over the specification's bound");
   endtask
+
+  // TRAIN words on tx_data, kept while watch_trains is set
+  bit    watch_trains;
+  flit_t trains_seen [$];
+
+  always @(posedge tx_clk)
+    if (watch_trains && tx_valid === 1'b1 && tx_data[255:128] == '0 && good_flow(tx_data[127:0], CMD_TRAIN))
+      trains_seen.push_back(tx_data[127:0]);
 
   // tx port rules that need no far-end state
   int tx_reset_cycles;
@@ -1203,6 +1215,185 @@ module rru_link_tb;
     if (value != 16'(retrain_rises - 1))
       fail($sformatf("RETRAIN_COUNT %0d, %0d retrains seen after the one of the core reset", value,
                      retrain_rises - 1));
+
+    lost_far_state("quiet link");
+    lost_far_state_in_error();
+    retry_limit_zero();
+    wrong_echo_retrain();
+  endtask
+
+  // Time from a far-end TRAIN leaving to link_retrain: the pin register and
+  // the FIFO write (two rx cycles), the pointer synchronizers and a phase
+  // (3 core cycles), the checker's framing and decision stages and the
+  // retry control's input register (CHECK_CYCLES), and the output register
+  // of link_retrain (1 core cycle).
+  function automatic real train_to_retrain_ns();
+    return 2 * rx_period + (3 + CHECK_CYCLES + 1) * core_period;
+  endfunction
+
+  // A far end that lost its link state sends TRAINs with the number that
+  // the link recorded and flag 22 clear. That is a new retrain, never a late
+  // copy, so the link must retrain at once, and its TRAINs carry flag 22
+  // from the first one, as the TRAIN that started the retrain counts as
+  // received in it. An answer (flag 21 clear) would bring the far end up on
+  // the link's old state.
+  task automatic lost_far_state(string where);
+    realtime earlier = u_far.last_train_time;
+    realtime sent;
+    realtime bound;
+    int      rises = retrain_rises;
+    int      first = -1;
+    note($sformatf("far end loses its link state, %s", where));
+    trains_seen.delete();
+    watch_trains = 1;
+    u_far.lose_state();
+    `WAIT_FOR(u_far.last_train_time != earlier, 400, "far end TRAIN after its state was lost")
+    sent  = u_far.last_train_time;
+    bound = sent + train_to_retrain_ns() * 1ns;
+    `WAIT_FOR(retrain_rises > rises || $realtime > bound + 1ns, 200, "retrain or its bound")
+    if (retrain_rises == rises)
+      fail($sformatf("%s: no retrain within %0.2f ns of a TRAIN with the recorded number and flag 22 clear",
+                     where, train_to_retrain_ns()));
+    else if (link_up)
+      fail($sformatf("%s: link_up high in the retrain", where));
+    `WAIT_FOR(link_up && u_far.up || retrain_rises == rises && $realtime > sent + 2us, 4000,
+              "link up after the far end lost its state")
+    core_wait(100);
+    watch_trains = 0;
+    foreach (trains_seen[i]) begin
+      if (!trains_seen[i][FLAG_RETRY])
+        fail($sformatf("%s: TRAIN answer %032h to a TRAIN with flag 22 clear", where, trains_seen[i]));
+      else if (first < 0)
+        first = i;
+    end
+    if (first < 0)
+      fail($sformatf("%s: no TRAIN with flag 21 from the link", where));
+    else if (!trains_seen[first][FLAG_HEARD])
+      fail($sformatf("%s: first TRAIN of the retrain %032h has flag 22 clear", where, trains_seen[first]));
+    if (retrain_rises != rises + 1)
+      fail($sformatf("%s: %0d retrains of the link", where, retrain_rises - rises));
+    if (errors == 0) begin
+      traffic(20, MIX_RANDOM, 0);
+      quiesce();
+    end
+  endtask
+
+  // The same TRAIN while the receiver waits in the error state for a
+  // replay that the far end never sends. The retry limit is raised so
+  // that the repeated markers do not retrain first.
+  task automatic lost_far_state_in_error();
+    logic [15:0] status;
+    int          retries = u_far.retries_received;
+    note("far end holds back its replay, the receiver waits in the error state");
+    quiesce();
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h00FF);
+    u_far.ignore_retries = 1000;
+    for (int i = 0; i < 6; i++)
+      void'(push_request(CMD_RD, 1, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    u_far.corrupt_rx(1);
+    `WAIT_FOR(u_far.retries_received > retries, 4000, "retry request from the receiver in the error state")
+    read_reg(REG_LINK_STATUS, status);
+    if (!status[3] || !status[0])
+      fail($sformatf("LINK_STATUS %04h, expected up and the receiver in the error state", status));
+    lost_far_state("receiver in the error state");
+    u_far.ignore_retries = 0;
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+    quiesce();
+  endtask
+
+  // Retry limit zero: both ends send a TRAIN every 16 cycles and the round
+  // trip is longer, so the far end's second flag-22 TRAIN crosses the
+  // link's and is answered after link-up. That replay counts toward the
+  // limit but starts no retrain, and nothing else asks for a retry here, so
+  // the written retrain must be the only one and the link must stay up.
+  localparam real LIMIT_ZERO_WINDOW_US = 40.0;
+  localparam real LIMIT_ZERO_UP_US     = 35.0;
+
+  task automatic retry_limit_zero();
+    int      rises = retrain_rises;
+    int      answers = u_far.design_answers;
+    int      far_answers = u_far.train_answers;
+    realtime start;
+    realtime up_since;
+    real     longest = 0.0;
+    bit      was = 0;
+    note("retry limit 0 with crossing TRAINs");
+    quiesce();
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0100);
+    start         = $realtime;
+    generate_left = -1;
+    mix           = MIX_RANDOM;
+    full_size     = 0;
+    generate_on   = 1;
+    while ($realtime < start + LIMIT_ZERO_WINDOW_US * 1us) begin
+      @(posedge core_clk);
+      if (link_up && !was)
+        up_since = $realtime;
+      if (link_up && ($realtime - up_since) / 1us > longest)
+        longest = ($realtime - up_since) / 1us;
+      was = link_up;
+      if (errors > 0)
+        break;
+    end
+    generate_on = 0;
+    note($sformatf("retry limit 0: %0d retrains in %0.0f us, longest up %0.2f us, %0d TRAIN answers from the link, %0d from the far end",
+                   retrain_rises - rises, LIMIT_ZERO_WINDOW_US, longest, u_far.design_answers - answers,
+                   u_far.train_answers - far_answers));
+    if (retrain_rises - rises != 1)
+      fail($sformatf("retry limit 0: %0d retrains in %0.0f us, only the written one expected",
+                     retrain_rises - rises, LIMIT_ZERO_WINDOW_US));
+    if (longest < LIMIT_ZERO_UP_US)
+      fail($sformatf("retry limit 0: longest up %0.2f us in %0.0f us, expected at least %0.0f us", longest,
+                     LIMIT_ZERO_WINDOW_US, LIMIT_ZERO_UP_US));
+    if (u_far.design_answers == answers && u_far.train_answers == far_answers)
+      fail("retry limit 0: no TRAIN crossed, the case was not exercised");
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+    quiesce(40000);
+  endtask
+
+  // Two-flit response with a good CRC, seq and frp as if it were the
+  // index-th packet after a retrain
+  function automatic logic [255:0] stray_response(int index);
+    flit_q_t p;
+    p.push_back(make_header(CMD_RD_RS, 2, 11'(8'hE0 + index), 34'h1_0000_0000));
+    p.push_back('0);
+    p[0][127:64] = 64'hA5A5_0000_0000_0000 | 64'(index);
+    p[1][63:0]   = 64'h5A5A_0000_0000_0000 | 64'(index);
+    p[1] = set_tail(p[1], '0, 10'(2 * index + 2), 3'(index), 8'(RX_GRANT + 2 * index + 2));
+    seal(p);
+    return {p[1], p[0]};
+  endfunction
+
+  // The far end retrains with a new number, then sends a flag-22 TRAIN
+  // with the link's previous number as echo, followed by three responses
+  // as if it were up. Only its next TRAIN may end the retrain, so none of
+  // them may leave on rsp_* or change the returns.
+  task automatic wrong_echo_retrain();
+    int      rises = retrain_rises;
+    longint  flits;
+    note("far end TRAIN with flag 22 and a wrong echo, then responses");
+    quiesce();
+    u_far.inject_hold = 1;
+    for (int i = 0; i < 3; i++)
+      u_far.inject(stray_response(i));
+    u_far.wrong_echo_train();
+    u_far.start_retrain();
+    `WAIT_FOR(retrain_rises > rises, 2000, "retrain from the far end's new number")
+    flits = rsp_flits;
+    `WAIT_FOR(!u_far.wrong_echo_pending && u_far.inject_words.size() == 0, 2000, "wrong-echo TRAIN and responses sent")
+    `WAIT_FOR(link_up, 2000, "link up after the far end's next TRAIN")
+    if (rsp_flits != flits)
+      fail($sformatf("%0d flits left on rsp_* before the retrain ended", rsp_flits - flits));
+    wait_up();
+    traffic(20, MIX_RANDOM, 0);
+    quiesce();
+    if (u_far.tokens != RX_GRANT)
+      fail($sformatf("far end holds %0d tokens on an idle link after the retrain, grant is %0d", u_far.tokens,
+                     RX_GRANT));
+    if (u_far.inject_hold)
+      fail("wrong-echo TRAIN not sent");
   endtask
 
   task automatic test_tokens();
@@ -1718,7 +1909,8 @@ module rru_link_tb;
       if (text != "")
         fail(text);
     end
-    u_far.log_sent = 1;
+    u_far.log_sent   = 1;
+    u_far.keep_alive = 1;
     reset_all();
     wait_up();
 
