@@ -902,6 +902,55 @@ module rru_link_tb;
     read_reg(REG_RETRY_COUNT, value);
     if (value != 16'(u_far.markers))
       fail($sformatf("RETRY_COUNT %0d, replay markers seen %0d", value, u_far.markers));
+
+    late_start(0);
+    late_start(1);
+    late_start(3);
+  endtask
+
+  // After a retrain the far end sends single-flit responses, then a packet
+  // with the expected seq that starts one slot after the last accepted frp,
+  // behind a NULL flit. That is a sequence error: a retry request, a count
+  // in CRC_ERRORS, and the packet taken only from the far end's replay.
+  task automatic late_start(int singles);
+    logic [15:0] crc_before;
+    logic [15:0] crc_after;
+    int          rises = retrain_rises;
+    int          retries = u_far.retries_received;
+    int          answered;
+    int          replays;
+    realtime     sent;
+    note($sformatf("packet one slot late behind a NULL flit after %0d single-flit packets", singles));
+    quiesce();
+    ring_retrain();
+    `WAIT_FOR(retrain_rises > rises, 2000, "retrain before a late packet start")
+    if (retrains_expected >= 0)
+      retrains_expected++;
+    wait_up();
+    read_reg(REG_CRC_ERRORS, crc_before);
+    answered = responses_checked;
+    u_far.skip_frp_rx(1, singles);
+    for (int i = 0; i < singles; i++)
+      void'(push_request(CMD_WR, 1, block_address()));
+    void'(push_request(CMD_RD, 1 + singles * 2, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    `WAIT_FOR(u_far.skip_frp_count == 0, 2000, "late packet started")
+    replays = u_far.replays_sent;
+    sent    = $realtime;
+    `WAIT_FOR(u_far.retries_received > retries || $realtime > sent + 1us, 2000, "retry request or its bound")
+    if (u_far.retries_received == retries)
+      fail($sformatf("%0d single-flit packets, then a packet one slot late: no retry request within 1 us", singles));
+    if (responses_checked > answered + singles)
+      fail($sformatf("%0d single-flit packets, then a packet one slot late: delivered before any replay", singles));
+    `WAIT_FOR(responses_checked >= answered + singles + 1, 2000, "late packet delivered from the replay")
+    if (u_far.replays_sent == replays)
+      fail($sformatf("%0d single-flit packets, then a packet one slot late: delivered without a replay", singles));
+    quiesce();
+    read_reg(REG_CRC_ERRORS, crc_after);
+    if (crc_after != crc_before + 16'd1)
+      fail($sformatf("%0d single-flit packets, then a packet one slot late: CRC_ERRORS moved from %0d to %0d",
+                     singles, crc_before, crc_after));
   endtask
 
   // Exactly 512 flits: 55 nine-flit writes, one eight-flit write, then a
