@@ -228,6 +228,7 @@ module rru_link_tb;
   bit      word_forms;
   int      pause_percent;
   int      form;
+  int      open_stall;
 
   function automatic int free_tag();
     int start = $urandom_range(255);
@@ -297,6 +298,10 @@ module rru_link_tb;
     if (pending.size() == 0)
       return;
     last = position + 1 == pending[0].size();
+    if (position > 0 && open_stall > 0) begin
+      open_stall--;
+      return;
+    end
     if (word_forms) begin
       if (position > 0 && form < pause_percent)
         return;
@@ -578,6 +583,22 @@ module rru_link_tb;
   always @(posedge tx_clk)
     if (watch_trains && tx_valid === 1'b1 && tx_data[255:128] == '0 && good_flow(tx_data[127:0], CMD_TRAIN))
       trains_seen.push_back(tx_data[127:0]);
+
+  // PRET words on tx_data
+  longint  tx_prets;
+  realtime tx_pret_time;
+  real     pret_gap_min = 1.0e9;
+  real     pret_gap_max;
+
+  always @(posedge tx_clk)
+    if (tx_valid === 1'b1 && tx_data[255:128] == '0 && good_flow(tx_data[127:0], CMD_PRET)) begin
+      if (tx_prets > 0 && ($realtime - tx_pret_time) < pret_gap_min)
+        pret_gap_min = $realtime - tx_pret_time;
+      if (tx_prets > 0 && ($realtime - tx_pret_time) > pret_gap_max)
+        pret_gap_max = $realtime - tx_pret_time;
+      tx_prets++;
+      tx_pret_time = $realtime;
+    end
 
   // tx port rules that need no far-end state
   int tx_reset_cycles;
@@ -1012,7 +1033,115 @@ module rru_link_tb;
     quiesce();
   endtask
 
+  // A length hit on the line to read 9 makes the receiver wait for flits
+  // that a quiet sender never sends. The keep-alive PRETs of the sender
+  // complete the claimed length, so the CRC fails and the packet is
+  // replayed and delivered with nothing more from the top.
+  localparam real HIT_BOUND_US = 2.0;
+
+  task automatic length_hit_toward_link(int lines);
+    logic [15:0] crc_before;
+    logic [15:0] crc_after;
+    int          retries = u_far.retries_received;
+    int          answered;
+    realtime     sent;
+    note($sformatf("response of %0d flits with its length hit to 9, then a quiet link", lines + 1));
+    quiesce();
+    read_reg(REG_CRC_ERRORS, crc_before);
+    answered = responses_checked;
+    u_far.hit_lng_rx(1);
+    void'(push_request(CMD_RD, lines, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    `WAIT_FOR(u_far.hit_rx_count == 0, 2000, "response with a hit length sent")
+    sent = $realtime;
+    `WAIT_FOR(responses_checked > answered || $realtime > sent + HIT_BOUND_US * 1us, 4000,
+              "response delivered or its bound")
+    if (responses_checked == answered)
+      fail($sformatf("response of %0d flits, length hit to 9: not delivered within %0.1f us", lines + 1,
+                     HIT_BOUND_US));
+    if (u_far.retries_received == retries)
+      fail($sformatf("response of %0d flits, length hit to 9: no retry request", lines + 1));
+    quiesce();
+    read_reg(REG_CRC_ERRORS, crc_after);
+    if (crc_after != crc_before + 16'd1)
+      fail($sformatf("response of %0d flits, length hit to 9: CRC_ERRORS moved from %0d to %0d", lines + 1,
+                     crc_before, crc_after));
+  endtask
+
+  task automatic length_hit_toward_far_end(int lines);
+    int      found = u_far.link_errors;
+    int      markers = u_far.markers;
+    int      answered;
+    realtime sent;
+    note($sformatf("write of %0d flits read as nine flits by the far end, then a quiet link", lines + 1));
+    quiesce();
+    answered = responses_checked;
+    u_far.hit_lng_tx(1);
+    void'(push_request(CMD_WR, lines, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    `WAIT_FOR(pending.size() == 0, 2000, "write taken")
+    sent = $realtime;
+    `WAIT_FOR(responses_checked > answered || $realtime > sent + HIT_BOUND_US * 1us, 4000,
+              "write response delivered or its bound")
+    if (u_far.hit_tx_count != 0)
+      fail("no write reached the far end for its length hit");
+    else if (responses_checked == answered)
+      fail($sformatf("write of %0d flits, length hit to 9 toward the far end: no response within %0.1f us",
+                     lines + 1, HIT_BOUND_US));
+    if (u_far.link_errors == found)
+      fail($sformatf("write of %0d flits, length hit to 9: the far end found no error", lines + 1));
+    if (u_far.markers == markers)
+      fail($sformatf("write of %0d flits, length hit to 9: no replay from the link", lines + 1));
+    quiesce();
+  endtask
+
+  // Keep-alive PRETs on a quiet link leave at least 32 idle core cycles
+  // after the previous FIFO write, and at most the transmit stages ahead of
+  // the FIFO later. The tx side's synchronizers and output register move
+  // each by up to two tx cycles.
+  localparam int KEEP_ALIVE_CYCLES = 32;
+
+  task automatic keep_alive_spacing();
+    longint prets;
+    real    low = (KEEP_ALIVE_CYCLES + 1) * core_period - 2 * tx_period;
+    real    high = (KEEP_ALIVE_CYCLES + 1 + REPLAY_STAGES) * core_period + 2 * tx_period;
+    int     errors_seen = u_far.link_errors;
+    note("keep-alive PRETs on a quiet link");
+    quiesce();
+    core_wait(100);
+    prets        = tx_prets;
+    pret_gap_min = 1.0e9;
+    pret_gap_max = 0.0;
+    core_wait(1000);
+    note($sformatf("%0d keep-alive PRETs in 1000 cycles, %0.2f to %0.2f ns apart", tx_prets - prets, pret_gap_min,
+                   pret_gap_max));
+    if (tx_prets - prets < 1000 / (KEEP_ALIVE_CYCLES + 1 + REPLAY_STAGES + 3))
+      fail($sformatf("%0d keep-alive PRETs in 1000 idle cycles", tx_prets - prets));
+    else if (pret_gap_min < low || pret_gap_max > high)
+      fail($sformatf("keep-alive PRETs %0.2f to %0.2f ns apart, expected %0.2f to %0.2f ns", pret_gap_min,
+                     pret_gap_max, low, high));
+
+    note("nine-flit write held open for 200 cycles after its header");
+    open_stall = 200;
+    void'(push_request(CMD_WR, 8, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    quiesce();
+    if (open_stall != 0)
+      fail("write was not held open");
+    if (u_far.link_errors != errors_seen)
+      fail("far end found an error in a write held open after its header");
+  endtask
+
   task automatic test_full();
+    for (int lines = 1; lines <= 7; lines++)
+      length_hit_toward_link(lines);
+    for (int lines = 1; lines <= 7; lines += 3)
+      length_hit_toward_far_end(lines);
+    keep_alive_spacing();
+
     full_buffer_replay();
 
     // replay with the tx FIFO full and a nine-flit packet in flight
