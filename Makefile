@@ -22,7 +22,7 @@ all: ci
 # --------------------------------------------------------------------------
 # The top's bench and mutants take most of the time, so the partition's
 # bench and both flows run beside it (.ci/run calls make -j4).
-ci: bench flow-ci early
+ci: bench flow-ci early depth-check
 
 .PHONY: bench-rru_link bench-rru_top
 bench: bench-rru_link bench-rru_top

@@ -379,3 +379,10 @@ selftest-power: | $(SELFTEST_DIR)
 	echo '[power]' > $(SELFTEST_DIR)/power_empty.toml
 	! python3 $(CHECKS_ROOT)/scripts/power_sources.py --check $(SELFTEST_DIR)/power_empty.toml $(CHECKS_ROOT)/signoff/rru_top.toml
 	@echo "selftest: power_sources fails a moved bump point and a list without points"
+
+# --------------------------------------------------------------------------
+# Crossing depths at elaboration
+# --------------------------------------------------------------------------
+.PHONY: depth-check
+depth-check:
+	DEPTH_WORK=$(CHECK_OUT)/depth bash $(CHECKS_ROOT)/scripts/check_depth.sh
