@@ -139,6 +139,8 @@ module rru_link_tb;
     void'($value$plusargs("tx_period_ns=%f", tx_period));
     void'($value$plusargs("rx_phase_ns=%f", rx_phase));
     void'($value$plusargs("tx_phase_ns=%f", tx_phase));
+    if (test == "retrain")
+      timeout_us = 150.0;
     void'($value$plusargs("timeout_us=%f", timeout_us));
     void'($urandom(seed));
     marker_bound_ns = rx_period + (3 + CHECK_CYCLES + 6) * core_period + (CROSSING_DEPTH + 4) * tx_period;
@@ -226,6 +228,7 @@ module rru_link_tb;
   bit      word_forms;
   int      pause_percent;
   int      form;
+  int      open_stall;
 
   function automatic int free_tag();
     int start = $urandom_range(255);
@@ -295,6 +298,10 @@ module rru_link_tb;
     if (pending.size() == 0)
       return;
     last = position + 1 == pending[0].size();
+    if (position > 0 && open_stall > 0) begin
+      open_stall--;
+      return;
+    end
     if (word_forms) begin
       if (position > 0 && form < pause_percent)
         return;
@@ -362,6 +369,7 @@ module rru_link_tb;
   // ==========================================================================
 
   flit_q_t rsp_frame;
+  longint  rsp_flits;
   int      markers_at_retrain;
   bit      was_up;
   bit      was_retrain;
@@ -462,6 +470,7 @@ module rru_link_tb;
 
       // responses
       if (!in_reset) begin
+        rsp_flits += rsp_valid[0] + rsp_valid[1];
         if (rsp_valid[0])
           receive_flit(rsp_data[127:0]);
         if (rsp_valid[1])
@@ -566,6 +575,30 @@ module rru_link_tb;
     if (rx_held_max > RX_HELD_WORDS || rx_counted_max > RX_COUNTED_WORDS)
       fail("rx FIFO model over the specification's bound");
   endtask
+
+  // TRAIN words on tx_data, kept while watch_trains is set
+  bit    watch_trains;
+  flit_t trains_seen [$];
+
+  always @(posedge tx_clk)
+    if (watch_trains && tx_valid === 1'b1 && tx_data[255:128] == '0 && good_flow(tx_data[127:0], CMD_TRAIN))
+      trains_seen.push_back(tx_data[127:0]);
+
+  // PRET words on tx_data
+  longint  tx_prets;
+  realtime tx_pret_time;
+  real     pret_gap_min = 1.0e9;
+  real     pret_gap_max;
+
+  always @(posedge tx_clk)
+    if (tx_valid === 1'b1 && tx_data[255:128] == '0 && good_flow(tx_data[127:0], CMD_PRET)) begin
+      if (tx_prets > 0 && ($realtime - tx_pret_time) < pret_gap_min)
+        pret_gap_min = $realtime - tx_pret_time;
+      if (tx_prets > 0 && ($realtime - tx_pret_time) > pret_gap_max)
+        pret_gap_max = $realtime - tx_pret_time;
+      tx_prets++;
+      tx_pret_time = $realtime;
+    end
 
   // tx port rules that need no far-end state
   int tx_reset_cycles;
@@ -890,6 +923,55 @@ module rru_link_tb;
     read_reg(REG_RETRY_COUNT, value);
     if (value != 16'(u_far.markers))
       fail($sformatf("RETRY_COUNT %0d, replay markers seen %0d", value, u_far.markers));
+
+    late_start(0);
+    late_start(1);
+    late_start(3);
+  endtask
+
+  // After a retrain the far end sends single-flit responses, then a packet
+  // with the expected seq that starts one slot after the last accepted frp,
+  // behind a NULL flit. That is a sequence error: a retry request, a count
+  // in CRC_ERRORS, and the packet taken only from the far end's replay.
+  task automatic late_start(int singles);
+    logic [15:0] crc_before;
+    logic [15:0] crc_after;
+    int          rises = retrain_rises;
+    int          retries = u_far.retries_received;
+    int          answered;
+    int          replays;
+    realtime     sent;
+    note($sformatf("packet one slot late behind a NULL flit after %0d single-flit packets", singles));
+    quiesce();
+    ring_retrain();
+    `WAIT_FOR(retrain_rises > rises, 2000, "retrain before a late packet start")
+    if (retrains_expected >= 0)
+      retrains_expected++;
+    wait_up();
+    read_reg(REG_CRC_ERRORS, crc_before);
+    answered = responses_checked;
+    u_far.skip_frp_rx(1, singles);
+    for (int i = 0; i < singles; i++)
+      void'(push_request(CMD_WR, 1, block_address()));
+    void'(push_request(CMD_RD, 1 + singles * 2, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    `WAIT_FOR(u_far.skip_frp_count == 0, 2000, "late packet started")
+    replays = u_far.replays_sent;
+    sent    = $realtime;
+    `WAIT_FOR(u_far.retries_received > retries || $realtime > sent + 1us, 2000, "retry request or its bound")
+    if (u_far.retries_received == retries)
+      fail($sformatf("%0d single-flit packets, then a packet one slot late: no retry request within 1 us", singles));
+    if (responses_checked > answered + singles)
+      fail($sformatf("%0d single-flit packets, then a packet one slot late: delivered before any replay", singles));
+    `WAIT_FOR(responses_checked >= answered + singles + 1, 2000, "late packet delivered from the replay")
+    if (u_far.replays_sent == replays)
+      fail($sformatf("%0d single-flit packets, then a packet one slot late: delivered without a replay", singles));
+    quiesce();
+    read_reg(REG_CRC_ERRORS, crc_after);
+    if (crc_after != crc_before + 16'd1)
+      fail($sformatf("%0d single-flit packets, then a packet one slot late: CRC_ERRORS moved from %0d to %0d",
+                     singles, crc_before, crc_after));
   endtask
 
   // Exactly 512 flits: 55 nine-flit writes, one eight-flit write, then a
@@ -951,7 +1033,115 @@ module rru_link_tb;
     quiesce();
   endtask
 
+  // A length hit on the line to read 9 makes the receiver wait for flits
+  // that a quiet sender never sends. The keep-alive PRETs of the sender
+  // complete the claimed length, so the CRC fails and the packet is
+  // replayed and delivered with nothing more from the top.
+  localparam real HIT_BOUND_US = 2.0;
+
+  task automatic length_hit_toward_link(int lines);
+    logic [15:0] crc_before;
+    logic [15:0] crc_after;
+    int          retries = u_far.retries_received;
+    int          answered;
+    realtime     sent;
+    note($sformatf("response of %0d flits with its length hit to 9, then a quiet link", lines + 1));
+    quiesce();
+    read_reg(REG_CRC_ERRORS, crc_before);
+    answered = responses_checked;
+    u_far.hit_lng_rx(1);
+    void'(push_request(CMD_RD, lines, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    `WAIT_FOR(u_far.hit_rx_count == 0, 2000, "response with a hit length sent")
+    sent = $realtime;
+    `WAIT_FOR(responses_checked > answered || $realtime > sent + HIT_BOUND_US * 1us, 4000,
+              "response delivered or its bound")
+    if (responses_checked == answered)
+      fail($sformatf("response of %0d flits, length hit to 9: not delivered within %0.1f us", lines + 1,
+                     HIT_BOUND_US));
+    if (u_far.retries_received == retries)
+      fail($sformatf("response of %0d flits, length hit to 9: no retry request", lines + 1));
+    quiesce();
+    read_reg(REG_CRC_ERRORS, crc_after);
+    if (crc_after != crc_before + 16'd1)
+      fail($sformatf("response of %0d flits, length hit to 9: CRC_ERRORS moved from %0d to %0d", lines + 1,
+                     crc_before, crc_after));
+  endtask
+
+  task automatic length_hit_toward_far_end(int lines);
+    int      found = u_far.link_errors;
+    int      markers = u_far.markers;
+    int      answered;
+    realtime sent;
+    note($sformatf("write of %0d flits read as nine flits by the far end, then a quiet link", lines + 1));
+    quiesce();
+    answered = responses_checked;
+    u_far.hit_lng_tx(1);
+    void'(push_request(CMD_WR, lines, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    `WAIT_FOR(pending.size() == 0, 2000, "write taken")
+    sent = $realtime;
+    `WAIT_FOR(responses_checked > answered || $realtime > sent + HIT_BOUND_US * 1us, 4000,
+              "write response delivered or its bound")
+    if (u_far.hit_tx_count != 0)
+      fail("no write reached the far end for its length hit");
+    else if (responses_checked == answered)
+      fail($sformatf("write of %0d flits, length hit to 9 toward the far end: no response within %0.1f us",
+                     lines + 1, HIT_BOUND_US));
+    if (u_far.link_errors == found)
+      fail($sformatf("write of %0d flits, length hit to 9: the far end found no error", lines + 1));
+    if (u_far.markers == markers)
+      fail($sformatf("write of %0d flits, length hit to 9: no replay from the link", lines + 1));
+    quiesce();
+  endtask
+
+  // Keep-alive PRETs on a quiet link leave at least 32 idle core cycles
+  // after the previous FIFO write, and at most the transmit stages ahead of
+  // the FIFO later. The tx side's synchronizers and output register move
+  // each by up to two tx cycles.
+  localparam int KEEP_ALIVE_CYCLES = 32;
+
+  task automatic keep_alive_spacing();
+    longint prets;
+    real    low = (KEEP_ALIVE_CYCLES + 1) * core_period - 2 * tx_period;
+    real    high = (KEEP_ALIVE_CYCLES + 1 + REPLAY_STAGES) * core_period + 2 * tx_period;
+    int     errors_seen = u_far.link_errors;
+    note("keep-alive PRETs on a quiet link");
+    quiesce();
+    core_wait(100);
+    prets        = tx_prets;
+    pret_gap_min = 1.0e9;
+    pret_gap_max = 0.0;
+    core_wait(1000);
+    note($sformatf("%0d keep-alive PRETs in 1000 cycles, %0.2f to %0.2f ns apart", tx_prets - prets, pret_gap_min,
+                   pret_gap_max));
+    if (tx_prets - prets < 1000 / (KEEP_ALIVE_CYCLES + 1 + REPLAY_STAGES + 3))
+      fail($sformatf("%0d keep-alive PRETs in 1000 idle cycles", tx_prets - prets));
+    else if (pret_gap_min < low || pret_gap_max > high)
+      fail($sformatf("keep-alive PRETs %0.2f to %0.2f ns apart, expected %0.2f to %0.2f ns", pret_gap_min,
+                     pret_gap_max, low, high));
+
+    note("nine-flit write held open for 200 cycles after its header");
+    open_stall = 200;
+    void'(push_request(CMD_WR, 8, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    quiesce();
+    if (open_stall != 0)
+      fail("write was not held open");
+    if (u_far.link_errors != errors_seen)
+      fail("far end found an error in a write held open after its header");
+  endtask
+
   task automatic test_full();
+    for (int lines = 1; lines <= 7; lines++)
+      length_hit_toward_link(lines);
+    for (int lines = 1; lines <= 7; lines += 3)
+      length_hit_toward_far_end(lines);
+    keep_alive_spacing();
+
     full_buffer_replay();
 
     // replay with the tx FIFO full and a nine-flit packet in flight
@@ -1203,6 +1393,185 @@ module rru_link_tb;
     if (value != 16'(retrain_rises - 1))
       fail($sformatf("RETRAIN_COUNT %0d, %0d retrains seen after the one of the core reset", value,
                      retrain_rises - 1));
+
+    lost_far_state("quiet link");
+    lost_far_state_in_error();
+    retry_limit_zero();
+    wrong_echo_retrain();
+  endtask
+
+  // Time from a far-end TRAIN leaving to link_retrain: the pin register and
+  // the FIFO write (two rx cycles), the pointer synchronizers and a phase
+  // (3 core cycles), the checker's framing and decision stages and the
+  // retry control's input register (CHECK_CYCLES), and the output register
+  // of link_retrain (1 core cycle).
+  function automatic real train_to_retrain_ns();
+    return 2 * rx_period + (3 + CHECK_CYCLES + 1) * core_period;
+  endfunction
+
+  // A far end that lost its link state sends TRAINs with the number that
+  // the link recorded and flag 22 clear. That is a new retrain, never a late
+  // copy, so the link must retrain at once, and its TRAINs carry flag 22
+  // from the first one, as the TRAIN that started the retrain counts as
+  // received in it. An answer (flag 21 clear) would bring the far end up on
+  // the link's old state.
+  task automatic lost_far_state(string where);
+    realtime earlier = u_far.last_train_time;
+    realtime sent;
+    realtime bound;
+    int      rises = retrain_rises;
+    int      first = -1;
+    note($sformatf("far end loses its link state, %s", where));
+    trains_seen.delete();
+    watch_trains = 1;
+    u_far.lose_state();
+    `WAIT_FOR(u_far.last_train_time != earlier, 400, "far end TRAIN after its state was lost")
+    sent  = u_far.last_train_time;
+    bound = sent + train_to_retrain_ns() * 1ns;
+    `WAIT_FOR(retrain_rises > rises || $realtime > bound + 1ns, 200, "retrain or its bound")
+    if (retrain_rises == rises)
+      fail($sformatf("%s: no retrain within %0.2f ns of a TRAIN with the recorded number and flag 22 clear",
+                     where, train_to_retrain_ns()));
+    else if (link_up)
+      fail($sformatf("%s: link_up high in the retrain", where));
+    `WAIT_FOR(link_up && u_far.up || retrain_rises == rises && $realtime > sent + 2us, 4000,
+              "link up after the far end lost its state")
+    core_wait(100);
+    watch_trains = 0;
+    foreach (trains_seen[i]) begin
+      if (!trains_seen[i][FLAG_RETRY])
+        fail($sformatf("%s: TRAIN answer %032h to a TRAIN with flag 22 clear", where, trains_seen[i]));
+      else if (first < 0)
+        first = i;
+    end
+    if (first < 0)
+      fail($sformatf("%s: no TRAIN with flag 21 from the link", where));
+    else if (!trains_seen[first][FLAG_HEARD])
+      fail($sformatf("%s: first TRAIN of the retrain %032h has flag 22 clear", where, trains_seen[first]));
+    if (retrain_rises != rises + 1)
+      fail($sformatf("%s: %0d retrains of the link", where, retrain_rises - rises));
+    if (errors == 0) begin
+      traffic(20, MIX_RANDOM, 0);
+      quiesce();
+    end
+  endtask
+
+  // The same TRAIN while the receiver waits in the error state for a
+  // replay that the far end never sends. The retry limit is raised so
+  // that the repeated markers do not retrain first.
+  task automatic lost_far_state_in_error();
+    logic [15:0] status;
+    int          retries = u_far.retries_received;
+    note("far end holds back its replay, the receiver waits in the error state");
+    quiesce();
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h00FF);
+    u_far.ignore_retries = 1000;
+    for (int i = 0; i < 6; i++)
+      void'(push_request(CMD_RD, 1, block_address()));
+    generate_on   = 1;
+    generate_left = 0;
+    u_far.corrupt_rx(1);
+    `WAIT_FOR(u_far.retries_received > retries, 4000, "retry request from the receiver in the error state")
+    read_reg(REG_LINK_STATUS, status);
+    if (!status[3] || !status[0])
+      fail($sformatf("LINK_STATUS %04h, expected up and the receiver in the error state", status));
+    lost_far_state("receiver in the error state");
+    u_far.ignore_retries = 0;
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+    quiesce();
+  endtask
+
+  // Retry limit zero: both ends send a TRAIN every 16 cycles and the round
+  // trip is longer, so the far end's second flag-22 TRAIN crosses the
+  // link's and is answered after link-up. That replay counts toward the
+  // limit but starts no retrain, and nothing else asks for a retry here, so
+  // the written retrain must be the only one and the link must stay up.
+  localparam real LIMIT_ZERO_WINDOW_US = 40.0;
+  localparam real LIMIT_ZERO_UP_US     = 35.0;
+
+  task automatic retry_limit_zero();
+    int      rises = retrain_rises;
+    int      answers = u_far.design_answers;
+    int      far_answers = u_far.train_answers;
+    realtime start;
+    realtime up_since;
+    real     longest = 0.0;
+    bit      was = 0;
+    note("retry limit 0 with crossing TRAINs");
+    quiesce();
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0100);
+    start         = $realtime;
+    generate_left = -1;
+    mix           = MIX_RANDOM;
+    full_size     = 0;
+    generate_on   = 1;
+    while ($realtime < start + LIMIT_ZERO_WINDOW_US * 1us) begin
+      @(posedge core_clk);
+      if (link_up && !was)
+        up_since = $realtime;
+      if (link_up && ($realtime - up_since) / 1us > longest)
+        longest = ($realtime - up_since) / 1us;
+      was = link_up;
+      if (errors > 0)
+        break;
+    end
+    generate_on = 0;
+    note($sformatf("retry limit 0: %0d retrains in %0.0f us, longest up %0.2f us, %0d TRAIN answers from the link, %0d from the far end",
+                   retrain_rises - rises, LIMIT_ZERO_WINDOW_US, longest, u_far.design_answers - answers,
+                   u_far.train_answers - far_answers));
+    if (retrain_rises - rises != 1)
+      fail($sformatf("retry limit 0: %0d retrains in %0.0f us, only the written one expected",
+                     retrain_rises - rises, LIMIT_ZERO_WINDOW_US));
+    if (longest < LIMIT_ZERO_UP_US)
+      fail($sformatf("retry limit 0: longest up %0.2f us in %0.0f us, expected at least %0.0f us", longest,
+                     LIMIT_ZERO_WINDOW_US, LIMIT_ZERO_UP_US));
+    if (u_far.design_answers == answers && u_far.train_answers == far_answers)
+      fail("retry limit 0: no TRAIN crossed, the case was not exercised");
+    u_ring.write(LINK_HOP, REG_LINK_CTRL, 16'h0008);
+    quiesce(40000);
+  endtask
+
+  // Two-flit response with a good CRC, seq and frp as if it were the
+  // index-th packet after a retrain
+  function automatic logic [255:0] stray_response(int index);
+    flit_q_t p;
+    p.push_back(make_header(CMD_RD_RS, 2, 11'(8'hE0 + index), 34'h1_0000_0000));
+    p.push_back('0);
+    p[0][127:64] = 64'hA5A5_0000_0000_0000 | 64'(index);
+    p[1][63:0]   = 64'h5A5A_0000_0000_0000 | 64'(index);
+    p[1] = set_tail(p[1], '0, 10'(2 * index + 2), 3'(index), 8'(RX_GRANT + 2 * index + 2));
+    seal(p);
+    return {p[1], p[0]};
+  endfunction
+
+  // The far end retrains with a new number, then sends a flag-22 TRAIN
+  // with the link's previous number as echo, followed by three responses
+  // as if it were up. Only its next TRAIN may end the retrain, so none of
+  // them may leave on rsp_* or change the returns.
+  task automatic wrong_echo_retrain();
+    int      rises = retrain_rises;
+    longint  flits;
+    note("far end TRAIN with flag 22 and a wrong echo, then responses");
+    quiesce();
+    u_far.inject_hold = 1;
+    for (int i = 0; i < 3; i++)
+      u_far.inject(stray_response(i));
+    u_far.wrong_echo_train();
+    u_far.start_retrain();
+    `WAIT_FOR(retrain_rises > rises, 2000, "retrain from the far end's new number")
+    flits = rsp_flits;
+    `WAIT_FOR(!u_far.wrong_echo_pending && u_far.inject_words.size() == 0, 2000, "wrong-echo TRAIN and responses sent")
+    `WAIT_FOR(link_up, 2000, "link up after the far end's next TRAIN")
+    if (rsp_flits != flits)
+      fail($sformatf("%0d flits left on rsp_* before the retrain ended", rsp_flits - flits));
+    wait_up();
+    traffic(20, MIX_RANDOM, 0);
+    quiesce();
+    if (u_far.tokens != RX_GRANT)
+      fail($sformatf("far end holds %0d tokens on an idle link after the retrain, grant is %0d", u_far.tokens,
+                     RX_GRANT));
+    if (u_far.inject_hold)
+      fail("wrong-echo TRAIN not sent");
   endtask
 
   task automatic test_tokens();
@@ -1718,7 +2087,8 @@ module rru_link_tb;
       if (text != "")
         fail(text);
     end
-    u_far.log_sent = 1;
+    u_far.log_sent   = 1;
+    u_far.keep_alive = 1;
     reset_all();
     wait_up();
 
