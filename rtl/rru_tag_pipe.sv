@@ -443,10 +443,12 @@ module rru_tag_pipe
                 step <= STEP_READ;
               end
             endcase
+            // The mark of the last tag sets reissue_due only at this edge
             if (walk_next) begin
               index <= index + 8'd1;
               if (index == 8'hFF)
-                phase <= (phase == PHASE_WALK && reissue_due) ? PHASE_RELEASE : PHASE_OPEN;
+                phase <= (phase == PHASE_WALK && (reissue_due || step == STEP_MARK))
+                         ? PHASE_RELEASE : PHASE_OPEN;
             end
           end
         end
