@@ -21,6 +21,7 @@ module rru_order_window #(
   input  logic [PORTS-1:0]       link_up,
   input  logic [PORTS-1:0]       link_retrain,
   input  logic [PORTS-1:0][9:0]  link_ack_ptr,
+  input  logic [PORTS-1:0][9:0]  link_wr_ptr,
 
   output logic [PORTS-1:0]       error_valid,
   input  logic [PORTS-1:0]       error_ready,
@@ -260,17 +261,33 @@ module rru_order_window #(
   // Retire and error scan, one entry a cycle
   // ------------------------------------------------------------------------
   // The slot is set at allocation, when the write may still wait behind a
-  // full retry buffer, so it can lie up to about 530 flits ahead of ack.
-  // An entry therefore retires when ack is at most 255 past its slot, which
-  // the scan sees within 32 cycles.
+  // full retry buffer, so it can lie ahead of ack by up to 512 flits plus
+  // its lead over wr. A slot counts as ahead while it lies after ack and
+  // at most SLOT_LEAD past wr, and any other slot has been passed, however
+  // far ack moved in one step.
+  // A slot leads the wr seen here by 26 flits at most: 4 that the partition
+  // has taken but not yet written, 7 ahead of the header in the ingress and
+  // a length field of up to 15.
+  localparam logic [9:0] SLOT_LEAD = 10'd26;
+
+  logic [PORTS-1:0][9:0] ahead_end;
+  logic [PORTS-1:0]      ahead_wraps;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      ahead_end[p]   = link_wr_ptr[p] + SLOT_LEAD;
+      ahead_wraps[p] = ahead_end[p] < link_ack_ptr[p];
+    end
+  end
+
   logic [INDEX_W-1:0] scan;
   logic               scan_written;
   entry_state_t       scan_state;
   logic [2:0]         scan_link;
   logic [9:0]         scan_slot;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]         scan_distance;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic               scan_after_ack;
+  logic               scan_within_end;
+  logic               scan_ahead;
   logic               scan_retire;
   logic               scan_report;
 
@@ -283,9 +300,12 @@ module rru_order_window #(
   assign scan_state    = scan_written ? ENTRY_LIVE : state[scan];
   assign scan_link     = scan_written ? write_link : link[scan];
   assign scan_slot     = scan_written ? write_slot : slot[scan];
-  assign scan_distance = link_ack_ptr[scan_link] - scan_slot;
-  assign scan_retire   = scan_state == ENTRY_LIVE && link_up[scan_link]
-                         && !link_retrain[scan_link] && scan_distance[9:8] == 2'b00;
+  assign scan_after_ack  = scan_slot > link_ack_ptr[scan_link];
+  assign scan_within_end = scan_slot <= ahead_end[scan_link];
+  assign scan_ahead      = ahead_wraps[scan_link] ? (scan_after_ack | scan_within_end)
+                                                  : (scan_after_ack & scan_within_end);
+  assign scan_retire     = scan_state == ENTRY_LIVE && link_up[scan_link]
+                           && !link_retrain[scan_link] && !scan_ahead;
   assign scan_report   = scan_state == ENTRY_ERROR && !error_busy && link_up[scan_link]
                          && !link_retrain[scan_link];
 

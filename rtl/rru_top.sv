@@ -276,6 +276,7 @@ module rru_top (
   logic [PORTS-1:0]       link_up_q;
   logic [PORTS-1:0]       link_retrain_q;
   logic [PORTS-1:0][9:0]  link_ack_ptr_q;
+  logic [PORTS-1:0][9:0]  link_wr_ptr_q;
 
   rru_order_window u_window (
     .clk           (core_clk),
@@ -291,6 +292,7 @@ module rru_top (
     .link_up       (link_up_q),
     .link_retrain  (link_retrain_q),
     .link_ack_ptr  (link_ack_ptr_q),
+    .link_wr_ptr   (link_wr_ptr_q),
     .error_valid   (window_error_valid),
     .error_ready   (window_error_ready),
     .error_tag     (window_error_tag),
@@ -310,9 +312,7 @@ module rru_top (
   logic [PORTS-1:0]        link_up;
   logic [PORTS-1:0]        link_retrain;
   logic [PORTS-1:0][9:0]   link_ack_ptr;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [PORTS-1:0][9:0]   link_wr_ptr;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar n = 0; n < PORTS; n++) begin : g_slice
 
@@ -321,6 +321,7 @@ module rru_top (
       link_up_q[n]      <= link_up[n];
       link_retrain_q[n] <= link_retrain[n];
       link_ack_ptr_q[n] <= link_ack_ptr[n];
+      link_wr_ptr_q[n]  <= link_wr_ptr[n];
     end
 
     // Slice nets
