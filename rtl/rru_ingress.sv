@@ -77,6 +77,11 @@ module rru_ingress
   // the port. Headers that passed before the retrain count as forwarded,
   // so their flits are dropped at H up to the first header still open,
   // which waits with everything behind it and goes on after the walk.
+  //
+  // A header in flit 1 of the beat that ends the packet open at the
+  // retrain was taken while the port was closed, so it must go after the
+  // reissues. That flit stays parked in P while flit 0 moves on, and the
+  // reissues enter flit 0 of P ahead of it until the port opens.
   logic hold;
   logic lost;
   logic flush;
@@ -90,6 +95,12 @@ module rru_ingress
   logic         p_valid;
   logic [255:0] p_data;
   logic         p_reissue;
+  logic         p_parked;
+  logic         p_late;
+  logic         p_stay;
+  logic         p_split;
+  logic         p_valid_next;
+  logic         open_q;
   logic [1:0]   p_ok;
   logic [1:0]   p_fly;
   logic         accept;
@@ -130,9 +141,9 @@ module rru_ingress
     end
     owed_next     = rest;
     dropping_next = drop1;
-    if (p_reissue) begin
-      p_keep = 2'b01;
-      p_head = 2'b00;
+    if (p_reissue || p_parked) begin
+      p_keep = {~p_reissue, p_reissue};
+      p_head = {~p_reissue, 1'b0};
       p_bad  = 2'b00;
     end else begin
       p_keep = {present1 & ~drop1, ~drop0};
@@ -232,7 +243,7 @@ module rru_ingress
   logic       allowed;
   logic       chosen;
 
-  assign askable     = {2'b11, 2'b10, 2'b00, h_shifted, 1'b1};
+  assign askable     = {~p_late, 1'b1, 2'b10, 2'b00, h_shifted, 1'b1};
   assign open_before = head_all & ~ok_all & ~fly_all;
   assign choose      = lowest_one(open_before) & askable;
   assign chosen      = choose != 8'b0;
@@ -476,28 +487,57 @@ module rru_ingress
   assign r_free    = ~r_valid | r_advance;
   assign q_advance = q_valid & r_free;
   assign q_free    = ~q_valid | q_advance;
-  assign p_consume = p_valid & ((p_keep == 2'b00) | q_free);
-  assign p_advance = p_consume & (p_keep != 2'b00);
+  assign p_consume = p_valid & ~p_stay & ((p_keep == 2'b00) | q_free);
+  assign p_advance = p_consume & ((p_keep & {~p_split, 1'b1}) != 2'b00);
 
   assign accept        = up_req_valid & up_req_ready;
-  assign reissue_ready = ~p_valid;
+  assign reissue_ready = ~p_valid | p_stay;
+
+  // Parking of a header taken while the port was closed
+  assign p_split = p_valid & p_late & ~p_reissue & ~p_parked & (owed == 4'd1)
+                   & (p_data[133:128] != CMD_NULL) & (p_data[148:146] == PORT_BITS);
+  assign p_stay  = p_parked & ~p_reissue & p_late;
 
   // P
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p_valid <= 1'b0;
     end else begin
-      p_valid <= (p_valid & ~p_consume) | accept | reissue_load;
+      p_valid <= p_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_parked <= 1'b0;
+      p_late   <= 1'b0;
+    end else begin
+      if (p_consume)
+        p_parked <= p_split | (p_parked & p_reissue);
+      if (accept)
+        p_late <= ~open_q;
+      else if (port_open)
+        p_late <= 1'b0;
     end
   end
 
   // A reissued header enters flit 0 from the header bank during the walk,
   // when no upstream beat is taken in.
   always_ff @(posedge clk) begin
+    if (accept) begin
+      p_data[255:128] <= up_req_data[255:128];
+    end
     if (accept || reissue_load) begin
-      p_data[255:64] <= up_req_data[255:64];
+      p_data[127:64] <= up_req_data[127:64];
       p_data[63:0]   <= reissue_load ? reissue_header : up_req_data[63:0];
-      p_reissue      <= reissue_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept || reissue_load) begin
+      p_reissue <= reissue_load;
+    end else if (p_consume) begin
+      p_reissue <= 1'b0;
     end
   end
 
@@ -515,7 +555,7 @@ module rru_ingress
     if (!rst_n) begin
       owed     <= '0;
       dropping <= 1'b0;
-    end else if (p_consume && !p_reissue) begin
+    end else if (p_consume && !p_reissue && !p_parked) begin
       owed     <= owed_next;
       dropping <= dropping_next;
     end
@@ -541,8 +581,8 @@ module rru_ingress
   always_ff @(posedge clk) begin
     if (p_advance) begin
       q_data_n <= ~p_data;
-      q_keep   <= p_keep;
-      q_head   <= p_head;
+      q_keep   <= p_keep & {~p_split, 1'b1};
+      q_head   <= p_head & {~p_split, 1'b1};
     end
   end
 
@@ -642,7 +682,6 @@ module rru_ingress
   // ahead, so only the link's ready and one gate stand before the pin. The
   // mode follows port_open a cycle late, and a beat taken in that cycle
   // waits like any request.
-  logic       p_valid_next;
   logic       q_valid_next;
   logic       r_valid_next;
   logic       h_valid_next;
@@ -650,18 +689,18 @@ module rru_ingress
   logic [1:0] h_unresolved_next;
   logic [1:0] h_fly_next;
   logic [3:0] owed_after;
-  logic       open_q;
   logic       room_q;
   logic       closed_q;
   logic       whole_q;
   logic       whole_if_pass_q;
   logic       whole;
 
-  assign p_valid_next = (p_valid & ~p_consume) | accept | reissue_load;
+  assign p_valid_next = (p_valid & (~p_consume | p_split | (p_reissue & p_parked)))
+                        | accept | reissue_load;
   assign q_valid_next = (q_valid & ~q_advance) | p_advance;
   assign r_valid_next = (r_valid & ~r_advance) | q_advance;
   assign h_valid_next = (h_valid & ~h_leave) | r_advance;
-  assign owed_after   = (p_consume && !p_reissue) ? owed_next : owed;
+  assign owed_after   = (p_consume && !p_reissue && !p_parked) ? owed_next : owed;
 
   always_comb begin
     logic [1:0] head_next;
@@ -708,6 +747,7 @@ module rru_ingress
   // Status toward the tag pipeline
   // ------------------------------------------------------------------------
   assign settled = ~issued1 & ~issued2 & ~issued3 & ~push_held;
-  assign idle    = ~p_valid & ~q_valid & ~r_valid & ~h_valid & settled & (owed == 4'd0);
+  assign idle    = ~q_valid & ~r_valid & ~h_valid & settled
+                   & ((~p_valid & (owed == 4'd0)) | p_stay);
 
 endmodule
