@@ -35,6 +35,9 @@ module rru_ingress
   input  logic         reissue_load,
   input  logic [63:0]  reissue_header,
   output logic         reissue_ready,
+  output logic         order_read,
+  output logic         order_write,
+  output logic [7:0]   order_tag,
 
   output logic         query_valid,
   output logic         query_follows,
@@ -403,6 +406,26 @@ module rru_ingress
       push_held_tag   <= push_tag3;
       push_held_state <= push_state3;
     end
+  end
+
+  // Forwarding order toward the tag pipeline: a passed read, or a passed
+  // write (posted or not), in the order of the results
+  logic forwarded;
+
+  assign forwarded = issued3 & result_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_read  <= 1'b0;
+      order_write <= 1'b0;
+    end else begin
+      order_read  <= forwarded & is_read(push_state3[7:2]);
+      order_write <= forwarded & (is_write(push_state3[7:2]) | is_posted(push_state3[7:2]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_tag <= push_tag3;
   end
 
   logic [7:0] fly_set;

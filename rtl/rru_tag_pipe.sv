@@ -26,6 +26,10 @@ module rru_tag_pipe
   input  logic [11:0]     push_state,
   output logic [1:0]      push_space,
 
+  input  logic            order_read,
+  input  logic            order_write,
+  input  logic [7:0]      order_tag,
+
   input  logic            header_write_valid,
   input  logic [7:0]      header_write_tag,
   input  logic [63:0]     header_write_data,
@@ -113,6 +117,32 @@ module rru_tag_pipe
   end
 
   assign lookup_pending = bitmap[lookup_tag[7:4]][lookup_tag[3:0]];
+
+  // ------------------------------------------------------------------------
+  // Reads that no write of the port has followed
+  // ------------------------------------------------------------------------
+  // A read's bit is set when it passes the window check and every bit is
+  // cleared when a write passes after it, in the order of the port. Only
+  // a marked read whose bit is still set may be reissued, because the far
+  // end may have performed a later write to its block already.
+  logic [15:0][15:0] read_unpassed;
+  logic [15:0]       order_row;
+  logic [15:0]       order_column;
+  logic              walk_unpassed;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      order_row[i]    = order_read && order_tag[7:4] == 4'(i);
+      order_column[i] = order_tag[3:0] == 4'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 16; r++)
+      for (int c = 0; c < 16; c++)
+        read_unpassed[r][c] <= (order_row[r] & order_column[c])
+                               | (read_unpassed[r][c] & ~order_write & ~clearing);
+  end
 
   // ------------------------------------------------------------------------
   // Lowest set bit, over two cycles
@@ -212,7 +242,7 @@ module rru_tag_pipe
   assign bank_free        = phase != PHASE_CLEAR && !writeback_valid;
   assign retire_wanted    = candidate_valid && retire_wait == 2'd0;
   assign walk_read_wanted = walking && step == STEP_READ && !link_down;
-  assign walk_zero_wanted = phase == PHASE_WALK && (step == STEP_ZERO || step == STEP_MARK);
+  assign walk_zero_wanted = walking && (step == STEP_ZERO || step == STEP_MARK);
 
   always_comb begin
     grant_retire    = 1'b0;
@@ -344,7 +374,9 @@ module rru_tag_pipe
   // The first walk answers the lost requests and only marks the ones to
   // reissue (bit 12). Requests that waited at the ingress then go out, and
   // a second walk reissues the marked tags behind them, because a reissue
-  // cannot pass a waiting request in the ingress pipeline.
+  // cannot pass a waiting request in the ingress pipeline. A marked read
+  // that a write of its port has followed, also one of those that waited,
+  // is answered with an error by the second walk instead.
   logic       retire_idle;
   logic       walk_skip;
   logic       walk_next;
@@ -355,6 +387,10 @@ module rru_tag_pipe
   always_ff @(posedge clk) begin
     if (step == STEP_EVAL)
       walk_state <= tag_rdata[11:0];
+  end
+
+  always_ff @(posedge clk) begin
+    walk_unpassed <= read_unpassed[index[7:4]][index[3:0]];
   end
 
   assign walk_skip = phase == PHASE_WALK ? !tag_rdata[0] : !(tag_rdata[0] && tag_rdata[12]);
@@ -414,7 +450,7 @@ module rru_tag_pipe
                 if (walk_skip)
                   step <= STEP_READ;
                 else if (phase == PHASE_REISSUE)
-                  step <= STEP_HEADER;
+                  step <= walk_unpassed ? STEP_HEADER : STEP_ZERO;
                 else if (tag_rdata[1])
                   step <= STEP_MARK;
                 else
@@ -463,7 +499,7 @@ module rru_tag_pipe
 
   assign port_release = phase == PHASE_RELEASE || phase == PHASE_REISSUE || phase == PHASE_OPEN;
   assign port_open    = phase == PHASE_OPEN;
-  assign error_valid  = phase == PHASE_WALK && step == STEP_ERROR && !error_ready;
+  assign error_valid  = walking && step == STEP_ERROR && !error_ready;
   assign error_tag    = index;
   assign error_cmd    = walk_state[7:2];
   assign error_posted = is_posted(walk_state[7:2]);

@@ -337,6 +337,9 @@ module rru_top (
     logic [7:0]      push_tag;
     logic [11:0]     push_state;
     logic [1:0]      push_space;
+    logic            order_read;
+    logic            order_write;
+    logic [7:0]      order_tag;
     logic            header_write_valid;
     logic [7:0]      header_write_tag;
     logic [63:0]     header_write_data;
@@ -394,6 +397,9 @@ module rru_top (
       .reissue_load       (reissue_load),
       .reissue_header     (reissue_header),
       .reissue_ready      (reissue_ready),
+      .order_read         (order_read),
+      .order_write        (order_write),
+      .order_tag          (order_tag),
       .query_valid        (query_valid[n]),
       .query_follows      (query_follows[n]),
       .query_posted       (query_posted[n]),
@@ -422,6 +428,9 @@ module rru_top (
       .push_tag           (push_tag),
       .push_state         (push_state),
       .push_space         (push_space),
+      .order_read         (order_read),
+      .order_write        (order_write),
+      .order_tag          (order_tag),
       .header_write_valid (header_write_valid),
       .header_write_tag   (header_write_tag),
       .header_write_data  (header_write_data),
