@@ -272,10 +272,12 @@ module rru_top (
   logic [PORTS-1:0]       window_error_ready;
   logic [7:0]             window_error_tag;
   logic [2:0]             window_error_kind;
+  logic [PORTS-1:0]       window_posted_end;
 
   logic [PORTS-1:0]       link_up_q;
   logic [PORTS-1:0]       link_retrain_q;
   logic [PORTS-1:0][9:0]  link_ack_ptr_q;
+  logic [PORTS-1:0][9:0]  link_wr_ptr_q;
 
   rru_order_window u_window (
     .clk           (core_clk),
@@ -291,10 +293,12 @@ module rru_top (
     .link_up       (link_up_q),
     .link_retrain  (link_retrain_q),
     .link_ack_ptr  (link_ack_ptr_q),
+    .link_wr_ptr   (link_wr_ptr_q),
     .error_valid   (window_error_valid),
     .error_ready   (window_error_ready),
     .error_tag     (window_error_tag),
     .error_kind    (window_error_kind),
+    .posted_end    (window_posted_end),
     .count         (window_count)
   );
 
@@ -310,9 +314,7 @@ module rru_top (
   logic [PORTS-1:0]        link_up;
   logic [PORTS-1:0]        link_retrain;
   logic [PORTS-1:0][9:0]   link_ack_ptr;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [PORTS-1:0][9:0]   link_wr_ptr;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar n = 0; n < PORTS; n++) begin : g_slice
 
@@ -321,6 +323,7 @@ module rru_top (
       link_up_q[n]      <= link_up[n];
       link_retrain_q[n] <= link_retrain[n];
       link_ack_ptr_q[n] <= link_ack_ptr[n];
+      link_wr_ptr_q[n]  <= link_wr_ptr[n];
     end
 
     // Slice nets
@@ -336,6 +339,9 @@ module rru_top (
     logic [7:0]      push_tag;
     logic [11:0]     push_state;
     logic [1:0]      push_space;
+    logic            order_read;
+    logic            order_write;
+    logic [7:0]      order_tag;
     logic            header_write_valid;
     logic [7:0]      header_write_tag;
     logic [63:0]     header_write_data;
@@ -349,6 +355,7 @@ module rru_top (
     logic [7:0]      walk_error_tag;
     logic [5:0]      walk_error_cmd;
     logic            walk_error_posted;
+    logic            posted_left;
 
     // Each slice has its own copy of the core reset synchronizer, placed
     // with the slice, so that its reset tree stays local.
@@ -393,6 +400,9 @@ module rru_top (
       .reissue_load       (reissue_load),
       .reissue_header     (reissue_header),
       .reissue_ready      (reissue_ready),
+      .order_read         (order_read),
+      .order_write        (order_write),
+      .order_tag          (order_tag),
       .query_valid        (query_valid[n]),
       .query_follows      (query_follows[n]),
       .query_posted       (query_posted[n]),
@@ -401,6 +411,7 @@ module rru_top (
       .query_kind         (query_kind[n]),
       .query_slot         (query_slot[n]),
       .result_pass        (result_pass[n]),
+      .posted_end         ({posted_left, window_posted_end[n]}),
       .tag_error          (tag_error_event[n])
     );
 
@@ -421,6 +432,9 @@ module rru_top (
       .push_tag           (push_tag),
       .push_state         (push_state),
       .push_space         (push_space),
+      .order_read         (order_read),
+      .order_write        (order_write),
+      .order_tag          (order_tag),
       .header_write_valid (header_write_valid),
       .header_write_tag   (header_write_tag),
       .header_write_data  (header_write_data),
@@ -456,6 +470,7 @@ module rru_top (
       .window_error_ready (window_error_ready[n]),
       .window_error_tag   (window_error_tag),
       .window_error_kind  (window_error_kind),
+      .posted_left        (posted_left),
       .overflow           (overflow_event[n])
     );
   end
