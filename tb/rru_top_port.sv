@@ -9,7 +9,9 @@ package rru_top_port_pkg;
   import rru_ref_pkg::*;
   import rru_top_score::*;
 
-  localparam int POSTED_TAGS = 32;
+  // Posted writes take tags from the top of the range. More tags than the
+  // reuse distance let a port send posted writes back to back.
+  localparam int POSTED_TAGS = 40;
 
   // The port's work lives in a class so that its temporaries are built only
   // when a method runs, not on every clock edge.
@@ -30,6 +32,7 @@ package rru_top_port_pkg;
     int          max_open = 200;
     bit          tag_lifo;
     bit          hold;
+    bit          hold_inside;    // hold once a taken beat leaves a packet open
     int          stall_pct;
     int          stall_gap;
     int          stalls;
@@ -88,20 +91,16 @@ package rru_top_port_pkg;
         for (int j = 0; j < r.units; j++) r.data[128 * j +: 128] = p[128 * j +: 128];
       end
       if (tag >= 0) r.tag = full_tag(tag);
-      else if (is_posted(cmd)) begin
-        int t;
-        t = free_posted_tag();
-        if (t < 0) begin
-          fail($sformatf("port %0d: bench has no posted-write tag free", port));
-          t = posted_next;
-        end
-        r.tag = full_tag(256 - POSTED_TAGS + t);
-        posted_last[t] = r;
-        posted_next = (t + 1) % POSTED_TAGS;
-      end else begin
-        r.tag = full_tag(free_tags.pop_front());
-      end
+      else if (is_posted(cmd)) r.tag_pending = 1;
+      else r.tag = full_tag(free_tags.pop_front());
       return r;
+    endfunction
+
+    function void give_posted_tag(Request r, int t);
+      r.tag = full_tag(256 - POSTED_TAGS + t);
+      r.tag_pending = 0;
+      posted_last[t] = r;
+      posted_next = (t + 1) % POSTED_TAGS;
     endfunction
 
     Request last_request;
@@ -142,20 +141,17 @@ package rru_top_port_pkg;
       end
     endfunction
 
-    // A posted write's tag is used again for another posted write once its
-    // ERROR has come, or once 32 later posted writes of all ports have been
-    // taken and the far end has acknowledged it long enough ago for its
-    // window entry to have retired. The window keeps an
-    // unacknowledged entry past 32 later writes, and its ERROR code 2 at the
-    // next link-up would otherwise name two writes.
+    // A posted write's tag is used again once 32 later posted writes of
+    // this port have been accepted, whatever became of the write. A tag that
+    // a directed request holds for a response is skipped.
     function int free_posted_tag();
       for (int i = 0; i < POSTED_TAGS; i++) begin
         int t;
         Request old;
         t = (posted_next + i) % POSTED_TAGS;
         old = posted_last[t];
-        if (old == null || old.done || (old.taken && old.acked && cycle - old.acked_cycle > ACK_SETTLE &&
-                                        posted_accepted - old.posted_index >= 32))
+        if ((old == null || (old.taken && posted_accepted[port] - old.posted_index >= POSTED_REUSE)) &&
+            outstanding[port][256 - POSTED_TAGS + t] == null)
           return t;
       end
       return -1;
@@ -184,14 +180,26 @@ package rru_top_port_pkg;
       return make_request(cmd, addr, -1);
     endfunction
 
+    // A directed posted write waits in the queue until a tag is free
+    function bit tag_ready(Request r);
+      int t;
+      if (!r.tag_pending) return 1;
+      t = free_posted_tag();
+      if (t < 0) return 0;
+      give_posted_tag(r, t);
+      return 1;
+    endfunction
+
     // Keep at least two flits queued while traffic runs
     function void fill_stream();
       while (stream.size() < 2) begin
         Request r;
         if (directed.size() > 0) begin
+          if (!tag_ready(directed[0])) break;
           r = directed.pop_front();
         end else if (traffic && free_tags.size() > 0 && open_count() < max_open) begin
           r = random_request();
+          void'(tag_ready(r));
         end else begin
           break;
         end
@@ -298,7 +306,13 @@ package rru_top_port_pkg;
       watch_ready(ready_now === 1'b1);
       wait_run = (valid_now && ready_now !== 1'b1) ? wait_run + 1 : 0;
       if (wait_run > wait_max) wait_max = wait_run;
-      if (valid_now && ready_now) beat_taken();
+      if (valid_now && ready_now) begin
+        beat_taken();
+        if (hold_inside && stream.size() > 0 && stream_head[0] == null) begin
+          hold = 1;
+          hold_inside = 0;
+        end
+      end
       fill_stream();
       valid_next = 0;
       data_next = '0;

@@ -28,6 +28,14 @@ package rru_top_score;
   int     error_limit = 40;
   int     epoch [PORTS];
 
+  // The fabric reuses a posted write's tag once this many later posted
+  // writes of its port have been accepted, so the design must have ended
+  // the write by then
+  localparam int POSTED_REUSE = 32;
+
+  // Core cycles by which the design's retrain leads the first TRAIN at the PHY
+  localparam longint RETRAIN_LEAD = 20;
+
   function automatic void fail(string msg);
     errors++;
     if (errors <= error_limit)
@@ -65,11 +73,19 @@ package rru_top_score;
     int          entry_delay;   // second header of a beat enters a cycle later
     bit          may_wait;      // its port's ready fell right after it
     bit          keeps_place;   // sent from an open, idle port, so it holds later requests
-    longint      posted_index;
+    longint      posted_index;  // count of its port's posted writes, this one included
+    bit          tag_pending;   // posted write whose tag the port gives when it is queued
     // Values each unit may hold, per unit, taken when the request is accepted
     flit_t       prior [8][$];
     flit_t       allowed [8][$];
+    // Writes of the same port to a unit of this read, accepted after it
+    Request      later_writes [8][$];
   endclass
+
+  // Acceptance order within a port: a second header of a beat follows the first
+  function automatic longint order_key(Request r);
+    return 2 * r.accept_cycle + longint'(r.entry_delay);
+  endfunction
 
   class UnitSet;
     flit_t  values [$];
@@ -88,7 +104,11 @@ package rru_top_score;
 
   int     trained_epoch [PORTS];   // epoch in which the far end last sent flag 22
   longint retrain_cycle [PORTS][int];   // cycle in which each epoch began
-  longint posted_accepted;
+  longint posted_accepted [PORTS];
+  Request unended_posted [PORTS][$];
+  bit     posted_count_due [PORTS];
+  Request port_writes [PORTS][$];
+  Request fresh_sent [PORTS];   // first request accepted after the retrain and sent in it
 
   int open_total [PORTS];
   int issued_count [PORTS];
@@ -194,6 +214,11 @@ package rru_top_score;
           for (int k = 0; k < u.readers[i].units; k++)
             if (unit_key(u.readers[i].addr, k) == unit_key(r.addr, j))
               add_allowed(u.readers[i], k, v);
+      foreach (u.readers[i])
+        if (!u.readers[i].done && u.readers[i].port == r.port)
+          for (int k = 0; k < u.readers[i].units; k++)
+            if (unit_key(u.readers[i].addr, k) == unit_key(r.addr, j))
+              u.readers[i].later_writes[k].push_back(r);
       for (int w = u.writers.size() - 1; w >= 0; w--)
         if (u.writers[w].done && u.writers[w].accept_cycle != cycle)
           u.writers.delete(w);
@@ -232,8 +257,22 @@ package rru_top_score;
     end
   endfunction
 
+  // Value v of unit j is the data of a write of the read's own port that
+  // was accepted after the read
+  function automatic bit later_value(Request r, int j, flit_t v, output Request w);
+    foreach (r.later_writes[j][i]) begin
+      flit_t x;
+      if (unit_value(r.later_writes[j][i], unit_key(r.addr, j), x) && x === v) begin
+        w = r.later_writes[j][i];
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // A write that may or may not have reached memory. Reads still open may
-  // see either value, a read reissued after the write's retrain too.
+  // see either value, a read reissued after the write's retrain too, but
+  // never a read of the same port accepted before the write.
   function automatic void write_uncertain(Request r);
     for (int j = 0; j < r.units; j++) begin
       UnitSet u;
@@ -243,7 +282,7 @@ package rru_top_score;
       foreach (r.prior[j][i]) add_value(u, r.prior[j][i]);
       add_value(u, r.data[128 * j +: 128]);
       foreach (u.readers[i])
-        if (!u.readers[i].done)
+        if (!u.readers[i].done && !(u.readers[i].port == r.port && order_key(u.readers[i]) < order_key(r)))
           for (int k = 0; k < u.readers[i].units; k++)
             if (unit_key(u.readers[i].addr, k) == key) begin
               foreach (r.prior[j][m]) add_allowed(u.readers[i], k, r.prior[j][m]);
@@ -262,10 +301,12 @@ package rru_top_score;
     if (r.tag[10:8] != 3'(r.port)) return;
     issued_count[r.port]++;
     if (is_posted(r.cmd)) begin
-      posted_accepted++;
-      r.posted_index = posted_accepted;
+      posted_accepted[r.port]++;
+      r.posted_index = posted_accepted[r.port];
       posted[r.port][r.tag[7:0]] = r;
       live_posted[r.addr[33:6]].push_back(r);
+      unended_posted[r.port].push_back(r);
+      posted_count_due[r.port] = 1;
     end else begin
       if (outstanding[r.port][r.tag[7:0]] != null)
         fail($sformatf("port %0d: bench reused tag 0x%03h while outstanding", r.port, r.tag));
@@ -273,8 +314,39 @@ package rru_top_score;
       open_total[r.port]++;
     end
     unsent[r.port].push_back(r);
-    if (writes_memory(r.cmd)) write_accepted(r);
-    else read_accepted(r);
+    if (writes_memory(r.cmd)) begin
+      port_writes[r.port].push_back(r);
+      if (port_writes[r.port].size() > 4096) void'(port_writes[r.port].pop_front());
+      write_accepted(r);
+    end else begin
+      read_accepted(r);
+    end
+  endfunction
+
+  // A write of the read's port accepted after the read and before the
+  // given cycle
+  function automatic Request write_after(Request r, longint limit);
+    for (int i = port_writes[r.port].size() - 1; i >= 0; i--) begin
+      Request w;
+      w = port_writes[r.port][i];
+      if (order_key(w) <= order_key(r)) return null;
+      if (w.accept_cycle < limit) return w;
+    end
+    return null;
+  endfunction
+
+  // Posted writes of a port that the design cannot yet have ended: neither
+  // failed nor acknowledged at the PHY. The port must stop taking beats
+  // while 32 of them are open, so that none outlives the fabric's reuse of
+  // its tag.
+  function automatic void count_unended(int port);
+    for (int i = unended_posted[port].size() - 1; i >= 0; i--)
+      if (unended_posted[port][i].done || unended_posted[port][i].acked)
+        unended_posted[port].delete(i);
+    if (unended_posted[port].size() > POSTED_REUSE)
+      fail($sformatf("port %0d: posted write tag 0x%03h accepted with %0d of the port's posted writes unended, limit %0d",
+                     port, unended_posted[port][unended_posted[port].size() - 1].tag,
+                     unended_posted[port].size() - 1, POSTED_REUSE));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -298,13 +370,18 @@ package rru_top_score;
       if (posted[link][t] != null && !posted[link][t].done && !posted[link][t].acked)
         write_uncertain(posted[link][t]);
 
-    // A reissued read runs after every write accepted before the retrain
+    // A reissued read runs after every write of other ports accepted before
+    // the retrain. A later write of its own port forbids the reissue.
+    fresh_sent[link] = null;
     for (int t = 0; t < 256; t++)
       if (outstanding[link][t] != null && !writes_memory(outstanding[link][t].cmd))
         for (int j = 0; j < outstanding[link][t].units; j++) begin
           UnitSet u;
+          Request w;
           u = unit(unit_key(outstanding[link][t].addr, j));
-          foreach (u.values[i]) add_allowed(outstanding[link][t], j, u.values[i]);
+          foreach (u.values[i])
+            if (!later_value(outstanding[link][t], j, u.values[i], w))
+              add_allowed(outstanding[link][t], j, u.values[i]);
         end
   endfunction
 
@@ -335,7 +412,10 @@ package rru_top_score;
       fail($sformatf("port %0d: ERROR code %0d for posted write tag 0x%03h, expected 2", port, code, hdr_tag(head)));
     if (!is_posted(r.cmd) && code != 1)
       fail($sformatf("port %0d: ERROR code %0d for tag 0x%03h, expected 1", port, code, hdr_tag(head)));
-    if (!is_posted(r.cmd) && r.lng == 1)
+    // A read is failed instead of reissued only when a write of its port
+    // accepted after it was forwarded before the retrain or waited through it
+    if (!is_posted(r.cmd) && r.lng == 1 && epoch[port] > r.accept_epoch &&
+        write_after(r, retrain_cycle[port][epoch[port]]) == null)
       fail($sformatf("port %0d: single-flit request tag 0x%03h failed instead of reissued", port, hdr_tag(head)));
     if (epoch[port] <= r.accept_epoch) begin
       if (late)
@@ -352,8 +432,13 @@ package rru_top_score;
     end
   endfunction
 
-  // Called every core cycle by the bench
+  // Called every core cycle by the bench, after the edge's responses
   function automatic void tick();
+    for (int p = 0; p < PORTS; p++)
+      if (posted_count_due[p]) begin
+        posted_count_due[p] = 0;
+        count_unended(p);
+      end
     for (int i = deferred.size() - 1; i >= 0; i--) begin
       if (epoch[deferred[i].port] > deferred[i].r.accept_epoch) begin
         check_error(deferred[i].port, deferred[i].head, deferred[i].r, 1);
@@ -382,6 +467,19 @@ package rru_top_score;
       if (r == null || r.done) begin
         fail($sformatf("port %0d: ERROR for posted tag 0x%03h with no live posted write", port, tag));
         return;
+      end
+
+      // Writes accepted at this edge are left out, since the design may
+      // count the ERROR as gone as it takes them
+      begin
+        longint later;
+        later = posted_accepted[port] - r.posted_index;
+        foreach (unended_posted[port][i])
+          if (unended_posted[port][i].accept_cycle == cycle && unended_posted[port][i].posted_index > r.posted_index)
+            later--;
+        if (later >= POSTED_REUSE)
+          fail($sformatf("port %0d: ERROR code 2 names posted tag 0x%03h after %0d later posted writes of the port, which a fabric keeping the tag rule may have reused",
+                         port, tag, later));
       end
       // The link's ack reaches the window within a few tens of cycles of the
       // PHY, so a write acknowledged well before the retrain has retired.
@@ -426,6 +524,16 @@ package rru_top_score;
             end
             foreach (r.allowed[j][i])
               if (r.allowed[j][i] === v) ok = 1;
+            begin
+              Request w;
+              string how;
+              how = r.reissued ? "reissued read" : "read";
+              if (later_value(r, j, v, w)) begin
+                fail($sformatf("port %0d: %s tag 0x%03h returned the data of write tag 0x%03h of its port, accepted after it",
+                               port, how, tag, w.tag));
+                ok = 1;
+              end
+            end
             if (!ok)
               fail($sformatf("port %0d: read tag 0x%03h addr 0x%09h unit %0d data %032h not a value the block could hold (%0d candidates, first %032h)",
                              port, tag, r.addr, j, v, r.allowed[j].size(), r.allowed[j][0]));
@@ -506,6 +614,8 @@ package rru_top_score;
     if (index >= 0) begin
       r = unsent[link][index];
       unsent[link].delete(index);
+      if (r.accept_epoch == epoch[link] && fresh_sent[link] == null)
+        fresh_sent[link] = r;
     end else begin
       r = outstanding[link][tag[7:0]];
       if (r == null || r.lng != 1 || r.accept_epoch >= epoch[link] || (r.sent && r.sent_epoch == epoch[link])) begin
@@ -517,6 +627,20 @@ package rru_top_score;
         return 0;
       end
       r.reissued = 1;
+
+      // A reissue goes before every request accepted after the retrain,
+      // and only for a read that no later write of its port followed into
+      // the retrain
+      if (fresh_sent[link] != null)
+        fail($sformatf("link %0d: reissue of tag 0x%03h sent after tag 0x%03h, which was accepted after the retrain",
+                       link, tag, fresh_sent[link].tag));
+      begin
+        Request w;
+        w = write_after(r, retrain_cycle[link][epoch[link]] - RETRAIN_LEAD);
+        if (w != null)
+          fail($sformatf("link %0d: read tag 0x%03h reissued although write tag 0x%03h of its port, accepted after it, preceded the retrain",
+                         link, tag, w.tag));
+      end
     end
     if (hdr_cmd(head) != r.cmd || lng != r.lng || hdr_addr(head) != r.addr || head[63:55] != 0)
       fail($sformatf("link %0d: header of tag 0x%03h changed: %016h", link, tag, head[63:0]));
@@ -572,6 +696,7 @@ package rru_top_score;
         end
       end
       unsent[p].delete();
+      unended_posted[p].delete();
       open_total[p] = 0;
     end
     deferred.delete();
