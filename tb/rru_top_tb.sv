@@ -21,6 +21,7 @@ module rru_top_tb;
   real   drift = 0.0008;
   int    window_ns = 1500;
   int    watchdog_ns = 0;
+  bit    keep_going;
 
   initial begin
     $timeformat(-9, 2, " ns", 10);
@@ -30,6 +31,7 @@ module rru_top_tb;
     void'($value$plusargs("drift=%f", drift));
     void'($value$plusargs("window_ns=%d", window_ns));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    keep_going = $test$plusargs("keep_going");
     void'($urandom(seed));
   end
 
@@ -144,6 +146,8 @@ module rru_top_tb;
   // ==========================================================================
 
   bit          port_idle [LINKS];
+  bit          port_held [LINKS];
+  bit          far_up [LINKS];
   int          port_stalls [LINKS];
   int          port_wait_max [LINKS];
   int          far_violations [LINKS];
@@ -213,6 +217,8 @@ module rru_top_tb;
       port.engine.link_trained = far.sent_final;
       if (far.sent_final) trained_epoch[n] = epoch[n];
       port_idle[n] = port.engine.idle();
+      port_held[n] = port.engine.hold;
+      far_up[n] = far.up;
       port_stalls[n] = port.engine.stalls;
       port_wait_max[n] = port.engine.wait_max;
       far_violations[n] = far.violations;
@@ -943,6 +949,165 @@ module rru_top_tb;
     // ERROR responses are not counted
     reg_expect(0, SPURIOUS_RSP, 16'h0000);
     reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
+    rebuild_order();
+  endtask
+
+  // ==========================================================================
+  // Rebuild order: reads held in the cube through a retrain by register
+  // ==========================================================================
+
+  // rx_clk cycles that a held response waits, far past the retrain that
+  // discards it
+  localparam int HELD_RESPONSE = 6000;
+  localparam int REISSUE_WAIT = 3000;
+
+  function automatic logic [33:0] rebuild_block(int n, int line);
+    return 34'h0_0A00_0000 + 34'(n) * 34'h10000 + 34'(line) * 128;
+  endfunction
+
+  task automatic held_read(int n, logic [33:0] addr, int tag, output Request r);
+    send(n, CMD_RD, addr, tag);
+    `ON_LINK(n, port.engine.get_last(r))
+    `ON_LINK(n, far.delay_tag(int'(r.tag), HELD_RESPONSE))
+  endtask
+
+  task automatic wait_request_sent(Request r, int limit);
+    for (int waited = 0; !r.sent && waited < limit; waited += 4) core_cycles(4);
+    if (!r.sent) fail($sformatf("port %0d: request tag 0x%03h not sent within %0d cycles", r.port, r.tag, limit));
+  endtask
+
+  task automatic retrain_by_register(int n);
+    int trains_before;
+    trains_before = trains[n];
+    ring.write(n + 1, LINK_CTRL, 16'h0108);
+    for (int waited = 0; trains[n] == trains_before && waited < 2000; waited += 4) core_cycles(4);
+    if (trains[n] == trains_before) fail($sformatf("link %0d: no retrain after LINK_CTRL.retrain", n));
+  endtask
+
+  task automatic wait_link_up(int n);
+    for (int waited = 0; !far_up[n] && waited < 3000; waited += 8) core_cycles(8);
+    if (!far_up[n]) fail($sformatf("link %0d: not up 3000 cycles after its retrain", n));
+  endtask
+
+  // The only read to reissue holds tag 0xff, the walk's last step
+  task automatic reissue_last_tag(int n);
+    Request read;
+    held_read(n, rebuild_block(n, 0), 255, read);
+    wait_request_sent(read, 500);
+    core_cycles(40);
+    retrain_by_register(n);
+    wait_link_up(n);
+    for (int waited = 0; !read.reissued && waited < REISSUE_WAIT; waited += 4) core_cycles(4);
+    if (!read.reissued) begin
+      fail($sformatf("port %0d: read tag 0x%03h, the only one to reissue, not reissued %0d cycles after link-up",
+                     n, read.tag, REISSUE_WAIT));
+      return;
+    end
+    wait_answered(read);
+    if (!read.done)
+      fail($sformatf("port %0d: read tag 0x%03h not answered after its reissue", n, read.tag));
+    else if (read.lost)
+      fail($sformatf("port %0d: read tag 0x%03h failed after its reissue", n, read.tag));
+  endtask
+
+  // A read held in the cube, then a write of its port to the same block,
+  // acknowledged or waiting at the ingress behind a posted write of port
+  // holder. The cube may have performed the write, so a reissue could
+  // return its data: the read must be failed with ERROR code 1 instead.
+  task automatic write_after_held_read(int n, logic [5:0] cmd, int holder);
+    Request read;
+    Request write;
+    Request blocking;
+    logic [33:0] block;
+    block = rebuild_block(n, 1);
+    held_read(n, block, -1, read);
+    wait_request_sent(read, 500);
+    if (holder >= 0) begin
+      `ON_LINK(holder, far.withhold_rrp = 1)
+      send(holder, CMD_PWR, block);
+      `ON_LINK(holder, port.engine.get_last(blocking))
+      wait_request_sent(blocking, 500);
+    end
+    send(n, cmd, block);
+    `ON_LINK(n, port.engine.get_last(write))
+    if (holder >= 0) begin
+      core_cycles(60);
+      if (write.sent)
+        fail($sformatf("port %0d: write left ahead of an unacknowledged posted write of port %0d to its block", n, holder));
+    end else begin
+      wait_finished('{write}, 600);
+    end
+    retrain_by_register(n);
+    if (holder >= 0) begin
+      wait_link_up(n);
+      core_cycles(200);
+      `ON_LINK(holder, far.withhold_rrp = 0)
+    end
+    wait_finished('{read, write}, 4000);
+    if (!read.done)
+      fail($sformatf("port %0d: read tag 0x%03h held through a retrain has no answer", n, read.tag));
+    else if (read.reissued)
+      fail($sformatf("port %0d: read tag 0x%03h reissued, although write tag 0x%03h of its port to the same block followed it into the retrain",
+                     n, read.tag, write.tag));
+    else if (!read.lost)
+      fail($sformatf("port %0d: read tag 0x%03h answered without ERROR code 1 after the retrain", n, read.tag));
+    if (write.lost && holder >= 0)
+      fail($sformatf("port %0d: write tag 0x%03h waiting at the ingress failed in the retrain", n, write.tag));
+    else if (write.lost)
+      fail($sformatf("port %0d: write tag 0x%03h acknowledged before the retrain failed in it", n, write.tag));
+  endtask
+
+  // A posted write whose header stands in flit 1 of the beat that ends the
+  // packet open at the retrain was accepted after the retrain began, and
+  // must reach the cube after the reissues. The open packet is a write of
+  // the port, so the read before it is failed, or it carries another port's
+  // tag, so nothing of it is forwarded and the read is reissued.
+  task automatic header_after_open_packet(int n, bit foreign);
+    Request read;
+    Request write;
+    logic [33:0] block;
+    block = rebuild_block(n, 2);
+    `ON_LINK(n, port.engine.hold_inside = 1)
+    held_read(n, block, -1, read);
+    if (foreign) begin
+      `ON_LINK(n, port.engine.send_raw(6'(CMD_WR + 2), rebuild_block(n, 3), {3'((n + 1) % LINKS), 8'h20}))
+    end else begin
+      send(n, 6'(CMD_WR + 2), rebuild_block(n, 3));
+    end
+    send(n, CMD_PWR, block);
+    `ON_LINK(n, port.engine.get_last(write))
+    wait_request_sent(read, 500);
+    for (int waited = 0; !port_held[n] && waited < 200; waited++) core_cycles(1);
+    if (!port_held[n]) fail($sformatf("port %0d: packet not left open for the retrain", n));
+    core_cycles(40);
+    retrain_by_register(n);
+    `ON_LINK(n, port.engine.hold = 0)
+    wait_finished('{read, write}, 4000);
+    if (!write.taken)
+      fail($sformatf("port %0d: posted write behind the open packet not taken", n));
+    else if (write.accept_epoch <= read.accept_epoch)
+      fail($sformatf("port %0d: posted write tag 0x%03h taken before the retrain", n, write.tag));
+    if (!read.done)
+      fail($sformatf("port %0d: read tag 0x%03h held through a retrain has no answer", n, read.tag));
+    else if (read.reissued && (!write.sent || write.sent_cycle < read.sent_cycle))
+      fail($sformatf("port %0d: posted write tag 0x%03h, taken with the end of the open packet, left before the reissue of read tag 0x%03h",
+                     n, write.tag, read.tag));
+    else if (!read.reissued && !read.lost)
+      fail($sformatf("port %0d: read tag 0x%03h answered although the cube held its response", n, read.tag));
+  endtask
+
+  task automatic rebuild_order();
+    fork
+      reissue_last_tag(0);
+      write_after_held_read(1, 6'(CMD_WR), -1);
+      write_after_held_read(2, 6'(CMD_PWR), -1);
+      write_after_held_read(3, 6'(CMD_WR), 4);
+      header_after_open_packet(5, 0);
+      header_after_open_packet(6, 1);
+    join
+    drain();
+    reg_expect(0, SPURIOUS_RSP, 16'h0000);
+    reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
   endtask
 
   // ==========================================================================
@@ -1260,6 +1425,117 @@ module rru_top_tb;
       `ON_LINK(n, port.engine.traffic = 0)
     end
     posted_bursts();
+
+    // A long acknowledgement on link 2, then a full count of posted writes
+    // on port 3, both links retrained together
+    begin
+      Request acknowledged;
+      long_acknowledgement(2, 5, acknowledged);
+      fork
+        posted_tag_limit(3);
+        begin
+          core_cycles(300);
+          retrain_by_register(2);
+        end
+      join
+      if (acknowledged.lost)
+        fail($sformatf("port 2: ERROR code 2 for posted write tag 0x%03h acknowledged long before the retrain",
+                       acknowledged.tag));
+    end
+    drain();
+    reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
+  endtask
+
+  // ==========================================================================
+  // Window retire after a long acknowledgement, posted write count
+  // ==========================================================================
+
+  // Nine-flit writes behind a posted write, so that ack passes its slot by
+  // more than 255 flits in one step
+  localparam int LONG_ACK_WRITES = 37;
+  localparam int LONG_ACK_PATH = 40;
+
+  task automatic long_acknowledgement(int a, int b, output Request write);
+    Request      bulk [$];
+    Request      read;
+    bit          all_sent;
+    longint      acked_at;
+    logic [15:0] entries;
+    logic [33:0] block;
+    block = 34'h0_2600_0000;
+    wait_idle_link(a);
+    `ON_LINK(a, far.withhold_rrp = 1)
+    send(a, CMD_PWR, block);
+    `ON_LINK(a, port.engine.get_last(write))
+    bulk.push_back(write);
+    for (int i = 0; i < LONG_ACK_WRITES; i++) begin
+      Request r;
+      send(a, 6'(CMD_WR + 7), block + 34'h1000 + 34'(i) * 128);
+      `ON_LINK(a, port.engine.get_last(r))
+      bulk.push_back(r);
+    end
+    wait_all_sent(bulk, 3000, all_sent);
+    if (!all_sent) fail($sformatf("port %0d: writes with acknowledgements held not sent", a));
+    send(b, CMD_RD, block);
+    `ON_LINK(b, port.engine.get_last(read))
+    core_cycles(100);
+    if (read.sent)
+      fail($sformatf("port %0d: read left ahead of an unacknowledged posted write of port %0d to its block", b, a));
+
+    // The far end returns its pointer: ack jumps past the posted write
+    `ON_LINK(a, far.withhold_rrp = 0)
+    for (int waited = 0; rx_rrp[a] != tx_wr[a] && waited < 500; waited++) core_cycles(1);
+    acked_at = cycle;
+    note($sformatf("link %0d: ack passes posted write tag 0x%03h by %0d flits at once", a, write.tag,
+                   10'(tx_wr[a] - write.frp)));
+    while (!read.sent && cycle - acked_at < 1000) core_cycles(1);
+    if (!read.sent)
+      fail($sformatf("port %0d: read of block 0x%07h still waits 1000 cycles after ack passed the posted write to it",
+                     b, block[33:6]));
+    else if (read.sent_cycle - acked_at > ACK_SETTLE + LONG_ACK_PATH)
+      fail($sformatf("port %0d: read of block 0x%07h sent %0d cycles after ack passed the posted write, limit %0d",
+                     b, block[33:6], read.sent_cycle - acked_at, ACK_SETTLE + LONG_ACK_PATH));
+    else
+      note($sformatf("port %0d: read sent %0d cycles after ack passed the posted write", b, read.sent_cycle - acked_at));
+    while (cycle - acked_at < ACK_SETTLE) core_cycles(1);
+    reg_read(0, WINDOW_COUNT, entries);
+    if (entries[5:0] != 0)
+      fail($sformatf("WINDOW_COUNT %0d from %0d cycles after link %0d's ack passed its last posted write",
+                     entries[5:0], ACK_SETTLE, a));
+    bulk.push_back(read);
+    wait_finished(bulk, 1000);
+  endtask
+
+  // With its link's acknowledgements held, a port takes 32 posted writes
+  // and then stops. Each ERROR code 2 of the retrain then names a write
+  // whose tag the fabric has not yet reused.
+  localparam int POSTED_FLOOD = 40;
+
+  task automatic posted_tag_limit(int a);
+    Request writes [$];
+    int     taken;
+    `ON_LINK(a, far.withhold_rrp = 1)
+    for (int i = 0; i < POSTED_FLOOD; i++) begin
+      Request r;
+      send(a, CMD_PWR, 34'h0_3100_0000 + 34'(i) * 64);
+      `ON_LINK(a, port.engine.get_last(r))
+      writes.push_back(r);
+    end
+    core_cycles(300);
+    taken = 0;
+    foreach (writes[i]) taken += writes[i].taken;
+    note($sformatf("port %0d: %0d posted writes taken with link %0d's acknowledgements held", a, taken, a));
+    if (taken != POSTED_REUSE)
+      fail($sformatf("port %0d: %0d posted writes taken with its link's acknowledgements held, expected %0d",
+                     a, taken, POSTED_REUSE));
+    retrain_by_register(a);
+    `ON_LINK(a, far.withhold_rrp = 0)
+    wait_finished(writes, 4000);
+    foreach (writes[i])
+      if (writes[i].sent && writes[i].sent_epoch < epoch[a] && !writes[i].lost)
+        fail($sformatf("port %0d: posted write tag 0x%03h unacknowledged at the retrain has no ERROR code 2", a, writes[i].tag));
+      else if (writes[i].accept_epoch == epoch[a] && writes[i].lost)
+        fail($sformatf("port %0d: posted write tag 0x%03h taken after the retrain failed", a, writes[i].tag));
   endtask
 
   // ==========================================================================
@@ -1890,8 +2166,8 @@ module rru_top_tb;
     case (name)
       "workload":   return 8000;
       "replay":     return 10000;
-      "retrain":    return 7000;
-      "order":      return 15000;
+      "retrain":    return 12000;
+      "order":      return 20000;
       "ring":       return 40000;
       "core_reset": return 14000;
       "phy_reset":  return 9000;
@@ -1920,7 +2196,7 @@ module rru_top_tb;
     int total;
     total = errors + ring.failures;
     for (int n = 0; n < LINKS; n++) total += far_violations[n];
-    if (total > 0 && !stopping) begin
+    if (total > 0 && !stopping && !keep_going) begin
       stopping = 1;
       #(STOP_AFTER_FAIL_NS);
       finish_run();
