@@ -1022,6 +1022,8 @@ module rru_top_tb;
     block = rebuild_block(n, 1);
     held_read(n, block, -1, read);
     wait_request_sent(read, 500);
+
+    // Later write to the same block
     if (holder >= 0) begin
       `ON_LINK(holder, far.withhold_rrp = 1)
       send(holder, CMD_PWR, block);
@@ -1037,6 +1039,8 @@ module rru_top_tb;
     end else begin
       wait_finished('{write}, 600);
     end
+
+    // Retrain, then the read's answer
     retrain_by_register(n);
     if (holder >= 0) begin
       wait_link_up(n);
@@ -1067,6 +1071,8 @@ module rru_top_tb;
     Request write;
     logic [33:0] block;
     block = rebuild_block(n, 2);
+
+    // Read, open packet, posted write
     `ON_LINK(n, port.engine.hold_inside = 1)
     held_read(n, block, -1, read);
     if (foreign) begin
@@ -1079,6 +1085,8 @@ module rru_top_tb;
     wait_request_sent(read, 500);
     for (int waited = 0; !port_held[n] && waited < 200; waited++) core_cycles(1);
     if (!port_held[n]) fail($sformatf("port %0d: packet not left open for the retrain", n));
+
+    // Rest of the packet offered during the retrain
     core_cycles(40);
     retrain_by_register(n);
     `ON_LINK(n, port.engine.hold = 0)
@@ -1464,6 +1472,8 @@ module rru_top_tb;
     logic [33:0] block;
     block = 34'h0_2600_0000;
     wait_idle_link(a);
+
+    // Posted write and bulk writes, pointer held
     `ON_LINK(a, far.withhold_rrp = 1)
     send(a, CMD_PWR, block);
     `ON_LINK(a, port.engine.get_last(write))
@@ -1476,6 +1486,8 @@ module rru_top_tb;
     end
     wait_all_sent(bulk, 3000, all_sent);
     if (!all_sent) fail($sformatf("port %0d: writes with acknowledgements held not sent", a));
+
+    // Read of the same block from another port
     send(b, CMD_RD, block);
     `ON_LINK(b, port.engine.get_last(read))
     core_cycles(100);
@@ -1497,6 +1509,8 @@ module rru_top_tb;
                      b, block[33:6], read.sent_cycle - acked_at, ACK_SETTLE + LONG_ACK_PATH));
     else
       note($sformatf("port %0d: read sent %0d cycles after ack passed the posted write", b, read.sent_cycle - acked_at));
+
+    // Window empty within the retire time
     while (cycle - acked_at < ACK_SETTLE) core_cycles(1);
     reg_read(0, WINDOW_COUNT, entries);
     if (entries[5:0] != 0)
@@ -1508,7 +1522,11 @@ module rru_top_tb;
 
   // With its link's acknowledgements held, a port takes 32 posted writes
   // and then stops. Each ERROR code 2 of the retrain then names a write
-  // whose tag the fabric has not yet reused.
+  // whose tag the fabric has not yet reused. The 32nd write has three
+  // flits, so that its packet is open at the retrain and the header of the
+  // 33rd stands in flit 1 of the beat that ends it. That beat may go in
+  // once some of the ERROR responses have left, and the ERROR of each
+  // older write must have left before.
   localparam int POSTED_FLOOD = 40;
 
   task automatic posted_tag_limit(int a);
@@ -1517,10 +1535,12 @@ module rru_top_tb;
     `ON_LINK(a, far.withhold_rrp = 1)
     for (int i = 0; i < POSTED_FLOOD; i++) begin
       Request r;
-      send(a, CMD_PWR, 34'h0_3100_0000 + 34'(i) * 64);
+      send(a, i == POSTED_REUSE - 1 ? 6'(CMD_PWR + 1) : CMD_PWR, 34'h0_3100_0000 + 34'(i) * 64);
       `ON_LINK(a, port.engine.get_last(r))
       writes.push_back(r);
     end
+
+    // Port stops at the reuse distance
     core_cycles(300);
     taken = 0;
     foreach (writes[i]) taken += writes[i].taken;
@@ -1528,11 +1548,13 @@ module rru_top_tb;
     if (taken != POSTED_REUSE)
       fail($sformatf("port %0d: %0d posted writes taken with its link's acknowledgements held, expected %0d",
                      a, taken, POSTED_REUSE));
+
+    // Retrain fails the writes sent
     retrain_by_register(a);
     `ON_LINK(a, far.withhold_rrp = 0)
     wait_finished(writes, 4000);
     foreach (writes[i])
-      if (writes[i].sent && writes[i].sent_epoch < epoch[a] && !writes[i].lost)
+      if (writes[i].sent && writes[i].sent_epoch < epoch[a] && !writes[i].acked && !writes[i].lost)
         fail($sformatf("port %0d: posted write tag 0x%03h unacknowledged at the retrain has no ERROR code 2", a, writes[i].tag));
       else if (writes[i].accept_epoch == epoch[a] && writes[i].lost)
         fail($sformatf("port %0d: posted write tag 0x%03h taken after the retrain failed", a, writes[i].tag));
