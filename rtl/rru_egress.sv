@@ -32,6 +32,7 @@ module rru_egress
   input  logic [7:0]      window_error_tag,
   input  logic [2:0]      window_error_kind,
 
+  output logic            posted_left,
   output logic            overflow
 );
 
@@ -51,17 +52,21 @@ module rru_egress
   // output, which saves the multiplexer on them.
   logic [1:0]   in_valid;
   logic         in_error;
+  logic         in_posted;
   logic [255:0] in_data;
   logic         insert;
+  logic         take_window;
   logic [30:0]  insert_fields;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= '0;
-      in_error <= 1'b0;
+      in_valid  <= '0;
+      in_error  <= 1'b0;
+      in_posted <= 1'b0;
     end else begin
-      in_valid <= insert ? 2'b01 : link_rsp_valid;
-      in_error <= insert;
+      in_valid  <= insert ? 2'b01 : link_rsp_valid;
+      in_error  <= insert;
+      in_posted <= take_window;
     end
   end
 
@@ -128,7 +133,6 @@ module rru_egress
   // ------------------------------------------------------------------------
   logic idle_slot;
   logic take_walk;
-  logic take_window;
   logic prefer_window;
 
   assign idle_slot   = link_rsp_valid == 2'b00 && remaining_next == 4'd0;
@@ -174,6 +178,7 @@ module rru_egress
   logic [1:0][255:0] buffer_data_n;
   logic [1:0][1:0]   buffer_valid;
   logic [1:0]        buffer_error;
+  logic [1:0]        buffer_posted;
   logic [1:0]        buffer_count;
   logic              buffer_head;
   logic              buffer_tail;
@@ -216,6 +221,7 @@ module rru_egress
         buffer_data_n[e] <= ~in_data;
         buffer_valid[e]  <= in_valid;
         buffer_error[e]  <= in_error;
+        buffer_posted[e] <= in_posted;
       end
     end
   end
@@ -248,6 +254,16 @@ module rru_egress
         select = select_high;
       up_rsp_data[b] = (select[0] & in_data[b]) | (select[1] & ~buffer_data_n[0][b])
                        | (select[2] & ~buffer_data_n[1][b]);
+    end
+  end
+
+  // A window's error response has left the port, or was dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      posted_left <= 1'b0;
+    end else begin
+      posted_left <= (in_posted & ((direct & up_rsp_ready) | drop))
+                     | (pop & buffer_posted[buffer_head]);
     end
   end
 

@@ -48,6 +48,8 @@ module rru_ingress
   output logic [9:0]   query_slot,
   input  logic         result_pass,
 
+  input  logic [1:0]   posted_end,
+
   output logic [1:0]   tag_error
 );
 
@@ -742,6 +744,40 @@ module rru_ingress
     h_unresolved_next = head_next & h_keep_next & ~ok_next;
   end
 
+  // Posted writes accepted and not yet ended
+  // A posted header is counted in its first cycle in Q, and it ends when
+  // the window retires or removes its entry or its error response leaves
+  // (posted_end). The beat arriving in Q and the one in P next cycle are
+  // not yet counted, so the port takes a beat only while the count, these
+  // two and that beat stay within 32.
+  logic       q_fresh;
+  logic       posted_in;
+  logic [5:0] posted_open;
+  logic [5:0] posted_open_next;
+  logic       posted_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_fresh <= 1'b0;
+    end else begin
+      q_fresh <= p_advance;
+    end
+  end
+
+  assign posted_in = q_fresh
+                     & ((q_head[0] & q_keep[0] & is_posted(q_data[5:0]))
+                        | (q_head[1] & q_keep[1] & is_posted(q_data[133:128])));
+  assign posted_open_next = posted_open + 6'(posted_in) - 6'(posted_end[0]) - 6'(posted_end[1]);
+  assign posted_room = 7'(posted_open_next) + 7'(p_advance) + 7'(p_valid_next) < 7'd32;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      posted_open <= '0;
+    end else begin
+      posted_open <= posted_open_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_q          <= 1'b0;
@@ -751,10 +787,11 @@ module rru_ingress
       whole_if_pass_q <= 1'b0;
     end else begin
       open_q          <= port_open & ~link_retrain;
-      room_q          <= ~p_valid_next | ~q_valid_next | ~r_valid_next | ~h_valid_next;
-      closed_q        <= ~p_valid_next & (owed_after != 4'd0);
-      whole_q         <= h_valid_next & (h_unresolved_next == 2'b00);
-      whole_if_pass_q <= h_valid_next & issued2
+      room_q          <= posted_room
+                         & (~p_valid_next | ~q_valid_next | ~r_valid_next | ~h_valid_next);
+      closed_q        <= posted_room & ~p_valid_next & (owed_after != 4'd0);
+      whole_q         <= posted_room & h_valid_next & (h_unresolved_next == 2'b00);
+      whole_if_pass_q <= posted_room & h_valid_next & issued2
                          & ((h_unresolved_next == 2'b01 && h_fly_next[0])
                             || (h_unresolved_next == 2'b10 && h_fly_next[1]));
     end

@@ -27,6 +27,7 @@ module rru_order_window #(
   input  logic [PORTS-1:0]       error_ready,
   output logic [7:0]             error_tag,
   output logic [2:0]             error_kind,
+  output logic [PORTS-1:0]       posted_end,
 
   output logic [5:0]             count
 );
@@ -36,7 +37,8 @@ module rru_order_window #(
   typedef enum logic [1:0] {
     ENTRY_FREE,
     ENTRY_LIVE,
-    ENTRY_ERROR
+    ENTRY_ERROR,
+    ENTRY_ACKED
   } entry_state_t;
 
   // ------------------------------------------------------------------------
@@ -270,13 +272,54 @@ module rru_order_window #(
   // a length field of up to 15.
   localparam logic [9:0] SLOT_LEAD = 10'd26;
 
+  // Pointers from before a retrain
+  // The partition clears ack a cycle after link_retrain rises, so the copy
+  // taken in the first cycle that shows the link down still holds the last
+  // ack. It stays frozen for 33 cycles at least, one whole scan, so that
+  // every live entry of the link is judged on it even after a short retrain.
+  logic [PORTS-1:0]      link_down;
+  logic [PORTS-1:0]      frozen;
+  logic [PORTS-1:0][5:0] frozen_count;
+  logic [PORTS-1:0][9:0] held_ack;
+  logic [PORTS-1:0][9:0] held_wr;
+  logic [PORTS-1:0][9:0] judge_ack;
+  logic [PORTS-1:0][9:0] judge_wr;
+
+  assign link_down = link_retrain | ~link_up;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frozen       <= '0;
+      frozen_count <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        frozen[p] <= link_down[p] | (frozen[p] && frozen_count[p] != 6'd0);
+        if (link_down[p] && !frozen[p])
+          frozen_count[p] <= 6'd33;
+        else if (frozen_count[p] != 6'd0)
+          frozen_count[p] <= frozen_count[p] - 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!frozen[p]) begin
+        held_ack[p] <= link_ack_ptr[p];
+        held_wr[p]  <= link_wr_ptr[p];
+      end
+    end
+  end
+
   logic [PORTS-1:0][9:0] ahead_end;
   logic [PORTS-1:0]      ahead_wraps;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      ahead_end[p]   = link_wr_ptr[p] + SLOT_LEAD;
-      ahead_wraps[p] = ahead_end[p] < link_ack_ptr[p];
+      judge_ack[p]   = frozen[p] ? held_ack[p] : link_ack_ptr[p];
+      judge_wr[p]    = frozen[p] ? held_wr[p] : link_wr_ptr[p];
+      ahead_end[p]   = judge_wr[p] + SLOT_LEAD;
+      ahead_wraps[p] = ahead_end[p] < judge_ack[p];
     end
   end
 
@@ -289,6 +332,8 @@ module rru_order_window #(
   logic               scan_within_end;
   logic               scan_ahead;
   logic               scan_retire;
+  logic               scan_judge;
+  logic               scan_remove;
   logic               scan_report;
 
   logic               error_busy;
@@ -300,14 +345,15 @@ module rru_order_window #(
   assign scan_state    = scan_written ? ENTRY_LIVE : state[scan];
   assign scan_link     = scan_written ? write_link : link[scan];
   assign scan_slot     = scan_written ? write_slot : slot[scan];
-  assign scan_after_ack  = scan_slot > link_ack_ptr[scan_link];
+  assign scan_after_ack  = scan_slot > judge_ack[scan_link];
   assign scan_within_end = scan_slot <= ahead_end[scan_link];
   assign scan_ahead      = ahead_wraps[scan_link] ? (scan_after_ack | scan_within_end)
                                                   : (scan_after_ack & scan_within_end);
-  assign scan_retire     = scan_state == ENTRY_LIVE && link_up[scan_link]
-                           && !link_retrain[scan_link] && !scan_ahead;
-  assign scan_report   = scan_state == ENTRY_ERROR && !error_busy && link_up[scan_link]
-                         && !link_retrain[scan_link];
+  assign scan_retire     = scan_state == ENTRY_LIVE && !link_down[scan_link]
+                           && !frozen[scan_link] && !scan_ahead;
+  assign scan_judge      = scan_state == ENTRY_LIVE && frozen[scan_link];
+  assign scan_remove     = scan_state == ENTRY_ACKED && !link_down[scan_link];
+  assign scan_report     = scan_state == ENTRY_ERROR && !error_busy && !link_down[scan_link];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -348,9 +394,11 @@ module rru_order_window #(
   // ------------------------------------------------------------------------
   // Entry states
   // ------------------------------------------------------------------------
-  // Entries of a link in retrain are lost: every live one turns into an
-  // error report at once, before the link's ack restarts from zero. The
-  // reports go out once the link is up again.
+  // A retrain leaves each live entry of its link live until the scan judges
+  // it on the frozen pointers. One that ack had passed is acknowledged and
+  // leaves without a report, any other turns into an error report. Both
+  // wait until the link is up again. An entry written during the retrain
+  // is an error report at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < ENTRIES; i++)
@@ -367,9 +415,13 @@ module rru_order_window #(
             end
           end
           ENTRY_LIVE: begin
-            if (link_retrain[link[i]])
-              state[i] <= ENTRY_ERROR;
+            if (scan_judge && scan == INDEX_W'(i))
+              state[i] <= scan_ahead ? ENTRY_ERROR : ENTRY_ACKED;
             else if (scan_retire && scan == INDEX_W'(i))
+              state[i] <= ENTRY_FREE;
+          end
+          ENTRY_ACKED: begin
+            if (scan_remove && scan == INDEX_W'(i))
               state[i] <= ENTRY_FREE;
           end
           default: begin
@@ -388,7 +440,17 @@ module rru_order_window #(
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + {5'b0, allocate} - {5'b0, scan_retire | scan_report};
+      count <= count + {5'b0, allocate} - {5'b0, scan_retire | scan_remove | scan_report};
+    end
+  end
+
+  // Posted writes that end here, for each port's count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      posted_end <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++)
+        posted_end[p] <= (scan_retire || scan_remove) && scan_link == 3'(p);
     end
   end
 

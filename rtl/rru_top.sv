@@ -272,6 +272,7 @@ module rru_top (
   logic [PORTS-1:0]       window_error_ready;
   logic [7:0]             window_error_tag;
   logic [2:0]             window_error_kind;
+  logic [PORTS-1:0]       window_posted_end;
 
   logic [PORTS-1:0]       link_up_q;
   logic [PORTS-1:0]       link_retrain_q;
@@ -297,6 +298,7 @@ module rru_top (
     .error_ready   (window_error_ready),
     .error_tag     (window_error_tag),
     .error_kind    (window_error_kind),
+    .posted_end    (window_posted_end),
     .count         (window_count)
   );
 
@@ -353,6 +355,7 @@ module rru_top (
     logic [7:0]      walk_error_tag;
     logic [5:0]      walk_error_cmd;
     logic            walk_error_posted;
+    logic            posted_left;
 
     // Each slice has its own copy of the core reset synchronizer, placed
     // with the slice, so that its reset tree stays local.
@@ -408,6 +411,7 @@ module rru_top (
       .query_kind         (query_kind[n]),
       .query_slot         (query_slot[n]),
       .result_pass        (result_pass[n]),
+      .posted_end         ({posted_left, window_posted_end[n]}),
       .tag_error          (tag_error_event[n])
     );
 
@@ -466,6 +470,7 @@ module rru_top (
       .window_error_ready (window_error_ready[n]),
       .window_error_tag   (window_error_tag),
       .window_error_kind  (window_error_kind),
+      .posted_left        (posted_left),
       .overflow           (overflow_event[n])
     );
   end
