@@ -111,7 +111,7 @@ given below.
    * - Posted write still waiting at its own ingress, then a request to its block on another port
      - Order free, because the waiting write holds no request of another port.
    * - Any two requests on one port
-     - Kept in the order accepted.
+     - Kept in the order accepted. After a retrain a reissued read goes after the requests that waited through the retrain. It is reissued only if no write of its port was forwarded after it, and is otherwise answered with ERROR code 1.
    * - Non-posted requests to one block on two ports
      - Order free.
    * - Response and a new request on one tag
@@ -133,8 +133,10 @@ given below.
    * - Retrain during a replay
      - The replay stops, and the retrain clears all link state.
    * - Posted write and a retrain of its link
-     - ERROR code 2 with its tag once ``link_up`` rises again, unless its window entry retired before the retrain. The entry retires at most 34 cycles after the link's ``ack`` passes the write, so a write acknowledged within that time before the retrain can still be reported. The write may or may not have been performed.
+     - ERROR code 2 with its tag once ``link_up`` rises again, unless the link's ``ack`` had passed the write before the retrain. The write may or may not have been performed.
    * - Request flits that a link has taken but not yet written into its tx FIFO when the link starts a retrain
      - Dropped and never sent. From the link's first TRAIN of the retrain to its first TRAIN with flag 22 only TRAIN words leave ``phy<N>_tx_data``. The request counts as forwarded and the rebuild walk reissues or fails it.
    * - Request waiting at the ingress when its link starts a retrain
-     - Goes on after the port opens, and is answered once.
+     - Goes when the rebuild's first walk ends, ahead of the reissues, and is answered once.
+   * - Header taken in flit 1 of the beat that ends the packet open when its link starts a retrain
+     - Waits until the port opens, after the reissues.

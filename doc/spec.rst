@@ -563,8 +563,9 @@ headers takes two cycles. A non-posted request also needs a tag state
 write, and the tag bank takes one every three cycles when retires wait too
 (section 4.3), so a port forwards about one non-posted header every three
 cycles. ``up<N>_req_ready`` is low while the port's logic
-is in reset, during a retrain and its rebuild, while a request waits, and
-while the link does not accept.
+is in reset, during a retrain and its rebuild, while a request waits, while
+the link does not accept, and while 32 of the port's posted writes are open
+(section 4.8).
 
 A beat passes four registers in the ingress: P at the north edge, Q, R and
 the head register H, from which its flits are offered to the link. A
@@ -647,15 +648,17 @@ passes the slot, in order per link. A false match only delays.
 
 A retire scan visits one entry a cycle, each entry once every 32 cycles.
 It retires a live entry when the entry's link is up and not in retrain and
-the link's ``link_ack_ptr``, registered at the top, lies 0 to 255 past the
-entry's slot. The slot is taken at allocation and can lie up to about 530
-flits ahead of ``ack`` while the write waits behind a full retry buffer, so
-an entry whose slot is still ahead is left live. An entry stops counting
-for ERROR code 2 when the scan retires it, at most 34 edges after the
-partition's ``ack`` passes its slot: one edge for ``link_ack_ptr``, one for
-the top's register and 32 for the scan. Until then a retrain of its link
-turns it into an error report (section 4.6), although the far end has
-acknowledged the write.
+the link's ``ack`` has passed the entry's slot. The slot is taken at
+allocation and leads ``wr`` by at most 26 flits. It therefore counts as
+still ahead while it lies after ``link_ack_ptr`` and at most 26 flits past
+``link_wr_ptr``, modulo 1024, both registered at the top. Any other slot has
+been passed, however far ``ack`` moved in one step. An entry retires at
+most 34 edges after the partition's ``ack`` passes its slot: one edge for
+``link_ack_ptr``, one for the top's register and 32 for the scan. When its
+link retrains, the window keeps the link's last ``ack`` and ``wr`` from
+before the retrain and judges each live entry of the link on them. Once the
+link is up, an entry whose slot had been passed is removed without a
+response, and any other is reported (section 4.6).
 
 The window registers each query at its input and answers it three cycles
 after the ingress drives it. A port drives at most one query a cycle. The
@@ -729,8 +732,8 @@ the buffer would overflow, the flits are dropped, the port's bit in
 When ``link_retrain`` of link N rises, ingress N takes in and drops the
 rest of any packet already forwarded in part, and then holds the port. A
 request whose header had not passed the window check when the retrain
-started is still waiting. It stays at the ingress and goes on after the
-rebuild walk, ahead of the reissues. A header that had passed counts as
+started is still waiting. It stays at the ingress and goes when the
+rebuild's first walk ends, ahead of the reissues. A header that had passed counts as
 forwarded even if its flits were not yet sent. Its unsent flits are
 dropped, at the ingress or in the link (section 3.5).
 Headers of one port pass the window check in the order accepted. A header
@@ -743,25 +746,32 @@ that had passed are thus the oldest at the ingress. A request is therefore
 either counted as forwarded, and then reissued or failed by the walk, or
 sent after the walk, but not both.
 Until the port opens, the ingress takes in only the rest of the packet
-open at the port. Tag pipeline N first retires the responses that arrived
+open at the port. A header taken in flit 1 of the beat that ends that
+packet was accepted after the retrain began, and it waits until the port
+opens. Tag pipeline N first retires the responses that arrived
 before the retrain, and waits until ingress N has no query in flight and
 no tag state write waiting. Until ``link_up`` rises again the window keeps
 the entries of link N, which go on holding matching requests of every
 port, because the far end may still perform those writes before it enters
 its own retrain.
 
-When ``link_up`` rises, the window removes the entries of link N that are
-not acknowledged and sends an ERROR response with code 2 for each one's tag
-through egress N. Code 2 means that the posted write may or may not have
+When ``link_up`` rises, the window removes the entries of link N. Those
+whose slot the link's ``ack`` had passed before the retrain leave without a
+response, and each other one is reported by an ERROR response with code 2
+with its tag through egress N. Code 2 means that the posted write may or may not have
 been performed. The rebuild walk of tag pipeline N starts once ``link_up``
 has risen, the pending-retire bitmap is empty and no write-back is due. It
 reads the 256 tags in turn. A tag that is outstanding with ``reissue`` set
-is marked for reissue and stays outstanding. When the walk ends, the waiting
-requests go out, and a second walk reissues the marked tags with the header
-from the header bank.
-Reissued requests are not compared against the window. Any other
-outstanding tag gets an ERROR response with code 1 and is cleared. The port
-opens when the walk ends.
+is marked and stays outstanding. Any other outstanding tag gets an ERROR
+response with code 1 and is cleared. When this first walk ends, the
+requests that waited go out, and a second walk reads the marked tags. A
+marked read is reissued with the header from the header bank only if no
+write (WR or PWR) of its port was forwarded after it, before the retrain or
+among the requests that waited. Otherwise it gets an ERROR response with
+code 1 and is cleared, because the far end may have performed the write
+before the read. Reissued requests are not compared against the window.
+The port opens when the second walk ends, or when the first walk ends if it
+marked no tag.
 
 After a core reset every tag pipeline writes zero into all 256 rows of its
 tag bank before any walk, and a rebuild walk due during the clear follows
@@ -788,22 +798,19 @@ pending-retire bit and are not counted in ``SPURIOUS_RSP``.
 
 The fabric gives each non-posted request a tag that is free, that is, whose
 response or ERROR response it has received. A posted write's tag names the
-write only in an ERROR response with code 2, which can come until the
-write's window entry retires, at most 34 cycles after the link has
-acknowledged the write (section 4.4). The fabric therefore does not reuse
-the tag of a posted write for another posted write until 32 later posted
-writes of all ports have been accepted. Response headers pass the egress
-unchanged, including their ``addr`` field, whose value is the far end's.
+write only in an ERROR response with code 2. The fabric does not reuse the
+tag of a posted write until 32 later posted writes of the same port have
+been accepted. Posted writes dropped for their tag (section 4.1) do not
+count. Response headers pass the egress unchanged, including their ``addr``
+field, whose value is the far end's.
 
-This rule is known to be insufficient. Window entries retire per link on
-acknowledgement, and a write that waits at its ingress holds no entry, so
-an unacknowledged entry can outlive 32 later posted writes while its link
-withholds ``rrp``. Its ERROR response with code 2 then names a tag that the
-fabric has already reused (top bench, retrain run at seed 3). The fabric
-cannot see acknowledgements, so the top bench's fabric reuses a posted tag
-only after the old write's ERROR, or after its acknowledgement at the PHY,
-the retire time and 32 later writes. A rule that a fabric can follow is
-open.
+The design keeps this rule safe. A port accepts a beat only while fewer than
+32 of its posted writes are open. A posted write is open from its
+acceptance until its window entry retires or is removed as acknowledged.
+A write reported with ERROR code 2 stays open until every ERROR response of
+that report has left the port. A link acknowledges one port's writes in
+order, so when the 32nd later write is accepted the first one has been
+acknowledged, and is never reported, or its ERROR response has left.
 
 5 Register ring
 ===============
