@@ -201,6 +201,9 @@ module rru_top_tb;
       .rst_n    (far_rst_n)
     );
 
+    // The cube keeps the keep-alive rule of the link layer
+    initial far.keep_alive = 1;
+
     rru_top_monitor #(.LINK(n)) monitor (
       .tx_clk   (tx_clk[n]),
       .tx_rst_n (tx_rst_n[n] && core_rst_n),
