@@ -33,6 +33,7 @@ module rru_egress
   input  logic [2:0]      window_error_kind,
 
   output logic            posted_left,
+  output logic            window_error_pending,
   output logic            overflow
 );
 
@@ -264,6 +265,20 @@ module rru_egress
     end else begin
       posted_left <= (in_posted & ((direct & up_rsp_ready) | drop))
                      | (pop & buffer_posted[buffer_head]);
+    end
+  end
+
+  // A window's error response stands in the boundary register or the buffer
+  // after this cycle. It clears in the cycle in which posted_left marks the
+  // last one gone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_error_pending <= 1'b0;
+    end else begin
+      window_error_pending <= take_window
+                              | (in_posted & push & ~drop)
+                              | (~direct & ~pop & buffer_posted[buffer_head])
+                              | (buffer_count == 2'd2 & buffer_posted[~buffer_head]);
     end
   end
 

@@ -49,6 +49,7 @@ module rru_ingress
   input  logic         result_pass,
 
   input  logic [1:0]   posted_end,
+  input  logic [1:0]   report_pending,
 
   output logic [1:0]   tag_error
 );
@@ -755,6 +756,25 @@ module rru_ingress
   logic [5:0] posted_open;
   logic [5:0] posted_open_next;
   logic       posted_room;
+  logic [5:0] reported_left;
+  logic [5:0] reported_end;
+  logic       reports_done;
+
+  // Ends of reported writes
+  // The window reports a link's entries in scan order, not in the order
+  // accepted, so their ends are kept apart and applied only once no report
+  // of the link is due and no error response waits in the egress. Both
+  // flags clear no earlier than the last response's end arrives here.
+  assign reports_done = report_pending == 2'b00;
+  assign reported_end = reports_done ? reported_left + 6'(posted_end[1]) : 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || reports_done) begin
+      reported_left <= '0;
+    end else begin
+      reported_left <= reported_left + 6'(posted_end[1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -767,7 +787,7 @@ module rru_ingress
   assign posted_in = q_fresh
                      & ((q_head[0] & q_keep[0] & is_posted(q_data[5:0]))
                         | (q_head[1] & q_keep[1] & is_posted(q_data[133:128])));
-  assign posted_open_next = posted_open + 6'(posted_in) - 6'(posted_end[0]) - 6'(posted_end[1]);
+  assign posted_open_next = posted_open + 6'(posted_in) - 6'(posted_end[0]) - reported_end;
 
   // The count is early and the pipeline flow late, so the flow only selects
   always_comb begin

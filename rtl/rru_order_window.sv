@@ -28,6 +28,7 @@ module rru_order_window #(
   output logic [7:0]             error_tag,
   output logic [2:0]             error_kind,
   output logic [PORTS-1:0]       posted_end,
+  output logic [PORTS-1:0]       reporting,
 
   output logic [5:0]             count
 );
@@ -451,6 +452,29 @@ module rru_order_window #(
     end else begin
       for (int p = 0; p < PORTS; p++)
         posted_end[p] <= (scan_retire || scan_remove) && scan_link == 3'(p);
+    end
+  end
+
+  // Links with an error report still to come
+  // A frozen link counts too, because the scan may yet judge one of its
+  // live entries an error. Its ingress keeps the ends of reported writes
+  // until this clears, so that no later write ends before an earlier one.
+  logic [PORTS-1:0] report_due;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      report_due[p] = error_busy && error_link == 3'(p);
+      for (int i = 0; i < ENTRIES; i++)
+        if (state[i] == ENTRY_ERROR && link[i] == 3'(p))
+          report_due[p] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reporting <= '0;
+    end else begin
+      reporting <= report_due | frozen;
     end
   end
 

@@ -273,6 +273,7 @@ module rru_top (
   logic [7:0]             window_error_tag;
   logic [2:0]             window_error_kind;
   logic [PORTS-1:0]       window_posted_end;
+  logic [PORTS-1:0]       window_reporting;
 
   logic [PORTS-1:0]       link_up_q;
   logic [PORTS-1:0]       link_retrain_q;
@@ -299,6 +300,7 @@ module rru_top (
     .error_tag     (window_error_tag),
     .error_kind    (window_error_kind),
     .posted_end    (window_posted_end),
+    .reporting     (window_reporting),
     .count         (window_count)
   );
 
@@ -356,6 +358,7 @@ module rru_top (
     logic [5:0]      walk_error_cmd;
     logic            walk_error_posted;
     logic            posted_left;
+    logic            window_error_pending;
 
     // Each slice has its own copy of the core reset synchronizer, placed
     // with the slice, so that its reset tree stays local.
@@ -412,6 +415,7 @@ module rru_top (
       .query_slot         (query_slot[n]),
       .result_pass        (result_pass[n]),
       .posted_end         ({posted_left, window_posted_end[n]}),
+      .report_pending     ({window_error_pending, window_reporting[n]}),
       .tag_error          (tag_error_event[n])
     );
 
@@ -450,28 +454,29 @@ module rru_top (
     );
 
     rru_egress #(.PORT(n)) u_egress (
-      .clk                (core_clk),
-      .rst_n              (slice_rst_n),
-      .link_rsp_valid     (link_rsp_valid[n]),
-      .link_rsp_data      (link_rsp_data[n]),
-      .link_rsp_stop      (link_rsp_stop[n]),
-      .link_retrain       (link_retrain_q[n]),
-      .up_rsp_valid       (rsp_valid),
-      .up_rsp_ready       (up_rsp_ready[n]),
-      .up_rsp_data        (up_rsp_data[n]),
-      .set_valid          (set_valid),
-      .set_tag            (set_tag),
-      .walk_error_valid   (walk_error_valid),
-      .walk_error_ready   (walk_error_ready),
-      .walk_error_tag     (walk_error_tag),
-      .walk_error_cmd     (walk_error_cmd),
-      .walk_error_posted  (walk_error_posted),
-      .window_error_valid (window_error_valid[n]),
-      .window_error_ready (window_error_ready[n]),
-      .window_error_tag   (window_error_tag),
-      .window_error_kind  (window_error_kind),
-      .posted_left        (posted_left),
-      .overflow           (overflow_event[n])
+      .clk                  (core_clk),
+      .rst_n                (slice_rst_n),
+      .link_rsp_valid       (link_rsp_valid[n]),
+      .link_rsp_data        (link_rsp_data[n]),
+      .link_rsp_stop        (link_rsp_stop[n]),
+      .link_retrain         (link_retrain_q[n]),
+      .up_rsp_valid         (rsp_valid),
+      .up_rsp_ready         (up_rsp_ready[n]),
+      .up_rsp_data          (up_rsp_data[n]),
+      .set_valid            (set_valid),
+      .set_tag              (set_tag),
+      .walk_error_valid     (walk_error_valid),
+      .walk_error_ready     (walk_error_ready),
+      .walk_error_tag       (walk_error_tag),
+      .walk_error_cmd       (walk_error_cmd),
+      .walk_error_posted    (walk_error_posted),
+      .window_error_valid   (window_error_valid[n]),
+      .window_error_ready   (window_error_ready[n]),
+      .window_error_tag     (window_error_tag),
+      .window_error_kind    (window_error_kind),
+      .posted_left          (posted_left),
+      .window_error_pending (window_error_pending),
+      .overflow             (overflow_event[n])
     );
   end
 
