@@ -94,6 +94,8 @@ rru_top     72,978    17,800   fixed check pipeline, top alone
 rru_link    31,525    8,793    frozen RTL, run s5 (signoff synth_cells)
 rru_top     69,161    18,384   frozen RTL, run s5, top alone
 rru_top     70,177    18,433   RTL of a87b627, run s9, top alone
+rru_link    31,007    8,787    RTL of da325ac, run q1 (signoff synth_cells)
+rru_top     87,226    --       RTL of da325ac, top alone (signoff synth_cells)
 ==========  ========  =======  ========================================
 
 The partition is planned at about 30,000 cells instead of 24,000. The
@@ -105,8 +107,10 @@ estimate of 209,000. Depth 5 would save about 950 cells a partition, about
 refused.
 
 The top is planned at about 67,000 cells instead of 24,000, and its
-synthesized netlist passes the size check under that planned size (run
-s13). The synthesis of run s12 gives 66,570 cells, buffers, hold cells and
+synthesized netlist passes the size check, which allows 1.5 times the
+planned size. The RTL of da325ac adds about 10,900 cells to the top, 9,300
+of them in the 256-bit vectors of the eight tag pipelines that decide which
+reads may be reissued (section 4.6), and comes to 87,226 cells. The synthesis of run s12 gives 66,570 cells, buffers, hold cells and
 ties aside. The sign-off count of run s9, before the fourth ingress
 register, was 63,217. Its storage is about 18,400 flops (run s5), against
 9,000 in the plan. The port registers, the two-beat
