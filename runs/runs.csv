@@ -71,3 +71,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-27-rru_top-pass12,rru_top,eco,-0.0028,,0.0150,,6143,,04c481a,"round s17h closing round on round s17g (round's own estimate before routing, on the s17g sign-off extraction): 16 ring_out chains collapsed to their port buffers north of u_link7 (79 buffers out); slice 7 header bank clock +63.1 to +56.8 ps; 11 hold buffers one flavour faster; 1 port register clock buffer; 252 hold buffers; touched-scope routing of 23115 nets stopped twice on DRT-1231 and ended at 6143 violations against kept wires"
 2026-12-27-rru_top-pass13,rru_top,eco,-0.0169,,-0.000028,,0,15810,d7dc6bb,"round s17j closing round on round s17g with every net routed again (full sign-off run): 16 ring_out chains collapsed to port buffers north of u_link7 (slew 0.667 ns on their inputs; 24 pins over); slice 7 header bank +57.3 ps (offset table met); 252 hold buffers; 54095 to 0 router violations in 82 min at 14 threads with no DRT-1231 stop; port skew 50.5 ps; clock slew 68.0 ps TT; skew across levels 104.2 ps SS; boundary skew 22.1 to 52.2 ps"
 2026-12-27-rru_top-pass13,rru_top,eco,-0.0142,,0.0088,,0,15840,3db9e34,"round s17k closing round on round s17j (sign-off subset without DRC, clocks and constraint audit): u_link7 drives its 16 ring_out ports itself (32 buffers out; ring_out slew closed); slew 0.343 ns on 8 loads of u_window/net23864; hold met at every corner; 223 hold buffers; 53267 to 0 router violations in 82 min at 14 threads; first start killed by the out-of-memory killer beside a sign-off and a CI run; skew across levels 102.7 ps SS; boundary skew 13.5 to 33.4 ps"
+2026-12-28-mends,rru_link,route,-0.006,-0.006,,,0,15023,da325ac,run q1 make layout-rru_link on the mended RTL at eight threads: flow to GDS in 123 min with 0 router violations; flow estimate -5.5 ps setup before the ECO round
+2026-12-28-mends,rru_link,signoff,0.016,0,0.004,,0,15023,da325ac,run q1 after its ECO round (10 threshold swaps): SIGNOFF PASS (28 checks) recorded; IR 0.48%; insertion 265.4 ps at SS; 31007 synthesized cells
+2026-12-28-mends,rru_top,synth,,,,,,,da325ac,synthesis of the mended RTL: 87226 cells (bar 100500); placement started beside CI and stopped at the end of the working time

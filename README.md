@@ -19,24 +19,44 @@ runs/rru_link-route.png.
 
 ## Status
 
-The design is **not signed off**. The partition is signed off; the top is
-not, and release 1.0 has not been made. `make signoff` from a clean
-checkout has not been run. The status of each level is as follows.
+The design is **not signed off**, and release 1.0 has not been made.
+`make signoff` from a clean checkout has not been run.
+
+The RTL of commit da325ac mends eleven faults found at the ports of both
+levels: the link's retrain handshake, retry limit and retrain exit, its
+packet start check, length errors on a quiet link (a keep-alive PRET), the
+crossing depth (only 6 is accepted), and at the top the reissue of tag 255,
+late headers and reissued reads after a retrain, the window's retire on a
+large acknowledgement step and the posted-tag rule. The specification and
+the interface state the mended rules. Each fault has a run in the benches
+that failed before its mend (runs/2026-12-28-mends.rst).
+
+Both levels must be laid out and signed off again on this RTL. The
+partition has been, as run q1 below, whose views the top is to read. The top has not: only its synthesis
+has run (87,226 cells, within the size bar), and its last layout, round
+s17k, is of the RTL of 858963a. The layout figures in the tables below
+come from runs on the earlier RTL unless a row names run q1 or commit
+da325ac.
 
 | Level | Status | Run and commit | Record |
 |---|---|---|---|
-| `rru_link` | `SIGNOFF PASS`, 28 checks, setup +0.006 ns, hold +0.006 ns, 86.94 x 173.88 um (2:1); from one pass of `make layout-rru_link` on an empty build folder (one ECO round, 160 minutes at four threads) | run p6, flow of commit 89b0e38, RTL of 49b8264 | runs/2026-12-26-rru_link-pass5.rst, section 7 |
-| `rru_link` views for the top | run p5 (round eco5), the same flow in two rounds, also `SIGNOFF PASS` (setup +0.023 ns, insertion 260.3 ps, skew 54.6 ps) | run p5 | runs/2026-12-26-rru_link-pass5.rst |
-| `rru_top`, last full run | `SIGNOFF OPEN` (26 groups pass, among them DRC, LVS, IR at 1.24% and 1.17%, routing, constraint audit, levels, goals, gate simulation, benches, mutants and equivalence): `slack` open at setup -0.0169 ns on 8 endpoints (slice 4's header bank address pins) and hold -0.000028 ns at FF on one endpoint; `electrical` open at slew 0.667 ns on 24 pins (16 of them the inputs of u_link7's ring_out port buffers, 129 um north of the pins) and the `port_buffers` tool row; `clocks` open at port skew 50.5 ps on one register and clock slew 68.0 ps at TT on 13 window registers | round s17j (the closing round on round s17g, every net routed again, 0 router violations), flow of commit d7dc6bb, RTL of 858963a | runs/2026-12-27-rru_top-pass13.rst |
-| `rru_top` closing round on round s17j | round s17k: u_link7 drives its ring_out ports itself, as it drives the PHY ports; read by a sign-off subset (DRC, clocks, IR and the constraint audit not run): setup -0.0142 ns on 17 endpoints (the same header bank path), hold met at every corner in both modes (+0.0088 ns), slew 0.343 ns on 8 pins of one window net (the ring_out slew closed), `port_buffers` tool row at 4,144 ports; LVS, routing and `levels` pass | round s17k, flow of commit 3db9e34 | runs/2026-12-27-rru_top-pass13.rst, section 4 |
-| `rru_top` clock | insertion 534.6 ps (met); skew across levels 104.2 ps at SS (86.2 ps at FF, met), boundary skew 22.1 to 52.2 ps at FF, partition pins 244.9 to 263.1 ps; the offset table met (slice 7's header bank +57.3 ps) | round s17j | runs/2026-12-27-rru_top-pass13.rst, section 3 |
+| `rru_link`, mended RTL | `SIGNOFF PASS`, 28 checks, setup +0.016 ns at SS, hold +0.004 ns at FF, IR 0.48%, 86.67 x 173.34 um (2:1) | run q1, `make layout-rru_link` (one ECO round) on the RTL of da325ac, flow of commit da325ac | runs/2026-12-28-mends.rst |
+| `rru_link`, earlier RTL | `SIGNOFF PASS`, 28 checks, setup +0.006 ns, hold +0.006 ns, 86.94 x 173.88 um (2:1) | run p6, flow of commit 89b0e38, RTL of 49b8264 | runs/2026-12-26-rru_link-pass5.rst, section 7 |
+| `rru_top`, mended RTL | synthesis only: 87,226 cells, size check passes; not laid out | RTL of da325ac | runs/2026-12-28-mends.rst |
+| `rru_top`, earlier RTL, last full run | `SIGNOFF OPEN` (26 groups pass): setup -0.0169 ns on 8 endpoints, hold -0.000028 ns at FF on one endpoint, slew 0.667 ns on 24 pins, the `port_buffers` tool row, port skew 50.5 ps and clock slew 68.0 ps at TT | round s17j, flow of commit d7dc6bb, RTL of 858963a | runs/2026-12-27-rru_top-pass13.rst |
+| `rru_top`, earlier RTL, closing round on round s17j | sign-off subset: setup -0.0142 ns on 17 endpoints, hold met, slew 0.343 ns on 8 pins of one window net | round s17k, flow of commit 3db9e34 | runs/2026-12-27-rru_top-pass13.rst, section 4 |
 
 Every open item is listed in `signoff/pending` with its best figure and
-cause. The top's synthesized netlist passes the size check under the
-corrected planned size.
+cause. The rows of the top's sign-off items name the items that round
+s17k missed, and are to be checked against the first sign-off run of the
+top on the mended RTL.
+
+The script `flow/rru_top/eco_reroute.tcl` is not part of the make chain.
+It routes again the nets of a round's router violations, and ran as round
+s17i at flow commit c816db8.
 
 The RTL changes since the first full pass (commit 32a087b) are given with
-their reasons in doc/spec.rst, section 1.4. Later RTL changes need a
+their reasons in the specification, section 1.4. Later RTL changes need a
 reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and results
@@ -50,12 +70,12 @@ partition.
 
 | Target | Requirement | Measured | Run or check |
 |---|---|---|---|
-| Line rate, `link_flits_per_cycle`, at `CROSSING_DEPTH` 6 (the only depth accepted) | at least 1.98 | 1.9968 (partition bench), 1.988 (top bench) | `signoff --only bench`, commits 1d13a84 and 858963a |
-| Replay latency, `replay_latency_cycles` | at most 7 | 6, from E0 to the FIFO write of the first replayed word; a run fails above 7 | both benches, `+test=replay` and `+test=full`, commits f086c4b and c59e445 |
-| Full-buffer replay, `replay_span_cycles`, at `CROSSING_DEPTH` 6 | at most 256 | 256; a run fails above 256 | both benches, commits f086c4b and c59e445 |
-| Benches | all runs pass | partition 12 of 12, top 12 of 12 (32 items; the top's twelve runs take 14.38 s and 113,134 ns simulated, against 18.41 s and 124,954 ns before, within the 15 s budget) | `signoff --only bench`, commit 02efeb1 |
-| Coverage, partition | 90% of lines and branches | 98.9% lines, 98.7% branches | `signoff`, run s5 |
-| Mutants, partition | 85% (control 70%) | 90% (95%) | `signoff`, run s5 |
+| Line rate, `link_flits_per_cycle`, at `CROSSING_DEPTH` 6 (the only depth accepted) | at least 1.98 | 1.9968 (partition bench), 1.988 (top bench) | `signoff --only bench`, commit da325ac |
+| Replay latency, `replay_latency_cycles` | at most 7 | 6, from E0 to the FIFO write of the first replayed word; a run fails above 7 | both benches, `+test=replay` and `+test=full`, commit da325ac |
+| Full-buffer replay, `replay_span_cycles`, at `CROSSING_DEPTH` 6 | at most 256 | 256; a run fails above 256 | both benches, commit da325ac |
+| Benches | all runs pass | partition 12 of 12 (18 items, 3.5 s simulated time in all), top 12 of 12 (32 items, 35.7 s of simulation at four jobs on a loaded machine, within the check's 40 s) | `signoff --only bench`, commit da325ac |
+| Coverage, partition | 90% of lines and branches | 98.9% lines, 98.7% branches | `signoff --only coverage`, commit da325ac |
+| Mutants, partition | 85% (control 70%) | 90% (90%), survivors listed in runs/2026-12-28-mends.rst | `signoff --only mutants`, commit da325ac |
 | core_clk setup at SS, `rru_link`, signed off | met | +0.006 ns at SS from one pass of `make layout-rru_link` (run p6); +0.023 ns after two rounds (run p5, eco5) | `signoff run --record`, runs p6 and p5 |
 | Hold, `rru_link`, signed off | met | +0.006 ns at FF, met at SS, TT and FF in both modes | `signoff run`, run p5 (eco5) |
 | Other sign-off checks, `rru_link` | pass | all 28 checks pass, `SIGNOFF PASS`, in runs p6 and p5 | `signoff run --record`, run p6 (`make layout-rru_link`, commit 89b0e38); run p5 (eco5) |
@@ -71,13 +91,13 @@ partition.
 | Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level, 42,514 shift cycles | `make scan-shift-rru_top`, rounds s17e to s17g and s17j |
 | Reset, four-state | no control output X | pass, partition (run p5); pass, top (synthesized netlists of run s17, which rounds s17f to s17j keep: 25 control outputs known within 7.33 ns, run again on round s17j) | `make reset-sim-*` |
 | Gate simulation, `rru_top` | the bench passes on both netlists | pass on the synthesized and final netlists of rounds s17f, s17g and s17j (24 of 24) | `signoff run`, rounds s17f, s17g and s17j |
-| Benches, top, against mutants | 85% (control 70%) | 90% (95%) on the RTL of 858963a (bf6d163: 86.7%, 90%), the same on the benches of commit 02efeb1; the check takes 1,390 s at three jobs (1,461 s before) | `signoff --only mutants`, commits 858963a and 02efeb1 |
+| Benches, top, against mutants | 85% (control 70%) | 86.7% (85%) on the RTL of da325ac with the far-end models' keep-alive off (the merged bench turns it on and was not run against mutants), survivors listed in runs/2026-12-28-mends.rst | `signoff --only mutants`, RTL of da325ac |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | run s12 (RTL of 858963a, window query in three cycles): -0.014 ns (run s11, two-cycle query: -0.106 ns) | `make timing-rru_top`, runs s11 and s12 |
 | core_clk setup and hold, `rru_top`, signed off | met | round s17j (full run): setup -0.0169 ns at SS (8 endpoints, slice 4's header bank address pins), hold -0.000028 ns at FF (one endpoint), open; round s17g: setup -0.0225 ns, hold -0.0027 ns; round s17f (full run): setup -0.023 ns (37 endpoints), output setup -0.012 ns (6 outputs), hold -0.0002 ns (1 endpoint); round s17e: -0.015, -0.021, -0.024 ns; run s17 before any round: -0.112, -0.028, -0.038 ns | `signoff run`, rounds s17f, s17g (without clocks and sdc) and s17j |
 | core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | round s17j: top registers at 534.6 ps at SS (met), partition pins 244.9 to 263.1 ps (plan 245 ps), skew across levels 104.2 ps at SS and 86.2 ps at FF (met), boundary skew 22.1 to 52.2 ps at FF, open; round s17g: 113.6 ps, 92.1 ps, 21.8 to 47.5 ps; round s17f: 110.9 ps, 90.0 ps, 24.4 to 45.2 ps; run s17 before any round: 108.9 ps and 87.5 ps, 17.7 to 41.5 ps | `make check-clock-rru_top`, rounds s17f, s17g and s17j and run s17 |
 | Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | round s17j: port skew 50.5 ps at SS on one register (round s17e's clock slew split), clock slew 68.0 ps at TT on 13 window registers, open; round s17e: 99.5 ps, 88.7 ps on 15 registers | `signoff run`, rounds s17e and s17j |
 | Hold buffers, SLVT share, `rru_top` | under 10% of area, at most 32% | round s17j: 8.56%, 14.00% (round s17g: 8.11%, 14.05%; run s17: 4.97%, 13.95%) | `make check-cells-rru_top`, round s17j |
-| Cells, `rru_top` | at most 1.5 times the planned 67,000 (specification, section 1.4) | 73,790 synthesized on the RTL of 858963a, pass | `signoff --only size`, run s13 |
+| Cells, `rru_top` | at most 1.5 times the planned 67,000 (specification, section 1.4) | 87,226 synthesized on the RTL of da325ac, pass (73,790 on the RTL of 858963a) | `signoff --only size`, commit da325ac |
 | Channels at the top | at most 10 um | 8.63 um, link 0 on the west core edge | `make check-floorplan-rru_top`, run s9 |
 | Top routing and GDS | no violations | rounds s17f, s17g and s17j: 0 router violations; `routing`, `lvs` and `drc` pass | `signoff run`, rounds s17f, s17g and s17j |
 | IR drop, `rru_top` | 2.5% | round s17j: 1.24% VDD, 1.17% VSS (round s17g: 1.24%, 1.17%), with each partition at the 37.12 mW of its own run (round s17e, which found no partition run to read: 0.78%, 0.99%) | `signoff run`, rounds s17g and s17j |
