@@ -76,8 +76,8 @@ Check                Result                                                Run
 Partition bench      12 of 12 runs, 18 items, 3.5 s simulated              ``signoff --only ...,mutants``
 Partition coverage   98.92% lines, 98.67% branches                         same run
 Partition mutants    27 of 30 (90%), control 18 of 20 (90%)                same run, 395 s at four jobs
-Top bench            12 of 12 runs, 32 items                               on fffd5fe, keep-alive off
-Top mutants          26 of 30 (86.7%), control 17 of 20 (85%)              on fffd5fe, keep-alive off, 1718 s
+Top bench            12 of 12 runs, 32 items                               CI on da325ac
+Top mutants          26 of 30 (86.7%), control 17 of 20 (85%)              CI on da325ac
 Depth check          depths 3, 4 and 5 refused, 6 accepted                 ``make depth-check``
 ===================  ====================================================  ==================================
 
@@ -93,9 +93,8 @@ write enable inverted), 94 (slice 3's ingress ``settled`` term), 104
 (slice 6's egress ``abandon``) and 109 (a ``pret_insert`` term). None lies
 in the mended logic. They have no better test yet.
 
-The top's bench and mutants ran on fffd5fe, whose bench keeps the
-far-end models' keep-alive off. Commit da325ac turns it on in the top
-bench. That bench was run in CI on da325ac (section 5).
+The top's survivors are those of CI on da325ac. A run on fffd5fe, whose
+bench kept the far-end models' keep-alive off, left the same seven.
 
 3 Weaknesses
 ============
