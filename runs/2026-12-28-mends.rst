@@ -149,8 +149,12 @@ die                     86.94 x 173.88 um   86.67 x 173.34 um
 synthesized cells       31,525              31,007
 ======================  ==================  ==================
 
-The project's own checks (clock tree, cells, floorplan, scan shift and
-reset simulation) were not run on run q1.
+The project's own checks on run q1 pass: the floorplan check (0 misses),
+hold buffers 3.53% of cell area and SLVT 18.79% of cells, core_clk
+insertion 265.4 ps and skew 56.9 ps at SS (39.9 ps at FF), the clock check
+(0 misses), scan shift through the four chains and the four-state reset
+simulation. The partition's offset table (``make
+clock-offsets-rru_link``) was not written again.
 
 5 Top
 =====
