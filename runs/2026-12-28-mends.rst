@@ -161,10 +161,16 @@ clock-offsets-rru_link``) was not written again.
 
 The top's synthesis of the mended RTL gives 87,226 cells (signoff
 ``size``, bar 100,500), against 73,790 before. The tag pipelines' 256-bit
-reissue vectors add about 9,300 of the 10,900 cells. The top's layout
-(``make layout-rru_top`` steps on run q1's views) was started and stopped
-before its floorplan, because it could not end within the working time.
-No layout figure of the top belongs to the mended RTL.
+reissue vectors add about 9,300 of the 10,900 cells. Its layout (run t1,
+``make -f flow/flow.mk place-rru_top FLOW_THREADS=4`` on run q1's views,
+source snapshot of da325ac) was taken through placement, 42 minutes beside
+CI and the partition's sign-off. The placement repair ended at -22.1 ps
+setup and -268.8 ps TNS on the flow's estimate, with three endpoints left.
+The worst is ``g_slice[3].u_ingress/whole_if_pass_q``, a ready register of
+the ingress, which now also carries the port's posted-write count (case
+11). Run s12, the last placement on the earlier RTL, read -14 ps. The
+requirement of 50 ps at placement is met. The clock tree, routing and
+sign-off of the top were not run.
 
 CI (``.ci/run`` on a clean clone of da325ac with an empty home folder)
 passed in 27 minutes, beside the partition's sign-off run. Its top bench

@@ -73,4 +73,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-27-rru_top-pass13,rru_top,eco,-0.0142,,0.0088,,0,15840,3db9e34,"round s17k closing round on round s17j (sign-off subset without DRC, clocks and constraint audit): u_link7 drives its 16 ring_out ports itself (32 buffers out; ring_out slew closed); slew 0.343 ns on 8 loads of u_window/net23864; hold met at every corner; 223 hold buffers; 53267 to 0 router violations in 82 min at 14 threads; first start killed by the out-of-memory killer beside a sign-off and a CI run; skew across levels 102.7 ps SS; boundary skew 13.5 to 33.4 ps"
 2026-12-28-mends,rru_link,route,-0.006,-0.006,,,0,15023,da325ac,run q1 make layout-rru_link on the mended RTL at eight threads: flow to GDS in 123 min with 0 router violations; flow estimate -5.5 ps setup before the ECO round
 2026-12-28-mends,rru_link,signoff,0.016,0,0.004,,0,15023,da325ac,run q1 after its ECO round (10 threshold swaps): SIGNOFF PASS (28 checks) recorded; IR 0.48%; insertion 265.4 ps at SS; 31007 synthesized cells
-2026-12-28-mends,rru_top,synth,,,,,,,da325ac,synthesis of the mended RTL: 87226 cells (bar 100500); placement started beside CI and stopped at the end of the working time
+2026-12-28-mends,rru_top,synth,,,,,,,da325ac,synthesis of the mended RTL: 87226 cells (bar 100500)
+2026-12-28-mends,rru_top,place,-0.022,-0.269,,,,,da325ac,run t1 placement on run q1 views at four threads: setup -22.1 ps after repair (estimate) on the ingress ready register whole_if_pass_q that now carries the posted-write count; tree and routing not run
