@@ -163,7 +163,7 @@ The top's synthesis of the mended RTL gives 87,226 cells (signoff
 ``size``, bar 100,500), against 73,790 before. The tag pipelines' 256-bit
 reissue vectors add about 9,300 of the 10,900 cells. Its layout (run t1,
 ``make -f flow/flow.mk place-rru_top FLOW_THREADS=4`` on run q1's views,
-source snapshot of da325ac) was taken through placement, 42 minutes beside
+source snapshot of da325ac) was taken through placement, 40 minutes beside
 CI and the partition's sign-off. The placement repair ended at -22.1 ps
 setup and -268.8 ps TNS on the flow's estimate, with three endpoints left.
 The worst is ``g_slice[3].u_ingress/whole_if_pass_q``, a ready register of

@@ -92,7 +92,7 @@ partition.
 | Reset, four-state | no control output X | pass, partition (run p5); pass, top (synthesized netlists of run s17, which rounds s17f to s17j keep: 25 control outputs known within 7.33 ns, run again on round s17j) | `make reset-sim-*` |
 | Gate simulation, `rru_top` | the bench passes on both netlists | pass on the synthesized and final netlists of rounds s17f, s17g and s17j (24 of 24) | `signoff run`, rounds s17f, s17g and s17j |
 | Benches, top, against mutants | 85% (control 70%) | 86.7% (85%) on the RTL and benches of da325ac, survivors listed in runs/2026-12-28-mends.rst | CI's `signoff --only mutants`, commit da325ac |
-| core_clk setup at SS, placed, `rru_top` | within 50 ps | run s12 (RTL of 858963a, window query in three cycles): -0.014 ns (run s11, two-cycle query: -0.106 ns) | `make timing-rru_top`, runs s11 and s12 |
+| core_clk setup at SS, placed, `rru_top` | within 50 ps | run t1 (RTL of da325ac): -0.022 ns on the flow's estimate (run s12, RTL of 858963a: -0.014 ns) | placement repair of run t1; `make timing-rru_top`, run s12 |
 | core_clk setup and hold, `rru_top`, signed off | met | round s17j (full run): setup -0.0169 ns at SS (8 endpoints, slice 4's header bank address pins), hold -0.000028 ns at FF (one endpoint), open; round s17g: setup -0.0225 ns, hold -0.0027 ns; round s17f (full run): setup -0.023 ns (37 endpoints), output setup -0.012 ns (6 outputs), hold -0.0002 ns (1 endpoint); round s17e: -0.015, -0.021, -0.024 ns; run s17 before any round: -0.112, -0.028, -0.038 ns | `signoff run`, rounds s17f, s17g (without clocks and sdc) and s17j |
 | core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | round s17j: top registers at 534.6 ps at SS (met), partition pins 244.9 to 263.1 ps (plan 245 ps), skew across levels 104.2 ps at SS and 86.2 ps at FF (met), boundary skew 22.1 to 52.2 ps at FF, open; round s17g: 113.6 ps, 92.1 ps, 21.8 to 47.5 ps; round s17f: 110.9 ps, 90.0 ps, 24.4 to 45.2 ps; run s17 before any round: 108.9 ps and 87.5 ps, 17.7 to 41.5 ps | `make check-clock-rru_top`, rounds s17f, s17g and s17j and run s17 |
 | Clock checks, `rru_top` | port registers within 50 ps of the mean, clock slew 60 ps | round s17j: port skew 50.5 ps at SS on one register (round s17e's clock slew split), clock slew 68.0 ps at TT on 13 window registers, open; round s17e: 99.5 ps, 88.7 ps on 15 registers | `signoff run`, rounds s17e and s17j |
