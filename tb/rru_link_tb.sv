@@ -1901,6 +1901,29 @@ module rru_link_tb;
     ring_rst_n = 1;
   endtask
 
+  // The core side sees the end of an rx reset through two synchronizer
+  // stages, so the error state is set at the third core edge after the
+  // release at the earliest, E0 two edges later and the marker stored in
+  // the tx FIFO at E5. The tx side then needs two synchronizer stages and
+  // its output register. A marker seen sooner skipped a synchronizer.
+  task automatic marker_after_rx_release(int markers);
+    realtime released = $realtime;
+    realtime stored;
+    int      edges = 0;
+    repeat (3 + 2 + REPLAY_STAGES - 1)
+      @(posedge core_clk);
+    stored = $realtime;
+    while (edges < 3) begin
+      @(posedge tx_clk);
+      if ($realtime > stored)
+        edges++;
+    end
+    #(tx_period / 4);
+    if (u_far.markers != markers)
+      fail($sformatf("replay marker on tx_data %0.2f ns after an rx reset ended, sooner than its synchronizers allow",
+                     (u_far.marker_time - released) / 1ns));
+  endtask
+
   // One read on a quiet link, its word lost in a crossing by a reset of
   // that crossing alone. The link must recover by itself: a replay from ack
   // after a tx reset, the error state and a retry request after an rx reset.
@@ -1926,6 +1949,7 @@ module rru_link_tb;
       @(posedge rx_clk);
       #(0.1);
       pulse_reset("rx", 8.0, 0.0);
+      marker_after_rx_release(markers);
     end
     `WAIT_FOR(responses_checked > answered, 1000, $sformatf("response after an idle %s reset", which))
     core_wait(100);
