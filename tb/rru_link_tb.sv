@@ -226,6 +226,8 @@ module rru_link_tb;
   int      responses_checked;
   int      salt;
   bit      word_forms;
+  bit      lone_words;
+  int      lines_max = 8;
   int      pause_percent;
   int      form;
   int      open_stall;
@@ -280,7 +282,7 @@ module rru_link_tb;
         MIX_WRITES:  kind = CMD_WR;
         default:     kind = pick < 45 ? CMD_RD : (pick < 75 ? CMD_WR : CMD_PWR);
       endcase
-      lines = full_size ? 8 : $urandom_range(1, 8);
+      lines = full_size ? 8 : $urandom_range(1, lines_max);
       if (!push_request(kind, lines, block_address()))
         break;
       if (generate_left > 0)
@@ -290,7 +292,8 @@ module rru_link_tb;
 
   // Word offered from the queue, packets back to back. With word_forms set
   // a word may instead hold a header alone in either flit or a packet's last
-  // flit alone, and a packet may pause between its flits.
+  // flit alone, and a packet may pause between its flits. With lone_words
+  // set every header and every last flit goes alone in flit 0.
   function automatic void offer(output logic [1:0] valid, output logic [255:0] data);
     bit last;
     valid = '0;
@@ -318,6 +321,8 @@ module rru_link_tb;
     end
     data[127:0] = pending[0][position];
     valid       = 2'b01;
+    if (lone_words && (position == 0 || last))
+      return;
     if (position + 1 < pending[0].size()) begin
       data[255:128] = pending[0][position + 1];
       valid         = 2'b11;
@@ -793,6 +798,29 @@ module rru_link_tb;
     note("retry request alone");
     replay_by("retry", "retry request");
     quiesce();
+
+    // Each word of this stream moves wr by one, so the word taken just
+    // before E0 leaves wr odd or even. The far end rejects a packet and so
+    // needs the first replayed flit, which must be the one at its rrp.
+    note("far-end errors while single-flit reads stream one a word");
+    lone_words    = 1;
+    lines_max     = 1;
+    generate_left = -1;
+    mix           = MIX_READS;
+    full_size     = 0;
+    generate_on   = 1;
+    for (int i = 0; i < 4; i++) begin
+      int found = u_far.link_errors;
+      int markers = u_far.markers;
+      core_wait(60 + $urandom_range(40));
+      replay_by("tx_crc", $sformatf("single-flit words, far-end error %0d", i));
+      if (u_far.link_errors != found + 1 || u_far.markers != markers + 1)
+        fail($sformatf("single-flit words, error %0d: %0d far-end errors and %0d replays, expected one each", i,
+                       u_far.link_errors - found, u_far.markers - markers));
+    end
+    quiesce();
+    lone_words = 0;
+    lines_max  = 8;
 
     // replay of an empty range on a quiet link
     note("replay of an empty range leaves REPLAY_LATENCY");
