@@ -992,10 +992,11 @@ module rru_top_tb;
     if (!far_up[n]) fail($sformatf("link %0d: not up 3000 cycles after its retrain", n));
   endtask
 
-  // The only read to reissue holds tag 0xff, the walk's last step
-  task automatic reissue_last_tag(int n);
+  // The only read to reissue holds the given tag, by default 0xff, the
+  // walk's last step
+  task automatic reissue_last_tag(int n, int tag = 255, int line = 0);
     Request read;
-    held_read(n, rebuild_block(n, 0), 255, read);
+    held_read(n, rebuild_block(n, line), tag, read);
     wait_request_sent(read, 500);
     core_cycles(40);
     retrain_by_register(n);
@@ -1119,6 +1120,28 @@ module rru_top_tb;
     drain();
     reg_expect(0, SPURIOUS_RSP, 16'h0000);
     reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
+    reissue_every_link();
+  endtask
+
+  // Each slice reissues a read from its own header bank, on a row that
+  // differs from slice to slice
+  function automatic int reissue_tag(int n);
+    return 'h30 + 'h17 * n;
+  endfunction
+
+  task automatic reissue_every_link();
+    fork
+      begin
+        for (int n = 0; n < LINKS; n++) begin
+          fork
+            automatic int link = n;
+            reissue_last_tag(link, reissue_tag(link), 4);
+          join_none
+        end
+        wait fork;
+      end
+    join
+    drain();
   endtask
 
   // ==========================================================================
