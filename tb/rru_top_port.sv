@@ -35,6 +35,7 @@ package rru_top_port_pkg;
     bit          hold_inside;    // hold once a taken beat leaves a packet open
     int          stall_pct;
     int          stall_gap;
+    int          hold_rsp;       // rsp_ready low until a beat has waited this many cycles
     int          stalls;
     int          wait_run;
     int          wait_max;
@@ -323,8 +324,13 @@ package rru_top_port_pkg;
     endfunction
 
     // One-cycle response stalls, at least 16 cycles apart, which the
-    // two-beat output buffer must absorb without an overflow
-    function bit stall_cycle();
+    // two-beat output buffer must absorb without an overflow. A hold set by
+    // a test keeps ready low instead until one beat has waited its length.
+    function bit stall_cycle(bit waiting);
+      if (hold_rsp > 0) begin
+        if (waiting) hold_rsp--;
+        return hold_rsp > 0;
+      end
       if (stall_gap > 0) stall_gap--;
       if (stall_pct == 0 || stall_gap > 0 || int'($urandom_range(0, 99)) >= stall_pct) return 0;
       stall_gap = 16;
@@ -375,7 +381,7 @@ module rru_top_port #(
   end
 
   always @(posedge core_clk) begin
-    rsp_ready <= core_rst_n && !engine.stall_cycle();
+    rsp_ready <= core_rst_n && !engine.stall_cycle(rsp_valid && !rsp_ready);
     if (!core_rst_n) begin
       engine.rsp_have = 0;
     end else if (rsp_valid && rsp_ready) begin

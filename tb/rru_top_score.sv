@@ -335,14 +335,35 @@ package rru_top_score;
     return null;
   endfunction
 
+  // Retrain epoch of the report that fails a posted write
+  function automatic int report_epoch(Request r);
+    return r.sent ? r.sent_epoch : r.accept_epoch;
+  endfunction
+
+  // A write of the port sent in this epoch, unacknowledged before a later
+  // retrain, still waits for its ERROR code 2
+  function automatic bit report_open(int port, int report);
+    if (report >= epoch[port]) return 0;
+    foreach (unended_posted[port][i]) begin
+      Request w;
+      w = unended_posted[port][i];
+      if (w.sent && !w.acked && !w.done && w.sent_epoch == report) return 1;
+    end
+    return 0;
+  endfunction
+
   // Posted writes of a port that the design cannot yet have ended: neither
-  // failed nor acknowledged at the PHY. The port must stop taking beats
-  // while 32 of them are open, so that none outlives the fabric's reuse of
-  // its tag.
+  // failed nor acknowledged at the PHY, or failed by a report of which an
+  // ERROR response has still to leave the port. The port must stop taking
+  // beats while 32 of them are open, so that none outlives the fabric's
+  // reuse of its tag.
   function automatic void count_unended(int port);
-    for (int i = unended_posted[port].size() - 1; i >= 0; i--)
-      if (unended_posted[port][i].done || unended_posted[port][i].acked)
+    for (int i = unended_posted[port].size() - 1; i >= 0; i--) begin
+      Request w;
+      w = unended_posted[port][i];
+      if (w.acked || (w.done && !(w.lost && report_open(port, report_epoch(w)))))
         unended_posted[port].delete(i);
+    end
     if (unended_posted[port].size() > POSTED_REUSE)
       fail($sformatf("port %0d: posted write tag 0x%03h accepted with %0d of the port's posted writes unended, limit %0d",
                      port, unended_posted[port][unended_posted[port].size() - 1].tag,

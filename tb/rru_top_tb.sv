@@ -1554,6 +1554,21 @@ module rru_top_tb;
   // once some of the ERROR responses have left, and the ERROR of each
   // older write must have left before.
   localparam int POSTED_FLOOD = 40;
+  localparam int REPORT_HOLD = 12;
+
+  task automatic hold_last_error(int a, Request writes [$]);
+    int reported;
+    int left;
+    reported = 0;
+    foreach (writes[i]) reported += writes[i].sent && !writes[i].acked && writes[i].sent_epoch < epoch[a];
+    left = reported;
+    for (int waited = 0; left > 1 && waited < 2000; waited++) begin
+      core_cycles(1);
+      left = reported;
+      foreach (writes[i]) left -= writes[i].lost;
+    end
+    if (left == 1) `ON_LINK(a, port.engine.hold_rsp = REPORT_HOLD)
+  endtask
 
   task automatic posted_tag_limit(int a);
     Request writes [$];
@@ -1575,9 +1590,12 @@ module rru_top_tb;
       fail($sformatf("port %0d: %0d posted writes taken with its link's acknowledgements held, expected %0d",
                      a, taken, POSTED_REUSE));
 
-    // Retrain fails the writes sent
+    // Retrain fails the writes sent. The fabric holds back the report's
+    // last ERROR response for a few cycles, so that it waits in the egress
+    // buffer while the port could take the beat behind the 32nd write.
     retrain_by_register(a);
     `ON_LINK(a, far.withhold_rrp = 0)
+    hold_last_error(a, writes);
     wait_finished(writes, 4000);
     foreach (writes[i])
       if (writes[i].sent && writes[i].sent_epoch < epoch[a] && !writes[i].acked && !writes[i].lost)
