@@ -1459,6 +1459,7 @@ module rru_top_tb;
       `ON_LINK(n, port.engine.traffic = 0)
     end
     posted_bursts();
+    short_retrain(5);
 
     // A long acknowledgement on link 2, then a full count of posted writes
     // on port 3, both links retrained together
@@ -1663,6 +1664,47 @@ module rru_top_tb;
       end
       core_cycles(40);
     end
+  endtask
+
+  // ==========================================================================
+  // Retrain shorter than one window scan
+  // ==========================================================================
+
+  // The cube starts a retrain in the middle of a burst of posted writes and
+  // answers the link's first TRAIN at once, so that the link is up again
+  // before the window has visited every entry. Queries in flight at the
+  // start allocate entries during the retrain, and writes acknowledged but
+  // not yet retired leave without a response. Every write must end
+  // acknowledged or with ERROR code 2.
+  localparam int SHORT_BURST = 24;
+  localparam int SHORT_START = 6;
+
+  task automatic short_retrain(int n);
+    Request writes [$];
+    int     trains_before;
+    longint started;
+    `ON_LINK(n, far.prompt_train = 1)
+    `ON_LINK(n, port.engine.hold = 1)
+    for (int i = 0; i < SHORT_BURST; i++) begin
+      Request r;
+      send(n, CMD_PWR, burst_block(n, 32 + i));
+      `ON_LINK(n, port.engine.get_last(r))
+      writes.push_back(r);
+    end
+    @(posedge core_clk);
+    `ON_LINK(n, port.engine.hold = 0)
+    for (int waited = 0; !writes[SHORT_START].sent && waited < 400; waited++) core_cycles(1);
+    trains_before = trains[n];
+    `ON_LINK(n, far.start_retrain())
+    for (int waited = 0; trains[n] == trains_before && waited < 400; waited++) core_cycles(1);
+    started = cycle;
+    for (int waited = 0; !far_up[n] && waited < 400; waited++) core_cycles(1);
+    note($sformatf("link %0d: cube up %0d cycles after the link's first TRAIN reached it", n, cycle - started));
+    `ON_LINK(n, far.prompt_train = 0)
+    wait_finished(writes, 1000);
+    foreach (writes[i])
+      if (!finished(writes[i]))
+        fail($sformatf("port %0d: posted write tag 0x%03h neither acknowledged nor failed after a short retrain", n, writes[i].tag));
   endtask
 
   // ==========================================================================
