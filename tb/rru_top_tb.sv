@@ -992,10 +992,11 @@ module rru_top_tb;
     if (!far_up[n]) fail($sformatf("link %0d: not up 3000 cycles after its retrain", n));
   endtask
 
-  // The only read to reissue holds tag 0xff, the walk's last step
-  task automatic reissue_last_tag(int n);
+  // The only read to reissue holds the given tag, by default 0xff, the
+  // walk's last step
+  task automatic reissue_last_tag(int n, int tag = 255, int line = 0);
     Request read;
-    held_read(n, rebuild_block(n, 0), 255, read);
+    held_read(n, rebuild_block(n, line), tag, read);
     wait_request_sent(read, 500);
     core_cycles(40);
     retrain_by_register(n);
@@ -1119,6 +1120,28 @@ module rru_top_tb;
     drain();
     reg_expect(0, SPURIOUS_RSP, 16'h0000);
     reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
+    reissue_every_link();
+  endtask
+
+  // Each slice reissues a read from its own header bank, on a row that
+  // differs from slice to slice
+  function automatic int reissue_tag(int n);
+    return 'h30 + 'h17 * n;
+  endfunction
+
+  task automatic reissue_every_link();
+    fork
+      begin
+        for (int n = 0; n < LINKS; n++) begin
+          fork
+            automatic int link = n;
+            reissue_last_tag(link, reissue_tag(link), 4);
+          join_none
+        end
+        wait fork;
+      end
+    join
+    drain();
   endtask
 
   // ==========================================================================
@@ -1436,6 +1459,7 @@ module rru_top_tb;
       `ON_LINK(n, port.engine.traffic = 0)
     end
     posted_bursts();
+    short_retrain(5);
 
     // A long acknowledgement on link 2, then a full count of posted writes
     // on port 3, both links retrained together
@@ -1531,6 +1555,21 @@ module rru_top_tb;
   // once some of the ERROR responses have left, and the ERROR of each
   // older write must have left before.
   localparam int POSTED_FLOOD = 40;
+  localparam int REPORT_HOLD = 12;
+
+  task automatic hold_last_error(int a, Request writes [$]);
+    int reported;
+    int left;
+    reported = 0;
+    foreach (writes[i]) reported += writes[i].sent && !writes[i].acked && writes[i].sent_epoch < epoch[a];
+    left = reported;
+    for (int waited = 0; left > 1 && waited < 2000; waited++) begin
+      core_cycles(1);
+      left = reported;
+      foreach (writes[i]) left -= writes[i].lost;
+    end
+    if (left == 1) `ON_LINK(a, port.engine.hold_rsp = REPORT_HOLD)
+  endtask
 
   task automatic posted_tag_limit(int a);
     Request writes [$];
@@ -1552,9 +1591,12 @@ module rru_top_tb;
       fail($sformatf("port %0d: %0d posted writes taken with its link's acknowledgements held, expected %0d",
                      a, taken, POSTED_REUSE));
 
-    // Retrain fails the writes sent
+    // Retrain fails the writes sent. The fabric holds back the report's
+    // last ERROR response for a few cycles, so that it waits in the egress
+    // buffer while the port could take the beat behind the 32nd write.
     retrain_by_register(a);
     `ON_LINK(a, far.withhold_rrp = 0)
+    hold_last_error(a, writes);
     wait_finished(writes, 4000);
     foreach (writes[i])
       if (writes[i].sent && writes[i].sent_epoch < epoch[a] && !writes[i].acked && !writes[i].lost)
@@ -1622,6 +1664,47 @@ module rru_top_tb;
       end
       core_cycles(40);
     end
+  endtask
+
+  // ==========================================================================
+  // Retrain shorter than one window scan
+  // ==========================================================================
+
+  // The cube starts a retrain in the middle of a burst of posted writes and
+  // answers the link's first TRAIN at once, so that the link is up again
+  // before the window has visited every entry. Queries in flight at the
+  // start allocate entries during the retrain, and writes acknowledged but
+  // not yet retired leave without a response. Every write must end
+  // acknowledged or with ERROR code 2.
+  localparam int SHORT_BURST = 24;
+  localparam int SHORT_START = 6;
+
+  task automatic short_retrain(int n);
+    Request writes [$];
+    int     trains_before;
+    longint started;
+    `ON_LINK(n, far.prompt_train = 1)
+    `ON_LINK(n, port.engine.hold = 1)
+    for (int i = 0; i < SHORT_BURST; i++) begin
+      Request r;
+      send(n, CMD_PWR, burst_block(n, 32 + i));
+      `ON_LINK(n, port.engine.get_last(r))
+      writes.push_back(r);
+    end
+    @(posedge core_clk);
+    `ON_LINK(n, port.engine.hold = 0)
+    for (int waited = 0; !writes[SHORT_START].sent && waited < 400; waited++) core_cycles(1);
+    trains_before = trains[n];
+    `ON_LINK(n, far.start_retrain())
+    for (int waited = 0; trains[n] == trains_before && waited < 400; waited++) core_cycles(1);
+    started = cycle;
+    for (int waited = 0; !far_up[n] && waited < 400; waited++) core_cycles(1);
+    note($sformatf("link %0d: cube up %0d cycles after the link's first TRAIN reached it", n, cycle - started));
+    `ON_LINK(n, far.prompt_train = 0)
+    wait_finished(writes, 1000);
+    foreach (writes[i])
+      if (!finished(writes[i]))
+        fail($sformatf("port %0d: posted write tag 0x%03h neither acknowledged nor failed after a short retrain", n, writes[i].tag));
   endtask
 
   // ==========================================================================
