@@ -125,3 +125,50 @@ since this round changes no RTL.
 - The top bench's simulation time is near the check's 40 s on a loaded
   machine (39.4 s). On an idle machine it was 27.2 s on d72a067 (CI).
 - Gate simulation of the new phases was not run.
+
+5 Top run t1, clock tree and routes
+===================================
+
+Run t1 went on from its placement (runs/2026-12-28-mends.rst, section 5)
+with ``make -f flow/flow.mk final-rru_top FLOW_THREADS=12`` on run q1's
+views and the source snapshot of da325ac. The stage figures are those of
+the flow's own estimate.
+
+===========  ===========  ==========  ========  ============================================
+Stage        Setup (SS)   TNS         Hold (FF) Notes
+===========  ===========  ==========  ========  ============================================
+placement    -22.1 ps     -0.27 ns              repair ended with three endpoints left
+clock tree   -67.5 ps     -3.53 ns              52 minutes; 1,055 hold buffers
+global       -164.7 ps    -31.05 ns   -62.0 ps  no overflow; M2 26.4%, M3 29.9%
+===========  ===========  ==========  ========  ============================================
+
+The tree put the partition pins at 228.8 to 231.5 ps and their registers
+at 506.8 ps, with two chain buffers. On the global routes the top's
+23,747 registers spread from 524.2 to 662.9 ps against the partitions'
+556.0 ps. The trim moved 449 tree buffers one flavour faster, to 524.2 to
+638.2 ps, and cut no chain buffer.
+
+The worst paths were read on the tree's and the global routes' databases
+(``report_checks`` in the flow's environment, one thread):
+
+- ``g_slice[3].u_ingress/whole_if_pass_q``. The path runs from a
+  ``p_data`` register through the ingress's header decode,
+  ``header_write_data`` into the tag pipeline, its 256-entry bitmap read
+  (``lookup_pending``), back into ``go`` and ``header_write_valid``, and
+  then through ``h_fly_next`` and ``posted_room`` to the ready register.
+  The launch register stands behind the ingress's clock gate and two tree
+  levels after it, about 150 ps after the capture register on the
+  placement estimate.
+- ``u_window/write_slot``. It is launched from ``write_fold[13]``, which
+  hangs on a second branch 93 ps after the capture register at SS. A hold
+  buffer (``HB4xp67``, 147 ps at SS) sits on the register's functional
+  stem. The hold miss that it mends is the scan hop into
+  ``u_window/held[1]/SI``, which has 68.7 ps of hold slack with it at FF.
+- The header banks' address and enable pins of slices 0, 4, 6 and 7, and
+  the tag pipelines' ``step`` registers, miss by 120 to 133 ps.
+
+Run s17 on the earlier RTL read -115 ps on its global routes, and its
+rounds brought it to -15 ps. Here the miss is 50 ps larger before any
+round, and it comes from the same two clock causes (gated branches and
+the second branch of the register tree) together with the longer ingress
+path.
