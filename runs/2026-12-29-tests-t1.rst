@@ -122,8 +122,15 @@ since this round changes no RTL.
 - The window's ``frozen`` term has no run that fails without it (above).
 - The survivors' reasons are not proofs.
 - The held ``rsp_ready`` of the order run is outside the interface.
-- The top bench's simulation time is near the check's 40 s on a loaded
-  machine (39.4 s). On an idle machine it was 27.2 s on d72a067 (CI).
+- The top bench's simulation time is over the check's 40 s on a loaded
+  machine: 39.4 s in the run above and 44.3 s in CI on commit 4a30161,
+  both beside the top's routing at twelve threads. On an idle machine it
+  was 27.2 s on d72a067 (CI), before this round's additions. The check
+  does not fail on it, but the bench should be shortened or run idle.
+
+CI (``.ci/run`` on a clean clone of 4a30161 with an empty home folder)
+passed in 31 minutes beside the top's detailed routing, with the figures
+of section 2 at both levels.
 - Gate simulation of the new phases was not run.
 
 5 Top run t1, clock tree and routes

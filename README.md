@@ -74,7 +74,7 @@ partition.
 | Line rate, `link_flits_per_cycle`, at `CROSSING_DEPTH` 6 (the only depth accepted) | at least 1.98 | 1.9968 (partition bench), 1.988 (top bench) | `signoff --only bench`, commit da325ac |
 | Replay latency, `replay_latency_cycles` | at most 7 | 6, from E0 to the FIFO write of the first replayed word; a run fails above 7 | both benches, `+test=replay` and `+test=full`, commit da325ac |
 | Full-buffer replay, `replay_span_cycles`, at `CROSSING_DEPTH` 6 | at most 256 | 256; a run fails above 256 | both benches, commit da325ac |
-| Benches | all runs pass | partition 12 of 12 (3.97 s of simulation), top 12 of 12 (39.4 s of simulation at two jobs beside the top's routing; 27.2 s on an idle machine before this round's additions) | `signoff --only bench`, commits 6f699d2 and 127252b (bench files of main) |
+| Benches | all runs pass | partition 12 of 12 (3.97 s of simulation), top 12 of 12 (39.4 s of simulation at two jobs and 44.3 s in CI, both beside the top's routing at twelve threads, over the check's 40 s; 27.2 s on an idle machine before this round's additions) | `signoff --only bench`, commits 6f699d2 and 127252b (bench files of main) |
 | Coverage, partition | 90% of lines and branches | 98.9% lines, 98.7% branches | `signoff --only coverage`, commit 6f699d2 |
 | Mutants, partition | 85% (control 70%) | 93.3% (95%), survivors listed in runs/2026-12-29-tests-t1.rst | `signoff --only mutants`, commit 6f699d2 |
 | core_clk setup at SS, `rru_link`, signed off | met | +0.016 ns at SS from one pass of `make layout-rru_link` on the mended RTL (run q1); +0.006 ns on the RTL before the mends (run p6) | `signoff run --record`, runs q1 and p6 |
