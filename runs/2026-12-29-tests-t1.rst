@@ -179,3 +179,11 @@ rounds brought it to -15 ps. Here the miss is 50 ps larger before any
 round, and it comes from the same two clock causes (gated branches and
 the second branch of the register tree) together with the longer ingress
 path.
+
+Detailed routing started at the same twelve threads and ran beside CI
+and the two bench runs of section 2. After 3 h 2 min it had ended two
+iterations, with 68,007 violations after the first and 13,869 after the
+second (run s17 routed 53,947 to 0 in 81 minutes at fourteen threads on
+the earlier RTL). It was stopped in its third iteration, unfinished, so
+run t1 has no routed database. The extraction, the two ECO rounds and the
+sign-off of ``make layout-rru_top`` were not run.

@@ -77,3 +77,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-28-mends,rru_top,place,-0.022,-0.269,,,,,da325ac,run t1 placement on run q1 views at four threads: setup -22.1 ps after repair (estimate) on the ingress ready register whole_if_pass_q that now carries the posted-write count; tree and routing not run
 2026-12-29-tests-t1,rru_top,cts,-0.0675,-3.527,,,,,da325ac,run t1 clock tree on run q1 views at twelve threads (52 min): partition pins 228.8 to 231.5 ps and their registers 506.8 ps; two chain buffers; 1055 hold buffers; setup after the bounded repair -67.5 ps on g_slice[3].u_ingress/whole_if_pass_q (launch from a p_data register behind its ingress clock gate about 150 ps after the capture register)
 2026-12-29-tests-t1,rru_top,grt,-0.1647,-31.05,-0.062,0,,,da325ac,run t1 global routes: no overflow (M2 26.4% M3 29.9%); top registers 524.2 to 662.9 ps against the partitions' 556.0 ps before the trim (449 tree buffers one flavour faster; 524.2 to 638.2 ps after); worst on ingress ready registers and window write_slot (launch 93 ps late through a second branch and a hold buffer of the scan hop on the functional stem)
+2026-12-29-tests-t1,rru_top,route,,,,0,13869,,da325ac,run t1 detailed routing at twelve threads beside CI and bench runs: 68007 violations after the first iteration and 13869 after the second (3 h 2 min); stopped unfinished in the third; no routed database

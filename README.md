@@ -43,7 +43,7 @@ a commit from da325ac on.
 |---|---|---|---|
 | `rru_link`, mended RTL | `SIGNOFF PASS`, 28 checks, setup +0.016 ns at SS, hold +0.004 ns at FF, IR 0.48%, 86.67 x 173.34 um (2:1) | run q1, `make layout-rru_link` (one ECO round) on the RTL of da325ac, flow of commit da325ac | runs/2026-12-28-mends.rst |
 | `rru_link`, earlier RTL | `SIGNOFF PASS`, 28 checks, setup +0.006 ns, hold +0.006 ns, 86.94 x 173.88 um (2:1) | run p6, flow of commit 89b0e38, RTL of 49b8264 | runs/2026-12-26-rru_link-pass5.rst, section 7 |
-| `rru_top`, mended RTL | synthesis (87,226 cells, size check passes), placement, clock tree and global routes, run t1: setup -22.1 ps placed, -67.5 ps after the tree and -164.7 ps on the global routes (flow's estimate), no overflow; worst on the ingress ready registers (a path through the tag pipeline's bitmap read, launched behind a clock gate) and the window's write_slot registers (a second tree branch and a scan-hop hold buffer on the functional stem); detailed routing, ECO rounds and sign-off not finished | run t1 on run q1's views, RTL of da325ac | runs/2026-12-28-mends.rst, runs/2026-12-29-tests-t1.rst |
+| `rru_top`, mended RTL | synthesis (87,226 cells, size check passes), placement, clock tree and global routes, run t1: setup -22.1 ps placed, -67.5 ps after the tree and -164.7 ps on the global routes (flow's estimate), no overflow; worst on the ingress ready registers (a path through the tag pipeline's bitmap read, launched behind a clock gate) and the window's write_slot registers (a second tree branch and a scan-hop hold buffer on the functional stem); detailed routing stopped unfinished after two iterations (13,869 violations left), ECO rounds and sign-off not run | run t1 on run q1's views, RTL of da325ac | runs/2026-12-28-mends.rst, runs/2026-12-29-tests-t1.rst |
 | `rru_top`, earlier RTL, last full run | `SIGNOFF OPEN` (26 groups pass): setup -0.0169 ns on 8 endpoints, hold -0.000028 ns at FF on one endpoint, slew 0.667 ns on 24 pins, the `port_buffers` tool row, port skew 50.5 ps and clock slew 68.0 ps at TT | round s17j, flow of commit d7dc6bb, RTL of 858963a | runs/2026-12-27-rru_top-pass13.rst |
 | `rru_top`, earlier RTL, closing round on round s17j | sign-off subset: setup -0.0142 ns on 17 endpoints, hold met, slew 0.343 ns on 8 pins of one window net | round s17k, flow of commit 3db9e34 | runs/2026-12-27-rru_top-pass13.rst, section 4 |
 
