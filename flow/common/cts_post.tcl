@@ -575,6 +575,12 @@ set repair_args [expr {[info exists ::env(RRU_CTS_REPAIR_ARGS)] ? $::env(RRU_CTS
 repair_timing_helper -max_buffer_percent 40 {*}$repair_args
 detailed_placement
 check_placement -verbose
+
+# Setup loads off hold buffers, where their own hold allows
+if {[info exists ::env(RRU_HOLD_SPLIT_SETUP)]} {
+    source [file join [file dirname [info script]] hold_split.tcl]
+    hold_split $::env(RRU_HOLD_SPLIT_SETUP) $::env(HOLD_SLACK_MARGIN)
+}
 # Supplies of new and held cells
 source [file join [file dirname [info script]] supply_connect.tcl]
 

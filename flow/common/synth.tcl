@@ -40,6 +40,19 @@ techmap -map $::env(LATCH_MAP_FILE)
 # Registers that share an enable get one ICG. Its test enable SE is tied low
 # here and moved to scan_en when the scan flops go in. Groups of fewer than
 # four registers keep their enable mux, because an ICG costs more.
+#
+# Registers named in RRU_LATE_ENABLE keep their enable mux and are timed at
+# their own clock pins, because a gate's enable must settle about 80 ps
+# before its registers' clock.
+if {[env_var_exists_and_non_empty RRU_LATE_ENABLE]} {
+    set late_wires {}
+    foreach wire $::env(RRU_LATE_ENABLE) {
+        lappend late_wires */w:$wire
+    }
+    select -set late_enable {*}$late_wires {%ci1:+[Q]}
+    select -assert-min 8 @late_enable {t:$_*DFFE*} %i
+    dffunmap -ce-only @late_enable
+}
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # --------------------------------------------------------------------------

@@ -60,6 +60,10 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
+# The ingress's header write (go) settles after the tag pipeline's bitmap
+# read, and the gate on the registers that it loads missed setup by up to
+# 76 ps on run t2's early tree
+export RRU_LATE_ENABLE         = push1 push_tag1 push_state1
 
 # --------------------------------------------------------------------------
 # Floorplan
@@ -160,6 +164,9 @@ export RRU_CHAIN_SPAN      = 150.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(RRU_ROOT)/flow/common/cts_post.tcl
 export HOLD_SLACK_MARGIN  = 10
+# Hold buffer loads with less setup slack than this (ps) go back ahead of
+# the buffer where their hold keeps the margin (hold_split.tcl)
+export RRU_HOLD_SPLIT_SETUP = 50
 # Header bank input paths missed setup with the banks clocked 40 ps early
 # (run s7), while their read paths kept over 350 ps.
 export RRU_BANK_CLOCK_EARLY ?= 0
