@@ -1672,11 +1672,12 @@ module rru_top_tb;
 
   // The cube starts a retrain in the middle of a burst of posted writes and
   // answers the link's first TRAIN at once, so that the link is up again
-  // before the window has visited every entry. Queries in flight at the
-  // start allocate entries during the retrain, and writes acknowledged but
-  // not yet retired leave without a response. Every write must end
-  // acknowledged or with ERROR code 2.
-  localparam int SHORT_BURST = 24;
+  // before the window has visited every entry. The burst is long enough
+  // that the port still takes writes when the retrain starts, so queries in
+  // flight then allocate entries during the retrain, and writes
+  // acknowledged but not yet retired leave without a response. Every write
+  // must end acknowledged or with ERROR code 2.
+  localparam int SHORT_BURST = 40;
   localparam int SHORT_START = 6;
 
   task automatic short_retrain(int n);
