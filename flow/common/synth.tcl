@@ -43,15 +43,21 @@ techmap -map $::env(LATCH_MAP_FILE)
 #
 # Registers named in RRU_LATE_ENABLE keep their enable mux and are timed at
 # their own clock pins, because a gate's enable must settle about 80 ps
-# before its registers' clock.
+# before its registers' clock. They are found by cell name, which renames
+# has taken from the register, since some of their output wires carry
+# another name after opt.
 if {[env_var_exists_and_non_empty RRU_LATE_ENABLE]} {
-    set late_wires {}
-    foreach wire $::env(RRU_LATE_ENABLE) {
-        lappend late_wires */w:$wire
+    set late_cells {}
+    foreach register $::env(RRU_LATE_ENABLE) {
+        lappend late_cells */c:$register*
+        if {[llength $late_cells] > 1} {
+            lappend late_cells %u
+        }
     }
-    select -set late_enable {*}$late_wires {%ci1:+[Q]}
-    select -assert-min 8 @late_enable {t:$_*DFFE*} %i
+    select -set late_enable {*}$late_cells {t:$_*DFFE*} %i
+    select -assert-min 8 @late_enable
     dffunmap -ce-only @late_enable
+    select -assert-none {*}$late_cells {t:$_*DFFE*} %i
 }
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
