@@ -78,3 +78,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-29-tests-t1,rru_top,cts,-0.0675,-3.527,,,,,da325ac,run t1 clock tree on run q1 views at twelve threads (52 min): partition pins 228.8 to 231.5 ps and their registers 506.8 ps; two chain buffers; 1055 hold buffers; setup after the bounded repair -67.5 ps on g_slice[3].u_ingress/whole_if_pass_q (launch from a p_data register behind its ingress clock gate about 150 ps after the capture register)
 2026-12-29-tests-t1,rru_top,grt,-0.1647,-31.05,-0.062,0,,,da325ac,run t1 global routes: no overflow (M2 26.4% M3 29.9%); top registers 524.2 to 662.9 ps against the partitions' 556.0 ps before the trim (449 tree buffers one flavour faster; 524.2 to 638.2 ps after); worst on ingress ready registers and window write_slot (launch 93 ps late through a second branch and a hold buffer of the scan hop on the functional stem)
 2026-12-29-tests-t1,rru_top,route,,,,0,13869,,da325ac,run t1 detailed routing at twelve threads beside CI and bench runs: 68007 violations after the first iteration and 13869 after the second (3 h 2 min); stopped unfinished in the third; no routed database
+2026-12-29-top-t2,rru_link,route,-0.006,-0.006,,,0,15023,8cfbf21,"run q2 make layout-rru_link at eight threads on a new build machine (RTL and flow of run q1): 82 minutes to the views, 0 router violations, the ECO round's log equal to run q1's (-5.5 to +15.6 ps, FF hold 3.7 ps, 10 threshold swaps); not signed off again"
+2026-12-29-top-t2,rru_top,cts,-0.0874,,-0.0186,,,,6e0f86e,"run e1 on the partition's tree views (variant early, five threads), read for causes only: hold buffers on setup paths (HB4xp67 of 115 ps at SS on a path 92 ps short, for another load) and header-write clock-gate enables (gate clock 77 to 83 ps before its registers); global-route figures not used (partition clock latency of its tree database)"
+2026-12-29-top-t2,rru_top,place,-0.0317,-0.345,,,,,6e0f86e,run t2 placement on run q2's views at eight threads from synthesis
+2026-12-29-top-t2,rru_top,cts,-0.0445,-2.08,-0.0399,,,,6e0f86e,"run t2 tree (31.5 min): trim spread 101.6 to 66.5 ps; 489 hold buffers; hold_split moved 63 loads and removed 46 buffers; late-enable selection found push_state1 alone (88 registers), so the eight go gates stayed"
+2026-12-29-top-t2,rru_top,grt,-0.1848,-25.2,-0.0839,0,,,6e0f86e,"run t2 global routes: no overflow (M2 27.0% M3 30.5%); top registers 573.5 to 704.5 ps against the partitions' 578.3 ps (tree estimate 511 ps); worst on u_window/count through 960 ps of logic; no repair at this stage"
