@@ -154,12 +154,33 @@ captured at 593 ps before derating, through 960 ps of logic that
 includes two cells driving long wires (110 and 134 ps). The flow does no
 repair on the global routes, so these figures are before any repair.
 Run t1 read the same spread (524 to 663 ps) and the same gap between the
-tree and the routes. On the routes, the three lowest BUFx24 stages of the
-register tree before ``write_valid`` take 91.7, 69.7 and 81.8 ps (5, 13
-and 28 loads), where the tree's estimate gives 27 to 54 ps a stage on
-the paths read there. That points at the clock wire estimate on which
-the tree was built and repaired. It was not traced further, and it is the
-first cause to take up before the next run, ahead of the data paths.
+tree and the routes. The clock path of ``write_valid`` was read on both
+databases, stage by stage (ps at SS):
+
+=================================  =============  =============
+Stage                              Tree estimate  Global routes
+=================================  =============  =============
+``clkchain_1``                     59.1           87.0
+``delaybuf_57_core_clk``           45.2           58.2
+``clkbuf_0_core_clk_regs``         33.4           28.9
+``clkbuf_1_1_0_core_clk_regs``     51.8           91.7
+``clkbuf_3_4_0_core_clk_regs``     51.5           56.4
+``clkbuf_5_17_0_core_clk_regs``    63.0           69.7
+``clkbuf_leaf_147_core_clk_regs``  74.4           81.8
+clock pin                          561            658.5
+=================================  =============  =============
+
+Most of the 97 ps comes from two long upper nets of the register tree
+(``clkchain_1`` and ``clkbuf_1_1_0_core_clk_regs``, 68 ps between them),
+and the leaves add 7 ps. The global router's guides put those nets on
+the layers that the tree's estimate assumed (``clknet_1_1_0_core_clk_regs``:
+37 um of guides on M5 and 82 um on M6 for a pin box of 79.7 x 25.9 um;
+``clkchain_1_net``: 35, 81 and 19 um on M5, M6 and M7), and the per-layer
+resistance and capacitance are the same in both estimates. So the
+difference lies in how the two estimates shape those nets, which was not
+traced further. It is the first cause to take up before the next run,
+ahead of the data paths, and the sign-off extraction of a routed
+database is what decides which estimate the tree should be built on.
 
 5 Bench
 =======
