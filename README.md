@@ -32,18 +32,19 @@ the interface state the mended rules. Each fault has a run in the benches
 that failed before its mend (runs/2026-12-28-mends.rst).
 
 Both levels must be laid out and signed off again on this RTL. The
-partition has been, as run q1 below, whose views the top is to read. The
-top has not: run t1 has taken it through the clock tree and global
-routes, and its last routed layout, round s17k,
-is of the RTL of 858963a. The layout figures in the tables below
-come from runs on the earlier RTL unless a row names run q1, run t1 or
-a commit from da325ac on.
+partition has been, as run q1 below, whose views the top is to read, and
+run q2 repeated its layout on the present build machine with the same
+figures. The top has not: run t2 has taken it through the clock tree and
+global routes, and its last routed layout, round s17k, is of the RTL of
+858963a. The layout figures in the tables below come from runs on the
+earlier RTL unless a row names run q1, q2, t1, t2 or a commit from
+da325ac on.
 
 | Level | Status | Run and commit | Record |
 |---|---|---|---|
 | `rru_link`, mended RTL | `SIGNOFF PASS`, 28 checks, setup +0.016 ns at SS, hold +0.004 ns at FF, IR 0.48%, 86.67 x 173.34 um (2:1) | run q1, `make layout-rru_link` (one ECO round) on the RTL of da325ac, flow of commit da325ac | runs/2026-12-28-mends.rst |
 | `rru_link`, earlier RTL | `SIGNOFF PASS`, 28 checks, setup +0.006 ns, hold +0.006 ns, 86.94 x 173.88 um (2:1) | run p6, flow of commit 89b0e38, RTL of 49b8264 | runs/2026-12-26-rru_link-pass5.rst, section 7 |
-| `rru_top`, mended RTL | synthesis (87,226 cells, size check passes), placement, clock tree and global routes, run t1: setup -22.1 ps placed, -67.5 ps after the tree and -164.7 ps on the global routes (flow's estimate), no overflow; worst on the ingress ready registers (a path through the tag pipeline's bitmap read, launched behind a clock gate) and the window's write_slot registers (a second tree branch and a scan-hop hold buffer on the functional stem); detailed routing stopped unfinished after two iterations (13,869 violations left), ECO rounds and sign-off not run | run t1 on run q1's views, RTL of da325ac | runs/2026-12-28-mends.rst, runs/2026-12-29-tests-t1.rst |
+| `rru_top`, mended RTL | synthesis, placement, clock tree and global routes, run t2: setup -31.7 ps placed, -44.5 ps after the tree (hold -39.9 ps) and -184.8 ps on the global routes (flow's estimate, no repair there), no overflow; the register tree reads about 100 ps later on the global routes than on the estimate it was built on, most of it on two upper nets; worst on the window's count registers; detailed routing, ECO rounds and sign-off not run | run t2 on run q2's views (equal to run q1's), flow of commit 6e0f86e, RTL of da325ac | runs/2026-12-29-top-t2.rst |
 | `rru_top`, earlier RTL, last full run | `SIGNOFF OPEN` (26 groups pass): setup -0.0169 ns on 8 endpoints, hold -0.000028 ns at FF on one endpoint, slew 0.667 ns on 24 pins, the `port_buffers` tool row, port skew 50.5 ps and clock slew 68.0 ps at TT | round s17j, flow of commit d7dc6bb, RTL of 858963a | runs/2026-12-27-rru_top-pass13.rst |
 | `rru_top`, earlier RTL, closing round on round s17j | sign-off subset: setup -0.0142 ns on 17 endpoints, hold met, slew 0.343 ns on 8 pins of one window net | round s17k, flow of commit 3db9e34 | runs/2026-12-27-rru_top-pass13.rst, section 4 |
 
@@ -74,7 +75,7 @@ partition.
 | Line rate, `link_flits_per_cycle`, at `CROSSING_DEPTH` 6 (the only depth accepted) | at least 1.98 | 1.9968 (partition bench), 1.988 (top bench) | `signoff --only bench`, commit da325ac |
 | Replay latency, `replay_latency_cycles` | at most 7 | 6, from E0 to the FIFO write of the first replayed word; a run fails above 7 | both benches, `+test=replay` and `+test=full`, commit da325ac |
 | Full-buffer replay, `replay_span_cycles`, at `CROSSING_DEPTH` 6 | at most 256 | 256; a run fails above 256 | both benches, commit da325ac |
-| Benches | all runs pass | partition 12 of 12 (3.97 s of simulation), top 12 of 12 (39.4 s of simulation at two jobs and 44.3 s in CI, both beside the top's routing at twelve threads, over the check's 40 s; 27.2 s on an idle machine before this round's additions) | `signoff --only bench`, commits 6f699d2 and 127252b (bench files of main) |
+| Benches | all runs pass | partition 12 of 12 (2.0 s of simulation), top 12 of 12 (24.9 s of simulation in CI beside a top run at eight threads; 39.4 s and 44.3 s on the earlier machine beside the top's routing) | `signoff --only bench`, CI on commit e627158 |
 | Coverage, partition | 90% of lines and branches | 98.9% lines, 98.7% branches | `signoff --only coverage`, commit 6f699d2 |
 | Mutants, partition | 85% (control 70%) | 93.3% (95%), survivors listed in runs/2026-12-29-tests-t1.rst | `signoff --only mutants`, commit 6f699d2 |
 | core_clk setup at SS, `rru_link`, signed off | met | +0.016 ns at SS from one pass of `make layout-rru_link` on the mended RTL (run q1); +0.006 ns on the RTL before the mends (run p6) | `signoff run --record`, runs q1 and p6 |
@@ -92,7 +93,7 @@ partition.
 | Scan chains, top | every chain shifts | 34 chains (top and eight partition copies) pass at gate level, 42,514 shift cycles | `make scan-shift-rru_top`, rounds s17e to s17g and s17j |
 | Reset, four-state | no control output X | pass, partition (run q1); pass, top (synthesized netlists of run s17, which rounds s17f to s17j keep: 25 control outputs known within 7.33 ns, run again on round s17j) | `make reset-sim-*` |
 | Gate simulation, `rru_top` | the bench passes on both netlists | pass on the synthesized and final netlists of rounds s17f, s17g and s17j (24 of 24) | `signoff run`, rounds s17f, s17g and s17j |
-| Benches, top, against mutants | 85% (control 70%) | 90% (85%), coverage 99.5% lines and 98.8% branches, survivors listed in runs/2026-12-29-tests-t1.rst | `signoff --only mutants`, commit 127252b |
+| Benches, top, against mutants | 85% (control 70%) | 90% (85%), coverage 99.6% lines and 98.9% branches, survivors listed in runs/2026-12-29-tests-t1.rst | `signoff --only mutants`, CI on commit e627158 |
 | core_clk setup at SS, placed, `rru_top` | within 50 ps | run t1 (RTL of da325ac): -0.022 ns on the flow's estimate (run s12, RTL of 858963a: -0.014 ns) | placement repair of run t1; `make timing-rru_top`, run s12 |
 | core_clk setup and hold, `rru_top`, signed off | met | round s17j (full run): setup -0.0169 ns at SS (8 endpoints, slice 4's header bank address pins), hold -0.000028 ns at FF (one endpoint), open; round s17g: setup -0.0225 ns, hold -0.0027 ns; round s17f (full run): setup -0.023 ns (37 endpoints), output setup -0.012 ns (6 outputs), hold -0.0002 ns (1 endpoint); round s17e: -0.015, -0.021, -0.024 ns; run s17 before any round: -0.112, -0.028, -0.038 ns | `signoff run`, rounds s17f, s17g (without clocks and sdc) and s17j |
 | core_clk insertion and skew, `rru_top` | 595 ps, 100 ps across levels, 15 ps at each boundary | round s17j: top registers at 534.6 ps at SS (met), partition pins 244.9 to 263.1 ps (plan 245 ps), skew across levels 104.2 ps at SS and 86.2 ps at FF (met), boundary skew 22.1 to 52.2 ps at FF, open; round s17g: 113.6 ps, 92.1 ps, 21.8 to 47.5 ps; round s17f: 110.9 ps, 90.0 ps, 24.4 to 45.2 ps; run s17 before any round: 108.9 ps and 87.5 ps, 17.7 to 41.5 ps | `make check-clock-rru_top`, rounds s17f, s17g and s17j and run s17 |
