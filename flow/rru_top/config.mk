@@ -62,8 +62,11 @@ export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 # The ingress's header write (go) settles after the tag pipeline's bitmap
 # read, and the gate on the registers that it loads missed setup by up to
-# 76 ps on run t2's early tree
-export RRU_LATE_ENABLE         = push1 push_tag1 push_state1
+# 76 ps on run t2's early tree. With push1 and push_tag1 named as well,
+# timing-driven placement stopped on RSZ-3006 (a port buffer held
+# dont_touch on u_ring_node/_027_, run t3), so only push_state1 is named,
+# as run t2 had it.
+export RRU_LATE_ENABLE         = push_state1
 
 # --------------------------------------------------------------------------
 # Floorplan
