@@ -137,6 +137,24 @@ selects the registers by cell name (160 registers, 158 gates in the
 design against 166) and stops synthesis if any of them keeps its enable.
 The check was seen to fail with ``dffunmap`` left out.
 
+Run t3 (``make -f flow/flow.mk cts-rru_top FLOW_THREADS=8`` on commit
+d6331cd, from synthesis) had no gate on ``go`` in its netlist, but it
+stopped in timing-driven global placement:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output6639/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_ring_node/_027_
+
+The net is the ring node's, far from the ingress, and its load is a port
+buffer that the flow holds ``dont_touch``. The different netlist led the
+placement's repair to that net. There was no time left in the pass to
+mend the step, so commit 40459e2 names ``push_state1`` alone again, which
+selects the same 88 registers as run t2 and so repeats a netlist that ran
+through its global routes. Taking ``push1`` and ``push_tag1`` out of
+their gates stays open, behind a placement repair that passes over held
+port buffers.
+
 On the global routes the registers moved later than the tree's estimate
 had put them, and apart:
 
@@ -230,3 +248,6 @@ results:
 
 - Sign-off of either level. The partition's last sign-off is run q1's.
 - The top's detailed routing, ECO rounds and own checks on run t2.
+- Run t3 past its global placement (stopped on RSZ-3006, above).
+- CI on commit 40459e2 ran after this record was written; its result is
+  in the commit that follows it.
