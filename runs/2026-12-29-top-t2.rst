@@ -249,5 +249,6 @@ results:
 - Sign-off of either level. The partition's last sign-off is run q1's.
 - The top's detailed routing, ECO rounds and own checks on run t2.
 - Run t3 past its global placement (stopped on RSZ-3006, above).
-- CI on commit 40459e2 ran after this record was written; its result is
-  in the commit that follows it.
+- CI on commit 40459e2 (``.ci/run`` on a clean clone with an empty home
+  folder) passed in 20 minutes after this record was first written, with
+  the top bench at the same mutant and coverage figures.
