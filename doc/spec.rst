@@ -260,17 +260,17 @@ top are written at ``wr``, so the retry buffer holds ``wr - ack`` flits and
 has ``512 - (wr - ack)`` free slots. A pointer ``p`` lies in range when
 ``(p - ack) mod 1024 <= (wr - ack) mod 1024``.
 
-Every good received packet carries ``rrp``. When it is in range it becomes
-``ack``. With two packets in one word both pointers must be in range and in
-order. A returned pointer outside the range starts a retrain and never a
+Every good received packet carries ``rrp``. When the packet returns it
+(section 3.3) and it is in range, it becomes ``ack``. With two packets in
+one word both pointers must be in range and in order. A returned pointer outside the range starts a retrain and never a
 replay.
 
 Tokens are counted in flits. Each flit sent for the first time from the
 retry buffer costs one token. Replayed flits and flow packets cost none.
 The far end's ``rtc`` is a running total modulo 256. The link keeps the last
 value received and adds the difference modulo 256 to ``tokens`` for every
-good packet. A lost packet therefore loses no tokens, because the next good
-one carries the newer total. The far end's first token grant must be at
+good packet that returns its ``rtc``. A lost packet therefore loses no
+tokens, because the next good one carries the newer total. The far end's first token grant must be at
 least 9 flits, one whole packet, and at least 50 flits for line rate.
 
 The receive side counts the flits of accepted retry-buffer packets into its
@@ -343,10 +343,13 @@ across words, checks each packet in stream order and acts as follows.
 2. A CRC error, a framing error or a sequence error puts the receiver in
    the error state. It drops every flit, requests a retry (section 3.4) and
    waits for a replay start.
-3. A good flow packet gives ``rrp`` and ``rtc``, and its flags act. A good
-   PRET whose ``frp`` is after the last accepted one (``(frp - last) mod
-   1024`` from 1 to 512) shows that packets were lost, and is a sequence
-   error.
+3. A good flow packet gives ``rrp`` and ``rtc``, and its flags act. A
+   TRAIN with flag 21 gives neither while the link is up, and only its
+   flags act. Its sender has cleared its link state, so its ``rrp`` and
+   ``rtc`` belong to the cleared state and say nothing of the stream sent
+   before. A good PRET whose ``frp`` is after the last accepted one
+   (``(frp - last) mod 1024`` from 1 to 512) shows that packets were lost,
+   and is a sequence error.
 4. A good retry-buffer packet whose ``frp`` is not after the last accepted
    ``frp`` (``(last - frp) mod 1024 < 512``) is a duplicate of a packet
    already accepted. It gives ``rrp`` and ``rtc`` and is dropped without a
@@ -660,9 +663,13 @@ been passed, however far ``ack`` moved in one step. An entry retires at
 most 34 edges after the partition's ``ack`` passes its slot: one edge for
 ``link_ack_ptr``, one for the top's register and 32 for the scan. When its
 link retrains, the window keeps the link's last ``ack`` and ``wr`` from
-before the retrain and judges each live entry of the link on them. Once the
-link is up, an entry whose slot had been passed is removed without a
-response, and any other is reported (section 4.6).
+before the retrain and judges each live entry of the link on them. That
+``ack`` is always a pointer that the far end returned for the stream before
+the retrain. The partition clears ``ack`` a cycle after ``link_retrain``
+rises, and a TRAIN with flag 21, which can start the retrain, returns no
+pointer (section 3.3). Once the link is up, an entry whose slot had been
+passed is removed without a response, and any other is reported (section
+4.6).
 
 The window registers each query at its input and answers it three cycles
 after the ingress drives it. A port drives at most one query a cycle. The

@@ -274,9 +274,11 @@ module rru_order_window #(
   localparam logic [9:0] SLOT_LEAD = 10'd26;
 
   // Pointers from before a retrain
-  // The partition clears ack a cycle after link_retrain rises, so the copy
-  // taken in the first cycle that shows the link down still holds the last
-  // ack. It stays frozen for 33 cycles at least, one whole scan, so that
+  // The partition clears ack a cycle after link_retrain rises. A pointer
+  // taken in the cycle in which the retrain starts was returned for the
+  // stream before it, because a TRAIN with flag 21 returns none. The copy
+  // taken in the first cycle that shows the link down therefore holds the
+  // link's last ack. It stays frozen for 33 cycles at least, one whole scan, so that
   // every live entry of the link is judged on it even after a short retrain.
   logic [PORTS-1:0]      link_down;
   logic [PORTS-1:0]      frozen;

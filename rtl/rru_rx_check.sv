@@ -551,6 +551,10 @@ module rru_rx_check
   logic        accept1;
   logic        return0;
   logic        return1;
+  logic        reset_train0;
+  logic        reset_train1;
+  logic        give0;
+  logic        give1;
   logic        error_now;
   logic        retry0;
   logic        retry1;
@@ -600,6 +604,14 @@ module rru_rx_check
   assign error1 = ~error0 & (c_frame.bad1 | (c_frame.last1 & ~c_crc_good[1]) | (good1 & order_error1));
   assign accept1 = ~error0 & good1 & ~flow1 & seq_ok1 & start_ok1;
   assign return1 = ~error0 & good1 & ~order_error1;
+
+  // A TRAIN with flag 21 comes from a far end that has cleared its link
+  // state, so its rrp and rtc are dropped. Taken, its rrp could move ack in
+  // the cycle in which the same TRAIN starts a retrain.
+  assign reset_train0 = flow0 & c_train_cmd[0] & c_data[HDR_FLAG_A];
+  assign reset_train1 = flow1 & c_train_cmd[1] & c_data[128 + HDR_FLAG_A];
+  assign give0 = return0 & ~reset_train0;
+  assign give1 = return1 & ~reset_train1;
 
   assign error_now = normal & (error0 | error1);
   // The error state ends at a replay marker in flit 0, the retrain at a
@@ -736,8 +748,8 @@ module rru_rx_check
       train_valid <= 1'b0;
       error_event <= 1'b0;
     end else begin
-      ret_valid <= (normal & (return0 | return1)) | marker_exit | (retrain_mode & c_train);
-      ret_pair <= normal & return0 & return1;
+      ret_valid <= (normal & (give0 | give1)) | marker_exit | (retrain_mode & c_train);
+      ret_pair <= normal & give0 & give1;
       retry_req_valid <= retry0 | retry1 | (marker_exit & c_data[HDR_FLAG_A]);
       replay_start_seen <= replay0 | replay1 | marker_exit;
       train_valid <= train0 | train1 | ((retrain_mode | error_mode) & c_train);
@@ -746,7 +758,7 @@ module rru_rx_check
   end
 
   always_ff @(posedge clk) begin
-    if (normal && return1) begin
+    if (normal && give1) begin
       ret_rrp <= c_data[128 + TAIL_RRP_LO +: 10];
       ret_rtc <= c_data[128 + TAIL_RTC_LO +: 8];
     end else begin
