@@ -407,19 +407,47 @@ proc stronger_master {master} {
 proc eco_slew_plan {limit} {
     set block [ord::get_db_block]
     set slow_pins [dict create]
+    set slow_drivers [dict create]
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[$iterm getNet] eq "NULL"} continue
+            set input [$iterm isInputSignal]
+            if {!$input && ![$iterm isOutputSignal]} continue
             set pin [timing_pin $iterm]
             set slew [get_property $pin slew_max]
             if {$slew eq "" || $slew <= $limit} continue
-            dict lappend slow_pins [[$iterm getNet] getName] $iterm
+            if {$input} {
+                dict lappend slow_pins [[$iterm getNet] getName] $iterm
+            } else {
+                dict set slow_drivers [[$iterm getNet] getName] 1
+            }
         }
     }
+    # A driver over the limit is sized up even when its loads are not
+    # (an output port buffer, 0.324 ns on run q3).
+    dict for {net_name flag} $slow_drivers {
+        if {![dict exists $slow_pins $net_name]} {
+            dict set slow_pins $net_name {}
+        }
+    }
+
+    # Wide nets
+    # A net with more loads than RRU_ECO_SPLIT_FANOUT is split into two
+    # halves, because its far-end slew comes from the wire and a stronger
+    # driver barely moves it (run q3: 108 ps at the driver, 0.328 ns at
+    # the loads of 124 after one size step).
+    set wide_fanout [expr {[info exists ::env(RRU_ECO_SPLIT_FANOUT)] ? $::env(RRU_ECO_SPLIT_FANOUT) : 0}]
     set resize {}
     set splits {}
+    set halves {}
+    set after_driver {}
     dict for {net_name loads} $slow_pins {
         set net [$block findNet $net_name]
+        if {$wide_fanout > 0 && [llength $loads] && [llength [$net getITerms]] > $wide_fanout + 1} {
+            utl::report "eco: $net_name split in halves, [llength [$net getITerms]] pins"
+            lappend halves $net_name
+            continue
+        }
         set driver ""
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} {
@@ -441,9 +469,14 @@ proc eco_slew_plan {limit} {
             lappend resize [list $inst $master]
             continue
         }
+        if {![llength $loads]} {
+            utl::report "eco: $net_name driver [[$inst getMaster] getName] has no stronger size, buffered"
+            lappend after_driver $net_name
+            continue
+        }
         lappend splits [list $net_name $loads]
     }
-    return [dict create resize $resize splits $splits]
+    return [dict create resize $resize splits $splits halves $halves after_driver $after_driver]
 }
 
 # Slew plan application
@@ -521,6 +554,58 @@ proc eco_slew_apply {plan} {
             -location $location -buffer_name eco_split_$split_count -net_name eco_split_net_$split_count
         utl::report "eco: $net_name split, $count loads on eco_split_$split_count at $location"
         incr changes
+    }
+
+    # A buffer behind a weak driver, such as a hold cell at an output port
+    set after_driver [expr {[dict exists $plan after_driver] ? [dict get $plan after_driver] : {}}]
+    foreach net_name $after_driver {
+        set net [$block findNet $net_name]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            break
+        }
+        incr split_count
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net_name \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_split_$split_count -net_name eco_split_net_$split_count
+        utl::report "eco: $net_name buffered behind its driver on eco_split_$split_count"
+        incr changes
+    }
+
+    # Halves along the longer side of the loads' box, each on a buffer at
+    # its centre
+    set halves [expr {[dict exists $plan halves] ? [dict get $plan halves] : {}}]
+    foreach net_name $halves {
+        set net [$block findNet $net_name]
+        set bbox [$net getTermBBox]
+        set axis [expr {[$bbox dx] >= [$bbox dy] ? 0 : 1}]
+        set placed {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set location [[$iterm getInst] getLocation]
+            lappend placed [list [lindex $location $axis] $iterm $location]
+        }
+        set placed [lsort -real -index 0 $placed]
+        set middle [expr {[llength $placed] / 2}]
+        foreach group [list [lrange $placed 0 [expr {$middle - 1}]] [lrange $placed $middle end]] {
+            set taken {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach entry $group {
+                lassign [lindex $entry 2] x y
+                lappend taken [timing_pin [lindex $entry 1]]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set count [llength $taken]
+            set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+            incr split_count
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net_name -load_pins $taken \
+                -location $location -buffer_name eco_split_$split_count -net_name eco_split_net_$split_count
+            utl::report "eco: $net_name half, $count loads on eco_split_$split_count at $location"
+            incr changes
+        }
     }
     return $changes
 }

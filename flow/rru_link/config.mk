@@ -115,3 +115,9 @@ export POST_GLOBAL_ROUTE_TCL = $(RRU_ROOT)/flow/common/grt_repair.tcl
 # The retry bank view has no layout, so the bank stays a black box in the
 # GDS.
 export GDS_ALLOW_EMPTY    = fakeram_256x128
+
+# --------------------------------------------------------------------------
+# ECO round
+# --------------------------------------------------------------------------
+# Slow nets of more loads than this are split in halves.
+export RRU_ECO_SPLIT_FANOUT ?= 64

@@ -141,7 +141,7 @@ utl::report "eco: $clock_clones clock leaf clones"
 # A database that needs no change is still written, so that the round ends
 # on a database of its own. 'return' is an error at the top level of the
 # flow's 'run' target, so the two cases are the branches of one 'if'.
-set planned [expr {[llength [dict get $slew_plan resize]] + [llength [dict get $slew_plan splits]] + $clock_clones}]
+set planned [expr {[llength [dict get $slew_plan resize]] + [llength [dict get $slew_plan splits]] + [llength [dict get $slew_plan halves]] + [llength [dict get $slew_plan after_driver]] + $clock_clones}]
 if {![llength $chosen] && ![llength $swapped] && !$planned} {
     utl::report "eco: no wire to change, the routed database is written with $vt_swaps threshold swaps"
     # Supply pins of cells added since the last connection
