@@ -1426,6 +1426,7 @@ module rru_link_tb;
     lost_far_state_in_error();
     retry_limit_zero();
     wrong_echo_retrain();
+    far_retrain_held_ack();
   endtask
 
   // Time from a far-end TRAIN leaving to link_retrain: the pin register and
@@ -1600,6 +1601,79 @@ module rru_link_tb;
                      RX_GRANT));
     if (u_far.inject_hold)
       fail("wrong-echo TRAIN not sent");
+  endtask
+
+  // Posted writes of this many flits in all, at most nine to a packet
+  function automatic void push_posted_flits(int flits);
+    while (flits >= 2) begin
+      int size = flits == 10 ? 8 : (flits > 9 ? 9 : flits);
+      void'(push_request(CMD_PWR, size - 1, block_address()));
+      flits -= size;
+    end
+  endfunction
+
+  // The far end holds its returned pointer near the end of the range while
+  // wr wraps past zero, then enters a retrain. Its first TRAIN carries rrp 0,
+  // which lies between ack and wr but is no returned pointer, because the
+  // far end cleared its link state. link_ack_ptr must keep the far end's
+  // last pointer up to and including the first cycle of link_retrain, as
+  // the top freezes it there.
+  localparam int HELD_ACK = 995;
+  localparam int HELD_FLITS = 55;
+
+  task automatic far_retrain_held_ack();
+    logic [9:0] held;
+    logic [9:0] wr_at_retrain;
+    int         rises = retrain_rises;
+    int         far_retrains = u_far.retrains;
+    int         distance;
+    note("far end retrains with its returned pointer held and wr wrapped past zero");
+    quiesce();
+
+    // ack near the end of the pointer range
+    distance = (HELD_ACK - int'(link_wr_ptr)) & 10'h3FF;
+    if (distance < 2)
+      distance += 1024;
+    push_posted_flits(distance);
+    generate_on   = 1;
+    generate_left = 0;
+    quiesce();
+    held = link_ack_ptr;
+
+    // returns held, tokens still returned
+    u_far.withhold_rrp = 1;
+    push_posted_flits(HELD_FLITS);
+    generate_left = 0;
+    `WAIT_FOR(pending.size() == 0 && u_far.last_frp == int'(link_wr_ptr) &&
+              u_far.sent_rtc_total == u_far.rx_rtc_total, 2000,
+              "held writes accepted by the far end")
+    core_wait(50);
+    wr_at_retrain = link_wr_ptr;
+    note($sformatf("ack %0d held, wr %0d", held, wr_at_retrain));
+    if (link_ack_ptr != held || !link_up)
+      fail($sformatf("ack %0d with the far end holding %0d", link_ack_ptr, held));
+    if (((10'd0 - held) & 10'h3FF) > ((wr_at_retrain - held) & 10'h3FF))
+      fail($sformatf("pointer 0 lies outside ack %0d to wr %0d, the case was not exercised", held, wr_at_retrain));
+
+    // far end retrain, ack checked each cycle
+    u_far.start_retrain();
+    for (int cycle = 0; cycle < 400 && link_retrain !== 1'b1; cycle++) begin
+      @(posedge core_clk);
+      if (link_ack_ptr !== held) begin
+        fail($sformatf("link_ack_ptr %0d %s, the far end last returned %0d", link_ack_ptr,
+                       link_retrain === 1'b1 ? "in the first cycle of link_retrain" : "before link_retrain", held));
+        break;
+      end
+    end
+    u_far.withhold_rrp = 0;
+    if (link_retrain !== 1'b1)
+      fail("no retrain after the far end's TRAIN with a new number");
+    wait_up();
+    if (retrain_rises != rises + 1 || u_far.retrains != far_retrains + 1)
+      fail($sformatf("%0d retrains of the link and %0d of the far end, one each expected", retrain_rises - rises,
+                     u_far.retrains - far_retrains));
+    traffic(20, MIX_RANDOM, 0);
+    quiesce();
   endtask
 
   task automatic test_tokens();
@@ -2157,6 +2231,7 @@ module rru_link_tb;
       "replay":   test_replay();
       "full":     test_full();
       "retrain":  test_retrain();
+      "held_ack": far_retrain_held_ack();
       "tokens":   test_tokens();
       "ring":     test_ring();
       "resets":   test_resets();
