@@ -58,6 +58,11 @@
 //                      header and the CRC of the packet as stored
 //   hit_lng_tx(n)      next n write packets received taken as nine-flit
 //                      writes of their kind
+//   retrain_at_wrap    hold the rrp from wrap_hold flits before pointer 0
+//                      for at most wrap_hold_cycles rx_clk cycles, and enter
+//                      retrain once an accepted packet carries the stream
+//                      past it; cleared when it acts (0)
+//   wrap_hold, wrap_hold_cycles   (64, 200)
 //
 //   up                 link trained on this side
 //   sent_final         a TRAIN with flag 22 sent in the latest retrain
@@ -136,6 +141,9 @@ module rru_far_end #(
   bit  train_noise;
   bit  keep_alive;
   bit  inject_hold;
+  bit  retrain_at_wrap;
+  int  wrap_hold      = 64;
+  int  wrap_hold_cycles = 200;
 
   rru_memory    mem;
   rru_ref_model reference;
@@ -247,6 +255,8 @@ module rru_far_end #(
   bit          packet_skip_frp;
   bit          packet_hit;
   int          packet_start;
+  bit          wrap_held;
+  longint      wrap_hold_end;
   int          idle_words;
   int          sent_rrp = 0;
   int          sent_rtc = 0;
@@ -416,6 +426,8 @@ module rru_far_end #(
     retry_count    = 0;
     packet_drop    = 0;
     packet_corrupt = 0;
+    wrap_held      = 0;
+    wrap_hold_end  = 0;
     rx_error       = 0;
     last_frp       = 0;
     rx_seq         = 0;
@@ -720,6 +732,17 @@ module rru_far_end #(
     take_returns(last);
     if (up)
       execute(p);
+
+    // Returns held near pointer 0, retrain once the stream has passed it
+    if (retrain_at_wrap && up) begin
+      if (wrap_hold_end == 0 && last_frp >= POINTER_MOD - wrap_hold) begin
+        wrap_held     = 1;
+        wrap_hold_end = rx_cycles + longint'(wrap_hold_cycles);
+      end else if (wrap_hold_end != 0 && last_frp < BUFFER_FLITS) begin
+        retrain_at_wrap = 0;
+        enter_retrain(0);
+      end
+    end
   endfunction
 
   // Framing across words, in stream order, with the CRC folded per flit
@@ -847,7 +870,7 @@ module rru_far_end #(
   // ==========================================================================
 
   function automatic int return_rrp();
-    if (!withhold_rrp)
+    if (!withhold_rrp && !wrap_held)
       sent_rrp = last_frp;
     return sent_rrp;
   endfunction
@@ -861,7 +884,7 @@ module rru_far_end #(
   endfunction
 
   function automatic bit returns_owed();
-    return (!withhold_rrp && sent_rrp != last_frp) || (!withhold_rtc && sent_rtc_total != rx_rtc_total);
+    return (!withhold_rrp && !wrap_held && sent_rrp != last_frp) || (!withhold_rtc && sent_rtc_total != rx_rtc_total);
   endfunction
 
   // Last flit of a packet with the returns of this send and the CRC, from
@@ -1204,6 +1227,11 @@ module rru_far_end #(
       bit           valid;
       logic [255:0] word;
       rx_cycles++;
+
+      // A held rrp is released in time, so that a full ordering window
+      // cannot stop the stream that would end the hold
+      if (wrap_held && rx_cycles >= wrap_hold_end)
+        wrap_held = 0;
       word = next_word(valid);
       idle_words = valid ? 0 : idle_words + 1;
       rx_valid <= valid;

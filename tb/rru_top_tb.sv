@@ -1709,6 +1709,177 @@ module rru_top_tb;
   endtask
 
   // ==========================================================================
+  // Retrain by the cube across the pointer wrap
+  // ==========================================================================
+
+  // A two-flit posted write takes slots 995 and 996 with ack equal to wr,
+  // and nine-flit writes behind it carry wr past 1024. The cube refuses the
+  // posted write and, with its retry limit at 0, retrains at once. Its
+  // TRAIN carries rrp 0, which lies between the link's ack and wr but
+  // acknowledges nothing.
+  localparam int WRAP_SLOT   = 995;
+  localparam int WRAP_WRITES = 8;
+  localparam int WRAP_WAIT   = 2000;
+
+  function automatic logic [33:0] wrap_block(int n, int line);
+    return 34'h0_0C00_0000 + 34'(n) * 34'h10000 + 34'(line) * 128;
+  endfunction
+
+  // Requests that bring wr to the slot, then all answered and acknowledged
+  task automatic fill_to_slot(int n, int slot);
+    int gap;
+    int line;
+    gap = (slot - int'(tx_wr[n])) & (POINTER_MOD - 1);
+    line = 16;
+    while (gap > 0) begin
+      int size;
+      size = gap >= 11 ? 9 : (gap == 10 ? 5 : gap);
+      send(n, size == 1 ? 6'(CMD_RD) : 6'(CMD_WR + size - 2), wrap_block(n, line));
+      gap -= size;
+      line++;
+    end
+    core_cycles(2);
+    wait_idle_link(n);
+  endtask
+
+  task automatic refused_write_at_wrap(int n);
+    Request     write;
+    Request     others [$];
+    int         trains_before;
+    logic [9:0] highest;
+    fill_to_slot(n, WRAP_SLOT);
+    if (tx_wr[n] != 10'(WRAP_SLOT) || rx_rrp[n] != 10'(WRAP_SLOT))
+      fail($sformatf("link %0d: wr %0d and returned pointer %0d before the posted write, expected both %0d",
+                     n, tx_wr[n], rx_rrp[n], WRAP_SLOT));
+
+    // Pointer frozen, tokens still returned, the posted write refused
+    `ON_LINK(n, far.withhold_rrp = 1)
+    `ON_LINK(n, far.retry_limit = 0)
+    `ON_LINK(n, far.corrupt_tx(1))
+    send(n, CMD_PWR, wrap_block(n, 0));
+    `ON_LINK(n, port.engine.get_last(write))
+    for (int i = 0; i < WRAP_WRITES; i++) begin
+      Request r;
+      send(n, 6'(CMD_WR + 7), wrap_block(n, 1 + i));
+      `ON_LINK(n, port.engine.get_last(r))
+      others.push_back(r);
+    end
+
+    // Retrain, and the highest frp sent before it
+    trains_before = trains[n];
+    highest = tx_wr[n];
+    for (int waited = 0; trains[n] == trains_before && waited < 1000; waited++) begin
+      highest = tx_wr[n];
+      core_cycles(1);
+    end
+    `ON_LINK(n, far.withhold_rrp = 0)
+    `ON_LINK(n, far.retry_limit = 16)
+    if (trains[n] == trains_before) begin
+      fail($sformatf("link %0d: no retrain after the cube refused a posted write with its retry limit at 0", n));
+      return;
+    end
+    note($sformatf("link %0d: posted write tag 0x%03h sent with frp %0d, highest frp %0d before the retrain",
+                   n, write.tag, write.frp, highest));
+    if (!write.sent || write.frp != 10'(WRAP_SLOT + 2))
+      fail($sformatf("link %0d: posted write tag 0x%03h not sent at slot %0d before the retrain", n, write.tag, WRAP_SLOT));
+
+    // ERROR code 2 once the link is up again
+    wait_link_up(n);
+    others.push_back(write);
+    wait_finished(others, WRAP_WAIT);
+    if (write.acked)
+      fail($sformatf("port %0d: posted write tag 0x%03h refused by the cube counted as acknowledged", n, write.tag));
+    else if (!write.done || !write.lost)
+      fail($sformatf("port %0d: posted write tag 0x%03h in slots %0d and %0d, refused by the cube before a retrain whose TRAIN carried rrp 0, has no ERROR code 2 %0d cycles after link-up",
+                     n, write.tag, WRAP_SLOT, WRAP_SLOT + 1, WRAP_WAIT));
+  endtask
+
+  // Random traffic with posted writes, and a cube on every link that holds
+  // its returned pointer from 64 flits before pointer 0 and retrains once
+  // an accepted packet carries its stream past it. The links start from
+  // staggered pointers, so that their holds do not fill the window at once.
+  localparam int WRAP_TRAFFIC_NS = 2000;
+
+  function automatic int wrap_start(int n);
+    return POINTER_MOD - 160 - 32 * n;
+  endfunction
+
+  task automatic wrap_retrain_traffic();
+    int      trains_before [LINKS];
+    int      errors_before [LINKS];
+    bit      retrained [LINKS];
+    int      left;
+    realtime start;
+    fork
+      begin
+        for (int n = 0; n < LINKS; n++) begin
+          fork
+            automatic int link = n;
+            fill_to_slot(link, wrap_start(link));
+          join_none
+        end
+        wait fork;
+      end
+    join
+
+    for (int n = 0; n < LINKS; n++) begin
+      `ON_LINK(n, port.engine.alternate = 0)
+      `ON_LINK(n, port.engine.read_pct = 20)
+      `ON_LINK(n, port.engine.posted_pct = 40)
+      `ON_LINK(n, port.engine.short_sizes = 1)
+      `ON_LINK(n, port.engine.max_open = 32)
+      `ON_LINK(n, far.retrain_at_wrap = 1)
+      trains_before[n] = trains[n];
+      errors_before[n] = error_count[n];
+      retrained[n] = 0;
+    end
+    traffic_all(1);
+
+    // Traffic stops on each link at its retrain
+    left = LINKS;
+    start = $realtime;
+    while (left > 0 && $realtime - start < WRAP_TRAFFIC_NS) begin
+      core_cycles(4);
+      for (int n = 0; n < LINKS; n++)
+        if (!retrained[n] && trains[n] != trains_before[n]) begin
+          retrained[n] = 1;
+          left--;
+          traffic(n, 0);
+        end
+    end
+    traffic_all(0);
+    for (int n = 0; n < LINKS; n++)
+      if (!retrained[n]) begin
+        fail($sformatf("link %0d: no retrain at the pointer wrap within %0d ns", n, WRAP_TRAFFIC_NS));
+        `ON_LINK(n, far.retrain_at_wrap = 0)
+      end
+    wait_open();
+    drain();
+    for (int n = 0; n < LINKS; n++)
+      note($sformatf("port %0d: %0d error responses after a retrain at the pointer wrap", n, error_count[n] - errors_before[n]));
+    reg_expect(0, SPURIOUS_RSP, 16'h0000);
+    reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
+  endtask
+
+  task automatic run_wrap_retrain();
+    fork
+      begin
+        for (int n = 0; n < LINKS; n++) begin
+          fork
+            automatic int link = n;
+            refused_write_at_wrap(link);
+          join_none
+        end
+        wait fork;
+      end
+    join
+    drain();
+    reg_expect(0, SPURIOUS_RSP, 16'h0000);
+    reg_expect(0, WINDOW_COUNT, 16'h0000, 16'h003F);
+    wrap_retrain_traffic();
+  endtask
+
+  // ==========================================================================
   // Register ring
   // ==========================================================================
 
@@ -2241,16 +2412,17 @@ module rru_top_tb;
     if (test == "replay") slice[1].far.grant = 20;
     power_on(test != "ring");
     case (test)
-      "workload":   run_workload();
-      "replay":     run_replay();
-      "retrain":    run_retrain();
-      "order":      run_order();
-      "ring":       run_ring();
-      "core_reset": run_core_reset();
-      "phy_reset":  run_phy_reset();
-      "resets":     run_resets();
-      "links":      run_links();
-      default:      fail($sformatf("unknown test %s", test));
+      "workload":     run_workload();
+      "replay":       run_replay();
+      "retrain":      run_retrain();
+      "order":        run_order();
+      "ring":         run_ring();
+      "core_reset":   run_core_reset();
+      "phy_reset":    run_phy_reset();
+      "resets":       run_resets();
+      "links":        run_links();
+      "wrap_retrain": run_wrap_retrain();
+      default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end
@@ -2273,16 +2445,17 @@ module rru_top_tb;
   // seeds 1 to 7, so that a design that hangs is not simulated for long
   function automatic int test_limit_ns(string name);
     case (name)
-      "workload":   return 8000;
-      "replay":     return 10000;
-      "retrain":    return 12000;
-      "order":      return 20000;
-      "ring":       return 40000;
-      "core_reset": return 14000;
-      "phy_reset":  return 9000;
-      "resets":     return 14000;
-      "links":      return 21000;
-      default:      return 40000;
+      "workload":     return 8000;
+      "replay":       return 10000;
+      "retrain":      return 12000;
+      "order":        return 20000;
+      "ring":         return 40000;
+      "core_reset":   return 14000;
+      "phy_reset":    return 9000;
+      "resets":       return 14000;
+      "links":        return 21000;
+      "wrap_retrain": return 9000;
+      default:        return 40000;
     endcase
   endfunction
 
