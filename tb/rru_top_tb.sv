@@ -2414,7 +2414,10 @@ module rru_top_tb;
     case (test)
       "workload":     run_workload();
       "replay":       run_replay();
-      "retrain":      run_retrain();
+      "retrain": begin
+        run_retrain();
+        run_wrap_retrain();
+      end
       "order":        run_order();
       "ring":         run_ring();
       "core_reset":   run_core_reset();
@@ -2447,7 +2450,7 @@ module rru_top_tb;
     case (name)
       "workload":     return 8000;
       "replay":       return 10000;
-      "retrain":      return 12000;
+      "retrain":      return 21000;
       "order":        return 20000;
       "ring":         return 40000;
       "core_reset":   return 14000;
