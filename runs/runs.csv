@@ -84,3 +84,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-29-top-t2,rru_top,cts,-0.0445,-2.08,-0.0399,,,,6e0f86e,"run t2 tree (31.5 min): trim spread 101.6 to 66.5 ps; 489 hold buffers; hold_split moved 63 loads and removed 46 buffers; late-enable selection found push_state1 alone (88 registers), so the eight go gates stayed"
 2026-12-29-top-t2,rru_top,grt,-0.1848,-25.2,-0.0839,0,,,6e0f86e,"run t2 global routes: no overflow (M2 27.0% M3 30.5%); top registers 573.5 to 704.5 ps against the partitions' 578.3 ps (tree estimate 511 ps); worst on u_window/count through 960 ps of logic; no repair at this stage"
 2026-12-29-top-t2,rru_top,place,,,,,,,d6331cd,"run t3 from synthesis at eight threads with every go-enabled register out of its gate (158 gates): timing-driven global placement stopped on RSZ-3006 (port buffer output6639 held dont_touch on u_ring_node/_027_); commit 40459e2 names push_state1 alone again"
+2026-12-30-link-q3,rru_link,route,-0.0537,,,,0,14930,ab163e2,"run q3 make layout-rru_link at eight threads on the flag-21 TRAIN mend: flow's final report -53.7 ps; ECO round 205 threshold swaps to +16.4 ps; sign-off SIGNOFF FAIL on slew (27 pins, 0.3283 ns, u_tx_pipe/net2951 with 124 loads and ring_out[7] on an HB1xp67)"
+2026-12-30-link-q3,rru_link,signoff,0.017,0,0.0023,,0,14930,092465f,"run q3 ECO round again with net2951 split in halves (slew plan of 092465f): 0 router violations; SIGNOFF PASS (28 checks) recorded; 30908 synthesized cells; insertion 259.0 ps, skew 66.0 ps at SS"

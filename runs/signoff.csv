@@ -2,19 +2,19 @@ name,figure,value
 rru_link,bench_link_flits_per_cycle,1.9968
 rru_link,bench_replay_latency_cycles,6
 rru_link,bench_replay_span_cycles,256
-rru_link,cell_area_um2,6070.92
-rru_link,core_area_um2,14466.4
-rru_link,die_area_um2,15023.4
+rru_link,cell_area_um2,6068.6
+rru_link,core_area_um2,14374.7
+rru_link,die_area_um2,14929.9
 rru_link,excepted_endpoints,2340
 rru_link,exceptions,19
-rru_link,hold_slack_ns,0.003744
+rru_link,hold_slack_ns,0.002288
 rru_link,max_delays_ns,0.5
 rru_link,period_ns,1
-rru_link,power_mw,36.9814
-rru_link,setup_slack_ns,0.015614
-rru_link,synth_cells,31007
+rru_link,power_mw,36.8634
+rru_link,setup_slack_ns,0.01707
+rru_link,synth_cells,30908
 rru_link,timed_endpoints,36859
-rru_link,wire_length_um,260657
+rru_link,wire_length_um,263362
 rru_top,bench_link_flits_per_cycle,1.988
 rru_top,bench_replay_latency_cycles,6
 rru_top,bench_replay_span_cycles,256
