@@ -127,3 +127,15 @@ cells, core_clk insertion 259.0 ps and skew 66.0 ps at SS (38.1 ps at
 FF), retry bank clocks 53.7 and 58.8 ps early at SS, scan shift through
 the four chains and the four-state reset simulation. The partition's
 offset table (``make clock-offsets-rru_link``) was not written again.
+
+4 Continuous integration
+========================
+
+CI (``.ci/run`` on a clean clone of e92584c with an empty home folder)
+passed in about 21 minutes, beside the partition's second ECO round at ten
+threads. The benches pass (partition 18 of 18 items, 2.1 s of simulation;
+top 32 of 32, 25.1 s). Coverage reads 98.9% of lines and 98.4% of branches
+in the partition and 99.6% and 98.8% at the top. Mutants read 93.3%
+(control 95%) and 90% (control 85%), with the survivors of the earlier
+record (runs/2026-12-29-tests-t1.rst). The partition's survivor p107 there
+is numbered 108 now, because ``rru_rx_check`` has grown by four signals.
