@@ -65,6 +65,32 @@ dict for {slice name} $links {
         -location [list [expr {$west + $slice * $pitch}] $south]
 }
 
+# Strip east of the last partition
+# The strip between link 7 and the core's east edge is under 2.5 um wide.
+# Global placement put the 16 ring_out port buffers into it, and detailed
+# placement then failed on all of them (DPL-0036, run t4), even with a
+# placement blockage there. Beside the partitions the rows therefore end
+# at link 7's east edge, so the strip offers no site at all.
+set dbu [$block getDbUnitsPerMicron]
+set east_edge [expr {round(($west + 7 * $pitch + $link_width) * $dbu)}]
+set link_top [expr {round(($south + $link_height) * $dbu)}]
+set trimmed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $link_top || [$box xMax] <= $east_edge} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set sites [expr {($east_edge - [$box xMin]) / $site_width}]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $site_width
+    incr trimmed
+}
+utl::report [format "floorplan: %d rows end at link 7's east edge, %.3f um short of the core's" $trimmed \
+    [expr {double([$core xMax] - $east_edge) / $dbu}]]
+
 # --------------------------------------------------------------------------
 # Tag and header banks
 # --------------------------------------------------------------------------
