@@ -86,3 +86,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,notes
 2026-12-29-top-t2,rru_top,place,,,,,,,d6331cd,"run t3 from synthesis at eight threads with every go-enabled register out of its gate (158 gates): timing-driven global placement stopped on RSZ-3006 (port buffer output6639 held dont_touch on u_ring_node/_027_); commit 40459e2 names push_state1 alone again"
 2026-12-30-link-q3,rru_link,route,-0.0537,,,,0,14930,ab163e2,"run q3 make layout-rru_link at eight threads on the flag-21 TRAIN mend: flow's final report -53.7 ps; ECO round 205 threshold swaps to +16.4 ps; sign-off SIGNOFF FAIL on slew (27 pins, 0.3283 ns, u_tx_pipe/net2951 with 124 loads and ring_out[7] on an HB1xp67)"
 2026-12-30-link-q3,rru_link,signoff,0.017,0,0.0023,,0,14930,092465f,"run q3 ECO round again with net2951 split in halves (slew plan of 092465f): 0 router violations; SIGNOFF PASS (28 checks) recorded; 30908 synthesized cells; insertion 259.0 ps, skew 66.0 ps at SS"
+2026-12-30-top-t4,rru_top,place,-0.0097,,,,,,6b06e5f,"run t4 on run q3's views at twelve threads (RTL of e92584c): detailed placement first failed on the 16 ring_out port buffers in the strip east of link 7 (DPL-0036); rows there end at link 7's east edge since 6b06e5f"
+2026-12-30-top-t4,rru_top,cts,-0.0457,,-0.0252,,,,6b06e5f,"run t4 tree: register spread trimmed from 137.2 to 67.1 ps; stopped at the start of global routing at the session's landing time"
