@@ -36,8 +36,8 @@ its mend (runs/2026-12-28-mends.rst and runs/2026-12-30-link-q3.rst).
 
 Both levels must be laid out and signed off again on this RTL. The
 partition has been, as run q3 below, whose views the top is to read. The
-top has not: run t4 is taking the RTL of e92584c, on run q3's views,
-through the flow and has reached its clock tree (runs/2026-12-30-top-t4.rst), run t2 took the RTL of
+top has not: run t4 took the RTL of e92584c, on run q3's views,
+through placement and its clock tree (runs/2026-12-30-top-t4.rst), run t2 took the RTL of
 da325ac through the clock tree and global routes, and the top's last
 routed layout, round s17k, is of the RTL of 858963a. The layout figures in the tables below come from runs on the
 earlier RTL unless a row names run q1, q3, t1, t2, t4 or a commit from
