@@ -53,3 +53,29 @@ The run was stopped at the start of global routing, because the session's
 landing time had come. Its placed and tree databases are kept in the build
 cache. Global routes, detailed routing, the ECO rounds and the top's
 sign-off are still to run on them.
+
+3 Repeat on a rebuilt build folder
+==================================
+
+The build folder was lost with its machine, so run q3 and run t4 were
+made again from an empty folder on commit f66e246, whose RTL and flow
+equal theirs. The partition (``make -f flow/flow.mk final-rru_link
+FLOW_THREADS=8``, the sign-off extraction, the ECO round at ten threads
+and the views) took 3 h 34 min on this machine, against about 140
+minutes for run q3, with 85 minutes of detailed routing. Its figures
+match run q3's line for line:
+
+.. code-block:: text
+
+   worst slack max -53.68                       (flow's final report)
+   eco: threshold round 1: 136 paths under 15.0 ps (worst -53.7), 168 cells one flavour faster, worst now 2.8 ps, FF hold 2.7 ps
+   eco: threshold round 2: 31 paths under 15.0 ps (worst 2.8), 37 cells one flavour faster, worst now 16.4 ps, FF hold 2.7 ps
+   eco: u_tx_pipe/net2951 half, 62 loads on eco_split_1 at 53.6071935483871 82.8682258064516
+   eco: 205 threshold swaps
+   worst slack max 17.07                        (ECO round's final report)
+
+The partition's sign-off was not run again on the rebuilt databases. The
+top (twelve threads, run q3's rebuilt views) again reached its clock tree,
+where ``hold_split`` moved 59 loads and removed 53 buffers, as in run t4.
+Global and detailed routing, the ECO rounds and the top's sign-off were
+not reached before the landing time.

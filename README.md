@@ -39,7 +39,16 @@ partition has been, as run q3 below, whose views the top is to read. The
 top has not: run t4 took the RTL of e92584c, on run q3's views,
 through placement and its clock tree (runs/2026-12-30-top-t4.rst), run t2 took the RTL of
 da325ac through the clock tree and global routes, and the top's last
-routed layout, round s17k, is of the RTL of 858963a. The layout figures in the tables below come from runs on the
+routed layout, round s17k, is of the RTL of 858963a, which still holds
+the six top-level faults that the RTL of da325ac and ab163e2 mends (the
+reissue after a later write of the port, the late header of a closed port,
+the reissue of tag 255, the flag-21 TRAIN's rrp, the window's retire on a
+large acknowledgement step and the posted-tag rule). Round s17k's views
+are therefore not to be handed off. The new top layout has not finished:
+on a rebuilt build folder, run q3 and run t4 were repeated to the top's
+clock tree with the same figures, and routing, the ECO rounds and the
+top's sign-off are still to run (runs/2026-12-30-top-t4.rst, section 3).
+The layout figures in the tables below come from runs on the
 earlier RTL unless a row names run q1, q3, t1, t2, t4 or a commit from
 da325ac on.
 
